@@ -1,0 +1,296 @@
+Probe interface
+===============
+
+The host reaches the probe through a 32-bit synchronous FIFO bridge. It sends
+command words, and the probe answers each command except NOP with a framed
+response. Registers live on a 32-bit register bus in the core clock. Readout
+commands stream the frozen coverage copy, the last-value map and ring records.
+
+Bridge signals
+--------------
+
+All bridge signals are LVCMOS33 and sampled or launched on the rising edge of
+``usb_clk``, which the bridge drives at 100 MHz.
+
+=============== ====== =======================================================
+Pin             Dir    Function
+=============== ====== =======================================================
+``usb_clk``     in     bridge clock
+``usb_data``    inout  32-bit data, driven by the bridge while ``usb_oe_n`` is
+                       low, by the probe while it writes
+``usb_be``      inout  byte enables, follow ``usb_data``
+``usb_rxf_n``   in     low while the bridge holds a word for the probe
+``usb_txe_n``   in     low while the bridge can take a word from the probe
+``usb_rd_n``    out    read strobe
+``usb_wr_n``    out    write strobe
+``usb_oe_n``    out    bridge output enable
+``usb_siwu_n``  out    send immediate, held high
+``usb_reset_n`` out    bridge reset, low while the host domain is in reset
+=============== ====== =======================================================
+
+A word moves from the bridge to the probe at a rising edge where
+``usb_rxf_n`` and ``usb_rd_n`` are both low. The bridge presents the next word
+after that edge. ``usb_oe_n`` must be low for at least one cycle before
+``usb_rd_n`` falls, and the probe releases ``usb_data`` for one cycle before
+it lowers ``usb_oe_n``. A word moves from the probe to the bridge at a rising
+edge where ``usb_txe_n`` and ``usb_wr_n`` are both low. Strobes while the flag
+is high transfer nothing, so the probe counts a transfer only from the flag it
+sampled at that edge. ``usb_be`` is ignored on reads and driven to 1111 on
+writes. In reset the probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
+high and does not drive the bus.
+
+Commands
+--------
+
+A command is one command word followed by its payload words.
+
+======= =========== ====== ====================================================
+Opcode  Name        Words  Argument [23:0] and payload
+======= =========== ====== ====================================================
+0       NOP         1      the whole word must be 0x00000000, no response
+1       WRITE       2      [11:0] register address, payload: data
+2       READ        1      [11:0] register address
+3       COVERAGE    1      none, reads the frozen coverage copy
+4       LASTVALUE   2      [12:0] first entry, payload: entry count (1 to 8,192)
+5       RING        2      [20:0] first record, payload: record count
+                           (1 to 2,097,151)
+======= =========== ====== ====================================================
+
+The command word holds the opcode in bits [31:28], the sequence bit in bit
+27, zero in bits [26:24] and the argument in bits [23:0]. Other opcodes, a
+NOP with any bit set, or an argument out of range give an error response with
+no payload. A readout that would run past the end of the map or ring wraps to
+its start.
+
+The host toggles the sequence bit for every WRITE. A WRITE whose sequence bit
+equals that of the last executed WRITE is answered but not executed, so a
+request repeated after a lost response has its effect once. READ and readout
+commands have no side effect and are always executed. After a reset of the
+core domain the first WRITE is always executed.
+
+Response framing
+----------------
+
+Every response is a header, the payload and a trailer.
+
+======= ============= ==========================================================
+Bits    Header        Trailer
+======= ============= ==========================================================
+31:28   opcode        opcode
+27      sequence bit  sequence bit
+26      executed      executed
+25      error         error
+24      zero          aborted: a reset cut the readout and padding followed
+23:0    payload words number of padded words (zero normally)
+======= ============= ==========================================================
+
+A READ answers with one payload word, a WRITE with none. A readout that a
+reset of the core or SDRAM domain cuts completes its promised length with
+zero words and sets the aborted bit and count in the trailer.
+
+Resynchronization
+-----------------
+
+A reset of the host or core domain can cut a command between its words, and
+words still in the bridge would then be parsed as commands. After either
+reset the parser discards every word until it has received 72 consecutive NOP
+words, and it parses the word after that run as a command. No command has a
+payload longer than 64 words, so a run of 72 NOPs always ends at a command
+boundary. The host sends this run before it repeats a request that got no
+response, and the probe counts every run that it locked on.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses on the register bus. Counters are read
+only, count up, saturate at all ones and are cleared by CONTROL.clear. Writes
+to read-only registers and reads of unused addresses return zero and have no
+effect.
+
+======= ==================== ==== =============================================
+Address Name                 Acc  Content
+======= ==================== ==== =============================================
+0x000   ID                   RO   0x54505031
+0x001   VERSION              RO   0x00010000
+0x002   CONTROL              RW   [0] capture enable, [1] streaming mode,
+                                  [2] arm (write 1), [3] manual trigger
+                                  (write 1), [4] clear counters (write 1)
+0x003   STATUS               RO   see below
+0x004   RESET                WO   [0] trace A, [1] trace B, [2] core,
+                                  [3] SDRAM, [4] host: reset that domain alone
+0x008   COVERAGE_WINDOW      RW   window base address bits [47:21]; a write
+                                  starts a window change
+0x009   COVERAGE_SWAP        WO   write 1 to freeze the active copy
+0x00A   LASTVALUE_REGION     RW   region base address bits [47:16]; a write
+                                  starts a region change
+0x010   TIMESTAMP_LO         RO   core cycle count [31:0], a read latches HI
+0x011   TIMESTAMP_HI         RO   [15:0] latched count [47:32]
+0x012   TIMESTAMP_LOAD_LO    WO   loads [31:0] of the count with LOAD_HI
+0x013   TIMESTAMP_LOAD_HI    WO   [15:0] held for the next LOAD_LO write
+0x020   FILTER_CONTROL       RW   [7:0] hart mask, [8] loads, [9] stores,
+                                  [10] range 0, [11] range 1, [12] value match
+0x021   FILTER_RANGE0_LO_L   RW   range 0 lowest address [31:0]
+0x022   FILTER_RANGE0_LO_H   RW   [15:0] address [47:32]
+0x023   FILTER_RANGE0_HI_L   RW   range 0 highest address [31:0]
+0x024   FILTER_RANGE0_HI_H   RW   [15:0] address [47:32]
+0x025   FILTER_RANGE1_LO_L   RW   as range 0
+0x026   FILTER_RANGE1_LO_H   RW
+0x027   FILTER_RANGE1_HI_L   RW
+0x028   FILTER_RANGE1_HI_H   RW
+0x029   FILTER_VALUE_L       RW   value to match [31:0]
+0x02A   FILTER_VALUE_H       RW   [63:32]
+0x02B   FILTER_MASK_L        RW   bits that take part in the match [31:0]
+0x02C   FILTER_MASK_H        RW   [63:32]
+0x030   TRIGGER_CONTROL      RW   [7:0] hart mask, [8] loads, [9] stores,
+                                  [10] range, [11] value match, [12] record
+                                  condition, [13] external input, [14] watch
+                                  (field upgrade, reads zero)
+0x031   TRIGGER_RANGE_LO_L   RW   as the filter's range 0
+0x032   TRIGGER_RANGE_LO_H   RW
+0x033   TRIGGER_RANGE_HI_L   RW
+0x034   TRIGGER_RANGE_HI_H   RW
+0x035   TRIGGER_VALUE_L      RW
+0x036   TRIGGER_VALUE_H      RW
+0x037   TRIGGER_MASK_L       RW
+0x038   TRIGGER_MASK_H       RW
+0x039   TRIGGER_COUNT        RW   matches needed to fire, 0 is taken as 1
+0x03A   POST_TRIGGER         RW   ring records written after the trigger
+0x03B   TRIGGER_TIME_LO      RO   timestamp of the trigger [31:0]
+0x03C   TRIGGER_TIME_HI      RO   [15:0] timestamp [47:32]
+0x03D   TRIGGER_RECORD       RO   ring index of the trigger record
+0x040   RING_WRITE           RO   [20:0] next ring index to be written,
+                                  [31] ring has wrapped
+0x041   RING_READ            RW   [20:0] streaming mode: first record the host
+                                  has not consumed
+0x042   RING_FILL            RO   [21:0] records in the ring not yet consumed
+======= ==================== ==== =============================================
+
+STATUS bits:
+
+===== ==========================================================
+Bit   Meaning
+===== ==========================================================
+0     map initialization done after a core reset
+1     frozen coverage copy ready
+2     coverage swap or window change in progress
+3     last-value sweep in progress (a region change waits)
+4     trigger armed
+5     triggered
+6     capture stopped after the post-trigger count
+7     port A clock stopped
+8     port B clock stopped
+15:9  zero
+23:16 hart synchronized, bit h for hart h
+31:24 zero
+===== ==========================================================
+
+Counters
+--------
+
+Counters of port p (0 for A, 1 for B) sit at 0x100 + 16 p, those of hart h
+at 0x120 + 16 h. Capture counters are 48 bits wide in two registers, the
+high register holding bits [47:32] latched by the read of the low one.
+
+========== ===================================================================
+Offset     Port counter
+========== ===================================================================
+0          FIFO words written
+1          framing errors (CTL low where a header was expected)
+2          truncated packets
+3          bad headers
+4          FIFO words lost
+5          clock stops
+6          halfwords recovered from the receiver at a stop
+7          packets decoded, idles excluded
+========== ===================================================================
+
+========== ===================================================================
+Offset     Hart counter
+========== ===================================================================
+0          records paired
+1          memory operations reported
+2          positions dropped
+3          DATA packets dropped (owed after desync, or sync surplus)
+4          orphan DATA packets
+5          invalid-base DATA packets
+6          SYNC packets
+7          sync mismatches
+8          OVERFLOW packets
+9          instruction packets dropped by the encoder (sum of OVERFLOW fields)
+10         DATA packets dropped by the encoder (sum of OVERFLOW fields)
+11         window overflows
+12         packets dropped while desynchronized
+13         desynchronizations
+========== ===================================================================
+
+============= ==============================================================
+Address       Capture and map counter
+============= ==============================================================
+0x1A0, 0x1A1  merged records
+0x1A2, 0x1A3  filtered records (passed the filter)
+0x1A4, 0x1A5  records written to the capture FIFO, markers excluded
+0x1A6, 0x1A7  records lost at the capture FIFO input
+0x1A8         loss markers written
+0x1A9         records flushed from the capture FIFO by a reset
+0x1AA         capture FIFO high-water mark in records
+0x1B0         coverage operations inside the window
+0x1B1         last-value updates inside the region
+0x1B2         coverage swaps completed
+0x1B3         region changes completed
+0x1C0         SDRAM refreshes
+0x1C1         SDRAM write bursts
+0x1C2         SDRAM read bursts
+0x1D0         host commands executed
+0x1D1         WRITEs answered but not executed (repeated sequence bit)
+0x1D2         resynchronization runs locked on
+0x1D3         bad commands
+============= ==============================================================
+
+Readout formats
+---------------
+
+Coverage. The frozen copy is read as 8,192 words. Word k holds the 16-bit
+bank words 2k in [15:0] and 2k + 1 in [31:16]. In bank word a, bit b is the
+coverage bit of granule g = 16 (a >> 1) + b, read bit when a is even and
+write bit when a is odd. Granule g covers window bytes 16 g to 16 g + 15.
+
+Last value. Each entry is four words. Entry e holds the 8-byte word at region
+offset 8 e.
+
+==== ===================================================================
+Word Content
+==== ===================================================================
+0    value [31:0]
+1    value [63:32]
+2    timestamp [31:0]
+3    [15:0] timestamp [47:32], [18:16] hart, [19] watch, [31:24] byte valid
+==== ===================================================================
+
+An entry whose byte-valid field is zero has never been written since the last
+region change or core reset, and all its other fields read as zero. A byte of
+the value is meaningful only where its byte-valid bit is set.
+
+Ring. Each record is eight words, the four 64-bit quads below, each low word
+first.
+
+==== ======== ==================================================================
+Quad Bits     Access record
+==== ======== ==================================================================
+0    47:0     timestamp
+0    50:48    hart
+0    51       store
+0    53:52    size, log2 bytes
+0    55:54    kind: 0 access, 1 loss marker, 2 trigger marker
+0    56       this record fired the trigger
+1    47:0     address
+1    63:48    PC [47:32]
+2    63:0     value, zero above the size
+3    31:0     PC [31:0]
+3    63:32    instruction count
+==== ======== ==================================================================
+
+A loss marker has kind 1 and its timestamp, the number of records lost since
+the previous marker in quad 2 and the total lost since the counters were
+cleared in quad 3, with all other fields zero. A trigger marker has kind 2 and
+the timestamp of an external or manual trigger, with the source in quad 1
+bits [1:0] (1 external, 2 manual).

@@ -1,0 +1,195 @@
+Probe specification
+===================
+
+The probe rebuilds the load/store trace of the SoC's eight harts from its two
+trace ports, pairs every DATA packet with the position of its memory
+instruction and merges the paired records into one timestamped stream. The
+stream updates a coverage bitmap and a last-value map in block RAM and passes a
+filter and trigger into a capture ring in SDRAM. The host controls and reads
+everything through the bridge described in the interface document. The packet
+format is in the trace format document.
+
+Clock domains
+-------------
+
+============== ============= ===================================================
+Domain         Clock         Logic
+============== ============= ===================================================
+trace A, B     port clock    I/O capture, write side of the receiver FIFO
+core           90 MHz, PLL0  receiver read side, decoders, lanes, maps, capture,
+                             register bank
+sdram          125 MHz, PLL1 SDRAM controller, capture FIFO read side
+host           100 MHz, pin  bridge interface, command parser, responses
+============== ============= ===================================================
+
+Receiver
+--------
+
+Each port's CTL and data are captured in I/O registers on the port clock. A
+hold register pairs halfwords, and each pair is written to a 1,024-word
+asynchronous FIFO with Gray pointers. A FIFO word holds two halfwords with
+their CTL bits, a loss flag and a spare bit. The write side also runs a
+three-bit Gray edge counter, which the core synchronizes with two flops.
+
+The write side is never reset because its clock stopped. The core declares the
+port stopped when the synchronized edge counter has not changed for 48 core
+cycles (533 ns). The I/O register and the hold register are static by then.
+The core samples them together with the write pointer, and four cycles later
+checks that the edge counter has still not moved. The hold register is full
+when the edge count is odd, so the tail is one or two halfwords. When the
+check passes, the reader delivers the FIFO words up to the sampled write
+pointer, then the tail halfwords, then a boundary word. It then discards as
+many halfwords from the front of the next FIFO words, because the write side
+writes the same halfwords again when the clock returns. When the check fails,
+the clock came back during the sampling, so the tail halfwords arrive through
+the FIFO and the boundary word is placed after them. Either way every halfword
+is delivered exactly once, and the boundary sits exactly where the clock
+stopped. Detection takes at most 48 cycles plus three for the synchronizer, or
+0.57 us, inside the 1 us limit.
+
+A word that finds the FIFO full is dropped and counted on the write side, and
+the next written word carries the loss flag. The reader puts a boundary word
+with the loss cause in front of that word.
+
+Decoder
+-------
+
+The decoder takes one receiver word a cycle and emits up to two packets a
+cycle into the input FIFOs of its four lanes, which accept two writes a
+cycle. It stalls only when a packet's lane FIFO is full. Idle packets are
+dropped. Framing errors are handled as listed in the trace format document.
+A boundary word drops any partial packet (counted as truncated) and sends a
+DESYNC packet with its cause to each of the four lanes.
+
+Lane
+----
+
+A lane accepts one packet a cycle.
+
+* A BASE loads a base register and marks it valid. A SYNC invalidates all
+  four. A DATA address is the base plus the sign-extended offset, and the
+  update flag writes it back.
+* The tracker keeps the PC and the instruction count. A RUN with memory
+  operations pushes one entry (PC, count, memory mask, length mask) into the
+  position queue, a 512-entry block RAM.
+* The outstanding count is the number of memory operations pushed minus the
+  DATA packets received. A DATA packet that finds it at zero is an orphan and
+  is dropped. A RUN that would raise it above 256, or that finds the queue
+  full, desynchronizes the lane.
+* The pairing loop pops one position a cycle, walking the memory mask of the
+  head entry and prefetching the next entry, and joins it with the head of the
+  data queue. PC arithmetic runs in the stages after the loop.
+* A SYNC compares the owed count with the outstanding count. Surplus
+  positions become a skip marker in the data queue, which the pairing loop
+  executes by popping and dropping that many positions. Surplus owed DATA
+  packets are dropped at dispatch. The outstanding count then equals the owed
+  count, and the PC and instruction count are loaded from the SYNC.
+* A DESYNC, an OVERFLOW, a window overflow or a truncation drops all
+  outstanding positions through a skip marker and leaves the lane waiting for
+  a SYNC, with an outstanding count of zero. Until then every other packet is
+  dropped and counted.
+* A DATA packet on an invalid base still pops its position, so that pairing
+  stays aligned, and the record is dropped and counted.
+
+No stall in a lane waits on a packet behind it, so the lanes cannot deadlock.
+The position queue and the data queue never wait for each other, because a
+DATA packet is admitted to the data queue only when its position was pushed
+earlier.
+
+Merge and maps
+--------------
+
+The merge grants one lane a cycle, round robin, and stamps the record with the
+48-bit core-cycle count of the grant. Timestamps are therefore unique and
+increase strictly along the stream. The merge issues nothing in a cycle that
+the map unit reserves for a host read slot, and nothing while the maps
+initialize after a core reset.
+
+An access becomes one operation for each 16-byte granule and each 8-byte word
+that it touches, at most two of each, always in adjacent banks. Operations
+travel to the banks through a registered tree and are never refused.
+
+Coverage. Each of the 16 banks holds two 16,384 x 1 copies. Port A of the
+active copy sets the granule's read or write bit. Port B of the frozen copy
+serves host readout and clearing. A swap first clears the frozen copy through
+port B, then flips the copies at a cut token that travels with the
+operations, and reports the frozen copy ready once the token has left every
+bank. A window change clears the frozen copy, swaps at the cut with the new
+window taking effect there, and clears the new frozen copy, which held the old
+window.
+
+Last value. Each of the 16 banks holds 512 entries of 144 bits. A store
+updates its entry through a read, merge and write pipeline. Operations on the
+same entry in consecutive cycles take the merged value from the later stages,
+so the pipeline has a fixed latency and never stalls. A host read takes a slot
+in which the merge issues nothing, reads the same entry index in all 16 banks
+through the same pipeline and forwarding, and so returns each entry exactly as
+it stands after every operation ahead of the slot. An entry whose generation
+differs from the current one reads as empty. A region change flips the current
+generation at a cut, and a background sweep rewrites stale entries as empty in
+cycles when its bank has no operation. The next region change waits until the
+sweep has finished. After a core reset the generation is zero, and every
+entry is written empty before the merge issues anything or a region change
+is accepted.
+
+Capture
+-------
+
+The filter passes a record when its hart is in the hart mask, its kind
+(load or store) is enabled, its address lies in an enabled range (or no range
+is enabled) and its value matches under the mask when value matching is on.
+The trigger fires once per arm, on the TRIGGER_COUNT-th record that meets the
+trigger condition, on a rising edge of the external input, or on a manual
+trigger. The record that fires it is captured whatever the filter says, with
+its trigger flag set. An external or manual trigger writes a trigger marker.
+In triggered mode capture stops after POST_TRIGGER further ring records. In
+streaming mode the trigger marks the ring and capture goes on.
+
+The capture FIFO is 512 records of 288 bits. Once a cycle the formatter admits
+a record if the FIFO has room for one. Otherwise it drops the record, counts
+it and keeps dropping until there is room for a marker and 128 records, and
+then writes one loss marker in the first cycle without a record to admit. The
+marker holds the count since the previous marker. Every filtered record is
+therefore in the ring or in the lost count.
+
+SDRAM and ring
+--------------
+
+The ring holds 2,097,152 records of 32 bytes. Record r occupies SDRAM words
+8r to 8r + 7. Word address w maps to column w[8:0], bank w[10:9] and row
+w[23:11], so a row holds 64 records and consecutive rows alternate banks. The
+controller writes records in bursts of up to one row, reads for the host in
+the same way, and refreshes every 7.8 us, postponing at most eight refreshes
+behind a burst. In streaming mode it stops draining the capture FIFO while the
+ring holds 2,097,152 unconsumed records, so the capture FIFO fills and the
+formatter drops and counts.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously. The probe reset pin resets every domain, loss of PLL lock
+resets the domains of that PLL, and the RESET register resets one domain
+alone. A reset of a domain resets both sides of every crossing it touches, and
+no port accepts a transfer while the logic behind it is in reset.
+
+============ ====================================================================
+Domain reset Effect
+============ ====================================================================
+trace        The port's FIFO is flushed. The reader sends a boundary with the loss
+             cause, so the port's four harts resume at their next SYNC. Maps,
+             counters and the other port are untouched.
+core         Decoders, lanes, merge, capture state and the register bank return to
+             their reset values. Both receiver FIFOs and the capture FIFO are
+             flushed, the latter counted. Both coverage copies and the last-value
+             map are cleared before the merge issues the first record, and traffic
+             that arrives meanwhile is lost in the receiver FIFOs and counted. The
+             command parser resynchronizes.
+sdram        The capture FIFO is flushed and its records counted as lost. The SDRAM
+             pins rest with CS# and DQM high and DQ released. On release the
+             controller precharges all banks, refreshes and restarts the ring at
+             index 0. A ring readout in progress is padded and marked aborted.
+host         The bridge strobes go inactive, the parser resynchronizes, and a
+             readout in progress is dropped. Registers, maps and capture are
+             untouched.
+============ ====================================================================
