@@ -45,7 +45,9 @@ the clock came back during the sampling, so the tail halfwords arrive through
 the FIFO and the boundary word is placed after them. Either way every halfword
 is delivered exactly once, and the boundary sits exactly where the clock
 stopped. Detection takes at most 48 cycles plus three for the synchronizer, or
-0.57 us, inside the 1 us limit.
+0.57 us, inside the 1 us limit. A pause shorter than 48 core cycles (533 ns) is
+never a stop, and a pause between 533 and 600 ns may or may not be one, so
+test stimulus avoids pauses between 400 and 1,000 ns.
 
 A word that finds the FIFO full is dropped and counted on the write side, and
 the next written word carries the loss flag. The reader puts a boundary word
@@ -128,20 +130,26 @@ it stands after every operation ahead of the slot. An entry whose generation
 differs from the current one reads as empty. A region change flips the current
 generation at a cut, and a background sweep rewrites stale entries as empty in
 cycles when its bank has no operation. The next region change waits until the
-sweep has finished. After a core reset the generation is zero, and every
+sweep has finished. STATUS bits 2 and 3 are set by the register write itself
+and stay set until the swap, window change or sweep has completed, so that a
+host polling STATUS right after the write never sees the old state. After a core reset the generation is zero, and every
 entry is written empty before the merge issues anything or a region change
 is accepted.
 
 Capture
 -------
 
-The filter passes a record when its hart is in the hart mask, its kind
+Capture runs while CONTROL.enable is set, with or without an armed trigger.
+Ring records carry strictly increasing timestamps, loss and trigger markers
+included, because a marker takes the timestamp of the stream cycle in which it
+is written. The filter passes a record when its hart is in the hart mask, its kind
 (load or store) is enabled, its address lies in an enabled range (or no range
 is enabled) and its value matches under the mask when value matching is on.
 The trigger fires once per arm, on the TRIGGER_COUNT-th record that meets the
 trigger condition, on a rising edge of the external input, or on a manual
 trigger. The record that fires it is captured whatever the filter says, with
-its trigger flag set. An external or manual trigger writes a trigger marker.
+its trigger flag set, and it counts as a filtered record. An external or
+manual trigger writes a trigger marker.
 In triggered mode capture stops after POST_TRIGGER further ring records. In
 streaming mode the trigger marks the ring and capture goes on.
 

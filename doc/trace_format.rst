@@ -88,7 +88,8 @@ The offset follows the header (offlen halfwords, a two's-complement number of
 and 2 (a byte value in bits [7:0], bits [15:8] zero), two halfwords for size 4
 and four for size 8. The address is the selected base register plus the
 sign-extended offset, modulo 2^48. Loads carry the loaded value and stores the
-stored value.
+stored value. The value is little-endian: bits [7:0] are the byte at the
+address, bits [15:8] the byte at the address plus one, and so on.
 
 BASE
 ~~~~
@@ -165,9 +166,20 @@ more than 256 outstanding   hart desynchronized, hart window-overflow count
 or a full position queue
 SYNC owed count differs     oldest surplus positions or first surplus DATA
 from the outstanding count  dropped, hart sync-mismatch count
-packet other than SYNC      packet dropped, hart unsynchronized-drop count
-while desynchronized
+packet other than SYNC or   packet dropped, hart unsynchronized-drop count
+OVERFLOW while
+desynchronized
 =========================== ==================================================
+
+A DATA packet is checked in this order: a DATA packet owed after a
+desynchronization or a SYNC surplus is dropped first, then an orphan, then a
+DATA packet on an invalid base. A valid base is updated even when the packet
+is then dropped. A DATA packet on an invalid base consumes its position, which
+is counted as dropped, so that for every hart the memory operations reported
+equal the records paired plus the positions dropped plus those outstanding.
+An OVERFLOW is counted in its own counters whether or not the hart is
+synchronized. A desynchronization is counted only when a synchronized hart
+loses synchronization.
 
 A desynchronized hart has discarded its outstanding positions (each counted as
 a dropped position) and waits for a SYNC. At the SYNC the owed DATA packets

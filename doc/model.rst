@@ -1,0 +1,332 @@
+Reference model
+===============
+
+The reference model is the Python package ``model``. It turns a workload
+description into the two trace port streams and a host script, predicts what
+the probe must report for them, and compares the testbench readback with that
+prediction. It has two halves that share no state. The encoder plays the SoC
+and knows the program of every hart. The reconstruction plays the probe and
+sees only the halfwords on the two ports, so a fault in one half shows up as a
+difference against the other. The package needs nothing beyond the Python
+standard library.
+
+.. code-block:: sh
+
+   python3 -m model.generate tests/cases/basic.json build/run/basic
+   (testbench run, writes build/run/basic/readback.txt)
+   python3 -m model.check tests/cases/basic.json build/run/basic
+
+``model.emulate`` writes the readback of an ideal probe with plausible timing.
+We use it to exercise the checker and the file formats without a simulation.
+
+Encoder
+-------
+
+Every hart runs a seeded pseudo-random program. A program step is a run of 1
+to 16 instructions of 2 or 4 bytes, some of them memory operations, optionally
+followed by a jump whose target needs the 16-, 32- or 48-bit form. A memory
+operation has a size of 1, 2, 4 or 8 bytes, a load or store kind, a random
+value and an address from the hart's pattern:
+
+============== ================================================================
+Pattern        Addresses
+============== ================================================================
+sequential     a cursor through the hart's area, advanced by the access size
+strided        the same cursor, advanced by ``stride``
+random         anywhere in the last-value region or the coverage window, with
+               a few addresses outside both
+mixed          one of the three above, chosen per access
+bank_conflict  one word every ``stride`` bytes from ``area``, so with a stride
+               of 256 every access falls in one last-value bank and one
+               coverage bank (128 keeps only the last-value bank)
+same_word      the ``shared_words`` list, shared with other harts
+============== ================================================================
+
+With ``unaligned_fraction`` an access is moved to the last bytes of a 16-byte
+granule, so it crosses both a word and a granule boundary.
+
+The encoder of each hart turns the steps into packets exactly as the trace
+format document describes them. It sends a SYNC first, after every OVERFLOW and
+every ``sync_interval`` packets (at most 4,088). It holds back DATA packets
+while fewer than the current ``outstanding`` target are owed, which lets a case
+drive a hart to the 256-operation limit. A step that would exceed the limit is
+dropped with its DATA packets, and OVERFLOW and SYNC follow. Before a DATA
+packet the encoder sends a BASE when the chosen register is invalid, and now
+and then to vary the offset length. The update flag, the register index and an
+occasional longer offset than needed are random.
+
+Each port interleaves the packets of its four harts at packet boundaries,
+round robin among the harts that are ready. A hart is not ready for ``gap``
+port clocks after a packet, and never starts a 65th packet less than 64 x 20 ns
+after the first of the last 64, which is the 50 M packets/s limit at the
+port's own period. When no hart is ready the port sends IDLE. A stream opens
+with ``lead_in_ns`` of IDLE, during which the host script configures the probe,
+and closes with ``tail_ns`` of IDLE.
+
+Port events
+~~~~~~~~~~~
+
+A stop holds a port clock low. It is placed at the first packet boundary or
+packet position that matches it after ``at_ns``: ``offset`` halfwords into the
+next packet of kind ``packet``, or at a boundary when ``offset`` is 0. A stop of
+1,000 ns or more is a target reset. The packet in progress is never finished,
+and the encoder of every hart of the port restarts with its bases invalid and
+nothing owed, so each hart's first packet afterwards is a SYNC with an owed
+count of zero. With ``"resume": "immediate"`` the four SYNCs go out back to
+back on the first edges after the stop. A stop of 400 ns or less is a pause
+that the probe must not detect, and the encoder carries on. The model refuses
+anything in between, because the probe's detection time lies there.
+
+A quiet window makes both ports send IDLE for a time, which a core reset case
+needs while the host reconfigures the probe. A fault inserts raw halfwords at
+the next packet boundary after ``at_ns`` (framing errors, bad headers, crafted
+packets), or cuts the next packet of a kind after ``truncate`` halfwords.
+
+Reconstruction
+--------------
+
+The receiver delivers every halfword once. At a detected stop it delivers
+everything before the stop and then a boundary, which is all that the
+specification's receiver promises. The decoder and the lanes follow the trace
+format document and the specification's lane section. Where those leave a
+choice, the model takes the one below. These rules match the lane and decoder
+units.
+
+* Halfwords skipped after a bad header up to the next CTL are not framing
+  errors.
+* A boundary counts a packet in progress as truncated and sends DESYNC to all
+  four lanes. A CTL inside a packet sends DESYNC to the hart of the cut packet.
+* A desynchronization is counted only when a synchronized lane loses sync. The
+  DESYNC that reaches a lane already waiting for a SYNC changes nothing.
+* Every SYNC is counted. The owed count is compared with the outstanding count
+  (positions plus owed DATA packets without a position) only when the lane was
+  synchronized. A lane that was not synchronized starts with all owed DATA
+  packets to drop.
+* An OVERFLOW is counted with both drop fields whatever the lane state, and is
+  never an unsynchronized drop. Every other packet except SYNC is dropped and
+  counted while the lane waits for a SYNC.
+* A DATA packet first drops against owed DATA, then is an orphan when nothing
+  is outstanding, then pops its position. On an invalid base the popped
+  position counts as dropped as well as invalid-base. So for every hart the
+  memory operations reported equal the records paired plus the positions
+  dropped plus the positions still outstanding.
+* The base update of a DATA packet on a valid base is applied even when the
+  packet is then dropped, which keeps the registers in step with the encoder.
+* A RUN that would raise the outstanding count above 256 is not pushed, is not
+  counted as reported and desynchronizes the lane.
+
+A record holds hart, kind, size, address, value (zero above the size), PC and
+instruction count. The lane also notes the SYNC after which each record's
+operation was reported, so the checker knows where a hart may resume after a
+loss it cannot predict.
+
+Maps and capture
+----------------
+
+The maps are applied to records in an order given to them, because the order
+between harts is the probe's merge order. An access touches one or two granules
+and one or two words. Byte i of the value belongs to address + i, so byte
+lanes are little-endian. A coverage swap freezes the active set at its cut, and
+the readout shows the granules touched between the previous cut and this one.
+A region change empties every last-value entry at its cut. An entry holds the
+byte-merged value, the byte-valid mask, the hart and the timestamp of the last
+store in merge order.
+
+The capture model has the filter, the trigger's record condition, the ring
+record packing of the interface document and the formatter's admission rule
+with its loss hysteresis and markers. The SDRAM drain is an average rate in the
+model, so loss positions are only plausible. The checker relies on the loss
+accounting, never on where the losses fall.
+
+Workload format
+---------------
+
+A case is a JSON object. Addresses and masks may be strings in any Python
+integer notation.
+
+==================== ==========================================================
+Key                  Meaning
+==================== ==========================================================
+name, seed           case name and the seed of every random choice
+ports                two objects with ``period_ps`` and, for port 1 only,
+                     ``start_ps`` (defaults 10,000 and 2,500)
+lead_in_ns, tail_ns  IDLE before and after the traffic (80,000 and 2,000)
+hart_defaults        hart parameters for all harts
+harts                per-hart overrides, keyed by the hart number as a string
+stops                port stops, see Port events
+quiet                windows of ``at_ns`` and ``duration_ns``
+faults               ``port``, ``at_ns`` and either ``insert`` (list of 5-digit
+                     hex halfwords with CTL in bit 16) or ``truncate`` (with an
+                     optional ``packet`` kind)
+host                 probe setup and mid-traffic events, see below
+expect               conditions the case must reach, see below
+==================== ==========================================================
+
+==================== =============== ==========================================
+Hart parameter       Default         Meaning
+==================== =============== ==========================================
+packets              400             program steps (RUN or JUMP packets)
+run_length           [1, 16]         instructions per RUN
+compressed_fraction  0.3             share of 2-byte instructions
+mem_fraction         0.3             share of memory instructions
+jump_fraction        0.15            share of steps ending in a jump
+jump_forms           [0.6, 0.3, 0.1] weights of the three jump forms
+sizes                [0.25] x 4      weights of 1, 2, 4 and 8 bytes
+store_fraction       0.5             share of stores
+unaligned_fraction   0.1             share of boundary-crossing accesses
+pattern              mixed           address pattern
+stride               8               bytes per step of strided patterns
+area, area_size      per hart        data area in the window, 16 KB
+shared_words         []              words of the same_word pattern
+outstanding          [[0, 4]]        phases of [packets, DATA held back],
+                                     repeated, 0 packets meaning forever
+sync_interval        1000            packets between periodic SYNCs
+rebase_fraction      0.05            share of DATA packets preceded by a BASE
+update_fraction      0.3             share of DATA packets with the update flag
+long_offset_fraction 0.1             share of offsets longer than needed
+gap                  [0, 4]          idle port clocks after each packet
+outside_fraction     0.03            random addresses outside window and region
+==================== =============== ==========================================
+
+The host object holds ``window``, ``region``, ``filter`` (``harts``,
+``loads``, ``stores``, ``ranges`` as pairs of inclusive bounds, ``value`` and
+``mask``), ``timestamp_load``, ``drain_ns`` and ``events``. An event has
+``at_ns`` and ``do``, which is ``swap``, ``region`` (with ``region``) or
+``reset`` (with ``domain``: ``trace_a``, ``trace_b``, ``core``, ``sdram`` or
+``host``). The default window starts at 0x80000000 and the default region at
+0x80010000.
+
+In ``expect``, ``model_min`` names port or hart counters (summed over ports or
+harts) that the model must reach, and generation fails otherwise, so a case
+cannot silently stop testing what it was written for. ``lost_min``,
+``markers_min`` and ``timestamp_cross`` are checked on the readback.
+
+Files
+-----
+
+``model.generate`` writes these files into the output folder.
+
+================= =============================================================
+File              Content
+================= =============================================================
+port0.txt,        one line per port clock edge, 5 hex digits, bit 16 CTL and
+port1.txt         bits 15:0 the halfword. ``STOP <ns>`` holds the clock low
+                  that much longer before the next edge. Lines starting with #
+                  are comments. The first line goes out at the first rising
+                  edge, one period after the start offset. After the last line
+                  the source keeps its clock running and sends IDLE (10000).
+plusargs.txt      one line: ``+port0_period_ps``, ``+port1_period_ps``,
+                  ``+port1_start_ps``, ``+host_period_ps=10000``,
+                  ``+osc_period_ps=40000``, ``+timeout_ns`` and ``+seed``
+host.txt          the host script, one command a line, # for comments
+model_records.txt the model's records, one line each (hart, kind, size,
+                  address, value, PC, count in hex), for reading only
+================= =============================================================
+
+==================================== ==========================================
+Host command                         Action
+==================================== ==========================================
+``AT <ns>``                          wait until that simulation time
+``WRITE <addr> <data>``              register write, hex, no readback line
+``READ <addr>``                      register read, hex
+``COVERAGE``                         read the frozen coverage copy
+``LASTVALUE <first> <count>``        read last-value entries, decimal
+``RING <first> <count>``             read ring records, decimal
+``WAITSTATUS <mask> <value> <ns>``   poll STATUS until (STATUS & mask) equals
+                                     value, an error after that many ns
+``DRAIN <ns>``                       wait until both sources sent their last line,
+                                     then that many ns
+``RESET <bits>``                     write the RESET register, then send the
+                                     72-NOP resynchronization run
+``PINRESET <ns>``                    hold probe_reset_n low, then resynchronize
+``TRIGIN``                           pulse trigger_in
+``RESYNC``                           send the resynchronization run
+``END``                              end of script
+==================================== ==========================================
+
+The testbench writes ``readback.txt``. A READ gives ``READ <addr> <data>``. A
+readout gives its command line (``COVERAGE``, ``LASTVALUE <first> <count>`` or
+``RING <first> <count>``) and then its payload, eight 8-digit hex words a line.
+Every response ends with ``TRAILER <hex>``. Errors that the testbench sees
+itself are ``TB_ERROR <text>`` lines, and the last line is ``TB_END``.
+
+Checking
+--------
+
+``model.check`` regenerates everything from the case, pairs each response with
+the command that asked for it and exits with 1 on any mismatch, on a
+``TB_ERROR``, on a missing ``TB_END`` or on a line it cannot parse.
+
+* Trailers must show the opcode, executed, no error and no abort. The
+  sequence bit is not checked.
+* For every hart the ring's records, read up to RING_WRITE, equal the model's
+  filtered records in order and bit for bit. Any interleaving of harts is
+  accepted. Timestamps increase strictly along the whole ring, markers
+  included. No record carries a trigger flag and no bit outside the record
+  fields is set.
+* Port and hart counters are exact, except the FIFO words written, which depend
+  on where the receiver starts and have only a lower bound, and the halfwords
+  recovered, which lie between one and two per stop. Merged, filtered, written,
+  lost and marker counts are exact, the markers add up to the lost count and
+  each marker's total is the running sum. Swaps and region changes are counted
+  exactly. Refreshes and write bursts must be nonzero once records were
+  written, and there must be no bad command or repeated WRITE.
+* The final STATUS must show the maps initialized, the frozen copy ready,
+  nothing busy, no port stopped, no trigger state and the model's synchronized
+  harts.
+* When the ring holds every record, the maps are replayed in ring order. A
+  coverage swap or region change cut may sit at any record whose timestamp
+  lies between the two timestamp reads around the host's write and its wait,
+  and the checker searches that range and reports the cut it found. Last-value
+  bytes outside the valid mask are not compared, and an empty entry must read
+  as four zero words.
+* When the ring lacks records (loss, a filter, an SDRAM reset), coverage must
+  equal the union of all records, and a last-value entry written by one hart
+  only must hold that hart's merged value, with the timestamp of its last
+  store when that store is in the ring. Entries with several writers are
+  checked for mask and hart only.
+
+A domain reset makes part of the outcome depend on timing, so those cases are
+checked more loosely. After a trace reset the harts of that port, and after a
+core reset all harts, must show the model's records with one gap that ends
+where a SYNC let the hart resume, and their counters are not compared. A core
+reset restarts the timestamps once and the maps are replayed from the records
+after it. After an SDRAM reset each hart's ring records must be the last ones
+of the model's list. A host reset changes nothing that is checked.
+
+Cases
+-----
+
+Each case stays near 100 to 450 us of traffic, so that with the lead-in and
+the readout (about 0.6 ms, most of it the 8,192 last-value entries) a
+simulation covers under 1 ms.
+
+=========================== ===================================================
+Case                        Purpose
+=========================== ===================================================
+basic                       all harts, mixed patterns, 5 M records/s
+bank_conflict               both ports full, every access in one last-value
+                            bank, harts 0 and 4 captured
+same_word_back_to_back      eight harts storing to three shared words in bursts
+encoder_overflow            two harts driven past 256 outstanding operations
+drifting_ports              10.000 and 9.990 ns ports and an undetected pause
+stop_mid_packet             six stops inside DATA, RUN, SYNC, BASE and JUMP
+                            packets and at a boundary
+restart_immediate_syncs     four SYNCs right after each restart
+region_change_mid_traffic   stores to the old and the new region around the cut
+coverage_swap_mid_traffic   swap and readout in mid-traffic
+overload_loss               both ports full with every record captured, about
+                            four times the SDRAM drain, so markers appear
+timestamp_near_40bit        timestamp loaded 16,384 cycles below 2^40
+worst_mix_full_rate         both ports full with RUNs of 16 and 3-halfword DATA
+protocol_errors             framing, bad headers, truncation, orphan,
+                            invalid base, sync mismatch, window overflow,
+                            OVERFLOW
+reset_trace_a, reset_core,  one domain reset in mid-traffic, followed by a
+reset_sdram, reset_host     register read
+=========================== ===================================================
+
+At full rate the merged stream carries about 64 M records/s, or 2 GB/s of
+ring records, four times what the SDRAM drains. Full-rate cases therefore
+capture two harts only, and the overload case needs no further help to lose
+records.

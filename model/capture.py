@@ -1,0 +1,191 @@
+from dataclasses import dataclass, field
+
+from .reconstruct import Record
+from .workload import MASK48, parse_int
+
+KIND_ACCESS = 0
+KIND_LOSS = 1
+KIND_TRIGGER = 2
+FIFO_RECORDS = 512
+MARKER_ROOM = 1 + 128
+RING_RECORDS = 1 << 21
+
+
+@dataclass
+class Match:
+    harts: int = 0xFF
+    loads: int = 1
+    stores: int = 1
+    ranges: list = field(default_factory=list)
+    value: int | None = None
+    mask: int = (1 << 64) - 1
+
+    def passes(self, record):
+        if not self.harts >> record.hart & 1:
+            return False
+        if not (self.stores if record.store else self.loads):
+            return False
+        if self.ranges and not any(low <= record.address <= high for low, high in self.ranges):
+            return False
+        if self.value is not None and (record.value ^ self.value) & self.mask:
+            return False
+        return True
+
+
+def match_from(config):
+    ranges = [(parse_int(low) & MASK48, parse_int(high) & MASK48) for low, high in config.get("ranges", [])]
+    value = parse_int(config["value"]) if "value" in config else None
+    return Match(harts=parse_int(config.get("harts", 0xFF)), loads=int(config.get("loads", 1)),
+                 stores=int(config.get("stores", 1)), ranges=ranges, value=value,
+                 mask=parse_int(config.get("mask", (1 << 64) - 1)))
+
+
+class Trigger:
+    """Record condition of the trigger, counted in merge order."""
+
+    def __init__(self, config):
+        self.condition = match_from(config) if config else None
+        self.count = max(1, int(config.get("count", 1))) if config else 1
+        self.seen = 0
+        self.armed = bool(config)
+        self.fired_at = None
+
+    def offer(self, index, record):
+        if not self.armed or self.condition is None or not self.condition.passes(record):
+            return False
+        self.seen += 1
+        if self.seen == self.count:
+            self.armed = False
+            self.fired_at = index
+            return True
+        return False
+
+
+# RING RECORDS
+
+
+def quads_to_words(quads):
+    words = []
+    for quad in quads:
+        words += [quad & 0xFFFFFFFF, quad >> 32]
+    return words
+
+
+def pack_access(record, timestamp, trigger=0):
+    q0 = (timestamp & MASK48) | record.hart << 48 | record.store << 51 | record.size << 52 | trigger << 56
+    q1 = record.address | ((record.pc >> 32) & 0xFFFF) << 48
+    q2 = record.value
+    q3 = (record.pc & 0xFFFFFFFF) | record.icount << 32
+    return quads_to_words([q0, q1, q2, q3])
+
+
+def pack_loss(timestamp, since, total):
+    return quads_to_words([(timestamp & MASK48) | KIND_LOSS << 54, 0, since, total])
+
+
+def pack_trigger(timestamp, source):
+    return quads_to_words([(timestamp & MASK48) | KIND_TRIGGER << 54, source, 0, 0])
+
+
+@dataclass
+class RingEntry:
+    index: int
+    kind: int
+    timestamp: int
+    record: Record | None = None
+    trigger: int = 0
+    since: int = 0
+    total: int = 0
+    source: int = 0
+    stray: int = 0               # bits that must be zero but are not
+
+
+def unpack(index, words):
+    q = [words[2 * i] | words[2 * i + 1] << 32 for i in range(4)]
+    timestamp = q[0] & MASK48
+    kind = (q[0] >> 54) & 3
+    entry = RingEntry(index, kind, timestamp)
+    if kind == KIND_ACCESS:
+        hart = (q[0] >> 48) & 7
+        store = (q[0] >> 51) & 1
+        size = (q[0] >> 52) & 3
+        entry.trigger = (q[0] >> 56) & 1
+        pc = (q[1] >> 48) << 32 | (q[3] & 0xFFFFFFFF)
+        entry.record = Record(hart, store, size, q[1] & MASK48, q[2], pc, q[3] >> 32)
+        entry.stray = q[0] >> 57
+        if size < 3:
+            entry.stray |= q[2] >> (8 << size)
+    elif kind == KIND_LOSS:
+        entry.since = q[2]
+        entry.total = q[3]
+        entry.stray = (q[0] >> 48) & ~(3 << 6) | q[1]
+    elif kind == KIND_TRIGGER:
+        entry.source = q[1] & 3
+        entry.stray = (q[0] >> 48) & ~(3 << 6) | q[1] >> 2 | q[2] | q[3]
+    return entry
+
+
+# FORMATTER
+
+
+@dataclass
+class CaptureResult:
+    ring: list = field(default_factory=list)
+    filtered: int = 0
+    written: int = 0
+    lost: int = 0
+    markers: int = 0
+    high_water: int = 0
+
+
+def formatter(cycles, match, drain_per_cycle, trigger=None):
+    """Capture FIFO admission with loss hysteresis and markers.
+
+    cycles holds one (record or None, timestamp) per core cycle. drain_per_cycle is
+    the average number of records the SDRAM side removes in a cycle.
+    """
+    result = CaptureResult()
+    fill = 0
+    dropping = False
+    marker_due = False
+    since = 0
+    total = 0
+    credit = 0.0
+    for record, timestamp in cycles:
+        credit += drain_per_cycle
+        removed = min(fill, int(credit))
+        credit -= removed
+        fill -= removed
+        if not fill:
+            credit = min(credit, 1.0)
+        room = FIFO_RECORDS - fill
+
+        fired = 0
+        if record is not None:
+            fired = int(trigger is not None and trigger.offer(result.filtered, record))
+            if not match.passes(record) and not fired:
+                record = None
+        if record is not None:
+            result.filtered += 1
+        if dropping and room >= MARKER_ROOM:
+            dropping = False
+            marker_due = True
+
+        if record is not None:
+            if dropping or room < 1:
+                dropping = True
+                since += 1
+                total += 1
+                result.lost += 1
+            else:
+                result.ring.append(pack_access(record, timestamp, fired))
+                result.written += 1
+                fill += 1
+        elif marker_due and fill < FIFO_RECORDS:
+            result.ring.append(pack_loss(timestamp, since, total))
+            result.markers += 1
+            since = 0
+            marker_due = False
+            fill += 1
+        result.high_water = max(result.high_water, fill)
+    return result

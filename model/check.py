@@ -1,0 +1,611 @@
+import sys
+from pathlib import Path
+
+from . import reconstruct as rc
+from .capture import KIND_ACCESS, KIND_LOSS, match_from, unpack
+from .generate import model_case
+from .host import ID_VALUE
+from .maps import CoverageMap, LastValueMap, decode_entry, valid_bits, word_operations
+from .readback import ReadbackError, parse
+from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int
+
+OPCODES = {"READ": 2, "COVERAGE": 3, "LASTVALUE": 4, "RING": 5}
+MASK21 = (1 << 21) - 1
+
+
+def is_subsequence(short, long):
+    iterator = iter(long)
+    return all(any(item == other for other in iterator) for item in short)
+
+
+def first_difference(got, want):
+    for index, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            return index
+    return min(len(got), len(want))
+
+
+def gap_split(ring, model, resumes):
+    """Return (j, s) when ring == model[:j] + model[s:] with s a resume index, else None."""
+    prefix = first_difference(ring, model)
+    shift = len(model) - len(ring)
+    for start in resumes:
+        keep = start - shift
+        if 0 <= keep <= prefix and keep <= start and ring[keep:] == model[start:]:
+            return keep, start
+    return None
+
+
+class Checker:
+    def __init__(self, model, readback):
+        self.model = model
+        self.case = model["case"]
+        self.probe = model["probe"]
+        self.readback = readback
+        self.failures = []
+        self.notes = []
+        self.reads = {}
+        self.blocks = {}
+        host = self.case.host
+        self.match = match_from(host.get("filter", {}))
+        self.pass_all = not host.get("filter")
+        self.window = parse_int(host.get("window", DEFAULT_WINDOW))
+        self.region = parse_int(host.get("region", DEFAULT_REGION))
+        self.events = host.get("events", [])
+        self.resets = [e["domain"] for e in self.events if e["do"] == "reset"]
+
+    def fail(self, text):
+        self.failures.append(text)
+
+    def note(self, text):
+        self.notes.append(text)
+
+    # RESPONSES
+
+    def bind(self):
+        commands = self.model["script"].readouts()
+        responses = self.readback.responses
+        if len(responses) != len(commands):
+            self.fail(f"readback holds {len(responses)} responses, the host script asks for {len(commands)}")
+        for command, response in zip(commands, responses):
+            fields = command.text.split()
+            if fields[0] != response.kind:
+                self.fail(f"readback line {response.line}: {response.kind} where the script has {command.text}")
+                return False
+            if response.kind == "READ" and int(fields[1], 16) != response.address:
+                self.fail(f"readback line {response.line}: READ {response.address:03x} for {command.text}")
+                return False
+            if response.kind in ("LASTVALUE", "RING") and (int(fields[1]), int(fields[2])) != (response.first, response.count):
+                self.fail(f"readback line {response.line}: {response.kind} {response.first} {response.count} for {command.text}")
+                return False
+            self.check_trailer(response)
+            if response.kind == "READ":
+                self.reads[command.tag] = response.words[0]
+            else:
+                self.blocks[command.tag] = response.words
+        return len(responses) == len(commands)
+
+    def check_trailer(self, response):
+        trailer = response.trailer
+        expected = OPCODES[response.kind] << 28 | 1 << 26
+        if trailer & ~(1 << 27) != expected:
+            self.fail(f"readback line {response.line}: trailer {trailer:08x}, expected opcode "
+                      f"{OPCODES[response.kind]}, executed, no error, not aborted")
+
+    def read(self, tag):
+        if tag not in self.reads:
+            raise KeyError(tag)
+        return self.reads[tag]
+
+    def timestamp(self, tag):
+        return self.read(tag + ".lo") | (self.read(tag + ".hi") & 0xFFFF) << 32
+
+    def counter48(self, name):
+        return self.read(f"capture.{name}.lo") | (self.read(f"capture.{name}.hi") & 0xFFFF) << 32
+
+    def expect_equal(self, name, got, want):
+        if got != want:
+            self.fail(f"{name}: read {got}, model {want}")
+
+    # RING
+
+    def ring_entries(self):
+        words = self.blocks["ring"]
+        ring_write = self.read("ring_write")
+        count = ring_write & MASK21
+        if ring_write >> 31:
+            self.fail(f"RING_WRITE {ring_write:08x}: the ring wrapped, a case never fills it")
+        available = len(words) // 8
+        if count > available:
+            self.fail(f"RING_WRITE says {count} records, the script read only {available}")
+            count = available
+        entries = [unpack(i, words[8 * i:8 * i + 8]) for i in range(count)]
+        for entry in entries:
+            if entry.stray:
+                self.fail(f"ring {entry.index}: bits outside the record fields are set ({entry.stray:x})")
+            if entry.kind not in (KIND_ACCESS, KIND_LOSS):
+                self.fail(f"ring {entry.index}: kind {entry.kind} but no trigger is configured")
+            if entry.kind == KIND_ACCESS and entry.trigger:
+                self.fail(f"ring {entry.index}: trigger flag set but no trigger is configured")
+        return entries
+
+    def check_order(self, entries):
+        drops = 0
+        allowed = self.resets.count("core")
+        for before, after in zip(entries, entries[1:]):
+            if after.timestamp <= before.timestamp:
+                drops += 1
+                if drops > allowed:
+                    self.fail(f"ring {after.index}: timestamp {after.timestamp:#x} does not exceed "
+                              f"{before.timestamp:#x} of ring {before.index}")
+        if allowed and drops != allowed:
+            self.fail(f"expected {allowed} timestamp restart after the core reset, found {drops}")
+
+    def check_losses(self, entries):
+        total = 0
+        for entry in entries:
+            if entry.kind != KIND_LOSS:
+                continue
+            total += entry.since
+            if entry.total != total and "sdram" not in self.resets:
+                self.fail(f"ring {entry.index}: loss marker total {entry.total}, sum of markers {total}")
+            if entry.since == 0:
+                self.fail(f"ring {entry.index}: loss marker with a count of zero")
+        return total
+
+    def hart_lists(self, entries):
+        lists = [[] for _ in range(8)]
+        for entry in entries:
+            if entry.kind == KIND_ACCESS:
+                lists[entry.record.hart].append(entry)
+        return lists
+
+    def compare_hart(self, hart, ring, lost):
+        got = [e.record for e in ring]
+        want = [r for r in self.probe.records[hart] if self.match.passes(r)]
+        port_reset = {"trace_a": 0, "trace_b": 1}
+        gap = "core" in self.resets or any(port_reset.get(d) == hart // 4 for d in self.resets)
+        if gap:
+            resumes = [i for i in self.probe.lanes[hart].resume_indices()]
+            if not self.pass_all:
+                self.note(f"hart {hart}: resume points are not checked under a filter")
+                if not is_subsequence(got, want):
+                    self.fail(f"hart {hart}: ring records are not a subsequence of the model's")
+                return False
+            split = gap_split(got, want, resumes)
+            if split is None:
+                self.fail(f"hart {hart}: ring holds {len(got)} records, not the model's {len(want)} "
+                          f"with one gap that ends at a SYNC")
+                return False
+            self.note(f"hart {hart}: records 0..{split[0] - 1} and {split[1]}..{len(want) - 1} of "
+                      f"{len(want)}, gap ends at a SYNC")
+            return False
+        if "sdram" in self.resets:
+            tail = want[len(want) - len(got):] if len(got) <= len(want) else None
+            if tail != got and not (lost and is_subsequence(got, want)):
+                self.fail(f"hart {hart}: ring records after the SDRAM reset are not the model's last {len(got)}")
+            return False
+        if lost:
+            if not is_subsequence(got, want):
+                index = first_difference(got, want)
+                self.fail(f"hart {hart}: ring records are not a subsequence of the model's (from {index})")
+            return False
+        if got != want:
+            index = first_difference(got, want)
+            self.fail(f"hart {hart}: ring holds {len(got)} records, model {len(want)}, first difference at {index}")
+            if index < min(len(got), len(want)):
+                self.fail(f"  ring  {got[index]}")
+                self.fail(f"  model {want[index]}")
+            return False
+        return True
+
+    # COUNTERS
+
+    def check_counters(self, entries, lost_marked):
+        exact_ports = {0, 1}
+        exact_harts = set(range(8))
+        for domain in self.resets:
+            if domain == "trace_a":
+                exact_ports.discard(0)
+                exact_harts -= {0, 1, 2, 3}
+            elif domain == "trace_b":
+                exact_ports.discard(1)
+                exact_harts -= {4, 5, 6, 7}
+            elif domain == "core":
+                exact_ports.clear()
+                exact_harts.clear()
+        for port in range(2):
+            counters = self.probe.port_counters(port)
+            bounds = self.probe.port_bounds[port]
+            for offset in range(rc.PORT_COUNTERS):
+                got = self.read(f"port{port}.{offset}")
+                name = f"port {port} {rc.PORT_COUNTER_NAMES[offset]}"
+                if port not in exact_ports:
+                    continue
+                if offset in bounds:
+                    low, high = bounds[offset]
+                    if got < low or (high is not None and got > high):
+                        self.fail(f"{name}: read {got}, model allows {low} to {high}")
+                else:
+                    self.expect_equal(name, got, counters[offset])
+        for hart in range(8):
+            counters = self.probe.hart_counters(hart)
+            for offset in range(rc.HART_COUNTERS):
+                if hart in exact_harts:
+                    self.expect_equal(f"hart {hart} {rc.HART_COUNTER_NAMES[offset]}",
+                                      self.read(f"hart{hart}.{offset}"), counters[offset])
+        if exact_harts != set(range(8)):
+            self.note(f"hart counters checked for harts {sorted(exact_harts)} only")
+
+        accesses = sum(1 for e in entries if e.kind == KIND_ACCESS)
+        markers = sum(1 for e in entries if e.kind == KIND_LOSS)
+        merged = self.counter48("merged")
+        filtered = self.counter48("filtered")
+        written = self.counter48("written")
+        lost = self.counter48("lost")
+        flushed = self.read("capture.flushed")
+        if exact_harts == set(range(8)):
+            self.expect_equal("merged records", merged, sum(len(r) for r in self.probe.records))
+            self.expect_equal("filtered records", filtered, self.model["filtered"])
+        elif self.pass_all and "core" not in self.resets:
+            self.expect_equal("merged records", merged, accesses + lost)
+        if "core" not in self.resets:
+            self.expect_equal("written plus lost", written + lost, filtered)
+        if not self.resets:
+            self.expect_equal("records written", written, accesses)
+            self.expect_equal("loss markers", self.read("capture.markers"), markers)
+            self.expect_equal("records lost", lost, lost_marked)
+            self.expect_equal("records flushed", flushed, 0)
+        high_water = self.read("capture.high_water")
+        if high_water > 512:
+            self.fail(f"capture FIFO high-water mark {high_water} above 512")
+        if self.read("capture.bad_commands"):
+            self.fail(f"bad commands counted: {self.read('capture.bad_commands')}")
+        if self.read("capture.repeated") and "host" not in self.resets:
+            self.fail(f"repeated WRITEs counted: {self.read('capture.repeated')}")
+        if written and not self.read("capture.refreshes"):
+            self.fail("no SDRAM refresh counted")
+        if written and not self.read("capture.write_bursts"):
+            self.fail("records written but no SDRAM write burst counted")
+        if "core" not in self.resets:
+            swaps = 1 + sum(1 for e in self.events if e["do"] == "swap")
+            regions = sum(1 for e in self.events if e["do"] == "region")
+            self.expect_equal("coverage swaps", self.read("capture.swaps"), swaps)
+            self.expect_equal("region changes", self.read("capture.region_changes"), regions)
+        self.note(f"capture: merged {merged}, filtered {filtered}, written {written}, lost {lost}, "
+                  f"markers {markers}, flushed {flushed}, high water {high_water}")
+        return lost
+
+    def check_status(self):
+        status = self.read("status")
+        want = 0b11
+        synchronized = sum(1 << h for h in range(8) if self.probe.lanes[h].synchronized)
+        mask = 0xFFFFFFFF
+        if self.resets:
+            mask &= ~(0xFF << 16)
+            self.note("final hart synchronized bits not checked after a reset")
+        want |= synchronized << 16
+        if (status ^ want) & mask:
+            self.fail(f"final STATUS {status:08x}, expected {want:08x}")
+        for tag, value in self.reads.items():
+            if tag.endswith(".id") or tag == "id":
+                if value != ID_VALUE:
+                    self.fail(f"{tag}: ID read {value:08x}")
+
+    # MAPS
+
+    def cut_range(self, merged, number):
+        before = self.timestamp(f"event{number}.before")
+        after = self.timestamp(f"event{number}.after")
+        low = sum(1 for _, t in merged if t < before)
+        high = sum(1 for _, t in merged if t <= after)
+        return low, high
+
+    def coverage_cuts(self, merged):
+        coverage = CoverageMap(self.window)
+        bits = []
+        for record, _ in merged:
+            coverage.active = set()
+            coverage.apply(record)
+            bits.append(coverage.active)
+        stages = []
+        for number, event in enumerate(self.events):
+            if event["do"] == "swap":
+                stages.append((f"event{number}.coverage", *self.cut_range(merged, number)))
+        stages.append(("coverage", len(merged), len(merged)))
+        candidates = {0}
+        for tag, low, high in stages:
+            target = set()
+            words = self.blocks[tag]
+            for word_index, word in enumerate(words):
+                for bit in range(32):
+                    if word >> bit & 1:
+                        target.add(((word_index << 4) | (bit & 15), bit >> 4))
+            found = set()
+            for start in sorted(candidates):
+                seen = set()
+                for index in range(start, high + 1):
+                    if index >= low and seen == target:
+                        found.add(index)
+                    if index < len(merged):
+                        if not bits[index] <= target:
+                            break
+                        seen |= bits[index]
+            if not found:
+                self.fail(f"{tag}: no cut between records {low} and {high} gives the coverage read back "
+                          f"({len(target)} bits set)")
+                self.diff_coverage(tag, target, merged, low, high, min(candidates))
+                return
+            self.note(f"{tag}: {len(target)} bits, cut at record {min(found)}"
+                      + (f" (any of {len(found)} in {low}..{high})" if len(found) > 1 else ""))
+            candidates = found
+
+    def diff_coverage(self, tag, target, merged, low, high, start):
+        coverage = CoverageMap(self.window)
+        for record, _ in merged[start:high]:
+            coverage.apply(record)
+        extra = sorted(target - coverage.active)[:5]
+        missing = sorted(coverage.active - target)[:5]
+        if extra:
+            self.fail(f"  {tag}: bits read but never set by a record up to {high}: {extra}")
+        if missing:
+            self.fail(f"  {tag}: bits of records from {start} to {high} not read: {missing}")
+
+    def lastvalue_expected(self, merged, cut, new_region):
+        values = LastValueMap(self.region)
+        updates = 0
+        for index, (record, timestamp) in enumerate(merged):
+            if index == cut:
+                updates += values.updates
+                values = LastValueMap(new_region)
+            values.apply(record, timestamp)
+        return values, updates + values.updates
+
+    def compare_lastvalue(self, words, expected, report=True):
+        if not hasattr(self, "lastvalue_read"):
+            self.lastvalue_read = [words[4 * e:4 * e + 4] for e in range(8192)]
+            self.lastvalue_used = {e for e in range(8192) if any(self.lastvalue_read[e])}
+        problems = 0
+        for entry in sorted(self.lastvalue_used | set(expected.entries)):
+            read = self.lastvalue_read[entry]
+            got = decode_entry(read)
+            want = decode_entry(expected.entry_words(entry))
+            if got["valid"] == 0:
+                same = read == [0, 0, 0, 0] and want["valid"] == 0
+            else:
+                bits = valid_bits(got["valid"])
+                same = (got["valid"] == want["valid"] and (got["value"] ^ want["value"]) & bits == 0
+                        and got["hart"] == want["hart"] and got["timestamp"] == want["timestamp"]
+                        and not got["watch"] and not got["spare"])
+            if not same:
+                problems += 1
+                if report and problems <= 5:
+                    self.fail(f"last value entry {entry}: read {read}, model {expected.entry_words(entry)}")
+        return problems
+
+    def check_lastvalue(self, merged):
+        words = self.blocks["lastvalue"]
+        regions = [(n, e) for n, e in enumerate(self.events) if e["do"] == "region"]
+        if len(regions) > 1:
+            self.fail("more than one region change in a case is not modelled")
+            return None
+        if not regions:
+            expected, updates = self.lastvalue_expected(merged, None, None)
+            self.compare_lastvalue(words, expected)
+            return updates
+        number, event = regions[0]
+        low, high = self.cut_range(merged, number)
+        new_region = parse_int(event["region"])
+        matches = self.region_cuts(words, merged, low, high, new_region)
+        if not matches:
+            self.fail(f"last value: no region cut between records {low} and {high} matches the readout")
+            expected, _ = self.lastvalue_expected(merged, low, new_region)
+            self.compare_lastvalue(words, expected)
+            return None
+        self.note(f"last value: region cut at record {matches[0][0]}"
+                  + (f" (any of {len(matches)} in {low}..{high})" if len(matches) > 1 else ""))
+        return [u for _, u in matches]
+
+    def region_cuts(self, words, merged, low, high, new_region):
+        """Cuts in low..high after which the new region's stores give the readout.
+
+        The stores are merged backwards from the last record, an older store only
+        filling bytes that no newer store wrote, so every cut costs one record.
+        """
+        old_map, new_map = LastValueMap(self.region), LastValueMap(new_region)
+        old_updates = [0]
+        for record, _ in merged:
+            ops = [w for w, _, _ in word_operations(record)] if record.store else []
+            old_updates.append(old_updates[-1] + sum(1 for w in ops if old_map.entry(w) is not None))
+        target = {}
+        wrong = set()
+        for entry in range(8192):
+            read = words[4 * entry:4 * entry + 4]
+            got = decode_entry(read)
+            if got["valid"]:
+                target[entry] = (got["valid"], got["value"] & valid_bits(got["valid"]), got["hart"],
+                                 got["timestamp"], got["watch"] or got["spare"])
+                wrong.add(entry)
+            elif any(read):
+                wrong.add(entry)
+        garbage = {e for e in wrong if e not in target}
+        state = {}
+        new_updates = 0
+        matches = []
+        for cut in range(len(merged), low - 1, -1):
+            if cut < len(merged):
+                record, timestamp = merged[cut]
+                if record.store:
+                    for word, mask, value in word_operations(record):
+                        entry = new_map.entry(word)
+                        if entry is None:
+                            continue
+                        new_updates += 1
+                        old = state.get(entry)
+                        if old is None:
+                            state[entry] = (mask, value, record.hart, timestamp)
+                        else:
+                            fill = mask & ~old[0]
+                            state[entry] = (old[0] | mask, old[1] | (value & valid_bits(fill)), old[2], old[3])
+                        valid, merged_value, hart, stamp = state[entry]
+                        want = target.get(entry)
+                        if want == (valid, merged_value & valid_bits(valid), hart, stamp, 0):
+                            wrong.discard(entry)
+                        else:
+                            wrong.add(entry)
+            if cut <= high and not wrong - garbage and not garbage:
+                matches.append((cut, old_updates[cut] + new_updates))
+        return sorted(matches)
+
+    def check_maps_in_order(self, merged):
+        self.coverage_cuts(merged)
+        updates = self.check_lastvalue(merged)
+        coverage = CoverageMap(self.window)
+        for record, _ in merged:
+            coverage.apply(record)
+        if "core" not in self.resets:
+            self.expect_equal("coverage operations", self.read("capture.coverage_ops"), coverage.operations)
+        if isinstance(updates, int):
+            self.expect_equal("last-value updates", self.read("capture.lastvalue_updates"), updates)
+        elif isinstance(updates, list) and self.read("capture.lastvalue_updates") not in updates:
+            self.fail(f"last-value updates: read {self.read('capture.lastvalue_updates')}, "
+                      f"model {sorted(set(updates))} for the matching cuts")
+
+    def check_maps_unordered(self, hart_rings):
+        """Maps when the ring lacks records: order-free parts only."""
+        records = [r for hart in self.probe.records for r in hart]
+        if any(e["do"] in ("swap", "region") for e in self.events):
+            self.note("maps not checked: a mid-traffic cut needs every record in the ring")
+            return
+        coverage = CoverageMap(self.window)
+        for record in records:
+            coverage.apply(record)
+        if self.blocks["coverage"] != coverage.readout(coverage.active):
+            self.fail("coverage readout differs from the union of every model record")
+        self.expect_equal("coverage operations", self.read("capture.coverage_ops"), coverage.operations)
+
+        stamps = {}
+        for hart, ring in enumerate(hart_rings):
+            for entry in ring:
+                stamps.setdefault((hart, entry.record), entry.timestamp)
+        writers = {}
+        region = LastValueMap(self.region)
+        for hart, hart_records in enumerate(self.probe.records):
+            for record in hart_records:
+                if not record.store:
+                    continue
+                for word, mask, value in word_operations(record):
+                    index = region.entry(word)
+                    if index is not None:
+                        writers.setdefault(index, {}).setdefault(hart, []).append((record, mask, value))
+        words = self.blocks["lastvalue"]
+        end = self.timestamp("end")
+        unchecked = 0
+        for entry in range(8192):
+            got = decode_entry(words[4 * entry:4 * entry + 4])
+            harts = writers.get(entry, {})
+            if not harts:
+                if words[4 * entry:4 * entry + 4] != [0, 0, 0, 0]:
+                    self.fail(f"last value entry {entry}: written but no record stores there")
+                continue
+            valid = 0
+            for stores in harts.values():
+                for _, mask, _ in stores:
+                    valid |= mask
+            if got["valid"] != valid or got["hart"] not in harts or got["timestamp"] > end:
+                self.fail(f"last value entry {entry}: valid {got['valid']:02x} hart {got['hart']} "
+                          f"timestamp {got['timestamp']:#x}, model valid {valid:02x} writers {sorted(harts)}")
+                continue
+            if len(harts) > 1:
+                unchecked += 1
+                continue
+            value = 0
+            for _, mask, part in harts[got["hart"]]:
+                keep = valid_bits(0xFF & ~mask)
+                value = (value & keep) | part
+            if (value ^ got["value"]) & valid_bits(valid):
+                self.fail(f"last value entry {entry}: value {got['value']:016x}, model {value:016x}")
+            last = harts[got["hart"]][-1][0]
+            stamp = stamps.get((got["hart"], last))
+            if stamp is not None and stamp != got["timestamp"]:
+                self.fail(f"last value entry {entry}: timestamp {got['timestamp']:#x}, ring {stamp:#x}")
+        if unchecked:
+            self.note(f"last value: {unchecked} entries with several writer harts checked for mask and hart only")
+
+    # EXPECTATIONS
+
+    def check_expectations(self, entries, lost):
+        expect = self.case.expect
+        accesses = [e for e in entries if e.kind == KIND_ACCESS]
+        if accesses and accesses[0].timestamp <= self.timestamp("start"):
+            self.fail("the host setup ended after the first record, lengthen the case's lead-in")
+        if "markers_min" in expect and sum(1 for e in entries if e.kind == KIND_LOSS) < int(expect["markers_min"]):
+            self.fail(f"case expects at least {expect['markers_min']} loss markers")
+        if "lost_min" in expect and lost < int(expect["lost_min"]):
+            self.fail(f"case expects at least {expect['lost_min']} lost records, read {lost}")
+        if "timestamp_cross" in expect:
+            boundary = parse_int(expect["timestamp_cross"])
+            stamps = [e.timestamp for e in entries]
+            if not stamps or not (min(stamps) < boundary <= max(stamps)):
+                self.fail(f"ring timestamps do not cross {boundary:#x}")
+
+    def run(self):
+        for error in self.readback.errors:
+            self.fail(f"testbench error: {error}")
+        if not self.readback.ended:
+            self.fail("readback has no TB_END")
+        if not self.bind():
+            return
+        try:
+            entries = self.ring_entries()
+            self.check_order(entries)
+            lost_marked = self.check_losses(entries)
+            lost = self.check_counters(entries, lost_marked)
+            hart_rings = self.hart_lists(entries)
+            complete = [self.compare_hart(h, hart_rings[h], lost) for h in range(8)]
+            self.check_status()
+            self.check_expectations(entries, lost)
+            merged = [(e.record, e.timestamp) for e in entries if e.kind == KIND_ACCESS]
+            if "core" in self.resets:
+                restart = max((i for i in range(1, len(merged)) if merged[i][1] <= merged[i - 1][1]), default=0)
+                merged = merged[restart:]
+                if self.pass_all and lost == 0:
+                    self.note(f"maps replayed from the {len(merged)} records after the core reset")
+                    self.check_maps_in_order(merged)
+                else:
+                    self.note("maps not checked: records after the core reset are incomplete")
+            elif self.pass_all and lost == 0 and "sdram" not in self.resets and (
+                    all(complete) or any(d.startswith("trace") for d in self.resets)):
+                self.check_maps_in_order(merged)
+            else:
+                self.check_maps_unordered(hart_rings)
+        except KeyError as missing:
+            self.fail(f"readback lacks the response tagged {missing}")
+
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: python3 -m model.check CASE.json OUTDIR", file=sys.stderr)
+        return 2
+    model = model_case(load_case(argv[1]))
+    path = Path(argv[2]) / "readback.txt"
+    try:
+        readback = parse(path.read_text())
+    except (OSError, ReadbackError) as error:
+        print(f"FAIL {model['case'].name}: {error}")
+        return 1
+    checker = Checker(model, readback)
+    checker.run()
+    for note in checker.notes:
+        print(f"note: {note}")
+    for failure in checker.failures:
+        print(f"MISMATCH: {failure}")
+    if checker.failures:
+        print(f"FAIL {model['case'].name}: {len(checker.failures)} mismatches")
+        return 1
+    print(f"PASS {model['case'].name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

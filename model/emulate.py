@@ -1,0 +1,257 @@
+import sys
+from pathlib import Path
+
+from . import reconstruct as rc
+from .capture import formatter, match_from
+from .encoder import STOP_DETECT_NS, PortStream
+from .generate import model_case
+from .host import CAPTURE_COUNTERS, CAPTURE_SINGLE, ID_VALUE
+from .maps import CoverageMap, LastValueMap
+from .readback import Response, format_response
+from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int
+
+CORE_PERIOD_PS = 100000 / 9
+PIPELINE_CYCLES = 40
+DRAIN_PER_CYCLE = 480 / 32 / 90
+OPCODES = {"READ": 2, "COVERAGE": 3, "LASTVALUE": 4, "RING": 5}
+
+
+def cycle_at(ps):
+    return int(ps / CORE_PERIOD_PS)
+
+
+class IdealProbe:
+    """Readback of a probe that behaves exactly as the model, with plausible timing.
+
+    It exists to exercise the checker and the file formats. A domain reset is
+    emulated coarsely: the words a port loses, the timestamp restart after a core
+    reset and the ring restart after an SDRAM reset.
+    """
+
+    def __init__(self, model):
+        self.model = model
+        case = model["case"]
+        self.case = case
+        host = case.host
+        self.offset = 0
+        if "timestamp_load" in host:
+            self.offset = parse_int(host["timestamp_load"]) - cycle_at(case.lead_in_ns * 1000 // 2)
+        resets = [e for e in host.get("events", []) if e["do"] == "reset"]
+        if len(resets) > 1:
+            raise ValueError("the ideal probe emulates one domain reset at most")
+        self.reset = resets[0]["domain"] if resets else None
+        self.reset_ps = int(resets[0]["at_ns"]) * 1000 + 1_000_000 if resets else None
+        self.streams = model["streams"]
+        self.probe = model["probe"]
+        if self.reset in ("trace_a", "trace_b", "core"):
+            ports = {"trace_a": [0], "trace_b": [1], "core": [0, 1]}[self.reset]
+            lost_ns = 20000 if self.reset == "core" else 200
+            self.streams = [disturb(s, self.reset_ps, lost_ns) if s.port in ports else s for s in self.streams]
+            self.probe = rc.reconstruct(self.streams)
+        self.merge()
+        match = match_from(host.get("filter", {}))
+        if self.reset in ("core", "sdram"):
+            cut = self.stamp(self.reset_ps)
+            before = [c for c in self.cycles if c[1] < cut]
+            after = [c for c in self.cycles if c[1] >= cut]
+            first = formatter(before, match, DRAIN_PER_CYCLE)
+            self.capture = formatter(after, match, DRAIN_PER_CYCLE)
+            if self.reset == "core":
+                self.capture.ring = first.ring + self.capture.ring
+            else:
+                self.capture.filtered += first.filtered
+                self.capture.written += first.written
+        else:
+            self.capture = formatter(self.cycles, match, DRAIN_PER_CYCLE)
+        self.maps()
+
+    def stamp(self, ps):
+        if self.reset == "core" and ps >= self.reset_ps:
+            return cycle_at(ps - self.reset_ps)
+        return cycle_at(ps) + self.offset
+
+    def merge(self):
+        streams = self.streams
+        arrivals = []
+        for lane in self.probe.lanes:
+            stream = streams[lane.hart // 4]
+            for record, position in zip(lane.records, lane.arrivals):
+                arrivals.append((stream.edge_time_ps(position), lane.hart, record))
+        arrivals.sort(key=lambda item: (item[0], item[1]))
+        merged = []
+        last = -1
+        restarted = self.reset != "core"
+        for ps, _, record in arrivals:
+            timestamp = self.stamp(ps) + PIPELINE_CYCLES
+            if restarted or ps < self.reset_ps:
+                timestamp = max(last + 1, timestamp)
+            else:
+                restarted = True
+            merged.append((record, timestamp))
+            last = timestamp
+        self.merged = merged
+        end = max(s.end_time_ps() for s in streams) + 10_000_000
+        cycles = []
+        for index, item in enumerate(merged):
+            following = merged[index + 1][1] if index + 1 < len(merged) else self.stamp(end)
+            cycles.append(item)
+            cycles += [(None, t) for t in range(item[1] + 1, max(item[1] + 1, following))]
+        self.cycles = cycles
+
+    def maps(self):
+        host = self.case.host
+        coverage = CoverageMap(parse_int(host.get("window", DEFAULT_WINDOW)))
+        values = LastValueMap(parse_int(host.get("region", DEFAULT_REGION)))
+        cuts = []
+        for number, event in enumerate(host.get("events", [])):
+            at = self.stamp(int(event["at_ns"]) * 1000)
+            cuts.append((at + 50, number, event))
+            self.event_times = getattr(self, "event_times", {})
+            self.event_times[number] = (at, at + 150)
+        self.coverage_reads = {}
+        pending = sorted((c for c in cuts if c[2]["do"] != "reset"), key=lambda c: c[0])
+        restart = self.stamp(self.reset_ps) if self.reset == "core" else None
+        previous = -1
+        for record, timestamp in self.merged:
+            if restart is not None and timestamp < previous:
+                coverage.change_window(coverage.window)
+                values.change_region(values.region)
+                coverage.operations = values.updates = 0
+            previous = timestamp
+            while pending and pending[0][0] <= timestamp:
+                self.apply_event(pending.pop(0), coverage, values)
+            coverage.apply(record)
+            values.apply(record, timestamp)
+        while pending:
+            self.apply_event(pending.pop(0), coverage, values)
+        self.swaps = 1 + sum(1 for *_, e in cuts if e["do"] == "swap")
+        self.regions = sum(1 for *_, e in cuts if e["do"] == "region")
+        coverage.swap()
+        self.coverage = coverage
+        self.values = values
+
+    def apply_event(self, cut, coverage, values):
+        _, number, event = cut
+        if event["do"] == "swap":
+            operations = coverage.operations
+            coverage.swap()
+            coverage.operations = operations
+            self.coverage_reads[number] = coverage.readout()
+        elif event["do"] == "region":
+            updates = values.updates
+            values.change_region(parse_int(event["region"]))
+            values.updates = updates
+
+    def register(self, tag):
+        probe = self.probe
+        capture = self.capture
+        if tag.endswith("id"):
+            return ID_VALUE
+        if tag.startswith("port"):
+            port, offset = (int(x) for x in tag[4:].split("."))
+            if offset == rc.WORDS_WRITTEN:
+                return probe.port_bounds[port][offset][0] + 1000
+            if offset == rc.RECOVERED:
+                return probe.port_bounds[port][offset][0]
+            return probe.port_counters(port)[offset]
+        if tag.startswith("hart"):
+            hart, offset = (int(x) for x in tag[4:].split("."))
+            return probe.hart_counters(hart)[offset]
+        if tag.startswith("capture."):
+            name = tag.split(".")[1]
+            values = {
+                "merged": len(self.merged), "filtered": capture.filtered, "written": capture.written,
+                "lost": capture.lost, "markers": capture.markers, "flushed": 0,
+                "high_water": capture.high_water, "coverage_ops": self.coverage.operations,
+                "lastvalue_updates": self.values.updates, "swaps": self.swaps,
+                "region_changes": self.regions, "refreshes": 40, "write_bursts": 10, "read_bursts": 0,
+                "commands": 100, "repeated": 0, "resyncs": 0, "bad_commands": 0,
+            }
+            value = values[name]
+            if name in CAPTURE_COUNTERS:
+                return value & 0xFFFFFFFF if tag.endswith(".lo") else value >> 32
+            assert name in CAPTURE_SINGLE
+            return value
+        if tag == "status":
+            synchronized = sum(1 << lane.hart for lane in probe.lanes if lane.synchronized)
+            return 0b11 | synchronized << 16
+        if tag == "ring_write":
+            return len(self.capture.ring)
+        if tag == "ring_fill":
+            return len(self.capture.ring)
+        if tag.endswith(".status"):
+            return 1
+        stage, _, half = tag.rpartition(".")
+        if stage == "start":
+            value = self.stamp(self.case.lead_in_ns * 1000 * 3 // 4)
+        elif stage == "end":
+            value = self.stamp(max(s.end_time_ps() for s in self.model["streams"]) + 5_000_000)
+        elif stage.startswith("event"):
+            number, moment = stage[5:].split(".")
+            before, after = self.event_times[int(number)]
+            value = before if moment == "before" else after
+        else:
+            raise KeyError(tag)
+        return value & 0xFFFFFFFF if half == "lo" else value >> 32
+
+    def block(self, tag, command):
+        fields = command.text.split()
+        if tag == "coverage":
+            return self.coverage.readout()
+        if tag.endswith(".coverage"):
+            return self.coverage_reads[int(tag[5:].split(".")[0])]
+        if fields[0] == "LASTVALUE":
+            return self.values.readout(int(fields[1]), int(fields[2]))
+        if tag.endswith(".ring"):
+            return [0] * 8
+        if fields[0] == "RING":
+            first, count = int(fields[1]), int(fields[2])
+            words = []
+            for index in range(first, first + count):
+                words += self.capture.ring[index] if index < len(self.capture.ring) else [0] * 8
+            return words
+        raise KeyError(tag)
+
+    def readback(self):
+        text = []
+        for command in self.model["script"].readouts():
+            fields = command.text.split()
+            kind = fields[0]
+            trailer = OPCODES[kind] << 28 | 1 << 26
+            if kind == "READ":
+                response = Response("READ", 0, address=int(fields[1], 16), words=[self.register(command.tag)])
+            else:
+                response = Response(kind, 0, words=self.block(command.tag, command))
+                if kind != "COVERAGE":
+                    response.first, response.count = int(fields[1]), int(fields[2])
+            response.trailer = trailer
+            text.append(format_response(response))
+        text.append("TB_END\n")
+        return "".join(text)
+
+
+def disturb(stream, at_ps, lost_ns):
+    """Copy of a port stream that loses lost_ns of halfwords at at_ps behind a boundary."""
+    position = next(p for p in range(len(stream.halfwords)) if stream.edge_time_ps(p) >= at_ps)
+    lost = lost_ns * 1000 // stream.period_ps
+    copy = PortStream(stream.port, stream.period_ps, stream.start_ps)
+    copy.halfwords = stream.halfwords[:position] + stream.halfwords[position + lost:]
+    copy.stops = [(p if p < position else p - lost, ns) for p, ns in stream.stops
+                  if not position <= p < position + lost] + [(position, STOP_DETECT_NS)]
+    copy.traffic_start, copy.traffic_end = stream.traffic_start, stream.traffic_end - lost
+    return copy
+
+
+def main(argv):
+    if len(argv) != 3:
+        print("usage: python3 -m model.emulate CASE.json OUTDIR", file=sys.stderr)
+        return 2
+    model = model_case(load_case(argv[1]))
+    probe = IdealProbe(model)
+    Path(argv[2]).mkdir(parents=True, exist_ok=True)
+    (Path(argv[2]) / "readback.txt").write_text(probe.readback())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,200 @@
+from dataclasses import dataclass
+
+from .workload import DEFAULT_REGION, DEFAULT_WINDOW, parse_int
+
+# REGISTERS
+ID = 0x000
+CONTROL = 0x002
+STATUS = 0x003
+RESET = 0x004
+COVERAGE_WINDOW = 0x008
+COVERAGE_SWAP = 0x009
+LASTVALUE_REGION = 0x00A
+TIMESTAMP_LO = 0x010
+TIMESTAMP_HI = 0x011
+TIMESTAMP_LOAD_LO = 0x012
+TIMESTAMP_LOAD_HI = 0x013
+FILTER_CONTROL = 0x020
+FILTER_REGISTERS = 0x021
+TRIGGER_CONTROL = 0x030
+TRIGGER_COUNT = 0x039
+POST_TRIGGER = 0x03A
+RING_WRITE = 0x040
+RING_READ = 0x041
+RING_FILL = 0x042
+
+ID_VALUE = 0x54505031
+
+STATUS_INIT_DONE = 1 << 0
+STATUS_FROZEN_READY = 1 << 1
+STATUS_SWAP_BUSY = 1 << 2
+STATUS_SWEEP_BUSY = 1 << 3
+
+PORT_COUNTER_BASE = 0x100
+HART_COUNTER_BASE = 0x120
+CAPTURE_COUNTERS = {
+    "merged": 0x1A0, "filtered": 0x1A2, "written": 0x1A4, "lost": 0x1A6,
+}
+CAPTURE_SINGLE = {
+    "markers": 0x1A8, "flushed": 0x1A9, "high_water": 0x1AA,
+    "coverage_ops": 0x1B0, "lastvalue_updates": 0x1B1, "swaps": 0x1B2, "region_changes": 0x1B3,
+    "refreshes": 0x1C0, "write_bursts": 0x1C1, "read_bursts": 0x1C2,
+    "commands": 0x1D0, "repeated": 0x1D1, "resyncs": 0x1D2, "bad_commands": 0x1D3,
+}
+
+WAIT_NS = 200000
+RESET_DOMAINS = {"trace_a": 0x01, "trace_b": 0x02, "core": 0x04, "sdram": 0x08, "host": 0x10}
+
+
+@dataclass
+class Command:
+    text: str
+    tag: str = ""
+
+
+class Script:
+    def __init__(self):
+        self.commands = []
+
+    def add(self, text, tag=""):
+        self.commands.append(Command(text, tag))
+
+    def comment(self, text):
+        self.commands.append(Command("# " + text))
+
+    def write(self, address, data):
+        self.add(f"WRITE {address:03x} {data & 0xFFFFFFFF:08x}")
+
+    def read(self, address, tag):
+        self.add(f"READ {address:03x}", tag)
+
+    def wait_status(self, mask, value, timeout=WAIT_NS):
+        self.add(f"WAITSTATUS {mask:08x} {value:08x} {timeout}")
+
+    def timestamp(self, tag):
+        self.read(TIMESTAMP_LO, tag + ".lo")
+        self.read(TIMESTAMP_HI, tag + ".hi")
+
+    def text(self):
+        return "".join(c.text + "\n" for c in self.commands)
+
+    def readouts(self):
+        return [c for c in self.commands if c.tag]
+
+
+def filter_control(config):
+    harts = parse_int(config.get("harts", 0xFF))
+    value = harts & 0xFF
+    value |= int(config.get("loads", 1)) << 8
+    value |= int(config.get("stores", 1)) << 9
+    ranges = config.get("ranges", [])
+    for index, _ in enumerate(ranges):
+        value |= 1 << (10 + index)
+    if "value" in config:
+        value |= 1 << 12
+    return value
+
+
+def write_filter(script, config):
+    ranges = config.get("ranges", [])
+    for index, (low, high) in enumerate(ranges):
+        low, high = parse_int(low), parse_int(high)
+        base = FILTER_REGISTERS + 4 * index
+        script.write(base, low)
+        script.write(base + 1, low >> 32)
+        script.write(base + 2, high)
+        script.write(base + 3, high >> 32)
+    if "value" in config:
+        value = parse_int(config["value"])
+        mask = parse_int(config.get("mask", (1 << 64) - 1))
+        script.write(0x029, value)
+        script.write(0x02A, value >> 32)
+        script.write(0x02B, mask)
+        script.write(0x02C, mask >> 32)
+    script.write(FILTER_CONTROL, filter_control(config))
+
+
+def control_value(clear):
+    return 0x11 if clear else 0x01
+
+
+def configure(script, host, first):
+    window = parse_int(host.get("window", DEFAULT_WINDOW))
+    region = parse_int(host.get("region", DEFAULT_REGION))
+    script.wait_status(STATUS_INIT_DONE, STATUS_INIT_DONE)
+    script.read(ID, "id")
+    script.write(COVERAGE_WINDOW, window >> 21)
+    script.wait_status(STATUS_SWAP_BUSY, 0)
+    script.write(LASTVALUE_REGION, region >> 16)
+    script.wait_status(STATUS_SWEEP_BUSY, 0)
+    if "timestamp_load" in host and first:
+        load = parse_int(host["timestamp_load"])
+        script.write(TIMESTAMP_LOAD_HI, load >> 32)
+        script.write(TIMESTAMP_LOAD_LO, load)
+    write_filter(script, host.get("filter", {}))
+    script.write(CONTROL, control_value(first))
+
+
+def counter_reads(script):
+    for port in range(2):
+        for offset in range(8):
+            script.read(PORT_COUNTER_BASE + 16 * port + offset, f"port{port}.{offset}")
+    for hart in range(8):
+        for offset in range(14):
+            script.read(HART_COUNTER_BASE + 16 * hart + offset, f"hart{hart}.{offset}")
+    for name, address in CAPTURE_COUNTERS.items():
+        script.read(address, f"capture.{name}.lo")
+        script.read(address + 1, f"capture.{name}.hi")
+    for name, address in CAPTURE_SINGLE.items():
+        script.read(address, f"capture.{name}")
+
+
+def build_script(case, ring_count):
+    """Host script of a case, with a tag on every command that gives readback."""
+    host = case.host
+    script = Script()
+    script.comment(f"case {case.name}")
+    configure(script, host, first=True)
+    script.timestamp("start")
+
+    for number, event in enumerate(host.get("events", [])):
+        action = event["do"]
+        tag = f"event{number}"
+        script.add(f"AT {int(event['at_ns'])}")
+        if action == "swap":
+            script.timestamp(tag + ".before")
+            script.write(COVERAGE_SWAP, 1)
+            script.wait_status(STATUS_SWAP_BUSY | STATUS_FROZEN_READY, STATUS_FROZEN_READY)
+            script.timestamp(tag + ".after")
+            script.add("COVERAGE", tag + ".coverage")
+        elif action == "region":
+            script.timestamp(tag + ".before")
+            script.write(LASTVALUE_REGION, parse_int(event["region"]) >> 16)
+            script.wait_status(STATUS_SWEEP_BUSY, 0)
+            script.timestamp(tag + ".after")
+        elif action == "reset":
+            domain = event["domain"]
+            script.timestamp(tag + ".before")
+            script.add(f"RESET {RESET_DOMAINS[domain]:02x}")
+            script.read(ID, tag + ".id")
+            if domain == "core":
+                configure(script, host, first=False)
+            elif domain == "sdram":
+                script.add("RING 0 1", tag + ".ring")
+            script.read(STATUS, tag + ".status")
+        else:
+            raise ValueError(f"unknown host event {action}")
+
+    script.add(f"DRAIN {int(host.get('drain_ns', 5000))}")
+    script.timestamp("end")
+    script.write(COVERAGE_SWAP, 1)
+    script.wait_status(STATUS_SWAP_BUSY | STATUS_FROZEN_READY, STATUS_FROZEN_READY)
+    script.read(STATUS, "status")
+    counter_reads(script)
+    script.read(RING_WRITE, "ring_write")
+    script.read(RING_FILL, "ring_fill")
+    script.add("COVERAGE", "coverage")
+    script.add("LASTVALUE 0 8192", "lastvalue")
+    script.add(f"RING 0 {max(1, ring_count)}", "ring")
+    script.add("END")
+    return script
