@@ -1,0 +1,65 @@
+# Build, test and sign-off targets of the trace probe.
+
+BUILD     ?= build
+PYTHON    ?= python3
+SEED      ?= 1
+SEEDS     ?= 1 2 3 4
+DEVICE    := --85k --package CABGA554 --speed 8
+RTL_PKGS   = rtl/tp_pkg.sv $(sort $(filter-out rtl/tp_pkg.sv,$(wildcard rtl/*_pkg.sv)))
+RTL        = $(RTL_PKGS) $(sort $(filter-out $(RTL_PKGS),$(wildcard rtl/*.sv)))
+export TMPDIR ?= /tmp
+
+.PHONY: all test lint model-test tb-test synth pack pnr release model clean pinplan
+
+all: test
+
+# CI
+test: lint model-test tb-test synth pack
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Irtl $(RTL) flow/ecp5_cells.sv --top-module tp_top
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+tb-test:
+	$(PYTHON) -m pytest -q tests/test_top.py
+
+# SYNTHESIS
+$(BUILD)/synth/tp_top.json: $(RTL) flow/synth.tcl
+	mkdir -p $(BUILD)/synth
+	RTL="$(RTL)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	$(PYTHON) tools/check_synth.py $(BUILD)/synth/yosys.log
+
+synth: $(BUILD)/synth/tp_top.json
+
+# Packing onto the device checks fit, pins and I/O standards without placing.
+pack: $(BUILD)/synth/tp_top.json flow/tp_top.lpf
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf --pack-only \
+	  --log $(BUILD)/pack/nextpnr.log
+	$(PYTHON) tools/check_pack.py $(BUILD)/pack/nextpnr.log flow/tp_top.lpf
+
+# PLACE AND ROUTE
+pnr: $(BUILD)/synth/tp_top.json flow/tp_top.lpf
+	mkdir -p $(BUILD)/pnr/seed$(SEED)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf --placer static --seed $(SEED) \
+	  $(PNR_FLAGS) --textcfg $(BUILD)/pnr/seed$(SEED)/tp_top.config \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --write $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/tp_top.config $(BUILD)/pnr/seed$(SEED)/tp_top.bit
+
+pinplan:
+	$(PYTHON) tools/pinplan.py
+
+# OUTSIDE CI
+model:
+	$(MAKE) -C formal model
+
+release:
+	$(PYTHON) tools/release.py --seeds "$(SEEDS)"
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,64 @@
+Clock and reset plan
+====================
+
+Clocks
+------
+
+=================== ============================== ========= =============================
+Clock net           Source                         Frequency Logic
+=================== ============================== ========= =============================
+``trace_a_clk``     pin N6 (PCLKT7_0), bank 7      100 MHz   port A capture and FIFO write
+``trace_b_clk``     pin H2 (PCLKT6_0), bank 6      100 MHz   port B capture and FIFO write
+``core_clk``        PLL CLKOP from the oscillator  90 MHz    everything between the FIFOs
+``sdram_clk_internal`` PLL CLKOP from the oscillator 125 MHz SDRAM controller
+``sdram_clk_shifted`` same PLL, CLKOS              125 MHz   SDRAM clock pin only, 180 deg
+``usb_clk``         pin W25 (LRC_GPLL0T_IN)        100 MHz   bridge interface and parser
+``osc_clk_25``      pin C25 (URC_GPLL0T_IN)        25 MHz    PLL reference, reset controller
+=================== ============================== ========= =============================
+
+Both trace clocks are independent of each other and of the core. They drift
+and either may stop at any edge.
+
+PLL settings
+------------
+
+No VCO between 400 and 800 MHz is a common multiple of 90 and 125 MHz, so two
+PLLs are used.
+
+========= ======== ========= ========= ======= ========= ===================
+PLL       CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     Output    CLKOS
+========= ======== ========= ========= ======= ========= ===================
+core      5        18        7         630 MHz 90 MHz    unused
+sdram     1        5         5         625 MHz 125 MHz   DIV 5, CPHASE 4,
+                                                         FPHASE 4: 180 deg
+========= ======== ========= ========= ======= ========= ===================
+
+Feedback is taken from CLKOP in both. The phase-shifted copy drives the SDRAM
+clock pin through an output DDR cell, which gives it the same pad delay as the
+commands. The other two PLLs stay free, and one of them can deskew the bridge
+clock without a pin change.
+
+Resets
+------
+
+Every domain has its own active-low reset. A small controller on the
+oscillator clock combines the reset pin, the PLL lock of the domain and the
+host's RESET register, stretches each request to at least 16 oscillator cycles
+(640 ns) and drives one reset synchronizer per domain. A synchronizer asserts
+its reset asynchronously and releases it after three edges of its own clock.
+A trace domain whose clock has stopped stays in reset until the clock returns.
+
+================= ============================== ===============================
+Reset             Sources                        Synchronized to
+================= ============================== ===============================
+``trace_a_rst_n`` pin, RESET[0]                  ``trace_a_clk``
+``trace_b_rst_n`` pin, RESET[1]                  ``trace_b_clk``
+``core_rst_n``    pin, RESET[2], core PLL lock   ``core_clk``
+``sdram_rst_n``   pin, RESET[3], SDRAM PLL lock  ``sdram_clk_internal``
+``host_rst_n``    pin, RESET[4]                  ``usb_clk``
+================= ============================== ===============================
+
+The effect of each domain's reset is given in the specification, section
+"Resets". A unit that crosses two domains takes both resets and resets both
+sides of the crossing when either is asserted, each side releasing on its own
+clock.

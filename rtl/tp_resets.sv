@@ -1,0 +1,96 @@
+// Reset controller: one reset per clock domain from the pin, PLL lock and host requests.
+module tp_resets (
+  input  logic       osc_clk,
+  input  logic       probe_reset_n,
+  input  logic [4:0] soft_reset,        // host domain: trace A, trace B, core, sdram, host
+  input  logic       core_pll_locked,
+  input  logic       sdram_pll_locked,
+
+  input  logic       trace_a_clk,
+  input  logic       trace_b_clk,
+  input  logic       core_clk,
+  input  logic       sdram_clk,
+  input  logic       host_clk,
+
+  output logic       trace_a_rst_n,
+  output logic       trace_b_rst_n,
+  output logic       core_rst_n,
+  output logic       sdram_rst_n,
+  output logic       host_rst_n
+);
+
+  localparam int DOMAINS = 5;
+  localparam int STRETCH = 16;          // oscillator cycles, 640 ns
+
+  // POWER-ON
+  // Flip-flops start at zero after configuration, so the counter holds every domain in reset
+  // for its first cycles without any reset input of its own.
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off SYNCASYNCNET */
+  logic [3:0] power_on_count = '0;
+  logic       power_on_done  = 1'b0;
+  /* verilator lint_on SYNCASYNCNET */
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge osc_clk) begin
+    if (!power_on_done) begin
+      power_on_count <= power_on_count + 4'd1;
+      power_on_done  <= &power_on_count;
+    end
+  end
+
+  // REQUEST SYNCHRONIZERS
+  logic                pin_reset_n;
+  logic [DOMAINS-1:0]  soft_reset_sync;
+  logic [1:0]          locked_sync;
+
+  reset_sync pin_sync (
+    .clk         (osc_clk),
+    .async_rst_n (probe_reset_n & power_on_done),
+    .rst_n       (pin_reset_n)
+  );
+
+  sync_bit #(.WIDTH(DOMAINS + 2)) request_sync (
+    .clk   (osc_clk),
+    .rst_n (pin_reset_n),
+    .d     ({sdram_pll_locked, core_pll_locked, soft_reset}),
+    .q     ({locked_sync, soft_reset_sync})
+  );
+
+  // STRETCH
+  logic [DOMAINS-1:0] request;
+  logic [DOMAINS-1:0] domain_reset_n;
+
+  always_comb begin
+    request    = soft_reset_sync;
+    request[2] = request[2] | !locked_sync[0];
+    request[3] = request[3] | !locked_sync[1];
+  end
+
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_stretch
+    logic [4:0] count;
+
+    always_ff @(posedge osc_clk or negedge pin_reset_n) begin
+      if (!pin_reset_n) begin
+        count                  <= 5'(STRETCH);
+        domain_reset_n[domain] <= 1'b0;
+      end else if (request[domain]) begin
+        count                  <= 5'(STRETCH);
+        domain_reset_n[domain] <= 1'b0;
+      end else if (count != 0) begin
+        count                  <= count - 5'd1;
+        domain_reset_n[domain] <= 1'b0;
+      end else begin
+        domain_reset_n[domain] <= 1'b1;
+      end
+    end
+  end
+
+  // DOMAIN SYNCHRONIZERS
+  reset_sync trace_a_sync (.clk(trace_a_clk), .async_rst_n(domain_reset_n[0]), .rst_n(trace_a_rst_n));
+  reset_sync trace_b_sync (.clk(trace_b_clk), .async_rst_n(domain_reset_n[1]), .rst_n(trace_b_rst_n));
+  reset_sync core_sync    (.clk(core_clk),    .async_rst_n(domain_reset_n[2]), .rst_n(core_rst_n));
+  reset_sync sdram_sync   (.clk(sdram_clk),   .async_rst_n(domain_reset_n[3]), .rst_n(sdram_rst_n));
+  reset_sync host_sync    (.clk(host_clk),    .async_rst_n(domain_reset_n[4]), .rst_n(host_rst_n));
+
+endmodule

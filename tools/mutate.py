@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Planted faults: draw rows into the fault table, apply one to a copy of the tree, run all.
+
+The table (tests/mutations.tsv) is committed before any run. A row names its file, the exact text
+of its line (the anchor, so the fault follows the line if it moves), the operator and the check
+that must catch it. Draws only add rows.
+"""
+
+import argparse
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+TABLE = Path("tests/mutations.tsv")
+HEADER = "id\tfile\toperator\tcheck\tanchor"
+
+# OPERATORS
+# Each returns the mutated line, or None where it does not apply.
+
+
+def invert_condition(line):
+    match = re.search(r"\bif \((.*)\)", line)
+    if not match or "else" in line[:match.start()] and "else if" not in line:
+        return None
+    return line[:match.start(1)] + "!(" + match.group(1) + ")" + line[match.end(1):]
+
+
+def swap_equality(line):
+    if "==" in line:
+        return line.replace("==", "!=", 1)
+    if "!=" in line:
+        return line.replace("!=", "==", 1)
+    return None
+
+
+def swap_logic(line):
+    if "&&" in line:
+        return line.replace("&&", "||", 1)
+    if "||" in line:
+        return line.replace("||", "&&", 1)
+    return None
+
+
+def off_by_one(line):
+    match = re.search(r"(?<![\w'.])(\d+)'d(\d+)|(?<![\w'.\[:])(\d+)(?![\w'.:])", line)
+    if not match or "[" in line[max(0, match.start() - 1):match.start()]:
+        return None
+    if match.group(2) is not None:
+        value = int(match.group(2)) + 1
+        return line[:match.start(2)] + str(value) + line[match.end(2):]
+    value = int(match.group(3)) + 1
+    return line[:match.start(3)] + str(value) + line[match.end(3):]
+
+
+def stuck_zero(line):
+    match = re.match(r"(\s*[\w.\[\]:]+\s*<=\s*)([^;]+);", line)
+    if not match or match.group(2).strip() in ("'0", "1'b0", "0"):
+        return None
+    return match.group(1) + "'0;" + line[match.end():]
+
+
+def lpf_drop_locate(line):
+    return "# " + line if line.startswith("LOCATE COMP") else None
+
+
+def lpf_io_standard(line):
+    if "IO_TYPE=LVCMOS18" in line:
+        return line.replace("IO_TYPE=LVCMOS18", "IO_TYPE=LVCMOS33")
+    return None
+
+
+RTL_OPERATORS = {"invert-condition": invert_condition, "swap-equality": swap_equality,
+                 "swap-logic": swap_logic, "off-by-one": off_by_one, "stuck-zero": stuck_zero}
+LPF_OPERATORS = {"lpf-drop-locate": lpf_drop_locate, "lpf-io-standard": lpf_io_standard}
+OPERATORS = {**RTL_OPERATORS, **LPF_OPERATORS}
+CHECKS = {"rtl": "mutant-rtl", "lpf": "pack"}
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    rows = []
+    for line in TABLE.read_text().splitlines()[1:]:
+        if line.strip():
+            identifier, path, operator, check, anchor = line.split("\t", 4)
+            rows.append(dict(id=identifier, file=path, operator=operator, check=check, anchor=anchor))
+    return rows
+
+
+def write_table(rows):
+    lines = [HEADER] + ["\t".join([r["id"], r["file"], r["operator"], r["check"], r["anchor"]])
+                        for r in rows]
+    TABLE.write_text("\n".join(lines) + "\n")
+
+
+def candidate_lines(path):
+    for text in Path(path).read_text().splitlines():
+        stripped = text.strip()
+        if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+            continue
+        yield text
+
+
+def draw(args):
+    rows = read_table()
+    randomizer = random.Random(args.seed)
+    taken = {(r["file"], r["anchor"]) for r in rows}
+    next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
+    files = sorted(args.files)
+    operators = LPF_OPERATORS if args.kind == "lpf" else RTL_OPERATORS
+    added = 0
+    attempts = 0
+    while added < args.count and attempts < 10000:
+        attempts += 1
+        path = randomizer.choice(files)
+        lines = [line for line in candidate_lines(path)]
+        text = randomizer.choice(lines)
+        anchor = text.strip()
+        if (path, anchor) in taken or sum(1 for line in lines if line.strip() == anchor) != 1:
+            continue
+        names = sorted(operators)
+        randomizer.shuffle(names)
+        for name in names:
+            if operators[name](text) is not None:
+                rows.append(dict(id=f"M{next_id}", file=path, operator=name, check=CHECKS[args.kind],
+                                 anchor=anchor))
+                taken.add((path, anchor))
+                next_id += 1
+                added += 1
+                break
+    write_table(rows)
+    print(f"mutate: {added} rows drawn")
+
+
+def apply_row(row, destination):
+    destination = Path(destination)
+    if destination.exists():
+        shutil.rmtree(destination)
+    files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
+    for name in files:
+        target = destination / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if Path(name).is_file():
+            shutil.copy2(name, target)
+    path = destination / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    matches = [index for index, line in enumerate(lines) if line.strip() == row["anchor"]]
+    if len(matches) != 1:
+        raise SystemExit(f"mutate: {row['id']} anchor found {len(matches)} times in {row['file']}")
+    index = matches[0]
+    newline = "\n" if lines[index].endswith("\n") else ""
+    mutated = OPERATORS[row["operator"]](lines[index].rstrip("\n"))
+    if mutated is None:
+        raise SystemExit(f"mutate: {row['id']} operator {row['operator']} no longer applies")
+    lines[index] = mutated + newline
+    path.write_text("".join(lines))
+    return destination
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        sys.exit("mutate: the fault table is empty")
+    survivors = []
+    for row in rows:
+        if args.only and row["id"] not in args.only:
+            continue
+        destination = apply_row(row, Path(args.build) / row["id"])
+        command = ["make", "-C", str(destination), row["check"], f"BUILD={destination.resolve()}/build",
+                   f"PYTHON={args.python}"]
+        print(f"mutate: {row['id']} {row['operator']} {row['file']}: {row['anchor']}", flush=True)
+        result = subprocess.run(command, capture_output=True, text=True)
+        log = Path(args.build) / f"{row['id']}.log"
+        log.write_text(result.stdout + result.stderr)
+        if "MUTANT-BUILD-FAILED" in result.stdout + result.stderr:
+            print(f"mutate: {row['id']} does not build; the row must leave the table")
+            survivors.append(row["id"])
+        elif result.returncode == 0:
+            print(f"mutate: {row['id']} SURVIVED: {row['check']} passed on the faulty copy")
+            survivors.append(row["id"])
+        else:
+            print(f"mutate: {row['id']} caught by {row['check']}")
+    if survivors:
+        sys.exit(f"mutate: not caught: {' '.join(survivors)}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--count", type=int, default=1)
+    draw_parser.add_argument("--kind", choices=["rtl", "lpf"], default="rtl")
+    draw_parser.add_argument("files", nargs="+")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--build", default="build/mutants")
+    run_parser.add_argument("--python", default=sys.executable)
+    run_parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    if arguments.command == "draw":
+        draw(arguments)
+    else:
+        Path(arguments.build).mkdir(parents=True, exist_ok=True)
+        run(arguments)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Summarize nextpnr runs: utilisation, per-clock frequency, worst paths; fail on any miss."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+REQUIRED_CLOCKS = {
+    "core_clk": 90.0,
+    "sdram_clk_internal": 125.0,
+    "trace_a_clk": 100.0,
+    "trace_b_clk": 100.0,
+    "usb_clk": 100.0,
+    "osc_clk_25": 25.0,
+}
+RESOURCES = [("TRELLIS_COMB", "LUT4 and carry cells"), ("TRELLIS_FF", "flip-flops"),
+             ("DP16KD", "block RAM"), ("TRELLIS_IO", "I/O"), ("EHXPLLL", "PLL"),
+             ("IOLOGIC", "I/O registers"), ("SIOLOGIC", "I/O registers, simple")]
+
+
+def clock_key(name):
+    for clock in REQUIRED_CLOCKS:
+        if clock in name:
+            return clock
+    return name
+
+
+def summarize(run_dir):
+    report_path = os.path.join(run_dir, "report.json")
+    log_path = os.path.join(run_dir, "nextpnr.log")
+    if not os.path.exists(report_path):
+        return None, [f"{run_dir}: no report.json"]
+    report = json.load(open(report_path))
+    log = open(log_path).read() if os.path.exists(log_path) else ""
+    problems = []
+    fmax = {}
+    for name, entry in report.get("fmax", {}).items():
+        fmax[clock_key(name)] = (entry["achieved"], entry["constraint"], name)
+    for clock, frequency in REQUIRED_CLOCKS.items():
+        if clock not in fmax:
+            problems.append(f"{run_dir}: clock {clock} missing from the timing report")
+        elif fmax[clock][0] < frequency:
+            problems.append(f"{run_dir}: {clock} {fmax[clock][0]:.2f} MHz < {frequency:.1f} MHz")
+    if "Routing complete" not in log and "Finished routing" not in log:
+        problems.append(f"{run_dir}: routing did not complete")
+    cross = []
+    for path in report.get("critical_paths", []):
+        start, end = path.get("from", ""), path.get("to", "")
+        delay = sum(step.get("delay", 0.0) for step in path.get("path", []))
+        cross.append((start, end, delay, len(path.get("path", []))))
+    return dict(fmax=fmax, utilization=report.get("utilization", {}), paths=cross), problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="nextpnr run folders")
+    parser.add_argument("--markdown", help="write a summary table here")
+    args = parser.parse_args()
+    lines = []
+    all_problems = []
+    for run in args.runs:
+        summary, problems = summarize(run)
+        all_problems += problems
+        name = os.path.basename(os.path.normpath(run))
+        if summary is None:
+            lines.append(f"{name}: no result")
+            continue
+        lines.append(f"## {name}")
+        lines.append("")
+        lines.append("| Clock | Achieved MHz | Target MHz | Result |")
+        lines.append("|---|---|---|---|")
+        for clock, target in REQUIRED_CLOCKS.items():
+            if clock in summary["fmax"]:
+                achieved = summary["fmax"][clock][0]
+                verdict = "met" if achieved >= target else "MISSED"
+                lines.append(f"| {clock} | {achieved:.2f} | {target:.1f} | {verdict} |")
+            else:
+                lines.append(f"| {clock} | - | {target:.1f} | not reported |")
+        lines.append("")
+        lines.append("| Resource | Used | Available |")
+        lines.append("|---|---|---|")
+        for key, label in RESOURCES:
+            entry = summary["utilization"].get(key)
+            if entry:
+                lines.append(f"| {label} ({key}) | {entry['used']} | {entry['available']} |")
+        lines.append("")
+        lines.append("| Path from | to | delay ns | steps |")
+        lines.append("|---|---|---|---|")
+        for start, end, delay, steps in summary["paths"]:
+            lines.append(f"| {start} | {end} | {delay:.2f} | {steps} |")
+        lines.append("")
+    text = "\n".join(lines)
+    print(text)
+    if args.markdown:
+        with open(args.markdown, "w") as handle:
+            handle.write(text + "\n")
+    for problem in all_problems:
+        print("pnr_summary:", problem)
+    sys.exit(1 if all_problems else 0)
+
+
+if __name__ == "__main__":
+    main()
