@@ -12,7 +12,8 @@ Clock net           Source                         Frequency Logic
 ``core_clk``        PLL CLKOP from the oscillator  90 MHz    everything between the FIFOs
 ``sdram_clk_internal`` PLL CLKOP from the oscillator 125 MHz SDRAM controller
 ``sdram_clk_shifted`` same PLL, CLKOS              125 MHz   SDRAM clock pin only, 180 deg
-``usb_clk``         pin W25 (LRC_GPLL0T_IN)        100 MHz   bridge interface and parser
+``usb_clk``         pin W25 (LRC_GPLL0T_IN)        100 MHz   reference of the deskew PLL
+``host_clk``        deskew PLL CLKOP               100 MHz   bridge interface and parser
 ``osc_clk_25``      pin C25 (URC_GPLL0T_IN)        25 MHz    PLL reference, reset controller
 =================== ============================== ========= =============================
 
@@ -22,8 +23,10 @@ and either may stop at any edge.
 PLL settings
 ------------
 
-No VCO between 400 and 800 MHz is a common multiple of 90 and 125 MHz, so two
-PLLs are used.
+No VCO between 400 and 800 MHz is a common multiple of 90 and 125 MHz, so the
+core and SDRAM clocks come from two PLLs. A third PLL on the bridge clock's
+dedicated input cancels the clock network's insertion delay, because the
+bridge budget fails without it (see the timing budget, section "USB bridge").
 
 ========= ======== ========= ========= ======= ========= ===================
 PLL       CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     Output    CLKOS
@@ -31,12 +34,12 @@ PLL       CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     Output    CLKOS
 core      5        18        7         630 MHz 90 MHz    unused
 sdram     1        5         5         625 MHz 125 MHz   DIV 5, CPHASE 4,
                                                          FPHASE 4: 180 deg
+host      1        1         6         600 MHz 100 MHz   unused
 ========= ======== ========= ========= ======= ========= ===================
 
-Feedback is taken from CLKOP in both. The phase-shifted copy drives the SDRAM
-clock pin through an output DDR cell, which gives it the same pad delay as the
-commands. The other two PLLs stay free, and one of them can deskew the bridge
-clock without a pin change.
+Feedback is taken from CLKOP in all three. The phase-shifted copy drives the
+SDRAM clock pin through an output DDR cell, which gives it the same pad delay
+as the commands. One PLL stays free.
 
 Resets
 ------
@@ -55,7 +58,7 @@ Reset             Sources                        Synchronized to
 ``trace_b_rst_n`` pin, RESET[1]                  ``trace_b_clk``
 ``core_rst_n``    pin, RESET[2], core PLL lock   ``core_clk``
 ``sdram_rst_n``   pin, RESET[3], SDRAM PLL lock  ``sdram_clk_internal``
-``host_rst_n``    pin, RESET[4]                  ``usb_clk``
+``host_rst_n``    pin, RESET[4], host PLL lock   ``host_clk``
 ================= ============================== ===============================
 
 The effect of each domain's reset is given in the specification, section

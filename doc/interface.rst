@@ -209,7 +209,7 @@ Offset     Hart counter
 ========== ===================================================================
 0          records paired
 1          memory operations reported
-2          positions dropped
+2          positions dropped (desynchronization, sync surplus, invalid base)
 3          DATA packets dropped (owed after desync, or sync surplus)
 4          orphan DATA packets
 5          invalid-base DATA packets

@@ -92,6 +92,17 @@ A lane accepts one packet a cycle.
   dropped and counted.
 * A DATA packet on an invalid base still pops its position, so that pairing
   stays aligned, and the record is dropped and counted.
+* The window check counts outstanding positions plus owed DATA packets that
+  have no position, and the sum must stay at or below 256. A RUN without
+  memory operations never overflows the window. Mask bits above the RUN's
+  count are ignored without a count.
+* A skip costs one cycle per position, so a 256-position skip can hold the
+  DATA packets behind it for 256 cycles. The receiver FIFO depth below covers
+  this wait.
+
+The position queue entry is 113 bits (PC, instruction count, both masks and a
+last-entry flag), which needs four 512 x 36 block RAMs per lane instead of the
+plan's three, so the device uses 146 block RAMs rather than 138.
 
 No stall in a lane waits on a packet behind it, so the lanes cannot deadlock.
 The position queue and the data queue never wait for each other, because a
@@ -201,3 +212,57 @@ host         The bridge strobes go inactive, the parser resynchronizes, and a
              readout in progress is dropped. Registers, maps and capture are
              untouched.
 ============ ====================================================================
+
+Sizes and margins
+-----------------
+
+Rates. Every figure below is the worst case that the encoder guarantees allow.
+
+========================= ========================== ================= ======
+Stage                     Demand                     Capacity          Margin
+========================= ========================== ================= ======
+Port words into the core  50 M words/s a port        90 M words/s      1.8
+Decoder                   100 M packets/s a port     180 M/s           1.8
+                          (one-halfword packets)
+Lane                      50 M packets/s (one hart)  90 M/s            1.8
+Merge and one map bank    66.7 M records/s (DATA of  90 M/s            1.35
+                          three halfwords, both
+                          ports)
+Capture FIFO input        one record a cycle         one record a cycle 1
+SDRAM                     200 MB/s capture plus      about 485 MB/s    1.2
+                          200 MB/s reads
+Bridge                    200 MB/s ring readout      400 MB/s          2
+========================= ========================== ================= ======
+
+A map operation goes to one bank, and an access that crosses a granule or word
+boundary makes two operations in adjacent banks in the same cycle. A bank
+therefore never sees more than one operation a cycle, even when every access
+of every hart hits the same bank.
+
+Receiver FIFO. The ports cannot be stopped, so the receiver FIFO must cover the
+longest time the decoder can stall. The worst stall is a skip of 256 positions
+in one lane, which holds that lane's input FIFO full for 256 cycles and stops
+the decoder of its port (2.8 us). A port writes 50 M words/s, so it fills 142
+words meanwhile. Merge contention adds at most seven cycles a record, and the
+capacity margin of 1.35 drains it. The 1,024-word FIFO holds 20 us of one
+port's traffic, seven times the worst stall, and then drains at 40 M words/s.
+
+Position queue. At most 256 memory operations are outstanding, each entry holds
+at least one, and an entry is freed when its last operation is paired. At most
+256 entries are live, plus three in the prefetch buffer, against 512.
+
+Capture FIFO. The merge produces at most 66.7 M records/s (2.13 GB/s of ring
+records) and the SDRAM drains about 15 M records/s. The 512-record FIFO
+therefore absorbs a fully filtered burst of 512 / 51.7 M = 9.9 us, or 6.8 us
+at one record every cycle.
+
+SDRAM efficiency. A full-row burst of 512 words costs the activate (3 cycles),
+the data, and the write recovery and precharge (5 cycles), so 520 cycles move
+512 words. Refresh takes 8 cycles every 976. Together the controller moves
+about 0.97 x 500 MB/s = 485 MB/s, which carries 200 MB/s of capture writes and
+200 MB/s of streaming reads with a margin of 1.2.
+
+Stop detection. The port is declared stopped 48 core cycles (533 ns) after the
+last change of its synchronized edge counter, which lags the pins by three
+cycles (33 ns). Detection therefore takes at most 0.57 us, against the 1 us
+requirement.

@@ -5,6 +5,7 @@ module tp_resets (
   input  logic [4:0] soft_reset,        // host domain: trace A, trace B, core, sdram, host
   input  logic       core_pll_locked,
   input  logic       sdram_pll_locked,
+  input  logic       host_pll_locked,
 
   input  logic       trace_a_clk,
   input  logic       trace_b_clk,
@@ -42,7 +43,7 @@ module tp_resets (
   // REQUEST SYNCHRONIZERS
   logic                pin_reset_n;
   logic [DOMAINS-1:0]  soft_reset_sync;
-  logic [1:0]          locked_sync;
+  logic [2:0]          locked_sync;
 
   reset_sync pin_sync (
     .clk         (osc_clk),
@@ -50,10 +51,10 @@ module tp_resets (
     .rst_n       (pin_reset_n)
   );
 
-  sync_bit #(.WIDTH(DOMAINS + 2)) request_sync (
+  sync_bit #(.WIDTH(DOMAINS + 3)) request_sync (
     .clk   (osc_clk),
     .rst_n (pin_reset_n),
-    .d     ({sdram_pll_locked, core_pll_locked, soft_reset}),
+    .d     ({host_pll_locked, sdram_pll_locked, core_pll_locked, soft_reset}),
     .q     ({locked_sync, soft_reset_sync})
   );
 
@@ -65,6 +66,7 @@ module tp_resets (
     request    = soft_reset_sync;
     request[2] = request[2] | !locked_sync[0];
     request[3] = request[3] | !locked_sync[1];
+    request[4] = request[4] | !locked_sync[2];
   end
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_stretch

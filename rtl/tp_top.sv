@@ -140,7 +140,48 @@ module tp_top (
     .ENCLKOS3     (1'b0)
   );
 
-  assign host_clk = usb_clk;
+  // The bridge clock passes a third PLL with feedback from its output so that the PLL cancels the
+  // clock network's insertion delay; without it the bridge inputs miss hold.
+  logic host_pll_locked;
+
+  (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100" *)
+  EHXPLLL #(
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (1),
+    .CLKOP_DIV        (6),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_CPHASE     (5),
+    .CLKOP_FPHASE     (0),
+    .FEEDBK_PATH      ("CLKOP"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED")
+  ) host_pll (
+    .CLKI         (usb_clk),
+    .CLKFB        (host_clk),
+    .CLKOP        (host_clk),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (host_pll_locked),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     (),
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0)
+  );
 
   // The SDRAM clock leaves through an output DDR cell so that it sees the same pad delay as the
   // commands it clocks.
@@ -166,6 +207,7 @@ module tp_top (
     .soft_reset       (soft_reset),
     .core_pll_locked  (core_pll_locked),
     .sdram_pll_locked (sdram_pll_locked),
+    .host_pll_locked  (host_pll_locked),
     .trace_a_clk      (trace_a_clk),
     .trace_b_clk      (trace_b_clk),
     .core_clk         (core_clk),

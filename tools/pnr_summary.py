@@ -45,6 +45,11 @@ def summarize(run_dir):
             problems.append(f"{run_dir}: {clock} {fmax[clock][0]:.2f} MHz < {frequency:.1f} MHz")
     if "Routing complete" not in log and "Finished routing" not in log:
         problems.append(f"{run_dir}: routing did not complete")
+    hold = re.search(r"(\d+) Hold/min time violations", log)
+    if hold:
+        problems.append(f"{run_dir}: {hold.group(1)} hold/min-time violations")
+    if re.search(r"Hold/min time violation for clock", log):
+        problems.append(f"{run_dir}: hold/min-time violation reported")
     cross = []
     for path in report.get("critical_paths", []):
         start, end = path.get("from", ""), path.get("to", "")

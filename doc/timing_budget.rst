@@ -1,0 +1,718 @@
+Timing budget
+=============
+
+Every external interface of the probe is budgeted at its pins. Trace data and
+CTL are captured in I/O registers on each port's own clock. The SDRAM runs
+from one PLL whose 180 degree copy drives the SDRAM clock pin through an output
+DDR cell. The bridge supplies the host clock, and the remaining pins are
+asynchronous.
+
+Figures
+-------
+
+nextpnr does not time I/O paths in a way that a budget can use. Its ECP5 model
+gives the primary clock network zero delay and the pad buffers none, so the
+pin-to-register paths that it prints leave out the two largest terms. The
+device figures below therefore come from the data sheet and the Trellis timing
+database, and they stay assumed until a measurement replaces them. The Trellis
+database holds a single slow corner, so we take every minimum delay as half of
+its minimum.
+
+Figures marked "run" come from placing and routing the receivers, the SDRAM
+controller, the host port and the reset controller with small stand-ins for
+the core units (nextpnr 0.11, speed grade 8, the pin plan's constraints, seed
+1). They depend on placement and are to be replaced by the same quantities
+from the full routed design.
+
+All figures are in ns.
+
+.. list-table:: Device
+   :header-rows: 1
+   :widths: 14 40 8 8 30
+
+   * - Symbol
+     - Quantity
+     - Min
+     - Max
+     - Source
+   * - t_in18
+     - LVCMOS18 input buffer, pad to I/O cell
+     - 0.57
+     - 1.24
+     - assumed, Trellis timing database, speed grade 8, cell PIO
+   * - t_in33
+     - LVCMOS33 input buffer, pad to I/O cell
+     - 0.46
+     - 0.97
+     - assumed, as above
+   * - t_out33
+     - LVCMOS33 output buffer, I/O cell to pad
+     - 0.91
+     - 2.19
+     - assumed, as above
+   * - t_oe33
+     - LVCMOS33 output enable to pad
+     - 1.06
+     - 2.54
+     - assumed, as above
+   * - t_oreg
+     - output register, clock to I/O cell output
+     - 0.51
+     - 1.02
+     - assumed, as above, cell IOLOGIC
+   * - t_oddr
+     - ODDRX1F, clock to I/O cell output
+     - 0.37
+     - 0.74
+     - assumed, as above, cell IOLOGIC
+   * - t_su
+     - input register setup
+     - 0.32
+     -
+     - assumed, as above, cell IOLOGIC
+   * - t_h
+     - input register hold
+     - 0.26
+     -
+     - assumed, as above, cell IOLOGIC
+   * - t_glob
+     - primary clock network, clock buffer or PLL output to an I/O cell
+     - 1.5
+     - 2.5
+     - assumed, estimate consistent with the ECP5 and ECP5-5G Family Data
+       Sheet, External Switching Characteristics (primary clock without PLL)
+   * - t_pll
+     - CLKOS against CLKOP, phase error and jitter
+     - -0.2
+     - 0.2
+     - assumed, ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL Timing
+   * - t_skew
+     - two primary clock nets at banks 0 and 1
+     - -0.3
+     - 0.3
+     - assumed, as t_glob
+   * - t_deskew
+     - deskew PLL, I/O register clock against the W25 pad
+     - -0.5
+     - 0.5
+     - assumed, as t_pll
+   * - t_match_in
+     - two input buffers of one type in one bank
+     - -0.1
+     - 0.1
+     - assumed
+   * - t_match_out
+     - two output buffers of one type in one bank
+     - -0.2
+     - 0.2
+     - assumed
+   * - t_ff
+     - fabric flip-flop, clock to output
+     -
+     - 0.40
+     - run
+   * - t_pclk
+     - trace clock pad (PCLK input) to its clock buffer
+     -
+     - 0.25
+     - run
+   * - t_w25
+     - bridge clock pad W25 to a clock buffer through general routing
+     - 2.00
+     - 2.35
+     - run
+   * - t_wire_in
+     - pad buffer to I/O cell
+     -
+     - 0.05
+     - run
+   * - t_wire_out
+     - I/O cell to pad buffer
+     -
+     - 0.10
+     - run
+
+.. list-table:: Target, parts and board
+   :header-rows: 1
+   :widths: 14 40 8 8 30
+
+   * - Symbol
+     - Quantity
+     - Min
+     - Max
+     - Source
+   * - t_target
+     - trace clock to data at the target's pins, duty-cycle error included
+     - -1.0
+     - 1.0
+     - assumed, the SoC's trace port output timing (no data sheet held)
+   * - t_board
+     - skew within one interface's traces
+     - -0.2
+     - 0.2
+     - assumed
+   * - t_flight
+     - flight time of one trace
+     - 0.3
+     - 0.6
+     - assumed
+   * - tAC
+     - SDRAM access time from the clock, CAS latency 3
+     -
+     - 5.4
+     - assumed, IS42S32160F data sheet, AC Characteristics, -7 grade
+   * - tOH
+     - SDRAM output hold after the clock
+     - 2.5
+     -
+     - assumed, as above
+   * - tIS
+     - SDRAM input setup (command, address, DQ, DQM)
+     - 1.5
+     -
+     - assumed, as above
+   * - tIH
+     - SDRAM input hold
+     - 0.8
+     -
+     - assumed, as above
+   * - t_bco
+     - bridge CLK to DATA, BE, RXF# and TXE#
+     - 1.0
+     - 7.0
+     - assumed, FT600/FT601 data sheet, FT245 mode timing
+   * - t_bsu
+     - bridge input setup (DATA, BE, RD#, WR#, OE#)
+     - 1.0
+     -
+     - assumed, as above
+   * - t_bh
+     - bridge input hold
+     - 0.0
+     -
+     - assumed, as above
+
+Trace ports
+-----------
+
+The target launches CTL and data on the falling edge of its 100 MHz clock, so
+they are centred on the rising edge. Each port's clock enters on a PCLK input
+and reaches the 17 input registers of its port through the primary network.
+The data path is the pad buffer alone, while the clock path adds the clock
+buffer and the network, so the registers sample late in the window. The input
+buffers of clock and data are of one type in one bank, so only t_match_in
+separates them, and it is included in the clock path row (1.60 to 2.80).
+
+===================================================== ======== ========
+Term                                                  Setup    Hold
+===================================================== ======== ========
+Half period                                           5.00     5.00
+Target skew (t_target)                                -1.00    -1.00
+Board skew (t_board)                                  -0.20    -0.20
+Window at the probe pins                              3.80     3.80
+Clock path beyond data (t_pclk + t_glob - t_wire_in)  +1.60    -2.80
+Register (t_su, t_h)                                  -0.32    -0.26
+Slack                                                 5.08     0.74
+===================================================== ======== ========
+
+Both margins are positive, and the hold side is the one at risk. Hold is met
+while t_glob stays below 3.24 ns. The trace input budget rests on the target's
+output skew of ±1.0 ns, which is assumed. If the measured network delay or the
+target's skew turns out larger, a fixed input delay on CTL and data (the I/O
+cell's delay element) moves the sampling point back towards the centre, since
+setup has 5 ns to spare.
+
+The placement run puts all 17 input registers of each port in I/O cells. They
+have no reset, so no set/reset net has to reach the I/O cells.
+
+SDRAM
+-----
+
+Commands, address, bank, write data and read data use I/O registers clocked
+by the 125 MHz internal clock (CLKOP). The SDRAM clock leaves through an output
+DDR cell clocked by CLKOS, which lags CLKOP by half a period. Clock and
+commands then pass through the same kind of output buffer, so the pad delay
+cancels and the SDRAM samples each command half a period after it was
+launched.
+
+Write
+~~~~~
+
+===================================================== ======== ========
+Term                                                  Setup    Hold
+===================================================== ======== ========
+Half period (CLKOS lags CLKOP)                        4.00     4.00
+Output DDR faster than output register (0.14 to 0.28) -0.28    +0.14
+PLL phase and jitter (t_pll)                          -0.20    -0.20
+Clock network skew (t_skew)                           -0.30    -0.30
+Output buffer mismatch (t_match_out)                  -0.20    -0.20
+Board skew (t_board)                                  -0.20    -0.20
+Window at the SDRAM pins                              2.82     3.24
+SDRAM (tIS, tIH)                                      -1.50    -0.80
+Slack                                                 1.32     2.44
+===================================================== ======== ========
+
+This holds for every signal launched from an I/O register. Two SDRAM signals
+are launched from the fabric instead, and they are covered below.
+
+Read capture
+~~~~~~~~~~~~
+
+The read path is a round trip, so its delays add instead of cancelling. We
+count from the CLKOP edge that launches READ (edge E0 at 0 ns). The SDRAM
+registers READ at its clock edge S0, drives a word tAC after S2 and holds it
+until tOH after S3.
+
+===================================================== ======== ========
+Term                                                  Latest   Earliest
+                                                      start    end
+===================================================== ======== ========
+CLKOS edge (4.00 ± t_pll ± t_skew)                    4.50     3.50
+Output DDR, wiring, output buffer                     3.03     1.38
+Flight of the clock                                   0.60     0.30
+SDRAM edge S0                                         8.13     5.18
+Two or three SDRAM cycles                             16.00    24.00
+tAC after S2, tOH after S3                            5.40     2.50
+Flight of the data                                    0.60     0.30
+Input buffer and wiring                               1.02     0.51
+Word valid at the input register                      31.15    32.49
+===================================================== ======== ========
+
+The window is 1.34 ns wide and contains only one CLKOP edge, E4 at 32 ns. E4
+leaves 0.53 ns of setup and 0.23 ns of hold after the register's own figures.
+E3 comes before the word arrives and E5 after it has gone, so E4 is the only
+edge that captures read data. The margins are small because the window is
+narrow, not because the edge is off centre. They need a board round trip
+(clock out and data back) between 0.4 and 1.7 ns and a part with tAC no more
+than 5.4 ns at CAS latency 3. With tAC at 6.0 ns, the figure that the
+testbench's SDRAM model uses, setup fails by 0.07 ns.
+
+The controller matches this. Its read-valid shift register is four stages
+long, so the word that reaches the read buffer is the one that the DQ input
+registers took at E4, and each later word follows one edge later. The
+placement run puts the 32 DQ input registers in the DQ I/O cells beside the
+write-data registers. Both registers of one I/O cell must share their reset,
+and both use the SDRAM reset.
+
+Signals outside I/O cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DQM comes from one fabric flip-flop that drives all four pins, because the four
+mask bits are always equal. The placement run measured 2.33 ns from its clock
+to the farthest pad buffer, 1.21 ns more than an output register. That leaves 0.11 ns
+of setup, which any other placement can take away. Four flip-flops placed in
+the I/O cells restore the full 1.32 ns. Synthesis merges four equal flip-flops
+into one even when their wires carry a keep attribute, and the placer then
+refuses to pack the single flip-flop into four I/O cells. A keep attribute on
+the always_ff block of a per-lane flip-flop does keep four cells, and we have
+seen the placer pack all four on the DQM pins.
+
+The DQ output enable comes from one fabric flip-flop that drives 32
+tristate controls. In our trial nextpnr refused to pack an enable flip-flop
+into the I/O cell, so the enable stays in the fabric. It rises at the same edge as the first write word and the WRITE command.
+The placement run measured 3.87 ns from its clock to the farthest tristate
+control, and the enable adds t_oe33, so the first word of every write burst
+reaches the pins 3.10 ns after the other signals. That is 1.78 ns short of
+tDS, so the first word of each burst would be written wrong. The enable must
+rise one cycle before the WRITE command. The bus is idle in that cycle, because
+a write burst always follows an activate and its row-to-column wait.
+
+CKE is high in and out of reset, so synthesis ties it to a constant and it
+needs no budget.
+
+USB bridge
+----------
+
+The bridge drives the 100 MHz clock, and the probe samples and launches every
+bridge signal on its rising edge (the probe interface, section Bridge signals).
+The clock enters on W25, the dedicated input of a PLL. Without that PLL the
+clock reaches the primary network through general routing (t_w25), so the
+probe's registers see the clock 4.3 to 6.4 ns after the bridge's CLK pin. We
+compare that with a deskew PLL whose feedback is the primary network net that
+clocks the I/O registers, so its residual error is t_deskew. Both columns
+assume I/O registers on every input and output.
+
+========================== ============== ==============
+Slack                      Clock through  Deskew PLL
+                           the network
+========================== ============== ==============
+Input setup                5.32           0.86
+Input hold                 -4.87          0.45
+Output setup               -1.33          3.99
+Output hold                6.08           1.62
+========================== ============== ==============
+
+Input setup is 10 ns plus the earliest clock at the register, less t_bco, the
+flight, t_in33, the wiring and t_su. Input hold is the earliest data change
+(t_bco minimum, flight, t_in33, wiring) less the latest clock and t_h. Output
+setup is 10 ns less t_bsu, the latest clock, t_oreg, the wiring, t_out33 and
+the flight. Output hold is the earliest clock plus the minimum output path.
+
+The deskew PLL is needed. Through the network alone the late clock breaks
+input hold by almost 5 ns and output setup by more than 1 ns, and no I/O
+register placement changes that. The top level connects the bridge clock
+straight to the host domain, so the third PLL has to be added there. Its lock
+must then hold the host domain in reset as the other two locks hold theirs. Its
+feedback must be taken from the primary network net and not from the PLL's
+output pin. In the placement run the SDRAM PLL's feedback was routed straight
+from its output pin (0.64 ns), and a deskew PLL routed that way would cancel
+nothing.
+
+Three parts of the bridge logic as it stands break this budget:
+
+* No bridge signal uses an I/O register. The placement run put the data input
+  flip-flops 2.6 to 4.8 ns of routing from their pads, which fails input setup
+  by 3.57 ns even with the deskew PLL. Outputs pass by 0.77 ns in that
+  placement only. Every data, byte-enable and flag input and every data and
+  strobe output needs an I/O register, with the two I/O cells of a pair
+  sharing clock enable and set/reset.
+* TXE# is used without a register to decide, at the edge it belongs to,
+  whether the word on the bus moves on. With the deskew PLL that path has 2.2
+  ns from the pad for the input buffer, the logic and the routing to 39
+  flip-flops. The run measured 4.53 ns, a slack of -3.30 ns, and no placement
+  recovers it. TXE# must be taken from an I/O register, and the transmit side
+  must return to the first word that met a high flag. This relies on TXE#
+  staying high for at least two cycles once it rises, which is assumed from the
+  bridge's flow control and is to be confirmed in its data sheet.
+* RXF# is registered before use, and RD# does not depend on it in the same
+  cycle, so the receive side needs only the I/O registers.
+
+The bus turns around through the fabric output enable. With the deskew PLL the
+probe drives the bus no earlier than 12.95 ns after the edge that raised OE#,
+and OE# reaches the bridge by 5.01 ns, so the bridge must release the bus
+within 7.9 ns of OE# rising. This figure is not yet checked against the bridge
+data sheet. In the other direction the probe has released the bus 2.6 ns
+before OE# can fall at the bridge.
+
+Configuration flash
+-------------------
+
+The flash writer is not built yet, and the top level holds the flash
+deselected. The writer must meet the following when it is built, assuming a
+3.3 V SPI NOR flash with output valid 8 ns after the falling clock and input
+setup and hold of 3 ns (assumed, the AC electrical characteristics of a part
+such as the W25Q128JV).
+
+* The flash clock leaves through USRMCLK at the core clock divided by four or
+  more (22.5 MHz at most), with equal high and low times in whole core cycles.
+* MOSI and CS# change on the core edge that lowers the flash clock, which
+  gives at least 22 ns of setup and hold at the flash less the unknown USRMCLK
+  delay (assumed under 6 ns).
+* MISO is sampled by a fabric flip-flop in the last core cycle before the
+  flash clock falls, at least 33 ns after the falling edge that launched it.
+* CS# stays high for at least five core cycles between commands.
+
+Asynchronous pins
+-----------------
+
+These pins have no timing relation to any probe clock. The inputs are
+synchronized, the outputs are held for many cycles, and only pulse widths are
+budgeted.
+
+============== ====================================================== ==========
+Pin            Path                                                   Minimum
+                                                                      pulse
+============== ====================================================== ==========
+trigger_in     two-flop synchronizer at 90 MHz, then a rising-edge    22.2 high,
+               detector in the capture unit                           22.2 low
+probe_reset_n  clears the oscillator-domain reset synchronizer        40 low
+               asynchronously, then 16 oscillator cycles of stretch
+               and three edges in each domain
+trigger_out    fabric flip-flop, held for 16 core cycles              177.8 high
+LEDs           fabric flip-flops, static                              none
+============== ====================================================== ==========
+
+A trigger_in level is sampled every 11.1 ns, so a pulse of two core periods,
+high and low, is seen once whatever its phase. Pin to trigger decision takes
+two to three core cycles. The reset pin has no glitch filter, and any low pulse
+that reaches the synchronizer may reset the probe. A pulse of one oscillator
+period (40 ns) or longer always does, assuming the flip-flop's minimum reset
+pulse width is a few nanoseconds (ECP5 and ECP5-5G Family Data Sheet, Register
+and Latch Timing). The run measured 4.1 ns from the pad to the synchronizer.
+
+Clock crossings
+---------------
+
+Every crossing below is one of five kinds.
+
+* Gray pointers and Gray counts cross through two flip-flops. Bits may arrive
+  out of order by less than the shorter of the two clock periods, so a sample
+  sees one of two neighbouring values.
+* A toggle handshake sends a request toggle through two flip-flops and lets
+  the destination sample a word held by the source. The word's routed delay
+  may exceed the toggle's by less than one destination period. Where the
+  source changes the word a cycle or more before the toggle, this bound is
+  looser by that time.
+* A two-flop level synchronizer carries a level whose width is many
+  destination cycles. Its delay is bounded by one destination period, which
+  keeps the latency that the specification counts.
+* A reset synchronizer asserts asynchronously and releases after three edges
+  of its own clock. The released reset must reach every flip-flop of its domain
+  within one period less the recovery time. nextpnr times this as an ordinary
+  path, because the synchronizer's last flip-flop is on the same clock.
+* The stop tail of a trace port is a static sample of trace-domain registers,
+  taken only after 48 quiet core cycles and kept only if the Gray edge counter
+  does not move for four more. The edge counter's delay may exceed the sampled
+  bits' delay by less than one core period (11.1 ns), so that an edge that can
+  disturb the sample shows in the check.
+
+A crossing through block RAM writes the word on the edge that publishes the
+write pointer, and the reader addresses it two or more of its own edges later.
+It needs no routed bound beyond the block RAM's own timing. Two synchronizers
+sit inside a single domain (the capture FIFO's flush flag in the core and its
+read-side flag in the SDRAM controller). Their input is set asynchronously by a
+reset, and they need no bound.
+
+nextpnr prints only the worst path of each pair of clocks, so the measured
+column is read from the routed design's delays for each crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 14 26 12 18 14
+
+   * - No.
+     - From, to
+     - Kind
+     - Signals
+     - Unit
+     - Bound
+     - Measured
+   * - 1
+     - trace A, core
+     - Gray pointer
+     - FIFO write pointer, 11 bits
+     - receiver A
+     - skew under 10.0
+     - to be measured from the routed design
+   * - 2
+     - core, trace A
+     - Gray pointer
+     - FIFO read pointer, 11 bits
+     - receiver A
+     - skew under 10.0
+     - to be measured from the routed design
+   * - 3
+     - trace A, core
+     - block RAM
+     - FIFO words, 36 bits
+     - receiver A
+     - none
+     -
+   * - 4
+     - trace A, core
+     - Gray count
+     - edge counter, 3 bits
+     - receiver A
+     - skew under 10.0
+     - to be measured from the routed design
+   * - 5
+     - trace A, core
+     - Gray count
+     - lost-word count, 5 bits
+     - receiver A
+     - skew under 10.0
+     - to be measured from the routed design
+   * - 6
+     - trace A, core
+     - static sample, edge counter
+     - I/O register and CTL (17 bits), hold register and CTL (17 bits),
+       pending loss flag
+     - receiver A
+     - edge counter delay less sample delay under 11.1
+     - to be measured from the routed design
+   * - 7
+     - trace A and core, both
+     - reset synchronizer
+     - FIFO write-side and read-side resets from both domain resets
+     - receiver A
+     - release within one period of each clock
+     - to be measured from the routed design
+   * - 8 to 14
+     - trace B, core
+     - as rows 1 to 7
+     - as rows 1 to 7
+     - receiver B
+     - as rows 1 to 7
+     - to be measured from the routed design
+   * - 15
+     - core, SDRAM
+     - Gray pointer
+     - capture FIFO write pointer, 10 bits
+     - capture FIFO
+     - skew under 8.0
+     - to be measured from the routed design
+   * - 16
+     - SDRAM, core
+     - Gray pointer
+     - capture FIFO read pointer, 10 bits
+     - capture FIFO
+     - skew under 8.0
+     - to be measured from the routed design
+   * - 17
+     - core, SDRAM
+     - block RAM
+     - capture records, 256 bits
+     - capture FIFO
+     - none
+     -
+   * - 18
+     - core and SDRAM, both
+     - reset synchronizer
+     - capture FIFO write-side and read-side resets
+     - capture FIFO
+     - release within one period of each clock
+     - to be measured from the routed design
+   * - 19
+     - core, SDRAM
+     - two-flop level
+     - streaming mode
+     - SDRAM controller
+     - under 8.0
+     - to be measured from the routed design
+   * - 20
+     - core, SDRAM
+     - toggle handshake
+     - host ring read pointer, 21 bits
+     - SDRAM controller
+     - data less request under 8.0
+     - to be measured from the routed design
+   * - 21
+     - SDRAM, core
+     - toggle handshake, resent after each acknowledge
+     - ring write index, wrapped flag, fill and trigger index, 65 bits
+     - SDRAM controller
+     - data less request under 11.1
+     - to be measured from the routed design
+   * - 22
+     - SDRAM, core
+     - Gray count
+     - refresh, write-burst and read-burst counts, 6 bits each
+     - SDRAM controller
+     - skew under 8.0
+     - to be measured from the routed design
+   * - 23
+     - host, core
+     - toggle handshake
+     - request toggle with kind (3 bits), sequence bit, argument (13 bits)
+       and data (32 bits), set one host cycle or more before the toggle
+     - host port
+     - data less toggle under 11.1
+     - to be measured from the routed design
+   * - 24
+     - core, host
+     - toggle handshake
+     - answer toggle with executed and error bits and data (32 bits)
+     - host port
+     - data less toggle under 10.0
+     - to be measured from the routed design
+   * - 25
+     - core, host
+     - two-flop level
+     - core side ready
+     - host port
+     - under 10.0
+     - to be measured from the routed design
+   * - 26
+     - core, host
+     - Gray pointer
+     - map readout FIFO pointers, 11 bits each way
+     - host port
+     - skew under 10.0
+     - to be measured from the routed design
+   * - 27
+     - core, host
+     - block RAM
+     - map readout words, 32 bits
+     - host port
+     - none
+     -
+   * - 28
+     - host, SDRAM
+     - toggle handshake
+     - ring request toggle with first record (21 bits) and count (22 bits),
+       set many cycles before the toggle
+     - host port
+     - data less toggle under 8.0
+     - to be measured from the routed design
+   * - 29
+     - SDRAM, host
+     - Gray pointer
+     - ring readout FIFO pointers, 11 bits each way
+     - host port
+     - skew under 8.0
+     - to be measured from the routed design
+   * - 30
+     - SDRAM, host
+     - block RAM
+     - ring readout words, 32 bits
+     - host port
+     - none
+     -
+   * - 31
+     - host and core, host and SDRAM
+     - reset synchronizer
+     - the two link resets on each side
+     - host port
+     - release within one period of each clock
+     - to be measured from the routed design
+   * - 32
+     - host, oscillator
+     - two-flop level
+     - reset requests, 5 bits, each held 16 host cycles (160 ns)
+     - reset controller
+     - under 40.0
+     - to be measured from the routed design
+   * - 33
+     - PLLs, oscillator
+     - two-flop level
+     - core and SDRAM PLL lock
+     - reset controller
+     - under 40.0
+     - to be measured from the routed design
+   * - 34
+     - pin, oscillator
+     - reset synchronizer
+     - probe reset pin
+     - reset controller
+     - release within 40.0
+     - to be measured from the routed design
+   * - 35
+     - oscillator, each domain
+     - reset synchronizer
+     - trace A, trace B, core, SDRAM and host resets
+     - reset controller
+     - release within one period of each clock
+     - to be measured from the routed design
+   * - 36
+     - pin, core
+     - two-flop level
+     - trigger input
+     - top level
+     - under 11.1
+     - to be measured from the routed design
+
+For the trace ports the shorter period is always the trace clock's 10 ns. The
+SDRAM event counts are never reset, so a reset
+of the SDRAM domain cannot make them jump. The reset requests of row 32 last
+four oscillator periods, twice what the synchronizer needs.
+
+Open items
+----------
+
+The budget holds for the trace ports and for the SDRAM command, address and
+data paths as built. It does not hold in these points, each of which needs a
+change before release:
+
+* DQM must come from four flip-flops in the I/O cells, kept apart in synthesis.
+* The DQ output enable must rise one cycle before the WRITE command.
+* The bridge clock needs the deskew PLL, with its lock in the host reset and
+  its feedback through the primary network.
+* Every bridge input and output needs an I/O register, and TXE# must be used
+  from its register, with the transmit side returning to the first word that
+  met a high flag.
+* The testbench's SDRAM model assumes tAC of 6.0 ns, under which E4 has no
+  setup margin. The part chosen for the board must have tAC of 5.4 ns or less
+  at CAS latency 3, and the model should use the same figure.
+* The figures t_glob, t_skew, t_pll and t_deskew are not produced by nextpnr and
+  stay assumed. The trace hold margin and the SDRAM read margins depend on them
+  most.
