@@ -118,6 +118,15 @@ increase strictly along the stream. The merge issues nothing in a cycle that
 the map unit reserves for a host read slot, and nothing while the maps
 initialize after a core reset.
 
+The grant is registered. Only a lane that offered a record and was not
+granted competes in the next cycle, so one lane is granted at most every other
+cycle (45 M records/s against a lane's 33.3 M/s), a waiting lane is granted
+within 16 cycles, and the merge still issues one record a cycle. The access is
+valid the cycle after the grant and carries the timestamp of the grant cycle.
+A coverage bit is written 4 cycles and a last-value entry 6 cycles after its
+record appears on the merged stream. The fixed latency is what the watch
+trigger of the field upgrade relies on.
+
 An access becomes one operation for each 16-byte granule and each 8-byte word
 that it touches, at most two of each, always in adjacent banks. Operations
 travel to the banks through a registered tree and are never refused.
@@ -129,7 +138,13 @@ port B, then flips the copies at a cut token that travels with the
 operations, and reports the frozen copy ready once the token has left every
 bank. A window change clears the frozen copy, swaps at the cut with the new
 window taking effect there, and clears the new frozen copy, which held the old
-window.
+window. A clear pass takes 16,384 cycles (182 us), so a swap takes 182 us and
+a window change 364 us. A coverage readout waits for a swap or window change in
+progress, and a swap waits for a coverage readout in progress. Requests that
+arrive while one is in progress are held, and the latest window value wins.
+After a core reset both copies are cleared in one pass, and the empty frozen
+copy is reported ready. The coverage readout streams a word every other cycle,
+so a full readout takes 182 us.
 
 Last value. Each of the 16 banks holds 512 entries of 144 bits. A store
 updates its entry through a read, merge and write pipeline. Operations on the
@@ -141,7 +156,13 @@ it stands after every operation ahead of the slot. An entry whose generation
 differs from the current one reads as empty. A region change flips the current
 generation at a cut, and a background sweep rewrites stale entries as empty in
 cycles when its bank has no operation. The next region change waits until the
-sweep has finished. STATUS bits 2 and 3 are set by the register write itself
+sweep has finished. Slots come at most once every 16 cycles, so the merge
+keeps at least 84.4 M records/s, and a continuous readout of the map takes a
+slot about every 64 cycles. A region change takes effect 16 cycles after the
+cut plus at least 512 idle cycles per bank for the sweep, and is counted when
+its sweep ends. A bank that receives an operation in every cycle cannot
+sweep, so the sweep time has no hard bound, although the merge rate leaves
+every bank idle in at least a quarter of its cycles on average. STATUS bits 2 and 3 are set by the register write itself
 and stay set until the swap, window change or sweep has completed, so that a
 host polling STATUS right after the write never sees the old state. After a core reset the generation is zero, and every
 entry is written empty before the merge issues anything or a region change

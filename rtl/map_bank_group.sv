@@ -1,0 +1,78 @@
+// Four coverage and four last-value banks behind one node of the distribution tree.
+module map_bank_group #(
+  parameter int GROUP = 0
+) (
+  input  logic                        core_clk,
+  input  logic                        core_rst_n,
+  input  map_pkg::coverage_word_t     coverage,
+  input  map_pkg::lastvalue_word_t    lastvalue,
+  input  map_pkg::lastvalue_payload_t payload,
+  output logic                        coverage_valid,
+  output logic [3:0]                  coverage_bits,
+  output logic                        entry_valid,
+  output map_pkg::lastvalue_view_t    entry,
+  output logic                        sweeping
+);
+
+  import map_pkg::*;
+
+  // NODE REGISTER
+  coverage_word_t     node_coverage;
+  lastvalue_word_t    node_lastvalue;
+  lastvalue_payload_t node_payload;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      node_coverage  <= '0;
+      node_lastvalue <= '0;
+    end else begin
+      node_coverage  <= coverage;
+      node_lastvalue <= lastvalue;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    node_payload <= payload;
+
+  // BANKS
+  logic [3:0]      read_valid, read_bit, bank_sweeping;
+  lastvalue_view_t held [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    map_coverage_bank #(.BANK(4 * GROUP + b)) coverage_bank (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .word       (node_coverage),
+      .read_valid (read_valid[b]),
+      .read_bit   (read_bit[b])
+    );
+
+    map_lastvalue_bank #(.BANK(4 * GROUP + b)) lastvalue_bank (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .word       (node_lastvalue),
+      .payload    (node_payload),
+      .held       (held[b]),
+      .sweeping   (bank_sweeping[b])
+    );
+  end
+
+  // RETURN REGISTERS
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      coverage_valid <= 1'b0;
+      entry_valid    <= 1'b0;
+      sweeping       <= 1'b1;
+    end else begin
+      coverage_valid <= &read_valid;
+      entry_valid    <= node_lastvalue.fetch && node_lastvalue.fetch_bank[3:2] == 2'(GROUP);
+      sweeping       <= |bank_sweeping;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    coverage_bits <= read_bit;
+    entry         <= held[node_lastvalue.fetch_bank[1:0]];
+  end
+
+endmodule

@@ -1,0 +1,754 @@
+// Lane merge and the coverage and last-value maps behind it.
+module map_unit (
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+
+  input  tp_pkg::lane_record_t lane_record [8],
+  input  logic [7:0]           lane_valid,
+  output logic [7:0]           lane_ready,
+
+  output tp_pkg::access_t      access,
+  output logic                 access_valid,
+
+  input  logic                 timestamp_load,
+  input  logic [47:0]          timestamp_load_value,
+  output logic [47:0]          timestamp_now,
+
+  input  logic [26:0]          coverage_window,
+  input  logic                 coverage_window_write,
+  input  logic                 coverage_swap,
+  input  logic [31:0]          lastvalue_region,
+  input  logic                 lastvalue_region_write,
+
+  output logic                 init_done,
+  output logic                 frozen_ready,
+  output logic                 swap_busy,
+  output logic                 sweep_busy,
+
+  input  logic                 map_read_request,
+  input  logic                 map_read_lastvalue,
+  input  logic [12:0]          map_read_first,
+  input  logic [13:0]          map_read_count,
+  output logic [31:0]          map_read_data,
+  output logic                 map_read_valid,
+  input  logic                 map_read_ready,
+
+  input  logic                 counter_clear,
+  output logic [31:0]          count_coverage_ops,
+  output logic [31:0]          count_lastvalue_updates,
+  output logic [31:0]          count_swaps,
+  output logic [31:0]          count_region_changes,
+  output logic [47:0]          count_merged
+);
+
+  import tp_pkg::lane_record_t;
+  import map_pkg::*;
+
+  localparam int FLUSH_CYCLES  = 16;    // longer than any return path
+  localparam int FETCH_DELAY   = 5;     // slot to first fetch, see the bank group
+  localparam int SLOT_SPACING  = 16;    // at most one host slot in this many cycles
+  localparam int ENTRY_DEPTH   = 32;
+  localparam int WORD_DEPTH    = 16;
+
+  // TIMESTAMP
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)         timestamp_now <= '0;
+    else if (timestamp_load) timestamp_now <= timestamp_load_value;
+    else                     timestamp_now <= timestamp_now + 48'd1;
+  end
+
+  // MERGE ARBITER
+  // Grants are registered. Only a lane that offered and was not granted in
+  // this cycle is sure to offer in the next, so only those lanes compete,
+  // which leaves one lane at most every other cycle (45 M records/s).
+  logic       slot_decide, slot_now, coverage_cut_now, lastvalue_cut_now;
+  logic [7:0] waiting, after_last, first_after, first_any, grant;
+  logic       seen_after, seen_any;
+
+  assign waiting = lane_valid & ~lane_ready;
+
+  // Lowest waiting lane above the last grant, else the lowest waiting lane
+  always_comb begin
+    seen_after = 1'b0;
+    seen_any   = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      first_after[i] = waiting[i] && after_last[i] && !seen_after;
+      first_any[i]   = waiting[i] && !seen_any;
+      seen_after     = seen_after || (waiting[i] && after_last[i]);
+      seen_any       = seen_any || waiting[i];
+    end
+    grant = seen_after ? first_after : first_any;
+    if (!init_done || slot_decide)
+      grant = '0;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_ready <= '0;
+      after_last <= '1;
+      slot_now   <= 1'b0;
+    end else begin
+      lane_ready <= grant;
+      if (|grant)
+        for (int i = 0; i < 8; i++)
+          after_last[i] <= |(grant & 8'((1 << i) - 1));
+      slot_now <= slot_decide;
+    end
+  end
+
+  // RECORD SELECT
+  lane_record_t granted_record;
+
+  always_comb begin
+    granted_record = '0;
+    for (int i = 0; i < 8; i++)
+      granted_record |= lane_ready[i] ? lane_record[i] : '0;
+  end
+
+  // MERGE REGISTER
+  logic        coverage_cut, lastvalue_cut, slot;
+  logic [8:0]  slot_index, slot_index_now, slot_index_held;
+  logic [26:0] window, window_below, window_next, window_next_below;
+  logic [31:0] region, region_below, region_next, region_next_below;
+  logic        window_job;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_valid  <= 1'b0;
+      coverage_cut  <= 1'b0;
+      lastvalue_cut <= 1'b0;
+      slot          <= 1'b0;
+      window        <= '0;
+      window_below  <= '1;
+      region        <= '0;
+      region_below  <= '1;
+    end else begin
+      access_valid  <= |lane_ready;
+      coverage_cut  <= coverage_cut_now;
+      lastvalue_cut <= lastvalue_cut_now;
+      slot          <= slot_now;
+
+      // The window and region change in the cycle their cut is merged.
+      if (coverage_cut_now && window_job) begin
+        window       <= window_next;
+        window_below <= window_next_below;
+      end
+      if (lastvalue_cut_now) begin
+        region       <= region_next;
+        region_below <= region_next_below;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    access.record    <= granted_record;
+    access.timestamp <= timestamp_now;
+    slot_index_held  <= slot_index_now;
+    slot_index       <= slot_index_held;
+  end
+
+  // SPLIT INTO MAP OPERATIONS
+  logic [47:0]        address;
+  logic [3:0]         size_bytes;
+  logic [7:0]         size_mask;
+  logic               cross_granule, cross_word;
+  logic               window_first, window_second, region_first, region_second;
+  logic [15:0]        byte_mask;
+  coverage_word_t     split_coverage;
+  lastvalue_word_t    split_lastvalue;
+  lastvalue_payload_t split_payload;
+
+  assign address       = access.record.address;
+  assign size_bytes    = 4'd1 << access.record.size;
+  assign cross_granule = 5'(address[3:0]) + 5'(size_bytes) > 5'd16;
+  assign cross_word    = 4'(address[2:0]) + size_bytes > 4'd8;
+
+  // The second granule or word leaves for the next window or region only
+  // from the last one, so the compare against base minus one stays a compare.
+  assign window_first  = address[47:21] == window;
+  assign window_second = &address[20:4] ? address[47:21] == window_below : window_first;
+  assign region_first  = address[47:16] == region;
+  assign region_second = &address[15:3] ? address[47:16] == region_below : region_first;
+
+  always_comb
+    case (access.record.size)
+      2'd0:    size_mask = 8'h01;
+      2'd1:    size_mask = 8'h03;
+      2'd2:    size_mask = 8'h0f;
+      default: size_mask = 8'hff;
+    endcase
+
+  assign byte_mask = {8'd0, size_mask} << address[2:0];
+
+  // Byte i of the value goes to lane i + address[2:0] of the first or second word
+  logic [63:0] record_value, rotated_value;
+  logic [2:0]  source_byte;
+
+  assign record_value = access.record.value;
+
+  always_comb
+    for (int i = 0; i < 8; i++) begin
+      source_byte             = 3'(i) - address[2:0];
+      rotated_value[8*i +: 8] = record_value[8*source_byte +: 8];
+    end
+
+  always_comb begin
+    split_coverage             = '0;
+    split_coverage.first       = access_valid && window_first;
+    split_coverage.second      = access_valid && cross_granule && window_second;
+    split_coverage.bank        = address[7:4];
+    split_coverage.line_first  = address[20:8];
+    split_coverage.line_second = address[20:8] + 13'(&address[7:4]);
+    split_coverage.write       = access.record.store;
+    split_coverage.swap        = coverage_cut;
+
+    split_lastvalue              = '0;
+    split_lastvalue.first        = access_valid && access.record.store && region_first;
+    split_lastvalue.second       = access_valid && access.record.store && cross_word && region_second;
+    split_lastvalue.slot         = slot;
+    split_lastvalue.bank         = address[6:3];
+    split_lastvalue.index_first  = slot ? slot_index : address[15:7];
+    split_lastvalue.index_second = address[15:7] + 9'(&address[6:3]);
+    split_lastvalue.flip         = lastvalue_cut;
+
+    split_payload.bank        = address[6:3];
+    split_payload.mask_first  = byte_mask[7:0];
+    split_payload.mask_second = byte_mask[15:8];
+    split_payload.data        = rotated_value;
+    split_payload.hart        = access.record.hart;
+    split_payload.timestamp   = access.timestamp;
+  end
+
+  // ROOT OF THE TREE
+  logic               port_b_issue, port_b_clear, port_b_both;
+  logic [13:0]        port_b_address;
+  logic               fetch_issue;
+  logic [3:0]         fetch_bank;
+  coverage_word_t     root_coverage;
+  lastvalue_word_t    root_lastvalue;
+  lastvalue_payload_t payload_delay [2];
+  lastvalue_payload_t root_payload;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      root_coverage  <= '0;
+      root_lastvalue <= '0;
+    end else begin
+      root_coverage                <= split_coverage;
+      root_coverage.port_b         <= port_b_issue;
+      root_coverage.port_b_clear   <= port_b_clear;
+      root_coverage.port_b_both    <= port_b_both;
+      root_coverage.port_b_address <= port_b_address;
+      root_lastvalue               <= split_lastvalue;
+      root_lastvalue.fetch         <= fetch_issue;
+      root_lastvalue.fetch_bank    <= fetch_bank;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    payload_delay[0] <= split_payload;
+    payload_delay[1] <= payload_delay[0];
+    root_payload     <= payload_delay[1];
+  end
+
+  // BANK GROUPS
+  logic [3:0]      group_coverage_valid, group_entry_valid, group_sweeping;
+  logic [3:0]      group_coverage_bits [4];
+  lastvalue_view_t group_entry [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    map_bank_group #(.GROUP(g)) group (
+      .core_clk       (core_clk),
+      .core_rst_n     (core_rst_n),
+      .coverage       (root_coverage),
+      .lastvalue      (root_lastvalue),
+      .payload        (root_payload),
+      .coverage_valid (group_coverage_valid[g]),
+      .coverage_bits  (group_coverage_bits[g]),
+      .entry_valid    (group_entry_valid[g]),
+      .entry          (group_entry[g]),
+      .sweeping       (group_sweeping[g])
+    );
+  end
+
+  // RETURN AT THE ROOT
+  logic            bank_word_valid, entry_valid, sweeping;
+  logic [15:0]     bank_word;
+  lastvalue_view_t entry;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bank_word_valid <= 1'b0;
+      entry_valid     <= 1'b0;
+      sweeping        <= 1'b1;
+    end else begin
+      bank_word_valid <= &group_coverage_valid;
+      entry_valid     <= |group_entry_valid;
+      sweeping        <= |group_sweeping;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bank_word <= {group_coverage_bits[3], group_coverage_bits[2], group_coverage_bits[1], group_coverage_bits[0]};
+    entry     <= '0;
+    for (int g = 0; g < 4; g++)
+      if (group_entry_valid[g])
+        entry <= group_entry[g];
+  end
+
+  // READOUT REQUEST
+  logic        flushing, reading_lastvalue, coverage_read_pending;
+  logic [4:0]  flush_count;
+  logic [12:0] request_first;
+  logic [13:0] request_count;
+  logic [15:0] words_left;
+  logic        readout_start;
+
+  assign flushing      = flush_count != 0;
+  assign readout_start = flush_count == 5'd1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flush_count       <= '0;
+      reading_lastvalue <= 1'b0;
+      request_first     <= '0;
+      request_count     <= '0;
+    end else if (map_read_request) begin
+      flush_count       <= 5'(FLUSH_CYCLES);
+      reading_lastvalue <= map_read_lastvalue;
+      request_first     <= map_read_first;
+      request_count     <= map_read_count;
+    end else if (flushing) begin
+      flush_count <= flush_count - 5'd1;
+    end
+  end
+
+  // COVERAGE CONTROL
+  typedef enum logic [2:0] {
+    C_INIT, C_IDLE, C_CLEAR, C_CUT, C_DRAIN, C_READ
+  } coverage_state_t;
+
+  coverage_state_t coverage_state;
+  logic            swap_pending, window_pending, second_clear, coverage_ready;
+  logic [2:0]      drain_count;
+  logic [5:0]      bank_word_credit;
+  logic            swap_done;
+
+  assign coverage_cut_now = coverage_state == C_CUT;
+  assign port_b_clear     = coverage_state != C_READ;
+  assign port_b_both      = coverage_state == C_INIT;
+  assign port_b_issue     = coverage_state == C_INIT || coverage_state == C_CLEAR
+                         || (coverage_state == C_READ && bank_word_credit != 0 && !flushing);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      coverage_state        <= C_INIT;
+      coverage_ready        <= 1'b0;
+      swap_pending          <= 1'b0;
+      window_pending        <= 1'b0;
+      window_job            <= 1'b0;
+      second_clear          <= 1'b0;
+      coverage_read_pending <= 1'b0;
+      window_next           <= '0;
+      window_next_below     <= '1;
+      port_b_address        <= '0;
+      drain_count           <= '0;
+      swap_done             <= 1'b0;
+    end else begin
+      swap_done <= 1'b0;
+
+      if (coverage_swap)
+        swap_pending <= 1'b1;
+      if (coverage_window_write) begin
+        window_pending    <= 1'b1;
+        window_next       <= coverage_window;
+        window_next_below <= coverage_window - 27'd1;
+      end
+
+      if (map_read_request)
+        coverage_read_pending <= 1'b0;
+      else if (readout_start && !reading_lastvalue)
+        coverage_read_pending <= 1'b1;
+
+      if (port_b_issue)
+        port_b_address <= port_b_address + 14'd1;
+
+      case (coverage_state)
+        C_INIT:
+          if (&port_b_address) begin
+            coverage_state <= C_IDLE;
+            coverage_ready <= 1'b1;
+          end
+
+        C_IDLE:
+          if (window_pending) begin
+            coverage_state <= C_CLEAR;
+            window_pending <= coverage_window_write;
+            window_job     <= 1'b1;
+            second_clear   <= 1'b0;
+          end else if (swap_pending) begin
+            coverage_state <= C_CLEAR;
+            swap_pending   <= coverage_swap;
+            window_job     <= 1'b0;
+            second_clear   <= 1'b0;
+          end else if (coverage_read_pending && !map_read_request) begin
+            coverage_state        <= C_READ;
+            coverage_read_pending <= 1'b0;
+          end
+
+        C_CLEAR:
+          if (&port_b_address) begin
+            if (second_clear) coverage_state <= C_DRAIN;
+            else              coverage_state <= C_CUT;
+          end
+
+        C_CUT: begin
+          if (window_job) coverage_state <= C_CLEAR;
+          else            coverage_state <= C_DRAIN;
+          second_clear   <= window_job;
+          drain_count    <= '1;
+        end
+
+        C_DRAIN: begin
+          drain_count <= drain_count - 3'd1;
+          if (drain_count == 0) begin
+            coverage_state <= C_IDLE;
+            swap_done      <= !window_job;
+          end
+        end
+
+        C_READ:
+          if (map_read_request) begin
+            coverage_state <= C_IDLE;
+            port_b_address <= '0;
+          end else if (port_b_issue && &port_b_address) begin
+            coverage_state <= C_IDLE;
+          end
+
+        default: coverage_state <= C_IDLE;
+      endcase
+    end
+  end
+
+  assign swap_busy    = swap_pending || window_pending || coverage_state == C_CLEAR
+                     || coverage_state == C_CUT || coverage_state == C_DRAIN;
+  assign frozen_ready = init_done && !swap_busy;
+
+  // REGION CONTROL
+  typedef enum logic [1:0] {
+    R_INIT, R_IDLE, R_SETTLE, R_SWEEP
+  } region_state_t;
+
+  region_state_t region_state;
+  logic          region_pending, region_done;
+  logic [3:0]    settle_count;
+
+  assign lastvalue_cut_now = region_state == R_IDLE && region_pending;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      region_state      <= R_INIT;
+      region_pending    <= 1'b0;
+      region_next       <= '0;
+      region_next_below <= '1;
+      settle_count      <= '0;
+      region_done       <= 1'b0;
+      init_done         <= 1'b0;
+    end else begin
+      region_done <= 1'b0;
+
+      // A write during a sweep is held and replaces any held before it.
+      if (lastvalue_region_write) begin
+        region_pending    <= 1'b1;
+        region_next       <= lastvalue_region;
+        region_next_below <= lastvalue_region - 32'd1;
+      end else if (lastvalue_cut_now) begin
+        region_pending <= 1'b0;
+      end
+
+      case (region_state)
+        R_INIT:
+          if (coverage_ready && !sweeping) begin
+            region_state <= R_IDLE;
+            init_done    <= 1'b1;
+          end
+
+        R_IDLE:
+          if (lastvalue_cut_now) begin
+            region_state <= R_SETTLE;
+            settle_count <= '1;
+          end
+
+        // The banks raise their sweep flags a few cycles after the cut.
+        R_SETTLE: begin
+          settle_count <= settle_count - 4'd1;
+          if (settle_count == 0)
+            region_state <= R_SWEEP;
+        end
+
+        R_SWEEP:
+          if (!sweeping) begin
+            region_state <= R_IDLE;
+            region_done  <= 1'b1;
+          end
+      endcase
+    end
+  end
+
+  assign sweep_busy = region_pending || region_state != R_IDLE;
+
+  // LAST-VALUE FETCH
+  typedef enum logic [1:0] {
+    F_IDLE, F_WAIT, F_FETCH
+  } fetch_state_t;
+
+  fetch_state_t fetch_state;
+  logic         fetch_active;
+  logic [12:0]  fetch_next;
+  logic [13:0]  fetch_left;
+  logic [4:0]   fetch_size, fetch_count;
+  logic [2:0]   fetch_wait;
+  logic [4:0]   slot_spacing;
+  logic [5:0]   entry_credit;
+  logic         entry_pop;
+
+  // Size and room are registered. Both stay valid across a slot because
+  // the next slot comes at least SLOT_SPACING cycles later.
+  logic       fetch_fits;
+
+  assign slot_decide = fetch_state == F_IDLE && fetch_active && fetch_left != 0 && !flushing
+                    && slot_spacing == 0 && fetch_fits && init_done;
+  assign slot_index_now = fetch_next[12:4];
+  assign fetch_issue    = fetch_state == F_FETCH && !flushing;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fetch_state  <= F_IDLE;
+      fetch_active <= 1'b0;
+      fetch_next   <= '0;
+      fetch_left   <= '0;
+      fetch_count  <= '0;
+      fetch_bank   <= '0;
+      fetch_size   <= '0;
+      fetch_fits   <= 1'b0;
+      fetch_wait   <= '0;
+      slot_spacing <= '0;
+      entry_credit <= 6'(ENTRY_DEPTH);
+    end else begin
+      if (slot_spacing != 0)
+        slot_spacing <= slot_spacing - 5'd1;
+
+      fetch_size <= fetch_left < 14'd16 - 14'(fetch_next[3:0]) ? 5'(fetch_left) : 5'd16 - 5'(fetch_next[3:0]);
+      fetch_fits <= 6'(fetch_size) <= entry_credit;
+
+      if (flushing) begin
+        fetch_state  <= F_IDLE;
+        fetch_active <= 1'b0;
+        entry_credit <= 6'(ENTRY_DEPTH);
+        if (readout_start && reading_lastvalue) begin
+          fetch_active <= 1'b1;
+          fetch_next   <= request_first;
+          fetch_left   <= request_count;
+          slot_spacing <= 5'd3;
+        end
+      end else begin
+        entry_credit <= entry_credit - (slot_decide ? 6'(fetch_size) : 6'd0) + 6'(entry_pop);
+
+        case (fetch_state)
+          F_IDLE:
+            if (slot_decide) begin
+              fetch_state  <= F_WAIT;
+              fetch_wait   <= 3'(FETCH_DELAY - 1);
+              fetch_bank   <= fetch_next[3:0];
+              fetch_count  <= fetch_size;
+              fetch_next   <= fetch_next + 13'(fetch_size);
+              fetch_left   <= fetch_left - 14'(fetch_size);
+              slot_spacing <= 5'(SLOT_SPACING - 1);
+            end
+
+          F_WAIT: begin
+            fetch_wait <= fetch_wait - 3'd1;
+            if (fetch_wait == 0)
+              fetch_state <= F_FETCH;
+          end
+
+          F_FETCH: begin
+            fetch_bank  <= fetch_bank + 4'd1;
+            fetch_count <= fetch_count - 5'd1;
+            if (fetch_count == 5'd1)
+              fetch_state <= F_IDLE;
+          end
+
+          default: fetch_state <= F_IDLE;
+        endcase
+      end
+    end
+  end
+
+  // ENTRY BUFFER
+  lastvalue_view_t entry_memory [ENTRY_DEPTH];
+  logic [4:0]      entry_write, entry_read;
+  logic [5:0]      entry_level;
+
+  always_ff @(posedge core_clk)
+    if (entry_valid && !flushing)
+      entry_memory[entry_write] <= entry;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry_write <= '0;
+      entry_read  <= '0;
+      entry_level <= '0;
+    end else if (flushing) begin
+      entry_write <= '0;
+      entry_read  <= '0;
+      entry_level <= '0;
+    end else begin
+      if (entry_valid)
+        entry_write <= entry_write + 5'd1;
+      if (entry_pop)
+        entry_read <= entry_read + 5'd1;
+      entry_level <= entry_level + 6'(entry_valid) - 6'(entry_pop);
+    end
+  end
+
+  // COVERAGE WORD BUFFER
+  logic [31:0] word_memory [WORD_DEPTH];
+  logic [3:0]  word_write, word_read;
+  logic [4:0]  word_level;
+  logic [15:0] low_half;
+  logic        half_held, word_push, word_pop;
+
+  assign word_push = bank_word_valid && half_held && !flushing;
+
+  always_ff @(posedge core_clk)
+    if (word_push)
+      word_memory[word_write] <= {bank_word, low_half};
+
+  always_ff @(posedge core_clk)
+    if (bank_word_valid && !half_held)
+      low_half <= bank_word;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      half_held        <= 1'b0;
+      word_write       <= '0;
+      word_read        <= '0;
+      word_level       <= '0;
+      bank_word_credit <= 6'(2 * WORD_DEPTH);
+    end else if (flushing) begin
+      half_held        <= 1'b0;
+      word_write       <= '0;
+      word_read        <= '0;
+      word_level       <= '0;
+      bank_word_credit <= 6'(2 * WORD_DEPTH);
+    end else begin
+      if (bank_word_valid)
+        half_held <= !half_held;
+      if (word_push)
+        word_write <= word_write + 4'd1;
+      if (word_pop)
+        word_read <= word_read + 4'd1;
+      word_level       <= word_level + 5'(word_push) - 5'(word_pop);
+      bank_word_credit <= bank_word_credit - 6'(port_b_issue && coverage_state == C_READ)
+                        + (word_pop ? 6'd2 : 6'd0);
+    end
+  end
+
+  // READOUT STREAM
+  // Empty entries read as zero, and value bytes outside byte_valid too.
+  lastvalue_view_t head;
+  logic [1:0]      entry_word;
+  logic [63:0]     head_value;
+  logic [31:0]     source_data;
+  logic            source_valid, load;
+
+  assign head = entry_memory[entry_read];
+
+  logic [63:0] head_bytes;
+  logic [7:0]  head_valid;
+
+  assign head_bytes = head.value;
+  assign head_valid = head.byte_valid;
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      head_value[8*i +: 8] = head_valid[i] ? head_bytes[8*i +: 8] : 8'd0;
+
+  always_comb begin
+    case (entry_word)
+      2'd0:    source_data = head_value[31:0];
+      2'd1:    source_data = head_value[63:32];
+      2'd2:    source_data = head.timestamp[31:0];
+      default: source_data = {head.byte_valid, 4'd0, head.watch, head.hart, head.timestamp[47:32]};
+    endcase
+    if (head.byte_valid == 0)
+      source_data = '0;
+    if (!reading_lastvalue)
+      source_data = word_memory[word_read];
+  end
+
+  assign source_valid = reading_lastvalue ? entry_level != 0 : word_level != 0;
+  assign load         = source_valid && words_left != 0 && !flushing && !map_read_request
+                     && (!map_read_valid || map_read_ready);
+  assign word_pop     = load && !reading_lastvalue;
+  assign entry_pop    = load && reading_lastvalue && entry_word == 2'd3;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      map_read_valid <= 1'b0;
+      words_left     <= '0;
+      entry_word     <= '0;
+    end else if (flushing || map_read_request) begin
+      map_read_valid <= 1'b0;
+      entry_word     <= '0;
+      words_left     <= readout_start ? (reading_lastvalue ? {request_count, 2'b00} : 16'd8192) : 16'd0;
+    end else begin
+      if (load) begin
+        map_read_valid <= 1'b1;
+        words_left     <= words_left - 16'd1;
+        if (reading_lastvalue)
+          entry_word <= entry_word + 2'd1;
+      end else if (map_read_ready) begin
+        map_read_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    if (load)
+      map_read_data <= source_data;
+
+  // COUNTERS
+  function automatic logic [31:0] saturate_add(input logic [31:0] count, input logic [1:0] increment);
+    logic [32:0] sum;
+    sum = 33'(count) + 33'(increment);
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count_coverage_ops      <= '0;
+      count_lastvalue_updates <= '0;
+      count_swaps             <= '0;
+      count_region_changes    <= '0;
+      count_merged            <= '0;
+    end else if (counter_clear) begin
+      count_coverage_ops      <= '0;
+      count_lastvalue_updates <= '0;
+      count_swaps             <= '0;
+      count_region_changes    <= '0;
+      count_merged            <= '0;
+    end else begin
+      count_coverage_ops      <= saturate_add(count_coverage_ops,
+                                              2'(root_coverage.first) + 2'(root_coverage.second));
+      count_lastvalue_updates <= saturate_add(count_lastvalue_updates,
+                                              2'(root_lastvalue.first) + 2'(root_lastvalue.second));
+      count_swaps             <= saturate_add(count_swaps, 2'(swap_done));
+      count_region_changes    <= saturate_add(count_region_changes, 2'(region_done));
+      if (access_valid && !(&count_merged))
+        count_merged <= count_merged + 48'd1;
+    end
+  end
+
+endmodule
