@@ -2,7 +2,7 @@ from collections import deque
 from dataclasses import dataclass, field
 
 from .encoder import (CTL, PT_BASE, PT_DATA, PT_IDLE, PT_JUMP, PT_OVERFLOW, PT_RUN,
-                      PT_SYNC, STOP_DETECT_NS)
+                      PT_SYNC, STOP_DETECT_NS, PAUSE_LIMIT_NS)
 from .workload import MASK32, MASK48
 
 MAX_OUTSTANDING = 256
@@ -341,6 +341,10 @@ def reconstruct(streams):
         stops = dict()
         for position, ns in stream.stops:
             stops[position] = stops.get(position, 0) + ns
+        for position, ns in stops.items():
+            if PAUSE_LIMIT_NS < ns < STOP_DETECT_NS:
+                raise ValueError(f"port {stream.port}: a pause of {ns} ns at halfword {position} "
+                                 f"may or may not be detected as a stop")
         for position, halfword in enumerate(stream.halfwords):
             if stops.get(position, 0) >= STOP_DETECT_NS:
                 decoder.counters[STOPS] += 1

@@ -176,8 +176,9 @@ class HartProgram:
             word = words[self.word_turn % len(words)]
             self.word_turn += rng.randrange(1, 3)
             offset = rng.randrange(0, 8 // width) * width
-            if rng.random() < p["unaligned_fraction"]:
-                offset = rng.randrange(0, 8)
+            if rng.random() < p["unaligned_fraction"] and width > 1:
+                # last bytes of the shared word's granule, crossing a word and a granule
+                return ((word | 15) - rng.randrange(0, width - 1)) & MASK48
             return (word + offset) & MASK48
         else:
             choice = rng.random()
@@ -188,8 +189,8 @@ class HartProgram:
             else:
                 address = DEFAULT_WINDOW + rng.randrange(0, WINDOW_SIZE)
             address &= ~(width - 1)
-            if rng.random() < p["unaligned_fraction"]:
-                address += rng.randrange(1, 16)
+            if rng.random() < p["unaligned_fraction"] and width > 1:
+                address = (address | 15) - rng.randrange(0, width - 1)
             return address & MASK48
 
         if self.cursor >= area + span:

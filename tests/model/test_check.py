@@ -1,0 +1,504 @@
+import json
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+import pytest
+
+from model.emulate import IdealProbe
+from model.encoder import PortStream
+from model.generate import model_case
+from model.reconstruct import reconstruct
+from model.workload import load_case
+
+from packets import CTL, DATA, FRAMING, ROOT, STOPS, record_tuple
+
+CASES = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.json"))
+HOST_COMMANDS = {"AT", "WRITE", "READ", "COVERAGE", "LASTVALUE", "RING", "WAITSTATUS", "DRAIN",
+                 "RESET", "PINRESET", "TRIGIN", "RESYNC", "END"}
+
+
+def tool(module, *arguments):
+    return subprocess.run([sys.executable, "-m", module, *map(str, arguments)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=120,
+                          env=dict(os.environ, PYTHONPATH=str(ROOT)))
+
+
+def case_path(name):
+    return ROOT / "tests" / "cases" / f"{name}.json"
+
+
+@pytest.fixture(scope="session")
+def runs(tmp_path_factory):
+    """Generate, emulate and check every case once, side by side."""
+    base = tmp_path_factory.mktemp("cases")
+
+    def one(name):
+        folder = base / name
+        steps = [tool("model.generate", case_path(name), folder)]
+        if steps[-1].returncode == 0:
+            steps.append(tool("model.emulate", case_path(name), folder))
+        if steps[-1].returncode == 0:
+            steps.append(tool("model.check", case_path(name), folder))
+        return name, folder, steps
+
+    with ThreadPoolExecutor(max_workers=min(len(CASES), os.cpu_count() or 1)) as pool:
+        return {name: (folder, steps) for name, folder, steps in pool.map(one, CASES)}
+
+
+def check(name, folder):
+    return tool("model.check", case_path(name), folder)
+
+
+def corrupted(runs, tmp_path, name, edit):
+    folder, _ = runs[name]
+    lines = (folder / "readback.txt").read_text().splitlines()
+    lines = edit(lines)
+    (tmp_path / "readback.txt").write_text("\n".join(lines) + "\n")
+    return check(name, tmp_path)
+
+
+def assert_fails(result, name, reason="MISMATCH"):
+    assert result.returncode == 1, result.stdout[-2000:] + result.stderr[-2000:]
+    assert f"FAIL {name}" in result.stdout
+    assert reason in result.stdout, result.stdout[-2000:]
+
+
+def corrupted_all(runs, tmp_path, name, edits):
+    """Run the checker on several edited copies of one readback side by side."""
+    def one(item):
+        number, edit = item
+        folder = tmp_path / f"edit{number}"
+        folder.mkdir()
+        return corrupted(runs, folder, name, edit)
+
+    with ThreadPoolExecutor(max_workers=min(len(edits), os.cpu_count() or 1)) as pool:
+        return list(pool.map(one, enumerate(edits)))
+
+
+# EMULATED READBACK PASSES
+
+
+@pytest.mark.parametrize("name", CASES)
+def test_checker_passes_emulated_readback(runs, name):
+    _, steps = runs[name]
+    for step in steps:
+        assert step.returncode == 0, f"{step.args}\n{step.stdout[-3000:]}\n{step.stderr[-3000:]}"
+    assert len(steps) == 3
+    assert f"PASS {name}" in steps[-1].stdout
+    assert "MISMATCH" not in steps[-1].stdout
+
+
+# CORRUPTED READBACK FAILS
+
+
+def ring_payload(lines):
+    start = max(i for i, line in enumerate(lines) if line.startswith("RING 0 "))
+    return start + 1
+
+
+def flip(record, word, bit):
+    def edit(lines):
+        line = ring_payload(lines) + record
+        words = lines[line].split()
+        words[word] = f"{int(words[word], 16) ^ 1 << bit:08x}"
+        lines[line] = " ".join(words)
+        return lines
+    return edit
+
+
+RING_FIELDS = [
+    (0, 20, "timestamp"), (1, 15, "timestamp high"), (1, 16, "hart"), (1, 19, "store"),
+    (1, 20, "size"), (1, 22, "kind"), (1, 24, "trigger flag"), (1, 30, "stray"),
+    (2, 3, "address"), (3, 17, "PC high"), (4, 0, "value"), (5, 31, "value high"),
+    (6, 2, "PC low"), (7, 0, "count"),
+]
+
+
+def test_checker_fails_on_ring_bit(runs, tmp_path):
+    results = corrupted_all(runs, tmp_path, "basic", [flip(5, word, bit) for word, bit, _ in RING_FIELDS])
+    passed = [field for (_, _, field), result in zip(RING_FIELDS, results)
+              if result.returncode != 1 or "MISMATCH" not in result.stdout]
+    assert not passed, f"a flipped bit in these fields went unnoticed: {passed}"
+
+
+def test_checker_fails_on_timestamp_of_last_store(runs, tmp_path):
+    folder, _ = runs["basic"]
+    lines = (folder / "readback.txt").read_text().splitlines()
+    start = next(i for i, line in enumerate(lines) if line == "LASTVALUE 0 8192") + 1
+    words = [int(w, 16) for line in lines[start:start + 4096] for w in line.split()]
+    stamps = {words[4 * e + 2] | (words[4 * e + 3] & 0xFFFF) << 32
+              for e in range(8192) if words[4 * e + 3] >> 24}
+    assert stamps
+    ring = ring_payload(lines)
+    count = int(lines[ring - 1].split()[2])
+    records = [[int(w, 16) for w in lines[ring + n].split()] for n in range(count)]
+    record = next(n for n, w in enumerate(records) if w[0] | (w[1] & 0xFFFF) << 32 in stamps)
+    assert_fails(corrupted(runs, tmp_path, "basic", flip(record, 0, 0)), "basic")
+
+
+def test_unflipped_copy_passes(runs, tmp_path):
+    result = corrupted(runs, tmp_path, "basic", lambda lines: lines)
+    assert result.returncode == 0 and "PASS basic" in result.stdout
+
+
+def test_checker_fails_without_tb_end(runs, tmp_path):
+    def edit(lines):
+        assert lines[-1] == "TB_END"
+        return lines[:-1]
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "no TB_END")
+
+
+def test_checker_fails_on_tb_error(runs, tmp_path):
+    def edit(lines):
+        return lines[:-1] + ["TB_ERROR host response timed out"] + lines[-1:]
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "testbench error")
+
+
+def test_checker_fails_on_short_payload(runs, tmp_path):
+    def edit(lines):
+        start = ring_payload(lines)
+        return lines[:start + 3]
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "short of its payload")
+
+
+def test_checker_fails_on_counter(runs, tmp_path):
+    def edit(lines):
+        index = next(i for i, line in enumerate(lines) if line.startswith("READ 120 "))
+        value = int(lines[index].split()[2], 16)
+        lines[index] = f"READ 120 {value + 1:08x}"
+        return lines
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "hart 0 records paired")
+
+
+def test_checker_fails_on_error_trailer(runs, tmp_path):
+    def edit(lines):
+        index = next(i for i, line in enumerate(lines) if line.startswith("TRAILER "))
+        lines[index] = f"TRAILER {int(lines[index].split()[1], 16) | 1 << 25:08x}"
+        return lines
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "trailer")
+
+
+def test_checker_fails_on_lost_record(runs, tmp_path):
+    def edit(lines):
+        start = ring_payload(lines)
+        end = start + int(lines[start - 1].split()[2])
+        assert lines[end].startswith("TRAILER ")
+        return lines[:start + 7] + lines[start + 8:end] + [" ".join(["00000000"] * 8)] + lines[end:]
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic")
+
+
+def test_checker_fails_on_coverage_bit(runs, tmp_path):
+    def edit(lines):
+        start = next(i for i, line in enumerate(lines) if line == "COVERAGE") + 1
+        payload = lines[start:start + 1024]
+        index = next((i for i, line in enumerate(payload) if line.split()[0] == "00000000"), 0)
+        words = lines[start + index].split()
+        words[0] = f"{int(words[0], 16) ^ 1:08x}"
+        lines[start + index] = " ".join(words)
+        return lines
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "coverage")
+
+
+# STIMULUS FILES
+
+
+def read_port(path, port, period, start):
+    stream = PortStream(port, period, start)
+    for line in path.read_text().splitlines():
+        if line.startswith("#"):
+            continue
+        if line.startswith("STOP "):
+            stream.stops.append((len(stream.halfwords), int(line.split()[1])))
+            continue
+        assert len(line) == 5, line
+        stream.halfwords.append(int(line, 16))
+    return stream
+
+
+def port_streams(folder, model):
+    streams = []
+    for original in model["streams"]:
+        stream = read_port(folder / f"port{original.port}.txt", original.port, original.period_ps,
+                           original.start_ps)
+        stream.traffic_start, stream.traffic_end = original.traffic_start, original.traffic_end
+        streams.append(stream)
+    return streams
+
+
+def summary(probe):
+    return ([[record_tuple(r) for r in records] for records in probe.records],
+            [list(probe.hart_counters(h)) for h in range(8)],
+            [list(probe.port_counters(p)) for p in range(2)])
+
+
+@pytest.mark.parametrize("name", ["basic", "stop_mid_packet", "protocol_errors"])
+def test_port_files_rebuild_model(runs, name):
+    folder, _ = runs[name]
+    model = model_case(load_case(case_path(name)))
+    streams = port_streams(folder, model)
+    assert [len(s.stops) for s in streams] == [len(s.stops) for s in model["streams"]]
+    assert summary(reconstruct(streams)) == summary(model["probe"])
+
+
+def test_generated_files(runs):
+    folder, _ = runs["basic"]
+    model = model_case(load_case(case_path("basic")))
+    plusargs = (folder / "plusargs.txt").read_text().splitlines()
+    assert len(plusargs) == 1
+    fields = dict(item.lstrip("+").split("=") for item in plusargs[0].split())
+    assert set(fields) == {"port0_period_ps", "port1_period_ps", "port1_start_ps", "host_period_ps",
+                           "osc_period_ps", "timeout_ns", "seed"}
+    assert (fields["port0_period_ps"], fields["port1_period_ps"], fields["port1_start_ps"]) == (
+        "10000", "10000", "2500")
+    assert (fields["host_period_ps"], fields["osc_period_ps"], fields["seed"]) == ("10000", "40000", "1")
+    host = [line for line in (folder / "host.txt").read_text().splitlines() if not line.startswith("#")]
+    assert host[-1] == "END"
+    assert {line.split()[0] for line in host} <= HOST_COMMANDS
+    lines = (folder / "model_records.txt").read_text().splitlines()
+    assert len(lines) == sum(len(r) for r in model["probe"].records) > 0
+    hart, store, size, address, value, pc, count = lines[0].split()
+    first = model["probe"].records[int(hart)][0]
+    assert (int(store), int(size), int(address, 16), int(value, 16), int(pc, 16), int(count, 16)) == \
+        record_tuple(first)[1:]
+
+
+def test_checker_fails_on_ctl_flip_in_port_file(runs, tmp_path):
+    folder, _ = runs["basic"]
+    model = model_case(load_case(case_path("basic")))
+    streams = port_streams(folder, model)
+    position = next(i for i, word in enumerate(streams[0].halfwords)
+                    if word & CTL and (word >> 13) & 7 == DATA)
+    streams[0].halfwords[position] ^= CTL
+    (tmp_path / "port0.txt").write_text("".join(f"{w:05x}\n" for w in streams[0].halfwords))
+    reread = read_port(tmp_path / "port0.txt", 0, streams[0].period_ps, streams[0].start_ps)
+    reread.traffic_start, reread.traffic_end = streams[0].traffic_start, streams[0].traffic_end
+    streams[0] = reread
+    probe = reconstruct(streams)
+    assert summary(probe) != summary(model["probe"])
+    assert probe.port_counters(0)[FRAMING] > model["probe"].port_counters(0)[FRAMING]
+    assert sum(len(r) for r in probe.records) < sum(len(r) for r in model["probe"].records)
+    readback = IdealProbe(dict(model, streams=streams, probe=probe)).readback()
+    (tmp_path / "readback.txt").write_text(readback)
+    assert_fails(check("basic", tmp_path), "basic")
+
+
+# CHECKER TOLERANCES
+
+
+def replace_read(address, value_of):
+    def edit(lines):
+        indices = [i for i, line in enumerate(lines) if line.startswith(f"READ {address:03x} ")]
+        index = indices[-1]
+        value = int(lines[index].split()[2], 16)
+        lines[index] = f"READ {address:03x} {value_of(value) & 0xFFFFFFFF:08x}"
+        return lines
+    return edit
+
+
+def expect(result, name, passes):
+    if passes:
+        assert result.returncode == 0 and f"PASS {name}" in result.stdout, result.stdout[-2000:]
+    else:
+        assert_fails(result, name)
+
+
+def expect_all(runs, tmp_path, name, table):
+    results = corrupted_all(runs, tmp_path, name, [edit for edit, _ in table])
+    wrong = [number for number, ((_, passes), result) in enumerate(zip(table, results))
+             if (result.returncode == 0 and f"PASS {name}" in result.stdout) != passes
+             or result.returncode not in (0, 1)]
+    assert not wrong, f"rows {wrong} of the table gave the wrong verdict"
+
+
+def test_recovered_halfwords_between_one_and_two_per_stop(runs, tmp_path):
+    model = model_case(load_case(case_path("stop_mid_packet")))
+    stops = model["probe"].port_counters(0)[STOPS]
+    assert stops >= 2
+    table = [(replace_read(0x106, lambda _, v=value: v), passes)
+             for value, passes in ((stops, True), (2 * stops, True), (2 * stops + 1, False),
+                                   (stops - 1, False))]
+    expect_all(runs, tmp_path, "stop_mid_packet", table)
+
+
+def test_fifo_words_written_lower_bound(runs, tmp_path):
+    stream = model_case(load_case(case_path("basic")))["streams"][1]
+    low = (stream.traffic_end - stream.traffic_start) // 2
+    table = [(replace_read(0x110, lambda _, v=low + extra: v), passes)
+             for extra, passes in ((-1, False), (0, True), (5000, True))]
+    expect_all(runs, tmp_path, "basic", table)
+
+
+def edit_trailers(change, every=True):
+    def edit(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("TRAILER "):
+                lines[index] = f"TRAILER {change(int(line.split()[1], 16)):08x}"
+                if not every:
+                    break
+        return lines
+    return edit
+
+
+def test_trailer_bits(runs, tmp_path):
+    table = [(edit_trailers(lambda t: t ^ 1 << 27, True), True),
+             (edit_trailers(lambda t: t & ~(1 << 26), False), False),
+             (edit_trailers(lambda t: t | 1 << 24 | 3, False), False),
+             (edit_trailers(lambda t: t ^ 1 << 28, False), False)]
+    expect_all(runs, tmp_path, "basic", table)
+
+
+def test_loss_marker_total_must_be_running_sum(runs, tmp_path):
+    def edit(lines):
+        start = ring_payload(lines)
+        index = next(start + n for n in range(int(lines[start - 1].split()[2]))
+                     if int(lines[start + n].split()[1], 16) >> 22 & 3 == 1)
+        words = lines[index].split()
+        words[6] = f"{int(words[6], 16) + 1:08x}"
+        lines[index] = " ".join(words)
+        return lines
+    result = corrupted(runs, tmp_path, "overload_loss", edit)
+    assert_fails(result, "overload_loss", "loss marker total")
+
+
+def test_final_status(runs, tmp_path):
+    bits = [16, 0, 1, 2, 3, 4, 5, 6, 7, 8, 23]
+    results = corrupted_all(runs, tmp_path, "basic",
+                            [replace_read(0x003, lambda v, b=bit: v ^ 1 << b) for bit in bits])
+    missed = [bit for bit, result in zip(bits, results)
+              if result.returncode != 1 or "final STATUS" not in result.stdout]
+    assert not missed, f"STATUS bits {missed} flipped without a failure"
+
+
+def lastvalue_edit(pick, change):
+    def edit(lines):
+        start = next(i for i, line in enumerate(lines) if line == "LASTVALUE 0 8192") + 1
+        words = [int(w, 16) for line in lines[start:start + 4096] for w in line.split()]
+        entry = next(e for e in range(8192) if pick(words[4 * e:4 * e + 4]))
+        words[4 * entry:4 * entry + 4] = change(words[4 * entry:4 * entry + 4])
+        for n in range(4096):
+            lines[start + n] = " ".join(f"{w:08x}" for w in words[8 * n:8 * n + 8])
+        return lines
+    return edit
+
+
+def partial(entry):
+    return 0 < entry[3] >> 24 < 0xFF and not entry[3] >> 24 & 0x80
+
+
+def test_lastvalue_byte_outside_mask_ignored(runs, tmp_path):
+    edit = lastvalue_edit(partial, lambda e: [e[0], e[1] ^ 0xFF000000, e[2], e[3]])
+    expect(corrupted(runs, tmp_path, "basic", edit), "basic", True)
+
+
+def test_lastvalue_byte_inside_mask_compared(runs, tmp_path):
+    def change(entry):
+        lane = next(n for n in range(8) if entry[3] >> (24 + n) & 1)
+        value = (entry[0] | entry[1] << 32) ^ 0xFF << (8 * lane)
+        return [value & 0xFFFFFFFF, value >> 32, entry[2], entry[3]]
+    expect(corrupted(runs, tmp_path, "basic", lastvalue_edit(partial, change)), "basic", False)
+
+
+def test_lastvalue_empty_entry_reads_zero(runs, tmp_path):
+    edit = lastvalue_edit(lambda e: e == [0, 0, 0, 0], lambda e: [0, 0, 1, 0])
+    expect(corrupted(runs, tmp_path, "basic", edit), "basic", False)
+
+
+def ring_records(lines):
+    start = ring_payload(lines)
+    return start, [[int(w, 16) for w in lines[start + n].split()]
+                   for n in range(int(lines[start - 1].split()[2]))]
+
+
+def test_any_hart_interleaving_accepted(runs, tmp_path):
+    def edit(lines):
+        start, records = ring_records(lines)
+        index = next(n for n in range(len(records) - 1)
+                     if all(not r[1] >> 19 & 1 and r[1] >> 22 & 3 == 0 for r in records[n:n + 2])
+                     and records[n][1] >> 16 & 7 != records[n + 1][1] >> 16 & 7
+                     and any(records[n:n + 2]))
+        first, second = records[index], records[index + 1]
+        for a, b in ((first, second), (second, first)):
+            words = [a[0], (a[1] & 0xFFFF) | (b[1] & ~0xFFFF)] + b[2:]
+            lines[start + (index if a is first else index + 1)] = " ".join(f"{w:08x}" for w in words)
+        return lines
+    expect(corrupted(runs, tmp_path, "basic", edit), "basic", True)
+
+
+def test_ring_read_only_up_to_ring_write(runs, tmp_path):
+    def edit(lines):
+        start, records = ring_records(lines)
+        written = int(next(l for l in lines if l.startswith("READ 040 ")).split()[2], 16)
+        assert written < len(records)
+        lines[start + written] = " ".join(["ffffffff"] * 8)
+        return lines
+    expect(corrupted(runs, tmp_path, "basic", edit), "basic", True)
+
+
+def test_ring_write_short_by_one_fails(runs, tmp_path):
+    result = corrupted(runs, tmp_path, "basic", replace_read(0x040, lambda v: v - 1))
+    assert_fails(result, "basic")
+
+
+def test_checker_fails_on_capture_counter(runs, tmp_path):
+    changes = [(0x1A0, lambda v: v + 1), (0x1A2, lambda v: v - 1), (0x1A4, lambda v: v + 1),
+               (0x1A6, lambda v: v + 1), (0x1A8, lambda v: v + 1), (0x1A9, lambda v: v + 1),
+               (0x1B0, lambda v: v + 1), (0x1B1, lambda v: v + 1), (0x1B2, lambda v: v + 1),
+               (0x1B3, lambda v: v + 1), (0x1C0, lambda v: 0), (0x1C1, lambda v: 0),
+               (0x1D1, lambda v: 1), (0x1D3, lambda v: 1), (0x000, lambda v: v ^ 1),
+               (0x107, lambda v: v + 1), (0x12B, lambda v: v + 1), (0x17D, lambda v: v + 1)]
+    expect_all(runs, tmp_path, "basic", [(replace_read(a, c), False) for a, c in changes])
+
+
+def test_checker_fails_on_unparsed_line(runs, tmp_path):
+    def edit(lines):
+        return lines[:10] + ["STRAY LINE"] + lines[10:]
+    assert_fails(corrupted(runs, tmp_path, "basic", edit), "basic", "cannot parse")
+
+
+# CASE EXPECTATIONS
+
+
+def test_model_minimum_fails_generation():
+    case = load_case(case_path("basic"))
+    case.expect = {"model_min": {"overflows": 1}}
+    with pytest.raises(ValueError):
+        model_case(case)
+
+
+@pytest.mark.parametrize("expect", [{"lost_min": 1}, {"markers_min": 1},
+                                    {"timestamp_cross": "0x10000000000"}])
+def test_readback_expectations(runs, tmp_path, expect):
+    raw = json.loads(case_path("basic").read_text())
+    raw["expect"] = expect
+    case = tmp_path / "basic.json"
+    case.write_text(json.dumps(raw))
+    folder, _ = runs["basic"]
+    result = tool("model.check", case, folder)
+    assert result.returncode == 1 and "FAIL basic" in result.stdout, result.stdout[-2000:]
+    raw["expect"] = {}
+    case.write_text(json.dumps(raw))
+    result = tool("model.check", case, folder)
+    assert result.returncode == 0 and "PASS basic" in result.stdout
+
+
+# RESET CASES
+
+
+def flip_value_of_hart(hart):
+    def edit(lines):
+        start, records = ring_records(lines)
+        index = next(n for n, words in enumerate(records)
+                     if words[1] >> 22 & 3 == 0 and words[1] >> 16 & 7 == hart and any(words))
+        words = records[index]
+        words[4] ^= 1
+        lines[start + index] = " ".join(f"{w:08x}" for w in words)
+        return lines
+    return edit
+
+
+@pytest.mark.parametrize("name, hart", [("reset_trace_a", 5), ("reset_trace_a", 1), ("reset_core", 2),
+                                        ("reset_sdram", 6), ("reset_host", 3)])
+def test_reset_cases_still_compare_records(runs, tmp_path, name, hart):
+    assert_fails(corrupted(runs, tmp_path, name, flip_value_of_hart(hart)), name)
