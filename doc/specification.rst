@@ -76,19 +76,28 @@ A lane accepts one packet a cycle.
   position queue, a 512-entry block RAM.
 * The outstanding count is the number of memory operations pushed minus the
   DATA packets received. A DATA packet that finds it at zero is an orphan and
-  is dropped. A RUN that would raise it above 256, or that finds the queue
-  full, desynchronizes the lane.
+  is dropped. A RUN that would raise it above 256 desynchronizes the lane.
+  When the position queue has eight entries or fewer left, the lane stops
+  accepting packets until the pairing loop frees entries. The wait is bounded,
+  because at most 256 entries wait for DATA packets still in the input and the
+  others drain through the loop.
 * The pairing loop pops one position a cycle, walking the memory mask of the
   head entry and prefetching the next entry, and joins it with the head of the
   data queue. PC arithmetic runs in the stages after the loop.
-* A SYNC compares the owed count with the outstanding count. Surplus
-  positions become a skip marker in the data queue, which the pairing loop
-  executes by popping and dropping that many positions. Surplus owed DATA
-  packets are dropped at dispatch. The outstanding count then equals the owed
-  count, and the PC and instruction count are loaded from the SYNC.
+* A SYNC compares the owed count with the outstanding count plus the drop
+  count (owed DATA packets still to be dropped). Surplus positions become a
+  skip marker in the data queue, which the pairing loop executes by popping
+  and dropping that many positions, and clear the drop count. Otherwise the
+  drop count is loaded (not added to) with the owed count minus the
+  outstanding count, and DATA packets are dropped at dispatch while it is not
+  zero, before the orphan test. The outstanding count plus the drop count then
+  equals the owed count, and the PC and instruction count are loaded from the
+  SYNC. A skip marker goes behind the DATA packets already dispatched, so
+  those still pair.
 * A DESYNC, an OVERFLOW, a window overflow or a truncation drops all
   outstanding positions through a skip marker and leaves the lane waiting for
-  a SYNC, with an outstanding count of zero. Until then every other packet is
+  a SYNC, with an outstanding count and a drop count of zero. The lane comes
+  out of reset in this state. Until then every other packet is
   dropped and counted.
 * A DATA packet on an invalid base still pops its position, so that pairing
   stays aligned, and the record is dropped and counted.
@@ -147,9 +156,16 @@ copy is reported ready. The coverage readout streams a word every other cycle,
 so a full readout takes 182 us.
 
 Last value. Each of the 16 banks holds 512 entries of 144 bits. A store
-updates its entry through a read, merge and write pipeline. Operations on the
-same entry in consecutive cycles take the merged value from the later stages,
-so the pipeline has a fixed latency and never stalls. A host read takes a slot
+updates its entry through a read, merge and write pipeline. An operation takes
+the entry from the write stage when that stage holds the same entry, otherwise
+from the previous cycle's write to the same entry, otherwise from the RAM,
+because the RAM read in the issue cycle does not return the write of that
+cycle. The pipeline therefore has a fixed latency and never stalls. Every
+operation carries the generation current at its issue, reads an entry of
+another generation as empty and writes its own generation. The sweep reads,
+merges and writes through the same path and forwarding, and has finished once
+its last operation has issued. The initialization after a core reset writes
+without reading, and host reads wait for it. A host read takes a slot
 in which the merge issues nothing, reads the same entry index in all 16 banks
 through the same pipeline and forwarding, and so returns each entry exactly as
 it stands after every operation ahead of the slot. An entry whose generation

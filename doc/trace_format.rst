@@ -163,9 +163,10 @@ operation
 DATA on an invalid base     record dropped and its position consumed, hart
                             invalid-base count
 more than 256 outstanding   hart desynchronized, hart window-overflow count
-or a full position queue
 SYNC owed count differs     oldest surplus positions or first surplus DATA
 from the outstanding count  dropped, hart sync-mismatch count
+plus the DATA still to be
+dropped
 packet other than SYNC or   packet dropped, hart unsynchronized-drop count
 OVERFLOW while
 desynchronized
@@ -185,8 +186,8 @@ A desynchronized hart has discarded its outstanding positions (each counted as
 a dropped position) and waits for a SYNC. At the SYNC the owed DATA packets
 have no positions, so the next owed-count DATA packets are dropped and counted
 as dropped data. Pairing resumes with the first memory operation after the
-SYNC. A synchronized hart whose outstanding count equals the owed count simply
-continues. A mismatch is resolved in the same way. When more positions are
+SYNC. A synchronized hart whose outstanding count plus the DATA packets it still
+drops equals the owed count simply continues. A mismatch is resolved in the same way. When more positions are
 outstanding than owed, the oldest surplus positions are dropped, because the
 owed DATA packets belong to the newest operations. When fewer are outstanding,
 the first surplus DATA packets are dropped.

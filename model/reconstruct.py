@@ -6,7 +6,6 @@ from .encoder import (CTL, PT_BASE, PT_DATA, PT_IDLE, PT_JUMP, PT_OVERFLOW, PT_R
 from .workload import MASK32, MASK48
 
 MAX_OUTSTANDING = 256
-QUEUE_ENTRIES = 512
 PT_DESYNC = 8
 
 # HART COUNTER OFFSETS
@@ -164,7 +163,8 @@ class Lane:
             memory_mask &= (1 << count) - 1
             operations = bin(memory_mask).count("1")
             if operations:
-                if self.outstanding + operations > MAX_OUTSTANDING or self.entries >= QUEUE_ENTRIES:
+                # A full position queue holds the lane's input and never desynchronizes it.
+                if self.outstanding + operations > MAX_OUTSTANDING:
                     counters[WINDOW_OVERFLOWS] += 1
                     self.desynchronize()
                     return

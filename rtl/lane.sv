@@ -235,6 +235,7 @@ module lane
   logic        tracking, tracking_next;
   logic        window_full;
   logic        position_full;
+  logic        position_nearly_full;
 
   assign window_full = room[10] || (room[9:4] == '0 && dispatch_operations > room[4:0]) ||
                        position_full;
@@ -355,6 +356,7 @@ module lane
     .push       (position_push),
     .push_entry (position_entry),
     .full       (position_full),
+    .nearly_full(position_nearly_full),
     .next_valid (next_position_valid),
     .next_entry (next_position),
     .take       (head_take)
@@ -404,7 +406,10 @@ module lane
       // Decoded from the old count, so data_push reaches it through one gate.
       data_stored  <= data_push || data_used > (DATA_DEPTH_LOG2+1)'(1) ||
                       (data_used == (DATA_DEPTH_LOG2+1)'(1) && !data_load);
-      packet_ready <= data_used < (DATA_DEPTH_LOG2+1)'(DATA_READY_LIMIT);
+      // A nearly full position queue holds the input instead of desynchronizing the lane. The
+      // wait is bounded because at most 256 entries wait for DATA still in the input, and the
+      // rest drain through the pairing loop. The full test in the window check stays as a guard.
+      packet_ready <= data_used < (DATA_DEPTH_LOG2+1)'(DATA_READY_LIMIT) && !position_nearly_full;
     end
 
   // PAIRING LOOP

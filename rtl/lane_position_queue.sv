@@ -9,6 +9,7 @@ module lane_position_queue #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   output logic             full,
+  output logic             nearly_full,       // eight entries or fewer left
 
   output logic             next_valid,
   output logic [WIDTH-1:0] next_entry,
@@ -47,6 +48,7 @@ module lane_position_queue #(
       used          <= '0;
       stored        <= 1'b0;
       full          <= 1'b0;
+      nearly_full   <= 1'b0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
@@ -56,6 +58,7 @@ module lane_position_queue #(
 
       // Flags are decoded from the old count, so push reaches them through one gate.
       stored <= push || used > (DEPTH_LOG2+1)'(1) || (used == (DEPTH_LOG2+1)'(1) && !issue);
+      nearly_full <= used_next >= (DEPTH_LOG2+1)'(2**DEPTH_LOG2 - 8);
       full   <= (used == (DEPTH_LOG2+1)'(2**DEPTH_LOG2) && !(issue && !push)) ||
                 (used == (DEPTH_LOG2+1)'(2**DEPTH_LOG2 - 1) && push && !issue);
     end
