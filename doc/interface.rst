@@ -25,7 +25,8 @@ Pin             Dir    Function
 ``usb_wr_n``    out    write strobe
 ``usb_oe_n``    out    bridge output enable
 ``usb_siwu_n``  out    send immediate, held high
-``usb_reset_n`` out    bridge reset, low while the host domain is in reset
+``usb_reset_n`` out    bridge reset, low while the probe reset pin or the
+                       power-on reset is active
 =============== ====== =======================================================
 
 A word moves from the bridge to the probe at a rising edge where
@@ -38,6 +39,12 @@ is high transfer nothing, so the probe counts a transfer only from the flag it
 sampled at that edge. ``usb_be`` is ignored on reads and driven to 1111 on
 writes. In reset the probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
 high and does not drive the bus.
+
+The probe reads whenever it has nothing to send and its receive buffer holds
+12 words or fewer. To turn from reading to writing it raises ``usb_rd_n`` and
+``usb_oe_n`` together and drives the bus one cycle later. To turn back it
+releases the bus, lowers ``usb_oe_n`` in the next cycle and ``usb_rd_n`` one
+cycle after that.
 
 Commands
 --------
@@ -61,6 +68,11 @@ The command word holds the opcode in bits [31:28], the sequence bit in bit
 NOP with any bit set, or an argument out of range give an error response with
 no payload. A readout that would run past the end of the map or ring wraps to
 its start.
+
+A bad command is answered with a header and a trailer that carry its opcode
+and sequence bit, executed 0, error 1 and no payload. A bad WRITE, LASTVALUE
+or RING still consumes its payload word. COVERAGE while the frozen copy is not
+ready is a bad command.
 
 The host toggles the sequence bit for every WRITE. A WRITE whose sequence bit
 equals that of the last executed WRITE is answered but not executed, so a
@@ -97,7 +109,22 @@ reset the parser discards every word until it has received 72 consecutive NOP
 words, and it parses the word after that run as a command. No command has a
 payload longer than 64 words, so a run of 72 NOPs always ends at a command
 boundary. The host sends this run before it repeats a request that got no
-response, and the probe counts every run that it locked on.
+response, and the probe counts every run that it locked on, including the
+one after power-up. NOP words that arrive while the core domain is in reset
+count toward the run.
+
+A command cut by a core or host reset before its answer gets no response. A
+map readout cut by a core reset is completed with zero words and marked
+aborted, and the parser then waits for the run. A ring readout continues
+through a core reset, and the parser waits for the run afterwards. A ring
+readout cut by an SDRAM reset is completed with zero words and marked aborted
+without a new run, and a RING issued while the SDRAM domain is in reset is
+answered with zero words, marked aborted.
+
+A WRITE to RESET is checked against the sequence bit like any WRITE and never
+reaches the register bus. Its answer leaves the probe completely before the
+reset starts. After a core or host reset bit the parser waits for the run,
+after a trace or SDRAM bit it carries on.
 
 Register map
 ------------

@@ -17,7 +17,8 @@ module tp_resets (
   output logic       trace_b_rst_n,
   output logic       core_rst_n,
   output logic       sdram_rst_n,
-  output logic       host_rst_n
+  output logic       host_rst_n,
+  output logic       bridge_reset_n     // oscillator domain, pin and power-on reset only
 );
 
   localparam int DOMAINS = 5;
@@ -57,6 +58,8 @@ module tp_resets (
     .d     ({host_pll_locked, sdram_pll_locked, core_pll_locked, soft_reset}),
     .q     ({locked_sync, soft_reset_sync})
   );
+
+  assign bridge_reset_n = pin_reset_n;
 
   // STRETCH
   logic [DOMAINS-1:0] request;

@@ -217,7 +217,8 @@ module tp_top (
     .trace_b_rst_n    (trace_b_rst_n),
     .core_rst_n       (core_rst_n),
     .sdram_rst_n      (sdram_rst_n),
-    .host_rst_n       (host_rst_n)
+    .host_rst_n       (host_rst_n),
+    .bridge_reset_n   (usb_reset_n)
   );
 
   logic counter_clear;
@@ -478,7 +479,7 @@ module tp_top (
     .usb_wr_n           (usb_wr_n),
     .usb_oe_n           (usb_oe_n),
     .usb_siwu_n         (usb_siwu_n),
-    .usb_reset_n        (usb_reset_n),
+    .usb_reset_n        (),
     .soft_reset         (soft_reset),
     .reg_request        (reg_request),
     .reg_write          (reg_write),
@@ -507,6 +508,8 @@ module tp_top (
     .count_bad_commands (host_counters[3])
   );
 
+  // The bridge is reset from the pin alone. A bridge held in reset by a host-domain reset could
+  // stop the clock that releases that reset.
   assign usb_data    = usb_data_oe ? usb_data_out : 'z;
   assign usb_be      = usb_data_oe ? 4'b1111 : 'z;
   assign usb_data_in = usb_data;

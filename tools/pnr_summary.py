@@ -12,7 +12,7 @@ REQUIRED_CLOCKS = {
     "sdram_clk_internal": 125.0,
     "trace_a_clk": 100.0,
     "trace_b_clk": 100.0,
-    "usb_clk": 100.0,
+    "host_clk": 100.0,
     "osc_clk_25": 25.0,
 }
 RESOURCES = [("TRELLIS_COMB", "LUT4 and carry cells"), ("TRELLIS_FF", "flip-flops"),
