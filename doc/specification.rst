@@ -152,7 +152,12 @@ a window change 364 us. A coverage readout waits for a swap or window change in
 progress, and a swap waits for a coverage readout in progress. Requests that
 arrive while one is in progress are held, and the latest window value wins.
 After a core reset both copies are cleared in one pass, and the empty frozen
-copy is reported ready. The coverage readout streams a word every other cycle,
+copy is reported ready. Block RAM holds zeros after configuration, so until
+the first coverage operation has ever been written this pass is skipped and
+the probe is ready at once after power-up. The unit also tracks whether each
+copy can hold a set bit. A swap or window change skips the clear of a copy
+that is known to be empty, so both take effect within a few cycles on a fresh
+probe. The coverage readout streams a word every other cycle,
 so a full readout takes 182 us.
 
 Last value. Each of the 16 banks holds 512 entries of 144 bits. A store

@@ -334,6 +334,33 @@ module map_unit (
   logic [5:0]      bank_word_credit;
   logic            swap_done;
 
+  // A copy known to hold no set bit needs no clear pass, so a window change or swap on a fresh
+  // probe takes effect at once. The active copy is dirty once an operation ahead of the cut has
+  // reached it; the operation that carries the cut already goes to the new copy.
+  logic            frozen_clean, active_dirty, split_covers, old_active_dirty;
+
+  assign split_covers     = split_coverage.first || split_coverage.second;
+  assign old_active_dirty = active_dirty || split_covers;
+
+  // Block RAM holds zeros after configuration, so until the first coverage operation ever
+  // written the initialization after a core reset has nothing to clear. This flag has no reset.
+  /* verilator lint_off PROCASSINIT */
+  logic coverage_written = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk)
+    if (split_covers)
+      coverage_written <= 1'b1;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      active_dirty <= 1'b0;
+    else if (split_coverage.swap)
+      active_dirty <= split_covers;
+    else
+      active_dirty <= old_active_dirty;
+  end
+
   assign coverage_cut_now = coverage_state == C_CUT;
   assign port_b_clear     = coverage_state != C_READ;
   assign port_b_both      = coverage_state == C_INIT;
@@ -344,6 +371,7 @@ module map_unit (
     if (!core_rst_n) begin
       coverage_state        <= C_INIT;
       coverage_ready        <= 1'b0;
+      frozen_clean          <= 1'b0;
       swap_pending          <= 1'b0;
       window_pending        <= 1'b0;
       window_job            <= 1'b0;
@@ -375,19 +403,21 @@ module map_unit (
 
       case (coverage_state)
         C_INIT:
-          if (&port_b_address) begin
+          if (&port_b_address || !coverage_written) begin
             coverage_state <= C_IDLE;
             coverage_ready <= 1'b1;
+            frozen_clean   <= 1'b1;
+            port_b_address <= '0;
           end
 
         C_IDLE:
           if (window_pending) begin
-            coverage_state <= C_CLEAR;
+            coverage_state <= frozen_clean ? C_CUT : C_CLEAR;
             window_pending <= coverage_window_write;
             window_job     <= 1'b1;
             second_clear   <= 1'b0;
           end else if (swap_pending) begin
-            coverage_state <= C_CLEAR;
+            coverage_state <= frozen_clean ? C_CUT : C_CLEAR;
             swap_pending   <= coverage_swap;
             window_job     <= 1'b0;
             second_clear   <= 1'b0;
@@ -398,13 +428,15 @@ module map_unit (
 
         C_CLEAR:
           if (&port_b_address) begin
+            frozen_clean <= 1'b1;
             if (second_clear) coverage_state <= C_DRAIN;
             else              coverage_state <= C_CUT;
           end
 
         C_CUT: begin
-          if (window_job) coverage_state <= C_CLEAR;
-          else            coverage_state <= C_DRAIN;
+          if (window_job && old_active_dirty) coverage_state <= C_CLEAR;
+          else                                coverage_state <= C_DRAIN;
+          frozen_clean   <= !old_active_dirty;
           second_clear   <= window_job;
           drain_count    <= '1;
         end
