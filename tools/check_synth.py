@@ -5,7 +5,7 @@ import re
 import sys
 
 FATAL_PATTERNS = [
-    (re.compile(r"Latch inferred", re.I), "latch inferred"),
+    (re.compile(r"\bLatch inferred"), "latch inferred"),
     (re.compile(r"multiple conflicting drivers", re.I), "multiple drivers"),
     (re.compile(r"is used but has no driver", re.I), "undriven wire"),
     (re.compile(r"Module .* referenced .* is not part of the design", re.I), "missing module"),

@@ -1,0 +1,93 @@
+"""The flow's own checks pass on good logs and reports and fail on bad ones."""
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "tools"
+
+
+def run(tool, *arguments):
+    return subprocess.run([sys.executable, str(ROOT / "tools" / tool), *map(str, arguments)],
+                          capture_output=True, text=True)
+
+
+def test_synth_check_accepts_a_clean_log():
+    result = run("check_synth.py", CASES / "yosys_clean.log")
+    assert result.returncode == 0, result.stdout
+    assert "10 LUT4" in result.stdout
+
+
+def test_synth_check_rejects_a_latch():
+    result = run("check_synth.py", CASES / "yosys_latch.log")
+    assert result.returncode == 1
+    assert "latch inferred" in result.stdout
+
+
+def test_synth_check_rejects_a_missing_log(tmp_path):
+    assert run("check_synth.py", tmp_path / "absent.log").returncode != 0
+
+
+def test_pack_check_accepts_placed_ports():
+    result = run("check_pack.py", CASES / "pack_ok.log", CASES / "two_pins.lpf")
+    assert result.returncode == 0, result.stdout
+
+
+def test_pack_check_rejects_an_unconstrained_port():
+    result = run("check_pack.py", CASES / "pack_unplaced.log", CASES / "two_pins.lpf")
+    assert result.returncode == 1
+    assert "unconstrained" in result.stdout
+
+
+def test_pack_check_rejects_a_port_without_standard(tmp_path):
+    lpf = tmp_path / "missing.lpf"
+    lpf.write_text((CASES / "two_pins.lpf").read_text().replace(
+        'IOBUF PORT "led[1]" IO_TYPE=LVCMOS33;\n', ""))
+    result = run("check_pack.py", CASES / "pack_ok.log", lpf)
+    assert result.returncode == 1
+    assert "without an I/O standard" in result.stdout
+
+
+def write_run(folder, frequencies, log_extra=""):
+    folder.mkdir()
+    report = {"fmax": {name: {"achieved": achieved, "constraint": 100.0}
+                       for name, achieved in frequencies.items()},
+              "utilization": {"TRELLIS_COMB": {"used": 10, "available": 83640}},
+              "critical_paths": []}
+    (folder / "report.json").write_text(json.dumps(report))
+    (folder / "nextpnr.log").write_text("Info: Routing complete.\n" + log_extra)
+
+
+ALL_MET = {"$glbnet$core_clk": 95.0, "$glbnet$sdram_clk_internal": 130.0, "$glbnet$trace_a_clk": 120.0,
+           "$glbnet$trace_b_clk": 120.0, "$glbnet$host_clk": 110.0, "$glbnet$osc_clk_25": 200.0}
+
+
+def test_pnr_summary_accepts_met_clocks(tmp_path):
+    write_run(tmp_path / "seed1", ALL_MET)
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 0, result.stdout
+
+
+def test_pnr_summary_rejects_a_missed_clock(tmp_path):
+    write_run(tmp_path / "seed1", {**ALL_MET, "$glbnet$core_clk": 89.9})
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 1
+    assert "core_clk 89.90 MHz" in result.stdout
+
+
+def test_pnr_summary_rejects_a_missing_clock(tmp_path):
+    frequencies = dict(ALL_MET)
+    del frequencies["$glbnet$host_clk"]
+    write_run(tmp_path / "seed1", frequencies)
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 1
+    assert "host_clk missing" in result.stdout
+
+
+def test_pnr_summary_rejects_a_hold_violation(tmp_path):
+    write_run(tmp_path / "seed1", ALL_MET, "Info: 3 Hold/min time violations (showing 10 worst paths):\n")
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 1
+    assert "hold" in result.stdout
