@@ -206,6 +206,18 @@ manual trigger writes a trigger marker.
 In triggered mode capture stops after POST_TRIGGER further ring records. In
 streaming mode the trigger marks the ring and capture goes on.
 
+The trigger is evaluated only while it is armed and capture is enabled, and
+arming wins over a trigger in the same cycle. Within a cycle the record
+condition comes first, then the external input, then the manual trigger. An
+external or manual trigger marker goes into the first free FIFO slot, so
+records admitted between the trigger and the marker come before it.
+POST_TRIGGER counts every ring record after the trigger point, loss markers
+included, and a trigger marker goes ahead of a pending loss marker. A marker
+carries the stream time at the capture stage, which is the timestamp of the
+last record plus the cycles since it arrived, so ring timestamps stay strictly
+increasing. The filtered count takes every record offered while capture is
+enabled and not stopped, so filtered equals written plus lost exactly.
+
 The capture FIFO is 512 records of 288 bits. Once a cycle the formatter admits
 a record if the FIFO has room for one. Otherwise it drops the record, counts
 it and keeps dropping until there is room for a marker and 128 records, and
@@ -223,7 +235,16 @@ controller writes records in bursts of up to one row, reads for the host in
 the same way, and refreshes every 7.8 us, postponing at most eight refreshes
 behind a burst. In streaming mode it stops draining the capture FIFO while the
 ring holds 2,097,152 unconsumed records, so the capture FIFO fills and the
-formatter drops and counts.
+formatter drops and counts. RING_FILL is RING_WRITE minus RING_READ modulo
+2^21 and stops at 2^21 in triggered mode, so the host writes RING_READ at
+least once every 2,097,151 consumed records. A write burst goes out when it
+fills the rest of the current row, or once the oldest record has waited 1,000
+cycles, so a record waits at most about 8 us. Read data is taken four cycles
+after the READ command leaves its register (CAS latency 3 plus the input
+register). A read burst starts only when all its words fit in the 1,024-word
+read buffer. The power-up wait of 100 us runs once after configuration, and
+every later release of the SDRAM reset precharges all banks, refreshes eight
+times and loads the mode register.
 
 Resets
 ------
@@ -242,7 +263,7 @@ trace        The port's FIFO is flushed. The reader sends a boundary with the lo
              counters and the other port are untouched.
 core         Decoders, lanes, merge, capture state and the register bank return to
              their reset values. Both receiver FIFOs and the capture FIFO are
-             flushed, the latter counted. Both coverage copies and the last-value
+             flushed, the latter uncounted because the counters clear too. Both coverage copies and the last-value
              map are cleared before the merge issues the first record, and traffic
              that arrives meanwhile is lost in the receiver FIFOs and counted. The
              command parser resynchronizes.

@@ -1,0 +1,61 @@
+// Block RAM buffer of ring read data in front of the host port.
+module sdram_read_buffer #(
+  parameter int ADDRESS_BITS = 10
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [31:0] write_data,
+  input  logic        write,
+  output logic [31:0] read_data,
+  output logic        read_valid,
+  input  logic        read_ready
+);
+
+  logic [31:0]           memory [2**ADDRESS_BITS];
+  logic [ADDRESS_BITS:0] write_pointer, read_pointer;
+  logic [31:0]           memory_data;
+  logic                  memory_data_valid;
+  logic [ADDRESS_BITS:0] level;
+  logic                  stored;             // level is not zero, kept apart for timing
+
+  always_ff @(posedge clk) begin
+    if (write) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+  end
+
+  // PREFETCH
+  // The RAM output register is one stage and the output register a second, so a word
+  // is read whenever the RAM stage will be empty after this edge.
+  wire take        = read_valid && read_ready;
+  wire output_free = !read_valid || take;
+  wire fetch       = stored && (!memory_data_valid || output_free);
+
+  wire [ADDRESS_BITS:0] level_next = level + {{ADDRESS_BITS{1'b0}}, write} - {{ADDRESS_BITS{1'b0}}, fetch};
+
+  always_ff @(posedge clk) begin
+    if (fetch) memory_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer     <= '0;
+      read_pointer      <= '0;
+      memory_data_valid <= 1'b0;
+      level             <= '0;
+      stored            <= 1'b0;
+      read_valid        <= 1'b0;
+      read_data         <= '0;
+    end else begin
+      if (write) write_pointer <= write_pointer + 1'b1;
+      if (fetch) read_pointer  <= read_pointer + 1'b1;
+      level  <= level_next;
+      stored <= write || level > 1 || (level == 1 && !fetch);
+
+      if (output_free) begin
+        read_valid <= memory_data_valid;
+        read_data  <= memory_data;
+      end
+      memory_data_valid <= fetch || (memory_data_valid && !output_free);
+    end
+  end
+
+endmodule
