@@ -287,9 +287,11 @@ narrow, not because the edge is off centre. They need a board round trip
 than 5.4 ns at CAS latency 3. With tAC at 6.0 ns, the figure that the
 testbench's SDRAM model uses, setup fails by 0.07 ns.
 
-The controller matches this. Its read-valid shift register is four stages
-long, so the word that reaches the read buffer is the one that the DQ input
-registers took at E4, and each later word follows one edge later. The
+The controller matches this. Every pin leaves through a pad register one cycle
+after the sequencer sets it, so E0 is the edge at which the READ leaves the pad
+register, and the read-valid shift register is five stages long counted from
+the sequencer. The word that reaches the read buffer is the one that the DQ
+input registers took at E4, and each later word follows one edge later. The
 placement run puts the 32 DQ input registers in the DQ I/O cells beside the
 write-data registers. Both registers of one I/O cell must share their reset,
 and both use the SDRAM reset.

@@ -3,7 +3,7 @@ module sdram_ctrl #(
   parameter int          INIT_CYCLES      = 12_500,  // 100 us at 125 MHz
   parameter int          REFRESH_INTERVAL = 976,     // 7.8 us at 125 MHz
   parameter int          AGE_LIMIT        = 1_000,   // oldest waiting record, then a short burst
-  parameter int          READ_LATENCY     = 4,       // CAS latency 3 and the input register
+  parameter int          READ_LATENCY     = 5,       // pad stage, CAS latency 3, input register
   parameter int          T_RCD            = 3,
   parameter int          T_RP             = 3,
   parameter int          T_RFC            = 8,
@@ -131,25 +131,55 @@ module sdram_ctrl #(
   // command, DQM and DQ enable in their safe state at once, without a clock. The pin
   // flip-flops load every cycle and share one reset, because the two I/O cells of a
   // pair share their clock enable and set/reset.
-  (* syn_useioff *) logic [3:0]  command;
-  (* syn_useioff *) logic [1:0]  bank;
-  (* syn_useioff *) logic [12:0] address;
-  (* syn_useioff *) logic [3:0]  mask;                 // bits always equal, kept apart for the pads
-  (* syn_useioff *) logic [31:0] write_word;
-  logic                          drive;                // fans out to 32 enables at the pads
+  logic [3:0]                    command;
+  logic [1:0]                    bank;
+  logic [12:0]                   address;
+  logic [3:0]                    mask;                 // bits always equal
+  logic [31:0]                   write_word;
+  logic                          drive;
   (* syn_useioff *) logic [31:0] read_word;
   logic clock_enable;
 
+  // PAD STAGE
+  // The pins span the whole top edge, so the sequencer's registers are copied once more into
+  // the I/O registers. Every pin moves by the same cycle, which READ_LATENCY includes. The
+  // stage is kept so that the four equal DQM flip-flops are not merged.
+  (* syn_useioff *) logic [3:0]  command_pad;
+  (* syn_useioff *) logic [1:0]  bank_pad;
+  (* syn_useioff *) logic [12:0] address_pad;
+  (* syn_useioff *) logic [3:0]  mask_pad;
+  (* syn_useioff *) logic [31:0] write_word_pad;
+  logic                          drive_pad;            // fans out to 32 enables at the pads
+
+  (* keep *)
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      command_pad    <= CMD_DESELECT;
+      bank_pad       <= '0;
+      address_pad    <= '0;
+      mask_pad       <= 4'hF;
+      write_word_pad <= '0;
+      drive_pad      <= 1'b0;
+    end else begin
+      command_pad    <= command;
+      bank_pad       <= bank;
+      address_pad    <= address;
+      mask_pad       <= mask;
+      write_word_pad <= write_word;
+      drive_pad      <= drive;
+    end
+  end
+
   assign sdram_cke    = clock_enable;
-  assign sdram_cs_n   = command[3];
-  assign sdram_ras_n  = command[2];
-  assign sdram_cas_n  = command[1];
-  assign sdram_we_n   = command[0];
-  assign sdram_ba     = bank;
-  assign sdram_a      = address;
-  assign sdram_dqm    = mask;
-  assign sdram_dq_out = write_word;
-  assign sdram_dq_oe  = drive;
+  assign sdram_cs_n   = command_pad[3];
+  assign sdram_ras_n  = command_pad[2];
+  assign sdram_cas_n  = command_pad[1];
+  assign sdram_we_n   = command_pad[0];
+  assign sdram_ba     = bank_pad;
+  assign sdram_a      = address_pad;
+  assign sdram_dqm    = mask_pad;
+  assign sdram_dq_out = write_word_pad;
+  assign sdram_dq_oe  = drive_pad;
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) read_word <= '0;
@@ -309,9 +339,6 @@ module sdram_ctrl #(
   wire record_is_trigger = record_buffer[56] || record_buffer[55:54] == 2'd2;
 
   // SEQUENCER
-  // Kept, so that the four equal DQM flip-flops are not merged and each can sit in its pad's
-  // I/O register.
-  (* keep *)
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       command             <= CMD_DESELECT;

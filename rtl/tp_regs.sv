@@ -197,16 +197,30 @@ module tp_regs
   end
 
   // READ DECODE
-  // The read path is two registered stages so that the wide counter multiplexer stays off the
-  // critical path. A 48-bit value latches its upper bits when its low half is read.
+  // Counters sit in every unit across the die, so each port's and each hart's counters are
+  // first picked into a register next to them by the low address bits, and the final choice is
+  // made from those registers a cycle later. The address is held from the request until done.
+  // A 48-bit value latches its upper bits when its low half is read.
+  logic [31:0] port_pick [2];
+  logic [31:0] hart_pick [8];
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++)
+      port_pick[port] <= reg_address[3] ? '0 : port_counters[port][reg_address[2:0]];
+    for (int hart = 0; hart < 8; hart++)
+      hart_pick[hart] <= (reg_address[3:0] < 4'd14) ? hart_counters[hart][reg_address[3:0]] : '0;
+  end
+
   logic [31:0] read_value;
   logic [15:0] read_high;
   logic        read_has_high;
+  logic        read_picked;             // the value comes from a counter pick register
 
   always_comb begin
     read_value    = '0;
     read_high     = '0;
     read_has_high = 1'b0;
+    read_picked   = 1'b0;
     unique casez (reg_address)
       12'h000: read_value = ID_VALUE;
       12'h001: read_value = VERSION_VALUE;
@@ -246,11 +260,8 @@ module tp_regs
       12'h040: read_value = {ring_wrapped, 10'd0, ring_write_pointer};
       12'h041: read_value = {11'd0, ring_read_pointer};
       12'h042: read_value = {10'd0, ring_fill};
-      12'h10?: read_value = reg_address[3] ? '0 : port_counters[0][reg_address[2:0]];
-      12'h11?: read_value = reg_address[3] ? '0 : port_counters[1][reg_address[2:0]];
-      12'h12?, 12'h13?, 12'h14?, 12'h15?, 12'h16?, 12'h17?, 12'h18?, 12'h19?:
-        read_value = (reg_address[3:0] < 4'd14)
-                   ? hart_counters[reg_address[6:4] - 3'd2][reg_address[3:0]] : '0;
+      12'h10?, 12'h11?, 12'h12?, 12'h13?, 12'h14?, 12'h15?, 12'h16?, 12'h17?, 12'h18?, 12'h19?:
+        read_picked = 1'b1;
       12'h1A0: begin read_value = count_merged[31:0];   read_high = count_merged[47:32];   read_has_high = 1'b1; end
       12'h1A2: begin read_value = count_filtered[31:0]; read_high = count_filtered[47:32]; read_has_high = 1'b1; end
       12'h1A4: begin read_value = count_written[31:0];  read_high = count_written[47:32];  read_has_high = 1'b1; end
@@ -267,13 +278,26 @@ module tp_regs
   end
 
   // READ PIPELINE
-  logic        read_stage;
+  // Request, pick, choose, done: the pick registers hold the addressed counters one cycle after
+  // the request, and the choice between them and the local value is registered a cycle later.
+  logic        pick_stage, read_stage;
+  logic        pick_write, pick_picked, pick_has_high;
+  logic [31:0] pick_value;
+  logic [15:0] pick_high;
+  logic [4:0]  pick_group;              // which pick register: ports 0-1, harts 2-9
   logic [31:0] read_stage_value;
   logic [15:0] read_stage_high;
   logic        read_stage_has_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_stage          <= 1'b0;
+      pick_write          <= 1'b0;
+      pick_picked         <= 1'b0;
+      pick_has_high       <= 1'b0;
+      pick_value          <= '0;
+      pick_high           <= '0;
+      pick_group          <= '0;
       read_stage          <= 1'b0;
       read_stage_value    <= '0;
       read_stage_high     <= '0;
@@ -282,12 +306,28 @@ module tp_regs
       reg_read_data       <= '0;
       high_latch          <= '0;
     end else begin
-      read_stage          <= reg_request;
-      read_stage_value    <= reg_write ? 32'd0 : read_value;
-      read_stage_high     <= read_high;
-      read_stage_has_high <= reg_request && !reg_write && read_has_high;
-      reg_done            <= read_stage;
-      reg_read_data       <= read_stage_value;
+      pick_stage    <= reg_request;
+      pick_write    <= reg_write;
+      pick_picked   <= read_picked;
+      pick_has_high <= reg_request && !reg_write && read_has_high;
+      pick_value    <= read_value;
+      pick_high     <= read_high;
+      pick_group    <= reg_address[8:4] - 5'h10;
+
+      read_stage          <= pick_stage;
+      read_stage_has_high <= pick_has_high;
+      read_stage_high     <= pick_high;
+      if (pick_write)
+        read_stage_value <= '0;
+      else if (!pick_picked)
+        read_stage_value <= pick_value;
+      else if (pick_group < 5'd2)
+        read_stage_value <= port_pick[pick_group[0]];
+      else
+        read_stage_value <= hart_pick[3'(pick_group - 5'd2)];
+
+      reg_done      <= read_stage;
+      reg_read_data <= read_stage_value;
       if (read_stage_has_high)
         high_latch <= read_stage_high;
     end
