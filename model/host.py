@@ -42,7 +42,7 @@ CAPTURE_SINGLE = {
     "commands": 0x1D0, "repeated": 0x1D1, "resyncs": 0x1D2, "bad_commands": 0x1D3,
 }
 
-WAIT_NS = 200000
+WAIT_NS = 400000
 RESET_DOMAINS = {"trace_a": 0x01, "trace_b": 0x02, "core": 0x04, "sdram": 0x08, "host": 0x10}
 
 
@@ -185,7 +185,9 @@ def build_script(case, ring_count):
         else:
             raise ValueError(f"unknown host event {action}")
 
-    script.add(f"DRAIN {int(host.get('drain_ns', 5000))}")
+    # A full capture FIFO takes eight row bursts and the age limit to reach the ring, about
+    # 42 us, and the SDRAM only starts draining 106 us after power-up.
+    script.add(f"DRAIN {int(host.get('drain_ns', 60000))}")
     script.timestamp("end")
     script.write(COVERAGE_SWAP, 1)
     script.wait_status(STATUS_SWAP_BUSY | STATUS_FROZEN_READY, STATUS_FROZEN_READY)

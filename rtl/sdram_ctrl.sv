@@ -138,7 +138,6 @@ module sdram_ctrl #(
   logic [31:0]                   write_word;
   logic                          drive;
   (* syn_useioff *) logic [31:0] read_word;
-  logic clock_enable;
 
   // PAD STAGE
   // The pins span the whole top edge, so the sequencer's registers are copied once more into
@@ -170,7 +169,7 @@ module sdram_ctrl #(
     end
   end
 
-  assign sdram_cke    = clock_enable;
+  assign sdram_cke    = 1'b1;           // power-down and self refresh are not used
   assign sdram_cs_n   = command_pad[3];
   assign sdram_ras_n  = command_pad[2];
   assign sdram_cas_n  = command_pad[1];
@@ -345,7 +344,6 @@ module sdram_ctrl #(
       bank                <= '0;
       address             <= '0;
       mask                <= 4'hF;
-      clock_enable        <= 1'b1;
       state               <= S_POWER_WAIT;
       wait_count          <= '0;
       init_refreshes_left <= '0;

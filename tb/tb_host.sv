@@ -1,0 +1,555 @@
+`timescale 1ps/1ps
+module tb_host (
+  input  logic        usb_clk,
+  inout  wire  [31:0] usb_data,
+  inout  wire  [3:0]  usb_be,
+  output logic        usb_rxf_n,
+  output logic        usb_txe_n,
+  input  logic        usb_rd_n,
+  input  logic        usb_wr_n,
+  input  logic        usb_oe_n,
+  input  logic        usb_siwu_n,
+  input  logic        usb_reset_n,
+  output logic        probe_reset_n,
+  output logic        trigger_in,
+  input  logic        sources_done,
+  output logic        sdram_reset,        // pulse when the probe's SDRAM domain is reset
+  output logic        finished
+);
+
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_COVERAGE = 4'd3;
+  localparam logic [3:0] OP_LASTVALUE = 4'd4;
+  localparam logic [3:0] OP_RING = 4'd5;
+
+  localparam logic [11:0] REG_STATUS = 12'h003;
+  localparam logic [11:0] REG_RESET = 12'h004;
+  localparam int RESYNC_WORDS = 72;
+  localparam logic [4:0] RESET_CORE_OR_HOST = 5'b10100;
+  localparam logic [4:0] RESET_SDRAM = 5'b01000;
+
+  longint tco;                    // bridge clock-to-output, assumed
+  longint command_timeout;        // ps, per word of a response
+  longint stall_threshold;        // stall starts per 65,536 cycles
+  int unsigned random_state;
+
+  // BRIDGE STATE
+  logic [31:0] to_probe [$];
+  logic [31:0] from_probe [$];
+  logic [31:0] bridge_data = 32'hB0B0_B0B0;
+  logic        bridge_drive = 0;
+  int          rx_stall = 0;
+  int          tx_stall = 0;
+  longint      words_to_probe = 0;
+  longint      words_from_probe = 0;
+
+  assign usb_data = bridge_drive ? bridge_data : 32'bz;
+  assign usb_be = bridge_drive ? 4'hF : 4'bz;
+
+  initial begin
+    usb_rxf_n = 1;
+    usb_txe_n = 1;
+  end
+
+  // PROBE PINS AS SEEN JUST BEFORE THE EDGE
+  logic        rd_n_d, wr_n_d, oe_n_d, siwu_n_d, reset_n_d;
+  logic [31:0] data_d;
+  logic [3:0]  be_d;
+
+  assign #1 rd_n_d = usb_rd_n;
+  assign #1 wr_n_d = usb_wr_n;
+  assign #1 oe_n_d = usb_oe_n;
+  assign #1 siwu_n_d = usb_siwu_n;
+  assign #1 reset_n_d = usb_reset_n;
+  assign #1 data_d = usb_data;
+  assign #1 be_d = usb_be;
+
+  // An undriven bus reads as zero in Verilator, so there only a non-zero
+  // value shows that the probe drives it
+  function automatic bit probe_drives(logic [31:0] value);
+`ifdef VERILATOR
+    return value != 32'd0;
+`else
+    return value !== 32'bz;
+`endif
+  endfunction
+
+  // BRIDGE OUTPUT ENABLE
+  // The bridge drives as soon as usb_oe_n falls and lets go tco after it rises
+  always @(usb_oe_n) begin
+    if (usb_oe_n === 1'b0) begin
+      bridge_drive = 1;
+    end else begin
+      #(tco);
+      if (usb_oe_n !== 1'b0) bridge_drive = 0;
+    end
+  end
+
+  always @(usb_data or usb_be or bridge_drive or bridge_data) begin : contention_check
+    #1;
+    if (bridge_drive && (usb_data !== bridge_data || usb_be !== 4'hF))
+      tb_pkg::report_error("bridge contention", "probe drives usb_data while usb_oe_n is low");
+  end
+
+  // BRIDGE EDGE
+  logic oe_n_previous = 1, rd_n_previous = 1, wr_n_previous = 1;
+  bit   probe_drove_previous = 0;
+  int   reset_edges = 0;
+  int   power_up_edges = 0;
+
+  always @(posedge usb_clk) begin : bridge_edge
+    bit in_reset;
+    bit driving;
+
+    // Flops start at zero in a two-state simulator, not at their reset value
+    // as after configuration, so the first two edges are not checked.
+    if (power_up_edges <= 2) power_up_edges++;
+
+    in_reset = probe_reset_n !== 1'b1 || reset_n_d !== 1'b1;
+    driving = !bridge_drive && probe_drives(data_d);
+    reset_edges = probe_reset_n === 1'b1 ? 0 : reset_edges + 1;
+
+    // CHECKS
+    if (power_up_edges > 2) begin
+      if (reset_edges > 2 && reset_n_d !== 1'b0)
+        tb_pkg::report_error("bridge usb_reset_n", "usb_reset_n is not low while probe_reset_n is low");
+      if (in_reset) begin
+        if (rd_n_d !== 1'b1 || wr_n_d !== 1'b1 || oe_n_d !== 1'b1)
+          tb_pkg::report_error("bridge reset strobes",
+                               $sformatf("rd_n %b wr_n %b oe_n %b in reset", rd_n_d, wr_n_d, oe_n_d));
+        if (driving)
+          tb_pkg::report_error("bridge reset drive", "probe drives usb_data in reset");
+      end else begin
+        if (siwu_n_d !== 1'b1)
+          tb_pkg::report_error("bridge siwu", "usb_siwu_n is not held high");
+        if (rd_n_d === 1'b0 && rd_n_previous === 1'b1 && oe_n_previous !== 1'b0)
+          tb_pkg::report_error("bridge oe rule", "usb_rd_n fell without usb_oe_n low for a cycle before");
+        if (rd_n_d === 1'b0 && oe_n_d !== 1'b0)
+          tb_pkg::report_error("bridge oe rule", "usb_rd_n low with usb_oe_n high");
+        if (oe_n_d === 1'b0 && oe_n_previous === 1'b1 && (wr_n_previous !== 1'b1 || probe_drove_previous))
+          tb_pkg::report_error("bridge oe rule", "usb_oe_n fell without the bus released for a cycle before");
+        if (wr_n_d === 1'b0 && oe_n_d !== 1'b1)
+          tb_pkg::report_error("bridge oe rule", "usb_wr_n low with usb_oe_n low");
+        if (^{rd_n_d, wr_n_d, oe_n_d} === 1'bx)
+          tb_pkg::report_error("bridge strobes unknown", "a bridge strobe is X or Z");
+      end
+    end
+
+    // TRANSFERS
+    if (usb_rxf_n === 1'b0 && rd_n_d === 1'b0 && !in_reset && to_probe.size() > 0) begin
+      void'(to_probe.pop_front());
+      words_to_probe++;
+    end
+    if (usb_txe_n === 1'b0 && wr_n_d === 1'b0 && !in_reset) begin
+      if (be_d !== 4'hF)
+        tb_pkg::report_error("bridge be", $sformatf("usb_be %b on a probe write", be_d));
+      from_probe.push_back(data_d);
+      words_from_probe++;
+    end
+
+    oe_n_previous = oe_n_d;
+    rd_n_previous = rd_n_d;
+    wr_n_previous = wr_n_d;
+    probe_drove_previous = driving;
+
+    // STALLS
+    if (rx_stall > 0) rx_stall--;
+    else if ((tb_pkg::next_random(random_state) & 16'hFFFF) < stall_threshold)
+      rx_stall = 1 + int'(tb_pkg::next_random(random_state) % 8);
+    if (tx_stall > 0) tx_stall--;
+    else if ((tb_pkg::next_random(random_state) & 16'hFFFF) < stall_threshold)
+      tx_stall = 1 + int'(tb_pkg::next_random(random_state) % 8);
+
+    fork
+      update_flags();
+    join_none
+  end
+
+  task automatic update_flags();
+    #(tco);
+    usb_rxf_n = !(to_probe.size() > 0 && rx_stall == 0);
+    bridge_data = to_probe.size() > 0 ? to_probe[0] : ~bridge_data;
+    usb_txe_n = tx_stall != 0;
+  endtask
+
+  // HOST SCRIPT HELPERS
+  bit          write_sequence = 0;
+  logic [31:0] header, trailer;
+  int          readback_words;
+  string       readback_text;
+
+  function automatic logic [31:0] command_word(logic [3:0] opcode, bit sequence_bit, logic [23:0] argument);
+    return {opcode, sequence_bit, 3'b000, argument};
+  endfunction
+
+  function automatic void send_resync();
+    repeat (RESYNC_WORDS) to_probe.push_back(32'h0000_0000);
+  endfunction
+
+  task automatic wait_until_ns(longint time_ns);
+    longint now_ps;
+    now_ps = longint'($time);
+    if (time_ns * 1000 > now_ps) #(time_ns * 1000 - now_ps);
+  endtask
+
+  task automatic receive(output logic [31:0] word, output bit ok);
+    longint deadline;
+    deadline = longint'($time) + command_timeout;
+    ok = 0;
+    word = '0;
+    while (from_probe.size() == 0) begin
+      if (longint'($time) >= deadline) return;
+      @(posedge usb_clk);
+    end
+    word = from_probe.pop_front();
+    ok = 1;
+  endtask
+
+  function automatic void check_idle(string place);
+    if (from_probe.size() != 0) begin
+      tb_pkg::report_error("host unexpected words",
+                           $sformatf("%0d words from the probe before %s, first %08x",
+                                     from_probe.size(), place, from_probe[0]));
+      from_probe.delete();
+    end
+  endfunction
+
+  // Discards words until the probe has been quiet for 10 us, then starts
+  // over with a resync run
+  task automatic recover();
+    longint seen;
+    do begin
+      seen = words_from_probe;
+      #(10_000_000);
+    end while (words_from_probe != seen);
+    from_probe.delete();
+    send_resync();
+  endtask
+
+  // READOUT LINES
+  function automatic void readback_word(logic [31:0] word);
+    readback_text = {readback_text, readback_words % 8 == 0 ? "" : " ", $sformatf("%08x", word)};
+    readback_words++;
+    if (readback_words % 8 == 0) begin
+      tb_pkg::readback_line(readback_text);
+      readback_text = "";
+    end
+  endfunction
+
+  function automatic void readback_flush();
+    if (readback_text.len() != 0) tb_pkg::readback_line(readback_text);
+    readback_text = "";
+    readback_words = 0;
+  endfunction
+
+  // ONE COMMAND AND ITS RESPONSE
+  // Payload words are returned in read_data for a READ and go straight to the
+  // readback file for readouts. Returns 0 after a framing error or timeout.
+  task automatic transact(input string name, input logic [3:0] opcode, input logic [23:0] argument,
+                          input bit has_payload, input logic [31:0] payload, input longint expected,
+                          input bit to_readback, output logic [31:0] read_data, output bit ok);
+    logic [31:0] word;
+    bit sequence_bit;
+    longint count;
+
+    check_idle(name);
+    sequence_bit = write_sequence;
+    to_probe.push_back(command_word(opcode, sequence_bit, argument));
+    if (has_payload) to_probe.push_back(payload);
+    read_data = '0;
+
+    // HEADER
+    receive(header, ok);
+    if (!ok) begin
+      tb_pkg::report_error("host timeout", {"no response header to ", name});
+      recover();
+      return;
+    end
+    if (header[31:28] != opcode || header[27] != sequence_bit || header[24] != 1'b0) begin
+      tb_pkg::report_error("host framing", $sformatf("header %08x to %s", header, name));
+      ok = 0;
+      recover();
+      return;
+    end
+    if (!header[26] || header[25])
+      tb_pkg::report_error("host response", $sformatf("header %08x to %s: not executed or error", header, name));
+    count = longint'(header[23:0]);
+    if (count != expected)
+      tb_pkg::report_error("host response", $sformatf("header %08x to %s: %0d payload words, expected %0d",
+                                                      header, name, count, expected));
+
+    // PAYLOAD
+    readback_words = 0;
+    readback_text = "";
+    for (longint i = 0; i < count; i++) begin
+      receive(word, ok);
+      if (!ok) begin
+        tb_pkg::report_error("host timeout", $sformatf("%s payload stopped after %0d of %0d words", name, i, count));
+        if (to_readback) readback_flush();
+        recover();
+        return;
+      end
+      if (i == 0) read_data = word;
+      if (to_readback) readback_word(word);
+    end
+    if (to_readback) readback_flush();
+
+    // TRAILER
+    receive(trailer, ok);
+    if (!ok) begin
+      tb_pkg::report_error("host timeout", {"no response trailer to ", name});
+      recover();
+      return;
+    end
+    if (to_readback) tb_pkg::readback_line($sformatf("TRAILER %08x", trailer));
+    if (trailer[31:25] != header[31:25] || (!trailer[24] && trailer[23:0] != 0) || longint'(trailer[23:0]) > count) begin
+      tb_pkg::report_error("host framing", $sformatf("trailer %08x after header %08x to %s", trailer, header, name));
+      ok = 0;
+      recover();
+    end
+  endtask
+
+  // SCRIPT
+  string path;
+  int    file;
+  longint line_number = 0;
+
+  initial begin : script
+    string line;
+    string keyword;
+    logic [31:0] address, value, mask, expected, read_data;
+    longint first, count, time_ns;
+    bit ok;
+
+    // The reset pin falls just after time zero, so asynchronous resets see an edge
+    probe_reset_n = 1;
+    trigger_in = 0;
+    sdram_reset = 0;
+    finished = 0;
+    tco = tb_pkg::plusarg_int("bridge_tco_ps", 2000);
+    command_timeout = tb_pkg::plusarg_int("command_timeout_ns", 1_000_000) * 1000;
+    stall_threshold = tb_pkg::plusarg_int("stall_per_65536", 2048);
+    random_state = int'(tb_pkg::plusarg_int("seed", 1));
+    if (!$value$plusargs("casedir=%s", path)) path = ".";
+    path = {path, "/host.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      tb_pkg::report_error("host script", {"cannot read ", path});
+      finished = 1;
+    end
+
+    send_resync();
+    while (file != 0 && !$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      line_number++;
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+        line = line.substr(0, line.len() - 2);
+      keyword = "";
+      if ($sscanf(line, "%s", keyword) != 1 || keyword[0] == "#") continue;
+      if (token_count(line) != expected_tokens(keyword)) begin
+        bad_line(line);
+        continue;
+      end
+
+      case (keyword)
+        "AT": begin
+          if ($sscanf(line, "AT %d", time_ns) != 1) bad_line(line);
+          else wait_until_ns(time_ns);
+        end
+
+        "WRITE": begin
+          if ($sscanf(line, "WRITE %h %h", address, value) != 2) bad_line(line);
+          else begin
+            write_sequence = !write_sequence;
+            transact($sformatf("WRITE %03x", address), OP_WRITE, {12'd0, address[11:0]}, 1, value, 0, 0,
+                     read_data, ok);
+          end
+        end
+
+        "READ": begin
+          if ($sscanf(line, "READ %h", address) != 1) bad_line(line);
+          else begin
+            transact($sformatf("READ %03x", address), OP_READ, {12'd0, address[11:0]}, 0, 0, 1, 0,
+                     read_data, ok);
+            tb_pkg::readback_line($sformatf("READ %03x %08x", address[11:0], read_data));
+            if (ok) tb_pkg::readback_line($sformatf("TRAILER %08x", trailer));
+          end
+        end
+
+        "COVERAGE": begin
+          tb_pkg::begin_response();
+          tb_pkg::readback_line("COVERAGE");
+          transact("COVERAGE", OP_COVERAGE, 24'd0, 0, 0, 8192, 1, read_data, ok);
+          tb_pkg::end_response();
+        end
+
+        "LASTVALUE": begin
+          if ($sscanf(line, "LASTVALUE %d %d", first, count) != 2) bad_line(line);
+          else begin
+            tb_pkg::begin_response();
+            tb_pkg::readback_line($sformatf("LASTVALUE %0d %0d", first, count));
+            transact("LASTVALUE", OP_LASTVALUE, 24'(first), 1, 32'(count), 4 * count, 1, read_data, ok);
+            tb_pkg::end_response();
+          end
+        end
+
+        "RING": begin
+          if ($sscanf(line, "RING %d %d", first, count) != 2) bad_line(line);
+          else begin
+            tb_pkg::begin_response();
+            tb_pkg::readback_line($sformatf("RING %0d %0d", first, count));
+            transact("RING", OP_RING, 24'(first), 1, 32'(count), 8 * count, 1, read_data, ok);
+            tb_pkg::end_response();
+          end
+        end
+
+        "WAITSTATUS": begin
+          if ($sscanf(line, "WAITSTATUS %h %h %d", mask, expected, time_ns) != 3) bad_line(line);
+          else wait_status(mask, expected, time_ns);
+        end
+
+        "DRAIN": begin
+          if ($sscanf(line, "DRAIN %d", time_ns) != 1) bad_line(line);
+          else begin
+            wait (sources_done);
+            #(time_ns * 1000);
+          end
+        end
+
+        "RESET": begin
+          if ($sscanf(line, "RESET %h", value) != 1) bad_line(line);
+          else domain_reset(value[4:0]);
+        end
+
+        "PINRESET": begin
+          if ($sscanf(line, "PINRESET %d", time_ns) != 1) bad_line(line);
+          else begin
+            probe_reset_n = 0;
+            pulse_sdram_reset();
+            #(time_ns * 1000);
+            probe_reset_n = 1;
+            to_probe.delete();
+            from_probe.delete();
+            send_resync();
+          end
+        end
+
+        "TRIGIN": begin
+          trigger_in = 1;
+          #(100_000);
+          trigger_in = 0;
+        end
+
+        "RESYNC": send_resync();
+
+        "END": break;
+
+        default: bad_line(line);
+      endcase
+    end
+
+    if (file != 0) begin
+      $fclose(file);
+      check_idle("the end of the script");
+      $display("host: %0d words to the probe, %0d words from the probe", words_to_probe, words_from_probe);
+    end
+    finished = 1;
+  end
+
+  // Reset after power-up
+  initial begin
+    #1;
+    probe_reset_n = 0;
+    #(tb_pkg::plusarg_int("reset_ns", 1000) * 1000);
+    probe_reset_n = 1;
+  end
+
+  // Overall simulation limit
+  initial begin
+    longint limit_ns;
+    limit_ns = tb_pkg::plusarg_int("timeout_ns", 10_000_000);
+    #(limit_ns * 1000);
+    tb_pkg::report_error("host time limit", $sformatf("simulation limit of %0d ns reached at script line %0d",
+                                                   limit_ns, line_number));
+    finished = 1;
+  end
+
+  function automatic int token_count(string line);
+    int count;
+    bit in_token;
+    count = 0;
+    in_token = 0;
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") break;
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") in_token = 0;
+      else if (!in_token) begin
+        in_token = 1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int expected_tokens(string keyword);
+    case (keyword)
+      "COVERAGE", "TRIGIN", "RESYNC", "END": return 1;
+      "AT", "READ", "DRAIN", "RESET", "PINRESET": return 2;
+      "WRITE", "LASTVALUE", "RING": return 3;
+      "WAITSTATUS": return 4;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic void bad_line(string line);
+    tb_pkg::report_error("host script", $sformatf("line %0d not understood: %s", line_number, line));
+  endfunction
+
+  task automatic pulse_sdram_reset();
+    sdram_reset = 1;
+    #(1000);
+    sdram_reset = 0;
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] expected, longint timeout_ns);
+    logic [31:0] status;
+    longint deadline;
+    bit ok;
+    deadline = longint'($time) + timeout_ns * 1000;
+    forever begin
+      transact("READ STATUS", OP_READ, {12'd0, REG_STATUS}, 0, 0, 1, 0, status, ok);
+      if (ok && (status & mask) == expected) return;
+      if (longint'($time) >= deadline) begin
+        tb_pkg::report_error("host status", $sformatf("STATUS %08x, waited for %08x under mask %08x",
+                                                      status, expected, mask));
+        return;
+      end
+      #(200_000);
+    end
+  endtask
+
+  // A reset of the core or host domain may cut the response to this WRITE,
+  // so it is only required when neither is reset. The resync run follows
+  // after every reset.
+  task automatic domain_reset(logic [4:0] domains);
+    logic [31:0] word;
+    bit ok;
+    check_idle("RESET");
+    write_sequence = !write_sequence;
+    to_probe.push_back(command_word(OP_WRITE, write_sequence, {12'd0, REG_RESET}));
+    to_probe.push_back({27'd0, domains});
+    if ((domains & RESET_SDRAM) != 0) pulse_sdram_reset();
+    #(5_000_000);
+    if ((domains & RESET_CORE_OR_HOST) == 0) begin
+      if (from_probe.size() != 2 || from_probe[0] != {OP_WRITE, write_sequence, 1'b1, 1'b0, 25'd0}
+          || from_probe[1] != from_probe[0])
+        tb_pkg::report_error("host framing", $sformatf("%0d words in response to the RESET write, first %08x",
+                                                       from_probe.size(),
+                                                       from_probe.size() > 0 ? from_probe[0] : 32'd0));
+    end
+    from_probe.delete();
+    send_resync();
+  endtask
+
+endmodule

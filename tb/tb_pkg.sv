@@ -1,0 +1,98 @@
+package tb_pkg;
+
+  int    readback_file = 0;
+  bit    response_open = 0;
+  string deferred_lines [$];
+  int    error_count = 0;
+  int    errors_by_key [string];
+  string pending_lines [$];
+  logic  flash_clock = 0;       // USRMCLK output, the flash clock pin
+
+  localparam int ERRORS_LISTED_PER_KEY = 20;
+
+  // READBACK FILE
+  function automatic void open_readback(string path);
+    readback_file = $fopen(path, "w");
+    if (readback_file == 0) begin
+      $display("TB_ERROR cannot write %s", path);
+      error_count++;
+      return;
+    end
+    foreach (pending_lines[i]) $fdisplay(readback_file, "%s", pending_lines[i]);
+    pending_lines.delete();
+  endfunction
+
+  function automatic void readback_line(string text);
+    if (readback_file != 0) $fdisplay(readback_file, "%s", text);
+    else pending_lines.push_back(text);
+  endfunction
+
+  // ERRORS
+  // The key groups errors of one kind, so a flood of one violation is cut
+  // after a few lines and summarized at the end.
+  function automatic void report_error(string key, string text);
+    string line;
+    error_count++;
+    if (errors_by_key.exists(key)) errors_by_key[key]++;
+    else errors_by_key[key] = 1;
+    if (errors_by_key[key] > ERRORS_LISTED_PER_KEY) return;
+    line = $sformatf("TB_ERROR %s: %s at %0.3f ns", key, text, $realtime / 1000.0);
+    $display("%s", line);
+    if (response_open) deferred_lines.push_back(line);
+    else readback_line(line);
+  endfunction
+
+  // Error lines raised while a response is written go after its trailer
+  function automatic void begin_response();
+    response_open = 1;
+  endfunction
+
+  function automatic void end_response();
+    response_open = 0;
+    foreach (deferred_lines[i]) readback_line(deferred_lines[i]);
+    deferred_lines.delete();
+  endfunction
+
+  function automatic int errors_of(string key);
+    return errors_by_key.exists(key) ? errors_by_key[key] : 0;
+  endfunction
+
+  function automatic void close_readback();
+    end_response();
+    foreach (errors_by_key[key])
+      if (errors_by_key[key] > ERRORS_LISTED_PER_KEY)
+        readback_line($sformatf("TB_ERROR %s: %0d more not listed", key,
+                                errors_by_key[key] - ERRORS_LISTED_PER_KEY));
+    readback_line("TB_END");
+    if (readback_file != 0) $fclose(readback_file);
+    readback_file = 0;
+  endfunction
+
+  // PSEUDO-RANDOM NUMBERS
+  // xorshift32, so a seed gives the same stalls on every simulator
+  function automatic int unsigned next_random(inout int unsigned state);
+    if (state == 0) state = 32'h1234_5678;
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // PLUSARGS
+  function automatic real plusarg_real(string name, real default_value);
+    real value;
+    string format;
+    format = {name, "=%f"};
+    if ($value$plusargs(format, value)) return value;
+    return default_value;
+  endfunction
+
+  function automatic longint plusarg_int(string name, longint default_value);
+    longint value;
+    string format;
+    format = {name, "=%d"};
+    if ($value$plusargs(format, value)) return value;
+    return default_value;
+  endfunction
+
+endpackage
