@@ -156,6 +156,7 @@ SELFTEST_INPUTS = {
     },
 }
 SELFTEST_PLUSARGS = {
+    "sdram": ["+sdram_read_delay_ps=0"],    # the self-test samples the model's own pin timing
     "trace": ["+port0_period_ps=10000", "+port1_period_ps=9990", "+port1_start_ps=3333"],
 }
 

@@ -1,5 +1,6 @@
 import os
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import pytest
@@ -48,9 +49,29 @@ def check(step, *arguments, **keywords):
     pytest.fail(failure, pytrace=False)
 
 
+# The cases are independent simulations of one shared build, so they run side by side and each
+# test reports its own case's result.
+@pytest.fixture(scope="session")
+def case_failures():
+    def attempt(case):
+        try:
+            testbench.run_case(case)
+        except testbench.StepError as error:
+            return str(error)
+        return None
+
+    first = attempt(CI_CASES[0])           # builds the simulation once
+    workers = max(1, min(12, (os.cpu_count() or 2) - 2))
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        results = dict(zip(CI_CASES[1:], pool.map(attempt, CI_CASES[1:])))
+    results[CI_CASES[0]] = first
+    return results
+
+
 @pytest.mark.parametrize("case", CI_CASES)
-def test_case(case):
-    check(testbench.run_case, case)
+def test_case(case, case_failures):
+    if case_failures[case]:
+        pytest.fail(case_failures[case], pytrace=False)
 
 
 @full
