@@ -9,7 +9,7 @@ RTL_PKGS   = rtl/tp_pkg.sv $(sort $(filter-out rtl/tp_pkg.sv,$(wildcard rtl/*_pk
 RTL        = $(RTL_PKGS) $(sort $(filter-out $(RTL_PKGS),$(wildcard rtl/*.sv)))
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint unit-test tb-test synth pack pnr release model clean pinplan
+.PHONY: all test lint unit-test tb-test synth pack pnr release model clean pinplan mutants mutant-rtl
 
 all: test
 
@@ -34,11 +34,23 @@ $(BUILD)/synth/tp_top.json: $(RTL) flow/synth.tcl
 synth: $(BUILD)/synth/tp_top.json
 
 # Packing onto the device checks fit, pins and I/O standards without placing.
-pack: $(BUILD)/synth/tp_top.json flow/tp_top.lpf
+PACK_JSON ?= $(BUILD)/synth/tp_top.json
+
+pack: $(PACK_JSON) flow/tp_top.lpf
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf --pack-only \
+	nextpnr-ecp5 $(DEVICE) --json $(PACK_JSON) --lpf flow/tp_top.lpf --pack-only \
 	  --log $(BUILD)/pack/nextpnr.log
 	$(PYTHON) tools/check_pack.py $(BUILD)/pack/nextpnr.log flow/tp_top.lpf
+
+# PLANTED FAULTS
+# Each row of the fault table is applied to a copy of the tree, which its check must fail.
+mutants: $(BUILD)/synth/tp_top.json
+	$(PYTHON) tools/mutate.py run --build $(BUILD)/mutants --python $(PYTHON) \
+	  --pack-json $(abspath $(BUILD)/synth/tp_top.json)
+
+mutant-rtl:
+	$(PYTHON) tb/run.py build || { echo MUTANT-BUILD-FAILED; exit 1; }
+	$(PYTHON) -m pytest -q tests/test_top.py -k test_case
 
 # PLACE AND ROUTE
 pnr: $(BUILD)/synth/tp_top.json flow/tp_top.lpf

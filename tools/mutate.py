@@ -171,6 +171,9 @@ def run(args):
         destination = apply_row(row, Path(args.build) / row["id"])
         command = ["make", "-C", str(destination), row["check"], f"BUILD={destination.resolve()}/build",
                    f"PYTHON={args.python}"]
+        if row["check"] == "pack":
+            # constraints do not change the netlist, so the tree's own synthesis result is packed
+            command.append(f"PACK_JSON={args.pack_json}")
         print(f"mutate: {row['id']} {row['operator']} {row['file']}: {row['anchor']}", flush=True)
         result = subprocess.run(command, capture_output=True, text=True)
         log = Path(args.build) / f"{row['id']}.log"
@@ -199,6 +202,7 @@ def main():
     run_parser.add_argument("--build", default="build/mutants")
     run_parser.add_argument("--python", default=sys.executable)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--pack-json", default="")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments)
