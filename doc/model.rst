@@ -323,8 +323,25 @@ protocol_errors             framing, bad headers, truncation, orphan,
                             invalid base, sync mismatch, window overflow,
                             OVERFLOW
 reset_trace_a, reset_core,  one domain reset in mid-traffic, followed by a
-reset_sdram, reset_host     register read
+reset_sdram, reset_host     register read; reset_core loads the timestamp
+                            near 2^40 first, so that its restart shows, and
+                            pauses the traffic for the 182 us clear
+cex_double_sync             two SYNCs in a row after start-up, no false
+                            mismatch
+cex_owed_after_run          owed DATA arriving after a new RUN
+cex_stop_without_reset      port stop without a target reset, owed DATA
+                            dropped
+cex_lost_data               a DATA header with CTL low, resolved at the SYNC
+cex_lost_run                a RUN header with CTL low, resolved at the SYNC
+cex_full_queue              two desynchronizations with 256 positions each
+                            while the other port is busy
+cex_back_to_back_same_word  two harts on both ports storing one word as
+                            densely as the rate limit allows
 =========================== ===================================================
+
+The seven cases named cex come from the counterexamples of the protocol
+models. Their hart 0 is driven only by inserted halfwords, while the other
+harts run ordinary traffic.
 
 At full rate the merged stream carries about 64 M records/s, or 2 GB/s of
 ring records, four times what the SDRAM drains. Full-rate cases therefore

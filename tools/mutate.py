@@ -178,7 +178,7 @@ def run(args):
         result = subprocess.run(command, capture_output=True, text=True)
         log = Path(args.build) / f"{row['id']}.log"
         log.write_text(result.stdout + result.stderr)
-        if "MUTANT-BUILD-FAILED" in result.stdout + result.stderr:
+        if re.search(r"^MUTANT-BUILD-FAILED$", result.stdout + result.stderr, re.M):
             print(f"mutate: {row['id']} does not build; the row must leave the table")
             survivors.append(row["id"])
         elif result.returncode == 0:

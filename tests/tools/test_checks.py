@@ -91,3 +91,20 @@ def test_pnr_summary_rejects_a_hold_violation(tmp_path):
     result = run("pnr_summary.py", tmp_path / "seed1")
     assert result.returncode == 1
     assert "hold" in result.stdout
+
+
+def test_pack_check_rejects_a_mixed_bank(tmp_path):
+    lpf = tmp_path / "mixed.lpf"
+    lpf.write_text((CASES / "two_pins.lpf").read_text().replace(
+        'IOBUF PORT "led[1]" IO_TYPE=LVCMOS33;', 'IOBUF PORT "led[1]" IO_TYPE=LVCMOS18;'))
+    result = run("check_pack.py", CASES / "pack_ok.log", lpf)
+    assert result.returncode == 1
+    assert "bank 4 runs at 3.3 V" in result.stdout
+
+
+def test_pack_check_rejects_an_unknown_site(tmp_path):
+    lpf = tmp_path / "unknown.lpf"
+    lpf.write_text((CASES / "two_pins.lpf").read_text().replace('SITE "AA23"', 'SITE "ZZ99"'))
+    result = run("check_pack.py", CASES / "pack_ok.log", lpf)
+    assert result.returncode == 1
+    assert "not a pin of the package" in result.stdout
