@@ -9,18 +9,21 @@ RTL_PKGS   = rtl/tp_pkg.sv $(sort $(filter-out rtl/tp_pkg.sv,$(wildcard rtl/*_pk
 RTL        = $(RTL_PKGS) $(sort $(filter-out $(RTL_PKGS),$(wildcard rtl/*.sv)))
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint unit-test tb-test synth pack pnr release model clean pinplan mutants mutant-rtl
+.PHONY: all test lint unit-test unit-rtl tb-test synth pack pnr release model clean pinplan mutants mutant-rtl
 
 all: test
 
 # CI
-test: lint unit-test tb-test synth pack
+test: lint unit-test unit-rtl tb-test synth pack
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Irtl $(RTL) flow/ecp5_cells.sv --top-module tp_top
 
 unit-test:
 	$(PYTHON) -m pytest -q tests/model tests/tools
+
+unit-rtl:
+	$(PYTHON) tests/unit/run.py --jobs 8
 
 tb-test:
 	$(PYTHON) -m pytest -q tests/test_top.py

@@ -363,3 +363,226 @@ Limitations
   modelled and are reported if used.
 * The PLL has no jitter, and the trace sources have no skew between data bits.
 * The flash model is not written yet, so ``flash_miso`` is low.
+
+Unit benches
+------------
+
+Every RTL unit also has a bench of its own in ``tests/unit``. Each bench was
+written together with its unit, not independently of the RTL, so it knows the
+unit's internals and shares the unit's reading of the specification. An
+independent check of the RTL is the job of the top-level testbench and the
+model. Every bench checks itself and prints ``PASS`` only when no check has
+failed.
+
+``python3 tests/unit/run.py`` builds each bench from the files in ``rtl/`` into
+``build/unit/<bench>``, with Verilator or, for the four-state benches, with
+Icarus. It runs every bench and ends with the line ``N passed, M failed``.
+``--list`` lists the benches, ``--jobs N`` sets how many builds and
+simulations run at once, and bench names select a subset. A
+bench fails when its build fails, or when any of its runs exits non-zero,
+prints a line starting with ``FAIL`` or ``ERROR``, lacks its ``PASS`` line or
+takes longer than 60 s. Logs are kept in ``build/unit/<bench>/logs``.
+
+======================== ================================ ==== ===============================================
+Bench                    Units                            Runs Checks
+======================== ================================ ==== ===============================================
+``rx``                   ``trace_rx``, ``trace_decoder``  80   receiver words against the halfwords taken at
+                                                               the pins, with stop and loss boundaries, lane
+                                                               packets against the generator's fields, every
+                                                               counter
+``host``                 ``host_port``                    1    NOP-run lock, sequence bit, bad commands,
+                                                               readouts, responses and counters around resets
+                                                               of each domain
+``lane``                 ``lane``                         87   records and all 14 counters against the lane
+                                                               reference, held records, unknown outputs,
+                                                               counter clear
+``maps``                 ``map_unit``                     2    both maps against a reference model, merge
+                                                               order, timestamps and host slot spacing
+``capture``              ``capture``                      1    filter, trigger, markers and loss hysteresis
+                                                               against a model of the FIFO room
+``capture_system``       ``capture``, ``sdram_ctrl``      1    ring contents against a scoreboard, exact loss
+                                                               counts, SDRAM timing through its own model
+``rx_four_state``        ``trace_rx``, ``trace_decoder``  1    no X or Z on a control output after reset,
+                                                               under Icarus
+``host_four_state``      ``host_port``                    1    the same
+``capture_four_state``   ``capture``, ``sdram_ctrl``      1    the same
+======================== ================================ ==== ===============================================
+
+``rx`` runs 16 scenarios on seeds 1 to 5. They cover normal traffic with a
+drifting trace clock and stalled lanes, packets cut short, stops at several
+FIFO fill levels, a clock that returns around the tail sample and its check,
+FIFO overflow, a stop while the FIFO is full, bursts of stops that fill the
+stop queue, and a reset of the trace or core domain in mid-traffic.
+
+``host`` runs one scripted sequence. It checks that a broken NOP run and a run
+of 71 NOPs do not lock the parser while 72 do, that a repeated WRITE is
+answered but not executed, and that malformed commands are refused and
+counted. Readouts of both maps and of the ring are checked at their range
+limits. A core reset is applied between a command word and its payload, while
+the parser is idle, near the end of a NOP run and during register, map and
+ring reads. SDRAM and host resets are applied during readouts, each followed by
+an access at once.
+
+``lane`` first checks its Python reference (``lane_ref.py``) against the
+reconstruction model on the random, clean, burst and directed streams. The
+reference then writes the packet streams and expected results into
+``build/unit/lane/cases``. The bench replays directed, random, clean, burst,
+full and saturating streams at several input and output rates, checks that
+bursts never stall the input, and resets the lane in mid-traffic and replays.
+The ``full`` case holds the output so that the position queue fills. The lane
+must then stop taking packets with eight entries or fewer left, stay
+synchronized and count no window overflow. Once the input has been refused
+for 500 cycles, the packets taken must have pushed 504 to 513 entries (at most
+one entry is freed while the output is held), and the output is released.
+The records and counters must then match the reference to the end.
+
+``maps`` runs its scenario at the normal lane rate and with ``+fast``. It
+covers reset with lanes offering, host reads between operations, a coverage
+swap, a region change and a window change in mid-traffic, readout aborts,
+back-to-back updates of one word, a timestamp near a 40-bit boundary and core
+resets in the middle of a sweep and a swap.
+
+``capture`` checks the filter cases, the record trigger in triggered mode,
+external and manual markers in streaming mode, and overload. In overload the
+ring must hold the admitted records in order, and admitted plus lost must
+equal the records sent. ``capture_system`` adds the SDRAM controller and a
+behavioural SDRAM with timing checks. It covers a light load, host reads and
+their rate, wrapping with a trigger and post count, overload, streaming with
+and without a draining host, and an SDRAM and a core reset in mid-traffic.
+
+The four-state benches run the unit from reset with light traffic and check
+every control output on every clock edge. ``map_unit`` has no four-state
+bench, because Icarus does not compile ``map_unit.sv`` and its yosys
+elaboration simulates far too slowly.
+
+A Verilator build takes 15 to 75 s and an Icarus build under a second. No run
+takes more than 10 s. ``rx`` has 80 runs with about 70 s of simulation in total
+and ``lane`` 87 runs with about 25 s, which ``--jobs`` spreads over the job
+slots. With ``--jobs 8`` the whole set takes about 75 s, bounded by the
+``host`` build.
+
+Full-length runs
+----------------
+
+The full-length runs hold both ports at full rate with the worst packet mix
+for tens of milliseconds, long enough that neither the capture FIFO nor the
+write bursts can hide a rate shortfall. They are listed in ``FULL_CASES`` and
+run outside CI:
+
+.. code-block:: sh
+
+   TB_FULL=1 python3 -m pytest -s tests/test_top.py -k test_full_case
+
+Each run is an ordinary case, so ``python3 tb/run.py case NAME`` runs it too,
+but only the pytest test applies the no-loss rule below and writes
+``figures.txt`` with the figures of the table in the case folder.
+
+Every hart sends RUNs of 16 four-byte instructions, each one a load or store
+of 1 or 2 bytes to the next address of its own 16 KB area, with no idle clock
+after a packet. A RUN is then two halfwords and each DATA packet three
+(header, 16-bit offset, value), the shortest DATA packet that the format
+allows, so the ports carry the most records per halfword. Only where a hart's
+address wraps to the start of its area does the encoder add a BASE or a longer
+offset. In the port files of the 100 ms run each port carries 200,000 RUNs,
+3.2 M DATA packets of which 99.97% are three halfwords long, 3,408 BASE and
+852 periodic SYNC packets, and no IDLE between the first and the last packet.
+
+=========================== ========= ============================== ===================
+Case                        Traffic   Filter                         Expected
+=========================== ========= ============================== ===================
+``full_worst_mix_filtered`` 100 ms    harts 0 to 5, value bits 2:0   no loss
+                                      zero (6/64 of the records)
+``full_worst_mix_overload`` 20 ms     none                           exact loss count
+=========================== ========= ============================== ===================
+
+Rates are computed from what the host reads back, never from the stimulus.
+The time base is the span between the first and the last access record in
+the ring, whose timestamps count core cycles at 90 MHz. In both runs it
+agrees with the traffic span of the port files to within 0.04%. Every count
+below is a probe counter, and MB is 10^6 bytes.
+
+The runs below were made at commit ``c766b90``. The working tree held
+uncommitted changes to documents and tests only, and ``rtl/``, ``tb/`` and
+``model/`` were as committed. Both ran side by side with other simulations
+on the same machine, so the wall times are pessimistic. On an idle machine
+the image runs at about 235 us of simulated time per second.
+
+=================================== ====================== ======================
+Figure                              filtered               overload
+=================================== ====================== ======================
+traffic per port                    100.2 ms               20.0 ms
+simulated time, readout included    156 ms                 139 ms
+wall time, model + sim + check      195 + 879 + 220 s      40 + 839 + 52 s
+records merged                      6,400,000              1,280,000
+records filtered                    599,694                1,280,000
+records written                     599,694                301,313
+records lost                        0                      978,687
+loss markers                        0                      1,801
+capture FIFO high-water mark        153                    512
+record span in the ring             100,200.9 us           20,033.6 us
+packets decoded, each port          33.97 M/s              33.99 M/s
+records paired, all lanes           63.87 M/s              63.89 M/s
+records merged                      63.87 M/s              63.89 M/s
+records filtered                    5.985 M/s, 191.5 MB/s  63.89 M/s, 2,044.6 MB/s
+records written into the ring       5.985 M/s, 191.5 MB/s  15.04 M/s, 481.3 MB/s
+ring writes, markers included       191.5 MB/s             484.2 MB/s
+=================================== ====================== ======================
+
+The SDRAM model counted 4,797,552 and 2,424,912 words written, which is
+exactly eight words for every record and marker in the two rings.
+
+The filtered run shows the input side at full rate and capture just under
+the specification's 200 MB/s. Every lane paired 8.0 M records/s, both decoders
+took 34 M packets/s, and no record was lost. With no loss the checker
+requires every hart's filtered records in the ring in order and bit for bit,
+every port and hart counter exact, the coverage readout equal to the union of
+all 6.4 M records and every last-value entry as the model has it (entries
+with several writer harts are compared for mask and hart only). The test
+itself fails the run on any lost record. The high-water mark of 153 records
+leaves most of the 512-record FIFO unused.
+
+The overload run offers ten times the filtered rate. The ring took 15.04 M
+records/s, which is the SDRAM write capacity that the specification derives
+(about 485 MB/s), and the rest was lost and counted. The checker requires
+written plus lost to equal filtered, the loss markers to add up to the lost
+counter with each marker's total the running sum, and every hart's records in
+the ring to be a subsequence of the model's. Input counters, coverage and last
+values are checked as in the filtered run.
+
+We checked the figures and the no-loss rule on bad input as well. A readback
+with the lost counter read one low fails ``model.check`` on written plus lost
+and on the lost count, the no-loss rule fails a run that lost records, and a
+readback that is cut short or lacks a counter read fails the figures step.
+
+Streaming mode (CONTROL bit 1) with the host draining the ring has not been
+run, because neither the model nor the testbench can express it:
+
+* The host script is fixed before the run, while the ring fill at any moment
+  depends on the probe's timing. Draining needs a testbench host command that
+  polls RING_WRITE or RING_FILL, reads the new records from its own read index,
+  records each readout and writes RING_READ after it, until a given time.
+* The model's host script sets CONTROL to capture only, and has no event for
+  streaming or for ring reads while capture runs. Its single final ring
+  readout starts at record 0.
+* The checker binds a fixed list of responses to the script, so a varying
+  number of stream readouts fails it. It also fails any run whose ring has
+  wrapped. It would have to join the stream readouts in index order modulo
+  2^21, check that each starts where the previous one ended, and use the
+  joined records as the ring.
+* The loss that streaming must avoid appears only once the ring would wrap,
+  after 2,097,152 records, or 0.34 s at 200 MB/s. At the measured speed that
+  is 25 to 30 minutes of traffic alone. The model keeps every record in
+  memory (6.6 GB for the 6.4 M records of the filtered run), so such a run
+  should pass every record of a light workload of about 6.25 M records/s
+  rather than filter full-rate ports. A run of a few milliseconds would still
+  show the SDRAM carrying 200 MB/s of capture beside 200 MB/s of reads.
+
+Limitations of these runs:
+
+* Each workload has one seed and one packet mix. The filter by value spreads
+  the filtered records evenly, so a burst of filtered records longer than
+  the FIFO is not exercised at full length.
+* The drain capacity above 200 MB/s is not bounded by a run. The overload run
+  shows where it lies, but no run sits between 200 and 480 MB/s.
+* Ring readouts run after the traffic, so the SDRAM never serves host reads
+  and capture writes at once in these runs.

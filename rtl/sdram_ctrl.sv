@@ -143,16 +143,40 @@ module sdram_ctrl #(
   // The pins span the whole top edge, so the sequencer's registers are copied once more into
   // the I/O registers. Every pin moves by the same cycle, which READ_LATENCY includes. The
   // stage is kept so that the four equal DQM flip-flops are not merged.
-  (* syn_useioff *) logic [3:0]  command_pad;
-  (* syn_useioff *) logic [1:0]  bank_pad;
-  (* syn_useioff *) logic [12:0] address_pad;
-  (* syn_useioff *) logic [3:0]  mask_pad;
-  (* syn_useioff *) logic [31:0] write_word_pad;
-  logic                          drive_pad;            // fans out to 32 enables at the pads
+  // The start values equal the reset values, so the pins are safe from configuration on, before
+  // the first edge of the pad reset.
+  /* verilator lint_off PROCASSINIT */
+  (* syn_useioff *) logic [3:0]  command_pad    = 4'b1111;
+  (* syn_useioff *) logic [1:0]  bank_pad       = '0;
+  (* syn_useioff *) logic [12:0] address_pad    = '0;
+  (* syn_useioff *) logic [3:0]  mask_pad       = 4'hF;
+  (* syn_useioff *) logic [31:0] write_word_pad = '0;
+  logic                          drive_pad      = 1'b0;  // fans out to 32 enables at the pads
+  /* verilator lint_on PROCASSINIT */
+
+  // The pads take their own copy of the reset, so that its release leaves a flip-flop and
+  // crosses the top edge without logic; assertion stays asynchronous.
+  logic pad_rst_n;
+
+  // The sequencer is released one edge after the pads, so that its first command after a reset
+  // (precharge all) already leaves through released pad registers.
+  logic sequencer_rst_n;
+
+  reset_sync #(.STAGES(2)) pad_reset (
+    .clk         (sdram_clk),
+    .async_rst_n (sdram_rst_n),
+    .rst_n       (pad_rst_n)
+  );
+
+  reset_sync #(.STAGES(3)) sequencer_reset (
+    .clk         (sdram_clk),
+    .async_rst_n (sdram_rst_n),
+    .rst_n       (sequencer_rst_n)
+  );
 
   (* keep *)
-  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-    if (!sdram_rst_n) begin
+  always_ff @(posedge sdram_clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
       command_pad    <= CMD_DESELECT;
       bank_pad       <= '0;
       address_pad    <= '0;
@@ -338,8 +362,8 @@ module sdram_ctrl #(
   wire record_is_trigger = record_buffer[56] || record_buffer[55:54] == 2'd2;
 
   // SEQUENCER
-  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-    if (!sdram_rst_n) begin
+  always_ff @(posedge sdram_clk or negedge sequencer_rst_n) begin
+    if (!sequencer_rst_n) begin
       command             <= CMD_DESELECT;
       bank                <= '0;
       address             <= '0;

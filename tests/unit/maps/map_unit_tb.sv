@@ -1,0 +1,590 @@
+`timescale 1ns/1ps
+module map_unit_tb;
+  import tp_pkg::*;
+
+  logic clk = 0, rst_n = 0;
+  always #5 clk = ~clk;
+
+  lane_record_t lane_record [8];
+  logic [7:0]   lane_valid = 0, lane_ready;
+  access_t      access;
+  logic         access_valid;
+  logic         timestamp_load = 0;
+  logic [47:0]  timestamp_load_value = 0, timestamp_now;
+  logic [26:0]  coverage_window = 0;
+  logic         coverage_window_write = 0, coverage_swap = 0;
+  logic [31:0]  lastvalue_region = 0;
+  logic         lastvalue_region_write = 0;
+  logic         init_done, frozen_ready, swap_busy, sweep_busy;
+  logic         map_read_request = 0, map_read_lastvalue = 0;
+  logic [12:0]  map_read_first = 0;
+  logic [13:0]  map_read_count = 0;
+  logic [31:0]  map_read_data;
+  logic         map_read_valid, map_read_ready = 1;
+  logic         counter_clear = 0;
+  logic [31:0]  count_coverage_ops, count_lastvalue_updates, count_swaps, count_region_changes;
+  logic [47:0]  count_merged;
+
+  map_unit dut (.core_clk(clk), .core_rst_n(rst_n), .*);
+
+  int errors = 0;
+  `define CHECK(cond, msg) if (!(cond)) begin errors++; if (errors < 30) $display("%0t ERROR %s", $time, msg); end
+
+  // CONFIGURATION OF THE RUN
+  int lane_rate   = 60;      // percent of cycles a lane offers a record
+  int ready_rate  = 80;      // percent of cycles the reader is ready
+  int hot_select  = 30;      // percent of records on a few hot words
+  logic [26:0] gen_window = 27'h0123456;
+  logic [31:0] gen_region = {27'h0123456, 5'd3};
+
+  // REFERENCE MODEL
+  bit          cov_active [262144];
+  bit          cov_frozen [262144];
+  logic [26:0] model_window = 0;
+  logic [31:0] model_region = 0;
+  typedef struct { logic [7:0] bv; logic [63:0] value; logic [2:0] hart; logic [47:0] ts; } entry_t;
+  entry_t      lv [8192];
+  entry_t      lv_snapshot [8192];
+  longint      model_cov_ops = 0, model_lv_updates = 0, model_swaps = 0, model_regions = 0, model_merged = 0;
+
+  function automatic void model_reset();
+    foreach (cov_active[i]) begin cov_active[i] = 0; cov_frozen[i] = 0; end
+    foreach (lv[i]) lv[i] = '{0, 0, 0, 0};
+    model_window = 0; model_region = 0;
+    model_cov_ops = 0; model_lv_updates = 0; model_swaps = 0; model_regions = 0; model_merged = 0;
+  endfunction
+
+  function automatic void model_access(access_t a);
+    logic [47:0] address, last;
+    int n;
+    n = 1 << a.record.size;
+    address = a.record.address;
+    last = address + 48'(n - 1);
+    // coverage: every granule touched
+    for (logic [47:0] g = address >> 4; g <= last >> 4; g++)
+      if (g[43:17] == model_window) begin
+        cov_active[{g[16:0], a.record.store}] = 1;
+        model_cov_ops++;
+      end
+    // last value: every word touched by a store
+    if (a.record.store)
+      for (logic [47:0] w = address >> 3; w <= last >> 3; w++)
+        if (w[44:13] == model_region) begin
+          int e;
+          e = int'(w[12:0]);
+          model_lv_updates++;
+          for (int b = 0; b < 8; b++) begin
+            logic [47:0] byte_address;
+            byte_address = {w[44:0], 3'(b)};
+            if (byte_address >= address && byte_address <= last) begin
+              lv[e].bv[b] = 1;
+              lv[e].value[8*b +: 8] = a.record.value[8*(byte_address - address) +: 8];
+            end
+          end
+          lv[e].hart = a.record.hart;
+          lv[e].ts = a.timestamp;
+        end
+  endfunction
+
+  // LANES
+  lane_record_t sent [8][$];
+  longint       offered = 0;
+  logic [47:0]  hot [4];
+
+  function automatic lane_record_t make_record(int hart);
+    lane_record_t r;
+    int pick;
+    logic [47:0] base;
+    r = '0;
+    r.hart = 3'(hart);
+    r.store = $urandom_range(0, 99) < 60;
+    r.size = 2'($urandom_range(0, 3));
+    pick = $urandom_range(0, 99);
+    base = {gen_window, 21'd0};
+    if (pick < hot_select)       r.address = hot[$urandom_range(0, 3)] + 48'($urandom_range(0, 9));
+    else if (pick < 48)          r.address = {gen_region, 16'($urandom())};
+    else if (pick < 55)          r.address = {gen_region ^ 32'd1, 16'($urandom())};
+    else if (pick < 65)          r.address = {gen_region, 16'hfff0} + 48'($urandom_range(0, 31));
+    else if (pick < 72)          r.address = {gen_region, 16'd0} - 48'($urandom_range(0, 15));
+    else if (pick < 80)          r.address = base + 48'h1ffff0 + 48'($urandom_range(0, 31));
+    else if (pick < 85)          r.address = base - 48'($urandom_range(0, 15));
+    else if (pick < 95)          r.address = base + 48'($urandom_range(0, 2097151));
+    else                         r.address = 48'({$urandom(), $urandom()});
+    r.value = {$urandom(), $urandom()};
+    if (r.size != 3) r.value = r.value & ((64'd1 << (8 << r.size)) - 64'd1);
+    r.pc = 48'({$urandom(), $urandom()});
+    r.icount = $urandom();
+    return r;
+  endfunction
+
+  logic lanes_enabled = 0;
+  logic [7:0] lane_enable_mask = 8'hff;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (lane_valid[i] && lane_ready[i]) begin
+        sent[i].push_back(lane_record[i]);
+        lane_valid[i] <= 1'b0;
+      end
+      if (!lane_valid[i] || lane_ready[i]) begin
+        if (lanes_enabled && lane_enable_mask[i] && $urandom_range(0, 99) < lane_rate) begin
+          lane_record[i] <= make_record(i);
+          lane_valid[i]  <= 1'b1;
+          offered++;
+        end else begin
+          lane_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MERGED STREAM AND MAP OPERATIONS
+  logic [47:0] previous_timestamp_now;
+  logic        previous_timestamp_load;
+  logic [47:0] previous_load_value;
+  logic        have_previous = 0;
+  logic        lane_waited = 0, init_was_done = 0;
+  int          lane_wait [8] = '{default: 0};
+  logic [47:0] last_record_timestamp;
+  int          since_slot = 100;
+  longint      slots = 0, idle_with_offer = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      have_previous = 0;
+      lane_waited = 0;
+    end else begin
+      // timestamp counter
+      if (have_previous) begin
+        `CHECK(timestamp_now == (previous_timestamp_load ? previous_load_value : previous_timestamp_now + 1),
+               "timestamp counter")
+      end
+
+      // merge never idles while a lane waits from the cycle before and no slot is reserved
+      if (init_was_done && !dut.slot_now && lane_waited) begin
+        `CHECK(|lane_ready, "merge idle with a lane waiting")
+      end
+      lane_waited = |(lane_valid & ~lane_ready);
+      for (int i = 0; i < 8; i++) begin
+        lane_wait[i] = lane_valid[i] && !lane_ready[i] && init_done ? lane_wait[i] + 1 : 0;
+        `CHECK(lane_wait[i] <= 16, $sformatf("lane %0d waited more than 16 cycles", i))
+      end
+      init_was_done = init_done;
+      if (!init_done) begin
+        `CHECK(lane_ready == 0, "grant during initialization")
+      end
+      `CHECK((lane_ready & ~lane_valid) == 0, "ready to a lane without a record")
+      `CHECK($countones(lane_ready) <= 1, "more than one grant")
+
+      // slot spacing
+      since_slot++;
+      if (dut.slot_now) begin
+        `CHECK(since_slot >= 16, "host slots closer than 16 cycles")
+        since_slot = 0;
+        slots++;
+      end
+
+      // word order: cut, then operations or slot
+      if (dut.coverage_cut) begin
+        if (dut.window_job) begin
+          model_window = dut.window;
+          foreach (cov_active[i]) begin cov_active[i] = 0; cov_frozen[i] = 0; end
+        end else begin
+          foreach (cov_active[i]) begin cov_frozen[i] = cov_active[i]; cov_active[i] = 0; end
+        end
+      end
+      if (dut.lastvalue_cut) begin
+        model_region = dut.region;
+        foreach (lv[i]) lv[i] = '{0, 0, 0, 0};
+      end
+      if (access_valid) begin
+        lane_record_t expected;
+        `CHECK(sent[access.record.hart].size() != 0, "record from nowhere")
+        if (sent[access.record.hart].size() != 0) begin
+          expected = sent[access.record.hart].pop_front();
+          `CHECK(access.record == expected, "merged record differs from the lane's next record")
+        end
+        `CHECK(access.timestamp == previous_timestamp_now, "record timestamp is not its grant cycle")
+        model_access(access);
+        model_merged++;
+      end
+      if (dut.slot) begin
+        for (int k = 0; k < int'(dut.fetch_count); k++) begin
+          int e;
+          e = {dut.slot_index, 4'(int'(dut.fetch_bank) + k)};
+          lv_snapshot[e] = lv[e];
+        end
+      end
+      have_previous = 1;
+    end
+    previous_timestamp_now  = timestamp_now;
+    previous_timestamp_load = timestamp_load;
+    previous_load_value     = timestamp_load_value;
+  end
+
+  // EVENTS SEEN
+  longint forward_near = 0, forward_far = 0, crossings = 0, flip_with_op = 0, slot_forward = 0;
+
+  always @(posedge clk) begin
+    if (dut.g_group[2].group.g_bank[0].lastvalue_bank.c_valid && dut.g_group[2].group.g_bank[0].lastvalue_bank.c_forward)
+      forward_near++;
+    if (dut.g_group[2].group.g_bank[0].lastvalue_bank.b_valid && dut.g_group[2].group.g_bank[0].lastvalue_bank.w_valid
+        && dut.g_group[2].group.g_bank[0].lastvalue_bank.w_index == dut.g_group[2].group.g_bank[0].lastvalue_bank.b_index)
+      forward_far++;
+    if (dut.g_group[2].group.g_bank[0].lastvalue_bank.c_valid && dut.g_group[2].group.g_bank[0].lastvalue_bank.c_forward
+        && dut.g_group[2].group.g_bank[0].lastvalue_bank.c_kind == map_pkg::LV_READ)
+      slot_forward++;
+    if (dut.split_lastvalue.second || dut.split_coverage.second)
+      crossings++;
+    if (dut.root_lastvalue.flip && (dut.root_lastvalue.first || dut.root_lastvalue.second))
+      flip_with_op++;
+  end
+
+  // READOUT CHECK
+  logic        read_lastvalue;
+  int          read_first, read_count, words_expected = 0, words_seen = 0;
+  longint      words_checked = 0, readouts_done = 0;
+
+  function automatic logic [31:0] expected_word(int index);
+    if (!read_lastvalue) begin
+      logic [31:0] word;
+      for (int h = 0; h < 2; h++) begin
+        int a;
+        a = 2 * index + h;
+        for (int b = 0; b < 16; b++)
+          word[16 * h + b] = cov_frozen[2 * (16 * (a >> 1) + b) + (a & 1)];
+      end
+      return word;
+    end else begin
+      int e;
+      entry_t x;
+      logic [63:0] v;
+      e = (read_first + index / 4) % 8192;
+      x = lv_snapshot[e];
+      if (x.bv == 0) return 0;
+      for (int b = 0; b < 8; b++) v[8*b +: 8] = x.bv[b] ? x.value[8*b +: 8] : 8'd0;
+      case (index % 4)
+        0: return v[31:0];
+        1: return v[63:32];
+        2: return x.ts[31:0];
+        default: return {x.bv, 4'd0, 1'b0, x.hart, x.ts[47:32]};
+      endcase
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && map_read_valid && map_read_ready) begin
+      `CHECK(words_seen < words_expected, "readout word beyond the requested length")
+      if (words_seen < words_expected) begin
+        logic [31:0] w;
+        w = expected_word(words_seen);
+        if (map_read_data !== w) begin
+          errors++;
+          if (errors < 30)
+            $display("%0t ERROR readout %s word %0d: got %08x expected %08x", $time,
+                     read_lastvalue ? "lastvalue" : "coverage", words_seen, map_read_data, w);
+        end
+        words_checked++;
+      end
+      words_seen++;
+      if (words_seen == words_expected) readouts_done++;
+    end
+    if (map_read_request) begin
+      read_lastvalue = map_read_lastvalue;
+      read_first     = map_read_first;
+      read_count     = map_read_count;
+      words_expected = map_read_lastvalue ? 4 * int'(map_read_count) : 8192;
+      words_seen     = 0;
+    end
+    map_read_ready <= $urandom_range(0, 99) < ready_rate;
+  end
+
+  // STIMULUS TASKS
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic pulse_swap();
+    coverage_swap <= 1'b1;
+    @(posedge clk);
+    coverage_swap <= 1'b0;
+  endtask
+
+  task automatic request(logic lastvalue, int first, int count);
+    map_read_lastvalue <= lastvalue;
+    map_read_first     <= 13'(first);
+    map_read_count     <= 14'(count);
+    map_read_request   <= 1'b1;
+    @(posedge clk);
+    map_read_request   <= 1'b0;
+  endtask
+
+  task automatic finish_readout(int limit);
+    int waited = 0;
+    @(posedge clk);
+    while (words_seen < words_expected && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    `CHECK(words_seen == words_expected, "readout did not finish")
+    cycles(40);
+    `CHECK(words_seen == words_expected, "extra readout words")
+  endtask
+
+  task automatic set_window(logic [26:0] value);
+    coverage_window       <= value;
+    coverage_window_write <= 1'b1;
+    @(posedge clk);
+    coverage_window_write <= 1'b0;
+  endtask
+
+  task automatic set_region(logic [31:0] value);
+    lastvalue_region       <= value;
+    lastvalue_region_write <= 1'b1;
+    @(posedge clk);
+    lastvalue_region_write <= 1'b0;
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited = 0;
+    @(posedge clk);
+    while ((swap_busy || sweep_busy || !frozen_ready) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    `CHECK(!swap_busy && !sweep_busy && frozen_ready, "map changes did not finish")
+  endtask
+
+  task automatic check_counters(string when);
+    `CHECK(count_merged == 48'(model_merged), $sformatf("%s: merged %0d model %0d", when, count_merged, model_merged))
+    `CHECK(count_coverage_ops == 32'(model_cov_ops), $sformatf("%s: coverage ops %0d model %0d", when, count_coverage_ops, model_cov_ops))
+    `CHECK(count_lastvalue_updates == 32'(model_lv_updates), $sformatf("%s: updates %0d model %0d", when, count_lastvalue_updates, model_lv_updates))
+    `CHECK(count_swaps == 32'(model_swaps), $sformatf("%s: swaps %0d model %0d", when, count_swaps, model_swaps))
+    `CHECK(count_region_changes == 32'(model_regions), $sformatf("%s: region changes %0d model %0d", when, count_region_changes, model_regions))
+  endtask
+
+  task automatic core_reset();
+    lanes_enabled = 0;
+    rst_n <= 1'b0;
+    cycles(3);
+    for (int i = 0; i < 8; i++) sent[i].delete();
+    lane_valid <= '0;
+    model_reset();
+    words_expected = 0; words_seen = 0;
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic stop_lanes();
+    lanes_enabled = 0;
+    cycles(20);
+    for (int i = 0; i < 8; i++) begin
+      `CHECK(sent[i].size() == 0, $sformatf("lane %0d records accepted but not merged", i))
+    end
+  endtask
+
+  // SCENARIO
+  initial begin
+    int scenario_errors;
+    if ($test$plusargs("fast")) lane_rate = 95;
+    hot[0] = {gen_region, 16'h0040};
+    hot[1] = {gen_region, 16'h00c4};
+    hot[2] = {gen_region, 16'hfff8};
+    hot[3] = {gen_window, 21'h1ffff8};
+    model_reset();
+
+    // reset with lanes already offering
+    lanes_enabled = 1;
+    cycles(5);
+    rst_n <= 1'b1;
+    cycles(100);
+    `CHECK(!init_done, "init done too early")
+    wait (init_done);
+    $display("%0t init done", $time);
+
+    // empty maps after initialization
+    request(1'b0, 0, 0);
+    finish_readout(40000);
+    request(1'b1, 0, 8192);
+    finish_readout(200000);
+
+    // first window and region under traffic
+    set_window(gen_window);
+    set_region(gen_region);
+    model_regions++;
+    cycles(2000);
+    wait_quiet(100000);
+    cycles(3000);
+
+    // host reads interleaved with traffic
+    request(1'b1, 0, 8192);
+    finish_readout(300000);
+    request(1'b1, 8190, 20);
+    finish_readout(20000);
+    request(1'b1, 37, 1);
+    finish_readout(20000);
+
+    // swap mid-traffic, then read the frozen copy while traffic goes on
+    pulse_swap();
+    model_swaps++;
+    wait_quiet(100000);
+    request(1'b0, 0, 0);
+    finish_readout(60000);
+
+    // readout requested during a swap waits for it
+    cycles(1000);
+    pulse_swap();
+    model_swaps++;
+    cycles(50);
+    request(1'b0, 0, 0);
+    finish_readout(100000);
+
+    // region change mid-traffic with a readout during the sweep
+    set_region(gen_region ^ 32'd1);
+    model_regions++;
+    cycles(20);
+    request(1'b1, 8000, 300);
+    set_region(gen_region);      // held until the sweep ends
+    model_regions++;
+    finish_readout(100000);
+    wait_quiet(100000);
+    request(1'b1, 0, 8192);
+    finish_readout(300000);
+
+    // abort a readout by a new request
+    request(1'b0, 0, 0);
+    cycles(3000);
+    request(1'b1, 100, 64);
+    finish_readout(20000);
+
+    // window change mid-traffic
+    set_window(gen_window + 27'd1);
+    cycles(100);
+    set_window(gen_window);
+    wait_quiet(200000);
+    pulse_swap();
+    model_swaps++;
+    wait_quiet(100000);
+    request(1'b0, 0, 0);
+    finish_readout(60000);
+    stop_lanes();
+    check_counters("first phase");
+
+    // full rate with a timestamp near a 40-bit boundary
+    timestamp_load_value <= 48'h00ff_ffff_ff00;
+    timestamp_load <= 1'b1;
+    @(posedge clk);
+    timestamp_load <= 1'b0;
+    lane_rate = 100;
+    hot_select = 70;
+    lanes_enabled = 1;
+    cycles(5000);
+    request(1'b1, 0, 8192);
+    finish_readout(300000);
+    pulse_swap();
+    model_swaps++;
+    wait_quiet(100000);
+    request(1'b0, 0, 0);
+    finish_readout(60000);
+    stop_lanes();
+    check_counters("full rate");
+
+    // a single lane back-to-back on one word
+    lane_enable_mask = 8'h01;
+    hot_select = 100;
+    lanes_enabled = 1;
+    cycles(2000);
+    stop_lanes();
+    request(1'b1, 0, 8192);
+    finish_readout(300000);
+    lane_enable_mask = 8'hff;
+    hot_select = 30;
+    lane_rate = 60;
+
+    // random aborts of readouts
+    lanes_enabled = 1;
+    for (int i = 0; i < 12; i++) begin
+      request($urandom_range(0, 1), $urandom_range(0, 8191), $urandom_range(1, 600));
+      cycles($urandom_range(0, 3000));
+    end
+    request(1'b1, 8100, 200);
+    finish_readout(40000);
+
+    // swap requested during a coverage readout waits for it
+    request(1'b0, 0, 0);
+    cycles(500);
+    pulse_swap();
+    model_swaps++;
+    finish_readout(60000);
+    wait_quiet(100000);
+    request(1'b0, 0, 0);
+    finish_readout(60000);
+
+    // counters cleared while quiet
+    stop_lanes();
+    check_counters("before clear");
+    counter_clear <= 1'b1;
+    @(posedge clk);
+    counter_clear <= 1'b0;
+    model_cov_ops = 0; model_lv_updates = 0; model_swaps = 0; model_regions = 0; model_merged = 0;
+    cycles(5);
+    check_counters("after clear");
+
+    // core reset in the middle of a sweep and a swap
+    lanes_enabled = 1;
+    set_region(gen_region ^ 32'd1);
+    pulse_swap();
+    cycles(300);
+    core_reset();
+    lanes_enabled = 1;
+    wait (init_done);
+    set_region(gen_region);
+    model_regions++;
+    set_window(gen_window);
+    wait_quiet(100000);
+    cycles(2000);
+
+    // core reset in mid-traffic, then empty maps
+    lanes_enabled = 1;
+    request(1'b1, 0, 8192);
+    cycles(5000);
+    core_reset();
+    lanes_enabled = 1;
+    wait (init_done);
+    check_counters("after reset");
+    request(1'b0, 0, 0);
+    finish_readout(60000);
+    request(1'b1, 0, 8192);
+    finish_readout(300000);
+    set_region(gen_region);
+    model_regions++;
+    set_window(gen_window);
+    wait_quiet(100000);
+    cycles(3000);
+    stop_lanes();
+    request(1'b1, 0, 8192);
+    finish_readout(300000);
+    pulse_swap();
+    model_swaps++;
+    wait_quiet(100000);
+    request(1'b0, 0, 0);
+    finish_readout(60000);
+    check_counters("end");
+    `CHECK(dut.window == gen_window && dut.region == gen_region, "final window or region")
+
+    $display("merged %0d records, %0d slots, %0d words checked, %0d readouts, offered %0d",
+             model_merged, slots, words_checked, readouts_done, offered);
+    $display("coverage ops %0d, last-value updates %0d", model_cov_ops, model_lv_updates);
+    $display("bank 8 forwarding near %0d far %0d into host reads %0d, crossing operations %0d, flips beside an update %0d",
+             forward_near, forward_far, slot_forward, crossings, flip_with_op);
+    if (errors == 0) $display("PASS");
+    else             $display("FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $display("FAIL timeout");
+    $finish;
+  end
+
+endmodule
