@@ -77,8 +77,9 @@ A lane accepts one packet a cycle.
 * The outstanding count is the number of memory operations pushed minus the
   DATA packets received. A DATA packet that finds it at zero is an orphan and
   is dropped. A RUN that would raise it above 256 desynchronizes the lane.
-  When the position queue has eight entries or fewer left, the lane stops
-  accepting packets until the pairing loop frees entries. The wait is bounded,
+  When the position queue, counting its prefetch buffer, has eight entries or
+  fewer left, the lane stops accepting packets until the pairing loop frees
+  entries. The wait is bounded,
   because at most 256 entries wait for DATA packets still in the input and the
   others drain through the loop.
 * The pairing loop pops one position a cycle, walking the memory mask of the

@@ -234,11 +234,9 @@ module lane
   logic [10:0] room, room_next;
   logic        tracking, tracking_next;
   logic        window_full;
-  logic        position_full;
   logic        position_nearly_full;
 
-  assign window_full = room[10] || (room[9:4] == '0 && dispatch_operations > room[4:0]) ||
-                       position_full;
+  assign window_full = room[10] || (room[9:4] == '0 && dispatch_operations > room[4:0]);
 
   // DISPATCH
   logic        position_push;
@@ -346,16 +344,30 @@ module lane
   assign synchronized = tracking;
 
   // POSITION QUEUE
+  // The push is registered once more, because the queue's block RAMs sit in
+  // fixed rows far from the dispatch logic. A DATA packet can then reach the
+  // data queue ahead of its position, and the pairing loop waits for the head.
+  logic      queue_push;
+  position_t queue_entry;
   position_t next_position;
   logic      next_position_valid;
   logic      head_take;
 
+  always_ff @(posedge core_clk)
+    if (position_push)
+      queue_entry <= position_entry;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      queue_push <= 1'b0;
+    else
+      queue_push <= position_push;
+
   lane_position_queue #(.WIDTH($bits(position_t)), .DEPTH_LOG2(9)) positions (
     .clock      (core_clk),
     .reset_n    (core_rst_n),
-    .push       (position_push),
-    .push_entry (position_entry),
-    .full       (position_full),
+    .push       (queue_push),
+    .push_entry (queue_entry),
     .nearly_full(position_nearly_full),
     .next_valid (next_position_valid),
     .next_entry (next_position),
@@ -408,7 +420,7 @@ module lane
                       (data_used == (DATA_DEPTH_LOG2+1)'(1) && !data_load);
       // A nearly full position queue holds the input instead of desynchronizing the lane. The
       // wait is bounded because at most 256 entries wait for DATA still in the input, and the
-      // rest drain through the pairing loop. The full test in the window check stays as a guard.
+      // rest drain through the pairing loop.
       packet_ready <= data_used < (DATA_DEPTH_LOG2+1)'(DATA_READY_LIMIT) && !position_nearly_full;
     end
 

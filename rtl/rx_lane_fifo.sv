@@ -1,6 +1,7 @@
 // Lane input FIFO that takes two packets a cycle into two LUT RAM banks.
 module rx_lane_fifo #(
-  parameter int BANK_LOG2 = 4
+  parameter int BANK_LOG2  = 4,
+  parameter int FULL_LEVEL = 2**BANK_LOG2 - 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -12,8 +13,10 @@ module rx_lane_fifo #(
 
   output tp_pkg::lane_packet_t  head,
   output logic                  head_valid,
-  output logic                  head_bank,
-  input  logic                  head_read
+  input  logic                  head_read,
+
+  output logic                  full_first,     // bank 0 holds FULL_LEVEL or more
+  output logic                  full_second
 );
 
   import tp_pkg::*;
@@ -21,6 +24,10 @@ module rx_lane_fifo #(
   localparam int BANK_DEPTH  = 2**BANK_LOG2;
   localparam int ORDER_LOG2  = BANK_LOG2 + 1;
   localparam int ORDER_DEPTH = 2**ORDER_LOG2;
+
+  // The write enables and data come straight from registers far away on the die. Each of them
+  // must reach a flop or a RAM port through at most two LUT levels, so every sum or position
+  // they steer is prepared from local state and they only select among the candidates.
 
   // BANKS
   // Each bank has one write port, so the first packet of a cycle always goes to bank 0 and
@@ -40,37 +47,57 @@ module rx_lane_fifo #(
 
   // ORDER QUEUE
   logic [ORDER_DEPTH-1:0] order;          // 1 = bank 1
-  logic [ORDER_LOG2-1:0]  order_write;
+  logic [ORDER_DEPTH-1:0] order_slot;     // one-hot write position
+  logic [ORDER_DEPTH-1:0] order_slot_next;
   logic [ORDER_LOG2-1:0]  order_read;
-  logic [ORDER_LOG2:0]    order_used;
-  logic [ORDER_LOG2-1:0]  order_next;
-
-  logic [ORDER_DEPTH-1:0] order_written;
   logic [ORDER_LOG2-1:0]  order_read_next;
+  logic [ORDER_LOG2:0]    order_used;
+  logic [ORDER_LOG2:0]    used_kept;
 
-  assign order_next      = order_write + 1'b1;
+  assign order_slot_next = {order_slot[ORDER_DEPTH-2:0], order_slot[ORDER_DEPTH-1]};
   assign order_read_next = order_read + 1'b1;
+  assign used_kept       = order_used - (ORDER_LOG2+1)'(head_read);
   assign head_valid      = order_used != 0;
 
-  function automatic logic written_bank(input logic [ORDER_LOG2-1:0] position, input logic stored);
-    if (write_first && position == order_write)                    return 1'b0;
-    if (write_second && position == (write_first ? order_next : order_write)) return 1'b1;
-    return stored;
-  endfunction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order      <= '0;
+      order_slot <= ORDER_DEPTH'(1);
+      order_used <= '0;
+    end else begin
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        if (write_first && order_slot[i]) begin
+          order[i] <= 1'b0;
+        end else if (write_second && (write_first ? order_slot_next[i] : order_slot[i])) begin
+          order[i] <= 1'b1;
+        end
+      end
 
-  always_comb begin
-    order_written = order;
-    if (write_first) begin
-      order_written[order_write] = 1'b0;
-      if (write_second) order_written[order_next] = 1'b1;
-    end else if (write_second) begin
-      order_written[order_write] = 1'b1;
+      if (write_first && write_second) begin
+        order_slot <= {order_slot_next[ORDER_DEPTH-2:0], order_slot_next[ORDER_DEPTH-1]};
+        order_used <= used_kept + (ORDER_LOG2+1)'(2);
+      end else if (write_first || write_second) begin
+        order_slot <= order_slot_next;
+        order_used <= used_kept + 1'b1;
+      end else begin
+        order_used <= used_kept;
+      end
     end
   end
+
+  // HEAD
+  // The head bank is kept in a flop so that a lane read does not wait on the order mux. When
+  // the next head is being written in this cycle, its bank comes from the write enables. The
+  // keep attributes hold the write enables to a single LUT in front of the flop.
+  logic         head_bank;
+  (* keep *) logic head_written;
+  (* keep *) logic head_stored;
   logic [4:0]   short_head;
   lane_packet_t short_packet;
 
-  assign short_head = bank1[bank1_read];
+  assign head_written = head_read ? order_used == 1 : order_used == 0;
+  assign head_stored  = head_read ? order[order_read_next] : order[order_read];
+  assign short_head   = bank1[bank1_read];
 
   always_comb begin
     short_packet = '0;
@@ -87,31 +114,48 @@ module rx_lane_fifo #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      order       <= '0;
       head_bank   <= 1'b0;
-      order_write <= '0;
       order_read  <= '0;
-      order_used  <= '0;
       bank0_write <= '0;
       bank0_read  <= '0;
       bank1_write <= '0;
       bank1_read  <= '0;
     end else begin
-      // The head bank is kept in a flop so that a lane read does not wait on the order mux
-      order     <= order_written;
-      head_bank <= head_read ? written_bank(order_read_next, order[order_read_next])
-                             : written_bank(order_read, order[order_read]);
-      order_write <= order_write + ORDER_LOG2'(write_first) + ORDER_LOG2'(write_second);
-      order_used  <= order_used + (ORDER_LOG2+1)'(write_first) + (ORDER_LOG2+1)'(write_second)
-                                - (ORDER_LOG2+1)'(head_read);
+      head_bank <= head_written && write_first  ? 1'b0 :
+                   head_written && write_second ? 1'b1 : head_stored;
       if (write_first)  bank0_write <= bank0_write + 1'b1;
       if (write_second) bank1_write <= bank1_write + 1'b1;
 
       if (head_read) begin
-        order_read <= order_read + 1'b1;
+        order_read <= order_read_next;
         if (head_bank) bank1_read <= bank1_read + 1'b1;
         else           bank0_read <= bank0_read + 1'b1;
       end
+    end
+  end
+
+  // BANK LEVELS
+  logic [BANK_LOG2:0] level0;
+  logic [BANK_LOG2:0] level1;
+  logic [BANK_LOG2:0] level0_kept;
+  logic [BANK_LOG2:0] level1_kept;
+
+  assign level0_kept = level0 - (BANK_LOG2+1)'(head_read && !head_bank);
+  assign level1_kept = level1 - (BANK_LOG2+1)'(head_read && head_bank);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level0      <= '0;
+      level1      <= '0;
+      full_first  <= 1'b0;
+      full_second <= 1'b0;
+    end else begin
+      level0      <= write_first  ? level0_kept + 1'b1 : level0_kept;
+      level1      <= write_second ? level1_kept + 1'b1 : level1_kept;
+      full_first  <= write_first  ? level0_kept >= (BANK_LOG2+1)'(FULL_LEVEL - 1)
+                                  : level0_kept >= (BANK_LOG2+1)'(FULL_LEVEL);
+      full_second <= write_second ? level1_kept >= (BANK_LOG2+1)'(FULL_LEVEL - 1)
+                                  : level1_kept >= (BANK_LOG2+1)'(FULL_LEVEL);
     end
   end
 

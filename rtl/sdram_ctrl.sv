@@ -204,8 +204,10 @@ module sdram_ctrl #(
   assign sdram_dq_out = write_word_pad;
   assign sdram_dq_oe  = drive_pad;
 
-  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-    if (!sdram_rst_n) read_word <= '0;
+  // The input register shares its I/O cell with the write-data pad register, so it takes the
+  // same reset.
+  always_ff @(posedge sdram_clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) read_word <= '0;
     else              read_word <= sdram_dq_in;
   end
 

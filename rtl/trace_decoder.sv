@@ -224,9 +224,7 @@ module trace_decoder #(
   // SLOT DECODE
   parse_t         parse;
   logic [7:0][15:0] buffer;
-  logic [4:0]     level0 [4];     // bank 0 entries written
-  logic [4:0]     level1 [4];
-  logic [3:0]     full0;
+  logic [3:0]     full0;          // bank 0 of the lane FIFO
   logic [3:0]     full1;
   step_t          slot0;
   step_t          slot1;
@@ -471,55 +469,47 @@ module trace_decoder #(
   assign first_packet   = event_packet(stage_boundary ? boundary_event : stage_first, assembled);
   assign second_packet  = {stage_second.kind == EV_RUN, stage_second.info};
 
-  // LANE FIFOS
-  logic [3:0]   lane_head_bank;
+  // WRITE STAGE
+  // The lane FIFOs are placed next to their lanes, anywhere on the die, so everything they
+  // take from the decoder leaves a register here.
+  lane_packet_t write_packet;
+  logic [4:0]   write_short;
+  logic [3:0]   write_first;
+  logic [3:0]   write_second;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic write_first;
-    logic write_second;
-
-    assign write_first  = stage_boundary || (stage_first.valid && stage_first.lane == 2'(lane));
-    assign write_second = stage_second.valid && stage_second.lane == 2'(lane);
-
-    rx_lane_fifo #(.BANK_LOG2(BANK_LOG2)) fifo (
-      .clk          (core_clk),
-      .rst_n        (core_rst_n),
-      .write_first  (write_first),
-      .first        (first_packet),
-      .write_second (write_second),
-      .second       (second_packet),
-      .head         (lane_packet[lane]),
-      .head_valid   (lane_valid[lane]),
-      .head_bank    (lane_head_bank[lane]),
-      .head_read    (lane_valid[lane] && lane_ready[lane])
-    );
-
-    // Levels count packets written into each bank. The format stage may hold one more, so a
-    // bank counts as full one entry early.
-    logic read_first;
-    logic read_second;
-    logic [4:0] level0_next;
-    logic [4:0] level1_next;
-
-    assign level0_next = level0[lane] + 5'(write_first) - 5'(read_first);
-    assign level1_next = level1[lane] + 5'(write_second) - 5'(read_second);
-
-    assign read_first  = lane_valid[lane] && lane_ready[lane] && !lane_head_bank[lane];
-    assign read_second = lane_valid[lane] && lane_ready[lane] && lane_head_bank[lane];
-
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        level0[lane] <= '0;
-        level1[lane] <= '0;
-        full0[lane]  <= 1'b0;
-        full1[lane]  <= 1'b0;
-      end else begin
-        level0[lane] <= level0_next;
-        level1[lane] <= level1_next;
-        full0[lane]  <= level0_next >= 5'(BANK_DEPTH - 1);
-        full1[lane]  <= level1_next >= 5'(BANK_DEPTH - 1);
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_first  <= '0;
+      write_second <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        write_first[lane]  <= stage_boundary || (stage_first.valid && stage_first.lane == 2'(lane));
+        write_second[lane] <= stage_second.valid && stage_second.lane == 2'(lane);
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_packet <= first_packet;
+    write_short  <= second_packet;
+  end
+
+  // LANE FIFOS
+  // Full at BANK_DEPTH - 2 because up to three writes a bank follow the level seen by a decision
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    rx_lane_fifo #(.BANK_LOG2(BANK_LOG2), .FULL_LEVEL(BANK_DEPTH - 2)) fifo (
+      .clk          (core_clk),
+      .rst_n        (core_rst_n),
+      .write_first  (write_first[lane]),
+      .first        (write_packet),
+      .write_second (write_second[lane]),
+      .second       (write_short),
+      .head         (lane_packet[lane]),
+      .head_valid   (lane_valid[lane]),
+      .head_read    (lane_valid[lane] && lane_ready[lane]),
+      .full_first   (full0[lane]),
+      .full_second  (full1[lane])
+    );
   end
 
   // COUNTERS
