@@ -4,18 +4,18 @@ Clock and reset plan
 Clocks
 ------
 
-=================== ============================== ========= =============================
-Clock net           Source                         Frequency Logic
-=================== ============================== ========= =============================
-``trace_a_clk``     pin N6 (PCLKT7_0), bank 7      100 MHz   port A capture and FIFO write
-``trace_b_clk``     pin H2 (PCLKT6_0), bank 6      100 MHz   port B capture and FIFO write
-``core_clk``        PLL CLKOP from the oscillator  90 MHz    everything between the FIFOs
-``sdram_clk_internal`` PLL CLKOP from the oscillator 125 MHz SDRAM controller
-``sdram_clk_shifted`` same PLL, CLKOS              125 MHz   SDRAM clock pin only, 180 deg
-``usb_clk``         pin W25 (LRC_GPLL0T_IN)        100 MHz   reference of the deskew PLL
-``host_clk``        deskew PLL CLKOP               100 MHz   bridge interface and parser
-``osc_clk_25``      pin C25 (URC_GPLL0T_IN)        25 MHz    PLL reference, reset controller
-=================== ============================== ========= =============================
+====================== ============================== ========= ================================
+Clock net              Source                         Frequency Logic
+====================== ============================== ========= ================================
+``trace_a_clk``        pin N6 (PCLKT7_0), bank 7      100 MHz   port A capture and FIFO write
+``trace_b_clk``        pin H2 (PCLKT6_0), bank 6      100 MHz   port B capture and FIFO write
+``core_clk``           PLL CLKOP from the oscillator  90 MHz    everything between the FIFOs
+``sdram_clk_internal`` PLL CLKOP from the oscillator  125 MHz   SDRAM controller
+``sdram_clk_shifted``  same PLL, CLKOS                125 MHz   SDRAM clock pin only, 180 deg
+``usb_clk``            pin W25 (LRC_GPLL0T_IN)        100 MHz   reference of the deskew PLL
+``host_clk``           deskew PLL CLKOP               100 MHz   bridge interface and parser
+``osc_clk_25``         pin C25 (URC_GPLL0T_IN)        25 MHz    PLL reference, reset controller
+====================== ============================== ========= ================================
 
 Both trace clocks are independent of each other and of the core. They drift
 and either may stop at any edge.

@@ -282,21 +282,21 @@ Sizes and margins
 
 Rates. Every figure below is the worst case that the encoder guarantees allow.
 
-========================= ========================== ================= ======
-Stage                     Demand                     Capacity          Margin
-========================= ========================== ================= ======
-Port words into the core  50 M words/s a port        90 M words/s      1.8
-Decoder                   100 M packets/s a port     180 M/s           1.8
+========================= ========================== ================== ======
+Stage                     Demand                     Capacity           Margin
+========================= ========================== ================== ======
+Port words into the core  50 M words/s a port        90 M words/s       1.8
+Decoder                   100 M packets/s a port     180 M/s            1.8
                           (one-halfword packets)
-Lane                      50 M packets/s (one hart)  90 M/s            1.8
-Merge and one map bank    66.7 M records/s (DATA of  90 M/s            1.35
+Lane                      50 M packets/s (one hart)  90 M/s             1.8
+Merge and one map bank    66.7 M records/s (DATA of  90 M/s             1.35
                           three halfwords, both
                           ports)
-Capture FIFO input        one record a cycle         one record a cycle 1
-SDRAM                     200 MB/s capture plus      about 485 MB/s    1.2
+Capture FIFO input        one record a cycle         one record a cycle  1
+SDRAM                     200 MB/s capture plus      about 485 MB/s     1.2
                           200 MB/s reads
-Bridge                    200 MB/s ring readout      400 MB/s          2
-========================= ========================== ================= ======
+Bridge                    200 MB/s ring readout      400 MB/s           2
+========================= ========================== ================== ======
 
 A map operation goes to one bank, and an access that crosses a granule or word
 boundary makes two operations in adjacent banks in the same cycle. A bank

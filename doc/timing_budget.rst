@@ -465,8 +465,11 @@ sit inside a single domain (the capture FIFO's flush flag in the core and its
 read-side flag in the SDRAM controller). Their input is set asynchronously by a
 reset, and they need no bound.
 
-nextpnr prints only the worst path of each pair of clocks, so the measured
-column is read from the routed design's delays for each crossing.
+nextpnr prints only the worst path of each pair of clocks. The measured column
+gives that worst path, in ns, for the pair of the crossing, taken from seed 3 of
+the second full place and route. Every crossing of the pair is at most that
+long, so the figure bounds each row although it may belong to another row of
+the same pair.
 
 .. list-table::
    :header-rows: 1
@@ -485,14 +488,14 @@ column is read from the routed design's delays for each crossing.
      - FIFO write pointer, 11 bits
      - receiver A
      - skew under 10.0
-     - to be measured from the routed design
+     - 2.14 at most
    * - 2
      - core, trace A
      - Gray pointer
      - FIFO read pointer, 11 bits
      - receiver A
      - skew under 10.0
-     - to be measured from the routed design
+     - 2.12 at most
    * - 3
      - trace A, core
      - block RAM
@@ -506,14 +509,14 @@ column is read from the routed design's delays for each crossing.
      - edge counter, 3 bits
      - receiver A
      - skew under 10.0
-     - to be measured from the routed design
+     - 2.14 at most
    * - 5
      - trace A, core
      - Gray count
      - lost-word count, 5 bits
      - receiver A
      - skew under 10.0
-     - to be measured from the routed design
+     - 2.14 at most
    * - 6
      - trace A, core
      - static sample, edge counter
@@ -521,35 +524,35 @@ column is read from the routed design's delays for each crossing.
        pending loss flag
      - receiver A
      - edge counter delay less sample delay under 11.1
-     - to be measured from the routed design
+     - 2.14 at most
    * - 7
      - trace A and core, both
      - reset synchronizer
      - FIFO write-side and read-side resets from both domain resets
      - receiver A
      - release within one period of each clock
-     - to be measured from the routed design
+     - 2.14 and 2.12 at most
    * - 8 to 14
      - trace B, core
      - as rows 1 to 7
      - as rows 1 to 7
      - receiver B
      - as rows 1 to 7
-     - to be measured from the routed design
+     - 2.40 and 1.95 at most
    * - 15
      - core, SDRAM
      - Gray pointer
      - capture FIFO write pointer, 10 bits
      - capture FIFO
      - skew under 8.0
-     - to be measured from the routed design
+     - 3.02 at most
    * - 16
      - SDRAM, core
      - Gray pointer
      - capture FIFO read pointer, 10 bits
      - capture FIFO
      - skew under 8.0
-     - to be measured from the routed design
+     - 1.70 at most
    * - 17
      - core, SDRAM
      - block RAM
@@ -563,35 +566,35 @@ column is read from the routed design's delays for each crossing.
      - capture FIFO write-side and read-side resets
      - capture FIFO
      - release within one period of each clock
-     - to be measured from the routed design
+     - 3.02 and 1.70 at most
    * - 19
      - core, SDRAM
      - two-flop level
      - streaming mode
      - SDRAM controller
      - under 8.0
-     - to be measured from the routed design
+     - 3.02 at most
    * - 20
      - core, SDRAM
      - toggle handshake
      - host ring read pointer, 21 bits
      - SDRAM controller
      - data less request under 8.0
-     - to be measured from the routed design
+     - 3.02 at most
    * - 21
      - SDRAM, core
      - toggle handshake, resent after each acknowledge
      - ring write index, wrapped flag, fill and trigger index, 65 bits
      - SDRAM controller
      - data less request under 11.1
-     - to be measured from the routed design
+     - 1.70 at most
    * - 22
      - SDRAM, core
      - Gray count
      - refresh, write-burst and read-burst counts, 6 bits each
      - SDRAM controller
      - skew under 8.0
-     - to be measured from the routed design
+     - 1.70 at most
    * - 23
      - host, core
      - toggle handshake
@@ -599,28 +602,28 @@ column is read from the routed design's delays for each crossing.
        and data (32 bits), set one host cycle or more before the toggle
      - host port
      - data less toggle under 11.1
-     - to be measured from the routed design
+     - 4.53 at most
    * - 24
      - core, host
      - toggle handshake
      - answer toggle with executed and error bits and data (32 bits)
      - host port
      - data less toggle under 10.0
-     - to be measured from the routed design
+     - 2.57 at most
    * - 25
      - core, host
      - two-flop level
      - core side ready
      - host port
      - under 10.0
-     - to be measured from the routed design
+     - 2.57 at most
    * - 26
      - core, host
      - Gray pointer
      - map readout FIFO pointers, 11 bits each way
      - host port
      - skew under 10.0
-     - to be measured from the routed design
+     - 2.57 at most
    * - 27
      - core, host
      - block RAM
@@ -635,14 +638,14 @@ column is read from the routed design's delays for each crossing.
        set many cycles before the toggle
      - host port
      - data less toggle under 8.0
-     - to be measured from the routed design
+     - 2.33 at most
    * - 29
      - SDRAM, host
      - Gray pointer
      - ring readout FIFO pointers, 11 bits each way
      - host port
      - skew under 8.0
-     - to be measured from the routed design
+     - 2.46 at most
    * - 30
      - SDRAM, host
      - block RAM
@@ -656,42 +659,42 @@ column is read from the routed design's delays for each crossing.
      - the two link resets on each side
      - host port
      - release within one period of each clock
-     - to be measured from the routed design
+     - 4.53 and 2.33 at most
    * - 32
      - host, oscillator
      - two-flop level
      - reset requests, 5 bits, each held 16 host cycles (160 ns)
      - reset controller
      - under 40.0
-     - to be measured from the routed design
+     - 1.34 at most
    * - 33
      - PLLs, oscillator
      - two-flop level
      - core and SDRAM PLL lock
      - reset controller
      - under 40.0
-     - to be measured from the routed design
+     - not timed by nextpnr (asynchronous lock inputs)
    * - 34
      - pin, oscillator
      - reset synchronizer
      - probe reset pin
      - reset controller
      - release within 40.0
-     - to be measured from the routed design
+     - 4.35 at most
    * - 35
      - oscillator, each domain
      - reset synchronizer
      - trace A, trace B, core, SDRAM and host resets
      - reset controller
      - release within one period of each clock
-     - to be measured from the routed design
+     - 1.66 at most
    * - 36
      - pin, core
      - two-flop level
      - trigger input
      - top level
      - under 11.1
-     - to be measured from the routed design
+     - 2.77 at most
 
 For the trace ports the shorter period is always the trace clock's 10 ns. The
 SDRAM event counts are never reset, so a reset
