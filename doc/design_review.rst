@@ -90,14 +90,15 @@ Cases are named in the testbench by their case file.
      - serious
      - The core samples the static input and hold registers after the stop
        and delivers them ahead of the boundary.
-     - stop_mid_packet
+     - stop_mid_packet; receiver unit bench, stops at four fill levels
    * - R13
      - After a core reset the generation bit returned to zero while block RAM
        kept old entries, so the next region change revived them.
      - serious
      - Byte-valid field in every entry, and an initialization sweep writes
        every entry empty after a core reset before any store.
-     - reset_core
+     - reset_core (maps replayed after the reset); last-value protocol
+       model, initialization
    * - R14
      - A clock returning during the stop sequence lost the first syncs,
        because the write pointer was reset after new words arrived.
@@ -105,11 +106,13 @@ Cases are named in the testbench by their case file.
      - No reset of the write side on a stop. If the clock returns while the
        tail is sampled, the tail comes through the FIFO and the boundary is
        placed after it.
-     - stop_mid_packet (race variant)
+     - restart_immediate_syncs, stop_mid_packet (1 us stop); receiver unit
+       bench, race sweep of stop lengths across the sampling point
    * - R15
      - A reset between a command word and its payload made the payload
        execute as a command.
      - serious
      - After a host or core reset the parser waits for 72 consecutive NOP
        words, longer than any payload.
-     - reset_host, reset_core
+     - reset_host, reset_core; host port unit bench, core reset between a
+       command word and its payload, 71 and 72 NOPs

@@ -321,3 +321,44 @@ the previous marker in quad 2 and the total lost since the counters were
 cleared in quad 3, with all other fields zero. A trigger marker has kind 2 and
 the timestamp of an external or manual trigger, with the source in quad 1
 bits [1:0] (1 external, 2 manual).
+
+Ordering where requests meet
+----------------------------
+
+Every record passes the merge once, and the maps and the ring see records in
+merge order. The table gives the outcome wherever two requests can meet on one
+address or resource.
+
+============================== ===============================================
+Requests                       Outcome
+============================== ===============================================
+Stores of two harts to one     Applied in merge order. Across harts this order
+8-byte word                    is free with respect to the target's own order;
+                               the entry shows the last store in merge order,
+                               which is also its order in the ring.
+Back-to-back stores to one     Each store merges its bytes into the result of
+entry                          the one before, in consecutive cycles or not.
+                               No store is lost and none is applied twice.
+Host read of a last-value      The entry as it stands after every record ahead
+entry against updates          of the host read slot and before every record
+                               behind it. A readout of many entries is not a
+                               snapshot: each group of 16 entries is read at
+                               its own slot.
+Coverage swap against traffic  Records ahead of the cut set bits in the copy
+                               that is frozen; records behind it set bits in
+                               the new active copy. The frozen copy does not
+                               change until the next swap.
+Window change against traffic  The new window applies from the cut. Both copies
+                               hold only records of the new window afterwards.
+Region change against traffic  Stores behind the cut update entries of the new
+                               region; entries written before it read empty.
+Two region changes in a row    The second waits until the first one's sweep
+                               has ended (STATUS bit 3).
+Ring readout against capture   A RING command reads whatever SDRAM holds when
+                               its burst is read. Records at or beyond
+                               RING_WRITE are old or undefined, and in
+                               triggered mode a record being overwritten may
+                               read as either version. The order is free.
+Register write against traffic A control or filter write takes effect from the
+                               next record the capture unit sees.
+============================== ===============================================
