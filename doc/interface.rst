@@ -36,8 +36,13 @@ after that edge. ``usb_oe_n`` must be low for at least one cycle before
 it lowers ``usb_oe_n``. A word moves from the probe to the bridge at a rising
 edge where ``usb_txe_n`` and ``usb_wr_n`` are both low. Strobes while the flag
 is high transfer nothing, so the probe counts a transfer only from the flag it
-sampled at that edge. ``usb_be`` is ignored on reads and driven to 1111 on
-writes. In reset the probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
+sampled at that edge. The probe samples ``usb_txe_n`` in an I/O register, so
+it learns whether a word moved one edge later. It therefore relies on the
+bridge holding ``usb_txe_n`` high for at least two edges once it rises (an
+assumed bridge property, see the timing budget, section "USB bridge"). A
+refused word is driven again, followed in order by the words after it, and
+while ``usb_txe_n`` stays high the probe strobes on every other edge.
+``usb_be`` is ignored on reads and driven to 1111 on writes. In reset the probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
 high and does not drive the bus.
 
 The probe reads whenever it has nothing to send and its receive buffer holds

@@ -31,6 +31,8 @@ module host_bridge #(
 );
 
   localparam int RX_DEPTH = 1 << RX_DEPTH_LOG2;
+  localparam int TX_DEPTH_LOG2 = 2;
+  localparam int TX_DEPTH = 1 << TX_DEPTH_LOG2;
 
   // The read strobe is decided three edges before its words reach the receive buffer.
   localparam int RX_IN_FLIGHT = 3;
@@ -42,35 +44,58 @@ module host_bridge #(
     else        usb_reset_n <= 1'b1;
   end
 
-  // INPUT REGISTERS
-  logic [31:0] data_sampled;
-  logic        rxf_sampled_n;
-  logic        read_strobe_was_low;
-  logic        word_arrived;
+  // I/O REGISTERS
+  // Every pad flip-flop has the same reset and no clock enable, because the two I/O cells of a
+  // pair share both. The fabric keeps its own copies of the strobes.
+  (* syn_useioff *) logic [31:0] data_sampled;
+  (* syn_useioff *) logic        rxf_sampled_n;
+  (* syn_useioff *) logic        txe_sampled_n;
+  (* syn_useioff *) logic [31:0] data_pad;
+  (* syn_useioff *) logic        read_pad_n;
+  (* syn_useioff *) logic        write_pad_n;
+  (* syn_useioff *) logic        enable_pad_n;
 
-  always_ff @(posedge clk) data_sampled <= usb_data_in;
+  logic        read_next, enable_next, strobe_next;
+  logic [31:0] data_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rxf_sampled_n       <= 1'b1;
-      read_strobe_was_low <= 1'b0;
+      data_sampled  <= '0;
+      rxf_sampled_n <= 1'b1;
+      txe_sampled_n <= 1'b1;
+      data_pad      <= '0;
+      read_pad_n    <= 1'b1;
+      write_pad_n   <= 1'b1;
+      enable_pad_n  <= 1'b1;
     end else begin
-      rxf_sampled_n       <= usb_rxf_n;
-      read_strobe_was_low <= !usb_rd_n;
+      data_sampled  <= usb_data_in;
+      rxf_sampled_n <= usb_rxf_n;
+      txe_sampled_n <= usb_txe_n;
+      data_pad      <= data_next;
+      read_pad_n    <= !read_next;
+      write_pad_n   <= !strobe_next;
+      enable_pad_n  <= !enable_next;
     end
   end
 
-  assign word_arrived = !rxf_sampled_n && read_strobe_was_low;
+  assign usb_data_out = data_pad;
+  assign usb_rd_n     = read_pad_n;
+  assign usb_wr_n     = write_pad_n;
+  assign usb_oe_n     = enable_pad_n;
 
   // RECEIVE BUFFER
-  logic [31:0]            rx_memory [RX_DEPTH];
+  logic                     reading;            // read strobe on the pins
+  logic                     read_strobe_was_low;
+  logic                     word_arrived;
+  logic [31:0]              rx_memory [RX_DEPTH];
   logic [RX_DEPTH_LOG2-1:0] rx_head, rx_tail;
   logic [RX_DEPTH_LOG2:0]   rx_count;
   logic                     rx_pop;
 
-  assign rx_word  = rx_memory[rx_head];
-  assign rx_valid = rx_count != '0;
-  assign rx_pop   = rx_valid && rx_ready;
+  assign word_arrived = !rxf_sampled_n && read_strobe_was_low;
+  assign rx_word      = rx_memory[rx_head];
+  assign rx_valid     = rx_count != '0;
+  assign rx_pop       = rx_valid && rx_ready;
 
   always_ff @(posedge clk) begin
     if (word_arrived) rx_memory[rx_tail] <= data_sampled;
@@ -78,119 +103,138 @@ module host_bridge #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_head  <= '0;
-      rx_tail  <= '0;
-      rx_count <= '0;
+      reading             <= 1'b0;
+      read_strobe_was_low <= 1'b0;
+      rx_head             <= '0;
+      rx_tail             <= '0;
+      rx_count            <= '0;
     end else begin
+      reading             <= read_next;
+      read_strobe_was_low <= reading;
       if (word_arrived) rx_tail <= rx_tail + 1'b1;
       if (rx_pop)       rx_head <= rx_head + 1'b1;
       rx_count <= rx_count + (RX_DEPTH_LOG2+1)'(word_arrived) - (RX_DEPTH_LOG2+1)'(rx_pop);
     end
   end
 
-  // TRANSMIT QUEUE
-  // Two words sit between the response logic and the output register, so the queue takes a
-  // word every cycle while the output register moves on the bridge flag alone.
-  logic [31:0] tx_queue [2];
-  logic        tx_head;
-  logic [1:0]  tx_count;
-  logic        tx_push, tx_pop;
-  logic        output_advance;
-  logic        word_taken;
+  // TRANSMIT BUFFER
+  // A word stays until the flag sampled at its edge shows that the bridge took it.
+  logic [31:0]              tx_memory [TX_DEPTH];
+  logic [TX_DEPTH_LOG2:0]   tx_tail, tx_acknowledged, tx_count;
+  logic                     tx_push;
 
-  typedef enum logic [2:0] {M_IDLE, M_ENABLE, M_READ, M_TURN, M_WRITE} mode_t;
-  mode_t mode;
-
-  logic want_write;
-
-  assign tx_ready   = tx_count != 2'd2;
-  assign tx_push    = tx_valid && tx_ready;
-  assign want_write = tx_active || tx_count != '0 || !usb_wr_n;
-  assign tx_drained = tx_count == '0 && usb_wr_n;
-
-  // The bridge flag is used here without a register because the word on the bus must change at
-  // the very edge that takes it, and the flag of that edge is known only as the edge occurs.
-  assign word_taken     = !usb_wr_n && !usb_txe_n;
-  assign output_advance = mode == M_WRITE && (usb_wr_n || word_taken);
-  assign tx_pop         = output_advance && tx_count != '0;
+  assign tx_count = tx_tail - tx_acknowledged;
+  assign tx_ready = tx_count != (TX_DEPTH_LOG2+1)'(TX_DEPTH);
+  assign tx_push  = tx_valid && tx_ready;
 
   always_ff @(posedge clk) begin
-    if (tx_push) tx_queue[tx_head ^ (tx_count == 2'd1)] <= tx_word;
+    if (tx_push) tx_memory[tx_tail[TX_DEPTH_LOG2-1:0]] <= tx_word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_head  <= 1'b0;
-      tx_count <= '0;
-    end else begin
-      if (tx_pop) tx_head <= !tx_head;
-      tx_count <= tx_count + 2'(tx_push) - 2'(tx_pop);
+  // WRITE STROBES
+  // The flag of an edge arrives one edge too late to choose the word for the next edge, so the
+  // word after a strobe goes out on the guess that the strobe succeeds. A flag that has just
+  // risen stays high for one more edge, so the guessed word is refused too and sending restarts
+  // from the oldest word not taken. While the flag stays high, strobes go out every other edge
+  // because the flag may fall at any edge.
+  logic                   strobe_now;           // write strobe on the pins
+  logic                   strobe_edge;          // write strobe at the last edge
+  logic                   txe_previous_n;
+  logic [TX_DEPTH_LOG2:0] send_now, send_next, acknowledged_next;
+  logic                   taken, flag_rose, strobe_allowed, word_waiting;
+
+  assign taken             = strobe_edge && !txe_sampled_n;
+  assign flag_rose         = txe_sampled_n && !txe_previous_n;
+  assign acknowledged_next = tx_acknowledged + (TX_DEPTH_LOG2+1)'(taken);
+
+  always_comb begin
+    send_next      = acknowledged_next;
+    strobe_allowed = 1'b1;
+    if (strobe_now) begin
+      if (!txe_sampled_n) send_next = send_now + 1'b1;
+      else if (!flag_rose) strobe_allowed = 1'b0;
     end
   end
 
-  // BUS DIRECTION AND STROBES
-  logic rx_room;
+  assign word_waiting = send_next != tx_tail;
+  assign data_next    = tx_memory[send_next[TX_DEPTH_LOG2-1:0]];
+  assign tx_drained   = tx_count == '0 && !strobe_now;
 
-  assign rx_room = rx_count <= (RX_DEPTH_LOG2+1)'(RX_DEPTH - RX_IN_FLIGHT - 1);
+  // BUS DIRECTION
+  typedef enum logic [2:0] {M_IDLE, M_ENABLE, M_READ, M_TURN, M_WRITE} mode_t;
+  mode_t mode, mode_next;
+
+  logic want_write, write_done, rx_room, drive_next;
+
+  assign want_write = tx_active || tx_count != '0 || strobe_now;
+  assign write_done = !tx_active && acknowledged_next == tx_tail && !strobe_now;
+  assign rx_room    = rx_count <= (RX_DEPTH_LOG2+1)'(RX_DEPTH - RX_IN_FLIGHT - 1);
+
+  always_comb begin
+    mode_next   = mode;
+    read_next   = 1'b0;
+    enable_next = 1'b0;
+    strobe_next = 1'b0;
+    drive_next  = usb_data_oe;
+    unique case (mode)
+      M_IDLE: begin
+        if (want_write) begin
+          drive_next = 1'b1;
+          mode_next  = M_WRITE;
+        end else begin
+          enable_next = 1'b1;
+          mode_next   = M_ENABLE;
+        end
+      end
+
+      M_ENABLE, M_READ: begin
+        if (want_write) begin
+          mode_next = M_TURN;
+        end else begin
+          enable_next = 1'b1;
+          read_next   = rx_room;
+          mode_next   = M_READ;
+        end
+      end
+
+      M_TURN: begin
+        drive_next = 1'b1;
+        mode_next  = M_WRITE;
+      end
+
+      // The bus enable rose at least one edge before the first strobe, so its single fabric
+      // flip-flop has a spare cycle to reach every data and byte-enable pad.
+      M_WRITE: begin
+        strobe_next = strobe_allowed && word_waiting;
+        if (write_done) begin
+          drive_next = 1'b0;
+          mode_next  = M_IDLE;
+        end
+      end
+
+      default: mode_next = M_IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode         <= M_IDLE;
-      usb_oe_n     <= 1'b1;
-      usb_rd_n     <= 1'b1;
-      usb_wr_n     <= 1'b1;
-      usb_data_oe  <= 1'b0;
-      usb_data_out <= '0;
+      mode            <= M_IDLE;
+      usb_data_oe     <= 1'b0;
+      strobe_now      <= 1'b0;
+      strobe_edge     <= 1'b0;
+      txe_previous_n  <= 1'b1;
+      send_now        <= '0;
+      tx_acknowledged <= '0;
+      tx_tail         <= '0;
     end else begin
-      unique case (mode)
-        M_IDLE: begin
-          if (want_write) begin
-            usb_data_oe <= 1'b1;
-            mode        <= M_WRITE;
-          end else begin
-            usb_oe_n <= 1'b0;
-            mode     <= M_ENABLE;
-          end
-        end
-
-        M_ENABLE: begin
-          if (want_write) begin
-            usb_oe_n <= 1'b1;
-            mode     <= M_TURN;
-          end else begin
-            usb_rd_n <= !rx_room;
-            mode     <= M_READ;
-          end
-        end
-
-        M_READ: begin
-          if (want_write) begin
-            usb_rd_n <= 1'b1;
-            usb_oe_n <= 1'b1;
-            mode     <= M_TURN;
-          end else begin
-            usb_rd_n <= !rx_room;
-          end
-        end
-
-        M_TURN: begin
-          usb_data_oe <= 1'b1;
-          mode        <= M_WRITE;
-        end
-
-        M_WRITE: begin
-          if (output_advance) begin
-            usb_wr_n     <= tx_count == '0;
-            usb_data_out <= tx_queue[tx_head];
-          end
-          if (output_advance && tx_count == '0 && !tx_active) begin
-            usb_data_oe <= 1'b0;
-            mode        <= M_IDLE;
-          end
-        end
-
-        default: mode <= M_IDLE;
-      endcase
+      mode            <= mode_next;
+      usb_data_oe     <= drive_next;
+      strobe_now      <= strobe_next;
+      strobe_edge     <= strobe_now;
+      txe_previous_n  <= txe_sampled_n;
+      send_now        <= send_next;
+      tx_acknowledged <= acknowledged_next;
+      if (tx_push) tx_tail <= tx_tail + 1'b1;
     end
   end
 

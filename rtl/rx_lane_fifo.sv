@@ -15,7 +15,7 @@ module rx_lane_fifo #(
   output logic                  head_valid,
   input  logic                  head_read,
 
-  output logic                  full_first,     // bank 0 holds FULL_LEVEL or more
+  output logic                  full_first,     // bank 0 level at FULL_LEVEL or more
   output logic                  full_second
 );
 
@@ -135,13 +135,28 @@ module rx_lane_fifo #(
   end
 
   // BANK LEVELS
+  // A read reaches the levels a cycle late, so the lane's accept ends at a flop here and not in
+  // the counters, which are placed by the decoder. The levels then over-count by at most one
+  // read, which only raises the full flags early.
+  logic               read_first;         // bank 0 read in the last cycle
+  logic               read_second;
   logic [BANK_LOG2:0] level0;
   logic [BANK_LOG2:0] level1;
   logic [BANK_LOG2:0] level0_kept;
   logic [BANK_LOG2:0] level1_kept;
 
-  assign level0_kept = level0 - (BANK_LOG2+1)'(head_read && !head_bank);
-  assign level1_kept = level1 - (BANK_LOG2+1)'(head_read && head_bank);
+  assign level0_kept = level0 - (BANK_LOG2+1)'(read_first);
+  assign level1_kept = level1 - (BANK_LOG2+1)'(read_second);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first  <= 1'b0;
+      read_second <= 1'b0;
+    end else begin
+      read_first  <= head_read && !head_bank;
+      read_second <= head_read && head_bank;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

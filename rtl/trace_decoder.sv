@@ -495,9 +495,13 @@ module trace_decoder #(
   end
 
   // LANE FIFOS
-  // Full at BANK_DEPTH - 2 because up to three writes a bank follow the level seen by a decision
+  // Full at BANK_DEPTH - 3 because the flags pass one more register below, so four writes a
+  // bank follow the level seen by a decision (12 + 4 = 16)
+  logic [3:0]   fifo_full0;
+  logic [3:0]   fifo_full1;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    rx_lane_fifo #(.BANK_LOG2(BANK_LOG2), .FULL_LEVEL(BANK_DEPTH - 2)) fifo (
+    rx_lane_fifo #(.BANK_LOG2(BANK_LOG2), .FULL_LEVEL(BANK_DEPTH - 3)) fifo (
       .clk          (core_clk),
       .rst_n        (core_rst_n),
       .write_first  (write_first[lane]),
@@ -507,9 +511,20 @@ module trace_decoder #(
       .head         (lane_packet[lane]),
       .head_valid   (lane_valid[lane]),
       .head_read    (lane_valid[lane] && lane_ready[lane]),
-      .full_first   (full0[lane]),
-      .full_second  (full1[lane])
+      .full_first   (fifo_full0[lane]),
+      .full_second  (fifo_full1[lane])
     );
+  end
+
+  // Register the full flags so the level counters stay off the stall decision
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      full0 <= '0;
+      full1 <= '0;
+    end else begin
+      full0 <= fifo_full0;
+      full1 <= fifo_full1;
+    end
   end
 
   // COUNTERS

@@ -159,7 +159,7 @@ module tb_host (
       rx_stall = 1 + int'(tb_pkg::next_random(random_state) % 8);
     if (tx_stall > 0) tx_stall--;
     else if ((tb_pkg::next_random(random_state) & 16'hFFFF) < stall_threshold)
-      tx_stall = 1 + int'(tb_pkg::next_random(random_state) % 8);
+      tx_stall = 2 + int'(tb_pkg::next_random(random_state) % 7);
 
     fork
       update_flags();

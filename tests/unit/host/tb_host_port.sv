@@ -83,6 +83,7 @@ module tb_host_port;
   logic [31:0] bridge_word;
   logic previous_oe_n = 1, previous_data_oe = 0;
   int words_taken = 0;
+  bit txe_held = 0;
 
   always @(posedge host_clk) begin
     // values of the cycle that ends at this edge
@@ -118,7 +119,9 @@ module tb_host_port;
     end
     usb_rxf_n = !(to_probe.size() != 0 && $urandom_range(99) >= rxf_stall_percent);
     bridge_word = to_probe.size() != 0 ? to_probe[0] : 32'hBAD0BAD0;
-    usb_txe_n = !($urandom_range(99) >= txe_stall_percent);
+    // TXE# stays high for at least two edges once it rises
+    if (usb_txe_n && !txe_held) begin txe_held = 1; end
+    else begin txe_held = 0; usb_txe_n = !($urandom_range(99) >= txe_stall_percent); end
   end
 
   always_comb begin
