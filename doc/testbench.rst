@@ -196,8 +196,9 @@ flags and data change tCO after the edge (``+bridge_tco_ps``, 2,000 ps,
 assumed). The probe's pins are sampled as they were 1 ps before the edge.
 
 RXF and TXE stall at random. At every edge without a stall, one starts with
-probability ``+stall_per_65536`` / 65,536 (2,048 by default) and lasts 1 to 8
-cycles. The stream is an xorshift generator seeded from ``+seed``, so a seed
+probability ``+stall_per_65536`` / 65,536 (2,048 by default) and lasts 1 to 8 cycles for RXF and
+2 to 8 cycles for TXE, because the probe relies on the bridge holding TXE high
+for at least two edges once it rises (an assumed bridge property). The stream is an xorshift generator seeded from ``+seed``, so a seed
 gives the same stalls in every simulator.
 
 ================================= ===============================================
@@ -501,9 +502,9 @@ the ring, whose timestamps count core cycles at 90 MHz. In both runs it
 agrees with the traffic span of the port files to within 0.04%. Every count
 below is a probe counter, and MB is 10^6 bytes.
 
-The runs below were made at commit ``c766b90``. The working tree held
-uncommitted changes to documents and tests only, and ``rtl/``, ``tb/`` and
-``model/`` were as committed. Both ran side by side with other simulations
+The runs below were made at commit ``819be15``. The working tree held
+uncommitted changes to tests, tools and the README only, and ``rtl/``,
+``tb/`` and ``model/`` were as committed. Both ran side by side with other simulations
 on the same machine, so the wall times are pessimistic. On an idle machine
 the image runs at about 235 us of simulated time per second.
 
@@ -512,24 +513,27 @@ Figure                              filtered               overload
 =================================== ====================== ======================
 traffic per port                    100.2 ms               20.0 ms
 simulated time, readout included    156 ms                 139 ms
-wall time, model + sim + check      195 + 879 + 220 s      40 + 839 + 52 s
+wall time, model + sim + check      194 + 891 + 156 s      36 + 849 + 58 s
 records merged                      6,400,000              1,280,000
 records filtered                    599,694                1,280,000
-records written                     599,694                301,313
-records lost                        0                      978,687
+records written                     599,694                301,331
+records lost                        0                      978,669
 loss markers                        0                      1,801
 capture FIFO high-water mark        153                    512
-record span in the ring             100,200.9 us           20,033.6 us
-packets decoded, each port          33.97 M/s              33.99 M/s
+record span in the ring             100,200.9 us           20,034.7 us
+packets decoded, each port          33.97 M/s              33.98 M/s
 records paired, all lanes           63.87 M/s              63.89 M/s
 records merged                      63.87 M/s              63.89 M/s
-records filtered                    5.985 M/s, 191.5 MB/s  63.89 M/s, 2,044.6 MB/s
+records filtered                    5.985 M/s, 191.5 MB/s  63.89 M/s, 2,044.5 MB/s
 records written into the ring       5.985 M/s, 191.5 MB/s  15.04 M/s, 481.3 MB/s
 ring writes, markers included       191.5 MB/s             484.2 MB/s
 =================================== ====================== ======================
 
-The SDRAM model counted 4,797,552 and 2,424,912 words written, which is
-exactly eight words for every record and marker in the two rings.
+The SDRAM model counted 4,797,552 and 2,425,056 words written, which is
+exactly eight words for every record and marker in the two rings. With the
+SDRAM controller of commit ``c766b90`` the filtered run gave the same figures
+and the overload run wrote 18 records fewer, because where records are lost
+depends on the controller's timing.
 
 The filtered run shows the input side at full rate and capture just under
 the specification's 200 MB/s. Every lane paired 8.0 M records/s, both decoders

@@ -6,7 +6,9 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tb"))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 import run as testbench  # noqa: E402
+from model.readback import ReadbackError, parse  # noqa: E402
 
 CI_CASES = [
     "bank_conflict",
@@ -36,8 +38,12 @@ CI_CASES = [
 ]
 
 # Full-length runs, outside CI: TB_FULL=1 python3 -m pytest tests/test_top.py
-FULL_CASES = []
+FULL_CASES = [
+    "full_worst_mix_filtered",
+    "full_worst_mix_overload",
+]
 FULL_TIMEOUT = 6 * 3600
+FULL_NO_LOSS = {"full_worst_mix_filtered"}
 full = pytest.mark.skipif(os.environ.get("TB_FULL") != "1", reason="full-length set needs TB_FULL=1")
 
 
@@ -74,10 +80,65 @@ def test_case(case, case_failures):
         pytest.fail(case_failures[case], pytrace=False)
 
 
+# FIGURES OF A FULL-LENGTH RUN
+CORE_HZ = 90e6
+RECORD_BYTES = 32
+MASK21 = (1 << 21) - 1
+MASK48 = (1 << 48) - 1
+
+
+def run_figures(directory):
+    """Rates from the counters and ring timestamps that the host read back."""
+    try:
+        readback = parse((directory / "readback.txt").read_text())
+    except (OSError, ReadbackError) as error:
+        raise testbench.StepError(f"{directory}: {error}")
+    reads = {r.address: r.words[0] for r in readback.responses if r.kind == "READ"}
+    rings = [r for r in readback.responses if r.kind == "RING"]
+
+    def counter(address):
+        return reads[address] | (reads[address + 1] & 0xFFFF) << 32
+
+    try:
+        figures = {
+            "merged": counter(0x1A0), "filtered": counter(0x1A2), "written": counter(0x1A4),
+            "lost": counter(0x1A6), "markers": reads[0x1A8], "high water": reads[0x1AA],
+            "packets A": reads[0x107], "packets B": reads[0x117],
+            "paired": sum(reads[0x120 + 16 * hart] for hart in range(8)),
+        }
+        ring_records = reads[0x040] & MASK21
+    except KeyError as missing:
+        raise testbench.StepError(f"{directory}: readback lacks the READ of {missing.args[0]:#05x}")
+    if not rings or len(rings[-1].words) < 8 * ring_records:
+        raise testbench.StepError(f"{directory}: the ring readout is missing or shorter than RING_WRITE")
+
+    # Record span from the first to the last access record in the ring
+    words = rings[-1].words
+    stamps = [words[8 * i] | (words[8 * i + 1] & 0xFFFF) << 32 for i in range(ring_records)
+              if (words[8 * i + 1] >> 22) & 3 == 0]
+    if len(stamps) < 2:
+        raise testbench.StepError(f"{directory}: fewer than two access records in the ring")
+    span = ((stamps[-1] - stamps[0]) & MASK48) / CORE_HZ
+    figures["span us"] = span * 1e6
+    for name in ("merged", "filtered", "written", "lost", "paired", "packets A", "packets B"):
+        figures[f"{name} M/s"] = figures[name] / span / 1e6
+    figures["ring MB/s"] = (figures["written"] + figures["markers"]) * RECORD_BYTES / span / 1e6
+    figures["filtered MB/s"] = figures["filtered"] * RECORD_BYTES / span / 1e6
+    return figures
+
+
 @full
 @pytest.mark.parametrize("case", FULL_CASES)
 def test_full_case(case):
-    check(testbench.run_case, case, timeout=FULL_TIMEOUT)
+    directory = check(testbench.run_case, case, timeout=FULL_TIMEOUT)
+    figures = check(run_figures, directory)
+    text = "".join(f"{name:16s} {value:.3f}\n" if isinstance(value, float) else f"{name:16s} {value}\n"
+                   for name, value in figures.items())
+    (directory / "figures.txt").write_text(text)
+    print(f"{case}\n{text}")
+    if case in FULL_NO_LOSS and figures["lost"]:
+        pytest.fail(f"{case}: {figures['lost']} records lost at {figures['filtered MB/s']:.1f} MB/s filtered",
+                    pytrace=False)
 
 
 @full

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Full-size sign-off runs from the committed files: place and route on four seeds, bitstream,
+placement picture, full-length and coverage runs, gate-level smoke test. Writes a summary
+under build/release and exits non-zero if any run fails or any target is missed."""
+
+import argparse
+import concurrent.futures
+import os
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+OUT = ROOT / "build" / "release"
+DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
+COMMITTED_SEED = 1
+
+
+def run(name, command, cwd=ROOT, env=None, timeout=4 * 3600):
+    log = OUT / f"{name}.log"
+    started = time.time()
+    with open(log, "w") as handle:
+        handle.write("$ " + " ".join(map(str, command)) + "\n")
+        handle.flush()
+        try:
+            result = subprocess.run(list(map(str, command)), cwd=cwd, stdout=handle,
+                                    stderr=subprocess.STDOUT, env=env, timeout=timeout)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    return name, code, time.time() - started
+
+
+def place_and_route(seed, json):
+    folder = OUT / f"seed{seed}"
+    folder.mkdir(parents=True, exist_ok=True)
+    return run(f"pnr_seed{seed}", ["nextpnr-ecp5", *DEVICE, "--json", json, "--lpf", ROOT / "flow/tp_top.lpf",
+                                   "--placer", "static", "--seed", seed,
+                                   "--textcfg", folder / "tp_top.config",
+                                   "--report", folder / "report.json", "--write", folder / "routed.json",
+                                   "--log", folder / "nextpnr.log"])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seeds", default="1 2 3 4")
+    parser.add_argument("--skip-simulation", action="store_true",
+                        help="place and route only; the summary then says the simulations were not run")
+    args = parser.parse_args()
+    seeds = [int(seed) for seed in args.seeds.split()]
+    if COMMITTED_SEED not in seeds:
+        sys.exit("release: the committed seed must be among the seeds")
+    if OUT.exists():
+        shutil.rmtree(OUT)
+    OUT.mkdir(parents=True)
+    results = []
+    python = sys.executable
+
+    # SYNTHESIS
+    results.append(run("synth", ["make", "synth", f"PYTHON={python}"]))
+    json = ROOT / "build" / "synth" / "tp_top.json"
+    if results[-1][1] != 0 or not json.exists():
+        print("release: synthesis failed, see", OUT / "synth.log")
+        sys.exit(1)
+
+    # PLACE AND ROUTE ON EVERY SEED, AND SIMULATIONS, SIDE BY SIDE
+    jobs = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(seeds) + 3) as pool:
+        for seed in seeds:
+            jobs.append(pool.submit(place_and_route, seed, json))
+        if not args.skip_simulation:
+            full_env = dict(os.environ, TB_FULL="1")
+            jobs.append(pool.submit(run, "full_length", [python, "-m", "pytest", "-q", "tests/test_top.py",
+                                                          "-k", "full or coverage"], ROOT, full_env))
+            netlist = OUT / "tp_top_netlist.v"
+            jobs.append(pool.submit(run, "gate_level",
+                                    ["sh", "-c", f"yosys -q -p 'read_json {json}; write_verilog -noattr {netlist}' "
+                                                 f"&& {python} tb/run.py case basic --netlist {netlist}"]))
+            jobs.append(pool.submit(run, "four_state", [python, "tb/run.py", "icarus", "--elaborated"]))
+        results += [job.result() for job in jobs]
+
+    # SUMMARY
+    seed_dirs = [OUT / f"seed{seed}" for seed in seeds]
+    summary = subprocess.run([python, ROOT / "tools/pnr_summary.py", *map(str, seed_dirs),
+                              "--markdown", OUT / "pnr_summary.md"], capture_output=True, text=True)
+    met = {seed: summary_ok(python, OUT / f"seed{seed}") for seed in seeds}
+    committed = OUT / f"seed{COMMITTED_SEED}"
+    if (committed / "tp_top.config").exists():
+        results.append(run("bitstream", ["ecppack", "--compress", committed / "tp_top.config",
+                                         committed / "tp_top.bit"]))
+        results.append(run("placement", [python, ROOT / "tools/placement_png.py", committed / "routed.json",
+                                         OUT / "placement.png"]))
+    lines = ["| Step | Result | Minutes |", "|---|---|---|"]
+    for name, code, seconds in results:
+        lines.append(f"| {name} | {'pass' if code == 0 else f'FAIL ({code})'} | {seconds / 60:.1f} |")
+    lines.append("")
+    lines.append("| Seed | Every clock met |")
+    lines.append("|---|---|")
+    for seed in seeds:
+        lines.append(f"| {seed}{' (committed)' if seed == COMMITTED_SEED else ''} | {'yes' if met[seed] else 'no'} |")
+    if args.skip_simulation:
+        lines.append("")
+        lines.append("The simulations (full-length, coverage, gate level, four-state) were not run.")
+    (OUT / "summary.md").write_text("\n".join(lines) + "\n\n" + summary.stdout)
+    print("\n".join(lines))
+    signed_off = (all(code == 0 for name, code, _ in results if not name.startswith("pnr_"))
+                  and met[COMMITTED_SEED] and sum(met.values()) >= 2 and not args.skip_simulation)
+    print("release:", "signed off" if signed_off else "NOT signed off", "- see", OUT / "summary.md")
+    sys.exit(0 if signed_off else 1)
+
+
+def summary_ok(python, folder):
+    result = subprocess.run([python, ROOT / "tools/pnr_summary.py", str(folder)], capture_output=True)
+    return result.returncode == 0
+
+
+if __name__ == "__main__":
+    main()
