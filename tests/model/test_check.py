@@ -14,7 +14,10 @@ from model.workload import load_case
 
 from packets import CTL, DATA, FRAMING, ROOT, STOPS, record_tuple
 
-CASES = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.json"))
+# The full-length workloads run only in the full-length set of the top-level testbench, where the
+# model generates them once; here they would take minutes and gigabytes each.
+CASES = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.json")
+               if not path.stem.startswith("full_"))
 HOST_COMMANDS = {"AT", "WRITE", "READ", "COVERAGE", "LASTVALUE", "RING", "WAITSTATUS", "DRAIN",
                  "RESET", "PINRESET", "TRIGIN", "RESYNC", "END"}
 
