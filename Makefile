@@ -26,7 +26,7 @@ unit-rtl:
 	$(PYTHON) tests/unit/run.py --jobs 8
 
 tb-test:
-	$(PYTHON) -m pytest -q tests/test_top.py
+	$(PYTHON) -m pytest -q tests/test_top.py tests/test_netlist_cells.py
 
 # SYNTHESIS
 $(BUILD)/synth/tp_top.json: $(RTL) flow/synth.tcl

@@ -307,9 +307,20 @@ the test file.
 
 A gate-level run takes the netlist that yosys writes after ``synth_ecp5``
 (``write_verilog -noattr``) in place of ``rtl/``, with the yosys ECP5 cell
-models and a model of the ``$_TBUF_`` cells left for the bidirectional pins.
-Its image takes about 6 minutes to build and runs about 25 times slower than
-the RTL image.
+models and two models of our own in ``tb/netlist_cells.sv``: the ``$_TBUF_``
+cells left for the bidirectional pins, and the DP16KD block RAM. The yosys
+library declares DP16KD only as an empty black box, which Verilator reads as
+zero on every output, so the run uses a copy of the library without its black
+boxes. A netlist cell that has no model then stops the build. The DP16KD
+model covers the settings that synthesis gives the probe (widths 1 to 36,
+byte enables on the 36-bit port, NORMAL and READBEFOREWRITE) and stops the
+run on any other.
+
+The image takes about 7 minutes to build and runs about 25 times slower than
+the RTL image. ``tests/test_netlist_cells.py``, part of the CI testbench
+target, synthesizes the probe's three block RAM shapes and compares each
+netlist with its RTL in one simulation, and shows that the library's empty
+DP16KD fails that comparison.
 
 Four-state smoke run
 --------------------

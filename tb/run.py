@@ -2,6 +2,7 @@
 import argparse
 import fcntl
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -74,12 +75,27 @@ def verilate(name, top, sources, extra=(), timeout=3600):
     return binary
 
 
+# The library declares DP16KD as an empty black box, and Verilator reads its outputs as zero.
+# A copy without the black boxes goes into the image and tb/netlist_cells.sv models DP16KD. A
+# netlist cell left without a model then fails the build as an unknown module.
+BLACK_BOX = re.compile(r"\(\*\s*blackbox\s*\*\)\s*module\s+\S+?\s*\(.*?\bendmodule\b", re.S)
+
+
+def netlist_cell_library(cells):
+    BUILD.mkdir(parents=True, exist_ok=True)
+    library = BUILD / "cells_sim.v"
+    stripped = BLACK_BOX.sub("", (cells / "cells_sim.v").read_text())
+    if not library.exists() or library.read_text() != stripped:
+        library.write_text(stripped)
+    return library
+
+
 # Gate-level image of a netlist written by yosys (write_verilog after synth_ecp5).
 # The cell library is large, so its C++ is compiled without optimization.
 def build_netlist(netlist):
-    cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
-                           check=True).stdout.strip() + "/ecp5"
-    sources = [f"{cells}/cells_sim.v", "tb/netlist_cells.sv", str(Path(netlist).resolve())] + TB_FILES
+    cells = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                check=True).stdout.strip()) / "ecp5"
+    sources = [str(netlist_cell_library(cells)), "tb/netlist_cells.sv", str(Path(netlist).resolve())] + TB_FILES
     return verilate("obj_netlist", "tb_top", sources,
                     [f"-I{cells}", "-Wno-lint", "-Wno-style", "--output-split", "5000",
                      "--output-split-cfuncs", "500", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"])
