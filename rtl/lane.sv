@@ -58,7 +58,7 @@ module lane
   } events_t;
 
   localparam int DATA_DEPTH_LOG2 = 4;
-  localparam int DATA_READY_LIMIT = 12;  // leaves room for the packets in flight
+  localparam int DATA_READY_LIMIT = 11;  // leaves room for the packets in flight
 
   function automatic logic [4:0] ones(input logic [15:0] bits);
     logic [4:0] total;
@@ -241,7 +241,7 @@ module lane
   // DISPATCH
   logic        position_push;
   position_t   position_entry;
-  logic        data_push;
+  logic        dispatch_data_push;
   data_entry_t data_entry;
   events_t     events;
   logic        leave;
@@ -278,8 +278,8 @@ module lane
                                     (is_run && dispatch_has_operations && window_full));
     data_taken       = tracking && is_data && (surplus != '0 || outstanding != '0);
     position_push    = tracking && is_run && dispatch_has_operations && !window_full;
-    data_push        = (tracking && is_data && surplus == '0 && outstanding != '0) ||
-                       (is_sync && sync_skip) || (leave && outstanding != '0);
+    dispatch_data_push = (tracking && is_data && surplus == '0 && outstanding != '0) ||
+                         (is_sync && sync_skip) || (leave && outstanding != '0);
 
     outstanding_next = outstanding;
     surplus_next     = surplus;
@@ -375,6 +375,24 @@ module lane
   );
 
   // DATA QUEUE
+  // The push is registered as well, since the queue sits by the pairing loop
+  // and the position queue, away from the dispatch logic. A packet accepted
+  // in cycle t is counted in data_used from t+4, so packet_ready, which is
+  // registered from that count, lags five accepts behind and the limit is
+  // 16 minus 5.
+  logic        data_push;
+  data_entry_t data_push_entry;
+
+  always_ff @(posedge core_clk)
+    if (dispatch_data_push)
+      data_push_entry <= data_entry;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      data_push <= 1'b0;
+    else
+      data_push <= dispatch_data_push;
+
   data_entry_t            data_memory [2**DATA_DEPTH_LOG2];
   data_entry_t            data_read;
   logic [DATA_DEPTH_LOG2-1:0] data_write_pointer, data_read_pointer;
@@ -399,7 +417,7 @@ module lane
 
   always_ff @(posedge core_clk)
     if (data_push)
-      data_memory[data_write_pointer] <= data_entry;
+      data_memory[data_write_pointer] <= data_push_entry;
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin

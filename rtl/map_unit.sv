@@ -61,7 +61,7 @@ module map_unit (
   // Grants are registered. Only a lane that offered and was not granted in
   // this cycle is sure to offer in the next, so only those lanes compete,
   // which leaves one lane at most every other cycle (45 M records/s).
-  logic       slot_decide, slot_now, coverage_cut_now, lastvalue_cut_now;
+  logic       slot_wanted, slot_pending, slot_decide, slot_now, coverage_cut_now, lastvalue_cut_now;
   logic [7:0] waiting, after_last, first_after, first_any, grant;
   logic       seen_after, seen_any;
 
@@ -78,7 +78,7 @@ module map_unit (
       seen_any       = seen_any || waiting[i];
     end
     grant = seen_after ? first_after : first_any;
-    if (!init_done || slot_decide)
+    if (!init_done || slot_pending)
       grant = '0;
   end
 
@@ -548,8 +548,13 @@ module map_unit (
   // the next slot comes at least SLOT_SPACING cycles later.
   logic       fetch_fits;
 
-  assign slot_decide = fetch_state == F_IDLE && fetch_active && fetch_left != 0 && !flushing
-                    && slot_spacing == 0 && fetch_fits && init_done;
+  // A slot is chosen one cycle ahead and held in slot_pending, so that the
+  // arbiter, far from this logic, sees a single register. Only a flush can
+  // change the state in between, and it withdraws the slot but leaves the
+  // bubble in the record stream.
+  assign slot_wanted = fetch_state == F_IDLE && fetch_active && fetch_left != 0 && !flushing
+                    && slot_spacing == 0 && fetch_fits && init_done && !slot_pending;
+  assign slot_decide = slot_pending && !flushing;
   assign slot_index_now = fetch_next[12:4];
   assign fetch_issue    = fetch_state == F_FETCH && !flushing;
 
@@ -565,8 +570,10 @@ module map_unit (
       fetch_fits   <= 1'b0;
       fetch_wait   <= '0;
       slot_spacing <= '0;
+      slot_pending <= 1'b0;
       entry_credit <= 6'(ENTRY_DEPTH);
     end else begin
+      slot_pending <= slot_wanted;
       if (slot_spacing != 0)
         slot_spacing <= slot_spacing - 5'd1;
 
