@@ -37,9 +37,13 @@ sdram     1        5         5         625 MHz 125 MHz   DIV 5, CPHASE 4,
 host      1        1         6         600 MHz 100 MHz   unused
 ========= ======== ========= ========= ======= ========= ===================
 
-Feedback is taken from CLKOP in all three. The phase-shifted copy drives the
-SDRAM clock pin through an output DDR cell, which gives it the same pad delay
-as the commands. One PLL stays free.
+Feedback is taken from CLKOP in all three (FEEDBK_PATH CLKOP). The host PLL's
+CLKOP drives a clock buffer placed in the RTL, and its CLKFB takes the
+buffer's output, so the feedback passes the primary network. The core and
+SDRAM PLLs need no deskew, and nextpnr leaves their CLKFB on the PLL's output
+net ahead of the buffer that it inserts.
+The phase-shifted copy drives the SDRAM clock pin through an output DDR cell,
+which gives it the same pad delay as the commands. One PLL stays free.
 
 Resets
 ------
@@ -50,6 +54,8 @@ host's RESET register, stretches each request to at least 16 oscillator cycles
 (640 ns) and drives one reset synchronizer per domain. A synchronizer asserts
 its reset asynchronously and releases it after three edges of its own clock.
 A trace domain whose clock has stopped stays in reset until the clock returns.
+After configuration a 16-cycle count on the oscillator clock holds every
+domain in reset before any input is looked at.
 
 ================= ============================== ===============================
 Reset             Sources                        Synchronized to
@@ -60,6 +66,18 @@ Reset             Sources                        Synchronized to
 ``sdram_rst_n``   pin, RESET[3], SDRAM PLL lock  ``sdram_clk_internal``
 ``host_rst_n``    pin, RESET[4], host PLL lock   ``host_clk``
 ================= ============================== ===============================
+
+The bridge's own reset (``usb_reset_n``) follows the reset pin and the
+power-on count alone, through the oscillator-domain synchronizer of the pin.
+A host-domain reset must not reset the bridge, because the bridge supplies the
+clock that releases it.
+
+Inside the SDRAM domain the controller takes two local copies of
+``sdram_rst_n``. The pad registers release two edges after it and the
+sequencer three, so the first command after a reset (precharge all) leaves
+through pad registers that are already released. Both copies assert at once
+with ``sdram_rst_n``, and the pad registers also start from their reset values
+at configuration, so the SDRAM pins are safe before the first clock edge.
 
 The effect of each domain's reset is given in the specification, section
 "Resets". A unit that crosses two domains takes both resets and resets both

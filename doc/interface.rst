@@ -42,8 +42,9 @@ bridge holding ``usb_txe_n`` high for at least two edges once it rises (an
 assumed bridge property, see the timing budget, section "USB bridge"). A
 refused word is driven again, followed in order by the words after it, and
 while ``usb_txe_n`` stays high the probe strobes on every other edge.
-``usb_be`` is ignored on reads and driven to 1111 on writes. In reset the probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n``
-high and does not drive the bus.
+``usb_be`` is ignored on reads and driven to 1111 on writes. In reset the
+probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` high and does not
+drive the bus.
 
 The probe reads whenever it has nothing to send and its receive buffer holds
 12 words or fewer. To turn from reading to writing it raises ``usb_rd_n`` and

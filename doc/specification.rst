@@ -12,15 +12,16 @@ format is in the trace format document.
 Clock domains
 -------------
 
-============== ============= ===================================================
-Domain         Clock         Logic
-============== ============= ===================================================
-trace A, B     port clock    I/O capture, write side of the receiver FIFO
-core           90 MHz, PLL0  receiver read side, decoders, lanes, maps, capture,
-                             register bank
-sdram          125 MHz, PLL1 SDRAM controller, capture FIFO read side
-host           100 MHz, pin  bridge interface, command parser, responses
-============== ============= ===================================================
+============== =================== =============================================
+Domain         Clock               Logic
+============== =================== =============================================
+trace A, B     port clock          I/O capture, write side of the receiver FIFO
+core           90 MHz, PLL0        receiver read side, decoders, lanes, maps,
+                                   capture, register bank
+sdram          125 MHz, PLL1       SDRAM controller, capture FIFO read side
+host           100 MHz, PLL2 from  bridge interface, command parser, responses
+               the bridge clock
+============== =================== =============================================
 
 Receiver
 --------
@@ -58,8 +59,14 @@ Decoder
 
 The decoder takes one receiver word a cycle and emits up to two packets a
 cycle into the input FIFOs of its four lanes, which accept two writes a
-cycle. It stalls only when a packet's lane FIFO is full. Idle packets are
-dropped. Framing errors are handled as listed in the trace format document.
+cycle. Each lane FIFO has two banks of 16 packets. The writes leave a register
+in the decoder, and the full flags come back through a register in the FIFO
+and another in the decoder, so a bank counts as full at 13 packets, which
+leaves room for the writes in flight. The decoder stalls a word only when a
+lane that the word can write to (the hart of the packet in progress or of a
+header in the word) has a full bank. A boundary word waits while the first
+bank of any lane is full. Idle packets are dropped. Framing errors are handled
+as listed in the trace format document.
 A boundary word drops any partial packet (counted as truncated) and sends a
 DESYNC packet with its cause to each of the four lanes.
 
@@ -116,8 +123,11 @@ plan's three, so the device uses 146 block RAMs rather than 138.
 
 No stall in a lane waits on a packet behind it, so the lanes cannot deadlock.
 The position queue and the data queue never wait for each other, because a
-DATA packet is admitted to the data queue only when its position was pushed
-earlier.
+DATA packet is admitted to the data queue only when its position was
+dispatched earlier. The push into the position queue is registered once more,
+so a DATA packet can reach the head of the data queue a few cycles before its
+position reaches the pairing loop, which then waits for a position that is
+already on its way.
 
 Merge and maps
 --------------
@@ -219,12 +229,13 @@ last record plus the cycles since it arrived, so ring timestamps stay strictly
 increasing. The filtered count takes every record offered while capture is
 enabled and not stopped, so filtered equals written plus lost exactly.
 
-The capture FIFO is 512 records of 288 bits. Once a cycle the formatter admits
-a record if the FIFO has room for one. Otherwise it drops the record, counts
-it and keeps dropping until there is room for a marker and 128 records, and
-then writes one loss marker in the first cycle without a record to admit. The
-marker holds the count since the previous marker. Every filtered record is
-therefore in the ring or in the lost count.
+The capture FIFO is 512 records of 256 bits, on eight 512 x 36 block RAMs.
+Once a cycle the formatter admits a record if the FIFO has room for one.
+Otherwise it drops the record, counts it and keeps dropping until there is
+room for a marker and 128 records, and then writes one loss marker in the
+first cycle without a record to admit. The marker holds the count since the
+previous marker. Every filtered record is therefore in the ring or in the lost
+count.
 
 SDRAM and ring
 --------------
@@ -269,9 +280,10 @@ core         Decoders, lanes, merge, capture state and the register bank return 
              that arrives meanwhile is lost in the receiver FIFOs and counted. The
              command parser resynchronizes.
 sdram        The capture FIFO is flushed and its records counted as lost. The SDRAM
-             pins rest with CS# and DQM high and DQ released. On release the
-             controller precharges all banks, refreshes and restarts the ring at
-             index 0. A ring readout in progress is padded and marked aborted.
+             pins rest with CS# and DQM high and DQ released, as they do from
+             configuration on. On release the controller precharges all banks,
+             refreshes and restarts the ring at index 0. A ring readout in
+             progress is padded and marked aborted.
 host         The bridge strobes go inactive, the parser resynchronizes, and a
              readout in progress is dropped. Registers, maps and capture are
              untouched.
@@ -312,8 +324,14 @@ capacity margin of 1.35 drains it. The 1,024-word FIFO holds 20 us of one
 port's traffic, seven times the worst stall, and then drains at 40 M words/s.
 
 Position queue. At most 256 memory operations are outstanding, each entry holds
-at least one, and an entry is freed when its last operation is paired. At most
-256 entries are live, plus three in the prefetch buffer, against 512.
+at least one, and an entry is freed when its last operation is paired, so at
+most 256 entries wait for DATA packets. Entries that a skip marker will drop
+are no longer outstanding, so after a desynchronization the queue can hold
+more. It therefore stops the lane's input while it holds 504 entries or more,
+counting its four-entry prefetch buffer. At most five pushes follow the one
+that reaches the mark (three stages ahead of the queue and two cycles for the
+flag), so the 512 entries never overflow, and the pairing loop drains the
+skipped entries one a cycle.
 
 Capture FIFO. The merge produces at most 66.7 M records/s (2.13 GB/s of ring
 records) and the SDRAM drains about 15 M records/s. The 512-record FIFO

@@ -228,11 +228,11 @@ have no reset, so no set/reset net has to reach the I/O cells.
 SDRAM
 -----
 
-Commands, address, bank, write data and read data use I/O registers clocked
-by the 125 MHz internal clock (CLKOP). The SDRAM clock leaves through an output
-DDR cell clocked by CLKOS, which lags CLKOP by half a period. Clock and
-commands then pass through the same kind of output buffer, so the pad delay
-cancels and the SDRAM samples each command half a period after it was
+Commands, address, bank, DQM, write data and read data use I/O registers
+clocked by the 125 MHz internal clock (CLKOP). The SDRAM clock leaves through
+an output DDR cell clocked by CLKOS, which lags CLKOP by half a period. Clock
+and commands then pass through the same kind of output buffer, so the pad
+delay cancels and the SDRAM samples each command half a period after it was
 launched.
 
 Write
@@ -252,8 +252,8 @@ SDRAM (tIS, tIH)                                      -1.50    -0.80
 Slack                                                 1.32     2.44
 ===================================================== ======== ========
 
-This holds for every signal launched from an I/O register. Two SDRAM signals
-are launched from the fabric instead, and they are covered below.
+This holds for every signal launched from an I/O register, DQM included. Only
+the DQ output enable is launched from the fabric, and it is covered below.
 
 Read capture
 ~~~~~~~~~~~~
@@ -284,43 +284,41 @@ E3 comes before the word arrives and E5 after it has gone, so E4 is the only
 edge that captures read data. The margins are small because the window is
 narrow, not because the edge is off centre. They need a board round trip
 (clock out and data back) between 0.4 and 1.7 ns and a part with tAC no more
-than 5.4 ns at CAS latency 3. With tAC at 6.0 ns, the figure that the
-testbench's SDRAM model uses, setup fails by 0.07 ns.
+than 5.4 ns at CAS latency 3. A part with tAC of 6.0 ns would fail setup by
+0.07 ns. The testbench's SDRAM model uses 5.4 ns.
 
 The controller matches this. Every pin leaves through a pad register one cycle
 after the sequencer sets it, so E0 is the edge at which the READ leaves the pad
 register, and the read-valid shift register is five stages long counted from
 the sequencer. The word that reaches the read buffer is the one that the DQ
 input registers took at E4, and each later word follows one edge later. The
-placement run puts the 32 DQ input registers in the DQ I/O cells beside the
+pack step puts the 32 DQ input registers in the DQ I/O cells beside the
 write-data registers. Both registers of one I/O cell must share their reset,
-and both use the SDRAM reset.
+and both take the pad reset, the controller's own copy of the SDRAM reset (see
+the clock and reset plan, section Resets).
 
 Signals outside I/O cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-DQM comes from one fabric flip-flop that drives all four pins, because the four
-mask bits are always equal. The placement run measured 2.33 ns from its clock
-to the farthest pad buffer, 1.21 ns more than an output register. That leaves 0.11 ns
-of setup, which any other placement can take away. Four flip-flops placed in
-the I/O cells restore the full 1.32 ns. Synthesis merges four equal flip-flops
-into one even when their wires carry a keep attribute, and the placer then
-refuses to pack the single flip-flop into four I/O cells. A keep attribute on
-the always_ff block of a per-lane flip-flop does keep four cells, and we have
-seen the placer pack all four on the DQM pins.
+The four DQM bits are always equal, but each pin has its own pad flip-flop in
+its I/O cell. Synthesis merges equal flip-flops even when their wires carry a
+keep attribute, so the keep attribute sits on the always_ff block of the pad
+stage, and the pack step places all four in the DQM I/O cells. DQM therefore
+has the full write margin above. From one fabric flip-flop the placement run
+measured 2.33 ns to the farthest DQM pad buffer, which left 0.11 ns.
 
 The DQ output enable comes from one fabric flip-flop that drives 32
 tristate controls. In our trial nextpnr refused to pack an enable flip-flop
-into the I/O cell, so the enable stays in the fabric. It rises at the same edge as the first write word and the WRITE command.
-The placement run measured 3.87 ns from its clock to the farthest tristate
-control, and the enable adds t_oe33, so the first word of every write burst
-reaches the pins 3.10 ns after the other signals. That is 1.78 ns short of
-tDS, so the first word of each burst would be written wrong. The enable must
-rise one cycle before the WRITE command. The bus is idle in that cycle, because
-a write burst always follows an activate and its row-to-column wait.
+into the I/O cell, so the enable stays in the fabric. The placement run
+measured 3.87 ns from its clock to the farthest tristate control, and with
+t_oe33 the enable reaches the pins 3.10 ns after the other signals. The
+controller therefore raises the enable one cycle before the WRITE command, so
+the first word of a burst meets tIS with 1.32 + 8.00 - 3.10 = 6.22 ns. The bus
+is idle in that cycle, because a write burst always follows an activate and
+its row-to-column wait. The enable falls at the edge that ends the last word,
+so it takes nothing from the write hold margin.
 
-CKE is high in and out of reset, so synthesis ties it to a constant and it
-needs no budget.
+CKE is tied high, so it needs no budget.
 
 USB bridge
 ----------
@@ -352,32 +350,35 @@ the flight. Output hold is the earliest clock plus the minimum output path.
 
 The deskew PLL is needed. Through the network alone the late clock breaks
 input hold by almost 5 ns and output setup by more than 1 ns, and no I/O
-register placement changes that. The top level connects the bridge clock
-straight to the host domain, so the third PLL has to be added there. Its lock
-must then hold the host domain in reset as the other two locks hold theirs. Its
-feedback must be taken from the primary network net and not from the PLL's
-output pin. In the placement run the SDRAM PLL's feedback was routed straight
-from its output pin (0.64 ns), and a deskew PLL routed that way would cancel
-nothing.
+register placement changes that.
 
-Three parts of the bridge logic as it stands break this budget:
+The top level passes the bridge clock through a third PLL (host_pll), and its
+lock holds the host domain in reset as the other two locks hold theirs.
+CLKOP drives a clock buffer (DCCA) placed in the RTL, and CLKFB takes the
+buffer's output, with FEEDBK_PATH set to CLKOP. nextpnr routes that net on
+the primary network, so the feedback reaches the PLL through the same spine
+and branch wires that clock the I/O registers. The buffer has to be placed by
+hand. When nextpnr promotes a PLL output to the primary network itself, it
+leaves CLKFB on the net ahead of the buffer that it inserts, and the feedback
+then runs from the PLL's output pin through general routing and cancels none
+of t_glob. With that feedback the registers would see the clock 1.42 to 3.63
+ns after the bridge's CLK pin, and input hold would fail by about 2 ns.
 
-* No bridge signal uses an I/O register. The placement run put the data input
-  flip-flops 2.6 to 4.8 ns of routing from their pads, which fails input setup
-  by 3.57 ns even with the deskew PLL. Outputs pass by 0.77 ns in that
-  placement only. Every data, byte-enable and flag input and every data and
-  strobe output needs an I/O register, with the two I/O cells of a pair
-  sharing clock enable and set/reset.
-* TXE# is used without a register to decide, at the edge it belongs to,
-  whether the word on the bus moves on. With the deskew PLL that path has 2.2
-  ns from the pad for the input buffer, the logic and the routing to 39
-  flip-flops. The run measured 4.53 ns, a slack of -3.30 ns, and no placement
-  recovers it. TXE# must be taken from an I/O register, and the transmit side
-  must return to the first word that met a high flag. This relies on TXE#
-  staying high for at least two cycles once it rises, which is assumed from the
-  bridge's flow control and is to be confirmed in its data sheet.
+The bridge logic meets the budget's other assumptions:
+
+* Every data and flag input and every data and strobe output passes an I/O
+  register, and the pack step places all of them (data in and out, RXF#,
+  TXE#, RD#, WR# and OE#) in I/O cells. The pad flip-flops share one reset and
+  have no clock enable, because the two I/O cells of a pair share both. Byte
+  enables are ignored on input and driven to a constant 1111 on output.
+* TXE# is used only from its I/O register, so the probe learns one edge later
+  whether a strobed word moved. The transmit side keeps up to four words,
+  sends the next one on the guess that the strobe succeeds, and after a
+  refusal sends again from the oldest word not taken. This relies on TXE#
+  staying high for at least two edges once it rises, which is assumed from
+  the bridge's flow control and is to be confirmed in its data sheet.
 * RXF# is registered before use, and RD# does not depend on it in the same
-  cycle, so the receive side needs only the I/O registers.
+  cycle.
 
 The bus turns around through the fabric output enable. With the deskew PLL the
 probe drives the bus no earlier than 12.95 ns after the edge that raised OE#,
@@ -421,6 +422,8 @@ probe_reset_n  clears the oscillator-domain reset synchronizer        40 low
                asynchronously, then 16 oscillator cycles of stretch
                and three edges in each domain
 trigger_out    fabric flip-flop, held for 16 core cycles              177.8 high
+usb_reset_n    last flip-flop of the oscillator-domain reset          80 low
+               synchronizer of the reset pin
 LEDs           fabric flip-flops, static                              none
 ============== ====================================================== ==========
 
@@ -431,6 +434,9 @@ that reaches the synchronizer may reset the probe. A pulse of one oscillator
 period (40 ns) or longer always does, assuming the flip-flop's minimum reset
 pulse width is a few nanoseconds (ECP5 and ECP5-5G Family Data Sheet, Register
 and Latch Timing). The run measured 4.1 ns from the pad to the synchronizer.
+The bridge reset stays low for the reset pulse and then two to three
+oscillator periods, and for the power-on count after configuration.
+usb_siwu_n and the flash pins are constant.
 
 Clock crossings
 ---------------
@@ -460,16 +466,20 @@ Every crossing below is one of five kinds.
 
 A crossing through block RAM writes the word on the edge that publishes the
 write pointer, and the reader addresses it two or more of its own edges later.
-It needs no routed bound beyond the block RAM's own timing. Two synchronizers
-sit inside a single domain (the capture FIFO's flush flag in the core and its
-read-side flag in the SDRAM controller). Their input is set asynchronously by a
-reset, and they need no bound.
+It needs no routed bound beyond the block RAM's own timing. Four synchronizers
+sit inside a single domain and need no bound. Two are level synchronizers (the
+capture FIFO's flush flag in the core and its read-side flag in the SDRAM
+controller), whose input is set asynchronously by a reset. The other two are
+the SDRAM controller's reset synchronizers for its pad registers (two stages)
+and its sequencer (three stages), both fed by the SDRAM reset. Their release
+is timed by nextpnr as an ordinary path.
 
 nextpnr prints only the worst path of each pair of clocks. The measured column
 gives that worst path, in ns, for the pair of the crossing, taken from seed 3 of
 the second full place and route. Every crossing of the pair is at most that
 long, so the figure bounds each row although it may belong to another row of
-the same pair.
+the same pair. The RTL has changed since that run only inside single domains,
+so the rows are the same, but the figures belong to the older netlist.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +680,7 @@ the same pair.
    * - 33
      - PLLs, oscillator
      - two-flop level
-     - core and SDRAM PLL lock
+     - core, SDRAM and bridge PLL lock
      - reset controller
      - under 40.0
      - not timed by nextpnr (asynchronous lock inputs)
@@ -704,20 +714,33 @@ four oscillator periods, twice what the synchronizer needs.
 Open items
 ----------
 
-The budget holds for the trace ports and for the SDRAM command, address and
-data paths as built. It does not hold in these points, each of which needs a
-change before release:
+The budget holds for the trace ports and for every SDRAM signal as built, on
+the assumed figures. These points are still open:
 
-* DQM must come from four flip-flops in the I/O cells, kept apart in synthesis.
-* The DQ output enable must rise one cycle before the WRITE command.
-* The bridge clock needs the deskew PLL, with its lock in the host reset and
-  its feedback through the primary network.
-* Every bridge input and output needs an I/O register, and TXE# must be used
-  from its register, with the transmit side returning to the first word that
-  met a high flag.
-* The testbench's SDRAM model assumes tAC of 6.0 ns, under which E4 has no
-  setup margin. The part chosen for the board must have tAC of 5.4 ns or less
-  at CAS latency 3, and the model should use the same figure.
+* TXE# must stay high for at least two edges once it rises, and the bridge
+  must release the bus within 7.9 ns of OE# rising. Both are to be confirmed
+  in the bridge data sheet.
+* The SDRAM read margins need a part with tAC of 5.4 ns or less at CAS latency
+  3 and a board round trip between 0.4 and 1.7 ns.
 * The figures t_glob, t_skew, t_pll and t_deskew are not produced by nextpnr and
   stay assumed. The trace hold margin and the SDRAM read margins depend on them
   most.
+* The figures marked "run" and the crossing delays come from netlists older
+  than the bridge I/O registers, the registered decoder and lane paths and the
+  SDRAM pad reset. The pack step confirms the I/O cells of the current RTL,
+  and the routed figures are to be taken again from the release runs.
+* The flash writer is not built (section Configuration flash).
+
+These changes, once listed here as needed, are built:
+
+* DQM leaves through four kept pad flip-flops in the DQM I/O cells (sdram_ctrl,
+  pad stage).
+* The DQ output enable rises one cycle before the WRITE command (sdram_ctrl,
+  write data path).
+* The bridge clock passes a third PLL whose lock holds the host domain in reset
+  and whose feedback is taken behind a clock buffer on the primary network
+  (host_pll and host_clock_buffer in tp_top, tp_resets).
+* Every bridge data, flag and strobe pin passes an I/O register, TXE# is used
+  from its register, and the transmit side sends again from the oldest word not
+  taken (host_bridge).
+* The testbench's SDRAM model uses tAC of 5.4 ns (tb_sdram, T_AC).

@@ -27,6 +27,9 @@ endmodule
 
 module USRMCLK (input logic USRMCLKI, USRMCLKTS);
 endmodule
+
+module DCCA (input logic CLKI, CE, output logic CLKO);
+endmodule
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNDRIVEN */
 /* verilator lint_on UNUSEDSIGNAL */

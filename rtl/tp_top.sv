@@ -140,9 +140,12 @@ module tp_top (
     .ENCLKOS3     (1'b0)
   );
 
-  // The bridge clock passes a third PLL with feedback from its output so that the PLL cancels the
-  // clock network's insertion delay; without it the bridge inputs miss hold.
+  // The bridge clock passes a third PLL whose feedback is taken behind the clock buffer, from the
+  // primary network, so that the PLL cancels the network's insertion delay; without it the bridge
+  // inputs miss hold. The buffer is placed by hand because the buffer that nextpnr inserts for a
+  // clock net leaves the feedback input ahead of it, on general routing.
   logic host_pll_locked;
+  logic host_pll_clock;
 
   (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100" *)
   EHXPLLL #(
@@ -161,7 +164,7 @@ module tp_top (
   ) host_pll (
     .CLKI         (usb_clk),
     .CLKFB        (host_clk),
-    .CLKOP        (host_clk),
+    .CLKOP        (host_pll_clock),
     .CLKOS        (),
     .CLKOS2       (),
     .CLKOS3       (),
@@ -181,6 +184,12 @@ module tp_top (
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0)
+  );
+
+  DCCA host_clock_buffer (
+    .CLKI (host_pll_clock),
+    .CE   (1'b1),
+    .CLKO (host_clk)
   );
 
   // The SDRAM clock leaves through an output DDR cell so that it sees the same pad delay as the

@@ -227,6 +227,15 @@ module USRMCLK (
 `endif
 endmodule
 
+// CLOCK BUFFER
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+  assign CLKO = CLKI & CE;
+endmodule
+
 // OUTPUT DDR REGISTER
 // D0 and D1 are registered on the rising edge of SCLK and leave in the high
 // and low half of the following cycle.
