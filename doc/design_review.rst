@@ -27,7 +27,8 @@ Cases are named in the testbench by their case file.
      - A 256-bit record through a 144-bit FIFO takes two cycles, so two
        filtered records in consecutive cycles lose the second.
      - serious
-     - 288-bit capture FIFO on eight block RAMs, one record a cycle.
+     - 256-bit capture FIFO on eight block RAMs (288 bits wide), one record
+       a cycle.
      - worst_mix_full_rate (no loss expected)
    * - R3
      - With the capture FIFO full, each freed slot took a marker and the ring

@@ -138,7 +138,7 @@ data. At the end of a burst the bus is released at tHZ. The model sees the
 clock at the probe's pin, so the delay of the clock out to the part and of
 the data back through the board and pads is missing. ``+sdram_read_delay_ps``
 adds this round trip and moves the whole read window later by it. Its default
-of 3 ns is an assumed figure inside the 2.3 to 5.1 ns that the SDRAM timing
+of 3 ns is an assumed figure inside the 2.5 to 5.25 ns that the SDRAM timing
 budget derives for the output DDR cell, both pad buffers and the board. With
 no delay the data would be valid from 2.6 ns before to 2.5 ns after each edge
 of ``sdram_clk`` at 125 MHz, and the probe, which samples half a period after

@@ -345,7 +345,7 @@ module tb_sdram #(
   end
 
   // Round trip of the clock out and the data back through the ODDR, both pad buffers and the
-  // board, an assumed figure from the SDRAM budget (2.3 to 5.1 ns) that shifts the read window
+  // board, an assumed figure from the SDRAM budget (2.5 to 5.25 ns) that shifts the read window
   // later. The pins of the testbench themselves have no delay.
   longint read_delay;
   initial read_delay = tb_pkg::plusarg_int("sdram_read_delay_ps", 3000);
