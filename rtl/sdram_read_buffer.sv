@@ -17,6 +17,9 @@ module sdram_read_buffer #(
   logic                  memory_data_valid;
   logic [ADDRESS_BITS:0] level;
   logic                  stored;             // level is not zero, kept apart for timing
+  logic [31:0]           stage_data;
+  logic                  stage_valid;
+  logic                  stage_ready;
 
   always_ff @(posedge clk) begin
     if (write) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
@@ -25,8 +28,8 @@ module sdram_read_buffer #(
   // PREFETCH
   // The RAM output register is one stage and the output register a second, so a word
   // is read whenever the RAM stage will be empty after this edge.
-  wire take        = read_valid && read_ready;
-  wire output_free = !read_valid || take;
+  wire take        = stage_valid && stage_ready;
+  wire output_free = !stage_valid || take;
   wire fetch       = stored && (!memory_data_valid || output_free);
 
   wire [ADDRESS_BITS:0] level_next = level + {{ADDRESS_BITS{1'b0}}, write} - {{ADDRESS_BITS{1'b0}}, fetch};
@@ -42,8 +45,8 @@ module sdram_read_buffer #(
       memory_data_valid <= 1'b0;
       level             <= '0;
       stored            <= 1'b0;
-      read_valid        <= 1'b0;
-      read_data         <= '0;
+      stage_valid       <= 1'b0;
+      stage_data        <= '0;
     end else begin
       if (write) write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer  <= read_pointer + 1'b1;
@@ -51,10 +54,39 @@ module sdram_read_buffer #(
       stored <= write || level > 1 || (level == 1 && !fetch);
 
       if (output_free) begin
-        read_valid <= memory_data_valid;
-        read_data  <= memory_data;
+        stage_valid <= memory_data_valid;
+        stage_data  <= memory_data;
       end
       memory_data_valid <= fetch || (memory_data_valid && !output_free);
+    end
+  end
+
+  // OUTPUT SKID
+  // read_ready comes from the host side, at the far end of the die from the RAM, so it stops
+  // at this stage and the fetch and level logic see only the registered skid flag.
+  logic [31:0] skid_data;
+  logic        skid_valid;
+
+  assign stage_ready = !skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_data  <= '0;
+      skid_valid <= 1'b0;
+      skid_data  <= '0;
+    end else if (!read_valid || read_ready) begin
+      if (skid_valid) begin
+        read_valid <= 1'b1;
+        read_data  <= skid_data;
+        skid_valid <= 1'b0;
+      end else begin
+        read_valid <= stage_valid;
+        read_data  <= stage_data;
+      end
+    end else if (take) begin
+      skid_valid <= 1'b1;
+      skid_data  <= stage_data;
     end
   end
 
