@@ -27,6 +27,29 @@ def clock_key(name):
     return name
 
 
+# The bridge PLL cancels the clock network's delay only if its feedback comes back through the
+# primary network, which needs CLKFB on a clock buffer's output and a route from a global wire.
+def feedback_problems(run_dir, pll_name="host_pll"):
+    routed_path = os.path.join(run_dir, "routed.json")
+    if not os.path.exists(routed_path):
+        return [f"{run_dir}: no routed.json for the PLL feedback check"]
+    design = next(iter(json.load(open(routed_path))["modules"].values()))
+    cells = design["cells"]
+    if pll_name not in cells:
+        return [f"{run_dir}: no cell {pll_name}"]
+    feedback = cells[pll_name]["connections"]["CLKFB"][0]
+    drivers = [cell for cell in cells.values()
+               if cell["type"] == "DCCA" and cell["connections"].get("CLKO", [None])[0] == feedback]
+    if not drivers:
+        return [f"{run_dir}: {pll_name} feedback is not taken behind a clock buffer"]
+    net = next(net for net in design["netnames"].values() if net["bits"] == [feedback])
+    wires = net.get("attributes", {}).get("ROUTING", "").split(";")[0::3]
+    pll_tile = cells[pll_name]["attributes"]["NEXTPNR_BEL"].split("/")[:2]
+    if not any("HPBX" in wire and wire.split("/")[1] == pll_tile[1] for wire in wires):
+        return [f"{run_dir}: {pll_name} feedback does not reach the PLL from the primary network"]
+    return []
+
+
 def summarize(run_dir):
     report_path = os.path.join(run_dir, "report.json")
     log_path = os.path.join(run_dir, "nextpnr.log")
@@ -50,6 +73,7 @@ def summarize(run_dir):
         problems.append(f"{run_dir}: {hold.group(1)} hold/min-time violations")
     if re.search(r"Hold/min time violation for clock", log):
         problems.append(f"{run_dir}: hold/min-time violation reported")
+    problems += feedback_problems(run_dir)
     cross = []
     for path in report.get("critical_paths", []):
         start, end = path.get("from", ""), path.get("to", "")

@@ -50,8 +50,19 @@ def test_pack_check_rejects_a_port_without_standard(tmp_path):
     assert "without an I/O standard" in result.stdout
 
 
-def write_run(folder, frequencies, log_extra=""):
+def routed_design(buffered=True, routing="X114/Y94/R_HPBX0600;a;1;X123/Y94/G_HPBX0600;b;1;X124/Y94/CLKFB;c;1"):
+    cells = {"host_pll": {"type": "EHXPLLL", "attributes": {"NEXTPNR_BEL": "X124/Y94/EHXPLL_LR"},
+                          "connections": {"CLKOP": [4], "CLKFB": [5 if buffered else 4]}},
+             "host_clock_buffer": {"type": "DCCA", "attributes": {},
+                                   "connections": {"CLKI": [4], "CLKO": [5]}}}
+    nets = {"host_pll_clock": {"bits": [4], "attributes": {"ROUTING": "X124/Y94/CLKOP;d;1"}},
+            "host_clk": {"bits": [5], "attributes": {"ROUTING": routing}}}
+    return {"modules": {"tp_top": {"cells": cells, "netnames": nets}}}
+
+
+def write_run(folder, frequencies, log_extra="", design=None):
     folder.mkdir()
+    (folder / "routed.json").write_text(json.dumps(design or routed_design()))
     report = {"fmax": {name: {"achieved": achieved, "constraint": 100.0}
                        for name, achieved in frequencies.items()},
               "utilization": {"TRELLIS_COMB": {"used": 10, "available": 83640}},
@@ -91,6 +102,28 @@ def test_pnr_summary_rejects_a_hold_violation(tmp_path):
     result = run("pnr_summary.py", tmp_path / "seed1")
     assert result.returncode == 1
     assert "hold" in result.stdout
+
+
+def test_pnr_summary_rejects_pll_feedback_ahead_of_the_buffer(tmp_path):
+    write_run(tmp_path / "seed1", ALL_MET, design=routed_design(buffered=False))
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 1
+    assert "not taken behind a clock buffer" in result.stdout
+
+
+def test_pnr_summary_rejects_pll_feedback_on_general_routing(tmp_path):
+    write_run(tmp_path / "seed1", ALL_MET, design=routed_design(routing="X124/Y93/E1_H02;a;1;X124/Y94/CLKFB;b;1"))
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 1
+    assert "from the primary network" in result.stdout
+
+
+def test_pnr_summary_rejects_a_missing_routed_design(tmp_path):
+    write_run(tmp_path / "seed1", ALL_MET)
+    (tmp_path / "seed1" / "routed.json").unlink()
+    result = run("pnr_summary.py", tmp_path / "seed1")
+    assert result.returncode == 1
+    assert "no routed.json" in result.stdout
 
 
 def test_pack_check_rejects_a_mixed_bank(tmp_path):
