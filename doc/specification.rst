@@ -124,10 +124,13 @@ plan's three, so the device uses 146 block RAMs rather than 138.
 No stall in a lane waits on a packet behind it, so the lanes cannot deadlock.
 The position queue and the data queue never wait for each other, because a
 DATA packet is admitted to the data queue only when its position was
-dispatched earlier. The push into the position queue is registered once more,
-so a DATA packet can reach the head of the data queue a few cycles before its
-position reaches the pairing loop, which then waits for a position that is
-already on its way.
+dispatched earlier. The pushes into the position queue and the data queue are
+each registered once more, because both queues sit by the pairing loop, away
+from the dispatch logic. A DATA packet can still reach the head of the data
+queue a few cycles before its position reaches the pairing loop, which then
+waits for a position that is already on its way. The data queue holds 16
+entries and the lane takes no packet once 11 are used, which leaves room for
+the five packets that can be in flight behind the registered ready.
 
 Merge and maps
 --------------

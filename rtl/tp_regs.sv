@@ -199,16 +199,32 @@ module tp_regs
   // READ DECODE
   // Counters sit in every unit across the die, so each port's and each hart's counters are
   // first picked into a register next to them by the low address bits, and the final choice is
-  // made from those registers a cycle later. The address is held from the request until done.
+  // made from those registers a cycle later. The address is held from the request until done,
+  // and the decode reads a copy registered here, a cycle after the request, so that the host
+  // agent's address lines are not part of the decode path.
   // A 48-bit value latches its upper bits when its low half is read.
+  logic [11:0] read_address;
+  logic        address_stage, address_write;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      read_address  <= '0;
+      address_stage <= 1'b0;
+      address_write <= 1'b0;
+    end else begin
+      read_address  <= reg_address;
+      address_stage <= reg_request;
+      address_write <= reg_write;
+    end
+
   logic [31:0] port_pick [2];
   logic [31:0] hart_pick [8];
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++)
-      port_pick[port] <= reg_address[3] ? '0 : port_counters[port][reg_address[2:0]];
+      port_pick[port] <= read_address[3] ? '0 : port_counters[port][read_address[2:0]];
     for (int hart = 0; hart < 8; hart++)
-      hart_pick[hart] <= (reg_address[3:0] < 4'd14) ? hart_counters[hart][reg_address[3:0]] : '0;
+      hart_pick[hart] <= (read_address[3:0] < 4'd14) ? hart_counters[hart][read_address[3:0]] : '0;
   end
 
   logic [31:0] read_value;
@@ -221,7 +237,7 @@ module tp_regs
     read_high     = '0;
     read_has_high = 1'b0;
     read_picked   = 1'b0;
-    unique casez (reg_address)
+    unique casez (read_address)
       12'h000: read_value = ID_VALUE;
       12'h001: read_value = VERSION_VALUE;
       12'h002: read_value = {30'd0, control};
@@ -270,16 +286,17 @@ module tp_regs
       12'h1A8: read_value = count_markers;
       12'h1A9: read_value = count_flushed;
       12'h1AA: read_value = count_high_water;
-      12'h1B0, 12'h1B1, 12'h1B2, 12'h1B3: read_value = map_counters[reg_address[1:0]];
-      12'h1C0, 12'h1C1, 12'h1C2: read_value = sdram_counters[reg_address[1:0]];
-      12'h1D0, 12'h1D1, 12'h1D2, 12'h1D3: read_value = host_counters[reg_address[1:0]];
+      12'h1B0, 12'h1B1, 12'h1B2, 12'h1B3: read_value = map_counters[read_address[1:0]];
+      12'h1C0, 12'h1C1, 12'h1C2: read_value = sdram_counters[read_address[1:0]];
+      12'h1D0, 12'h1D1, 12'h1D2, 12'h1D3: read_value = host_counters[read_address[1:0]];
       default: read_value = '0;
     endcase
   end
 
   // READ PIPELINE
-  // Request, pick, choose, done: the pick registers hold the addressed counters one cycle after
-  // the request, and the choice between them and the local value is registered a cycle later.
+  // Request, address, pick, choose, done: the pick registers hold the addressed counters two
+  // cycles after the request, and the choice between them and the local value is registered a
+  // cycle later.
   logic        pick_stage, read_stage;
   logic        pick_write, pick_picked, pick_has_high;
   logic [31:0] pick_value;
@@ -306,13 +323,13 @@ module tp_regs
       reg_read_data       <= '0;
       high_latch          <= '0;
     end else begin
-      pick_stage    <= reg_request;
-      pick_write    <= reg_write;
+      pick_stage    <= address_stage;
+      pick_write    <= address_write;
       pick_picked   <= read_picked;
-      pick_has_high <= reg_request && !reg_write && read_has_high;
+      pick_has_high <= address_stage && !address_write && read_has_high;
       pick_value    <= read_value;
       pick_high     <= read_high;
-      pick_group    <= reg_address[8:4] - 5'h10;
+      pick_group    <= read_address[8:4] - 5'h10;
 
       read_stage          <= pick_stage;
       read_stage_has_high <= pick_has_high;
