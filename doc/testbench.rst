@@ -513,38 +513,38 @@ the ring, whose timestamps count core cycles at 90 MHz. In both runs it
 agrees with the traffic span of the port files to within 0.04%. Every count
 below is a probe counter, and MB is 10^6 bytes.
 
-The runs below were made at commit ``819be15``. The working tree held
-uncommitted changes to tests, tools and the README only, and ``rtl/``,
-``tb/`` and ``model/`` were as committed. Both ran side by side with other simulations
-on the same machine, so the wall times are pessimistic. On an idle machine
-the image runs at about 235 us of simulated time per second.
+The runs below were made at commit ``0f3d58b`` as part of the release run
+(run 7), with the testbench and model of that commit. The same two runs at
+commit ``9e5793a``, which differs only in the register bank's read pipeline,
+gave the same figures. There the filtered run took 23 minutes and the overload
+run 16 minutes of wall time, each beside other simulations and place and
+route.
 
 =================================== ====================== ======================
 Figure                              filtered               overload
 =================================== ====================== ======================
 traffic per port                    100.2 ms               20.0 ms
-simulated time, readout included    156 ms                 139 ms
-wall time, model + sim + check      194 + 891 + 156 s      36 + 849 + 58 s
 records merged                      6,400,000              1,280,000
 records filtered                    599,694                1,280,000
-records written                     599,694                301,331
-records lost                        0                      978,669
+records written                     599,694                301,305
+records lost                        0                      978,695
 loss markers                        0                      1,801
 capture FIFO high-water mark        153                    512
-record span in the ring             100,200.9 us           20,034.7 us
-packets decoded, each port          33.97 M/s              33.98 M/s
-records paired, all lanes           63.87 M/s              63.89 M/s
-records merged                      63.87 M/s              63.89 M/s
-records filtered                    5.985 M/s, 191.5 MB/s  63.89 M/s, 2,044.5 MB/s
-records written into the ring       5.985 M/s, 191.5 MB/s  15.04 M/s, 481.3 MB/s
-ring writes, markers included       191.5 MB/s             484.2 MB/s
+record span in the ring             100,200.9 us           20,040.5 us
+packets decoded, each port          33.97 M/s              33.97 M/s
+records paired, all lanes           63.87 M/s              63.87 M/s
+records merged                      63.87 M/s              63.87 M/s
+records filtered                    5.985 M/s, 191.5 MB/s  63.87 M/s, 2,043.9 MB/s
+records written into the ring       5.985 M/s, 191.5 MB/s  15.04 M/s, 481.1 MB/s
+ring writes, markers included       191.5 MB/s             484.0 MB/s
 =================================== ====================== ======================
 
-The SDRAM model counted 4,797,552 and 2,425,056 words written, which is
-exactly eight words for every record and marker in the two rings. With the
-SDRAM controller of commit ``c766b90`` the filtered run gave the same figures
-and the overload run wrote 18 records fewer, because where records are lost
-depends on the controller's timing.
+The SDRAM model counted 4,797,552 and 2,424,848 words written, which is
+exactly eight words for every record and marker in the two rings. At commit
+``819be15``, before the lane's data-queue push was registered and the map slot
+was chosen a cycle ahead, the overload run wrote 301,331 records and lost
+978,669, because where records are lost depends on the probe's timing. The
+filtered run gave the same figures then as now.
 
 The filtered run shows the input side at full rate and capture just under
 the specification's 200 MB/s. Every lane paired 8.0 M records/s, both decoders

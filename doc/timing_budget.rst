@@ -475,11 +475,10 @@ and its sequencer (three stages), both fed by the SDRAM reset. Their release
 is timed by nextpnr as an ordinary path.
 
 nextpnr prints only the worst path of each pair of clocks. The measured column
-gives that worst path, in ns, for the pair of the crossing, taken from seed 3 of
-the second full place and route. Every crossing of the pair is at most that
-long, so the figure bounds each row although it may belong to another row of
-the same pair. The RTL has changed since that run only inside single domains,
-so the rows are the same, but the figures belong to the older netlist.
+gives that worst path, in ns, for the pair of the crossing, taken from the
+committed seed (seed 1) of the release run, run 7. Every crossing of the pair
+is at most that long, so the figure bounds each row although it may belong to
+another row of the same pair.
 
 .. list-table::
    :header-rows: 1
@@ -498,14 +497,14 @@ so the rows are the same, but the figures belong to the older netlist.
      - FIFO write pointer, 11 bits
      - receiver A
      - skew under 10.0
-     - 2.14 at most
+     - 2.46 at most
    * - 2
      - core, trace A
      - Gray pointer
      - FIFO read pointer, 11 bits
      - receiver A
      - skew under 10.0
-     - 2.12 at most
+     - 2.06 at most
    * - 3
      - trace A, core
      - block RAM
@@ -519,14 +518,14 @@ so the rows are the same, but the figures belong to the older netlist.
      - edge counter, 3 bits
      - receiver A
      - skew under 10.0
-     - 2.14 at most
+     - 2.46 at most
    * - 5
      - trace A, core
      - Gray count
      - lost-word count, 5 bits
      - receiver A
      - skew under 10.0
-     - 2.14 at most
+     - 2.46 at most
    * - 6
      - trace A, core
      - static sample, edge counter
@@ -534,35 +533,35 @@ so the rows are the same, but the figures belong to the older netlist.
        pending loss flag
      - receiver A
      - edge counter delay less sample delay under 11.1
-     - 2.14 at most
+     - 2.46 at most
    * - 7
      - trace A and core, both
      - reset synchronizer
      - FIFO write-side and read-side resets from both domain resets
      - receiver A
      - release within one period of each clock
-     - 2.14 and 2.12 at most
+     - 2.46 and 2.06 at most
    * - 8 to 14
      - trace B, core
      - as rows 1 to 7
      - as rows 1 to 7
      - receiver B
      - as rows 1 to 7
-     - 2.40 and 1.95 at most
+     - 2.40 and 1.89 at most
    * - 15
      - core, SDRAM
      - Gray pointer
      - capture FIFO write pointer, 10 bits
      - capture FIFO
      - skew under 8.0
-     - 3.02 at most
+     - 2.03 at most
    * - 16
      - SDRAM, core
      - Gray pointer
      - capture FIFO read pointer, 10 bits
      - capture FIFO
      - skew under 8.0
-     - 1.70 at most
+     - 2.11 at most
    * - 17
      - core, SDRAM
      - block RAM
@@ -576,35 +575,35 @@ so the rows are the same, but the figures belong to the older netlist.
      - capture FIFO write-side and read-side resets
      - capture FIFO
      - release within one period of each clock
-     - 3.02 and 1.70 at most
+     - 2.03 and 2.11 at most
    * - 19
      - core, SDRAM
      - two-flop level
      - streaming mode
      - SDRAM controller
      - under 8.0
-     - 3.02 at most
+     - 2.03 at most
    * - 20
      - core, SDRAM
      - toggle handshake
      - host ring read pointer, 21 bits
      - SDRAM controller
      - data less request under 8.0
-     - 3.02 at most
+     - 2.03 at most
    * - 21
      - SDRAM, core
      - toggle handshake, resent after each acknowledge
      - ring write index, wrapped flag, fill and trigger index, 65 bits
      - SDRAM controller
      - data less request under 11.1
-     - 1.70 at most
+     - 2.11 at most
    * - 22
      - SDRAM, core
      - Gray count
      - refresh, write-burst and read-burst counts, 6 bits each
      - SDRAM controller
      - skew under 8.0
-     - 1.70 at most
+     - 2.11 at most
    * - 23
      - host, core
      - toggle handshake
@@ -612,28 +611,28 @@ so the rows are the same, but the figures belong to the older netlist.
        and data (32 bits), set one host cycle or more before the toggle
      - host port
      - data less toggle under 11.1
-     - 4.53 at most
+     - 4.82 at most
    * - 24
      - core, host
      - toggle handshake
      - answer toggle with executed and error bits and data (32 bits)
      - host port
      - data less toggle under 10.0
-     - 2.57 at most
+     - 2.39 at most
    * - 25
      - core, host
      - two-flop level
      - core side ready
      - host port
      - under 10.0
-     - 2.57 at most
+     - 2.39 at most
    * - 26
      - core, host
      - Gray pointer
      - map readout FIFO pointers, 11 bits each way
      - host port
      - skew under 10.0
-     - 2.57 at most
+     - 2.39 at most
    * - 27
      - core, host
      - block RAM
@@ -648,14 +647,14 @@ so the rows are the same, but the figures belong to the older netlist.
        set many cycles before the toggle
      - host port
      - data less toggle under 8.0
-     - 2.33 at most
+     - 1.87 at most
    * - 29
      - SDRAM, host
      - Gray pointer
      - ring readout FIFO pointers, 11 bits each way
      - host port
      - skew under 8.0
-     - 2.46 at most
+     - 1.99 at most
    * - 30
      - SDRAM, host
      - block RAM
@@ -669,14 +668,14 @@ so the rows are the same, but the figures belong to the older netlist.
      - the two link resets on each side
      - host port
      - release within one period of each clock
-     - 4.53 and 2.33 at most
+     - 4.82 and 1.87 at most
    * - 32
      - host, oscillator
      - two-flop level
      - reset requests, 5 bits, each held 16 host cycles (160 ns)
      - reset controller
      - under 40.0
-     - 1.34 at most
+     - 1.02 at most
    * - 33
      - PLLs, oscillator
      - two-flop level
@@ -690,21 +689,21 @@ so the rows are the same, but the figures belong to the older netlist.
      - probe reset pin
      - reset controller
      - release within 40.0
-     - 4.35 at most
+     - 4.62 at most
    * - 35
      - oscillator, each domain
      - reset synchronizer
      - trace A, trace B, core, SDRAM and host resets
      - reset controller
      - release within one period of each clock
-     - 1.66 at most
+     - 2.01 at most
    * - 36
      - pin, core
      - two-flop level
      - trigger input
      - top level
      - under 11.1
-     - 2.77 at most
+     - 2.19 at most
 
 For the trace ports the shorter period is always the trace clock's 10 ns. The
 SDRAM event counts are never reset, so a reset
@@ -725,10 +724,9 @@ the assumed figures. These points are still open:
 * The figures t_glob, t_skew, t_pll and t_deskew are not produced by nextpnr and
   stay assumed. The trace hold margin and the SDRAM read margins depend on them
   most.
-* The figures marked "run" and the crossing delays come from netlists older
-  than the bridge I/O registers, the registered decoder and lane paths and the
-  SDRAM pad reset. The pack step confirms the I/O cells of the current RTL,
-  and the routed figures are to be taken again from the release runs.
+* The figures marked "run" come from the partial placement run described at
+  the top, not from the full routed design. The crossing delays are taken from
+  the release run (run 7).
 * The flash writer is not built (section Configuration flash).
 
 These changes, once listed here as needed, are built:
