@@ -52,3 +52,12 @@ path (7.41 ns, met) is the read buffer path that run 4 seed 1 missed.
 * Not changed: the register read multiplexer and the readout FIFO's credit. A
   register read may take an extra cycle, so the address can be registered inside
   the register bank before the decode. This is listed as open.
+
+## Router trial
+
+Because run 4's seed 2 never converged, commit 9e5793a was routed on seeds 1 and 2
+with both routers side by side, router1 as in the flow and router2 with three
+threads. router2 fell to about 2,300 overused wires within ten minutes and then
+stayed between 1,700 and 2,300 for over 40 iterations, so it was stopped. The
+router1 runs were stopped unfinished when commit 0f3d58b replaced the netlist, so
+the trial gives no timing figures, and the flow keeps router1.
