@@ -132,11 +132,12 @@ A region change empties every last-value entry at its cut. An entry holds the
 byte-merged value, the byte-valid mask, the hart and the timestamp of the last
 store in merge order.
 
-The capture model has the filter, the trigger's record condition, the ring
-record packing of the interface document and the formatter's admission rule
-with its loss hysteresis and markers. The SDRAM drain is an average rate in the
-model, so loss positions are only plausible. The checker relies on the loss
-accounting, never on where the losses fall.
+The capture model has the filter, the trigger (record condition, external and
+manual trigger, post-trigger stop), the ring record packing of the interface
+document and the formatter's admission rule with its loss hysteresis and
+markers. The SDRAM drain is an average rate in the model, so loss positions
+are only plausible. The checker relies on the loss accounting, never on where
+the losses fall.
 
 Workload format
 ---------------
@@ -190,11 +191,34 @@ outside_fraction     0.03            random addresses outside window and region
 
 The host object holds ``window``, ``region``, ``filter`` (``harts``,
 ``loads``, ``stores``, ``ranges`` as pairs of inclusive bounds, ``value`` and
-``mask``), ``timestamp_load``, ``drain_ns`` and ``events``. An event has
-``at_ns`` and ``do``, which is ``swap``, ``region`` (with ``region``) or
-``reset`` (with ``domain``: ``trace_a``, ``trace_b``, ``core``, ``sdram`` or
-``host``). The default window starts at 0x80000000 and the default region at
-0x80010000.
+``mask``), ``trigger``, ``timestamp_load``, ``drain_ns`` and ``events``. An
+event has ``at_ns`` and ``do``, which is ``swap``, ``region`` (with
+``region``), ``reset`` (with ``domain``: ``trace_a``, ``trace_b``, ``core``,
+``sdram`` or ``host``), ``manual`` (CONTROL manual trigger bit) or ``trigin``
+(a pulse on the trigger input). The default window starts at 0x80000000 and
+the default region at 0x80010000.
+
+A ``trigger`` object makes the host script write the TRIGGER registers and
+POST_TRIGGER and arm with the enabling CONTROL write. At the end the script
+reads TRIGGER_TIME and TRIGGER_RECORD.
+
+=============== ======= ======================================================
+Trigger key     Default Meaning
+=============== ======= ======================================================
+harts           0xFF    record condition hart mask
+loads, stores   1, 1    record condition kinds
+ranges          none    one pair of inclusive bounds at most
+value, mask     none    value matched under the mask
+record          1       record condition enabled
+count           1       matches needed to fire
+external        0       trigger input enabled
+post_trigger    0       ring records after the trigger point
+streaming       0       streaming mode, capture goes on after the trigger
+=============== ======= ======================================================
+
+The model refuses a ``manual`` or ``trigin`` event without a trigger, a
+trigger together with a domain reset, and a record condition that the
+workload never meets ``count`` times.
 
 In ``expect``, ``model_min`` names port or hart counters (summed over ports or
 harts) that the model must reach, and generation fails otherwise, so a case
@@ -261,9 +285,9 @@ the command that asked for it and exits with 1 on any mismatch, on a
   sequence bit is not checked.
 * For every hart the ring's records, read up to RING_WRITE, equal the model's
   filtered records in order and bit for bit. Any interleaving of harts is
-  accepted. Timestamps increase strictly along the whole ring, markers
-  included. No record carries a trigger flag and no bit outside the record
-  fields is set.
+  accepted. Timestamps increase strictly along the whole ring, loss markers
+  included and trigger markers excepted (see below). No bit outside the record fields is set, and without a trigger no
+  record carries a trigger flag or trigger kind.
 * Port and hart counters are exact, except the FIFO words written, which depend
   on where the receiver starts and have only a lower bound, and the halfwords
   recovered, which lie between one and two per stop. Merged, filtered, written,
@@ -272,8 +296,26 @@ the command that asked for it and exits with 1 on any mismatch, on a
   exactly. Refreshes and write bursts must be nonzero once records were
   written, and there must be no bad command or repeated WRITE.
 * The final STATUS must show the maps initialized, the frozen copy ready,
-  nothing busy, no port stopped, no trigger state and the model's synchronized
-  harts.
+  nothing busy, no port stopped, the expected trigger state and the model's
+  synchronized harts.
+* With a trigger the ring holds exactly one trigger point. A flagged record
+  must meet the condition and, when the condition names one hart, be that
+  hart's ``count``-th match in the model. Across harts the matches ahead of it
+  in the ring are counted, when the filter passes every match. A fired record
+  outside the filter is expected in its hart's list and in the filtered
+  count. A trigger marker must carry the source of the first ``manual`` or
+  enabled ``trigin`` event. The trigger cycle depends on the host timing, so
+  TRIGGER_TIME is held to the two timestamp reads around the event. The
+  marker carries exactly TRIGGER_TIME, and the record after it must be later.
+  Records before it may be later too, because they can be admitted while the
+  marker waits for a free FIFO slot, so the strict order of the ring is
+  checked without the marker. TRIGGER_RECORD is the point's ring index, and
+  for a flagged record TRIGGER_TIME is its timestamp.
+* In triggered mode the ring holds exactly POST_TRIGGER records after the
+  trigger point, or every remaining record when fewer follow, and STATUS bit 6
+  is set when the count is reached. Each hart's records are then a prefix of
+  the model's list, the filtered count has only an upper bound and the maps
+  are checked as for an incomplete ring.
 * When the ring holds every record, the maps are replayed in ring order. A
   coverage swap or region change cut may sit at any record whose timestamp
   lies between the two timestamp reads around the host's write and its wait,
@@ -337,6 +379,16 @@ cex_full_queue              two desynchronizations with 256 positions each
                             while the other port is busy
 cex_back_to_back_same_word  two harts on both ports storing one word as
                             densely as the rate limit allows
+trigger_record_count        trigger on the 40th store of hart 2 into a 2 KB
+                            range, hart 2 filtered out, capture stops 40
+                            records later
+trigger_manual              manual trigger in mid-traffic, capture stops 100
+                            records later
+trigger_external_streaming  trigger input pulse in streaming mode, capture
+                            goes on
+trigger_manual_full_rate    manual trigger in streaming mode while both ports
+                            run at full rate and the capture FIFO loses
+                            records
 =========================== ===================================================
 
 The seven cases named cex come from the counterexamples of the protocol

@@ -207,9 +207,9 @@ Capture
 -------
 
 Capture runs while CONTROL.enable is set, with or without an armed trigger.
-Ring records carry strictly increasing timestamps, loss and trigger markers
-included, because a marker takes the timestamp of the stream cycle in which it
-is written. The filter passes a record when its hart is in the hart mask, its kind
+Ring records carry strictly increasing timestamps, loss markers included,
+because a loss marker takes the timestamp of the stream cycle in which it is
+written. A trigger marker is the exception, described below. The filter passes a record when its hart is in the hart mask, its kind
 (load or store) is enabled, its address lies in an enabled range (or no range
 is enabled) and its value matches under the mask when value matching is on.
 The trigger fires once per arm, on the TRIGGER_COUNT-th record that meets the
@@ -226,10 +226,15 @@ condition comes first, then the external input, then the manual trigger. An
 external or manual trigger marker goes into the first free FIFO slot, so
 records admitted between the trigger and the marker come before it.
 POST_TRIGGER counts every ring record after the trigger point, loss markers
-included, and a trigger marker goes ahead of a pending loss marker. A marker
-carries the stream time at the capture stage, which is the timestamp of the
-last record plus the cycles since it arrived, so ring timestamps stay strictly
-increasing. The filtered count takes every record offered while capture is
+included, and a trigger marker goes ahead of a pending loss marker. A loss
+marker carries the stream time at the capture stage, which is the timestamp of
+the last record plus the cycles since it arrived. A trigger marker carries the
+time its trigger fired, equal to TRIGGER_TIME, as the interface states. While
+the FIFO is full the marker waits, and records admitted in the meantime are
+later than it, so it can be earlier than the record before it. Every record
+after it is later. We keep the trigger's own time in the marker because it is
+the one figure that places the trigger in the stream, while a loss marker's
+time only orders it. The filtered count takes every record offered while capture is
 enabled and not stopped, so filtered equals written plus lost exactly.
 
 The capture FIFO is 512 records of 256 bits, on eight 512 x 36 block RAMs.

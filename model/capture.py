@@ -40,15 +40,30 @@ def match_from(config):
                  mask=parse_int(config.get("mask", (1 << 64) - 1)))
 
 
-class Trigger:
-    """Record condition of the trigger, counted in merge order."""
+SOURCE_EXTERNAL = 1
+SOURCE_MANUAL = 2
 
-    def __init__(self, config):
-        self.condition = match_from(config) if config else None
-        self.count = max(1, int(config.get("count", 1))) if config else 1
+
+class Trigger:
+    """Trigger state of one arm: record condition counted in merge order, external and
+    manual triggers, post-trigger count.
+
+    config is the case's trigger object. events holds (timestamp, source) of the external
+    and manual triggers, each taken in the first cycle at or after its timestamp.
+    """
+
+    def __init__(self, config, events=()):
+        config = config or {}
+        record = bool(config) and config.get("record", True)
+        self.condition = match_from(config) if record else None
+        self.count = max(1, int(config.get("count", 1)))
+        self.post = int(config.get("post_trigger", 0))
+        self.streaming = bool(config.get("streaming", False))
+        self.events = sorted(events)
         self.seen = 0
         self.armed = bool(config)
         self.fired_at = None
+        self.time = None
 
     def offer(self, index, record):
         if not self.armed or self.condition is None or not self.condition.passes(record):
@@ -59,6 +74,16 @@ class Trigger:
             self.fired_at = index
             return True
         return False
+
+    def signal(self, timestamp):
+        """Source of an external or manual trigger that fires in this cycle, else 0."""
+        while self.events and self.events[0][0] <= timestamp:
+            _, source = self.events.pop(0)
+            if self.armed:
+                self.armed = False
+                self.time = timestamp
+                return source
+        return 0
 
 
 # RING RECORDS
@@ -136,10 +161,13 @@ class CaptureResult:
     lost: int = 0
     markers: int = 0
     high_water: int = 0
+    trigger_index: int | None = None       # ring index of the trigger point
+    trigger_time: int | None = None
+    stopped: bool = False
 
 
 def formatter(cycles, match, drain_per_cycle, trigger=None):
-    """Capture FIFO admission with loss hysteresis and markers.
+    """Capture FIFO admission with loss hysteresis, markers and the post-trigger stop.
 
     cycles holds one (record or None, timestamp) per core cycle. drain_per_cycle is
     the average number of records the SDRAM side removes in a cycle.
@@ -151,6 +179,8 @@ def formatter(cycles, match, drain_per_cycle, trigger=None):
     since = 0
     total = 0
     credit = 0.0
+    trigger_marker = None
+    post_left = None
     for record, timestamp in cycles:
         credit += drain_per_cycle
         removed = min(fill, int(credit))
@@ -159,18 +189,30 @@ def formatter(cycles, match, drain_per_cycle, trigger=None):
         if not fill:
             credit = min(credit, 1.0)
         room = FIFO_RECORDS - fill
+        if post_left == 0 and not trigger.streaming:
+            result.stopped = True
+            result.high_water = max(result.high_water, fill)
+            continue
 
         fired = 0
         if record is not None:
             fired = int(trigger is not None and trigger.offer(result.filtered, record))
+            if fired:
+                trigger.time = timestamp
             if not match.passes(record) and not fired:
                 record = None
+        if trigger is not None and not fired:
+            source = trigger.signal(timestamp)
+            if source:
+                trigger_marker = (timestamp, source)
         if record is not None:
             result.filtered += 1
         if dropping and room >= MARKER_ROOM:
             dropping = False
             marker_due = True
 
+        written = len(result.ring)
+        point = bool(fired)
         if record is not None:
             if dropping or room < 1:
                 dropping = True
@@ -181,11 +223,24 @@ def formatter(cycles, match, drain_per_cycle, trigger=None):
                 result.ring.append(pack_access(record, timestamp, fired))
                 result.written += 1
                 fill += 1
+        elif trigger_marker and not dropping and fill < FIFO_RECORDS:
+            # A trigger marker goes ahead of a pending loss marker and keeps the time its
+            # trigger fired, which records admitted while it waited may already exceed.
+            result.ring.append(pack_trigger(trigger_marker[0], trigger_marker[1]))
+            trigger_marker = None
+            point = True
+            fill += 1
         elif marker_due and fill < FIFO_RECORDS:
             result.ring.append(pack_loss(timestamp, since, total))
             result.markers += 1
             since = 0
             marker_due = False
             fill += 1
+        if point:
+            post_left = trigger.post
+            result.trigger_index = written if len(result.ring) > written else None
+            result.trigger_time = trigger.time
+        elif post_left and len(result.ring) > written:
+            post_left -= 1
         result.high_water = max(result.high_water, fill)
     return result

@@ -2,9 +2,10 @@ import sys
 from pathlib import Path
 
 from . import reconstruct as rc
-from .capture import KIND_ACCESS, KIND_LOSS, match_from, unpack
+from .capture import (KIND_ACCESS, KIND_LOSS, KIND_TRIGGER, SOURCE_EXTERNAL, SOURCE_MANUAL, Trigger,
+                      match_from, unpack)
 from .generate import model_case
-from .host import ID_VALUE
+from .host import ID_VALUE, STATUS_ARMED, STATUS_STOPPED, STATUS_TRIGGERED
 from .maps import CoverageMap, LastValueMap, decode_entry, valid_bits, word_operations
 from .readback import ReadbackError, parse
 from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int
@@ -53,6 +54,11 @@ class Checker:
         self.region = parse_int(host.get("region", DEFAULT_REGION))
         self.events = host.get("events", [])
         self.resets = [e["domain"] for e in self.events if e["do"] == "reset"]
+        self.trigger = host.get("trigger") or {}
+        self.fired = None                # (hart, model index) of the record that fired the trigger
+        self.stop = False                # triggered mode reached the post-trigger count
+        self.extra_filtered = 0          # fired record outside the filter
+        self.trigger_status = 0
 
     def fail(self, text):
         self.failures.append(text)
@@ -123,15 +129,142 @@ class Checker:
         for entry in entries:
             if entry.stray:
                 self.fail(f"ring {entry.index}: bits outside the record fields are set ({entry.stray:x})")
+            if self.trigger:
+                if entry.kind not in (KIND_ACCESS, KIND_LOSS, KIND_TRIGGER):
+                    self.fail(f"ring {entry.index}: kind {entry.kind} is not a record kind")
+                continue
             if entry.kind not in (KIND_ACCESS, KIND_LOSS):
                 self.fail(f"ring {entry.index}: kind {entry.kind} but no trigger is configured")
             if entry.kind == KIND_ACCESS and entry.trigger:
                 self.fail(f"ring {entry.index}: trigger flag set but no trigger is configured")
         return entries
 
+    # TRIGGER
+
+    def record_fire(self, trigger):
+        """(hart, index) of the record that must fire, "unknown" across harts, None if none can."""
+        condition = trigger.condition
+        if condition is None:
+            return None
+        harts = [h for h in range(8) if condition.harts >> h & 1]
+        hits = [(h, i) for h in harts for i, r in enumerate(self.probe.records[h]) if condition.passes(r)]
+        if len(hits) < trigger.count:
+            return None
+        return hits[trigger.count - 1] if len(harts) == 1 else "unknown"
+
+    def check_trigger(self, entries, lost):
+        """One trigger point, its flag or marker, the post-trigger stop and the readback registers."""
+        config = self.trigger
+        trigger = Trigger(config)
+        signals = [(number, SOURCE_MANUAL if event["do"] == "manual" else SOURCE_EXTERNAL)
+                   for number, event in enumerate(self.events)
+                   if event["do"] == "manual" or (event["do"] == "trigin" and config.get("external", False))]
+        predicted = self.record_fire(trigger)
+        points = [e for e in entries if e.kind == KIND_TRIGGER or (e.kind == KIND_ACCESS and e.trigger)]
+        trigger_time = self.timestamp("trigger_time")
+        trigger_record = self.read("trigger_record")
+        if len(points) > 1:
+            self.fail(f"ring {', '.join(str(e.index) for e in points)}: {len(points)} trigger points, "
+                      f"a trigger fires once per arm")
+        if not points:
+            if predicted is not None or signals:
+                self.fail("the trigger did not fire: no flagged record and no trigger marker in the ring")
+            self.trigger_status = STATUS_ARMED
+            self.expect_equal("TRIGGER_TIME without a trigger", trigger_time, 0)
+            self.expect_equal("TRIGGER_RECORD without a trigger", trigger_record, 0)
+            return
+        point = points[0]
+        self.trigger_status = STATUS_TRIGGERED
+        self.expect_equal("TRIGGER_RECORD", trigger_record, point.index)
+        if point.kind == KIND_ACCESS:
+            self.expect_equal("TRIGGER_TIME", trigger_time, point.timestamp)
+            self.check_fired_record(point, entries, trigger, predicted, lost)
+        elif not signals:
+            self.fail(f"ring {point.index}: trigger marker but no manual or external trigger is sent")
+        else:
+            # The host write or pulse lands in a cycle that the model cannot predict, so
+            # TRIGGER_TIME is held to the timestamp reads around it, and the marker carries
+            # exactly that time even when records admitted while it waited are later.
+            number, source = signals[0]
+            before = self.timestamp(f"event{number}.before")
+            after = self.timestamp(f"event{number}.after")
+            if point.source != source:
+                self.fail(f"ring {point.index}: trigger marker source {point.source}, expected {source}")
+            if not before <= trigger_time <= after:
+                self.fail(f"TRIGGER_TIME {trigger_time:#x} outside {before:#x}..{after:#x} "
+                          f"read around the trigger")
+            if point.timestamp != trigger_time:
+                self.fail(f"ring {point.index}: trigger marker timestamp {point.timestamp:#x}, "
+                          f"TRIGGER_TIME {trigger_time:#x}")
+            self.note(f"trigger marker at ring {point.index}, timestamp {point.timestamp:#x}, "
+                      f"TRIGGER_TIME {trigger_time:#x} in {before:#x}..{after:#x}")
+
+        following = len(entries) - point.index - 1
+        post = trigger.post
+        if trigger.streaming:
+            return
+        possible = self.model["filtered"] + self.extra_filtered
+        through = sum(1 for e in entries[:point.index + 1] if e.kind == KIND_ACCESS)
+        if lost:
+            # losses move records out of the ring and add markers, so only the bound holds
+            if following > post:
+                self.fail(f"{following} ring records after the trigger point, POST_TRIGGER is {post}")
+            self.stop = following == post
+            if self.stop:
+                self.trigger_status |= STATUS_STOPPED
+            return
+        remaining = possible - through
+        self.stop = remaining >= post
+        self.expect_equal("ring records after the trigger point", following, min(post, remaining))
+        if self.stop:
+            self.trigger_status |= STATUS_STOPPED
+            self.note(f"capture stopped {post} records after the trigger point at ring {point.index}")
+
+    def check_fired_record(self, point, entries, trigger, predicted, lost):
+        record = point.record
+        if trigger.condition is None:
+            self.fail(f"ring {point.index}: trigger flag set but the record condition is off")
+            return
+        if not trigger.condition.passes(record):
+            self.fail(f"ring {point.index}: trigger flag on a record outside the trigger condition")
+            return
+        hart = record.hart
+        if isinstance(predicted, tuple):
+            want = self.probe.records[predicted[0]][predicted[1]]
+            if record != want:
+                self.fail(f"ring {point.index}: trigger flag on {record}, model fires on match "
+                          f"{trigger.count} of hart {predicted[0]}: {want}")
+                return
+            self.fired = predicted
+        else:
+            index = next((i for i, r in enumerate(self.probe.records[hart]) if r == record), None)
+            if index is None:
+                self.fail(f"ring {point.index}: flagged record {record} is not a model record")
+                return
+            self.fired = (hart, index)
+            harts = [h for h in range(8) if trigger.condition.harts >> h & 1]
+            hits = [r for h in harts for r in self.probe.records[h] if trigger.condition.passes(r)]
+            if lost or not all(self.match.passes(r) for r in hits):
+                self.note("trigger count across harts not checked: not every match is in the ring")
+            else:
+                before = sum(1 for e in entries[:point.index]
+                             if e.kind == KIND_ACCESS and trigger.condition.passes(e.record))
+                self.expect_equal("trigger matches ahead of the flagged record", before, trigger.count - 1)
+        if not self.match.passes(record):
+            self.extra_filtered = 1
+        self.note(f"trigger fired by ring {point.index}, hart {hart} record {self.fired[1]}")
+
     def check_order(self, entries):
         drops = 0
         allowed = self.resets.count("core")
+        # A trigger marker keeps its trigger's time, so it is held only below what follows it.
+        markers = [entry for entry in entries if entry.kind == KIND_TRIGGER]
+        for marker in markers:
+            later = [entry for entry in entries[marker.index + 1:] if entry.kind != KIND_TRIGGER]
+            if later and later[0].timestamp <= marker.timestamp:
+                self.fail(f"ring {later[0].index}: timestamp {later[0].timestamp:#x} does not exceed "
+                          f"{marker.timestamp:#x} of the trigger marker at ring {marker.index}")
+        entries = [entry for entry in entries if entry.kind != KIND_TRIGGER]
         for before, after in zip(entries, entries[1:]):
             if after.timestamp <= before.timestamp:
                 drops += 1
@@ -162,7 +295,8 @@ class Checker:
 
     def compare_hart(self, hart, ring, lost):
         got = [e.record for e in ring]
-        want = [r for r in self.probe.records[hart] if self.match.passes(r)]
+        want = [r for i, r in enumerate(self.probe.records[hart])
+                if self.match.passes(r) or (hart, i) == self.fired]
         port_reset = {"trace_a": 0, "trace_b": 1}
         gap = "core" in self.resets or any(port_reset.get(d) == hart // 4 for d in self.resets)
         if gap:
@@ -190,6 +324,10 @@ class Checker:
                 index = first_difference(got, want)
                 self.fail(f"hart {hart}: ring records are not a subsequence of the model's (from {index})")
             return False
+        if self.stop and got == want[:len(got)]:
+            if len(got) < len(want):
+                self.note(f"hart {hart}: first {len(got)} of {len(want)} records, capture stopped")
+            return len(got) == len(want)
         if got != want:
             index = first_difference(got, want)
             self.fail(f"hart {hart}: ring holds {len(got)} records, model {len(want)}, first difference at {index}")
@@ -246,7 +384,12 @@ class Checker:
         flushed = self.read("capture.flushed")
         if exact_harts == set(range(8)):
             self.expect_equal("merged records", merged, sum(len(r) for r in self.probe.records))
-            self.expect_equal("filtered records", filtered, self.model["filtered"])
+            if self.stop:
+                if filtered > self.model["filtered"] + self.extra_filtered:
+                    self.fail(f"filtered records: read {filtered}, above the model's "
+                              f"{self.model['filtered'] + self.extra_filtered} before the stop")
+            else:
+                self.expect_equal("filtered records", filtered, self.model["filtered"] + self.extra_filtered)
         elif self.pass_all and "core" not in self.resets:
             self.expect_equal("merged records", merged, accesses + lost)
         if "core" not in self.resets:
@@ -284,7 +427,7 @@ class Checker:
         if self.resets:
             mask &= ~(0xFF << 16)
             self.note("final hart synchronized bits not checked after a reset")
-        want |= synchronized << 16
+        want |= synchronized << 16 | self.trigger_status
         if (status ^ want) & mask:
             self.fail(f"final STATUS {status:08x}, expected {want:08x}")
         for tag, value in self.reads.items():
@@ -560,6 +703,8 @@ class Checker:
             entries = self.ring_entries()
             self.check_order(entries)
             lost_marked = self.check_losses(entries)
+            if self.trigger:
+                self.check_trigger(entries, lost_marked)
             lost = self.check_counters(entries, lost_marked)
             hart_rings = self.hart_lists(entries)
             complete = [self.compare_hart(h, hart_rings[h], lost) for h in range(8)]

@@ -2,7 +2,7 @@ import sys
 from pathlib import Path
 
 from . import reconstruct as rc
-from .capture import formatter, match_from
+from .capture import SOURCE_EXTERNAL, SOURCE_MANUAL, Trigger, formatter, match_from
 from .encoder import STOP_DETECT_NS, PortStream
 from .generate import model_case
 from .host import CAPTURE_COUNTERS, CAPTURE_SINGLE, ID_VALUE
@@ -62,8 +62,24 @@ class IdealProbe:
                 self.capture.filtered += first.filtered
                 self.capture.written += first.written
         else:
-            self.capture = formatter(self.cycles, match, DRAIN_PER_CYCLE)
+            self.trigger = self.make_trigger()
+            self.capture = formatter(self.cycles, match, DRAIN_PER_CYCLE, self.trigger)
         self.maps()
+
+    def make_trigger(self):
+        host = self.case.host
+        config = host.get("trigger")
+        if not config:
+            return None
+        events = []
+        for event in host.get("events", []):
+            # between the timestamp reads around the event
+            at = self.stamp(int(event["at_ns"]) * 1000) + 50
+            if event["do"] == "manual":
+                events.append((at, SOURCE_MANUAL))
+            elif event["do"] == "trigin" and config.get("external", False):
+                events.append((at, SOURCE_EXTERNAL))
+        return Trigger(config, events)
 
     def stamp(self, ps):
         if self.reset == "core" and ps >= self.reset_ps:
@@ -174,11 +190,20 @@ class IdealProbe:
             return value
         if tag == "status":
             synchronized = sum(1 << lane.hart for lane in probe.lanes if lane.synchronized)
-            return 0b11 | synchronized << 16
+            state = 0
+            trigger = getattr(self, "trigger", None)
+            if trigger is not None:
+                state = trigger.armed << 4 | (not trigger.armed) << 5 | capture.stopped << 6
+            return 0b11 | state | synchronized << 16
         if tag == "ring_write":
             return len(self.capture.ring)
         if tag == "ring_fill":
             return len(self.capture.ring)
+        if tag == "trigger_record":
+            return capture.trigger_index or 0
+        if tag.startswith("trigger_time."):
+            value = capture.trigger_time or 0
+            return value & 0xFFFFFFFF if tag.endswith(".lo") else value >> 32
         if tag.endswith(".status"):
             return 1
         stage, _, half = tag.rpartition(".")

@@ -1,7 +1,7 @@
 import sys
 from pathlib import Path
 
-from .capture import match_from
+from .capture import Trigger, match_from
 from .encoder import PAUSE_LIMIT_NS, STOP_DETECT_NS, encode_case
 from .host import build_script
 from . import reconstruct as rc
@@ -56,12 +56,32 @@ def model_expectations(case, probe):
             raise ValueError(f"{case.name}: expects {key} of at least {minimum}, the workload gives {total}")
 
 
+def check_trigger(case, probe):
+    """Refuse trigger setups that the checker cannot predict."""
+    host = case.host
+    config = host.get("trigger")
+    events = [e for e in host.get("events", []) if e["do"] in ("manual", "trigin")]
+    if not config:
+        if events:
+            raise ValueError(f"{case.name}: a {events[0]['do']} event needs a trigger configuration")
+        return
+    if any(e["do"] == "reset" for e in host.get("events", [])):
+        raise ValueError(f"{case.name}: a trigger together with a domain reset is not modelled")
+    trigger = Trigger(config)
+    if trigger.condition is not None and not events:
+        hits = sum(1 for records in probe.records for r in records if trigger.condition.passes(r))
+        if hits < trigger.count:
+            raise ValueError(f"{case.name}: the trigger needs {trigger.count} matching records, "
+                             f"the workload gives {hits}")
+
+
 def model_case(case):
     """Encode, reconstruct and build the host script of a case."""
     check_stops(case)
     streams, encoders = encode_case(case)
     probe = reconstruct(streams)
     model_expectations(case, probe)
+    check_trigger(case, probe)
     match = match_from(case.host.get("filter", {}))
     filtered = sum(1 for records in probe.records for r in records if match.passes(r))
     ring_count = filtered + filtered // 64 + 16

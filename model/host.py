@@ -17,8 +17,13 @@ TIMESTAMP_LOAD_HI = 0x013
 FILTER_CONTROL = 0x020
 FILTER_REGISTERS = 0x021
 TRIGGER_CONTROL = 0x030
+TRIGGER_REGISTERS = 0x031
+TRIGGER_VALUE = 0x035
 TRIGGER_COUNT = 0x039
 POST_TRIGGER = 0x03A
+TRIGGER_TIME_LO = 0x03B
+TRIGGER_TIME_HI = 0x03C
+TRIGGER_RECORD = 0x03D
 RING_WRITE = 0x040
 RING_READ = 0x041
 RING_FILL = 0x042
@@ -29,6 +34,15 @@ STATUS_INIT_DONE = 1 << 0
 STATUS_FROZEN_READY = 1 << 1
 STATUS_SWAP_BUSY = 1 << 2
 STATUS_SWEEP_BUSY = 1 << 3
+STATUS_ARMED = 1 << 4
+STATUS_TRIGGERED = 1 << 5
+STATUS_STOPPED = 1 << 6
+
+CONTROL_ENABLE = 1 << 0
+CONTROL_STREAMING = 1 << 1
+CONTROL_ARM = 1 << 2
+CONTROL_MANUAL = 1 << 3
+CONTROL_CLEAR = 1 << 4
 
 PORT_COUNTER_BASE = 0x100
 HART_COUNTER_BASE = 0x120
@@ -114,8 +128,54 @@ def write_filter(script, config):
     script.write(FILTER_CONTROL, filter_control(config))
 
 
-def control_value(clear):
-    return 0x11 if clear else 0x01
+def trigger_control(config):
+    value = parse_int(config.get("harts", 0xFF)) & 0xFF
+    value |= int(config.get("loads", 1)) << 8
+    value |= int(config.get("stores", 1)) << 9
+    if config.get("ranges"):
+        value |= 1 << 10
+    if "value" in config:
+        value |= 1 << 11
+    if config.get("record", True):
+        value |= 1 << 12
+    if config.get("external", False):
+        value |= 1 << 13
+    return value
+
+
+def write_trigger(script, config):
+    ranges = config.get("ranges", [])
+    if len(ranges) > 1:
+        raise ValueError("the trigger condition has one address range")
+    for low, high in ranges:
+        low, high = parse_int(low), parse_int(high)
+        script.write(TRIGGER_REGISTERS, low)
+        script.write(TRIGGER_REGISTERS + 1, low >> 32)
+        script.write(TRIGGER_REGISTERS + 2, high)
+        script.write(TRIGGER_REGISTERS + 3, high >> 32)
+    if "value" in config:
+        value = parse_int(config["value"])
+        mask = parse_int(config.get("mask", (1 << 64) - 1))
+        script.write(TRIGGER_VALUE, value)
+        script.write(TRIGGER_VALUE + 1, value >> 32)
+        script.write(TRIGGER_VALUE + 2, mask)
+        script.write(TRIGGER_VALUE + 3, mask >> 32)
+    script.write(TRIGGER_COUNT, int(config.get("count", 1)))
+    script.write(POST_TRIGGER, int(config.get("post_trigger", 0)))
+    script.write(TRIGGER_CONTROL, trigger_control(config))
+
+
+def control_value(host, clear=False, arm=False, manual=False):
+    value = CONTROL_ENABLE
+    if host.get("trigger", {}).get("streaming", False):
+        value |= CONTROL_STREAMING
+    if arm:
+        value |= CONTROL_ARM
+    if manual:
+        value |= CONTROL_MANUAL
+    if clear:
+        value |= CONTROL_CLEAR
+    return value
 
 
 def configure(script, host, first):
@@ -132,7 +192,9 @@ def configure(script, host, first):
         script.write(TIMESTAMP_LOAD_HI, load >> 32)
         script.write(TIMESTAMP_LOAD_LO, load)
     write_filter(script, host.get("filter", {}))
-    script.write(CONTROL, control_value(first))
+    if host.get("trigger"):
+        write_trigger(script, host["trigger"])
+    script.write(CONTROL, control_value(host, clear=first, arm=bool(host.get("trigger"))))
 
 
 def counter_reads(script):
@@ -182,6 +244,13 @@ def build_script(case, ring_count):
             elif domain == "sdram":
                 script.add("RING 0 1", tag + ".ring")
             script.read(STATUS, tag + ".status")
+        elif action in ("manual", "trigin"):
+            script.timestamp(tag + ".before")
+            if action == "manual":
+                script.write(CONTROL, control_value(host, manual=True))
+            else:
+                script.add("TRIGIN")
+            script.timestamp(tag + ".after")
         else:
             raise ValueError(f"unknown host event {action}")
 
@@ -195,6 +264,10 @@ def build_script(case, ring_count):
     counter_reads(script)
     script.read(RING_WRITE, "ring_write")
     script.read(RING_FILL, "ring_fill")
+    if host.get("trigger"):
+        script.read(TRIGGER_TIME_LO, "trigger_time.lo")
+        script.read(TRIGGER_TIME_HI, "trigger_time.hi")
+        script.read(TRIGGER_RECORD, "trigger_record")
     script.add("COVERAGE", "coverage")
     script.add("LASTVALUE 0 8192", "lastvalue")
     script.add(f"RING 0 {max(1, ring_count)}", "ring")

@@ -34,6 +34,10 @@ CI_CASES = [
     "same_word_back_to_back",
     "stop_mid_packet",
     "timestamp_near_40bit",
+    "trigger_external_streaming",
+    "trigger_manual",
+    "trigger_manual_full_rate",
+    "trigger_record_count",
     "worst_mix_full_rate",
 ]
 

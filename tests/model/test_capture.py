@@ -191,3 +191,38 @@ def test_trigger_count_zero_taken_as_one():
     cycles = [(sample(n, hart=n % 4), 10 + n) for n in range(16)]
     result = formatter(cycles, Match(harts=0), 0.0, trigger)
     assert result.ring == [pack_access(sample(3, hart=3), 13, 1)]
+
+
+def test_capture_stops_after_post_trigger_records():
+    trigger = Trigger({"harts": 0x02, "count": 1, "post_trigger": 3})
+    cycles = [(sample(n, hart=n % 4), 10 + n) for n in range(16)]
+    result = formatter(cycles, Match(), 0.0, trigger)
+    assert [value_of(w) for w in result.ring] == [0, 1, 2, 3, 4]
+    assert result.trigger_index == 1 and result.trigger_time == 11 and result.stopped
+    assert result.filtered == result.written == 5
+
+
+def test_streaming_mode_goes_on_after_trigger():
+    trigger = Trigger({"harts": 0x02, "count": 1, "post_trigger": 3, "streaming": 1})
+    cycles = [(sample(n, hart=n % 4), 10 + n) for n in range(16)]
+    result = formatter(cycles, Match(), 0.0, trigger)
+    assert len(result.ring) == 16 and not result.stopped
+
+
+def test_manual_trigger_marker_and_stop():
+    trigger = Trigger({"record": 0, "post_trigger": 2}, [(13, 2)])
+    cycles = [(sample(n), 10 + n) for n in range(3)] + [(None, 13), (sample(4), 14), (sample(5), 15),
+                                                         (sample(6), 16)]
+    result = formatter(cycles, Match(), 0.0, trigger)
+    assert [kind_of(w) for w in result.ring] == [0, 0, 0, 2, 0, 0]
+    assert result.ring[3] == pack_trigger(13, 2)
+    assert result.trigger_index == 3 and result.trigger_time == 13 and result.stopped
+
+
+def test_trigger_marker_behind_admitted_records_keeps_the_trigger_time():
+    trigger = Trigger({"record": 0, "post_trigger": 5}, [(11, 1)])
+    cycles = [(sample(n), 10 + n) for n in range(4)] + [(None, 14), (sample(5), 15)]
+    result = formatter(cycles, Match(), 0.0, trigger)
+    assert [kind_of(w) for w in result.ring] == [0, 0, 0, 0, 2, 0]
+    assert result.ring[4] == pack_trigger(11, 1)
+    assert result.trigger_index == 4 and result.trigger_time == 11 and not result.stopped

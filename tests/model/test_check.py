@@ -505,3 +505,82 @@ def flip_value_of_hart(hart):
                                         ("reset_sdram", 6), ("reset_host", 3)])
 def test_reset_cases_still_compare_records(runs, tmp_path, name, hart):
     assert_fails(corrupted(runs, tmp_path, name, flip_value_of_hart(hart)), name)
+
+
+# TRIGGER CASES
+
+
+def trigger_point(lines):
+    return int(next(line for line in lines if line.startswith("READ 03d ")).split()[2], 16)
+
+
+def at_trigger_point(word, change):
+    def edit(lines):
+        start, records = ring_records(lines)
+        index = trigger_point(lines)
+        words = records[index]
+        words[word] = change(words[word]) & 0xFFFFFFFF
+        lines[start + index] = " ".join(f"{w:08x}" for w in words)
+        return lines
+    return edit
+
+
+def after_trigger_point(offset, word, change):
+    def edit(lines):
+        start, records = ring_records(lines)
+        index = trigger_point(lines) + offset
+        words = records[index]
+        words[word] = change(words[word]) & 0xFFFFFFFF
+        lines[start + index] = " ".join(f"{w:08x}" for w in words)
+        return lines
+    return edit
+
+
+def test_trigger_record_readback_checked(runs, tmp_path):
+    table = [(lambda lines: lines, True),
+             (at_trigger_point(1, lambda w: w & ~(1 << 24)), False),        # bit 56 cleared
+             (after_trigger_point(-1, 1, lambda w: w | 1 << 24), False),    # a second flagged record
+             (replace_read(0x03D, lambda v: v + 1), False),                 # TRIGGER_RECORD
+             (replace_read(0x03B, lambda v: v + 1), False),                 # TRIGGER_TIME
+             (replace_read(0x003, lambda v: v & ~(1 << 6)), False),         # not stopped
+             (replace_read(0x003, lambda v: v & ~(1 << 5)), False),         # not triggered
+             (replace_read(0x003, lambda v: v | 1 << 4), False),            # still armed
+             (replace_read(0x040, lambda v: v + 1), False)]                 # one record past the stop
+    expect_all(runs, tmp_path, "trigger_record_count", table)
+
+
+def test_trigger_marker_readback_checked(runs, tmp_path):
+    table = [(lambda lines: lines, True),
+             (at_trigger_point(2, lambda w: w ^ 3), False),                 # source external
+             (at_trigger_point(0, lambda w: w + 0x10000), False),           # past its neighbour
+             (at_trigger_point(1, lambda w: w & ~(3 << 22)), False),        # kind 0
+             (replace_read(0x03D, lambda v: v - 1), False),
+             (replace_read(0x03B, lambda v: v + 0x100), False),
+             (replace_read(0x003, lambda v: v & ~(1 << 6)), False)]
+    expect_all(runs, tmp_path, "trigger_manual", table)
+
+
+def test_external_trigger_in_streaming_mode(runs, tmp_path):
+    table = [(lambda lines: lines, True),
+             (at_trigger_point(2, lambda w: w ^ 3), False),                 # source manual
+             (replace_read(0x003, lambda v: v | 1 << 6), False)]            # streaming never stops
+    expect_all(runs, tmp_path, "trigger_external_streaming", table)
+
+
+def test_trigger_marker_without_trigger_fails(runs, tmp_path):
+    result = corrupted(runs, tmp_path, "basic", flip(5, 1, 23))
+    assert_fails(result, "basic", "no trigger is configured")
+
+
+def test_trigger_event_needs_trigger_configuration():
+    case = load_case(case_path("basic"))
+    case.host = {"events": [{"at_ns": 100000, "do": "manual"}]}
+    with pytest.raises(ValueError):
+        model_case(case)
+
+
+def test_unreachable_trigger_count_fails_generation():
+    case = load_case(case_path("trigger_record_count"))
+    case.host = dict(case.host, trigger=dict(case.host["trigger"], count=100000))
+    with pytest.raises(ValueError):
+        model_case(case)

@@ -38,7 +38,7 @@ environment, is
 
 It lints the RTL with Verilator, runs the model's unit tests and the flow
 checks' tests (pytest), runs the nine unit benches, runs the self-checking
-top-level testbench on 24 short cases in Verilator and compares each record for
+top-level testbench on 28 short cases in Verilator and compares each record for
 record with the model, runs the Icarus four-state smoke test, checks the
 gate-level block RAM model against the RTL, synthesizes the whole design with
 Yosys (`read_slang`, `synth_ecp5 -nowidelut`) and packs it for the device with
@@ -59,8 +59,9 @@ of the machine, and `.ci/run` fails if one is missing. CI takes about 12 minutes
 
 ## Status
 
-The figures below come from commit 0f3d58b, the last commit that changed `rtl/`,
-`tb/` or `flow/`. Later commits change documents, run records and flow checks only.
+The design figures below come from commit 0f3d58b, the last commit that changed
+`rtl/`, `tb/` or `flow/`. Later commits change the model, the checker, the test
+cases, the flow checks, documents and run records, not the design.
 Each row names the run that made its figure, and the run records are in runs/.
 The release run (run 7, runs/07_release.md) is `make release` on a clean clone of
 that commit.
@@ -69,9 +70,9 @@ that commit.
 |---|---|---|
 | RTL of every unit at full size | built | all units of the specification except the flash writer |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 288 model tests, 27 flow-check tests, `make test` |
+| Model and flow-check unit tests | pass | 302 model tests, 27 flow-check tests, `make test` |
 | Unit benches | pass | 9 benches, `make test` |
-| Top-level cases, record for record against the model | pass | 24 cases, `make test` |
+| Top-level cases, record for record against the model | pass | 28 cases, four of them with a trigger, `make test` |
 | Gate-level block RAM model against RTL | pass | 3 block RAM shapes, `make test` |
 | Planted faults (two in RTL, one in the LPF) | caught | 3 of 3, CI `make mutants`, runs/02_planted_faults.md |
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value 1.4 M states in 38 s, `make model` at commit 0f3d58b |
@@ -85,7 +86,7 @@ that commit.
 | Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from run 7 seed 1 |
 | Bitstream | packed | seed 1, ecppack, run 7 (not committed) |
 | Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered, and 978,695 lost and counted exactly at 2,044 MB/s offered, run 7, doc/testbench.rst |
-| Line coverage of rtl/, 90% | met | 93.7% (2,696 of 2,876 lines) over the 24 CI cases and the two full-length cases, run 7 |
+| Line coverage of rtl/, 90% | met | 93.7% (2,696 of 2,876 lines) over the 24 CI cases of that commit and the two full-length cases, run 7, and 95.1% (2,735 lines) over the 28 CI cases alone, `tb/run.py coverage`, with the trigger cases |
 | Gate-level smoke test on the synthesized netlist | pass | basic case, run 7 (first failure and fix in runs/06_gate_level.md) |
 | Four-state run (Icarus), no unknown control output after reset | pass | `make test` and run 7 |
 | Streaming run, 200 MB/s capture beside 200 MB/s host reads | not run | known issue 3 |
@@ -170,11 +171,16 @@ Test limits
 18. The Murphi models leave out what doc/protocol_models.rst lists (PC arithmetic,
     BASE and JUMP packets, timestamps, the other banks, the distribution tree). The
     six-operation pairing model (279 M states) is too large for `make model`.
-19. No top-level case arms the trigger, sets a filter or trigger address range or
-    writes RING_READ, and the model's checker fails any ring that holds a trigger
-    record. The trigger and post-trigger logic is exercised only by the capture unit
-    bench. This accounts for all 25 unexercised lines of capture.sv (77.5%) and for
-    45 of the 47 in tp_regs.sv (78.8%), the two lowest figures of the coverage run.
+19. No top-level case sets a filter address range or writes RING_READ. The four
+    trigger cases came after the release run, so its coverage figures for capture.sv
+    (77.5%) and tp_regs.sv (78.8%) leave out the trigger. Over the 28 CI cases alone
+    the two files reach 100% and 82.9%. A manual or external trigger's cycle depends
+    on the host's timing, so the checker holds TRIGGER_TIME to the timestamps read
+    around the event and the marker to TRIGGER_TIME and the ring order, not to a
+    ring position. It checks the trigger count across harts only when the filter
+    passes every match and nothing is lost, and it does not predict which trigger
+    fires first when a record condition and a manual or external trigger are both
+    set.
 
 Resources
 
