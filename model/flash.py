@@ -28,6 +28,10 @@ REFUSED = 0x1D5
 TPP_NS = 400_000
 TSE_NS = 45_000_000
 
+# Flash clock of the writer (FLASH_HALF_PERIOD of 2 at 90 MHz, so 22.5 MHz)
+FLASH_HALF_PERIOD = 2
+BIT_NS = 2 * FLASH_HALF_PERIOD * 1000 / 90
+
 
 # PAGE CONTENTS
 def xorshift_words(seeds, count=64):
@@ -188,11 +192,11 @@ def duration_ns(steps, tpp_ns, tse_ns):
     for step in steps:
         total += 5_000
         if step["op"] == "program":
-            total += 60_000 + tpp_ns
+            total += int(1.3 * 260 * 8 * BIT_NS) + tpp_ns
         elif step["op"] == "erase":
             total += tse_ns
         elif step["op"] == "read":
-            total += int(step["count"]) * 800
+            total += int(step["count"] * (32 * BIT_NS + 100))
         elif step["op"] == "wait":
             total += tse_ns
         elif step["op"] in ("reset", "cut", "configure"):

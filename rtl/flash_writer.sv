@@ -2,7 +2,7 @@
 module flash_writer
   import flash_pkg::*;
 #(
-  parameter int FLASH_HALF_PERIOD = 1
+  parameter int FLASH_HALF_PERIOD = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

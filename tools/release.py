@@ -16,7 +16,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build" / "release"
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-COMMITTED_SEED = 1
+# Seed 1 did not finish routing in runs 13 and 14, and seed 3 routed in both with the most margin,
+# so seed 3 is committed from run 15 on.
+COMMITTED_SEED = 3
 
 
 def run(name, command, cwd=ROOT, env=None, timeout=4 * 3600):
@@ -50,7 +52,7 @@ def main():
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--floorplan", action="store_true",
                         help="place with the lane regions of flow/floorplan.py; the summary then says so")
-    parser.add_argument("--pnr-minutes", type=int, default=110,
+    parser.add_argument("--pnr-minutes", type=int, default=170,
                         help="stop a seed that has not routed after this long and report it as not routed")
     parser.add_argument("--skip-simulation", action="store_true",
                         help="place and route only; the summary then says the simulations were not run")
@@ -113,10 +115,14 @@ def main():
     for name, code, seconds in results:
         lines.append(f"| {name} | {'pass' if code == 0 else f'FAIL ({code})'} | {seconds / 60:.1f} |")
     lines.append("")
-    lines.append("| Seed | Every clock met |")
-    lines.append("|---|---|")
+    routed = {seed: (OUT / f"seed{seed}" / "routed.json").exists() for seed in seeds}
+    lines.append("| Seed | Routed | Every clock met |")
+    lines.append("|---|---|---|")
     for seed in seeds:
-        lines.append(f"| {seed}{' (committed)' if seed == COMMITTED_SEED else ''} | {'yes' if met[seed] else 'no'} |")
+        lines.append(f"| {seed}{' (committed)' if seed == COMMITTED_SEED else ''} | "
+                     f"{'yes' if routed[seed] else 'no'} | {'yes' if met[seed] else 'no'} |")
+    lines.append("")
+    lines.append(f"{sum(routed.values())} of {len(seeds)} seeds routed.")
     if args.floorplan:
         lines.append("")
         lines.append("Placed with the lane regions of flow/floorplan.py.")

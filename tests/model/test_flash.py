@@ -1,3 +1,6 @@
+import re
+from pathlib import Path
+
 import pytest
 
 from model import flash
@@ -112,3 +115,17 @@ def test_case_without_configure_after_a_reset_is_refused():
     with pytest.raises(ValueError):
         flash.script_lines([{"op": "reset", "domain": "core"}, {"op": "id"}])
     flash.script_lines([{"op": "reset", "domain": "host"}, {"op": "id"}])
+
+
+# TIME LIMIT
+def test_flash_clock_matches_the_writer():
+    source = (Path(__file__).resolve().parents[2] / "rtl" / "flash_writer.sv").read_text()
+    declared = re.search(r"parameter int FLASH_HALF_PERIOD = (\d+)", source)
+    assert declared, "rtl/flash_writer.sv declares no FLASH_HALF_PERIOD"
+    assert int(declared.group(1)) == flash.FLASH_HALF_PERIOD
+
+
+def test_time_limit_covers_the_shift_of_a_page_and_a_read():
+    bits_of_page = 260 * 8
+    assert flash.duration_ns([{"op": "program"}], 0, 0) > bits_of_page * flash.BIT_NS
+    assert flash.duration_ns([{"op": "read", "count": 1000}], 0, 0) > 1000 * 32 * flash.BIT_NS

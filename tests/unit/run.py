@@ -115,8 +115,8 @@ BENCHES = [
           ["capture/sdram_model.sv", "capture/tb_system.sv"], [[]], flags=["-Wno-WIDTH"]),
     Bench("flash", "tb_flash",
           FLASH_RTL, FLASH_SOURCES, [[]]),
-    Bench("flash_half_period_2", "tb_flash",
-          FLASH_RTL, FLASH_SOURCES, [[]], flags=["-GHALF_PERIOD=2"]),
+    Bench("flash_half_period_1", "tb_flash",
+          FLASH_RTL, FLASH_SOURCES, [[]], flags=["-GHALF_PERIOD=1"]),
 
     # Unknown outputs after reset are only visible in a four-state simulator.
     Bench("rx_four_state", "tb_x",

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 module tb_flash #(
-  parameter int HALF_PERIOD = 1
+  parameter int HALF_PERIOD = 2
 );
 
   import flash_pkg::*;
