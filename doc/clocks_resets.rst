@@ -20,9 +20,9 @@ Clock net              Source                         Frequency Logic
 Both trace clocks are independent of each other and of the core. They drift
 and either may stop at any edge.
 
-The flash clock (``flash_clock``, 45 MHz) is data, not a clock net, so the
+The flash clock (``flash_clock``, 22.5 MHz) is data, not a clock net, so the
 table and the LPF leave it out. A core-domain register of the flash writer
-toggles every ``FLASH_HALF_PERIOD`` core cycles (default 1, so 45 MHz)
+toggles every ``FLASH_HALF_PERIOD`` core cycles (default 2, so 22.5 MHz)
 and drives USRMCLKI, which takes it to the configuration clock pin. USRMCLKTS is
 tied low, so the probe drives the pin from configuration on, and in core reset
 the register holds it low. No fabric flip-flop is clocked by it. MOSI and CS#

@@ -202,7 +202,7 @@ Pin             Dir    Function
 =============== ====== ======================================================
 
 The pins are LVCMOS33 in bank 8. The flash clock leaves through the USRMCLK
-primitive on the configuration clock pin. The bus runs in SPI mode 0 at 45 MHz
+primitive on the configuration clock pin. The bus runs in SPI mode 0 at 22.5 MHz
 as described in the specification, section "Configuration flash".
 
 Register map

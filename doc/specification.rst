@@ -360,7 +360,7 @@ SPI bus
 ~~~~~~~
 
 The flash clock is a core-domain register that toggles every
-``FLASH_HALF_PERIOD`` core cycles (default 1, so 45 MHz), and it reaches the
+``FLASH_HALF_PERIOD`` core cycles (default 2, so 22.5 MHz), and it reaches the
 configuration clock pin through USRMCLK. The bus runs in SPI mode 0. MOSI and
 CS# change on the core edge that lowers the flash clock, and MISO is sampled on
 the next such edge, one flash-clock period after the flash launched the bit.
@@ -368,7 +368,11 @@ CS# stays high for at least 4 core cycles (44 ns) between transactions, and
 the writer leaves it high for 5 (55.5 ns, the shortest gap in the flash unit
 bench). The read data instruction is rated for 50 MHz in the W25Q128JV data
 sheet, section "AC Electrical Characteristics" (assumed, as is every figure of
-the part). The unit bench runs at the default half period and at 2 (22.5 MHz).
+the part). The half period of 2 rather than 1 (45 MHz) comes from the interface
+budget, because the routed clock and data paths cross the die (doc/timing_budget.rst,
+"Configuration flash"). An update spends far longer in the flash's own program
+and erase times than in the shift, so the slower clock costs under a second of
+a full update. The unit bench runs at the default half period and at 1.
 
 Resets and the flash
 ~~~~~~~~~~~~~~~~~~~~
