@@ -206,7 +206,7 @@ The model takes MOSI on the rising edge of SCK and launches MISO on the
 falling edge. It keeps the old bit for tCLQX, drives the inverted new bit
 until tCLQV and the new bit from then on, so a probe that samples inside that
 window reads wrong data. The interface samples one SCK period after the
-launch, 22.2 ns at 45 MHz, which is well after tCLQV. MISO is low tSHQZ after
+launch, 44.4 ns at 22.5 MHz, which is well after tCLQV. MISO is low tSHQZ after
 CS# rises.
 
 =========== ==================================================================
@@ -929,15 +929,18 @@ other full-length cases:
 
    TB_FULL=1 python3 -m pytest -s tests/test_top.py -k test_full_flash_case
 
-The SPI clock bounds the run. A page takes 260 bytes of shift (46 us at
-45 MHz) and the read back 2,266,153 bytes (0.40 s), so the update covers about
-0.9 s of simulated time. The whole case passed in the release run (run 13,
-commit ``c2c2a05``): 896 ms of simulated time in 112 minutes of wall time
-(151 us/s), beside the place and route and the other simulations, with every
-byte read back equal to the model's image. Its length was first estimated on
-shorter images of the same form, made by temporary copies of the
-case with a smaller ``bytes`` (the 131,072-byte one at commit ``ee559d8``,
-the others at ``2082a7e``), each beside two or three other simulations:
+The SPI clock bounds the run. A page takes 260 bytes of shift (92 us at
+22.5 MHz) and the read back 2,266,153 bytes (0.81 s), so the update covers
+about 1.75 s of simulated time. The whole case passed in the release run
+(run 15, commit ``8e0a4b3``): 1.75 s of simulated time in 112 minutes of wall
+time (261 us/s), with every byte read back equal to the model's image. At the
+earlier flash clock of 45 MHz it covered 896 ms in the same wall time on a
+busier machine (run 13).
+
+Its length was first estimated on shorter images of the same form, made by
+temporary copies of the case with a smaller ``bytes``. At 45 MHz, each beside
+two or three other simulations (the 131,072-byte one at commit ``ee559d8``, the
+others at ``2082a7e``):
 
 =============================== ============ ============== ============ =========
 Image                           Simulated    Wall time      Speed        Threads
@@ -948,15 +951,14 @@ Image                           Simulated    Wall time      Speed        Threads
 32,768 bytes                    not reached  over 1,800 s                4
 =============================== ============ ============== ============ =========
 
-The full image is 17.3 times the first, so it needs about 0.90 s of
-simulated time and, at 132 to 155 us/s, 97 to 114 minutes of wall time. Two
-ways to go faster were tried. Holding both trace clocks stopped during the
-update raised the speed by 9%, but the run still took the same wall time for
-the same flash work, and a Verilator image with four threads
-(``tb/run.py case NAME --threads 4``) had not finished the 32 KB image when
-the 30-minute limit of the run stopped it, while the single-threaded image
-took 104 s. Neither is used, so the case stays above the 90 minutes that we
-aim at for one full-length run, and it sets the length of the release run.
+At 22.5 MHz (commit ``8e0a4b3``), a 65,536-byte image covered 50 ms in 200 s
+(252 us/s) alone. A four-thread image of the same case ran 259 s until it met
+the time limit of the 45 MHz model at 34 ms (131 us/s), so threads still do
+not help.
+Holding both trace clocks stopped during the update raised the speed by 9% at
+45 MHz but not the flash work done in a given wall time. Neither is used, so
+the case stays above the 90 minutes that we aim at for one full-length run,
+and it sets the length of the release run.
 
 Streaming runs
 ~~~~~~~~~~~~~~
@@ -1001,7 +1003,7 @@ lost count and every hart's records a subsequence of the model's.
 
 The figures below come from our runs at commit ``96628d6``. The release
 candidate gave the same figures for all four cases, the long run in run 13 and
-the other three in run 13b. The three short
+the other three in run 13b, and so did the release run of release 1.0 (run 15). The three short
 cases ran as ``TB_FULL=1`` pytest, selecting them, on a clean clone, side by
 side on three cores of a machine shared with other simulations and place and
 route, in 12 minutes with the build of the image. The same cases run from

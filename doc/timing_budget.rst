@@ -21,12 +21,13 @@ its minimum.
 Figures marked "run" are routed delays of the full design, taken from seed 1 of
 the release run (run 7, nextpnr 0.11, speed grade 8) by ``tools/budget_figures.py``,
 which loads the routed design back into nextpnr and sums the delays of each
-arc's own wires. The release run produces them for its committed seed. In run 13,
-the release run of the design with the flash writer, the committed seed did not
-route, and seeds 3 and 4 gave the same t_pclk, t_wire_in and t_wire_out, a
-reset pin route of 3.38 and 3.10 ns, a DQ output enable of at most 3.77 ns and a
-bridge output enable of at most 4.20 ns. The tables below keep run 7's figures,
-and the flash rows take run 13's. A flip-flop's
+arc's own wires. The release run produces them for its committed seed. In run 15,
+the release run of commit 8e0a4b3, the committed seed 3 gave the same t_pclk,
+t_wire_in and t_wire_out, a reset pin route of 3.22 ns, a DQ output enable of at
+most 3.70 ns (run 7: 3.86 ns) and a bridge output enable of at most 3.85 ns. The
+tables below keep run 7's figures, and the flash rows take run 15's. Seed 1 of
+run 15, which also meets every clock, gave a DQ output enable of 4.03 ns, which
+takes 0.17 ns from the first write word's 6.23 ns below. A flip-flop's
 clock to output and a LUT's delay come from the timing report's critical paths.
 Figures marked "partial run" come from an earlier run that placed and routed
 the receivers, the SDRAM controller, the host port and the reset controller with
@@ -400,12 +401,12 @@ before OE# can fall at the bridge.
 Configuration flash
 -------------------
 
-The writer runs the flash in SPI mode 0 at the core clock divided by two
-(45 MHz, FLASH_HALF_PERIOD of 1). Its clock, MOSI and CS# come from fabric
+The writer runs the flash in SPI mode 0 at the core clock divided by four
+(22.5 MHz, FLASH_HALF_PERIOD of 2). Its clock, MOSI and CS# come from fabric
 flip-flops on ``core_clk``, and the clock leaves through USRMCLK to the
 configuration clock pin. We count from the core edge E0 that lowers the flash
-clock and launches MOSI or CS#. E1 (11.11 ns) raises the clock, and E2
-(22.22 ns) lowers it again, launches the next bit and samples MISO in a
+clock and launches MOSI or CS#. E2 (22.22 ns) raises the clock, and E4
+(44.44 ns) lowers it again, launches the next bit and samples MISO in a
 fabric flip-flop. All launching and sampling flip-flops share the core clock
 network, so its insertion delay cancels and only t_skew remains.
 
@@ -430,70 +431,70 @@ tCLQX      output hold after the clock falls, min           1.5
 USRMCLK has no figure in the data sheet that we found and none in the
 Trellis timing database, so its delay from USRMCLKI to the pad, t_usrmclk, is
 assumed to lie between 0 and 6 ns. Its duty-cycle distortion is assumed below
-3 ns, which keeps the clock's high and low times above tCLH and tCLL.
+3 ns, which keeps the clock's high and low times (22.22 ns each) far above
+tCLH and tCLL.
 
-The four routed delays below come from the routed designs of run 13 (the
-release run), read by ``tools/budget_figures.py``. Seed 1, the committed seed,
-did not finish routing, so seeds 3 and 4 are given.
+The four routed delays below come from the routed designs of run 15 (the
+release run), read by ``tools/budget_figures.py``. Seed 3 is the committed seed,
+and seed 1 is another seed that meets every clock.
 
 ========== ====================================== ========= =========
-Symbol     Routed delay                           Seed 3    Seed 4
+Symbol     Routed delay                           Seed 3    Seed 1
 ========== ====================================== ========= =========
-r_sck      clock flip-flop to USRMCLKI            5.98      5.69
-r_mosi     MOSI flip-flop to its pad buffer       6.21      5.99
-r_cs       CS# flip-flop to its pad buffer        5.58      6.98
-r_miso     MISO pad buffer to the sampling        5.84      5.61
-           flip-flop (the later of two)
+r_sck      clock flip-flop to USRMCLKI            4.77      6.30
+r_mosi     MOSI flip-flop to its pad buffer       5.74      7.14
+r_cs       CS# flip-flop to its pad buffer        4.68      6.88
+r_miso     MISO pad buffer to the sampling        4.90 to   5.67 to
+           flip-flop (the earlier and the later   5.07      5.89
+           of two)
 ========== ====================================== ========= =========
 
 The budget uses t_ff (0.20 to 0.40), t_out33, t_in33, t_su, t_h, t_skew,
 t_flight and t_board from the device table. Each slack is a number that
 holds with every routed delay at zero, plus the routed terms with their sign.
 
-====================================== ===================== ================= ======== ========
-Check at the flash or at the probe     Slack in ns           Bound             Seed 3   Seed 4
-====================================== ===================== ================= ======== ========
-MOSI setup before the rising clock     6.22 + r_sck - r_mosi E1 against tDVCH  5.99     5.92
-MOSI hold after the rising clock       0.32 + r_mosi - r_sck E2 against tCHDX  0.55     0.62
-CS# setup before the first rising edge 3.22 + r_sck - r_cs   E1 against tSLCH  3.62     1.93
-CS# hold after the last rising edge    0.32 + r_cs - r_sck   E2 against tCHSH  -0.08    1.61
-MISO setup at the sampling flip-flop   7.03 - r_sck - r_miso E2, tCLQV max     -4.79    -4.27
-MISO hold at the sampling flip-flop    2.20 + r_sck + r_miso E2, tCLQX min     14.02    13.50
-CS# high time after a program or erase 4.28                  5 core cycles     4.28     4.28
-====================================== ===================== ================= ======== ========
+====================================== ====================== ================= ======== ========
+Check at the flash or at the probe     Slack in ns            Bound             Seed 3   Seed 1
+====================================== ====================== ================= ======== ========
+MOSI setup before the rising clock     17.33 + r_sck - r_mosi E2 against tDVCH  16.36    16.49
+MOSI hold after the rising clock       11.43 + r_mosi - r_sck E4 against tCHDX  12.40    12.27
+CS# setup before the first rising edge 14.33 + r_sck - r_cs   E2 against tSLCH  14.42    13.75
+CS# hold after the last rising edge    11.43 + r_cs - r_sck   E4 against tCHSH  11.34    12.01
+MISO setup at the sampling flip-flop   29.25 - r_sck - r_miso E4, tCLQV max     19.41    17.06
+MISO hold at the sampling flip-flop    2.20 + r_sck + r_miso  E4, tCLQX min     11.87    14.17
+CS# high time after a program or erase 4.28                   5 core cycles     4.28     4.28
+====================================== ====================== ================= ======== ========
 
-The routed design misses MISO setup on both seeds by more than 4 ns, and CS#
-hold on seed 3 by 0.08 ns. The writer's flip-flops sit beside the host port on
-the right of the die (X108 to X112), while the flash pins and USRMCLK are at the
-bottom left (X11 to X13, Y95), so the clock out and the data back each cross the
-die. The flash interface at 45 MHz is therefore not met in the release design.
-Two fixes keep the pins and the interface: a flash half period of two core
-cycles (22.5 MHz, FLASH_HALF_PERIOD of 2), which moves MISO sampling to E4 and
-adds 22.22 ns to MISO setup and 11.11 ns to every hold row, or a sampling
-flip-flop for MISO and launching flip-flops for MOSI and CS# placed beside
-their pads. Neither has been made or run.
+Every row is met on both seeds, the tightest by 4.28 ns.
 
-MOSI setup is 11.11 ns plus the earliest flash clock (t_ff, r_sck, t_usrmclk
+MOSI setup is 22.22 ns plus the earliest flash clock (t_ff, r_sck, t_usrmclk
 at 0) less the latest MOSI (t_ff, r_mosi, t_out33), t_skew, t_board and tDVCH.
-MOSI hold is 11.11 ns plus the earliest MOSI change less the latest flash
+MOSI hold is 22.22 ns plus the earliest MOSI change less the latest flash
 clock (t_usrmclk at 6 ns), t_skew, t_board and tCHDX. The CS# rows follow the
-same pattern with tSLCH and tCHSH. MISO setup is 22.22 ns less the latest
+same pattern with tSLCH and tCHSH. MISO setup is 44.44 ns less the latest
 flash clock, twice t_flight, tCLQV, t_in33, t_skew and t_su. MISO hold is the
 earliest flash clock plus twice t_flight, tCLQX and t_in33, less t_skew and
 t_h.
 
-Both hold rows at the flash are the tight ones. They carry the full 6 ns of
-the assumed USRMCLK delay, so they pass only while t_usrmclk + r_sck stays
-below 6.32 ns + r_mosi (or + r_cs). If the routed run or a measurement shows a
-longer clock path, MOSI and CS# can be launched from an I/O register one core
-cycle later without changing the interface.
+The writer's flip-flops sit beside the host port on the right of the die,
+while the flash pins and USRMCLK are at the bottom left (X11 to X13, Y95), so
+the clock out and the data back each cross the die, 5.6 to 7.0 ns a route in
+run 13. At the earlier half period of 1 (45 MHz) MISO setup had 22.22 ns less
+and missed by 4.79 and 4.27 ns on run 13's seeds 3 and 4, and the hold rows
+at the flash had 11.11 ns less, 0.32 ns before the routed delays, so CS# hold
+missed by 0.08 ns on seed 3. The half period of 2 adds 22.22 ns to MISO setup
+and 11.11 ns to every other row but MISO hold, whose sampling edge is also
+the edge at which the flash changes the bit. The hold rows at the flash carry
+the full 6 ns of the assumed USRMCLK delay and pass while t_usrmclk + r_sck
+stays below 17.43 ns + r_mosi (or + r_cs).
 
 CS# rises on the edge that ends the last byte and falls again five core edges
 later at the earliest (the four-cycle guard count and the launch), so it stays
-high for 55.56 ns. Both edges leave one flip-flop, and the pad can shorten
-the pulse by the spread of t_out33 (1.28 ns), which leaves 4.28 ns over the
-50 ns that a status read needs after a program or erase. The interface's own minimum of four
-core cycles (44 ns) would meet only the 10 ns needed between reads.
+high for 55.56 ns whatever the half period. Both edges leave one flip-flop,
+and the pad can shorten the pulse by the spread of t_out33 (1.28 ns), which
+leaves 4.28 ns over the 50 ns that a status read needs after a program or
+erase. The interface's own minimum of four core cycles (44 ns) would meet only
+the 10 ns needed between reads.
 
 Asynchronous pins
 -----------------
@@ -821,9 +822,9 @@ the assumed figures. These points are still open:
   turnaround figures of the bridge (12.95 ns and 5.01 ns) were not derived
   again from the routed design.
 * The flash budget rests on assumed data sheet figures and an assumed USRMCLK
-  delay of up to 6 ns. With the routed delays of run 13 it misses MISO setup
-  by 4.27 and 4.79 ns and, on seed 3, CS# hold by 0.08 ns (section
-  Configuration flash).
+  delay of up to 6 ns. At 45 MHz it missed MISO setup with the routed delays
+  of run 13, so the flash clock runs at 22.5 MHz, where every row is met with
+  4.28 ns or more on seeds 3 and 1 of run 15 (section Configuration flash).
 
 These changes, once listed here as needed, are built:
 

@@ -30,8 +30,8 @@ through a 32-bit USB FIFO bridge. There is no processor.
 The sign-off flow places without region constraints. doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
-runs/placement.png is the placement of seed 4 of the release run (colour key in
-runs/13_release.md).
+runs/placement.png is the placement of the committed seed 3 of the release run
+(colour key in runs/15_release.md).
 
 ## Building and testing
 
@@ -52,13 +52,13 @@ clock plan. CI then runs `make mutants`, which plants the faults of
 tests/mutations.tsv in copies of the tree, side by side, and fails unless each
 is caught. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti,
 Verilator, Icarus) are those of the machine, and `.ci/run` fails if one is
-missing. A clean-clone run of `.ci/run` with an empty HOME passed in 20.4
-minutes at commit 79bf211, 8.5 of them for the planted faults, on a machine
-busy with other place-and-route runs.
+missing. A clean-clone run of `.ci/run` with an empty HOME passed in 17.5
+minutes at commit 8e0a4b3, 6.9 of them for the planted faults, on a machine
+busy with the release run.
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | places and routes on the device with the generated LPF |
+| `make pnr SEED=n` | places and routes on the device with the generated LPF (SEED defaults to the committed seed, 3) |
 | `make pnr FLOORPLAN=1 SEED=n` | the same with the lane regions of flow/floorplan.py |
 | `make bitstream SEED=n` | the same, then packs the bitstream with ecppack |
 | `make model` | runs both Murphi models (rumur from Debian), outside CI |
@@ -66,62 +66,54 @@ busy with other place-and-route runs.
 | `make ooc UNIT=lane`, `make ooc-all` | places and routes one unit or every unit alone, with its clocks a third above target (run 8) |
 | `make utilization` | regenerates runs/unit_utilization.md, the cells of every unit from a synthesis that keeps the hierarchy |
 | `make flash-image GOLDEN=a.bit UPDATE=b.bit` | builds the 16 MB flash image with the boot header and checks its layout |
-| `make release` | the full-size sign-off runs: four seeds, bitstream, flash image, picture, routed budget figures, full-length runs with streaming and the full flash update, coverage, gate level, four-state (about 2.5 hours) |
+| `make release` | the full-size sign-off runs: four seeds, bitstream, flash image, picture, routed budget figures, full-length runs with streaming and the full flash update, coverage, gate level, four-state (about 2 hours, bound by the full flash update) |
 
 `build/` holds every generated file and is never committed.
 
 ## Status
 
-Release 1.0 is not signed off. The release candidate is the design of commit
-c2c2a05. Its release run (run 13, runs/13_release.md) is `make release` on a
-clean clone of that commit: two of its four seeds routed and both miss the core
-clock, and the committed seed did not route, so no bitstream of the committed
-seed exists. Commit 2fc8c4c gives coverage runs their own case folders in
-`tb/run.py`, and run 13b repeated five full-length cases with it.
-
-The design at the head of main differs from the release candidate in one
-change, commit 9f33115 (merged as 836ae2c), which gives each counter group of the
-register bank its own copy of the read address. With it, seeds 2, 3 and 4 meet
-every clock (run 14, runs/14_register_pick.md), while the committed seed 1 was
-still routing when it was stopped. It passed the CI checks (a clean-clone
-`.ci/run` in 14.3 minutes at commit 836ae2c), but no release run has been made of it, so the simulation rows below are
-those of the release candidate. Each row names the run that made its figure.
+Release 1.0 is the design of commit 8e0a4b3, and it is signed off by the
+release rule. Its release run (run 15, runs/15_release.md) is `make release` on
+a clean clone of that commit: all four seeds routed, and the committed seed 3
+and seeds 1 and 2 meet every clock with no hold violation reported. Seed 4
+misses the core and SDRAM clocks. Later commits change documents and run
+records only. Each row below names the run that made its figure.
 
 | Item | State | Figure and run |
 |---|---|---|
 | RTL of every unit at full size | built | every unit of the specification, the flash writer included; the field upgrade is later |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 467 tests, CI run at commit 79bf211 |
-| Unit benches | pass | 11 benches, the flash writer's among them, CI run at 79bf211 |
-| Top-level cases, record for record against the model | pass | 54 cases: resets of every domain alone, in mid-traffic and with a first-cycle access, both races swept, filter ranges, RING_READ in both modes, streaming, five flash cases; CI run at 79bf211 |
-| Planted faults | caught | 10 of 10 run (M4 retired, M11 equivalent and not run), CI runs at 80495fd and 79bf211, runs/10_planted_faults.md |
+| Model and flow-check unit tests | pass | 469 tests, clean-clone CI run at commit 8e0a4b3 |
+| Unit benches | pass | 11 benches, the flash writer's at half periods 2 and 1 among them, CI run at 8e0a4b3 |
+| Top-level cases, record for record against the model | pass | 54 cases: resets of every domain alone, in mid-traffic and with a first-cycle access, both races swept, filter ranges, RING_READ in both modes, streaming, five flash cases; CI run at 8e0a4b3 |
+| Planted faults | caught | 10 of 10 run (M4 retired, M11 equivalent and not run), CI run at 8e0a4b3, runs/10_planted_faults.md |
 | LPF clocks against the clock plan | checked | `make pack`; planted fault M9 caught |
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value 1.4 M states in 38 s, `make model` at commit 0f3d58b, not run again since |
 | Units alone, a third above their clocks | met | every unit, run 8 (register-to-register paths inside a unit only) |
-| Synthesis and placement | pass | 34,824 LUT4 after synthesis, 56,754 TRELLIS_COMB (68%), 44,135 TRELLIS_FF, 146 DP16KD, 148 I/O, 3 PLLs, run 13 |
-| Core clock, 90 MHz | **not met** on the release candidate | 83.87 and 86.65 MHz on seeds 3 and 4, run 13; seeds 1 and 2 not routed. With the read address copies: 91.25, 101.00 and 92.28 MHz on seeds 2, 3 and 4, seed 1 not routed, run 14 |
-| SDRAM clock, 125 MHz | met on the routed seeds | 142.49 and 141.62 MHz, seeds 3 and 4, run 13 |
-| Trace, host and oscillator clocks | met on the routed seeds | lowest 122.35 MHz (host, seed 4), run 13 |
-| Hold | no violation reported | seeds 3 and 4, run 13 |
-| All four seeds routed | **not met** | seeds 1 and 2 stopped after 110 minutes with 112,143 and 49,237 arcs queued, run 13; with the read address copies seeds 2 to 4 routed in 38 to 72 minutes and seed 1 was stopped after 73 minutes with 40,609 arcs queued, run 14 |
+| Synthesis and placement | pass | 35,036 LUT4 after synthesis, 56,966 TRELLIS_COMB (68%), 44,176 TRELLIS_FF, 146 DP16KD, 148 I/O, 3 PLLs, run 15 seed 3 |
+| Core clock, 90 MHz | met on the committed seed and two others | 94.75 MHz on seed 3 (committed), 101.18 and 98.02 MHz on seeds 1 and 2; **81.45 MHz** on seed 4, run 15 |
+| SDRAM clock, 125 MHz | met on the committed seed and two others | 126.20 MHz on seed 3, 130.98 and 128.34 MHz on seeds 1 and 2; **114.81 MHz** on seed 4, run 15 |
+| Trace, host and oscillator clocks | met on every seed | lowest 112.88 MHz (host, seed 4), run 15 |
+| Hold | no violation reported | seeds 1, 2 and 3, run 15 |
+| All four seeds routed | met | in 20.1 to 73.7 minutes, run 15 |
 | Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from run 7 seed 1 |
-| Flash interface budget at 45 MHz | **not met** | MISO setup misses by 4.79 and 4.27 ns with the routed delays of seeds 3 and 4, run 13, doc/timing_budget.rst |
-| Bitstream | packed from seed 4 | the committed seed has none; seed 4 packed by hand, run 13 (not committed) |
-| Flash image and its layout check | pass | from seed 4's bitstream, run 13; the check fails on eleven planted faults in CI |
-| Full flash update, 2,266,153 bytes written and read back | pass | 896 ms simulated in 112 minutes, run 13 |
-| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered, and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 13b (commit 2fc8c4c, same RTL) |
-| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 13 |
-| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 242.5 MB/s written and 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 13b |
-| Line coverage of rtl/, 90% | met | 97.4% (3,015 of 3,094 lines) over the 54 CI cases and five full-length cases, run 13 |
-| Gate-level smoke test on the synthesized netlist | pass | basic case, run 13 |
-| Four-state run (Icarus), no unknown control output after reset | pass | `make test` and run 13 |
-| Per-unit cells, the baseline for the field upgrade | recorded | runs/unit_utilization.md, from the design of commit c2c2a05 |
+| Flash interface budget at 22.5 MHz | met | tightest row 4.28 ns, MISO setup 19.41 and 17.06 ns with the routed delays of seeds 3 and 1, run 15, doc/timing_budget.rst |
+| Bitstream | packed | seed 3, 1,574,039 bytes, run 15 (not committed) |
+| Flash image and its layout check | pass | from seed 3's bitstream, run 15; the check fails on eleven planted faults in CI |
+| Full flash update, 2,266,153 bytes written and read back | pass | 1.75 s simulated in 112 minutes, run 15 |
+| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered, and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 15 |
+| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 15 |
+| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 242.5 MB/s written and 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 15 |
+| Line coverage of rtl/, 90% | met | 97.4% (3,014 of 3,093 lines) over the 54 CI cases and five full-length cases, run 15 |
+| Gate-level smoke test on the synthesized netlist | pass | basic case, run 15 |
+| Four-state run (Icarus), no unknown control output after reset | pass | `make test` and run 15 |
+| Per-unit cells, the baseline for the field upgrade | recorded | runs/unit_utilization.md, from the design of commit 8e0a4b3; the capture row is the filter, trigger, timestamp and record formatter unit |
 
 The release rule asks for every clock met, hold too, on the committed seed and
-on at least one of three other seeds, with all four reported. Run 13 meets
-neither part. With the read address copies, run 14 meets the second part on three
-seeds, but not the first, because seed 1 did not route. The known issues below give the causes found and the attempts
-made.
+on at least one of three other seeds, with all four reported. Run 15 meets it
+with two other seeds. What it does not show is margin on every seed: seed 4
+misses, and the committed seed's SDRAM clock has 0.08 ns of slack. The known
+issues below give the causes found and the attempts made.
 
 ## Known issues
 
@@ -141,28 +133,24 @@ Parts not built and runs not made
 
 Timing and place and route
 
-3. The committed seed does not route, and no routed seed meets the core clock
-   (run 13). Seeds 1 and 2 were stopped after 110 minutes with 112,143 and 49,237
-   arcs still queued by router1, and seeds 3 and 4 routed at 83.87 and 86.65 MHz.
-   Their worst path is the register bank's read path: the read address fanned out
-   to the decode and the ten counter picks, which shared it, and the placer spread
-   the shared logic towards the lanes. Run 9 found where the routing runs short:
-   94% of router2's remaining overuse on run 7's seed 4 lay in the capture and
-   register cluster at the right edge (X96 to X119, Y24 to Y47). Four attempts did
-   not close it: the lane regions (run 9: two of four seeds routed, core at 66.70
-   and 67.17 MHz), the lane FIFO input registers with the regions (run 12, on the
+3. Margin is not shown on every seed. In run 15 seed 4 misses the core clock
+   (81.45 MHz) on the map readout's word push, whose logic the placer spread
+   between the host port and the map unit, and the SDRAM clock (114.81 MHz) on the
+   ring readout gate's owed count, which crosses the die. The committed seed meets
+   the SDRAM clock by 0.08 ns (1.0%) on the read buffer's level count and the core
+   clock by 5.3% on a lane's dispatch arithmetic. Seeds 1 and 2 reach 12.4% and
+   8.9% above the core clock and 4.8% and 2.7% above the SDRAM clock. The field upgrade
+   adds logic to the map and filter units, so it may need seeds run again. Earlier
+   designs routed less well: in run 13 two seeds did not route in 110 minutes and
+   the other two missed the core clock on the register bank's read path, which the
+   read address copies of run 14 removed. Run 9 found where routing runs short
+   (item 4). Before the read address copies, four attempts did not close the core
+   clock: the lane regions (run 9: two of four seeds routed, core at 66.70 and
+   67.17 MHz), the lane FIFO input registers with the regions (run 12, on the
    branch `lanefifo`: no seed routed in 40 minutes), the distribution tree's kept
-   copies of run 8 (in run 13's design: seed 1 of run 8 met 98.68 MHz, but the
-   release candidate with the flash writer did not route seed 1), and the HeAP
-   placer on seeds 1 and 2 of run 13's netlist (stopped after 20 minutes of
-   routing with 155,967 and 161,386 arcs queued; placement estimates 69.85 and
-   72.36 MHz). The best routed core figure of the release candidate is 86.65 MHz
-   (seed 4). A fifth change, a copy of the read address for each counter group in
-   its own `register_pick` module, is merged at the head of main: with it seeds 2,
-   3 and 4 meet every clock (91.25, 101.00 and 92.28 MHz), but seed 1 had not routed
-   after 73 minutes (run 14). Seed 4's
-   worst core path is then the lane's ready through the decoder's lane FIFO read,
-   with three routes of 2.5 to 3.9 ns.
+   copies (run 8, in run 13's design) and the HeAP placer on seeds 1 and 2 of run
+   13's netlist (stopped after 20 minutes of routing with 155,967 and 161,386 arcs
+   queued).
 4. The capture unit and the register bank form a cluster at the right edge of the die
    (X96 to X119, Y24 to Y47) that runs short of routing on some seeds. It held 94% of
    router2's remaining overuse on run 7's seed 4 and used 71% to 80% of the track
@@ -176,74 +164,70 @@ Timing and place and route
    names that synthesis gave it; with the names kept and the FIFO writes registered
    (branch `lanefifo`), no seed finished routing within 40 minutes. The regions
    select cells by name, which stays fragile.
-6. The flash interface misses its budget at 45 MHz with the routed delays of run
-   13: MISO setup by 4.79 and 4.27 ns on seeds 3 and 4, and CS# hold by 0.08 ns on
-   seed 3. The writer sits by the host port on the right of the die and the flash
-   pins and USRMCLK at the bottom left, so the clock out and the data back each
-   cross the die (5.6 to 7.0 ns a route). A half period of two core cycles
-   (FLASH_HALF_PERIOD of 2, 22.5 MHz) or pad-side flip-flops for the flash pins
-   would keep the pins and the interface; neither has been made or simulated.
-7. Hold is as nextpnr reports it, at the one timing corner that its database holds.
-8. The out-of-context unit figures (run 8) cover register-to-register paths inside a
+6. Hold is as nextpnr reports it, at the one timing corner that its database holds.
+7. The out-of-context unit figures (run 8) cover register-to-register paths inside a
    unit only. nextpnr does not time port paths out of context, so no path between
    units is in them, among them the lane's ready into the decoder's lane FIFO, the
    lanes' valid into the merge arbiter and the host port's ready into the map readout.
    The map unit is placed with HeAP out of context, because the static placer did not
    converge on it alone.
-9. The core reset is routed on general wiring to every core flip-flop (run 9).
+8. The core reset is routed on general wiring to every core flip-flop (run 9).
 
 Assumed figures
 
-10. The bridge is assumed to hold TXE# high for at least two edges once it rises and
+9. The bridge is assumed to hold TXE# high for at least two edges once it rises and
    to release the bus within 7.9 ns of OE# rising. Neither is confirmed from the
    bridge's data sheet. The bridge's bus turnaround figures (12.95 ns and 5.01 ns)
    were not derived again from the routed design.
-11. The figures t_glob, t_skew, t_pll and t_deskew are assumed, because nextpnr does
+10. The figures t_glob, t_skew, t_pll and t_deskew are assumed, because nextpnr does
     not produce them. The trace hold margin and the SDRAM read margins depend on them
     most. The SDRAM read margins also need a part with tAC of 5.4 ns or less and a
     board round trip of 0.4 to 1.7 ns. t_w25 and the DQM figure come from a partial
     placement, because the full design has neither path.
-12. The target's trace output skew (±1.0 ns) is assumed.
-13. The flash figures (W25Q128JV: read at up to 50 MHz, output valid, setup and hold,
+11. The target's trace output skew (±1.0 ns) is assumed.
+12. The flash figures (W25Q128JV: read at up to 50 MHz, output valid, setup and hold,
     tSHSL, tPP, tSE, a program cut mid-byte ignored) were typed in from the data
     sheet's usual values and are marked assumed, because its AC tables could not be
-    retrieved. The 45 MHz flash budget also assumes a USRMCLK delay of up to 6 ns.
-    MOSI and CS# hold at the flash have 0.32 ns before the routed delays, and MISO
-    enters a fabric flip-flop rather than an I/O register. The writer leaves CS# high
+    retrieved. The flash budget also assumes a USRMCLK delay of up to 6 ns. With the
+    flash clock at 22.5 MHz, MOSI and CS# hold at the flash have 11.43 ns before the
+    routed delays, and MISO enters a fabric flip-flop rather than an I/O register.
+    At 45 MHz (half period 1) those holds had 0.32 ns and MISO setup failed on the
+    routed design (run 13), so the half period must stay at 2 unless the flash
+    flip-flops move beside their pads. The writer leaves CS# high
     for five core cycles (55.6 ns), which meets the assumed 50 ns after a program or
     erase; the interface's own minimum of four cycles would not.
-14. Pin setup and hold are checked only by the budgets. nextpnr takes no input or
+13. Pin setup and hold are checked only by the budgets. nextpnr takes no input or
     output delay constraints, the testbench samples the SDRAM, bridge and flash pins
     just before the edge, and the trace sources have no skew between bits.
 
 Test limits
 
-15. The unit benches were written together with their units and share the units'
+14. The unit benches were written together with their units and share the units'
     reading of the specification, the flash writer's bench included. Independent
     checking is the job of the top-level testbench, the flash model and the model.
-16. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
+15. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
     contention that drives equal values or zeros is not seen. The Icarus four-state
     run covers the control outputs only, on the yosys-elaborated RTL rather than the
     source. In a two-state simulator the flash CS# flop starts at 0, so the flash
     model's check of CS# in reset starts only once CS# has been high.
-17. The gate-level run's DP16KD model follows the yosys mapping rules and was not
+16. The gate-level run's DP16KD model follows the yosys mapping rules and was not
     compared with the vendor's simulation model. Its output reset and ports of
     unequal width are not exercised. The first-cycle reset cases follow internal
     reset nets, so they run on the RTL image only.
-18. Each full-length run has one seed and one packet mix. The streaming bursts ran at
+17. Each full-length run has one seed and one packet mix. The streaming bursts ran at
     21.2 M records/s only, and no streaming run fills the ring, so the STREAM line's
     full-ring branch is not exercised. The streaming run past a ring wrap is left out
     of the coverage run for its length. The full flash update shortens tPP to 2 us and
     tSE to 10 us, because the data sheet's typical figures would add 28 s of
     simulated time.
-19. The SDRAM drains nothing for the first 106 us after configuration, so the arrival
+18. The SDRAM drains nothing for the first 106 us after configuration, so the arrival
     bound of the specification holds only from there.
-20. Above 200 MB/s filtered, where records are lost depends on the probe's timing,
+19. Above 200 MB/s filtered, where records are lost depends on the probe's timing,
     which the model does not have, so the checker requires each hart's ring records
     to be a subsequence of the model's, with exact counts.
-21. The Murphi models leave out what doc/protocol_models.rst lists. The six-operation
+20. The Murphi models leave out what doc/protocol_models.rst lists. The six-operation
     pairing model (279 M states) is too large for `make model`.
-22. Reset and race cases. A trace port takes halfwords from three port-clock edges
+21. Reset and race cases. A trace port takes halfwords from three port-clock edges
     after its domain reset ends, so its first access is timed to the receiver's
     write side. After a core reset no command can reach the core in its first cycle,
     because the 72-word NOP run must come first. The RING sent after an SDRAM reset
@@ -252,7 +236,7 @@ Test limits
     cuts a command that the parser has started. The step of the stop sequence that
     each clock return of race_stop_return meets comes from the run logs and is not
     asserted. A trace reset during traffic is checked only loosely.
-23. Flash cases. Commands run one at a time, so a core or host reset alone cannot
+22. Flash cases. Commands run one at a time, so a core or host reset alone cannot
     reach a flash command in its SPI shift or its payload; only the pin reset does
     (`CUTAT`, `CUTWORDS`). A FLASH_READ cut by a core reset is therefore untested, and
     a bit inside the opcode cannot be aimed at. The flash model drives MISO low rather
@@ -261,32 +245,28 @@ Test limits
     FLASH_READ to drain (up to about 47 ms), and a PROGRAM whose 64 words have all
     crossed but whose final request has not is dropped by a host reset. The writer
     polls the status register every 400 ns while the flash is busy, with no back-off.
-24. RING_READ in triggered mode is checked only with the ring at rest. A RING_READ
+23. RING_READ in triggered mode is checked only with the ring at rest. A RING_READ
     equal to RING_WRITE empties the fill even when the ring is full, as specified.
-25. A manual or external trigger's cycle depends on the host's timing, so the checker
+24. A manual or external trigger's cycle depends on the host's timing, so the checker
     holds TRIGGER_TIME to the timestamps read around the event and the marker to
     TRIGGER_TIME and the ring order, not to a ring position. It does not predict which
     trigger fires first when a record condition and a manual or external trigger are
     both set.
-26. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
+25. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
     A planted fault that only a late top-level case sees costs most of the case list.
     M10, in the flash writer, is caught by the flash unit bench, which runs ahead of
     the top-level cases, so whether the top-level flash cases would catch it is not
     shown. M11 was judged equivalent by reading the RTL (the deeper queue is never
     filled past 16 entries), not by a proof.
-27. In run 13 the coverage run and the full-length runs shared case folders, and
-    five full-length cases failed on files that the coverage run overwrote. The
-    folders are now apart (commit 2fc8c4c), and those five cases were run again on
-    a clean clone of that commit (run 13b), not as part of a single release run.
 
 CI and resources
 
-28. CI took 14.3 minutes on a clean clone of commit 836ae2c, but 20.4 minutes at
-    79bf211 and 24 minutes at 80495fd on a busier machine, against the 20 that it
-    aims at. The planted faults
-    take 8.5 to 9.6 minutes of that, mostly one Verilator build a row.
-29. The design is larger than the requirements' estimates: 56,754 TRELLIS_COMB cells
-    after placement (68%, against an estimated 49,300 LUTs or 59%) and 146 block
+26. CI took 17.5 minutes on a clean clone of commit 8e0a4b3 beside the release run
+    and 14.3 minutes at 836ae2c, but 20.4 minutes at 79bf211 and 24 minutes at
+    80495fd on a busier machine, against the 20 that it aims at. The planted faults
+    take 6.9 to 9.6 minutes of that, mostly one Verilator build a row.
+27. The design is larger than the requirements' estimates: 56,966 TRELLIS_COMB cells
+    after placement (68%, run 15, against an estimated 49,300 LUTs or 59%) and 146 block
     RAMs against 118. The position queue entry needs four block RAMs a lane instead of
     three, and the map unit, the register read multiplexer and the decoders are above
     their estimates. Nothing was padded or cut to match.

@@ -111,7 +111,7 @@ tools of the same commit:
 
 ## Placement
 
-runs/placement.png is seed 4, four pixels a tile with row 0 at the top.
+runs/placement.png showed seed 4 until run 15 replaced it, four pixels a tile with row 0 at the top.
 Colours: lanes green, map unit blue, decoders yellow, capture purple, SDRAM
 controller cyan, host port magenta, receiver A red, receiver B orange, register
 bank olive, resets brown, the rest grey (the flash writer is among it). The
