@@ -61,9 +61,11 @@ The script therefore runs ecpmulti with the golden bitstream three times (at
 hold the jump to 0x400000, and discards the rest. The bitstreams themselves
 are never rewritten, so the image contains exactly what ``ecppack`` produced.
 
-The image of the full design has not been built yet, because the place and
-route of the committed seed did not finish (run 11). The build and the check
-have run on a small counter design only.
+The release run (run 15) built the image from the committed seed's bitstream
+(1,574,039 bytes compressed) as both golden and update image, and the check
+found the layout as specified, with both images at their region's start plus
+0x11d and the boot header's jump to 0x400000 with read (0x03). No image with two
+different bitstreams has been built.
 
 Boot fallback
 -------------

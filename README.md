@@ -52,9 +52,9 @@ clock plan. CI then runs `make mutants`, which plants the faults of
 tests/mutations.tsv in copies of the tree, side by side, and fails unless each
 is caught. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti,
 Verilator, Icarus) are those of the machine, and `.ci/run` fails if one is
-missing. A clean-clone run of `.ci/run` with an empty HOME passed in 17.5
-minutes at commit 8e0a4b3, 6.9 of them for the planted faults, on a machine
-busy with the release run.
+missing. A clean-clone run of `.ci/run` with an empty HOME passed in 13.7
+minutes at commit b31cb51, 5.6 of them for the planted faults, and in 17.5
+minutes at 8e0a4b3 on a machine busy with the release run.
 
 | Target | What it does |
 |---|---|
@@ -261,10 +261,10 @@ Test limits
 
 CI and resources
 
-26. CI took 17.5 minutes on a clean clone of commit 8e0a4b3 beside the release run
-    and 14.3 minutes at 836ae2c, but 20.4 minutes at 79bf211 and 24 minutes at
+26. CI took 13.7 minutes on a clean clone of commit b31cb51, and 17.5 minutes at
+    8e0a4b3 beside the release run, but 20.4 minutes at 79bf211 and 24 minutes at
     80495fd on a busier machine, against the 20 that it aims at. The planted faults
-    take 6.9 to 9.6 minutes of that, mostly one Verilator build a row.
+    take 5.6 to 9.6 minutes of that, mostly one Verilator build a row.
 27. The design is larger than the requirements' estimates: 56,966 TRELLIS_COMB cells
     after placement (68%, run 15, against an estimated 49,300 LUTs or 59%) and 146 block
     RAMs against 118. The position queue entry needs four block RAMs a lane instead of
