@@ -117,6 +117,9 @@ def main():
     summary = subprocess.run([python, ROOT / "tools/pnr_summary.py", *map(str, seed_dirs),
                               "--markdown", OUT / "pnr_summary.md"], capture_output=True, text=True)
     met = {seed: summary_ok(python, OUT / f"seed{seed}") for seed in seeds}
+    # Router1's queue at fixed times, so a slow or stalled seed can be compared with earlier runs
+    results.append(run("router_queue", [python, ROOT / "tools/router_queue.py",
+                                        *[folder / "nextpnr.log" for folder in seed_dirs]]))
     committed = OUT / f"seed{COMMITTED_SEED}"
     if (committed / "tp_top.config").exists():
         results.append(run("bitstream", ["ecppack", "--compress", committed / "tp_top.config",
@@ -154,6 +157,8 @@ def main():
         lines.append(growth_table.read_text().rstrip())
     else:
         lines.append("The per-unit cell comparison was not written, see utilization.log.")
+    queue_log = (OUT / "router_queue.log").read_text().splitlines()[1:]
+    lines += ["", "Router1's queue of remaining arcs (tools/router_queue.py):", ""] + queue_log
     (OUT / "summary.md").write_text("\n".join(lines) + "\n\n" + summary.stdout)
     print("\n".join(lines))
     # The release rule: every seed routed and reported, and every clock met on the committed seed
