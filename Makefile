@@ -9,8 +9,8 @@ RTL_PKGS   = rtl/tp_pkg.sv $(sort $(filter-out rtl/tp_pkg.sv,$(wildcard rtl/*_pk
 RTL        = $(RTL_PKGS) $(sort $(filter-out $(RTL_PKGS),$(wildcard rtl/*.sv)))
 export TMPDIR ?= /tmp
 
-.PHONY: all test lint unit-test unit-rtl tb-test synth pack pnr bitstream flash-image release model clean pinplan \
-        mutants mutant-rtl ooc ooc-all utilization
+.PHONY: all test lint unit-test unit-rtl tb-test synth pack pnr bitstream usercode flash-image release model clean \
+        pinplan mutants mutant-rtl ooc ooc-all utilization
 
 all: test
 
@@ -81,8 +81,20 @@ pnr: $(BUILD)/synth/tp_top.json flow/tp_top.lpf flow/floorplan.py
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
+# The bitstream's USERCODE is the register bank's VERSION, read from the RTL. ecppack takes it in
+# decimal only.
+VERSION_HEX = $(shell sed -n "s/^ *localparam logic \[31:0\] VERSION_VALUE *= *32'h\([0-9A-Fa-f_]*\) *;.*/\1/p" \
+                rtl/tp_regs.sv 2>/dev/null | tr -d _)
+VERSION_FOUND = test -n "$(VERSION_HEX)" || { echo "$@: no VERSION_VALUE localparam in rtl/tp_regs.sv" >&2; exit 1; }
+
+usercode:
+	@$(VERSION_FOUND)
+	@echo $$((0x$(VERSION_HEX)))
+
 bitstream: pnr
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/tp_top.config $(BUILD)/pnr/seed$(SEED)/tp_top.bit
+	@$(VERSION_FOUND)
+	ecppack --compress --usercode $$((0x$(VERSION_HEX))) $(BUILD)/pnr/seed$(SEED)/tp_top.config \
+	  $(BUILD)/pnr/seed$(SEED)/tp_top.bit
 
 # FLASH IMAGE
 # The update and golden bitstreams default to the committed seed's, which is placed and routed if absent.

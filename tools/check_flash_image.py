@@ -2,8 +2,11 @@
 """Check the layout of a configuration flash image against the specification's flash layout."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
 
 # FLASH LAYOUT
 FLASH_BYTES = 0x1000000
@@ -14,6 +17,13 @@ UNUSED = (0x800000, 0xFFEFFF)
 BOOT_HEADER = (0xFFF000, 0xFFFFFF)
 JUMP_ADDRESS = 0xFFFF00             # last page of the flash, where ecpmulti writes the jump
 
+# BLOCK PROTECTION
+# Status registers 1 to 3 that manufacturing programs together with the two images
+STATUS_1 = 0x34                     # SRP 0, SEC 0, TB 1, BP2:0 101
+STATUS_2 = 0x40                     # CMP 1, SRL 0, QE 0
+STATUS_3 = 0x00                     # WPS 0
+PROTECTED = (0x400000, 0xFFFFFF)
+
 # BITSTREAM FRAMING
 PREAMBLE = bytes.fromhex("ffffbdb3")
 VERIFY_ID = 0xE2
@@ -22,6 +32,8 @@ JUMP = 0x7E
 SPI_MODE = 0x79
 RESET_CRC = 0x3B
 PROG_DONE = bytes.fromhex("5e000000")
+PROGRAM_USERCODE = 0xC2              # ISC_PROGRAM_USERCODE, which ecppack writes just ahead of PROG_DONE
+CRC_CHECK = 0x80                     # option bit of a command followed by two CRC bytes
 IDCODE_LFE5U_85F = 0x41113043
 MULTIBOOT_BIT = 1 << 20              # control register 0 bit that ecppack --bootaddr and ecpmulti set
 SPI_READ_OPCODES = {0x03: "read", 0x0B: "fast read"}
@@ -31,6 +43,54 @@ START_WINDOW = 0x1000
 
 class LayoutError(Exception):
     pass
+
+
+# VERSION of the register bank, which the update bitstream carries as its USERCODE
+VERSION_PATTERN = re.compile(r"localparam\s+logic\s*\[31:0\]\s*VERSION_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;")
+
+
+def rtl_version(path=ROOT / "rtl" / "tp_regs.sv"):
+    try:
+        found = VERSION_PATTERN.findall(Path(path).read_text())
+    except OSError as error:
+        raise LayoutError(f"cannot read VERSION: {error}")
+    if len(found) != 1:
+        raise LayoutError(f"{path} holds {len(found)} VERSION_VALUE localparams, not one")
+    return int(found[0].replace("_", ""), 16)
+
+
+def protected_range(status_1, status_2):
+    """First and last byte that the status registers protect, or None (W25Q128JV, WPS = 0)."""
+    level = status_1 >> 2 & 7
+    if level == 0:
+        size = 0
+    elif level == 7:
+        size = FLASH_BYTES
+    elif status_1 & 0x40:
+        size = 4096 << min(level - 1, 3)
+    else:
+        size = 0x40000 << (level - 1)
+    lower = bool(status_1 & 0x20)
+    if status_2 & 0x40:
+        size, lower = FLASH_BYTES - size, not lower
+    if size == 0:
+        return None
+    return (0, size - 1) if lower else (FLASH_BYTES - size, FLASH_BYTES - 1)
+
+
+def protection(status_1=STATUS_1, status_2=STATUS_2, status_3=STATUS_3):
+    """The protected range of a status register setting, which must cover exactly the golden image,
+    the unused region and the boot header, and leave the registers writable on the board."""
+    covered = protected_range(status_1, status_2)
+    setting = f"status registers {status_1:#04x} {status_2:#04x} {status_3:#04x}"
+    if covered != (GOLDEN[0], BOOT_HEADER[1]):
+        where = "nothing" if covered is None else f"{covered[0]:#08x}-{covered[1]:#08x}"
+        raise LayoutError(f"{setting} protect {where}, the image needs {GOLDEN[0]:#08x}-{BOOT_HEADER[1]:#08x}")
+    if status_1 & 0x80 or status_2 & 0x01:
+        raise LayoutError(f"{setting} lock the status registers (SRP or SRL set)")
+    if status_3 & 0x04:
+        raise LayoutError(f"{setting} select the individual block locks (WPS set)")
+    return covered
 
 
 def erased(data, first, last):
@@ -87,7 +147,19 @@ def bitstream(data, name, region):
                           f"inside its region")
     facts["end"] = end
     facts["bytes"] = end - preamble
+    facts["usercode"] = usercode(data, name, done)
     return facts
+
+
+def usercode(data, name, done):
+    """The USERCODE of the command just ahead of PROG_DONE, with or without its two CRC bytes."""
+    for length in (10, 8):
+        start = done - length
+        if (start >= 0 and data[start] == PROGRAM_USERCODE and data[start + 2:start + 4] == bytes(2)
+                and bool(data[start + 1] & CRC_CHECK) == (length == 10)):
+            return int.from_bytes(data[start + 4:start + 8], "big")
+    raise LayoutError(f"{name}: no ISC_PROGRAM_USERCODE command ({PROGRAM_USERCODE:02X}h) ahead of the "
+                      f"PROG_DONE at {done:#08x}")
 
 
 def jump(data):
@@ -111,7 +183,8 @@ def jump(data):
     return dict(preamble=preamble, target=target, opcode=opcode)
 
 
-def check(data):
+def check(data, version):
+    protection()
     if len(data) != FLASH_BYTES:
         raise LayoutError(f"image holds {len(data):#x} bytes, the flash {FLASH_BYTES:#x}")
     update = bitstream(data, "update image", UPDATE)
@@ -123,6 +196,8 @@ def check(data):
     if header["target"] != GOLDEN[0]:
         raise LayoutError(f"boot header: jump to {header['target']:#08x}, the golden image starts at "
                           f"{GOLDEN[0]:#08x}")
+    if update["usercode"] != version:
+        raise LayoutError(f"update image: USERCODE {update['usercode']:#010x} is not VERSION {version:#010x}")
     return update, golden, header
 
 
@@ -133,21 +208,27 @@ def describe(update, golden, header):
         multiboot = facts["control"] is not None and bool(facts["control"] & MULTIBOOT_BIT)
         mode = "none" if facts["spi_mode"] is None else f"{facts['spi_mode']:#04x}"
         lines.append(f"| {facts['name']} | {facts['preamble']:#08x} | {facts['end'] - 1:#08x} | {facts['bytes']:,} "
-                     f"| IDCODE {facts['idcode']:#010x}, control 0 {control} (multiboot "
+                     f"| IDCODE {facts['idcode']:#010x}, USERCODE {facts['usercode']:#010x}, control 0 {control} (multiboot "
                      f"{'set' if multiboot else 'clear'}), SPI mode {mode}, "
                      f"{region[1] + 1 - facts['end']:,} bytes spare in the region |")
     lines.append(f"| boot header | {header['preamble']:#08x} | | | jump to {header['target']:#08x} with "
                  f"{SPI_READ_OPCODES[header['opcode']]} ({header['opcode']:#04x}) |")
+    first, last = protection()
+    lines.append("")
+    lines.append(f"Flash protection to program with the images: status registers 1 to 3 {STATUS_1:#04x} "
+                 f"{STATUS_2:#04x} {STATUS_3:#04x}, protecting {first:#08x}-{last:#08x}")
     return "\n".join(lines)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("image", type=Path)
+    parser.add_argument("--version-from", type=Path, default=ROOT / "rtl" / "tp_regs.sv",
+                        help="register bank whose VERSION the update image's USERCODE must equal")
     arguments = parser.parse_args()
     try:
         data = arguments.image.read_bytes()
-        facts = check(data)
+        facts = check(data, rtl_version(arguments.version_from))
     except OSError as error:
         sys.exit(f"check_flash_image: {error}")
     except LayoutError as error:

@@ -15,6 +15,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build" / "release"
+sys.path.insert(0, str(ROOT / "tools"))
+from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
 # Seeds 2 and 3 met every clock in run 15 and in the upgrade's trial (run 17), where seed 2 routed
 # fastest with the widest margins, so seed 2 is committed from release 1.1 on.
@@ -72,6 +74,11 @@ def main():
     seeds = [int(seed) for seed in args.seeds.split()]
     if COMMITTED_SEED not in seeds:
         sys.exit("release: the committed seed must be among the seeds")
+    # The bitstream carries VERSION as its USERCODE
+    try:
+        version = rtl_version()
+    except LayoutError as error:
+        sys.exit(f"release: {error}")
     if OUT.exists():
         shutil.rmtree(OUT)
     OUT.mkdir(parents=True)
@@ -119,7 +126,7 @@ def main():
     met = {seed: summary_ok(python, OUT / f"seed{seed}") for seed in seeds}
     committed = OUT / f"seed{COMMITTED_SEED}"
     if (committed / "tp_top.config").exists():
-        results.append(run("bitstream", ["ecppack", "--compress", committed / "tp_top.config",
+        results.append(run("bitstream", ["ecppack", "--compress", "--usercode", version, committed / "tp_top.config",
                                          committed / "tp_top.bit"]))
         golden = OUT / "golden" / "build" / "pnr" / f"seed{GOLDEN_SEED}" / "tp_top.bit"
         results.append(run("flash_image", ["make", "flash-image", f"GOLDEN={golden}",

@@ -10,7 +10,11 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tools"))
-from check_flash_image import BOOT_HEADER, FLASH_BYTES, GOLDEN, IDCODE_LFE5U_85F, JUMP_ADDRESS, UPDATE  # noqa: E402
+from check_flash_image import (BOOT_HEADER, FLASH_BYTES, GOLDEN, IDCODE_LFE5U_85F, JUMP_ADDRESS, PROTECTED,  # noqa: E402
+                               STATUS_1, STATUS_2, STATUS_3, UPDATE, LayoutError, protected_range, protection,
+                               rtl_version)
+
+VERSION = rtl_version()
 
 
 def test_layout_matches_the_writer_package():
@@ -24,12 +28,14 @@ def test_layout_matches_the_writer_package():
 # SYNTHETIC BITSTREAMS
 # Framing as ecppack writes it: comment header, preamble, CRC reset, IDCODE check, control register 0,
 # frame data (here a counting pattern), USERCODE and PROG_DONE.
-def bitstream(frame_bytes=4096, idcode=IDCODE_LFE5U_85F, control=0x40000000, done=True):
+def bitstream(frame_bytes=4096, idcode=IDCODE_LFE5U_85F, control=0x40000000, done=True, usercode=0,
+              usercode_command=True):
     data = b"\xff\x00Part: LFE5U-85F-8CABGA554\x00"
     data += bytes.fromhex("ffffbdb3ffffffff3b000000e2000000") + idcode.to_bytes(4, "big")
     data += bytes.fromhex("22000000") + control.to_bytes(4, "big") + bytes.fromhex("4600000082000000")
     data += bytes(i % 251 for i in range(frame_bytes))
-    data += bytes.fromhex("c280000000008888")
+    if usercode_command:
+        data += bytes.fromhex("c2800000") + usercode.to_bytes(4, "big") + bytes.fromhex("8888")
     if done:
         data += bytes.fromhex("5e000000ffffffff")
     return data
@@ -42,7 +48,7 @@ def jump_record(target):
 
 def image(update=None, golden=None, golden_at=GOLDEN[0], jump_to=GOLDEN[0], jump=True):
     data = bytearray(b"\xff" * FLASH_BYTES)
-    for start, stream in ((0, update or bitstream()), (golden_at, golden or bitstream())):
+    for start, stream in ((0, update or bitstream(usercode=VERSION)), (golden_at, golden or bitstream())):
         data[start + 256:start + 256 + len(stream)] = stream
     if jump:
         record = jump_record(jump_to)
@@ -62,6 +68,10 @@ def test_correct_layout_passes(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "jump to 0x400000 with read (0x03)" in result.stdout
     assert "| golden image | 0x40011c |" in result.stdout
+    rows = {line.split("|")[1].strip(): line for line in result.stdout.splitlines() if line.startswith("| ")}
+    assert f"USERCODE {VERSION:#010x}, control 0" in rows["update image"]
+    assert "USERCODE 0x00000000, control 0" in rows["golden image"]
+    assert "status registers 1 to 3 0x34 0x40 0x00, protecting 0x400000-0xffffff" in result.stdout
 
 
 def truncated_golden():
@@ -94,6 +104,10 @@ FAULTS = {
     "data in the unused region": (lambda: stray_byte(0x900000), "unused region: data at 0x900000"),
     "data in the boot header sector": (lambda: stray_byte(0xFFF800), "boot header: data between 0xfff000"),
     "data behind the update image": (lambda: stray_byte(0x300000), "update image: data at 0x300000"),
+    "update USERCODE other than VERSION": (lambda: image(update=bitstream(usercode=VERSION ^ 0x100)),
+                                           f"update image: USERCODE {VERSION ^ 0x100:#010x} is not VERSION"),
+    "golden image without a USERCODE command": (lambda: image(golden=bitstream(usercode_command=False)),
+                                                "golden image: no ISC_PROGRAM_USERCODE command (C2h)"),
 }
 
 
@@ -103,6 +117,96 @@ def test_planted_fault_fails(tmp_path, fault):
     result = check(tmp_path, build())
     assert result.returncode == 1
     assert message in result.stdout, result.stdout
+
+
+def test_usercode_without_crc_bytes(tmp_path):
+    stream = bitstream(usercode=VERSION).replace(bytes.fromhex("c2800000"), bytes.fromhex("c2000000"))
+    stream = stream.replace(bytes.fromhex("8888") + bytes.fromhex("5e000000"), bytes.fromhex("5e000000"))
+    result = check(tmp_path, image(update=stream))
+    assert result.returncode == 0, result.stdout
+    assert f"USERCODE {VERSION:#010x}" in result.stdout
+
+
+def test_version_comes_from_the_register_bank(tmp_path):
+    registers = tmp_path / "tp_regs.sv"
+    registers.write_text("  localparam logic [31:0] VERSION_VALUE = 32'h0001_0200;\n")
+    assert rtl_version(registers) == 0x00010200
+    path = tmp_path / "flash.bin"
+    path.write_bytes(bytes(image()))
+    command = [sys.executable, str(ROOT / "tools" / "check_flash_image.py"), str(path), "--version-from"]
+    result = subprocess.run(command + [str(registers)], capture_output=True, text=True)
+    assert result.returncode == (0 if VERSION == 0x00010200 else 1), result.stdout
+    registers.write_text("  localparam logic [31:0] ID_VALUE = 32'h5450_5031;\n")
+    result = subprocess.run(command + [str(registers)], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "holds 0 VERSION_VALUE localparams" in result.stdout
+
+
+# The Makefile takes the USERCODE from the same localparam with sed, so both readings must agree,
+# and a register bank without it must stop the bitstream.
+def test_makefile_usercode_is_version(tmp_path):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "usercode"], cwd=ROOT,
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert int(result.stdout) == VERSION
+    (tmp_path / "rtl").mkdir()
+    (tmp_path / "rtl" / "tp_regs.sv").write_text("module tp_regs; endmodule\n")
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", str(ROOT / "Makefile"), "usercode"],
+                            cwd=tmp_path, capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "no VERSION_VALUE localparam" in result.stderr
+
+
+# BLOCK PROTECTION
+# Rows of the data sheet's protection table for CMP = 0 (status register 1 with CMP clear), typed in
+ROWS_CMP_0 = {
+    0x00: None, 0x04: (0xFC0000, 0xFFFFFF), 0x08: (0xF80000, 0xFFFFFF), 0x0C: (0xF00000, 0xFFFFFF),
+    0x10: (0xE00000, 0xFFFFFF), 0x14: (0xC00000, 0xFFFFFF), 0x18: (0x800000, 0xFFFFFF),
+    0x24: (0x000000, 0x03FFFF), 0x28: (0x000000, 0x07FFFF), 0x2C: (0x000000, 0x0FFFFF),
+    0x30: (0x000000, 0x1FFFFF), 0x34: (0x000000, 0x3FFFFF), 0x38: (0x000000, 0x7FFFFF),
+    0x1C: (0x000000, 0xFFFFFF), 0x3C: (0x000000, 0xFFFFFF), 0x7C: (0x000000, 0xFFFFFF),
+    0x44: (0xFFF000, 0xFFFFFF), 0x48: (0xFFE000, 0xFFFFFF), 0x4C: (0xFFC000, 0xFFFFFF),
+    0x50: (0xFF8000, 0xFFFFFF), 0x54: (0xFF8000, 0xFFFFFF),
+    0x64: (0x000000, 0x000FFF), 0x68: (0x000000, 0x001FFF), 0x6C: (0x000000, 0x003FFF),
+    0x70: (0x000000, 0x007FFF), 0x74: (0x000000, 0x007FFF),
+}
+
+
+@pytest.mark.parametrize("status_1", ROWS_CMP_0)
+def test_protection_table_rows(status_1):
+    assert protected_range(status_1, 0x00) == ROWS_CMP_0[status_1]
+    complement = protected_range(status_1, 0x40)
+    if ROWS_CMP_0[status_1] is None:
+        assert complement == (0, FLASH_BYTES - 1)
+    elif ROWS_CMP_0[status_1] == (0, FLASH_BYTES - 1):
+        assert complement is None
+    else:
+        first, last = ROWS_CMP_0[status_1]
+        assert complement == ((last + 1, FLASH_BYTES - 1) if first == 0 else (0, first - 1))
+
+
+def test_manufacturing_setting_protects_all_above_the_update_image():
+    assert protection() == PROTECTED == (UPDATE[1] + 1, FLASH_BYTES - 1)
+    assert (STATUS_1, STATUS_2, STATUS_3) == (0x34, 0x40, 0x00)
+
+
+PROTECTION_FAULTS = {
+    "CMP clear": ((0x34, 0x00, 0x00), "protect 0x000000-0x3fffff"),
+    "TB clear": ((0x14, 0x40, 0x00), "protect 0x000000-0xbfffff"),
+    "one level short": ((0x30, 0x40, 0x00), "protect 0x200000-0xffffff"),
+    "SEC set": ((0x74, 0x40, 0x00), "protect 0x008000-0xffffff"),
+    "nothing protected": ((0x00, 0x00, 0x00), "protect nothing"),
+    "SRP set": ((0xB4, 0x40, 0x00), "lock the status registers"),
+    "SRL set": ((0x34, 0x41, 0x00), "lock the status registers"),
+    "WPS set": ((0x34, 0x40, 0x04), "individual block locks"),
+}
+
+
+@pytest.mark.parametrize("fault", PROTECTION_FAULTS)
+def test_protection_fault_fails(fault):
+    setting, message = PROTECTION_FAULTS[fault]
+    with pytest.raises(LayoutError, match=message):
+        protection(*setting)
 
 
 def test_missing_image_fails(tmp_path):
@@ -126,7 +230,7 @@ def test_image_build_from_packed_bitstreams(tmp_path):
     steps = [["yosys", "-q", "-p", "synth_ecp5 -top counter -json counter.json", "counter.v"],
              ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--json", "counter.json",
               "--lpf", "counter.lpf", "--textcfg", "counter.config", "--quiet"],
-             ["ecppack", "--compress", "counter.config", "update.bit"],
+             ["ecppack", "--compress", "--usercode", str(VERSION), "counter.config", "update.bit"],
              ["ecppack", "--compress", "--bootaddr", "0x400000", "counter.config", "golden.bit"],
              [sys.executable, str(ROOT / "tools" / "flash_image.py"), "--update", "update.bit",
               "--golden", "golden.bit", "--output", "flash.bin"],
@@ -136,3 +240,5 @@ def test_image_build_from_packed_bitstreams(tmp_path):
         assert result.returncode == 0, f"{step[0]}: {result.stdout[-2000:]}{result.stderr[-2000:]}"
     assert "jump to 0x400000 with read (0x03)" in result.stdout
     assert "control 0 0x40100000 (multiboot set)" in result.stdout
+    assert f"USERCODE {VERSION:#010x}, control 0 0x40000000 (multiboot clear)" in result.stdout
+    assert "USERCODE 0x00000000, control 0 0x40100000" in result.stdout
