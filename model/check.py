@@ -583,8 +583,7 @@ class Checker:
 
     def check_flash(self):
         """Flash events against the model's flash image, responses and counters."""
-        self.flash = flash.FlashState()
-        self.flash.preload(self.case.host.get("flash_preload", []))
+        self.flash = flash.FlashState.for_case(self.case.host)
         for number, event in enumerate(self.events):
             if event["do"] == "flash":
                 flash.check_steps(self.flash, flash.expand_steps(event, self.case.seed), f"event{number}",

@@ -56,8 +56,7 @@ class IdealProbe:
         self.schedule()
         self.streams = model["streams"]
         self.probe = model["probe"]
-        self.flash = flash.FlashState()
-        self.flash.preload(host.get("flash_preload", []))
+        self.flash = flash.FlashState.for_case(host)
         self.flash_reads = {}
         self.flash_responses = {}
         for number, event in enumerate(host.get("events", [])):

@@ -14,6 +14,9 @@ UPDATE_IMAGE_BYTES = 2266153            # largest uncompressed LFE5U-85F bitstre
 JEDEC_WORD = 0x001840EF                 # EFh, 40h, 18h in the order the flash sends them
 WIP, WEL = 1, 2
 
+# Status registers 1 to 3 as manufacturing programs them, which protect 0x400000 to 0xFFFFFF
+STATUS_REGISTERS = (0x34, 0x40, 0x00)
+
 OPCODES = {"FLASHREAD": 6, "FLASHID": 7, "FLASHSTATUS": 8, "FLASHWREN": 9, "FLASHPROGRAM": 10,
            "FLASHERASE": 11, "FLASHWAIT": 8}
 SEQUENCED = {9, 10, 11}
@@ -204,16 +207,29 @@ def duration_ns(steps, tpp_ns, tse_ns):
     return total
 
 
+def status_registers(host):
+    """The case's starting status registers, the manufacturing setting unless it names others."""
+    given = host.get("flash_status", {})
+    return tuple(parse_int(given.get(f"sr{n}", default)) for n, default in zip((1, 2, 3), STATUS_REGISTERS))
+
+
 # EXPECTED FLASH AND WRITER
 @dataclass
 class FlashState:
     image: bytearray = field(default_factory=lambda: bytearray(b"\xff" * SIZE))
+    protection: int = STATUS_REGISTERS[0]    # status register 1 without WEL and WIP
     write_enable: bool = False
     maybe_busy: bool = False
     executed: int = 0
     bad: int = 0
     refused: int = 0
     refused_address: int = 0
+
+    @classmethod
+    def for_case(cls, host):
+        state = cls(protection=status_registers(host)[0] & 0xFC)
+        state.preload(host.get("flash_preload", []))
+        return state
 
     def preload(self, pages):
         for entry in pages:
@@ -241,8 +257,11 @@ class FlashState:
     def status_values(self):
         """Status register values that a FLASH_STATUS may read now."""
         if self.maybe_busy:
-            return {WIP | WEL, 0}
-        return {WEL if self.write_enable else 0}
+            return {self.protection | WIP | WEL, self.protection}
+        return {self.protection | (WEL if self.write_enable else 0)}
+
+    def idle_status(self):
+        return self.protection | (WEL if self.write_enable and not self.maybe_busy else 0)
 
     def read_words(self, address, count):
         end = address + 4 * count
@@ -348,8 +367,7 @@ def check_steps(state, steps, prefix, responses, reads, fail, note):
             compare_read(state, step, response, fail)
         elif op == "wait":
             polls, status = response.words
-            enabled = state.write_enable and not state.maybe_busy
-            if status != (WEL if enabled else 0):
+            if status != state.idle_status():
                 fail(f"readback line {response.line}: FLASH_STATUS {status:08x} after {polls} polls of the wait")
             if polls < int(step.get("min_polls", 1)):
                 fail(f"readback line {response.line}: the wait ended after {polls} polls, the case needs "
@@ -376,7 +394,7 @@ def emulate_steps(state, steps, prefix, registers_read):
         elif op == "status":
             response.words = [min(state.status_values())]
         elif op == "wait":
-            response.words = [int(step.get("min_polls", 1)), WEL if state.write_enable and not state.maybe_busy else 0]
+            response.words = [int(step.get("min_polls", 1)), state.idle_status()]
         elif op == "read":
             response.count = 0 if refused else int(step["count"])
             response.words = [] if refused else state.read_words(step["address"], response.count)

@@ -228,6 +228,9 @@ def write_outputs(model, outdir):
                 f"+osc_period_ps={OSC_PERIOD_PS} +timeout_ns={model['timeout_ns']} +seed={case.seed} "
                 f"+flash_tpp_ns={timing['tpp_ns']} +flash_tse_ns={timing['tse_ns']} "
                 f"+flash_timeout_ns={2 * timing['tse_ns'] + 1_000_000}")
+    plusargs += " +flash_sr1={:02x} +flash_sr2={:02x} +flash_sr3={:02x}".format(*flash.status_registers(case.host))
+    if any(event["do"] == "flash" for event in case.host.get("events", [])):
+        plusargs += " +flash_state=flash_state.txt"
     preload = case.host.get("flash_preload", [])
     if preload:
         plusargs += " +flash_preload=flash_preload.txt"

@@ -17,8 +17,15 @@ module tb_flash #(
   parameter real T_SHQZ = 7.0,
   parameter real T_PP = 400000.0,               // typical
   parameter real T_SE = 45000000.0,             // typical
+  parameter real T_BE32 = 120000000.0,          // typical
+  parameter real T_BE64 = 150000000.0,          // typical
+  parameter real T_CE = 40000000000.0,          // typical
+  parameter real T_W = 10000000.0,              // typical, non-volatile status write
   parameter logic [23:0] JEDEC_ID = 24'h1840EF, // EFh first
-  parameter logic [23:0] WRITABLE_LAST = 24'h3FFFFF
+  parameter logic [23:0] WRITABLE_LAST = 24'h3FFFFF,
+  parameter logic [7:0] STATUS_1 = 8'h00,       // as shipped, nothing protected
+  parameter logic [7:0] STATUS_2 = 8'h00,
+  parameter logic [7:0] STATUS_3 = 8'h00
 ) (
   input  logic probe_reset_n,
   input  logic sck,
@@ -30,14 +37,22 @@ module tb_flash #(
   localparam real NS = 1000.0;
   localparam logic [7:0] READ_ID = 8'h9F, READ_DATA = 8'h03, WRITE_ENABLE = 8'h06;
   localparam logic [7:0] WRITE_DISABLE = 8'h04, PAGE_PROGRAM = 8'h02, SECTOR_ERASE = 8'h20;
-  localparam logic [7:0] READ_STATUS = 8'h05;
+  localparam logic [7:0] BLOCK_ERASE_32 = 8'h52, BLOCK_ERASE_64 = 8'hD8, CHIP_ERASE = 8'hC7, CHIP_ERASE_ALT = 8'h60;
+  localparam logic [7:0] READ_STATUS = 8'h05, READ_STATUS_2 = 8'h35, READ_STATUS_3 = 8'h15;
+  localparam logic [7:0] WRITE_STATUS = 8'h01, WRITE_STATUS_2 = 8'h31, WRITE_STATUS_3 = 8'h11;
+  localparam logic [7:0] VOLATILE_ENABLE = 8'h50, GLOBAL_LOCK = 8'h7E, GLOBAL_UNLOCK = 8'h98;
+  localparam logic [7:0] BLOCK_LOCK = 8'h36, BLOCK_UNLOCK = 8'h39;
 
-  real program_time, erase_time;
+  real program_time, erase_time, block_32_time, block_64_time, chip_time, status_time;
 
   initial begin
     miso = 0;
     program_time = tb_pkg::plusarg_real("flash_tpp_ns", T_PP);
     erase_time = tb_pkg::plusarg_real("flash_tse_ns", T_SE);
+    block_32_time = tb_pkg::plusarg_real("flash_tbe32_ns", T_BE32);
+    block_64_time = tb_pkg::plusarg_real("flash_tbe64_ns", T_BE64);
+    chip_time = tb_pkg::plusarg_real("flash_tce_ns", T_CE);
+    status_time = tb_pkg::plusarg_real("flash_tw_ns", T_W);
   end
 
   // STORAGE
@@ -55,8 +70,9 @@ module tb_flash #(
     else pages[page] = data;
   endfunction
 
-  function automatic void erase_sector(logic [11:0] sector);
-    for (int i = 0; i < 16; i++) pages.delete({sector, 4'(i)});
+  function automatic void erase_range(logic [23:0] first, logic [23:0] last);
+    if (first == 0 && last == 24'hFFFFFF) pages.delete();
+    else for (int page = int'(first[23:8]); page <= int'(last[23:8]); page++) pages.delete(page);
   endfunction
 
   // Pages given by seed, for contents that the probe must never change
@@ -77,32 +93,129 @@ module tb_flash #(
     end
   end
 
-  // STATUS
+  // STATUS REGISTERS
+  // Register 1: SRP SEC TB BP2 BP1 BP0 WEL BUSY. Register 2: SUS CMP LB3 LB2 LB1 (R) QE SRL.
+  // Register 3: (R) DRV1 DRV0 (R) (R) WPS (R) (R).
   bit busy = 0;
   bit write_enable = 0;
+  bit volatile_enable = 0;              // 50h armed the next status write
+  logic [7:0] status_1, status_2, status_3;
+  logic [7:0] status_start [3];
+  bit wp_n;                             // /WP pin level
+  longint status_writes = 0, protected_writes = 0;
+
+  initial begin
+    logic [7:0] value;
+    status_1 = STATUS_1 & 8'hFC;
+    status_2 = STATUS_2 & 8'h7B;
+    status_3 = STATUS_3 & 8'h64;
+    if ($value$plusargs("flash_sr1=%h", value)) status_1 = value & 8'hFC;
+    if ($value$plusargs("flash_sr2=%h", value)) status_2 = value & 8'h7B;
+    if ($value$plusargs("flash_sr3=%h", value)) status_3 = value & 8'h64;
+    wp_n = tb_pkg::plusarg_int("flash_wp_n", 1) != 0;
+    status_start = '{status_1, status_2, status_3};
+    check_wps();
+  end
 
   function automatic logic [7:0] status();
-    return {6'd0, write_enable, busy};
+    return {status_1[7:2], write_enable, busy};
+  endfunction
+
+  function automatic void check_wps();
+    if (status_3[2])
+      tb_pkg::report_error("flash wps", "WPS is set, and the individual block locks are not modelled");
+  endfunction
+
+  // SRL locks the registers until power is removed, SRP with /WP low locks them while /WP
+  // stays low, and /WP is a data pin once QE is set.
+  function automatic bit status_locked();
+    return status_2[0] || (status_1[7] && !wp_n && !status_2[1]);
+  endfunction
+
+  // The security register lock bits are one-time programmable, so a write only sets them
+  function automatic void write_status(int number, logic [7:0] value);
+    case (number)
+      1: status_1 = value & 8'hFC;
+      2: status_2 = (value & 8'h43) | (status_2 & 8'h38) | (value & 8'h38);
+      default: status_3 = value & 8'h64;
+    endcase
+    check_wps();
+  endfunction
+
+  // PROTECTED RANGE
+  // The data sheet's table for WPS = 0. BP2:0 of 0 protects nothing and 7 everything. With SEC
+  // clear the others protect 256 KB to 8 MB, with SEC set 4 KB to 32 KB, from the top (TB = 0)
+  // or the bottom (TB = 1). CMP = 1 protects the rest of the array instead.
+  function automatic bit protected_range(logic [7:0] sr1, logic [7:0] sr2, output logic [23:0] first,
+                                         output logic [23:0] last);
+    int level;
+    longint size;
+    bit lower;
+    level = int'(sr1[4:2]);
+    if (level == 0) size = 0;
+    else if (level == 7) size = 64'd1 << 24;
+    else if (sr1[6]) size = 64'd4096 << (level > 4 ? 3 : level - 1);
+    else size = 64'd262144 << (level - 1);
+    lower = sr1[5];
+    if (sr2[6]) begin
+      size = (64'd1 << 24) - size;
+      lower = !lower;
+    end
+    first = 0;
+    last = 0;
+    if (size == 0) return 0;
+    first = lower ? 24'd0 : 24'((64'd1 << 24) - size);
+    last = lower ? 24'(size - 1) : 24'hFFFFFF;
+    return 1;
+  endfunction
+
+  function automatic bit is_protected(logic [23:0] first, logic [23:0] last);
+    logic [23:0] low, high;
+    if (!protected_range(status_1, status_2, low, high)) return 0;
+    return first <= high && last >= low;
   endfunction
 
   // INTERNAL OPERATIONS
   // The array changes when the operation completes, which is when WIP and WEL clear.
-  task automatic run_operation(logic [7:0] kind, logic [23:0] target, logic [2047:0] data);
+  task automatic run_operation(logic [7:0] kind, logic [23:0] first, logic [23:0] last, logic [2047:0] data,
+                               real duration);
     busy = 1;
-    #((kind == PAGE_PROGRAM ? program_time : erase_time) * NS);
-    if (kind == PAGE_PROGRAM) program_page(target[23:8], data);
-    else erase_sector(target[23:12]);
+    #(duration * NS);
+    if (kind == PAGE_PROGRAM) program_page(first[23:8], data);
+    else erase_range(first, last);
     busy = 0;
     write_enable = 0;
   endtask
 
-  function automatic bit write_allowed(string name);
-    if (address > WRITABLE_LAST)
-      tb_pkg::report_error("flash protected write", $sformatf("%s at %06x", name, address));
-    else if (!write_enable)
-      tb_pkg::report_error("flash no wel", $sformatf("%s at %06x without write enable", name, address));
-    else return 1;
-    return 0;
+  task automatic run_status_write(int number, logic [15:0] value, bit both, bit volatile);
+    if (!volatile) begin
+      busy = 1;
+      #(status_time * NS);
+    end
+    write_status(number, value[7:0]);
+    if (both) write_status(2, value[15:8]);
+    if (!volatile) begin
+      busy = 0;
+      write_enable = 0;
+    end
+  endtask
+
+  // A program or erase aimed at a protected byte is ignored as the data sheet gives it: no cycle
+  // starts, so BUSY stays clear, and WEL is left set (assumed, the data sheet does not say).
+  function automatic bit write_allowed(string name, logic [23:0] first, logic [23:0] last);
+    if (!write_enable) begin
+      tb_pkg::report_error("flash no wel", $sformatf("%s at %06x without write enable", name, first));
+      return 0;
+    end
+    if (is_protected(first, last)) begin
+      protected_writes++;
+      tb_pkg::report_error("flash protected write",
+                           $sformatf("%s of %06x-%06x into the protected range, ignored", name, first, last));
+      return 0;
+    end
+    if (last > WRITABLE_LAST)
+      tb_pkg::report_error("flash write above update", $sformatf("%s of %06x-%06x", name, first, last));
+    return 1;
   endfunction
 
   // COMMAND STATE
@@ -114,6 +227,7 @@ module tb_flash #(
   int          out_bits = 0;
   bit          ignoring = 0;
   bit          after_write = 0;
+  bit          volatile_write = 0;      // this command follows 50h
   logic [2047:0] latch;
   longint      commands = 0, cut_commands = 0, ignored_commands = 0;
 
@@ -144,6 +258,7 @@ module tb_flash #(
     out_bits = 0;
     ignoring = 0;
     after_write = 0;
+    volatile_write = 0;
     latch = {2048{1'b1}};
     tb_pkg::flash_command_bits = 0;
     tb_pkg::flash_command_opcode = 8'h00;
@@ -181,21 +296,53 @@ module tb_flash #(
           if (bits == 8) write_enable = opcode == WRITE_ENABLE;
           else cut_commands++;
         end
+        VOLATILE_ENABLE: begin
+          if (bits == 8) volatile_enable = 1;
+          else cut_commands++;
+        end
         PAGE_PROGRAM: begin
           if (data_bits <= 0 || data_bits % 8 != 0) cut_commands++;
-          else if (write_allowed("page program")) begin
+          else if (write_allowed("page program", {address[23:8], 8'h00}, {address[23:8], 8'hFF})) begin
             after_write = 1;
             fork
-              run_operation(PAGE_PROGRAM, address, latch);
+              run_operation(PAGE_PROGRAM, address, address, latch, program_time);
             join_none
           end
         end
-        SECTOR_ERASE: begin
+        SECTOR_ERASE, BLOCK_ERASE_32, BLOCK_ERASE_64: begin
+          logic [23:0] size;
+          size = opcode == SECTOR_ERASE ? 24'h001000 : opcode == BLOCK_ERASE_32 ? 24'h008000 : 24'h010000;
           if (bits != 32) cut_commands++;
-          else if (write_allowed("sector erase")) begin
+          else if (write_allowed(opcode == SECTOR_ERASE ? "sector erase" : "block erase",
+                                 address & ~(size - 1), address | (size - 1))) begin
             after_write = 1;
             fork
-              run_operation(SECTOR_ERASE, address, '1);
+              run_operation(opcode, address & ~(size - 1), address | (size - 1), '1,
+                            opcode == SECTOR_ERASE ? erase_time :
+                            opcode == BLOCK_ERASE_32 ? block_32_time : block_64_time);
+            join_none
+          end
+        end
+        CHIP_ERASE, CHIP_ERASE_ALT: begin
+          if (bits != 8) cut_commands++;
+          else if (write_allowed("chip erase", 24'h000000, 24'hFFFFFF)) begin
+            after_write = 1;
+            fork
+              run_operation(opcode, 24'h000000, 24'hFFFFFF, '1, chip_time);
+            join_none
+          end
+        end
+        WRITE_STATUS, WRITE_STATUS_2, WRITE_STATUS_3: begin
+          int number;
+          bit both;
+          number = opcode == WRITE_STATUS ? 1 : opcode == WRITE_STATUS_2 ? 2 : 3;
+          both = opcode == WRITE_STATUS && bits == 24;
+          if (bits != 16 && !both) cut_commands++;
+          else if ((volatile_write || write_enable) && !status_locked()) begin
+            after_write = !volatile_write;
+            fork
+              run_status_write(number, both ? {shift[7:0], shift[15:8]} : {8'h00, shift[7:0]}, both,
+                               volatile_write);
             join_none
           end
         end
@@ -237,15 +384,28 @@ module tb_flash #(
   function automatic void decode();
     opcode = shift[7:0];
     tb_pkg::flash_command_opcode = opcode;
-    if (busy && opcode != READ_STATUS) begin
+    if (busy && !(opcode inside {READ_STATUS, READ_STATUS_2, READ_STATUS_3})) begin
       tb_pkg::report_error("flash busy command",
                            $sformatf("opcode %02x while a program or erase is in progress", opcode));
       ignoring = 1;
       ignored_commands++;
       return;
     end
+    if (opcode inside {WRITE_STATUS, WRITE_STATUS_2, WRITE_STATUS_3, VOLATILE_ENABLE, GLOBAL_LOCK, GLOBAL_UNLOCK,
+                       BLOCK_LOCK, BLOCK_UNLOCK}) begin
+      status_writes++;
+      tb_pkg::report_error("flash status write", $sformatf("opcode %02x reached the flash", opcode));
+    end
+    if (!(opcode inside {READ_STATUS, READ_STATUS_2, READ_STATUS_3})) begin
+      volatile_write = volatile_enable && opcode inside {WRITE_STATUS, WRITE_STATUS_2, WRITE_STATUS_3};
+      volatile_enable = 0;
+    end
     case (opcode)
-      READ_ID, READ_STATUS, READ_DATA, WRITE_ENABLE, WRITE_DISABLE, PAGE_PROGRAM, SECTOR_ERASE: ;
+      READ_ID, READ_STATUS, READ_STATUS_2, READ_STATUS_3, READ_DATA, WRITE_ENABLE, WRITE_DISABLE, PAGE_PROGRAM,
+      SECTOR_ERASE, BLOCK_ERASE_32, BLOCK_ERASE_64, CHIP_ERASE, CHIP_ERASE_ALT, WRITE_STATUS, WRITE_STATUS_2,
+      WRITE_STATUS_3, VOLATILE_ENABLE: ;
+      // The lock bits act only with WPS set, which is not modelled, so the commands change nothing
+      GLOBAL_LOCK, GLOBAL_UNLOCK, BLOCK_LOCK, BLOCK_UNLOCK: ignoring = 1;
       default: begin
         tb_pkg::report_error("flash opcode", $sformatf("opcode %02x is not supported", opcode));
         ignoring = 1;
@@ -254,7 +414,7 @@ module tb_flash #(
   endfunction
 
   function automatic void address_done();
-    if (opcode inside {READ_DATA, PAGE_PROGRAM, SECTOR_ERASE}) address = shift[23:0];
+    if (opcode inside {READ_DATA, PAGE_PROGRAM, SECTOR_ERASE, BLOCK_ERASE_32, BLOCK_ERASE_64}) address = shift[23:0];
   endfunction
 
   // FALLING EDGE: OUTPUT
@@ -277,8 +437,7 @@ module tb_flash #(
     value = 0;
     if (bits < 8) return 0;
     case (opcode)
-      READ_ID: index = bits - 8;
-      READ_STATUS: index = bits - 8;
+      READ_ID, READ_STATUS, READ_STATUS_2, READ_STATUS_3: index = bits - 8;
       READ_DATA: index = bits - 32;
       default: return 0;
     endcase
@@ -287,6 +446,8 @@ module tb_flash #(
       case (opcode)
         READ_ID: out_byte = JEDEC_ID[8 * ((index / 8) % 3) +: 8];
         READ_STATUS: out_byte = status();
+        READ_STATUS_2: out_byte = status_2;
+        READ_STATUS_3: out_byte = status_3;
         default: out_byte = read_byte(address + 24'(index / 8));
       endcase
     end
@@ -326,9 +487,45 @@ module tb_flash #(
     last_mosi = $realtime;
   end
 
+  // FINAL STATE
+  function automatic string range_text(logic [7:0] sr1, logic [7:0] sr2);
+    logic [23:0] first, last;
+    if (!protected_range(sr1, sr2, first, last)) return "none";
+    return $sformatf("%06x %06x", first, last);
+  endfunction
+
+  // +flash_state=<file> (in the case folder) receives the status registers at the start and the
+  // end (register 1 without WEL and BUSY), the protected range, the two counts and every page
+  // that is not erased.
+  function automatic void write_state();
+    string path, directory, line;
+    int file;
+    if (!$value$plusargs("flash_state=%s", path)) return;
+    if ($value$plusargs("casedir=%s", directory)) path = {directory, "/", path};
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      tb_pkg::report_error("flash state", {"cannot write ", path});
+      return;
+    end
+    $fdisplay(file, "status_start %02x %02x %02x", status_start[0], status_start[1], status_start[2]);
+    $fdisplay(file, "status_end %02x %02x %02x", status_1, status_2, status_3);
+    $fdisplay(file, "protected %s", range_text(status_1, status_2));
+    $fdisplay(file, "status_writes %0d", status_writes);
+    $fdisplay(file, "protected_writes %0d", protected_writes);
+    foreach (pages[page]) begin
+      line = $sformatf("page %06x ", page << 8);
+      for (int i = 0; i < 256; i++) line = {line, $sformatf("%02x", pages[page][8 * i +: 8])};
+      $fdisplay(file, "%s", line);
+    end
+    $fclose(file);
+  endfunction
+
   function automatic void final_report();
     $display("tb_flash: %0d commands, %0d cut short, %0d refused while busy, %0d pages programmed",
              commands, cut_commands, ignored_commands, pages.num());
+    $display("tb_flash: status registers %02x %02x %02x, protected %s, %0d status writes, %0d protected writes",
+             status(), status_2, status_3, range_text(status_1, status_2), status_writes, protected_writes);
+    write_state();
   endfunction
 
 endmodule

@@ -4,11 +4,15 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tb"))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
 import run as testbench  # noqa: E402
+from check_flash_image import PROTECTED, protected_range  # noqa: E402
+from model import flash  # noqa: E402
 from model.capture import KIND_ACCESS, KIND_TRIGGER, SOURCE_WATCH, burst_excess, unpack  # noqa: E402
 from model.check import Checker  # noqa: E402
 from model.generate import model_case  # noqa: E402
@@ -747,9 +751,69 @@ SITUATIONS = {
 }
 
 
-def situation_failure(case, directory):
-    if case not in SITUATIONS:
+# STATE OF THE FLASH AFTER A FLASH CASE
+# Every flash case starts the flash model with the status registers that manufacturing programs
+# (or those that the case names). At the end the registers must be unchanged, the writer must have
+# sent no status register write and no program or erase into the protected range, and the array
+# must hold exactly the model's image, pages that no read covered included.
+def flash_case(spec):
+    return any(event["do"] == "flash" for event in spec.host.get("events", []))
+
+
+def read_flash_state(path):
+    fields, pages = {}, {}
+    for line in path.read_text().splitlines():
+        key, _, rest = line.partition(" ")
+        if key == "page":
+            address, data = rest.split()
+            pages[int(address, 16)] = bytes.fromhex(data)
+        else:
+            fields[key] = rest
+    return fields, pages
+
+
+def flash_state_problems(spec, fields, pages, image):
+    registers = flash.status_registers(spec.host)
+    covered = protected_range(registers[0], registers[1])
+    want = {"status_start": " ".join(f"{value:02x}" for value in registers), "status_writes": "0",
+            "protected": "none" if covered is None else f"{covered[0]:06x} {covered[1]:06x}", "protected_writes": "0"}
+    want["status_end"] = want["status_start"]
+    problems = [f"{key} {fields.get(key)}, expected {value}" for key, value in want.items() if fields.get(key) != value]
+    array = np.frombuffer(bytes(image), dtype=np.uint8).reshape(-1, flash.PAGE)
+    written = {int(page) * flash.PAGE for page in np.nonzero((array != 0xFF).any(axis=1))[0]}
+    for address in sorted(written - set(pages))[:3]:
+        problems.append(f"page {address:06x} is erased in the flash, the model has data there")
+    wrong = [address for address, data in sorted(pages.items())
+             if data != bytes(image[address:address + flash.PAGE])]
+    for address in wrong[:3]:
+        problems.append(f"page {address:06x} differs from the model's image")
+    return problems
+
+
+def flash_state_failure(case, directory):
+    spec = load_case(testbench.CASES / f"{case}.json")
+    if not flash_case(spec):
         return None
+    path = directory / "flash_state.txt"
+    if not path.exists():
+        return f"{case}: the flash model wrote no {path.name}"
+    try:
+        checker = Checker(model_case(spec), parse((directory / "readback.txt").read_text()))
+    except (OSError, ReadbackError) as error:
+        return f"{case}: {error}"
+    if not checker.bind():
+        return f"{case}: readback does not match its host script"
+    checker.check_flash()
+    problems = flash_state_problems(spec, *read_flash_state(path), checker.flash.image)
+    if problems:
+        return f"{case}: flash state: " + "; ".join(problems[:4])
+    return None
+
+
+def situation_failure(case, directory):
+    failure = flash_state_failure(case, directory)
+    if failure or case not in SITUATIONS:
+        return failure
     try:
         problems = SITUATIONS[case](Run(case, directory))
     except testbench.StepError as error:
@@ -906,7 +970,10 @@ COVERAGE_SKIP = {"full_stream_drain_200"}
 @full
 @pytest.mark.parametrize("case", FULL_FLASH_CASES)
 def test_full_flash_case(case):
-    check(testbench.run_case, case, timeout=FULL_TIMEOUT)
+    directory = check(testbench.run_case, case, timeout=FULL_TIMEOUT)
+    failure = flash_state_failure(case, directory)
+    if failure:
+        pytest.fail(failure, pytrace=False)
 
 
 @full
@@ -915,10 +982,62 @@ def test_line_coverage():
     check(testbench.coverage_report, cases, minimum=90.0, jobs=8)
 
 
+# The flash state check must fail on a state that differs from the model's in any of its parts.
+# The ideal state is written from the image of the model's ideal probe.
+FLASH_STATE_FAULTS = {
+    "status write": (lambda f, p: f.update(status_writes="1"), "status_writes 1, expected 0"),
+    "protected write": (lambda f, p: f.update(protected_writes="2"), "protected_writes 2, expected 0"),
+    "registers changed": (lambda f, p: f.update(status_end="00 00 00"), "status_end 00 00 00, expected 34 40 00"),
+    "started unprotected": (lambda f, p: f.update(status_start="00 00 00", protected="none"),
+                            "status_start 00 00 00"),
+    "golden page changed": (lambda f, p: p.update({0x400000: bytes(flash.PAGE)}),
+                            "page 400000 differs from the model's image"),
+    "page lost": (lambda f, p: p.pop(0xFFFF00), "page ffff00 is erased in the flash"),
+}
+
+
+@pytest.mark.parametrize("fault", ["none", *FLASH_STATE_FAULTS])
+def test_flash_state_check(tmp_path, fault):
+    case = "flash_refused"
+    readback = emulated(case, tmp_path)
+    spec = load_case(testbench.CASES / f"{case}.json")
+    checker = Checker(model_case(spec), parse(readback))
+    assert checker.bind()
+    checker.check_flash()
+    image = checker.flash.image
+    pages = {address: bytes(image[address:address + flash.PAGE]) for address in range(0, flash.SIZE, flash.PAGE)
+             if image[address:address + flash.PAGE] != b"\xff" * flash.PAGE}
+    fields = {"status_start": "34 40 00", "status_end": "34 40 00", "protected": "400000 ffffff",
+              "status_writes": "0", "protected_writes": "0"}
+    assert 0x400000 in pages and 0xFFFF00 in pages
+    if fault == "none":
+        assert flash_state_problems(spec, fields, pages, image) == []
+        return
+    plant, message = FLASH_STATE_FAULTS[fault]
+    plant(fields, pages)
+    problems = flash_state_problems(spec, fields, pages, image)
+    assert any(message in problem for problem in problems), problems
+
+
 # TESTBENCH COMPONENTS AGAINST SCRIPTED AND PLANTED FAULTS
 @pytest.mark.parametrize("name", ["sdram", "pll", "trace", "flash"])
 def test_component_checks(name):
-    check(testbench.run_selftest, name)
+    text = check(testbench.run_selftest, name)
+    if name == "flash":
+        check_protection_table(text)
+
+
+# The flash model's protection table, printed by its self-test for every CMP, SEC, TB and BP2:0,
+# against the table of the flash image check
+def check_protection_table(text):
+    rows = [line.split()[2:] for line in text.splitlines() if line.startswith("SELFTEST RANGE")]
+    assert len(rows) == 64
+    for row in rows:
+        complement, sector, bottom, level = map(int, row[:4])
+        covered = protected_range(sector << 6 | bottom << 5 | level << 2, complement << 6)
+        want = ["none"] if covered is None else [f"{covered[0]:06x}", f"{covered[1]:06x}"]
+        assert row[4:] == want, f"CMP {complement} SEC {sector} TB {bottom} BP {level}: model {row[4:]}, table {want}"
+    assert PROTECTED == (0x400000, 0xFFFFFF)
 
 
 @pytest.mark.parametrize("fault", ["none", *testbench.HOST_FAULTS])

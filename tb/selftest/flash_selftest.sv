@@ -5,7 +5,7 @@ module flash_selftest;
   logic sck = 0, cs_n = 1, mosi = 0, probe_reset_n = 1;
   logic miso;
 
-  tb_flash #(.T_PP(3000.0), .T_SE(8000.0)) flash (.probe_reset_n, .sck, .cs_n, .mosi, .miso);
+  tb_flash #(.T_PP(3000.0), .T_SE(8000.0), .T_BE32(9000.0), .T_BE64(10000.0), .T_CE(20000.0), .T_W(5000.0)) flash (.probe_reset_n, .sck, .cs_n, .mosi, .miso);
 
   localparam longint HALF = 11111;                // ps, 45 MHz
   localparam longint GAP = 60000;                 // ps between commands
@@ -105,12 +105,36 @@ module flash_selftest;
     finish(gap);
   endtask
 
-  task automatic erase(logic [23:0] address);
-    send_address(8'h20, address);
+  task automatic erase(logic [23:0] address, logic [7:0] opcode = 8'h20);
+    send_address(opcode, address);
     finish();
   endtask
 
-  task automatic wait_idle();
+  task automatic read_register(logic [7:0] opcode, output logic [7:0] value);
+    start();
+    send(opcode);
+    receive(value);
+    finish();
+  endtask
+
+  task automatic write_register(logic [7:0] opcode, logic [7:0] value [$]);
+    start();
+    send(opcode);
+    foreach (value[i]) send(value[i]);
+    finish();
+  endtask
+
+  task automatic expect_registers(string what, logic [7:0] want [3]);
+    logic [7:0] value;
+    read_register(8'h05, value);
+    expect_value({what, ", status register 1"}, value, want[0]);
+    read_register(8'h35, value);
+    expect_value({what, ", status register 2"}, value, want[1]);
+    read_register(8'h15, value);
+    expect_value({what, ", status register 3"}, value, want[2]);
+  endtask
+
+  task automatic wait_idle_status(logic [7:0] idle);
     logic [7:0] value;
     int polls;
     polls = 0;
@@ -118,7 +142,11 @@ module flash_selftest;
       read_status(value);
       polls++;
     end while (value[0] && polls < 10000);
-    expect_value("status after the operation", value, 8'h00);
+    expect_value("status after the operation", value, idle);
+  endtask
+
+  task automatic wait_idle();
+    wait_idle_status(8'h00);
   endtask
 
   task automatic expect_bytes(string what, logic [23:0] address, logic [7:0] want [$]);
@@ -138,8 +166,7 @@ module flash_selftest;
     foreach (id[i]) receive(id[i]);
     finish();
     expect_value("JEDEC ID", {id[0], id[1], id[2]}, 24'hEF4018);
-    read_status(value);
-    expect_value("status", value, 8'h00);
+    expect_registers("as shipped", '{8'h00, 8'h00, 8'h00});
     step_expect('{});
 
     step_start("write enable and disable");
@@ -216,13 +243,127 @@ module flash_selftest;
     wait_idle();
     step_expect('{"flash busy command"});
 
-    step_start("write into the protected range");
+    step_start("write above the update region");
     command(8'h06);
     erase(24'h400000);
+    wait_idle();
     command(8'h06);
     page_program(24'hFFF000, '{8'h00});
-    command(8'h04);
+    wait_idle();
+    expect_bytes("written above the update region", 24'hFFF000, '{8'h00});
+    step_expect('{"flash write above update"});
+
+    // BLOCK PROTECTION
+    step_start("status writes as manufacturing sets them");
+    command(8'h06);
+    write_register(8'h01, '{8'h34});
+    read_status(value);
+    expect_value("status while writing register 1", value, 8'h03);
+    wait_idle_status(8'h34);
+    command(8'h06);
+    write_register(8'h31, '{8'h40});
+    wait_idle_status(8'h34);
+    expect_registers("manufacturing setting", '{8'h34, 8'h40, 8'h00});
+    step_expect('{"flash status write"});
+
+    step_start("program and erase into the protected range");
+    command(8'h06);
+    page_program(24'h400000, '{8'h00});
+    read_status(value);
+    expect_value("status after the ignored program", value, 8'h36);
+    erase(24'hFFF000);
+    erase(24'h7F8000, 8'h52);
+    erase(24'hFF0000, 8'hD8);
+    command(8'hC7);
+    command(8'h60);
+    erase(24'h3FF000);
+    read_status(value);
+    expect_value("status while erasing at the top of the update region", value, 8'h37);
+    wait_idle_status(8'h34);
+    expect_bytes("golden range", 24'h400000, '{8'hFF});
+    expect_bytes("boot header", 24'hFFF000, '{8'h00});
     step_expect('{"flash protected write"});
+
+    step_start("block erases outside the protected range");
+    command(8'h06);
+    page_program(24'h3F8000, '{8'h00});
+    wait_idle_status(8'h34);
+    command(8'h06);
+    erase(24'h3F8100, 8'h52);
+    wait_idle_status(8'h34);
+    expect_bytes("32 KB block", 24'h3F8000, '{8'hFF});
+    command(8'h06);
+    page_program(24'h3F0000, '{8'h00});
+    wait_idle_status(8'h34);
+    command(8'h06);
+    erase(24'h3F0000, 8'hD8);
+    wait_idle_status(8'h34);
+    expect_bytes("64 KB block", 24'h3F0000, '{8'hFF});
+    step_expect('{});
+
+    step_start("status registers locked by SRP and /WP");
+    command(8'h06);
+    write_register(8'h01, '{8'hB4});
+    wait_idle_status(8'hB4);
+    flash.wp_n = 0;
+    command(8'h06);
+    write_register(8'h01, '{8'h00, 8'h00});
+    read_status(value);
+    expect_value("status after the locked write", value, 8'hB6);
+    command(8'h04);
+    flash.wp_n = 1;
+    command(8'h06);
+    write_register(8'h01, '{8'h00, 8'h00});
+    wait_idle_status(8'h00);
+    expect_registers("both registers written by 01h", '{8'h00, 8'h00, 8'h00});
+    step_expect('{"flash status write"});
+
+    step_start("volatile status write");
+    command(8'h50);
+    write_register(8'h31, '{8'h40});
+    command(8'h50);
+    write_register(8'h01, '{8'h34});
+    expect_registers("volatile setting", '{8'h34, 8'h40, 8'h00});
+    command(8'h06);
+    erase(24'h400000);
+    step_expect('{"flash status write", "flash protected write"});
+
+    step_start("status write without write enable");
+    command(8'h04);
+    write_register(8'h01, '{8'h00});
+    expect_registers("after the refused write", '{8'h34, 8'h40, 8'h00});
+    step_expect('{"flash status write"});
+
+    step_start("lock commands and WPS");
+    command(8'h06);
+    command(8'h7E);
+    command(8'h98);
+    send_address(8'h36, 24'h400000);
+    finish();
+    send_address(8'h39, 24'h400000);
+    finish();
+    command(8'h06);
+    write_register(8'h11, '{8'h04});
+    wait_idle_status(8'h34);
+    command(8'h50);
+    write_register(8'h11, '{8'h00});
+    command(8'h50);
+    write_register(8'h31, '{8'h00});
+    command(8'h50);
+    write_register(8'h01, '{8'h00});
+    expect_registers("protection cleared", '{8'h00, 8'h00, 8'h00});
+    step_expect('{"flash status write", "flash wps"});
+
+    step_start("protection table");
+    // CMP, SEC, TB and BP2:0 from the high bit down
+    for (int setting = 0; setting < 64; setting++) begin
+      logic [23:0] first, last;
+      bit any;
+      any = flash.protected_range({1'b0, 5'(setting), 2'b00}, {1'b0, setting[5], 6'd0}, first, last);
+      $display("SELFTEST RANGE %0d %0d %0d %0d %s", setting[5], setting[4], setting[3], setting[2:0],
+               any ? $sformatf("%06x %06x", first, last) : "none");
+    end
+    step_expect('{});
 
     step_start("unsupported opcode");
     command(8'h0B);

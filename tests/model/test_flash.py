@@ -102,13 +102,29 @@ def test_read_wraps_at_16_mb():
 
 
 def test_status_while_an_operation_may_run():
-    state = flash.FlashState()
+    state = flash.FlashState(protection=0)
     state.write_enable = True
     assert state.status_values() == {flash.WEL}
     state.program(0, b"\x00")
     assert state.status_values() == {flash.WIP | flash.WEL, 0}
     state.settle()
     assert state.status_values() == {0}
+
+
+def test_status_shows_the_protection_bits():
+    state = flash.FlashState.for_case({})
+    assert state.status_values() == {0x34}
+    state.write_enable = True
+    assert state.idle_status() == 0x36
+    state.erase(0)
+    assert state.status_values() == {0x37, 0x34}
+
+
+def test_case_names_its_own_status_registers():
+    host = {"flash_status": {"sr1": "0x00", "sr2": "0x00"}}
+    assert flash.status_registers(host) == (0x00, 0x00, 0x00)
+    assert flash.status_registers({}) == flash.STATUS_REGISTERS == (0x34, 0x40, 0x00)
+    assert flash.FlashState.for_case(host).status_values() == {0}
 
 
 def test_case_without_configure_after_a_reset_is_refused():
