@@ -7,8 +7,9 @@ that image is corrupted, the configuration logic reads the jump in the boot
 header and loads the golden image instead. We assume that a missing preamble
 and a CRC error both count as corrupted (see "Boot fallback" below). The
 probe's flash writer may erase and program the update region only (the
-specification, section "Configuration flash"), so an update that is cut short
-leaves the golden image and the jump intact.
+specification, section "Configuration flash"), and the flash's own block
+protection covers everything above it, so an update that is cut short leaves
+the golden image and the jump intact.
 
 Layout
 ------
@@ -43,6 +44,14 @@ step with the release bitstream as the update image and release 1.0 as the
 golden image. It rebuilds 1.0 from its own commit (8e0a4b3) on its committed
 seed 3 in a folder of its own, because no bitstream is committed; a trial of
 that build gave a bitstream identical byte for byte to run 15's (run 17).
+
+The update bitstream carries the register bank's VERSION as its USERCODE
+(0x00010000 while ``VERSION_VALUE`` in ``rtl/tp_regs.sv`` holds that value).
+``make bitstream`` and the release run's bitstream step read the localparam and
+pass it to ``ecppack --usercode``, in decimal because the installed ecppack
+(Project Trellis 1.4-12-ge821bcb) rejects a hexadecimal value. Both stop when
+the localparam is missing. The golden image stays release 1.0 as its own
+Makefile built it, without ``--usercode``, so its USERCODE is 0x00000000.
 
 ``tools/flash_image.py`` copies the two bitstreams byte for byte into their
 regions and takes the jump record from ecpmulti. ecpmulti cannot build this
@@ -153,13 +162,38 @@ record uses 03h, and neither image carries an SPI mode command unless
 ``ecppack --spimode`` adds one (command 79h). The check reports it.
 
 **Sector lock.** The introduction expects the golden pattern in locked
-sectors. Here it is protected only by the flash writer, which refuses to erase
-or program outside the update image. Nothing sets the flash's own protection
-bits, and whether the part can lock the golden region together with the boot
-header sector has not been checked.
+sectors. From release 1.2 the flash's block protection covers 0x400000 to
+0xFFFFFF, the golden image and the boot header sector together, with status
+registers 1 and 2 set to 0x34 and 0x40 at manufacturing (section "Flash
+protection" below). The writer's refusal stays as a second guard.
 
 Nothing that was read contradicts the 1.0 layout, so the layout, its
-generator, its check and the writer's protected region are unchanged in 1.1.
+generator, its check and the writer's protected region are unchanged since 1.1.
+
+Flash protection
+----------------
+
+The image itself holds no protection, because the status registers are not
+part of the array. Manufacturing writes them after programming the image, and
+the specification (section "Configuration flash", "Block protection") gives the
+setting and why the registers are left unlocked:
+
+========================== =====================================================
+Item                       Value
+========================== =====================================================
+Status register 1          0x34 (SRP 0, SEC 0, TB 1, BP2:0 101)
+Status register 2          0x40 (CMP 1, SRL 0, QE 0)
+Status register 3          WPS 0
+Protected                  0x400000 to 0xFFFFFF
+Writable                   0x000000 to 0x3FFFFF, the update image
+========================== =====================================================
+
+The W25Q128JV's protection table could not be retrieved, so the setting is
+assumed. Its CMP 0 rows were checked against the same table of a part with
+the same status registers. The survival run (run 23) aimed programs and erases
+at the golden image and the boot header through a copy of the probe without the
+writer's refusal. With this setting the flash model kept every page, and with
+the protection cleared the same commands erased them.
 
 Layout check
 ------------
@@ -169,11 +203,20 @@ fault it finds. For each of the two images it finds the preamble (FFFFBDB3h)
 within 4 KB of the region's start, reads the commands ahead of the
 configuration data (SPI mode, CRC reset, VERIFY_ID, control register 0),
 requires the LFE5U-85F IDCODE (0x41113043), and requires the last PROG_DONE
-command (5E000000h) inside the region with only erased bytes after it. It then
-requires the unused region to be erased, the boot header sector to be erased
-up to the last page, and the last page to hold a preamble and a JUMP whose
-address is the golden region's first byte. It prints one table row per image
-and one for the jump.
+command (5E000000h) inside the region with only erased bytes after it. Just
+ahead of PROG_DONE it reads the USERCODE from ISC_PROGRAM_USERCODE (C2h), whose
+first option byte has bit 7 set when two CRC bytes follow the four-byte value.
+We found the command by packing one design with and without ``--usercode``,
+where only those bytes differed. The update image's USERCODE must equal VERSION
+as ``rtl/tp_regs.sv`` gives it (``--version-from`` names another file), and the
+check fails when the localparam cannot be read. The check then requires the
+unused region to be erased, the boot header sector to be erased up to the last
+page, and the last page to hold a preamble and a JUMP whose address is the
+golden region's first byte. It prints one table row per image, with its
+USERCODE, one for the jump, and the protection setting to program with the
+image. That setting is a constant of the tool, and the check computes its range
+from the protection table and fails unless it is exactly 0x400000 to 0xFFFFFF
+with SRP, SRL and WPS clear.
 
 The tests in ``tests/tools/test_flash_image.py`` build synthetic images from
 the bitstream framing and plant one fault in each:
@@ -193,13 +236,26 @@ IDCODE of another device            is not the LFE5U-85F's
 a byte in the unused region         unused region: data at 0x900000
 a byte in the boot header sector    data between 0xfff000 and the jump
 a byte behind the update bitstream  update image: data at 0x300000
+update USERCODE other than VERSION  update image: USERCODE ... is not VERSION
+golden image without the USERCODE   golden image: no ISC_PROGRAM_USERCODE
+command                             command (C2h)
 =================================== =============================================
+
+Further tests read VERSION from a register bank with and without the
+localparam, check that ``make usercode`` gives the same value as the tool and
+fails without it, compare the tool's protection table with 25 rows typed in from
+the CMP 0 table and their complements, and plant eight wrong protection
+settings (CMP clear, TB clear, one level short, SEC set, nothing protected, SRP
+set, SRL set, WPS set), each of which must fail.
 
 A further test places and packs a small counter design, builds the image
 with ``tools/flash_image.py`` and checks it, so the jump record from the
-installed ecpmulti is checked in every CI run.
+installed ecpmulti and the USERCODE from the installed ecppack are checked in
+every CI run.
 
 The check does not follow the configuration data frame by frame, so a
 bitstream whose frames are damaged but whose framing is intact passes. It
 does not check CRCs, and it reads the IDCODE and control register only from
-the commands ahead of the first frame.
+the commands ahead of the first frame and the USERCODE only from the command
+just ahead of PROG_DONE, where ecppack writes it. It cannot see the flash's
+status registers, so it reports the setting rather than checking a part.

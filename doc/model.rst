@@ -316,9 +316,12 @@ that may replace a held one.
 
 A ``flash`` event holds a list of ``steps`` that run one after the other from
 its ``at_ns``. The host object may add ``flash_timing`` (``tpp_ns`` and
-``tse_ns``, which replace the typical 0.4 ms and 45 ms of the flash model) and
+``tse_ns``, which replace the typical 0.4 ms and 45 ms of the flash model),
 ``flash_preload``, a list of pages (``address`` and ``seed``) that hold data
-before the run.
+before the run, and ``flash_status`` (``sr1``, ``sr2``, ``sr3``), the status
+registers that the flash starts with. Without it the flash starts with the
+setting that manufacturing programs (0x34, 0x40, 0x00), which protects
+0x400000 to 0xFFFFFF.
 
 ============= ================================================================
 Step          Host lines
@@ -383,8 +386,9 @@ plusargs.txt      one line: ``+port0_period_ps``, ``+port1_period_ps``,
                   ``+port1_start_ps``, ``+host_period_ps=10000``,
                   ``+osc_period_ps=40000``, ``+timeout_ns`` and ``+seed``,
                   then the flash plusargs: ``+flash_tpp_ns``,
-                  ``+flash_tse_ns``, ``+flash_timeout_ns`` and
-                  ``+flash_preload`` when pages are preloaded
+                  ``+flash_tse_ns``, ``+flash_timeout_ns``, ``+flash_sr1``
+                  to ``+flash_sr3``, ``+flash_state`` in a case with flash
+                  steps and ``+flash_preload`` when pages are preloaded
 host.txt          the host script, one command a line, # for comments
 flash_preload.txt the preloaded flash pages, address and seed a line
 model_records.txt the model's records, one line each (hart, kind, size,
@@ -550,8 +554,10 @@ answer executed 1, error 0.
 The status register is known exactly unless a program or erase may still be
 running, which is the case from its response until the next command that
 waits for WIP (every flash command but FLASH_STATUS). Then FLASH_STATUS may
-read 0x03 (WIP and WEL) or 0x00 (done, WEL cleared), and otherwise it reads
-WEL alone. A wait must end with WIP clear and WEL as the model has it.
+read WIP and WEL set or both clear (done, WEL cleared), and otherwise it reads
+WEL as the model has it. A wait must end with WIP clear and WEL as the model
+has it. Bits 7:2 always read as the case's status register 1 gives them
+(0x34 by default), because the writer never writes the status registers.
 
 For a program cut by the pin reset after bit b of the command, the flash keeps
 exactly the first (b - 32) / 8 data bytes when b - 32 is a positive multiple
@@ -678,6 +684,15 @@ flash_reset_erase           pin reset inside the address of two erases, core
 flash_beside_traffic        erase, three programs and reads while both ports
                             run at full rate
 =========================== ===================================================
+
+``flash_protection_attack`` is not in CI. It aims a program and an erase at
+the first and last sector of the golden image and at the boot header, then
+reads those pages back, and writes the last page of the update image. With the
+probe as it is, the core agent refuses all six and the case passes. The
+survival run (run 23) runs it on a copy of the probe without the refusal.
+Each of the six follows two FLASH_WRITE_ENABLEs, because such a probe executes
+a command that the host counts as refused, keeps another sequence state and
+takes the first FLASH_WRITE_ENABLE after it as a repeat.
 
 The flash reset cases start their trace traffic after the last flash step, so
 the traffic checks are those of a case without resets. The full-length set

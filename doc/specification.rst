@@ -387,20 +387,80 @@ sector erase (20h) and read status register 1 (05h, bit 0 WIP, bit 1 WEL).
 Layout
 ~~~~~~
 
-================================== ===================== ==================
+================================== ===================== ==========================
 Region                             Byte addresses        Erase and program
-================================== ===================== ==================
+================================== ===================== ==========================
 Update image, loaded first         0x000000 to 0x3FFFFF  allowed
-Golden image                       0x400000 to 0x7FFFFF  refused
-Unused                             0x800000 to 0xFFEFFF  refused
-Boot header (jump to the golden    0xFFF000 to 0xFFFFFF  refused
+Golden image                       0x400000 to 0x7FFFFF  refused, flash protected
+Unused                             0x800000 to 0xFFEFFF  refused, flash protected
+Boot header (jump to the golden    0xFFF000 to 0xFFFFFF  refused, flash protected
 image)
-================================== ===================== ==================
+================================== ===================== ==========================
 
 The boundaries are localparams of one package (``flash_pkg``, for example
 ``UPDATE_LAST``), so a different arrangement changes only the package and this
 table. A full LFE5U-85F bitstream is at most 2,266,153 bytes uncompressed,
 which fits either 4 MB image.
+
+Block protection
+~~~~~~~~~~~~~~~~
+
+Everything above the update image is guarded twice. The core agent refuses a
+PROGRAM or ERASE there (section "Writer" below), and the flash's own block
+protection ignores one that reaches it anyway. Manufacturing programs the
+protection together with the two images, as non-volatile status register bits
+(write enable 06h, then 01h and 31h):
+
+================ ====== =========================================================
+Register         Value  Bits
+================ ====== =========================================================
+Status 1         0x34   SRP 0, SEC 0, TB 1, BP2:0 101
+Status 2         0x40   CMP 1, SRL 0, QE 0 (LB3:1 as shipped)
+Status 3         --     WPS 0, the other bits as shipped
+================ ====== =========================================================
+
+With CMP clear, TB 1 and BP2:0 101 protect the lower quarter of the array
+(0x000000 to 0x3FFFFF). CMP 1 inverts this, so the setting protects 0x400000 to
+0xFFFFFF, exactly the golden image, the unused region and the boot header,
+while the update image stays writable. WPS 0 selects this table rather than the
+individual block locks. The table is that of the W25Q128JV data sheet ("W25Q128JV
+3V 128M-bit Serial Flash Memory with Dual/Quad SPI", Winbond, section "Status
+Register Memory Protection"), which could not be retrieved. The setting is
+therefore assumed, as every other figure of the part is. We checked its CMP 0
+rows against the table "Group Block Protection (CMP = 0)" of a part with the
+same status registers (MC25VF128, Microchip, section "Device Protection"), and
+CMP 1 as the complement that both vendors describe for the bit.
+
+The status registers are not locked (SRP 0, SRL 0), for two reasons:
+
+* A lock does not guard against the writer, which cannot send a status register
+  write at all (below).
+* With SRP 1 the registers follow /WP. The probe does not drive /WP, so on a
+  board that ties it low the registers could never be written again there, and
+  manufacturing could not lift the protection to program a new golden image.
+  On a board that ties it high, SRP 1 adds nothing. SRL 1 locks them until power
+  is removed, or for good in its one-time form.
+
+To program a new golden image, manufacturing clears status registers 1 and 2,
+programs the image and the boot header, and writes 0x34 and 0x40 again.
+
+The writer never writes the status registers. It can send only its six
+instructions (9Fh, 03h, 06h, 02h, 20h, 05h): the first byte of every transaction
+is one of them, chosen from the host opcode, and the other bytes are an
+address or the page of a FLASH_PROGRAM. The host therefore has no way to send
+write status register (01h, 31h, 11h), write enable for volatile status
+register (50h), global block lock or unlock (7Eh, 98h) or an individual block
+lock or unlock (36h, 39h). A command word with any other opcode is answered as
+a bad command and never reaches the writer. FLASH_STATUS reads status register 1
+whole, so it shows the protection bits (0x34 when idle, 0x36 with WEL set) and
+the host can check the setting before an update.
+
+A PROGRAM or ERASE that reaches a protected page is not executed by the flash.
+No cycle starts, so WIP stays clear and the array is unchanged. The data sheet
+does not say what happens to WEL, and the testbench leaves it set (assumed). The
+writer answers such a command as executed, so only the read-back shows that
+nothing was written. In normal operation this never happens, because the core
+agent refuses the command first.
 
 Boot fallback
 ~~~~~~~~~~~~~
@@ -447,6 +507,8 @@ host command.
 * The core agent refuses a PROGRAM or ERASE whose address is not aligned to
   its page or sector, or whose page or sector holds any byte outside the
   update image. A refused command never reaches the writer, so CS# stays high.
+  The flash's block protection is the second guard (section "Block
+  protection").
 
 A poll takes 16 flash-clock periods and the CS# gap, about 400 ns. A full
 FLASH_READ of 65,536 words shifts 262,144 bytes at 45 Mbit/s and takes about

@@ -213,14 +213,24 @@ CS# rises.
 Opcode      Behaviour
 =========== ==================================================================
 9Fh         JEDEC ID EFh, 40h, 18h, repeated while CS# stays low
-05h         status register 1 (bit 0 WIP, bit 1 WEL), read again for every
-            byte, so polling sees WIP fall; accepted while busy
+05h         status register 1 (bit 0 WIP, bit 1 WEL, bits 7:2 SRP, SEC, TB
+            and BP2:0), read again for every byte, so polling sees WIP fall;
+            accepted while busy, as are 35h and 15h
+35h, 15h    status register 2 (CMP, LB3:1, QE, SRL) and 3 (DRV1:0, WPS)
 03h         data from the 24-bit address on, wrapping at 16 MB
 06h, 04h    set or clear WEL, only when CS# rises after exactly 8 bits
 02h         page program of the bytes shifted, wrapping within the 256-byte
             page, a later byte replacing an earlier one; programming ANDs
             the data into the page
 20h         4 KB sector erase, only when CS# rises after exactly 32 bits
+52h, D8h    32 KB and 64 KB block erase, likewise
+C7h, 60h    chip erase, only when CS# rises after exactly 8 bits
+01h         write status register 1 after 8 data bits, registers 1 and 2
+            after 16
+31h, 11h    write status register 2 or 3 after exactly 8 data bits
+50h         the next status write is volatile: no WEL needed, no tW
+7Eh, 98h,   global and individual block lock and unlock, accepted with no
+36h, 39h    effect, because the lock bits act only with WPS set
 =========== ==================================================================
 
 A page program counts only whole data bytes. When CS# rises in the middle of
@@ -228,9 +238,29 @@ a byte, or before the first data byte is complete, nothing is programmed and
 WEL stays set. A program of fewer than 256 bytes leaves the other bytes of the
 page as they were. A program or erase without WEL is not executed. An
 executed one sets WIP for tPP or tSE, changes the array when it completes and
-clears WIP and WEL together. While WIP is set every command other than 05h is
-ignored. Because the array changes only at completion, a read during the
-operation would show the old contents, but the writer polls WIP first.
+clears WIP and WEL together. While WIP is set every command other than 05h,
+35h and 15h is ignored. Because the array changes only at completion, a read
+during the operation would show the old contents, but the writer polls WIP
+first.
+
+Block protection follows the data sheet's section "Status Register Memory
+Protection" for WPS = 0, in every one of the 64 settings of CMP, SEC, TB and
+BP2:0. BP2:0 of 0 protects nothing and 7 the whole array. Otherwise SEC clear
+protects 256 KB to 8 MB and SEC set 4 KB to 32 KB (BP2:0 of 4 to 6 all give
+32 KB), from the top with TB clear or the bottom with TB set, and CMP set
+protects the rest of the array instead. The W25Q128JV's table could not be
+retrieved, so the model's table is assumed; its CMP 0 rows were checked against
+a part with the same status registers (specification, section "Configuration
+flash"). A page program, sector, block or chip erase that touches a protected
+byte is not executed: WIP stays clear, the array is unchanged and WEL stays
+set (assumed, the data sheet does not say). A status register write needs WEL,
+or 50h just before it, and is ignored while the registers are locked (SRL set,
+or SRP set with /WP low and QE clear). A non-volatile one keeps WIP set for tW
+and then clears WEL, a volatile one takes effect at once. LB3:1 can only be
+set. The status registers start from ``+flash_sr1``, ``+flash_sr2`` and
+``+flash_sr3`` (hex, default 0, nothing protected) and /WP from
+``+flash_wp_n`` (default 1). Every flash case runs with the setting that
+manufacturing programs (0x34, 0x40, 0x00), written by the model generator.
 
 ================================ ============ ===================================
 Figure (assumed)                 Value        Check
@@ -245,8 +275,8 @@ CS# hold after SCK (tCHSH)       5 ns         ``flash tCHSH``
 CS# high to SCK (tSHCH)          5 ns         ``flash tSHCH``
 SCK to CS# low (tCHSL)           5 ns         ``flash tCHSL``
 CS# high time (tSHSL1)           10 ns        ``flash tSHSL``
-CS# high after 02h or 20h        50 ns        ``flash tSHSL after write``
-(tSHSL2)
+CS# high after a program, erase  50 ns        ``flash tSHSL after write``
+or status write (tSHSL2)
 MOSI setup (tDVCH)               2 ns         ``flash tDVCH``
 MOSI hold (tCHDX)                3 ns         ``flash tCHDX``
 MISO hold (tCLQX)                1.5 ns
@@ -254,6 +284,11 @@ MISO valid (tCLQV)               6 ns
 MISO off after CS# (tSHQZ)       7 ns
 Page program (tPP), typical      0.4 ms       ``+flash_tpp_ns``
 Sector erase (tSE), typical      45 ms        ``+flash_tse_ns``
+32 KB block erase, typical       120 ms       ``+flash_tbe32_ns``
+64 KB block erase, typical       150 ms       ``+flash_tbe64_ns``
+Chip erase, typical              40 s         ``+flash_tce_ns``
+Status register write (tW),      10 ms        ``+flash_tw_ns``
+typical
 ================================ ============ ===================================
 
 The model also reports these errors:
@@ -262,24 +297,43 @@ The model also reports these errors:
 Check                        Rule
 ============================ ===================================================
 ``flash mode``               SCK is low when CS# falls (mode 0)
-``flash opcode``             the opcode is one of the seven above
-``flash busy command``       no opcode but 05h while WIP is set
-``flash no wel``             no page program or sector erase without WEL
-``flash protected write``    no page program or sector erase is executed above
-                             the update region (0x3FFFFF)
+``flash opcode``             the opcode is one of those above
+``flash busy command``       no opcode but 05h, 35h and 15h while WIP is set
+``flash no wel``             no program or erase without WEL
+``flash wps``                WPS is never set, because the individual block
+                             locks are not modelled
+``flash status write``       no 01h, 31h, 11h, 50h, 7Eh, 98h, 36h or 39h
+                             reaches the flash
+``flash protected write``    no program or erase reaches a protected byte
+``flash write above update`` no program or erase is executed above the update
+                             region (0x3FFFFF)
 ``flash select in reset``    CS# is high from 1 ns after the probe reset pin
                              falls, and while it stays low
 ============================ ===================================================
 
-The last two are checks of the probe rather than of the part, placed in the
-model because it sees the pins. A two-state simulator starts the CS# flop at
+The last four are checks of the probe rather than of the part, placed in the
+model because it sees the pins. The part itself ignores a protected write, and
+the model raises the error as well because the core agent must have refused
+the command first. A two-state simulator starts the CS# flop at
 zero rather than at its reset value, so ``flash select in reset`` starts once
 CS# has been high. The CI cases shorten tPP and tSE with the two plusargs, to
 tens of microseconds, because a typical erase would take over five minutes of
 wall time. ``+flash_preload=<file>`` (in the case folder) fills pages before
 the run, one line each with the page address and a seed, the page holding the
 seed's xorshift words as ``FLASHPROGRAM`` sends them. At the end the model
-prints its command count, the commands cut short and those refused while busy.
+prints its command count, the commands cut short and those refused while busy,
+its status registers, the protected range and the counts of status writes and
+protected writes. ``+flash_state=<file>`` (in the case folder) receives the
+same with every page that is not erased.
+
+``tests/test_top.py`` reads that file after every flash case (the CI cases
+and ``full_flash_update``) and fails the case unless the status registers at
+the start are the case's, unchanged at the end and protect the range of the
+image check's table, no status write and no protected write reached the flash,
+and every page equals the model's image, pages that no FLASH_READ covered
+included. A test plants six faults in an ideal state (a status write, a
+protected write, changed registers, an unprotected start, a changed golden page
+and a lost page) and each must fail.
 
 Bridge and host
 ---------------
@@ -830,9 +884,15 @@ which ``tests/test_top.py`` runs in CI.
 * ``flash``: a scripted SPI master reads the ID and status, sets and clears
   WEL, programs across a page end, polls WIP, programs a byte twice (AND),
   cuts a program mid-byte, erases, and samples MISO 3 ns after the launching
-  edge, where it must read the inverted bits. It then breaks each command and
-  timing rule of the model once, and each step must raise exactly its own
-  check.
+  edge, where it must read the inverted bits. It writes the manufacturing
+  setting into the status registers, aims a program, a sector erase, both block
+  erases and both chip erases at the protected range and checks that nothing
+  changed, erases blocks outside it, locks the registers with SRP and /WP low,
+  writes them volatile, with 01h over 16 bits and without WEL, and sets WPS. It
+  then breaks each command and timing rule of the model once, and each step
+  must raise exactly its own check. It prints the protected range of all 64
+  settings, which ``tests/test_top.py`` compares with the flash image check's
+  table.
 * ``host``: the host script runs against a stand-in of the probe's side of the
   bridge with a small register file and fixed flash answers, and the readback
   must match the expected lines exactly. The stand-in then plants one fault a
@@ -855,10 +915,11 @@ Limitations
 * Auto precharge, power-down, self refresh and interleaved bursts are not
   modelled and are reported if used.
 * The PLL has no jitter, and the trace sources have no skew between data bits.
-* The flash model has no quad or dual modes, no status register writes, no
-  block protection and no suspend. Its figures are those of one data sheet,
-  and it checks the minimum tSHSL of the data sheet, not the four core cycles
-  that the interface names.
+* The flash model has no quad or dual modes, no individual block locks (WPS
+  set), no security registers and no suspend. Its protection table and the WEL
+  left set after a protected write are assumed. Its figures are those of one
+  data sheet, and it checks the minimum tSHSL of the data sheet, not the four
+  core cycles that the interface names.
 * The ``CUTAT`` and ``RESETNOW`` lines and the flash stand-in of the host
   self-test were written together with the flash cases, so a fault that both
   share would not be seen. ``CUTAT`` itself is exercised only by the top-level

@@ -253,8 +253,9 @@ def test_generated_files(runs):
     fields = dict(item.lstrip("+").split("=") for item in plusargs[0].split())
     assert set(fields) == {"port0_period_ps", "port1_period_ps", "port1_start_ps", "host_period_ps",
                            "osc_period_ps", "timeout_ns", "seed", "flash_tpp_ns", "flash_tse_ns",
-                           "flash_timeout_ns"}
+                           "flash_timeout_ns", "flash_sr1", "flash_sr2", "flash_sr3"}
     assert (fields["flash_tpp_ns"], fields["flash_tse_ns"]) == ("400000", "45000000")
+    assert (fields["flash_sr1"], fields["flash_sr2"], fields["flash_sr3"]) == ("34", "40", "00")
     assert (fields["port0_period_ps"], fields["port1_period_ps"], fields["port1_start_ps"]) == (
         "10000", "10000", "2500")
     assert (fields["host_period_ps"], fields["osc_period_ps"], fields["seed"]) == ("10000", "40000", "1")
