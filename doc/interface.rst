@@ -175,6 +175,28 @@ FLASH_READ leaves when its read transaction starts and the words follow as they
 are read, so its trailer leaves after CS# has risen. The host sends
 FLASH_WRITE_ENABLE before each FLASH_PROGRAM and FLASH_ERASE.
 
+A host reset ends a running FLASH_READ early. The writer lets the byte on the
+wire finish, shifts one more byte and then raises CS#, so a read in its data
+phase raises CS# at most 72 core cycles (0.8 us) after the host reset is
+asserted. A read that is still in its WIP poll, its instruction or its address
+completes that transaction, sends the read instruction if it had not, and reads
+a single byte before CS# rises. The words that the flash has already shifted
+in, whether in the writer or in the readout FIFO, are dropped in the core and
+never reach the bridge, and the response ends without a trailer. While WIP is
+clear the writer is idle at most 256 core cycles (2.9 us) after the host reset
+is asserted. A map readout or flash command sent after the NOP run is taken
+then, or as soon as the run has crossed the bridge if that is later, so it
+waits at most 2.9 us after the last NOP word of the run. When the flash is busy
+with a program or erase, the cut read first polls until WIP is clear and the
+next command waits as well.
+
+A core reset raises CS# at once. A FLASH_READ whose header has left is
+completed with zero words up to its word count, and its trailer has the
+aborted bit set and the number of padded words. The host therefore sees the
+words that had left the readout FIFO before the reset and then zeros. A
+FLASH_READ cut before its header left gets no response. In both cases the
+parser then waits for the NOP run.
+
 A FLASH_PROGRAM or FLASH_ERASE is refused when its address is not aligned to
 its page or sector, or when its page or sector holds a byte outside the update
 image (0x000000 to 0x3FFFFF). A refused command never lowers CS#. It is
@@ -544,22 +566,33 @@ Flash command against a ring   The later command waits until the earlier one's
 readout                        trailer has left, in either order.
 Flash command against a map    FLASH_READ and the map readouts share the
 readout                        readout FIFO. Each starts only after every word
-                               of the one before has entered the FIFO, even
-                               when a host reset cut off that one's response.
+                               of the one before has entered the FIFO or has
+                               been dropped, and a map readout also waits
+                               until the flash writer is idle. A map readout
+                               cut off by a host reset runs to its end with
+                               its words dropped, while a FLASH_READ cut off
+                               by a host reset ends early.
 Two flash commands             The later one polls WIP until the flash has
                                finished the earlier program or erase, except
                                FLASH_STATUS, which reads WIP set. After a host
                                reset a flash command waits for the writer to
-                               finish the command that the reset cut off.
+                               finish the command that the reset cut off, or
+                               to end a cut FLASH_READ.
 Flash command against a core   CS# rises at once and no response is sent. A
 reset                          FLASH_READ whose header has left is padded and
                                marked aborted. The flash finishes a program or
                                erase that it has started, and the first flash
                                command after the reset waits for it.
-Flash command against a host   The writer finishes a command that has reached
-reset                          it and its response is lost. A FLASH_PROGRAM
-                               whose payload was not complete never reaches
-                               the flash.
+Flash command against a host   A FLASH_READ ends early and its words in
+reset                          flight are dropped. The next map readout or
+                               flash command is taken
+                               at most 256 core cycles after the reset is
+                               asserted while WIP is clear (section
+                               "Configuration flash commands"). Any other
+                               command that has reached the writer runs to
+                               its end and its response is lost. A
+                               FLASH_PROGRAM whose payload was not complete
+                               never reaches the flash.
 Flash command against a trace  No effect.
 or SDRAM reset
 ============================== ===============================================

@@ -448,9 +448,10 @@ host command.
   its page or sector, or whose page or sector holds any byte outside the
   update image. A refused command never reaches the writer, so CS# stays high.
 
-A poll takes 16 flash-clock periods and the CS# gap, about 400 ns. A full
-FLASH_READ of 65,536 words shifts 262,144 bytes at 45 Mbit/s and takes about
-47 ms. A page program transaction takes 260 bytes, about 46 us.
+A byte takes 32 core cycles (356 ns) on the wire. A poll takes two bytes and
+the CS# gap, about 770 ns. A full FLASH_READ of 65,536 words shifts 262,144
+bytes at 22.5 Mbit/s and takes about 93 ms. A page program transaction takes
+260 bytes, about 93 us.
 
 Page buffer
 ~~~~~~~~~~~
@@ -503,10 +504,16 @@ core         CS# rises at once, with the reset's asynchronous assertion, and
              FLASH_REFUSED_ADDRESS and the sequence state clear. The first
              flash command after the release polls WIP, so it waits for the
              flash.
-host         The writer finishes the command that has reached it, and its
-             response is lost. A PROGRAM reaches it only with its 64th payload
-             word, so one whose payload was cut never touches the flash. The
-             rest of a cut FLASH_READ is read and dropped at the readout FIFO.
+host         A running FLASH_READ ends early. The writer finishes the byte
+             on the wire and one more, and a read still in its poll,
+             instruction or address first finishes that transaction and reads
+             one byte. CS# then rises and the writer goes idle, at most 256
+             core cycles after the reset is asserted while WIP is clear. Words
+             already shifted in are dropped at the readout FIFO's input. Every
+             other command that has reached the writer runs to its end, and
+             its response is lost. A PROGRAM reaches the writer only with its
+             64th payload word, so one whose payload was cut never touches the
+             flash.
 trace, sdram No effect on the writer.
 ============ ==================================================================
 
@@ -548,7 +555,9 @@ sdram        The capture FIFO is flushed and its records counted as lost. The SD
              progress is padded and marked aborted.
 host         The bridge strobes go inactive, the parser resynchronizes, and a
              readout in progress is dropped. Registers, maps and capture are
-             untouched. A flash command that has reached the writer runs on.
+             untouched. A FLASH_READ ends early, and any other flash command
+             that has reached the writer runs on (section "Configuration
+             flash").
 ============ ====================================================================
 
 Sizes and margins
