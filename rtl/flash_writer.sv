@@ -6,6 +6,7 @@ module flash_writer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_rst_n,       // host or core in reset, on clk
 
   // COMMANDS
   input  logic        request,
@@ -101,7 +102,7 @@ module flash_writer
       SPI_ERASE:   byte_last = position == 3'd3;
       SPI_PROGRAM: byte_last = data_phase && data_count == 8'(PAGE_BYTES - 1);
       // A read stops at the top of the flash and goes on from address 0 in a new transaction.
-      SPI_READ:    byte_last = data_phase && (bytes_left == 19'd1 || flash_address == '1);
+      SPI_READ:    byte_last = data_phase && (bytes_left[18:1] == '0 || flash_address == '1);
       default:     byte_last = 1'b1;
     endcase
 
@@ -155,7 +156,6 @@ module flash_writer
       data_count    <= '0;
       capture_count <= '0;
       flash_address <= '0;
-      bytes_left    <= '0;
       assembly      <= '0;
       read_data     <= '0;
       read_valid    <= 1'b0;
@@ -168,7 +168,6 @@ module flash_writer
       if (state == W_IDLE && request) begin
         command       <= opcode;
         flash_address <= address;
-        bytes_left    <= {words, 2'b00};
       end
 
       // BYTES
@@ -177,10 +176,7 @@ module flash_writer
           position <= (position == 3'd3 || !has_address) ? 3'd4 : position + 3'd1;
         else
           data_count <= data_count + 8'd1;
-        if (data_phase && instruction == SPI_READ) begin
-          flash_address <= flash_address + 24'd1;
-          bytes_left    <= bytes_left - 19'd1;
-        end
+        if (data_phase && instruction == SPI_READ) flash_address <= flash_address + 24'd1;
         if (byte_last) state <= state == W_POLL ? W_POLL_WAIT : W_END;
       end
 
@@ -211,6 +207,18 @@ module flash_writer
         answer_data <= assembly;
       end
     end
+  end
+
+  // READ LENGTH
+  // A host reset clears the count, so a read ends with the next byte and the host's next
+  // command does not wait for the rest of it. Other commands do not use the count.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      bytes_left <= '0;
+    else if (state == W_IDLE && request)
+      bytes_left <= {words, 2'b00};
+    else if (take && data_phase && instruction == SPI_READ)
+      bytes_left <= bytes_left - 19'd1;
   end
 
   assign idle = state == W_IDLE;

@@ -110,8 +110,9 @@ module host_core_agent (
   assign page_index    = request_argument[5:0];
   assign page_data     = request_data;
 
-  assign map_start = map_readout_start || (flash_request && request_kind == KIND_FLASH_READ);
-  assign map_words = map_readout_start ? map_readout_words : flash_words;
+  // The gate counts map words only. A flash read is ended by the writer itself on a link reset.
+  assign map_start = map_readout_start;
+  assign map_words = map_readout_words;
 
   always_ff @(posedge core_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
@@ -192,7 +193,7 @@ module host_core_agent (
           state           <= A_IDLE;
         end
 
-        A_MAP: if (map_idle) begin
+        A_MAP: if (map_idle && flash_idle) begin
           map_read_request   <= 1'b1;
           map_read_lastvalue <= request_kind == KIND_LASTVALUE;
           map_read_first     <= request_kind == KIND_LASTVALUE ? request_argument[12:0] : '0;
@@ -284,7 +285,7 @@ module host_core_agent (
     end
 
     if (state == A_BUS && !bus_busy) event_command = 1'b1;
-    if (state == A_MAP && map_idle)  event_command = 1'b1;
+    if (state == A_MAP && map_idle && flash_idle) event_command = 1'b1;
     if (flash_request)               event_command = 1'b1;
   end
 

@@ -43,6 +43,7 @@ module host_port (
   output logic [23:0] flash_address,
   output logic [16:0] flash_words,
   input  logic        flash_idle,
+  output logic        flash_link_rst_n,
   input  logic        flash_answer,
   input  logic [31:0] flash_answer_data,
   output logic        flash_refuse,
@@ -81,6 +82,8 @@ module host_port (
   reset_sync core_link_core_sync   (.clk(core_clk),  .async_rst_n(host_rst_n & core_rst_n),  .rst_n(core_link_core_rst_n));
   reset_sync sdram_link_host_sync  (.clk(host_clk),  .async_rst_n(host_rst_n & sdram_rst_n), .rst_n(sdram_link_host_rst_n));
   reset_sync sdram_link_sdram_sync (.clk(sdram_clk), .async_rst_n(host_rst_n & sdram_rst_n), .rst_n(sdram_link_sdram_rst_n));
+
+  assign flash_link_rst_n = core_link_core_rst_n;
 
   // BRIDGE
   logic [31:0] rx_word, tx_word;
@@ -209,7 +212,8 @@ module host_port (
 
   // MAP AND FLASH READOUT FIFO
   // A flash read starts only once the map readout before it is complete and the other way
-  // round, so the two sources never offer words at the same time.
+  // round, so the two sources never offer words at the same time. The gate counts map words
+  // only, and after a link reset it drops words until the writer has ended its read too.
   logic        map_write_valid, map_write_ready;
   logic        readout_valid, readout_ready;
   logic [31:0] readout_data;
@@ -226,6 +230,7 @@ module host_port (
     .start        (map_start),
     .words        (map_words),
     .idle         (map_idle),
+    .source_idle  (flash_idle),
     .source_valid (readout_valid),
     .source_ready (readout_ready),
     .fifo_valid   (map_write_valid),
@@ -286,6 +291,7 @@ module host_port (
     .start        (ring_start),
     .words        (ring_words),
     .idle         (ring_idle),
+    .source_idle  (1'b1),
     .source_valid (ring_read_valid),
     .source_ready (ring_read_ready),
     .fifo_valid   (ring_write_valid),

@@ -9,6 +9,7 @@ module host_readout_gate #(
   input  logic                   start,
   input  logic [COUNT_WIDTH-1:0] words,
   output logic                   idle,
+  input  logic                   source_idle,     // no uncounted source is running
 
   input  logic                   source_valid,
   output logic                   source_ready,
@@ -56,7 +57,7 @@ module host_readout_gate #(
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n)
       discard <= 1'b1;
-    else if (!owed)
+    else if (!owed && source_idle)
       discard <= 1'b0;
   end
 

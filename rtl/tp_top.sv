@@ -479,7 +479,7 @@ module tp_top (
   logic [31:0] usb_data_out, usb_data_in;
   logic        usb_data_oe;
   logic [31:0] host_counters [4];
-  logic        flash_request, flash_idle, flash_answer, flash_refuse, page_write;
+  logic        flash_request, flash_idle, flash_answer, flash_refuse, page_write, flash_link_rst_n;
   logic        flash_read_valid, flash_read_ready;
   logic [3:0]  flash_opcode;
   logic [23:0] flash_address;
@@ -524,6 +524,7 @@ module tp_top (
     .flash_address      (flash_address),
     .flash_words        (flash_words),
     .flash_idle         (flash_idle),
+    .flash_link_rst_n   (flash_link_rst_n),
     .flash_answer       (flash_answer),
     .flash_answer_data  (flash_answer_data),
     .flash_refuse       (flash_refuse),
@@ -561,6 +562,7 @@ module tp_top (
   flash_writer flash (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .link_rst_n        (flash_link_rst_n),
     .request           (flash_request),
     .opcode            (flash_opcode),
     .address           (flash_address),

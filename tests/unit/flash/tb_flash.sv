@@ -38,7 +38,7 @@ module tb_flash #(
   logic [20:0] ring_read_first;
   logic [21:0] ring_read_count;
   logic [31:0] count_commands, count_repeated, count_resyncs, count_bad_commands;
-  logic flash_request, flash_idle, flash_answer, flash_refuse, page_write;
+  logic flash_request, flash_idle, flash_answer, flash_refuse, page_write, flash_link_rst_n;
   logic flash_read_valid, flash_read_ready;
   logic [3:0] flash_opcode;
   logic [23:0] flash_address;
@@ -59,6 +59,7 @@ module tb_flash #(
     .map_read_valid(1'b0), .map_read_ready(map_read_ready),
     .flash_request(flash_request), .flash_opcode(flash_opcode), .flash_address(flash_address),
     .flash_words(flash_words), .flash_idle(flash_idle), .flash_answer(flash_answer),
+    .flash_link_rst_n(flash_link_rst_n),
     .flash_answer_data(flash_answer_data), .flash_refuse(flash_refuse), .page_write(page_write),
     .page_index(page_index), .page_data(page_data), .flash_read_data(flash_read_data),
     .flash_read_valid(flash_read_valid), .flash_read_ready(flash_read_ready),
@@ -73,7 +74,7 @@ module tb_flash #(
   logic [31:0] refused_address, count_executed, count_refused;
 
   flash_writer #(.FLASH_HALF_PERIOD(HALF_PERIOD)) writer (
-    .clk(core_clk), .rst_n(core_rst_n), .request(flash_request), .opcode(flash_opcode),
+    .clk(core_clk), .rst_n(core_rst_n), .link_rst_n(flash_link_rst_n), .request(flash_request), .opcode(flash_opcode),
     .address(flash_address), .words(flash_words), .idle(flash_idle), .answer(flash_answer),
     .answer_data(flash_answer_data), .refuse(flash_refuse), .page_write(page_write),
     .page_index(page_index), .page_data(page_data), .read_data(flash_read_data),
@@ -246,6 +247,43 @@ module tb_flash #(
     #200 from_probe.delete();
   endtask
 
+  // HOST RESET AGAINST A READ
+  // Cuts the read at its first CS# fall plus the delay, and checks how soon the writer lets go.
+  localparam realtime CORE_PERIOD = 11.11;
+
+  realtime cs_falls [$];
+  always @(negedge cs_n) cs_falls.push_back($realtime);
+
+  task automatic cut_read(string name, realtime delay, int words);
+    automatic logic [31:0] word = command(OP_FLASH_READ, 0, 24'h001100);
+    automatic realtime cut, raised, idle_at, run_end, next_start;
+    to_probe.push_back(word);
+    to_probe.push_back(words);
+    wait (!cs_n);
+    #(delay) host_request = 1;
+    cut = $realtime;
+    wait (cs_n);
+    raised = $realtime;
+    wait (flash_idle);
+    idle_at = $realtime;
+    $display("%0t %s: CS# high %0.0f ns and writer idle %0.0f ns after the host reset", $realtime, name,
+             raised - cut, idle_at - cut);
+    if (delay > 2000 && raised - cut > 72 * CORE_PERIOD) fail($sformatf("%s: CS# rose %0.0f ns after the host reset", name, raised - cut));
+    if (idle_at - cut > 256 * CORE_PERIOD) fail($sformatf("%s: writer idle %0.0f ns after the host reset", name, idle_at - cut));
+    #700 host_request = 0;
+    wait (host_rst_n);
+    to_probe.delete();
+    #200 from_probe.delete();
+    resync();
+    wait (to_probe.size() == 0);
+    run_end = $realtime;
+    read_check(24'h001100, 64);
+    next_start = 0;
+    foreach (cs_falls[k]) if (next_start == 0 && cs_falls[k] > run_end) next_start = cs_falls[k];
+    $display("%0t %s: next FLASH_READ polled %0.0f ns after the NOP run", $realtime, name, next_start - run_end);
+    if (next_start - run_end > 256 * CORE_PERIOD) fail($sformatf("%s: next command waited %0.0f ns after the run", name, next_start - run_end));
+  endtask
+
   // SCENARIO
   logic [7:0] status_value;
   logic [31:0] payload [$];
@@ -398,6 +436,12 @@ module tb_flash #(
     program_page(24'h003100, 700);
     check_page(24'h003000, 600);
     check_page(24'h003100, 700);
+
+    $display("%0t host reset against a read", $realtime);
+    wait_ready();
+    cut_read("data phase", 30000, 16384);
+    cut_read("poll", 20, 16384);
+    cut_read("address", 1100, 16384);
 
     $display("%0t core reset in the middle of a read", $realtime);
     begin

@@ -19,6 +19,7 @@ module tb_four_state;
   logic [31:0] map_read_data = 0;
   logic flash_request, flash_refuse, page_write, flash_read_ready;
   logic flash_idle = 1, flash_answer = 0, flash_read_valid = 0;
+  logic flash_link_rst_n;
   logic [3:0] flash_opcode;
   logic [23:0] flash_address;
   logic [16:0] flash_words;
