@@ -239,7 +239,8 @@ effect.
 Address Name                  Acc  Content
 ======= ===================== ==== =============================================
 0x000   ID                    RO   0x54505031
-0x001   VERSION               RO   0x00010000
+0x001   VERSION               RO   release of the image, [31:16] major,
+                                   [15:8] minor, [7:0] patch (0x00010200)
 0x002   CONTROL               RW   [0] capture enable, [1] streaming mode,
                                    [2] arm (write 1), [3] manual trigger
                                    (write 1), [4] clear counters (write 1)
@@ -303,6 +304,12 @@ Address Name                  Acc  Content
                                    clear or core reset
 ======= ===================== ==== =============================================
 
+VERSION names the release that the image was built from. Release 1.2 reads
+0x00010200 and release 1.0 reads 0x00010000. Release 1.1 kept the register
+bank of 1.0, so it also reads 0x00010000, and it is the one release whose
+VERSION does not name it. The bitstream carries the same value as its JTAG
+USERCODE.
+
 RING_FILL counts the records from RING_READ up to RING_WRITE. A write to
 RING_READ sets it to RING_WRITE minus the new pointer modulo 2^21, so a
 pointer equal to RING_WRITE empties the ring, and every write burst that
@@ -323,8 +330,8 @@ Both watch registers are write-only. The map unit decodes their writes from
 the register bus (request, write, address and data), while the register bank
 and the command parser keep their release 1.0 cells (design review R17). The
 bank ignores writes to both addresses as to any unused one, so both read as
-zero. VERSION therefore still reads 0x00010000, and the host tells a release
-1.1 image by setting a watch bit and reading it back. The host keeps its own
+zero. A host tells a release 1.1 image from 1.0, which read the same
+VERSION, by setting a watch bit and reading it back. The host keeps its own
 copy of WATCH_CONTROL and reads watch bits back through the last-value
 readout.
 
