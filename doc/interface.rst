@@ -402,7 +402,9 @@ Address       Capture and map counter
 0x1A6, 0x1A7  records lost at the capture FIFO input
 0x1A8         loss markers written
 0x1A9         records flushed from the capture FIFO by a reset
-0x1AA         capture FIFO high-water mark in records
+0x1AA         capture FIFO high-water mark, the largest fill in records
+              since the last core reset or counter clear (specification,
+              section "Capture")
 0x1B0         coverage operations inside the window
 0x1B1         last-value updates inside the region
 0x1B2         coverage swaps completed

@@ -353,6 +353,17 @@ first cycle without a record to admit. The marker holds the count since the
 previous marker. Every filtered record is therefore in the ring or in the lost
 count.
 
+The high-water mark (0x1AA) is the largest fill of the capture FIFO since the
+last core reset or counter clear. The fill is taken in the core clock from the
+records written, the one being written included, less the reads that have
+crossed from the SDRAM clock. It can therefore lead the real fill by the
+reads still crossing, which are at most two records. A core reset sets the
+mark to 0. While the FIFO's write side is held in reset or flushed its room
+reads zero, and those cycles are not taken as a fill, so after a core reset the
+mark follows the real fill from 0 and reads the peak since the reset. An SDRAM
+reset flushes the FIFO and leaves the mark as it was. A counter clear sets it
+to 0, and it follows the fill again from the next cycle.
+
 SDRAM and ring
 --------------
 

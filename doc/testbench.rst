@@ -901,7 +901,11 @@ Bench                    Units                            Runs Checks
 ``capture``              ``capture``                      1    filter, trigger, markers and loss hysteresis
                                                                against a model of the FIFO room
 ``capture_system``       ``capture``, ``sdram_ctrl``      1    ring contents against a scoreboard, exact loss
-                                                               counts, SDRAM timing through its own model
+                                                               counts, SDRAM timing through its own model,
+                                                               high-water mark across resets
+``flash``                ``host_port``, ``flash_writer``  1    flash commands against a flash model, refusals,
+                                                               core and host resets during commands
+``flash_half_period_1``  ``host_port``, ``flash_writer``  1    the same at a flash half period of 1
 ``rx_four_state``        ``trace_rx``, ``trace_decoder``  1    no X or Z on a control output after reset,
                                                                under Icarus
 ``host_four_state``      ``host_port``                    1    the same
@@ -949,6 +953,17 @@ equal the records sent. ``capture_system`` adds the SDRAM controller and a
 behavioural SDRAM with timing checks. It covers a light load, host reads and
 their rate, wrapping with a trigger and post count, overload, streaming with
 and without a draining host, and an SDRAM and a core reset in mid-traffic.
+After a core reset with the FIFO idle the high-water mark must read 0, and
+after a core reset and across an SDRAM reset at light load it must lie between
+the real peak fill, taken from the FIFO's own pointers, and three records
+above it.
+
+``flash`` runs one scripted sequence through the host port and the writer
+against a flash model. Besides the commands, refusals and resets of the
+interface document, it cuts a FLASH_READ by a host reset in its data phase,
+its WIP poll and its address. CS# must rise within 72 core cycles of the reset
+in the data phase, the writer must be idle within 256 in every case, and the
+next FLASH_READ after the NOP run must return the right words.
 
 The four-state benches run the unit from reset with light traffic and check
 every control output on every clock edge. ``map_unit`` has no four-state

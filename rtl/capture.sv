@@ -22,6 +22,7 @@ module capture
   output logic [255:0]    fifo_record,
   output logic            fifo_write,
   input  logic [9:0]      fifo_room,
+  input  logic            fifo_room_held,    // fifo_room is zero for a FIFO reset or flush
 
   input  logic            counter_clear,
   output logic [47:0]     count_filtered,
@@ -290,17 +291,23 @@ module capture
   );
 
   // HIGH-WATER MARK
+  // The FIFO shows no room while its write side is held in reset or flushed. That says
+  // nothing about its fill, so the mark skips those cycles, or it would read 512 after
+  // every core reset.
   logic [9:0] fill_seen;
+  logic       fill_held;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fill_seen        <= '0;
+      fill_held        <= 1'b1;
       count_high_water <= '0;
     end else begin
       fill_seen <= 10'(FIFO_RECORDS) - room_base;
+      fill_held <= fifo_room_held;
       if (counter_clear)
         count_high_water <= '0;
-      else if ({22'd0, fill_seen} > count_high_water)
+      else if (!fill_held && {22'd0, fill_seen} > count_high_water)
         count_high_water <= {22'd0, fill_seen};
     end
   end

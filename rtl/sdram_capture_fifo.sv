@@ -9,6 +9,7 @@ module sdram_capture_fifo (
   input  logic [255:0] write_record,
   input  logic         write,
   output logic [9:0]   room,
+  output logic         room_held,        // room reads zero because the FIFO is held or flushed
   input  logic         counter_clear,
   output logic [31:0]  count_flushed,
 
@@ -93,12 +94,14 @@ module sdram_capture_fifo (
       write_pointer <= '0;
       write_gray    <= '0;
       room          <= '0;
+      room_held     <= 1'b1;
     end else begin
       if (write_enable) begin
         write_pointer <= write_pointer + 10'd1;
         write_gray    <= (write_pointer + 10'd1) ^ ((write_pointer + 10'd1) >> 1);
       end
-      room <= flush_seen ? 10'd0 : room_next;
+      room      <= flush_seen ? 10'd0 : room_next;
+      room_held <= flush_seen;
     end
   end
 

@@ -19,6 +19,7 @@ module sdram_ctrl #(
   input  logic [255:0] capture_record,
   input  logic         capture_write,
   output logic [9:0]   capture_room,
+  output logic         capture_room_held,
 
   // RING STATE, CORE DOMAIN
   input  logic         streaming,
@@ -91,6 +92,7 @@ module sdram_ctrl #(
     .write_record  (capture_record),
     .write         (capture_write),
     .room          (capture_room),
+    .room_held     (capture_room_held),
     .counter_clear (counter_clear),
     .count_flushed (count_flushed),
     .read_active   (fifo_active),

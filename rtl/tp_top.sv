@@ -384,6 +384,7 @@ module tp_top (
   logic [255:0]    fifo_record;
   logic            fifo_write;
   logic [9:0]      fifo_room;
+  logic            fifo_room_held;
   logic [47:0]     count_filtered, count_written, count_lost;
   logic [31:0]     count_markers, count_high_water;
 
@@ -412,6 +413,7 @@ module tp_top (
     .fifo_record      (fifo_record),
     .fifo_write       (fifo_write),
     .fifo_room        (fifo_room),
+    .fifo_room_held   (fifo_room_held),
     .counter_clear    (counter_clear),
     .count_filtered   (count_filtered),
     .count_written    (count_written),
@@ -441,6 +443,7 @@ module tp_top (
     .capture_record          (fifo_record),
     .capture_write           (fifo_write),
     .capture_room            (fifo_room),
+    .capture_room_held       (fifo_room_held),
     .streaming               (capture_config.streaming),
     .ring_read_pointer       (ring_read_pointer),
     .ring_read_pointer_write (ring_read_pointer_write),

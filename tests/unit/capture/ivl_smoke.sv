@@ -13,6 +13,7 @@ module ivl_smoke;
   logic [255:0] fifo_record;
   logic fifo_write;
   logic [9:0] fifo_room;
+  logic fifo_room_held;
   logic [20:0] ring_write_pointer, trigger_record_index;
   logic ring_wrapped;
   logic [21:0] ring_fill;
@@ -27,13 +28,13 @@ module ivl_smoke;
     .core_clk, .core_rst_n, .access, .access_valid, .watch_valid (1'b0), .capture_config (cfg),
     .arm (1'b0), .manual_trigger (1'b0), .external_trigger (1'b0),
     .trigger_out, .armed, .triggered, .stopped, .trigger_time,
-    .fifo_record, .fifo_write, .fifo_room, .counter_clear (1'b0),
+    .fifo_record, .fifo_write, .fifo_room, .fifo_room_held, .counter_clear (1'b0),
     .count_filtered, .count_written, .count_lost, .count_markers, .count_high_water
   );
   sdram_ctrl #(.INIT_CYCLES(200)) controller (
     .core_clk, .core_rst_n, .sdram_clk, .sdram_rst_n,
     .capture_record (fifo_record), .capture_write (fifo_write), .capture_room (fifo_room),
-    .streaming (1'b0), .ring_read_pointer (21'd0), .ring_read_pointer_write (1'b0),
+    .capture_room_held (fifo_room_held), .streaming (1'b0), .ring_read_pointer (21'd0), .ring_read_pointer_write (1'b0),
     .ring_write_pointer, .ring_wrapped, .ring_fill, .trigger_record_index,
     .ring_read_request (1'b0), .ring_read_first (21'd0), .ring_read_count (22'd0),
     .ring_read_data, .ring_read_valid, .ring_read_ready (1'b1),
@@ -50,7 +51,7 @@ module ivl_smoke;
     end
   end
   always @(posedge core_clk) if (core_rst_n) begin
-    if ((^{fifo_write, fifo_room, armed, triggered, stopped, trigger_out, ring_write_pointer, ring_wrapped, ring_fill,
+    if ((^{fifo_write, fifo_room, fifo_room_held, armed, triggered, stopped, trigger_out, ring_write_pointer, ring_wrapped, ring_fill,
                     count_filtered, count_written, count_lost, count_flushed, count_refreshes}) === 1'bx) begin
       errors++;
       if (errors < 5) $display("unknown core output at %0t", $time);

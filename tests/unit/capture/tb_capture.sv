@@ -24,7 +24,7 @@ module tb_capture;
     .arm (arm), .manual_trigger (manual_trigger), .external_trigger (external_trigger),
     .trigger_out (trigger_out), .armed (armed), .triggered (triggered), .stopped (stopped),
     .trigger_time (trigger_time),
-    .fifo_record (fifo_record), .fifo_write (fifo_write), .fifo_room (fifo_room),
+    .fifo_record (fifo_record), .fifo_write (fifo_write), .fifo_room (fifo_room), .fifo_room_held (1'b0),
     .counter_clear (counter_clear),
     .count_filtered (count_filtered), .count_written (count_written), .count_lost (count_lost),
     .count_markers (count_markers), .count_high_water (count_high_water)

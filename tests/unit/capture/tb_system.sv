@@ -26,6 +26,7 @@ module tb_system;
   logic [255:0]    fifo_record;
   logic            fifo_write;
   logic [9:0]      fifo_room;
+  logic            fifo_room_held;
   logic            counter_clear = 0;
   logic [47:0]     count_filtered, count_written, count_lost;
   logic [31:0]     count_markers, count_high_water;
@@ -37,7 +38,7 @@ module tb_system;
     .trigger_out (trigger_out), .armed (armed), .triggered (triggered), .stopped (stopped),
     .trigger_time (trigger_time),
     .fifo_record (fifo_record), .fifo_write (fifo_write), .fifo_room (fifo_room),
-    .counter_clear (counter_clear),
+    .fifo_room_held (fifo_room_held), .counter_clear (counter_clear),
     .count_filtered (count_filtered), .count_written (count_written), .count_lost (count_lost),
     .count_markers (count_markers), .count_high_water (count_high_water)
   );
@@ -64,7 +65,7 @@ module tb_system;
   sdram_ctrl #(.INIT_CYCLES(INIT), .RING_INDEX_BITS(RING_BITS)) controller (
     .core_clk (core_clk), .core_rst_n (core_rst_n), .sdram_clk (sdram_clk), .sdram_rst_n (sdram_rst_n),
     .capture_record (fifo_record), .capture_write (fifo_write), .capture_room (fifo_room),
-    .streaming (cfg.streaming), .ring_read_pointer (ring_read_pointer), .ring_read_pointer_write (ring_read_pointer_write),
+    .capture_room_held (fifo_room_held), .streaming (cfg.streaming), .ring_read_pointer (ring_read_pointer), .ring_read_pointer_write (ring_read_pointer_write),
     .ring_write_pointer (ring_write_pointer), .ring_wrapped (ring_wrapped), .ring_fill (ring_fill),
     .trigger_record_index (trigger_record_index),
     .ring_read_request (ring_read_request), .ring_read_first (ring_read_first), .ring_read_count (ring_read_count),
@@ -105,6 +106,21 @@ module tb_system;
     end
     return r;
   endfunction
+
+  // FIFO PEAK
+  // The real fill from the FIFO's own pointers, which the high-water mark may exceed only by
+  // the reads that its room figure has not seen yet.
+  int fifo_peak = 0;
+  always @(posedge core_clk) begin
+    automatic int fill = int'(10'(controller.capture_fifo.write_pointer - controller.capture_fifo.read_pointer));
+    if (fill > fifo_peak) fifo_peak = fill;
+  end
+
+  task automatic check_high_water(input string name);
+    $display("%s: high water %0d, FIFO peak %0d", name, count_high_water, fifo_peak);
+    check(int'(count_high_water) >= fifo_peak && int'(count_high_water) <= fifo_peak + 3,
+          $sformatf("%s: high water %0d against a FIFO peak of %0d", name, count_high_water, fifo_peak));
+  endtask
 
   // STIMULUS
   longint unsigned now = 0;
@@ -449,6 +465,49 @@ module tb_system;
       check_ring("after core reset", expected.size());
       $display("after core reset: pointer %0d -> %0d, %0d records", pointer_before, ring_write_pointer, expected.size());
     end
+
+    // HIGH-WATER MARK AFTER A CORE RESET
+    // The mark starts at zero and follows the real fill, not the empty room of the held FIFO.
+    begin
+      int pointer_before;
+      @(negedge core_clk);
+      core_rst_n = 0;
+      core_cycles(20);
+      pointer_before = int'(controller.write_index);
+      expected.delete();
+      expected_base = pointer_before;
+      core_rst_n = 1;
+      fifo_peak = 0;
+      core_cycles(100);
+      check_high_water("idle after core reset");
+      check(count_high_water == 0, "high water not zero after a core reset");
+      rate_percent = 5;
+      stimulus_on = 1;
+      core_cycles(3000);
+      stimulus_on = 0;
+      wait_drained();
+      check_high_water("light load after core reset");
+      check(fifo_peak > 0 && fifo_peak < 512, $sformatf("FIFO peak %0d after core reset", fifo_peak));
+    end
+
+    // HIGH-WATER MARK ACROSS AN SDRAM RESET
+    // The flush shows the FIFO without room, which must not count as full.
+    pulse(counter_clear);
+    fifo_peak = 0;
+    rate_percent = 5;
+    stimulus_on = 1;
+    core_cycles(1000);
+    @(negedge sdram_clk);
+    sdram_rst_n = 0;
+    repeat (30) @(negedge sdram_clk);
+    sdram_rst_n = 1;
+    expected.delete();
+    expected_base = 0;
+    core_cycles(INIT + 2000);
+    stimulus_on = 0;
+    wait_drained();
+    check_high_water("light load across SDRAM reset");
+    check(fifo_peak < 512, $sformatf("FIFO peak %0d across SDRAM reset", fifo_peak));
 
     $display("refreshes %0d, write bursts %0d, read bursts %0d, model errors %0d", count_refreshes, count_write_bursts, count_read_bursts, memory.errors);
     errors += memory.errors;
