@@ -757,7 +757,7 @@ same pair. Every measured figure is within its row's bound.
    * - 31
      - host and core, host and SDRAM
      - reset synchronizer
-     - the two link resets on each side
+     - the two link resets on each side, the core one also to the flash writer's read count
      - host port
      - release within one period of each clock
      - 7.09 and 1.73 at most
