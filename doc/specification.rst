@@ -353,6 +353,17 @@ first cycle without a record to admit. The marker holds the count since the
 previous marker. Every filtered record is therefore in the ring or in the lost
 count.
 
+The high-water mark (0x1AA) is the largest fill of the capture FIFO since the
+last core reset or counter clear. The fill is taken in the core clock from the
+records written, the one being written included, less the reads that have
+crossed from the SDRAM clock. It can therefore lead the real fill by the
+reads still crossing, which are at most two records. A core reset sets the
+mark to 0. While the FIFO's write side is held in reset or flushed its room
+reads zero, and those cycles are not taken as a fill, so after a core reset the
+mark follows the real fill from 0 and reads the peak since the reset. An SDRAM
+reset flushes the FIFO and leaves the mark as it was. A counter clear sets it
+to 0, and it follows the fill again from the next cycle.
+
 SDRAM and ring
 --------------
 
@@ -510,9 +521,10 @@ host command.
   The flash's block protection is the second guard (section "Block
   protection").
 
-A poll takes 16 flash-clock periods and the CS# gap, about 400 ns. A full
-FLASH_READ of 65,536 words shifts 262,144 bytes at 45 Mbit/s and takes about
-47 ms. A page program transaction takes 260 bytes, about 46 us.
+A byte takes 32 core cycles (356 ns) on the wire. A poll takes two bytes and
+the CS# gap, about 770 ns. A full FLASH_READ of 65,536 words shifts 262,144
+bytes at 22.5 Mbit/s and takes about 93 ms. A page program transaction takes
+260 bytes, about 93 us.
 
 Page buffer
 ~~~~~~~~~~~
@@ -565,10 +577,16 @@ core         CS# rises at once, with the reset's asynchronous assertion, and
              FLASH_REFUSED_ADDRESS and the sequence state clear. The first
              flash command after the release polls WIP, so it waits for the
              flash.
-host         The writer finishes the command that has reached it, and its
-             response is lost. A PROGRAM reaches it only with its 64th payload
-             word, so one whose payload was cut never touches the flash. The
-             rest of a cut FLASH_READ is read and dropped at the readout FIFO.
+host         A running FLASH_READ ends early. The writer finishes the byte
+             on the wire and one more, and a read still in its poll,
+             instruction or address first finishes that transaction and reads
+             one byte. CS# then rises and the writer goes idle, at most 256
+             core cycles after the reset is asserted while WIP is clear. Words
+             already shifted in are dropped at the readout FIFO's input. Every
+             other command that has reached the writer runs to its end, and
+             its response is lost. A PROGRAM reaches the writer only with its
+             64th payload word, so one whose payload was cut never touches the
+             flash.
 trace, sdram No effect on the writer.
 ============ ==================================================================
 
@@ -610,7 +628,9 @@ sdram        The capture FIFO is flushed and its records counted as lost. The SD
              progress is padded and marked aborted.
 host         The bridge strobes go inactive, the parser resynchronizes, and a
              readout in progress is dropped. Registers, maps and capture are
-             untouched. A flash command that has reached the writer runs on.
+             untouched. A FLASH_READ ends early, and any other flash command
+             that has reached the writer runs on (section "Configuration
+             flash").
 ============ ====================================================================
 
 Sizes and margins

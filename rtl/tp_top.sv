@@ -384,6 +384,7 @@ module tp_top (
   logic [255:0]    fifo_record;
   logic            fifo_write;
   logic [9:0]      fifo_room;
+  logic            fifo_room_held;
   logic [47:0]     count_filtered, count_written, count_lost;
   logic [31:0]     count_markers, count_high_water;
 
@@ -412,6 +413,7 @@ module tp_top (
     .fifo_record      (fifo_record),
     .fifo_write       (fifo_write),
     .fifo_room        (fifo_room),
+    .fifo_room_held   (fifo_room_held),
     .counter_clear    (counter_clear),
     .count_filtered   (count_filtered),
     .count_written    (count_written),
@@ -441,6 +443,7 @@ module tp_top (
     .capture_record          (fifo_record),
     .capture_write           (fifo_write),
     .capture_room            (fifo_room),
+    .capture_room_held       (fifo_room_held),
     .streaming               (capture_config.streaming),
     .ring_read_pointer       (ring_read_pointer),
     .ring_read_pointer_write (ring_read_pointer_write),
@@ -479,7 +482,7 @@ module tp_top (
   logic [31:0] usb_data_out, usb_data_in;
   logic        usb_data_oe;
   logic [31:0] host_counters [4];
-  logic        flash_request, flash_idle, flash_answer, flash_refuse, page_write;
+  logic        flash_request, flash_idle, flash_answer, flash_refuse, page_write, flash_link_rst_n;
   logic        flash_read_valid, flash_read_ready;
   logic [3:0]  flash_opcode;
   logic [23:0] flash_address;
@@ -524,6 +527,7 @@ module tp_top (
     .flash_address      (flash_address),
     .flash_words        (flash_words),
     .flash_idle         (flash_idle),
+    .flash_link_rst_n   (flash_link_rst_n),
     .flash_answer       (flash_answer),
     .flash_answer_data  (flash_answer_data),
     .flash_refuse       (flash_refuse),
@@ -561,6 +565,7 @@ module tp_top (
   flash_writer flash (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .link_rst_n        (flash_link_rst_n),
     .request           (flash_request),
     .opcode            (flash_opcode),
     .address           (flash_address),
