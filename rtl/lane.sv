@@ -594,18 +594,14 @@ module lane
 
   // COUNTERS
   events_t counted;
-  logic    counted_paired;
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      counted        <= '0;
-      counted_paired <= 1'b0;
-    end else begin
-      counted        <= events;
-      counted_paired <= pair_valid;
-    end
+  // No reset. The steps are zero while the lane is held in reset, and the reset synchronizer
+  // holds it for three clock edges, so the counters never add a stale step.
+  always_ff @(posedge core_clk)
+    counted <= events;
 
-  lane_counter #(1)  paired_counter         (core_clk, core_rst_n, counter_clear, counted_paired,              counters[0]);
+  // below_valid is pair_valid a cycle late, as the other steps are events
+  lane_counter #(1)  paired_counter         (core_clk, core_rst_n, counter_clear, below_valid,                 counters[0]);
   lane_counter #(5)  reported_counter       (core_clk, core_rst_n, counter_clear, counted.reported,            counters[1]);
   lane_counter #(9)  position_counter       (core_clk, core_rst_n, counter_clear, counted.positions_dropped,   counters[2]);
   lane_counter #(1)  data_drop_counter      (core_clk, core_rst_n, counter_clear, counted.data_dropped,        counters[3]);
