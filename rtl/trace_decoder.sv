@@ -193,30 +193,31 @@ module trace_decoder #(
 
   assign word_ready = !skid_valid;
 
+  // Word registers, qualified by their valid flags
+  always_ff @(posedge core_clk) begin
+    if (!current_valid || current_take)
+      current <= skid_valid ? skid : word;
+    else if (word_valid && word_ready)
+      skid <= word;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      current            <= '0;
       current_valid      <= 1'b0;
       current_first_done <= 1'b0;
-      skid               <= '0;
       skid_valid         <= 1'b0;
     end else begin
       if (!current_valid || current_take) begin
         current_first_done <= 1'b0;
         if (skid_valid) begin
-          current       <= skid;
           current_valid <= 1'b1;
           skid_valid    <= 1'b0;
         end else begin
-          current       <= word;
           current_valid <= word_valid;
         end
       end else begin
         if (current_first_take) current_first_done <= 1'b1;
-        if (word_valid && word_ready) begin
-          skid       <= word;
-          skid_valid <= 1'b1;
-        end
+        if (word_valid && word_ready) skid_valid <= 1'b1;
       end
     end
   end
