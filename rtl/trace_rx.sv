@@ -243,10 +243,6 @@ module trace_rx #(
       stopped       <= 1'b1;
       quiet_count   <= '0;
       check_busy    <= 1'b0;
-      check_count   <= '0;
-      check_pass    <= 1'b0;
-      check_pointer <= '0;
-      check_two     <= 1'b0;
     end else begin
       if (edge_moved) begin
         stopped     <= 1'b0;
@@ -258,17 +254,24 @@ module trace_rx #(
       // An edge may be landing in the synchronizers right now, so the pointer and the edge
       // count are taken from a capture with quiet captures on both sides of it.
       if (stop_declare) begin
-        stopped       <= 1'b1;
-        check_busy    <= 1'b1;
-        check_count   <= '0;
-        check_pass    <= 1'b1;
-        check_pointer <= write_pointer_counted;
-        check_two     <= ^edge_last;
-      end else if (check_busy) begin
-        check_count <= check_count + 1'b1;
-        if (edge_moved) check_pass <= 1'b0;
-        if (stop_commit) check_busy <= 1'b0;
+        stopped    <= 1'b1;
+        check_busy <= 1'b1;
+      end else if (stop_commit) begin
+        check_busy <= 1'b0;
       end
+    end
+  end
+
+  // Check registers, read only while check_busy
+  always_ff @(posedge core_clk) begin
+    if (stop_declare) begin
+      check_count   <= '0;
+      check_pass    <= 1'b1;
+      check_pointer <= write_pointer_counted;
+      check_two     <= ^edge_last;
+    end else if (check_busy) begin
+      check_count <= check_count + 1'b1;
+      if (edge_moved) check_pass <= 1'b0;
     end
   end
 
@@ -484,25 +487,19 @@ module trace_rx #(
 
   always_ff @(posedge core_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      word           <= '0;
       word_valid     <= 1'b0;
       boot_boundary  <= 1'b1;
       stop_boundary  <= 1'b0;
       loss_announced <= 1'b0;
       tail_loss_announced <= 1'b0;
       skip_active    <= 1'b0;
-      skip_pointer   <= '0;
-      skip_two       <= 1'b0;
       memory_valid   <= 1'b0;
       head_valid     <= 1'b0;
       head_pointer   <= '0;
       read_pointer   <= '0;
       read_gray      <= '0;
     end else begin
-      if (output_load) begin
-        word       <= next_word;
-        word_valid <= next_valid;
-      end
+      if (output_load) word_valid <= next_valid;
       if (output_load) boot_boundary <= 1'b0;
       if (output_load && !boot_boundary && stop_boundary) stop_boundary <= 1'b0;
       if (stop_boundary_set) stop_boundary <= 1'b1;
@@ -510,13 +507,10 @@ module trace_rx #(
       if (announce_tail_loss) tail_loss_announced <= 1'b1;
       else if (stop_pop)      tail_loss_announced <= 1'b0;
 
-      if (skip_set) begin
-        skip_active  <= 1'b1;
-        skip_pointer <= stop_head.pointer;
-        skip_two     <= skip_new_two;
-      end else if (skip_clear) begin
-        skip_active  <= 1'b0;
-      end
+      if (skip_set)
+        skip_active <= 1'b1;
+      else if (skip_clear)
+        skip_active <= 1'b0;
 
       if (head_take) begin
         head_pointer   <= head_pointer + 1'b1;
@@ -534,7 +528,13 @@ module trace_rx #(
     end
   end
 
+  // Data registers, qualified by word_valid, skip_active and head_valid
   always_ff @(posedge core_clk) begin
+    if (output_load) word <= next_word;
+    if (skip_set) begin
+      skip_pointer <= stop_head.pointer;
+      skip_two     <= skip_new_two;
+    end
     if (head_load) head_data <= memory_data;
   end
 
