@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fcntl
+import json
 import os
 import re
 import shlex
@@ -61,14 +62,14 @@ def up_to_date(target, sources):
 
 
 # VERILATOR BUILDS
-def verilate(name, top, sources, extra=(), timeout=3600):
+def verilate(name, top, sources, extra=(), timeout=3600, checked=None):
     directory = BUILD / name
     binary = directory / "sim"
     directory.mkdir(parents=True, exist_ok=True)
     # Runs in parallel share one image, so only one of them builds it
     with open(BUILD / f"{name}.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
-        if up_to_date(binary, sources + ["tb/run.py"]):
+        if up_to_date(binary, list(checked or sources) + ["tb/run.py"]):
             return binary
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ps/1ps",
                    "-Irtl", "--top-module", top, "-Mdir", directory, "-o", "sim",
@@ -103,13 +104,50 @@ def build_netlist(netlist):
                      "--output-split-cfuncs", "500", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"])
 
 
-def build(coverage=False, threads=1):
-    sources = rtl_files() + TB_FILES
+# SMALL-RING IMAGES
+# A case with ring_bits below 21 runs on an image whose SDRAM controller has that many ring
+# index bits, so that it fills and wraps the ring in a short run. tp_top does not pass the
+# parameter down and Verilator takes a defparam with one dot only, so the image compiles a
+# copy of sdram_ctrl.sv in which only the parameter's default differs.
+RING_BITS = 21
+RING_PARAMETER = re.compile(r"(parameter\s+int\s+RING_INDEX_BITS\s*=\s*)21\b")
+
+
+def case_ring_bits(case):
+    spec = CASES / f"{case}.json"
+    try:
+        return int(json.loads(spec.read_text()).get("ring_bits", RING_BITS))
+    except (OSError, ValueError) as error:
+        raise StepError(f"{spec}: {error}")
+
+
+def small_ring_sources(bits):
+    original = ROOT / "rtl" / "sdram_ctrl.sv"
+    text, count = RING_PARAMETER.subn(rf"\g<1>{bits}", original.read_text())
+    if count != 1:
+        raise StepError(f"{original}: found {count} defaults of RING_INDEX_BITS = 21, the small-ring image needs one")
+    copy = BUILD / f"ring{bits}" / "sdram_ctrl.sv"
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    if not copy.exists() or copy.read_text() != text:
+        copy.write_text(text)
+    return [str(copy) if name == "rtl/sdram_ctrl.sv" else name for name in rtl_files()] + ["rtl/sdram_ctrl.sv"]
+
+
+def build(coverage=False, threads=1, ring_bits=RING_BITS):
+    if ring_bits != RING_BITS:
+        sources = small_ring_sources(ring_bits)
+        design, checked = sources[:-1], sources
+        suffix = f"_ring{ring_bits}"
+    else:
+        design = checked = rtl_files()
+        suffix = ""
     if coverage:
-        return verilate("obj_coverage", "tb_top", sources, ["--coverage-line"])
+        return verilate(f"obj_coverage{suffix}", "tb_top", design + TB_FILES, ["--coverage-line"],
+                        checked=checked + TB_FILES)
     if threads > 1:
-        return verilate(f"obj_threads{threads}", "tb_top", sources, ["--threads", str(threads)])
-    return verilate("obj", "tb_top", sources)
+        return verilate(f"obj_threads{threads}{suffix}", "tb_top", design + TB_FILES, ["--threads", str(threads)],
+                        checked=checked + TB_FILES)
+    return verilate(f"obj{suffix}", "tb_top", design + TB_FILES, checked=checked + TB_FILES)
 
 
 # ONE CASE
@@ -143,7 +181,10 @@ def run_case(case, coverage=False, timeout=1800, extra_plusargs=(), netlist=None
     directory = case_directory(case, coverage, netlist)
     if not spec.exists():
         raise StepError(f"{spec} is missing")
-    binary = build_netlist(netlist) if netlist else build(coverage, threads)
+    ring_bits = case_ring_bits(case)
+    if netlist and ring_bits != RING_BITS:
+        raise StepError(f"{case} needs a small-ring image, which a netlist cannot give")
+    binary = build_netlist(netlist) if netlist else build(coverage, threads, ring_bits)
     directory.mkdir(parents=True, exist_ok=True)
     for stale in ("readback.txt", "coverage.dat"):
         (directory / stale).unlink(missing_ok=True)

@@ -31,6 +31,14 @@ module tb_host (
 
   localparam logic [11:0] REG_STATUS = 12'h003;
   localparam logic [11:0] REG_RESET = 12'h004;
+  localparam logic [11:0] REG_RING_WRITE = 12'h040;
+  localparam logic [11:0] REG_RING_READ = 12'h041;
+  localparam logic [11:0] REG_RING_FILL = 12'h042;
+
+  // A small-ring image sets the ring size it was built with
+  longint ring_records = tb_pkg::plusarg_int("ring_records", 2097152);
+  longint ring_write_seen = 0;                  // last RING_WRITE that a READ line returned
+
   localparam int RESYNC_WORDS = 72;
   localparam logic [4:0] RESET_CORE_OR_HOST = 5'b10100;
   localparam logic [4:0] RESET_SDRAM = 5'b01000;
@@ -409,6 +417,7 @@ module tb_host (
           else begin
             transact($sformatf("READ %03x", address), OP_READ, {12'd0, address[11:0]}, '{}, 1, 0,
                      read_data, ok);
+            if (ok && address[11:0] == REG_RING_WRITE) ring_write_seen = longint'(read_data[20:0]);
             tb_pkg::readback_line($sformatf("READ %03x %08x", address[11:0], read_data));
             if (ok) tb_pkg::readback_line($sformatf("TRAILER %08x", trailer));
           end
@@ -441,9 +450,36 @@ module tb_host (
           end
         end
 
+        // RING_READ and ring readouts placed by the last RING_WRITE that the script read
+        "RINGPTR": begin
+          if ($sscanf(line, "RINGPTR %d", first) != 1) bad_line(line);
+          else begin
+            value = 32'((ring_write_seen + first + ring_records) % ring_records);
+            write_sequence = !write_sequence;
+            transact("WRITE RING_READ", OP_WRITE, {12'd0, REG_RING_READ}, '{value}, 0, 0, read_data, ok);
+          end
+        end
+
+        "RINGREL": begin
+          if ($sscanf(line, "RINGREL %d %d", first, count) != 2 || count < 1 || count > ring_records)
+            bad_line(line);
+          else begin
+            first = (ring_write_seen - first + ring_records) % ring_records;
+            tb_pkg::begin_response();
+            tb_pkg::readback_line($sformatf("RING %0d %0d", first, count));
+            transact("RING", OP_RING, 24'(first), '{32'(count)}, 8 * count, 1, read_data, ok);
+            tb_pkg::end_response();
+          end
+        end
+
         "WAITSTATUS": begin
           if ($sscanf(line, "WAITSTATUS %h %h %d", mask, expected, time_ns) != 3) bad_line(line);
           else wait_status(mask, expected, time_ns);
+        end
+
+        "WAITREG": begin
+          if ($sscanf(line, "WAITREG %h %h %h %d", address, mask, expected, time_ns) != 4) bad_line(line);
+          else wait_register(address[11:0], mask, expected, time_ns);
         end
 
         "DRAIN": begin
@@ -605,9 +641,10 @@ module tb_host (
       "COVERAGE", "TRIGIN", "RESYNC", "END": return 1;
       "FLASHID", "FLASHSTATUS", "FLASHWREN": return 1;
       "AT", "READ", "DRAIN", "RESET", "PINRESET", "RESETFIRST", "PINRESETFIRST", "FLASHERASE", "FLASHWAIT",
-        "RESETNOW": return 2;
-      "WRITE", "LASTVALUE", "RING", "FLASHREAD", "CUTAT", "CUTWORDS": return 3;
+        "RESETNOW", "RINGPTR": return 2;
+      "WRITE", "LASTVALUE", "RING", "FLASHREAD", "CUTAT", "CUTWORDS", "RINGREL": return 3;
       "WAITSTATUS", "STREAM", "FLASHPROGRAM", "RAW": return 4;
+      "WAITREG": return 5;
       "CUT": return 7;
       default: return -1;
     endcase
@@ -796,6 +833,24 @@ module tb_host (
     end
   endtask
 
+  // Polls once a microsecond, because a wait for the ring to fill can last a large part of a second
+  task automatic wait_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected,
+                               longint timeout_ns);
+    logic [31:0] value;
+    longint deadline;
+    bit ok;
+    deadline = longint'($time) + timeout_ns * 1000;
+    forever begin
+      transact($sformatf("READ %03x", address), OP_READ, {12'd0, address}, '{}, 1, 0, value, ok);
+      if (ok && (value & mask) == expected) return;
+      if (longint'($time) >= deadline) begin
+        tb_pkg::report_error("host register", $sformatf("register %03x read %08x, waited for %08x under mask %08x",
+                                                        address, value, expected, mask));
+        return;
+      end
+      #(1_000_000);
+    end
+  endtask
 
   // FIRST-CYCLE RESETS
   // The watch in tb_top gives the release of the logic behind each port. For a host or core
@@ -986,10 +1041,6 @@ module tb_host (
   // The host reads the ring from its own index up to RING_WRITE and hands every
   // readout back through RING_READ. RING_WRITE equal to the index is an empty or
   // a full ring, and RING_FILL tells the two apart.
-  localparam logic [11:0] REG_RING_WRITE = 12'h040;
-  localparam logic [11:0] REG_RING_READ = 12'h041;
-  localparam logic [11:0] REG_RING_FILL = 12'h042;
-  localparam longint RING_RECORDS = 2097152;
   localparam longint STREAM_POLL_PS = 1_000_000;
 
   longint stream_index = 0;
@@ -1004,11 +1055,11 @@ module tb_host (
     forever begin
       transact("READ RING_WRITE", OP_READ, {12'd0, REG_RING_WRITE}, '{}, 1, 0, value, ok);
       if (!ok) return;
-      waiting = (longint'(value[20:0]) - stream_index) & (RING_RECORDS - 1);
+      waiting = (longint'(value[20:0]) - stream_index) & (ring_records - 1);
       if (waiting == 0) begin
         transact("READ RING_FILL", OP_READ, {12'd0, REG_RING_FILL}, '{}, 1, 0, value, ok);
         if (!ok) return;
-        if (value[21]) waiting = RING_RECORDS;
+        if (longint'(value[21:0]) == ring_records) waiting = ring_records;
       end
 
       if (waiting == 0) begin
@@ -1024,7 +1075,7 @@ module tb_host (
         transact("STREAM", OP_RING, 24'(stream_index), '{32'(count)}, 8 * count, 1, value, ok);
         tb_pkg::end_response();
         if (!ok) return;
-        stream_index = (stream_index + count) % RING_RECORDS;
+        stream_index = (stream_index + count) % ring_records;
         stream_records += count;
         waiting -= count;
 
