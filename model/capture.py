@@ -211,12 +211,14 @@ class CaptureResult:
     stopped: bool = False
 
 
-def formatter(cycles, match, drain_per_cycle, trigger=None, arms=()):
+def formatter(cycles, match, drain_per_cycle, trigger=None, arms=(), ring_limit=None):
     """Capture FIFO admission with loss hysteresis, markers and the post-trigger stop.
 
     cycles holds one (item, timestamp) per core cycle, the item being a record, a
     watch record or None. drain_per_cycle is the average number of records the SDRAM side removes in a
-    cycle. arms holds the timestamps of arm writes after the first.
+    cycle. arms holds the timestamps of arm writes after the first. ring_limit, given a
+    timestamp, gives how many records the ring may hold by then in all, which a streaming
+    host that has stopped draining sets.
     """
     result = CaptureResult()
     arms = sorted(arms)
@@ -231,6 +233,8 @@ def formatter(cycles, match, drain_per_cycle, trigger=None, arms=()):
     for record, timestamp in cycles:
         credit += drain_per_cycle
         removed = min(fill, int(credit))
+        if ring_limit is not None:
+            removed = max(0, min(removed, ring_limit(timestamp) - (len(result.ring) - fill)))
         credit -= removed
         fill -= removed
         if not fill:

@@ -4,20 +4,33 @@ from pathlib import Path
 
 from . import flash
 from . import reconstruct as rc
-from .capture import (KIND_ACCESS, KIND_LOSS, KIND_TRIGGER, SOURCE_EXTERNAL, SOURCE_MANUAL, SOURCE_WATCH,
-                      Trigger, match_from, unpack)
+from .capture import (FIFO_RECORDS, KIND_ACCESS, KIND_LOSS, KIND_TRIGGER, SOURCE_EXTERNAL, SOURCE_MANUAL,
+                      SOURCE_WATCH, Trigger, match_from, unpack)
 from .generate import model_case
 from .host import CUT_DATA, ID_VALUE, STATUS_ARMED, STATUS_STOPPED, STATUS_TRIGGERED
 from .maps import CoverageMap, LastValueMap, decode_entry, valid_bits, word_operations
 from .readback import ReadbackError, parse
 from .watch import (BUBBLE_LIMIT, WATCH_BIT, WATCH_LATENCY, Atom, Search, config_ranges, final_watch_bits,
                     range_entries, settle_event, uses_watch, value_changes, watch_readout_errors)
-from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int
+from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int, ring_records
 
 OPCODES = {"READ": 2, "COVERAGE": 3, "LASTVALUE": 4, "RING": 5, "STREAM": 5}
 MASK21 = (1 << 21) - 1
-RING_RECORDS = 1 << 21
+RING_WRITE_TAGS = (".ring_write", ".ring_write_after")
+LIVE_EVENTS = ("ring_pointer", "ring_readout")
 LOAD_MARGIN = 1 << 20            # cycles by which a timestamp load must lead the time read before it
+
+
+def spans(values):
+    """A set of integers as ranges, for messages."""
+    values = sorted(values)
+    parts = []
+    for value in values:
+        if parts and value == parts[-1][1] + 1:
+            parts[-1][1] = value
+        else:
+            parts.append([value, value])
+    return ", ".join(str(a) if a == b else f"{a} to {b}" for a, b in parts) or "nothing"
 
 
 def is_subsequence(short, long):
@@ -91,6 +104,11 @@ class Checker:
         self.extra_filtered = 0          # fired record outside the filter
         self.trigger_status = 0
         self.streamed = any(e["do"] == "stream" for e in self.events)
+        self.ring = ring_records(self.case)
+        self.ring_start = 0              # ring entries overwritten before the final readout
+        self.live = any(e["do"] in LIVE_EVENTS for e in self.events)
+        self.lines = {}                  # readback line of each tagged response
+        self.firsts = {}                 # first record of each tagged ring readout
         self.bases = []                  # (loaded value, earliest cycle of the load in the base before it)
         self.stream = []
         self.flash_responses = {}
@@ -118,6 +136,9 @@ class Checker:
             fields = command.text.split()
             if fields[0] == "BAD":
                 fields = fields[1:]
+            if fields[0] == "RINGREL":
+                # The host places the readout by the RING_WRITE it read, so only its length is known here
+                fields = ["RING", str(response.first), fields[2]]
             if fields[0] != response.kind:
                 self.fail(f"readback line {response.line}: {response.kind} where the script has {command.text}")
                 return False
@@ -131,10 +152,12 @@ class Checker:
                 self.flash_responses[command.tag] = response
                 continue
             self.check_trailer(response)
+            self.lines[command.tag] = response.line
             if response.kind == "READ":
                 self.reads[command.tag] = response.words[0]
             else:
                 self.blocks[command.tag] = response.words
+                self.firsts[command.tag] = response.first
         return len(responses) == len(commands)
 
     def check_trailer(self, response):
@@ -170,7 +193,7 @@ class Checker:
                 self.fail(f"readback line {response.line}: stream readout from record {response.first}, "
                           f"the readouts before it end at {expected}")
             words += response.words
-            expected = (response.first + response.count) & MASK21
+            expected = (response.first + response.count) % self.ring
         return words
 
     def ring_entries(self):
@@ -179,13 +202,21 @@ class Checker:
         if self.streamed:
             words = self.joined_stream()
             count = len(words) // 8
-            if (ring_write & MASK21, ring_write >> 31) != (count & MASK21, int(count >= RING_RECORDS)):
+            if (ring_write & MASK21, ring_write >> 31) != (count % self.ring, int(count >= self.ring)):
                 self.fail(f"RING_WRITE {ring_write:08x} after the host read {count} records in stream readouts")
             self.note(f"stream: {len(self.stream)} readouts, {count} records")
         else:
             words = self.blocks["ring"]
-            if ring_write >> 31:
-                self.fail(f"RING_WRITE {ring_write:08x}: the ring wrapped, a case never fills it")
+            if ring_write >> 31 and not self.live:
+                self.fail(f"RING_WRITE {ring_write:08x}: the ring wrapped, and only a case that reads the "
+                          f"ring while capture writes follows a wrap")
+            elif ring_write >> 31:
+                # The final readout holds the last ring's worth of records, the oldest at RING_WRITE
+                count = self.ring
+                self.ring_start = self.ring_counts()["ring_write"] - self.ring
+                index = ring_write & MASK21
+                words = words[8 * index:8 * self.ring] + words[:8 * index]
+                self.note(f"ring wrapped: the final readout holds ring entries {self.ring_start} on")
             available = len(words) // 8
             if count > available:
                 self.fail(f"RING_WRITE says {count} records, the script read only {available}")
@@ -205,31 +236,178 @@ class Checker:
         return entries
 
     def check_ring_registers(self):
-        """RING_READ and RING_FILL at each ring_read event and at the end."""
+        """RING_READ and RING_FILL at each ring event and at the end."""
+        ring = self.ring
         ring_write = self.read("ring_write")
         index = ring_write & MASK21
         fill = self.read("ring_fill")
         pointer = self.read("ring_read")
         if self.streamed:
+            self.check_wait_fill()
             self.expect_equal("final RING_READ", pointer, index)
             self.expect_equal("final RING_FILL", fill, 0)
             return
+        if self.live:
+            return                       # check_live_ring, once the trigger point is known
         written_pointer, mark = 0, 0
         for number, event in enumerate(self.events):
             if event["do"] != "ring_read":
                 continue
             mark = self.model["ring_marks"][number]
-            written_pointer = (mark + int(event["offset"])) % RING_RECORDS
+            written_pointer = (mark + int(event["offset"])) % ring
             self.expect_equal(f"event {number}: RING_WRITE at rest", self.read(f"event{number}.ring_write"), mark)
             self.expect_equal(f"event {number}: RING_READ", self.read(f"event{number}.ring_read"), written_pointer)
             self.expect_equal(f"event {number}: RING_FILL", self.read(f"event{number}.ring_fill"),
-                              (mark - written_pointer) % RING_RECORDS)
+                              (mark - written_pointer) % ring)
         # In triggered mode the fill counts on from the last pointer and stops at the ring size
-        want = (mark - written_pointer) % RING_RECORDS + (index - mark) % RING_RECORDS
+        want = (mark - written_pointer) % ring + (index - mark) % ring
         if ring_write >> 31:
-            want = RING_RECORDS
+            want = ring
         self.expect_equal("final RING_READ", pointer, written_pointer)
-        self.expect_equal("final RING_FILL", fill, min(want, RING_RECORDS))
+        self.expect_equal("final RING_FILL", fill, min(want, ring))
+
+    def check_wait_fill(self):
+        """The ring full while the host waits: RING_FILL at the ring size, RING_WRITE at the host's index."""
+        read = 0
+        for number, event in enumerate(self.events):
+            tag = f"event{number}"
+            if event["do"] == "stream" and number in self.model["ring_marks"]:
+                read = self.model["ring_marks"][number]
+            if event["do"] != "wait_fill":
+                continue
+            streamed = sum(r.count for r in self.stream if r.line < self.lines[tag + ".ring_fill"])
+            self.expect_equal(f"event {number}: records streamed before the host stopped", streamed, read)
+            self.expect_equal(f"event {number}: RING_FILL with the ring full", self.read(tag + ".ring_fill"),
+                              self.ring)
+            self.expect_equal(f"event {number}: RING_WRITE with the ring full", self.read(tag + ".ring_write"),
+                              read % self.ring | 1 << 31)
+
+    # RING READ WHILE CAPTURE WRITES
+
+    def ring_counts(self):
+        """Records written to the ring at each RING_WRITE read, in script order.
+
+        RING_WRITE holds the count modulo the ring size, so each read adds what was written
+        since the read before it. The case keeps that below one ring (model.generate), and the
+        wrap bit and the model's count at the end check the sum.
+        """
+        if getattr(self, "counts", None) is not None:
+            return self.counts
+        self.counts = {}
+        total, last = 0, 0
+        for command in self.model["script"].readouts():
+            tag = command.tag
+            if tag != "ring_write" and not tag.endswith(RING_WRITE_TAGS):
+                continue
+            value = self.read(tag)
+            total += ((value & MASK21) - last) % self.ring
+            last = value & MASK21
+            if value >> 31 != int(total >= self.ring):
+                self.fail(f"{tag}: RING_WRITE {value:08x}, but the reads before it add up to {total} records")
+            self.counts[tag] = total
+        return self.counts
+
+    def ring_fills(self, pointer, pointer_low, pointer_high, fill_high, fill_low=0):
+        """RING_FILL values that the ordering rule allows after a RING_READ write.
+
+        The pointer takes effect with pointer_low to pointer_high records written, and the fill
+        is read with fill_low to fill_high written, never before the pointer. A pointer marks
+        every record before it consumed, so the fill is the records written since the last
+        ring position equal to the pointer, stopped at the ring size.
+        """
+        allowed = set()
+        for written in range(pointer_low, pointer_high + 1):
+            consumed = written - (written - pointer) % self.ring
+            allowed.update(min(self.ring, later - consumed)
+                           for later in range(max(written, fill_low), fill_high + 1))
+        return allowed
+
+    def check_live_ring(self, entries, lost):
+        """RING_READ, RING_FILL and ring readouts of a case that reads the ring while capture writes."""
+        if lost:
+            self.fail("records were lost, so the order of the ring that the host read while capture wrote "
+                      "is not known")
+            return
+        harts = [h for h in range(8) if any(self.match.passes(r) for r in self.probe.records[h])]
+        if len(harts) != 1:
+            self.fail(f"filtered records of harts {harts}: a case that reads the ring while capture writes "
+                      f"needs one hart, whose order is the ring's")
+            return
+        hart = harts[0]
+        sequence = [r for i, r in enumerate(self.probe.records[hart])
+                    if self.match.passes(r) or (hart, i) == self.fired]
+        fired = None
+        if self.fired is not None:
+            fired = sum(1 for i, r in enumerate(self.probe.records[hart][:self.fired[1]])
+                        if self.match.passes(r) or (hart, i) == self.fired)
+        want = len(sequence)
+        if fired is not None and not self.trigger.get("streaming", False):
+            want = min(want, fired + 1 + int(self.trigger.get("post_trigger", 0)))
+        counts = self.ring_counts()
+        self.expect_equal("records written to the ring, from the RING_WRITE reads", counts["ring_write"], want)
+        final = {self.ring_start + e.index: e for e in entries}
+
+        def version(entry, k):
+            return (k < len(sequence) and entry.kind == KIND_ACCESS and not entry.stray
+                    and entry.record == sequence[k] and entry.trigger == int(k == fired))
+
+        pointer, window = 0, (0, 0)
+        unwritten = 0
+        for number, event in enumerate(self.events):
+            if event["do"] not in LIVE_EVENTS:
+                continue
+            tag = f"event{number}"
+            index = self.read(tag + ".ring_write") & MASK21
+            low, high = counts[tag + ".ring_write"], counts[tag + ".ring_write_after"]
+            if event["do"] == "ring_pointer":
+                pointer, window = (index + int(event["offset"])) % self.ring, (low, high)
+                self.expect_equal(f"event {number}: RING_READ", self.read(tag + ".ring_read"), pointer)
+                fill = self.read(tag + ".ring_fill")
+                allowed = self.ring_fills(pointer, low, high, high)
+                if fill not in allowed:
+                    self.fail(f"event {number}: RING_FILL {fill} after RING_READ {pointer} with {low} to {high} "
+                              f"records written, the ordering rule allows {spans(allowed)}")
+                self.note(f"event {number}: RING_READ {pointer}, RING_FILL {fill} with {low} to {high} records "
+                          f"written, {spans(allowed)} allowed")
+                continue
+
+            # Each record read is a version that its slot held at some moment of the readout
+            words = self.blocks[tag + ".readout"]
+            first = self.firsts[tag + ".readout"]
+            self.expect_equal(f"event {number}: first record of the readout", first,
+                              (index - int(event["back"])) % self.ring)
+            for offset in range(len(words) // 8):
+                slot = (first + offset) % self.ring
+                entry = unpack(slot, words[8 * offset:8 * offset + 8])
+                # The entry that the slot held when the readout began, and those written into it meanwhile
+                oldest = slot + self.ring * max(0, -(-(low - self.ring - slot) // self.ring))
+                versions = range(oldest, high, self.ring)
+                held = oldest < low
+                found = [k for k in versions if version(entry, k)]
+                if not found:
+                    others = [k for k in range(slot, len(sequence), self.ring) if version(entry, k)]
+                    if not held and not others:
+                        unwritten += 1
+                        continue
+                    seen = f"ring entry {others[0]}" if others else "no record of the slot"
+                    self.fail(f"event {number}: slot {slot} read {seen}, while the readout could see only "
+                              f"{'entries' if held else 'its old contents or entries'} {list(versions)} "
+                              f"({low} to {high} written)")
+                elif found[0] in final and final[found[0]].timestamp != entry.timestamp:
+                    self.fail(f"event {number}: slot {slot} holds ring entry {found[0]} with timestamp "
+                              f"{entry.timestamp:#x}, the final readout {final[found[0]].timestamp:#x}")
+            self.note(f"event {number}: readout of {len(words) // 8} slots from {first} with {low} to {high} "
+                      f"records written")
+        if unwritten:
+            self.note(f"{unwritten} slots read before any record reached them, their old contents not compared")
+
+        # RING_READ starts at zero, and the last pointer written counts on to the end
+        written = counts["ring_write"]
+        self.expect_equal("final RING_READ", self.read("ring_read"), pointer)
+        allowed = self.ring_fills(pointer, *window, written, written)
+        if self.read("ring_fill") not in allowed:
+            self.fail(f"final RING_FILL {self.read('ring_fill')} with {written} records written and RING_READ "
+                      f"{pointer}, the model allows {spans(allowed)}")
 
     # TRIGGER
 
@@ -267,7 +445,7 @@ class Checker:
             return
         point = points[0]
         self.trigger_status = STATUS_TRIGGERED
-        self.expect_equal("TRIGGER_RECORD", trigger_record, point.index)
+        self.expect_equal("TRIGGER_RECORD", trigger_record, (self.ring_start + point.index) % self.ring)
         if point.kind == KIND_ACCESS:
             self.expect_equal("TRIGGER_TIME", trigger_time, point.timestamp)
             self.check_fired_record(point, entries, trigger, predicted, lost)
@@ -296,7 +474,7 @@ class Checker:
         if trigger.streaming:
             return
         possible = self.model["filtered"] + self.extra_filtered
-        through = sum(1 for e in entries[:point.index + 1] if e.kind == KIND_ACCESS)
+        through = self.ring_start + sum(1 for e in entries[:point.index + 1] if e.kind == KIND_ACCESS)
         if lost:
             # losses move records out of the ring and add markers, so only the bound holds
             if following > post:
@@ -427,6 +605,9 @@ class Checker:
         got = [e.record for e in ring]
         want = [r for i, r in enumerate(self.probe.records[hart])
                 if self.match.passes(r) or (hart, i) == self.fired]
+        if self.ring_start:
+            # Only a one-hart case wraps (check_live_ring), so the overwritten entries are its first records
+            want = want[self.ring_start:]
         port_reset = {"trace_a": 0, "trace_b": 1}
         gap = "core" in self.resets or any(port_reset.get(d) == hart // 4 for d in self.resets)
         if gap:
@@ -534,7 +715,7 @@ class Checker:
         if "core" not in self.resets:
             self.expect_equal("written plus lost", written + lost, filtered)
         if not self.resets:
-            self.expect_equal("records written", written, accesses + watch_markers)
+            self.expect_equal("records written", written, self.ring_start + accesses + watch_markers)
             self.expect_equal("loss markers", self.read("capture.markers"), markers)
             self.expect_equal("records lost", lost, lost_marked)
             self.expect_equal("records flushed", flushed, 0)
@@ -1031,7 +1212,7 @@ class Checker:
                 self.fail(f"{following} ring records after the trigger point, POST_TRIGGER is {post}")
             self.stop = following == post
         else:
-            through = sum(1 for e in entries[:point.index + 1] if e.kind == KIND_ACCESS)
+            through = self.ring_start + sum(1 for e in entries[:point.index + 1] if e.kind == KIND_ACCESS)
             remaining = sum(len(r) for r in self.probe.records) - through
             self.stop = remaining >= post
             self.expect_equal("ring records after the trigger point", following, min(post, remaining))
@@ -1222,11 +1403,59 @@ class Checker:
             self.fail(f"case expects at least {expect['markers_min']} loss markers")
         if "lost_min" in expect and lost < int(expect["lost_min"]):
             self.fail(f"case expects at least {expect['lost_min']} lost records, read {lost}")
+        if expect.get("full_ring"):
+            self.check_full_ring(entries, lost)
         if "timestamp_cross" in expect:
             boundary = parse_int(expect["timestamp_cross"])
             stamps = [e.timestamp for e in entries]
             if not stamps or not (min(stamps) < boundary <= max(stamps)):
                 self.fail(f"ring timestamps do not cross {boundary:#x}")
+
+    def check_full_ring(self, entries, lost):
+        """One run of lost records, which began only once the ring and then the capture FIFO were full.
+
+        Every hart's ring records are the model's with one gap, every record ahead of a gap
+        lies ahead of every record behind one, and the single loss marker follows them and
+        counts the gaps exactly.
+        """
+        markers = [e for e in entries if e.kind == KIND_LOSS]
+        if len(markers) != 1:
+            self.fail(f"{len(markers)} loss markers, a ring that fills once loses one run of records")
+            return
+        accesses = [e for e in entries if e.kind == KIND_ACCESS]
+        position = {id(e): n for n, e in enumerate(accesses)}
+        ahead, behind, missing = -1, len(accesses), 0
+        for hart in range(8):
+            ring = [e for e in accesses if e.record.hart == hart]
+            want = [r for r in self.probe.records[hart] if self.match.passes(r)]
+            got = [e.record for e in ring]
+            keep = first_difference(got, want)
+            gap = len(want) - len(got)
+            if gap < 0 or got[keep:] != want[keep + gap:]:
+                self.fail(f"hart {hart}: ring holds the model's records with more than one gap, or out of "
+                          f"order (from record {keep})")
+                return
+            if gap:
+                missing += gap
+                if keep:
+                    ahead = max(ahead, position[id(ring[keep - 1])])
+                if keep < len(ring):
+                    behind = min(behind, position[id(ring[keep])])
+        if ahead >= behind:
+            self.fail(f"ring record {accesses[behind].index} follows a gap of its hart but lies ahead of ring "
+                      f"record {accesses[ahead].index}, which comes before the gap of another hart")
+        marker = markers[0]
+        if ahead >= 0 and marker.index < accesses[ahead].index:
+            self.fail(f"ring {marker.index}: the loss marker lies ahead of records before the gap")
+        self.expect_equal("records in the gap", missing, lost)
+        self.expect_equal("loss marker count", marker.since, missing)
+        read = next((self.model["ring_marks"][n] for n, e in enumerate(self.events)
+                     if e["do"] == "stream" and n in self.model["ring_marks"]), 0)
+        full = read + self.ring
+        if not full <= ahead + 1 <= full + FIFO_RECORDS:
+            self.fail(f"{ahead + 1} records ahead of the gap, but the ring was full with {full} and the capture "
+                      f"FIFO with up to {full + FIFO_RECORDS}")
+        self.note(f"one run of {missing} lost records after {ahead + 1} ring records, the ring full at {full}")
 
     def run(self):
         for error in self.readback.errors:
@@ -1250,6 +1479,8 @@ class Checker:
             hart_rings = self.hart_lists(entries)
             complete = [self.compare_hart(h, hart_rings[h], lost) for h in range(8)]
             self.check_status()
+            if self.live:
+                self.check_live_ring(entries, lost)
             self.check_expectations(entries, lost)
             self.check_watch_readout()
             merged = [(e.record, e.timestamp) for e in entries if e.kind == KIND_ACCESS]

@@ -3,19 +3,20 @@ from pathlib import Path
 
 from . import flash
 from . import reconstruct as rc
-from bisect import bisect_left
+from bisect import bisect_left, bisect_right
 
 from .capture import SOURCE_EXTERNAL, SOURCE_MANUAL, Trigger, WatchRecord, formatter, match_from
 from .encoder import STOP_DETECT_NS, PortStream
 from .generate import model_case
 from .check import modelled_reset
-from .host import CAPTURE_COUNTERS, CAPTURE_SINGLE, CUT_DATA, ID_VALUE, RING_RECORDS
+from .host import CAPTURE_COUNTERS, CAPTURE_SINGLE, CUT_DATA, ID_VALUE
 from .maps import CoverageMap, LastValueMap
 from .readback import Response, format_response
-from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int
+from .workload import DEFAULT_REGION, DEFAULT_WINDOW, load_case, parse_int, ring_records
 
 CORE_PERIOD_PS = 100000 / 9
 PIPELINE_CYCLES = 40
+COMMIT_CYCLES = 200              # from the merge to the ring write that commits a record
 HOST_EVENT_CYCLES = 150          # from the timestamp read before an event to the one after it
 HOST_ACTION_CYCLES = 50          # from the read before an event to its write
 WATCH_LATENCY = 9
@@ -44,6 +45,8 @@ class IdealProbe:
         self.model = model
         case = model["case"]
         self.case = case
+        self.ring = ring_records(case)
+        self.live = any(e["do"] in ("ring_pointer", "ring_readout") for e in case.host.get("events", []))
         host = case.host
         self.offset = 0
         if "timestamp_load" in host:
@@ -99,7 +102,50 @@ class IdealProbe:
                 self.capture.written += first.written
         else:
             self.trigger = self.make_trigger()
-            self.capture = formatter(self.cycles, match, DRAIN_PER_CYCLE, self.trigger, self.arms)
+            self.capture = formatter(self.cycles, match, DRAIN_PER_CYCLE, self.trigger, self.arms,
+                                     self.ring_limit())
+        self.ring_stamps = [words[0] | (words[1] & 0xFFFF) << 32 for words in self.capture.ring]
+
+    def ring_limit(self):
+        """Records that the ring may hold in all while a streaming host waits for it to fill."""
+        events = self.case.host.get("events", [])
+        waits = [n for n, e in enumerate(events) if e["do"] == "wait_fill"]
+        if not waits:
+            return None
+        number = waits[0]
+        stop = self.stamp(int(events[number - 1]["until_ns"]) * 1000)
+        resume = self.stamp(self.event_ps[number + 1])
+        limit = self.model["ring_marks"][number - 1] + self.ring
+        return lambda timestamp: limit if stop <= timestamp < resume else 1 << 40
+
+    def written(self, ps):
+        """Ring entries written by a time, each some cycles after it was merged."""
+        return bisect_right(self.ring_stamps, self.stamp(ps) - COMMIT_CYCLES)
+
+    def slot(self, slot, written):
+        """The version that a ring slot holds with the given entries written."""
+        if written <= slot:
+            return [0xA5A5A5A5] * 8
+        return self.capture.ring[slot + self.ring * ((written - 1 - slot) // self.ring)]
+
+    def live_reads(self, number):
+        """Entries written at the two RING_WRITE reads of a ring_pointer or ring_readout event."""
+        start = self.event_ps[number]
+        return (self.written(start + cycles_ps(HOST_ACTION_CYCLES // 2)),
+                self.written(start + cycles_ps(HOST_EVENT_CYCLES - HOST_ACTION_CYCLES // 2)))
+
+    def live_pointer(self, number):
+        """RING_READ of a ring_pointer event and the entries written when it takes effect."""
+        event = self.case.host["events"][number]
+        written, _ = self.live_reads(number)
+        return (written + int(event["offset"])) % self.ring, written
+
+    def fill_after(self, pointer, at_pointer, written):
+        consumed = at_pointer - (at_pointer - pointer) % self.ring
+        return min(self.ring, written - consumed)
+
+    def ring_write_value(self, written):
+        return written % self.ring | int(written >= self.ring) << 31
 
     def watch_trigger(self):
         """A trigger that only the watch record fires, which configure() arms again after a reset."""
@@ -324,12 +370,23 @@ class IdealProbe:
             return 0b11 | state | synchronized << 16
         if tag.startswith("event") and ".ring_" in tag:
             number, name = tag[5:].split(".")
-            mark, pointer = self.ring_pointer(int(number))
-            return {"ring_write": mark, "ring_read": pointer, "ring_fill": (mark - pointer) % RING_RECORDS}[name]
+            number = int(number)
+            kind = self.case.host["events"][number]["do"]
+            if kind == "wait_fill":
+                mark = self.model["ring_marks"][number]
+                return {"ring_write": mark | 1 << 31, "ring_fill": self.ring}[name]
+            if kind in ("ring_pointer", "ring_readout"):
+                before, after = self.live_reads(number)
+                if name != "ring_read" and name != "ring_fill":
+                    return self.ring_write_value(before if name == "ring_write" else after)
+                pointer, at_pointer = self.live_pointer(number)
+                return pointer if name == "ring_read" else self.fill_after(pointer, at_pointer, after)
+            mark, pointer = self.ring_pointer(number)
+            return {"ring_write": mark, "ring_read": pointer, "ring_fill": (mark - pointer) % self.ring}[name]
         if tag in ("ring_write", "ring_fill", "ring_read"):
             return self.ring_registers()[tag]
         if tag == "trigger_record":
-            return capture.trigger_index or 0
+            return (capture.trigger_index or 0) % self.ring
         if tag.startswith("trigger_time."):
             value = capture.trigger_time or 0
             return value & 0xFFFFFFFF if tag.endswith(".lo") else value >> 32
@@ -353,28 +410,33 @@ class IdealProbe:
     def ring_pointer(self, number):
         event = self.case.host["events"][number]
         mark = self.model["ring_marks"][number]
-        return mark, (mark + int(event["offset"])) % RING_RECORDS
+        return mark, (mark + int(event["offset"])) % self.ring
 
     def ring_registers(self):
         count = len(self.capture.ring)
-        index = count % RING_RECORDS
-        wrapped = int(count >= RING_RECORDS)
+        index = count % self.ring
+        wrapped = int(count >= self.ring)
         if any(e["do"] == "stream" for e in self.case.host.get("events", [])):
             return {"ring_write": index | wrapped << 31, "ring_fill": 0, "ring_read": index}
+        pointers = [n for n, e in enumerate(self.case.host.get("events", [])) if e["do"] == "ring_pointer"]
+        if pointers:
+            pointer, at_pointer = self.live_pointer(pointers[-1])
+            return {"ring_write": index | wrapped << 31, "ring_read": pointer,
+                    "ring_fill": self.fill_after(pointer, at_pointer, count)}
         mark, pointer = 0, 0
         for number, event in enumerate(self.case.host.get("events", [])):
             if event["do"] == "ring_read":
                 mark, pointer = self.ring_pointer(number)
-        fill = min(RING_RECORDS, (mark - pointer) % RING_RECORDS + count - mark)
+        fill = min(self.ring, (mark - pointer) % self.ring + count - mark)
         return {"ring_write": index | wrapped << 31, "ring_fill": fill, "ring_read": pointer}
 
-    def stream_responses(self, command):
+    def stream_responses(self, command, start, end):
         chunk = int(command.text.split()[2])
         ring = self.capture.ring
         responses = []
-        for first in range(0, len(ring), chunk):
-            records = ring[first:first + chunk]
-            response = Response("STREAM", 0, first=first % RING_RECORDS, count=len(records),
+        for first in range(start, end, chunk):
+            records = ring[first:min(first + chunk, end)]
+            response = Response("STREAM", 0, first=first % self.ring, count=len(records),
                                 words=[word for record in records for word in record])
             response.trailer = OPCODES["RING"] << 28 | 1 << 26
             responses.append(format_response(response))
@@ -390,29 +452,47 @@ class IdealProbe:
             return self.values.readout(int(fields[1]), int(fields[2]))
         if tag.endswith(".ring"):
             return [0] * 8
+        if fields[0] == "RINGREL":
+            written, _ = self.live_reads(int(tag[5:].split(".")[0]))
+            first = (written - int(fields[1])) % self.ring
+            return [word for index in range(first, first + int(fields[2]))
+                    for word in self.slot(index % self.ring, written)]
         if fields[0] == "RING":
             first, count = int(fields[1]), int(fields[2])
             words = []
             for index in range(first, first + count):
-                words += self.capture.ring[index] if index < len(self.capture.ring) else [0] * 8
+                if self.live:
+                    words += self.slot(index % self.ring, len(self.capture.ring))
+                else:
+                    words += self.capture.ring[index] if index < len(self.capture.ring) else [0] * 8
             return words
         raise KeyError(tag)
 
     def readback(self):
         text = []
+        events = self.case.host.get("events", [])
+        marks = self.model["ring_marks"]
+        ends = [marks.get(n, len(self.capture.ring)) for n, e in enumerate(events) if e["do"] == "stream"]
+        streamed = 0
         for command in self.model["script"].commands:
             fields = command.text.split()
             kind = fields[0]
             if kind == "STREAM":
-                text += self.stream_responses(command)
+                end = ends.pop(0)
+                text += self.stream_responses(command, streamed, end)
+                streamed = end
             if not command.tag:
                 continue
             if command.tag in self.flash_responses:
                 text.append(format_response(self.flash_responses[command.tag]))
                 continue
-            trailer = OPCODES[kind] << 28 | 1 << 26
+            trailer = OPCODES["RING" if kind == "RINGREL" else kind] << 28 | 1 << 26
             if kind == "READ":
                 response = Response("READ", 0, address=int(fields[1], 16), words=[self.register(command.tag)])
+            elif kind == "RINGREL":
+                written, _ = self.live_reads(int(command.tag[5:].split(".")[0]))
+                response = Response("RING", 0, words=self.block(command.tag, command),
+                                    first=(written - int(fields[1])) % self.ring, count=int(fields[2]))
             else:
                 response = Response(kind, 0, words=self.block(command.tag, command))
                 if kind != "COVERAGE":

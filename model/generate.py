@@ -1,14 +1,15 @@
 import sys
+from bisect import bisect_left
 from pathlib import Path
 
 from . import flash
-from .capture import BOUND_BURST, BOUND_RATE, Trigger, burst_excess, match_from
+from .capture import BOUND_BURST, BOUND_RATE, FIFO_RECORDS, Trigger, burst_excess, match_from
 from .encoder import PAUSE_LIMIT_NS, STOP_DETECT_NS, encode_case
 from .host import build_script, streaming_mode, watch_range_ns
 from . import reconstruct as rc
 from .reconstruct import reconstruct
 from .watch import refusals, uses_watch
-from .workload import load_case, parse_int
+from .workload import load_case, parse_int, ring_records
 
 HOST_PERIOD_PS = 10000
 OSC_PERIOD_PS = 40000
@@ -134,39 +135,122 @@ def check_first_cycle(case):
 
 # A ring_read event needs the ring at rest: no record arrives from SETTLE_NS before it to
 # QUIET_AFTER_NS after it, which covers the age limit of a write burst and the event's reads.
+# A stream event that ends before a later event needs the same around its end.
 SETTLE_NS = 40000
 QUIET_AFTER_NS = 20000
+# A full ring holds the capture FIFO's records back, and they reach the ring only after the
+# host has read its first readout and moved RING_READ. No record may arrive meanwhile, so that
+# the loss marker follows that readout and the run of lost records stays one.
+FLUSH_NS = 250000
+
+
+def filtered_arrivals(probe, streams, match):
+    return sorted(streams[lane.hart // 4].edge_time_ps(position)
+                  for lane in probe.lanes for record, position in zip(lane.records, lane.arrivals)
+                  if match.passes(record))
+
+
+def at_rest(case, arrivals, at_ns, what):
+    """Records that arrived well before at_ns, with none around it."""
+    at_ps = int(at_ns) * 1000
+    before = bisect_left(arrivals, at_ps - SETTLE_NS * 1000)
+    close = bisect_left(arrivals, at_ps + QUIET_AFTER_NS * 1000) - before
+    if close:
+        raise ValueError(f"{case.name}: {close} records arrive within {SETTLE_NS} ns before or "
+                         f"{QUIET_AFTER_NS} ns after the {what} at {at_ns} ns")
+    return before
+
+
+# The checker counts the records written from RING_WRITE, which holds the count modulo the
+# ring size, so fewer than half a ring may reach it between two reads. The margin covers a host
+# that runs late and the records still on their way to the ring.
+LIVE_EVENTS = ("ring_pointer", "ring_readout")
+LIVE_MARGIN_NS = 100000
+
+
+def live_ring(case, probe, streams, match):
+    """Refuse a case that reads the ring while capture writes unless the ring order is known."""
+    events = case.host.get("events", [])
+    if streaming_mode(case.host) or any(e["do"] == "ring_read" for e in events):
+        raise ValueError(f"{case.name}: ring_pointer and ring_readout events are for triggered mode, without "
+                         f"ring_read events")
+    harts = [h for h in range(8) if any(match.passes(r) for r in probe.records[h])]
+    if len(harts) != 1:
+        raise ValueError(f"{case.name}: ring_pointer and ring_readout events need the filtered records of one "
+                         f"hart, whose order is the ring's, not of harts {harts}")
+    hart = harts[0]
+    stream = streams[hart // 4]
+    lane = probe.lanes[hart]
+    config = case.host.get("trigger") or {}
+    condition = Trigger(config).condition if config else None
+    captured = [stream.edge_time_ps(position) for record, position in zip(lane.records, lane.arrivals)
+                if match.passes(record)]
+    if condition is not None:
+        hits = [n for n, r in enumerate(lane.records) if condition.passes(r)]
+        if any(not match.passes(lane.records[n]) for n in hits):
+            raise ValueError(f"{case.name}: the trigger condition must lie inside the filter")
+        count = max(1, int(config.get("count", 1)))
+        if len(hits) >= count:
+            fired = sum(match.passes(r) for r in lane.records[:hits[count - 1]])
+            captured = captured[:fired + 1 + int(config.get("post_trigger", 0))]
+    ring = ring_records(case)
+    samples = [0] + [int(e["at_ns"]) for e in events if e["do"] in LIVE_EVENTS] + [None]
+    for start, end in zip(samples, samples[1:]):
+        low = bisect_left(captured, start * 1000)
+        high = len(captured) if end is None else bisect_left(captured, (end + LIVE_MARGIN_NS) * 1000)
+        if high - low >= ring // 2:
+            after = f"{start} ns" if start else "the start"
+            raise ValueError(f"{case.name}: {high - low} records reach the ring between the RING_WRITE reads "
+                             f"after {after}, half the ring or more")
 
 
 def ring_events(case, probe, streams, match):
-    """Check the stream and ring_read events and return the ring fill at each ring_read."""
+    """Check the stream, wait_fill and ring_read events and return the ring index at each.
+
+    The index is the ring fill at a ring_read, the records read at the end of a stream
+    event that stops early, and the records read before a wait_fill.
+    """
     events = case.host.get("events", [])
+    ring = ring_records(case)
+    arrivals = filtered_arrivals(probe, streams, match)
     streams_at = [n for n, e in enumerate(events) if e["do"] == "stream"]
-    if streams_at and streams_at != [len(events) - 1]:
-        raise ValueError(f"{case.name}: one stream event at most, and it must be the last event")
+    if streams_at and (events[-1]["do"] != "stream"
+                       or any(e["do"] not in ("stream", "wait_fill") for e in events[streams_at[0]:])):
+        raise ValueError(f"{case.name}: once streaming starts only stream and wait_fill events follow, "
+                         f"and the last event is a stream event")
     trigger = case.host.get("trigger")
     if streams_at and trigger and not trigger.get("streaming", False):
         raise ValueError(f"{case.name}: a stream event needs streaming mode, the trigger sets triggered mode")
+    if any(e["do"] in LIVE_EVENTS for e in events):
+        live_ring(case, probe, streams, match)
     marks = {}
+    read = 0
     for number, event in enumerate(events):
-        if event["do"] != "ring_read":
-            continue
-        if streaming_mode(case.host):
-            raise ValueError(f"{case.name}: ring_read events are for triggered mode, streaming has the stream event")
-        at_ps = int(event["at_ns"]) * 1000
-        count, close = 0, 0
-        for lane in probe.lanes:
-            stream = streams[lane.hart // 4]
-            for record, position in zip(lane.records, lane.arrivals):
-                arrival = stream.edge_time_ps(position)
-                if arrival < at_ps - SETTLE_NS * 1000:
-                    count += match.passes(record)
-                elif arrival < at_ps + QUIET_AFTER_NS * 1000:
-                    close += 1
-        if close:
-            raise ValueError(f"{case.name}: {close} records arrive within {SETTLE_NS} ns before or "
-                             f"{QUIET_AFTER_NS} ns after the ring_read event at {event['at_ns']} ns")
-        marks[number] = count
+        action = event["do"]
+        if action == "ring_read":
+            if streaming_mode(case.host):
+                raise ValueError(f"{case.name}: ring_read events are for triggered mode, streaming has the "
+                                 f"stream event")
+            marks[number] = at_rest(case, arrivals, event["at_ns"], "ring_read event")
+        elif action == "stream" and number != len(events) - 1:
+            if "until_ns" not in event or int(event.get("records", 0)):
+                raise ValueError(f"{case.name}: a stream event ahead of another event ends at its until_ns")
+            read = marks[number] = at_rest(case, arrivals, event["until_ns"], "end of the stream event")
+        elif action == "wait_fill":
+            following = events[number + 1]
+            if following["do"] != "stream":
+                raise ValueError(f"{case.name}: a wait_fill event is followed by the stream event that resumes")
+            full = read + ring + FIFO_RECORDS
+            resume_ps = int(following["at_ns"]) * 1000
+            if len(arrivals) <= full or arrivals[full] > resume_ps - SETTLE_NS * 1000:
+                raise ValueError(f"{case.name}: the ring and the capture FIFO are not full {SETTLE_NS} ns "
+                                 f"before the host resumes at {following['at_ns']} ns")
+            late = (bisect_left(arrivals, resume_ps + FLUSH_NS * 1000)
+                    - bisect_left(arrivals, resume_ps - SETTLE_NS * 1000))
+            if late:
+                raise ValueError(f"{case.name}: {late} records arrive from {SETTLE_NS} ns before to "
+                                 f"{FLUSH_NS} ns after the host resumes at {following['at_ns']} ns")
+            marks[number] = read % ring
     return marks
 
 
@@ -228,6 +312,8 @@ def write_outputs(model, outdir):
                 f"+osc_period_ps={OSC_PERIOD_PS} +timeout_ns={model['timeout_ns']} +seed={case.seed} "
                 f"+flash_tpp_ns={timing['tpp_ns']} +flash_tse_ns={timing['tse_ns']} "
                 f"+flash_timeout_ns={2 * timing['tse_ns'] + 1_000_000}")
+    if ring_records(case) != 1 << 21:
+        plusargs += f" +ring_records={ring_records(case)}"
     preload = case.host.get("flash_preload", [])
     if preload:
         plusargs += " +flash_preload=flash_preload.txt"

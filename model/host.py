@@ -2,7 +2,7 @@ from dataclasses import dataclass
 
 from . import flash
 from .maps import watch_range_data
-from .workload import DEFAULT_REGION, DEFAULT_WINDOW, parse_int
+from .workload import DEFAULT_REGION, DEFAULT_WINDOW, parse_int, ring_records
 
 # REGISTERS
 ID = 0x000
@@ -62,7 +62,6 @@ CAPTURE_SINGLE = {
 }
 
 WAIT_NS = 400000
-RING_RECORDS = 1 << 21
 STREAM_CHUNK = 512
 RESET_DOMAINS = {"trace_a": 0x01, "trace_b": 0x02, "core": 0x04, "sdram": 0x08, "host": 0x10}
 PIN_RESET_NS = 1000
@@ -95,6 +94,9 @@ class Script:
 
     def wait_status(self, mask, value, timeout=WAIT_NS):
         self.add(f"WAITSTATUS {mask:08x} {value:08x} {timeout}")
+
+    def wait_register(self, address, mask, value, timeout):
+        self.add(f"WAITREG {address:03x} {mask:08x} {value:08x} {timeout}")
 
     def timestamp(self, tag):
         self.read(TIMESTAMP_LO, tag + ".lo")
@@ -357,8 +359,33 @@ def build_script(case, ring_count, stream_until_ns=0, ring_marks=None):
             script.add(f"STREAM {until} {chunk} {int(event.get('records', 0))}")
             script.timestamp(tag + ".after")
             streamed = True
+        elif action == "wait_fill":
+            # The host has stopped draining and waits until the ring is full, at the latest
+            # until the next event is due
+            following = host["events"][number + 1]["at_ns"] if number + 1 < len(host["events"]) else None
+            timeout = int(event.get("timeout_ns", int(following) - int(event["at_ns"]) if following else WAIT_NS))
+            script.timestamp(tag + ".before")
+            script.wait_register(RING_FILL, (1 << 22) - 1, ring_records(case), timeout)
+            script.read(RING_FILL, tag + ".ring_fill")
+            script.read(RING_WRITE, tag + ".ring_write")
+            script.timestamp(tag + ".after")
+        elif action == "ring_pointer":
+            # RING_READ placed by the RING_WRITE just read, while capture writes
+            script.timestamp(tag + ".before")
+            script.read(RING_WRITE, tag + ".ring_write")
+            script.add(f"RINGPTR {int(event['offset'])}")
+            script.read(RING_READ, tag + ".ring_read")
+            script.read(RING_FILL, tag + ".ring_fill")
+            script.read(RING_WRITE, tag + ".ring_write_after")
+            script.timestamp(tag + ".after")
+        elif action == "ring_readout":
+            script.timestamp(tag + ".before")
+            script.read(RING_WRITE, tag + ".ring_write")
+            script.add(f"RINGREL {int(event['back'])} {int(event['count'])}", tag + ".readout")
+            script.read(RING_WRITE, tag + ".ring_write_after")
+            script.timestamp(tag + ".after")
         elif action == "ring_read":
-            pointer = (ring_marks[number] + int(event["offset"])) % RING_RECORDS
+            pointer = (ring_marks[number] + int(event["offset"])) % ring_records(case)
             script.read(RING_WRITE, tag + ".ring_write")
             script.write(RING_READ, pointer)
             script.read(RING_READ, tag + ".ring_read")
@@ -384,6 +411,6 @@ def build_script(case, ring_count, stream_until_ns=0, ring_marks=None):
     script.add("COVERAGE", "coverage")
     script.add("LASTVALUE 0 8192", "lastvalue")
     if not streamed:
-        script.add(f"RING 0 {max(1, ring_count)}", "ring")
+        script.add(f"RING 0 {max(1, min(ring_count, ring_records(case), (1 << 21) - 1))}", "ring")
     script.add("END")
     return script

@@ -44,6 +44,24 @@ PORT_DEFAULTS = {
 }
 
 
+# The probe's ring holds 2^21 records. A case may ask for the testbench's small-ring image,
+# whose controller is built with fewer index bits.
+RING_BITS = 21
+SMALL_RING_BITS = range(10, RING_BITS)
+
+
+def ring_bits(case):
+    bits = int(case.raw.get("ring_bits", RING_BITS))
+    if bits != RING_BITS and bits not in SMALL_RING_BITS:
+        raise ValueError(f"{case.name}: ring_bits {bits} is neither {RING_BITS} nor a small ring of "
+                         f"{SMALL_RING_BITS.start} to {SMALL_RING_BITS.stop - 1} bits")
+    return bits
+
+
+def ring_records(case):
+    return 1 << ring_bits(case)
+
+
 @dataclass
 class MemoryOp:
     hart: int

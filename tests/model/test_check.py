@@ -6,6 +6,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 import pytest
 
+from model.capture import pack_access, unpack
 from model.emulate import IdealProbe
 from model.encoder import PortStream
 from model.generate import model_case
@@ -19,7 +20,8 @@ from packets import CTL, DATA, FRAMING, ROOT, STOPS, record_tuple
 CASES = sorted(path.stem for path in (ROOT / "tests" / "cases").glob("*.json")
                if not path.stem.startswith("full_"))
 HOST_COMMANDS = {"AT", "WRITE", "READ", "COVERAGE", "LASTVALUE", "RING", "STREAM", "WAITSTATUS", "DRAIN", "CUT",
-                 "RESET", "PINRESET", "RESETFIRST", "PINRESETFIRST", "TRIGIN", "RESYNC", "END"}
+                 "RESET", "PINRESET", "RESETFIRST", "PINRESETFIRST", "TRIGIN", "RESYNC", "END", "WAITREG",
+                 "RINGPTR", "RINGREL"}
 
 
 def tool(module, *arguments):
@@ -685,8 +687,140 @@ def test_ring_read_event_needs_the_ring_at_rest():
 def test_stream_event_comes_last():
     case = load_case(case_path("stream_host_draining"))
     case.host = dict(case.host, events=case.host["events"] + [{"at_ns": 900000, "do": "swap"}])
-    with pytest.raises(ValueError, match="must be the last event"):
+    with pytest.raises(ValueError, match="the last event is a stream event"):
         model_case(case)
+
+
+# RING READ WHILE CAPTURE WRITES
+
+
+def placed_readout(number, change):
+    """Edit the records of one readout that the host placed by RING_WRITE (every RING but the last)."""
+    def edit(lines):
+        start = [i for i, line in enumerate(lines) if line.startswith("RING ")][:-1][number]
+        count = int(lines[start].split()[2])
+        records = [[int(w, 16) for w in lines[start + 1 + n].split()] for n in range(count)]
+        records = change(records)
+        lines[start + 1:start + 1 + count] = [" ".join(f"{w:08x}" for w in words) for words in records]
+        return lines
+    return edit
+
+
+def swapped(records):
+    records[10], records[11] = records[11], records[10]
+    return records
+
+
+def flipped(records):
+    records[20][4] ^= 1 << 3
+    return records
+
+
+def stale(records):
+    """The first record replaced by the entry one ring earlier, which the readout can no longer see."""
+    sequence = model_case(load_case(case_path("ring_read_across_wrap")))["probe"].records[0]
+    entry = unpack(0, records[0])
+    index = sequence.index(entry.record)
+    records[0] = pack_access(sequence[index - 4096], entry.timestamp - 5000)
+    return records
+
+
+def moved_readout(lines):
+    index = [i for i, line in enumerate(lines) if line.startswith("RING ")][2]
+    _, first, count = lines[index].split()
+    lines[index] = f"RING {(int(first) + 1) % 4096} {count}"
+    return lines
+
+
+def test_ring_read_while_capture_writes(runs, tmp_path):
+    # Readouts 3 and 7 of ring_read_across_wrap read written slots only, and pointer events
+    # write RING_FILL in the order of their READ 042 lines
+    table = [(lambda lines: lines, True),
+             (placed_readout(3, swapped), False),                       # two records in each other's slot
+             (placed_readout(3, flipped), False),                       # not a whole record
+             (placed_readout(7, stale), False),                         # a version overwritten before the readout
+             (moved_readout, False),                                    # readout not where RING_WRITE placed it
+             (replace_read(0x042, lambda v: v + 64, 2), False),         # fill one burst ahead of the rule
+             (replace_read(0x042, lambda v: v - 64, 4), False),         # fill one burst behind it
+             (replace_read(0x041, lambda v: v + 1, 1), False),          # pointer read back
+             (replace_read(0x040, lambda v: v + 2048, 6), False),       # half a ring more than written
+             (replace_read(0x042, lambda v: v - 1), False),             # final fill
+             (replace_read(0x03D, lambda v: v + 4096), False)]          # trigger record beyond the ring
+    expect_all(runs, tmp_path, "ring_read_across_wrap", table)
+
+
+def test_live_ring_events_refused():
+    case = load_case(case_path("ring_read_while_capturing"))
+    two = build_case(dict(case.raw, harts=dict(case.raw["harts"], **{"4": case.raw["harts"]["0"]})))
+    with pytest.raises(ValueError, match="need the filtered records of one hart"):
+        model_case(two)
+    events = [e for e in case.raw["host"]["events"] if e["at_ns"] > 1000000]
+    sparse = build_case(dict(case.raw, ring_bits=12, host=dict(case.raw["host"], events=events)))
+    with pytest.raises(ValueError, match="half the ring or more"):
+        model_case(sparse)
+
+
+# A RING THAT FILLS IN STREAMING MODE
+
+
+def streamed_records(lines):
+    """Line numbers of the records in stream readouts."""
+    numbers, inside = [], False
+    for number, line in enumerate(lines):
+        if line.startswith("STREAM "):
+            inside = True
+        elif line.startswith("TRAILER"):
+            inside = False
+        elif inside:
+            numbers.append(number)
+    return numbers
+
+
+def marker_changed(change):
+    def edit(lines):
+        for number in streamed_records(lines):
+            words = [int(w, 16) for w in lines[number].split()]
+            if words[1] >> 22 & 3 == 1:
+                lines[number] = " ".join(f"{w & 0xFFFFFFFF:08x}" for w in change(words))
+        return lines
+    return edit
+
+
+def swapped_across_gap(lines):
+    """The last record ahead of the loss marker and the first behind it change places."""
+    stream = streamed_records(lines)
+    marker = next(i for i in stream if int(lines[i].split()[1], 16) >> 22 & 3 == 1)
+    ahead = max(i for i in stream if i < marker)
+    behind = min(i for i in stream if i > marker)
+    lines[ahead], lines[behind] = lines[behind], lines[ahead]
+    return lines
+
+
+def test_full_ring_checked(runs, tmp_path):
+    table = [(lambda lines: lines, True),
+             (replace_read(0x042, lambda v: v - 1, 0), False),          # RING_FILL while the host waits
+             (replace_read(0x040, lambda v: v + 1, 0), False),          # RING_WRITE while the host waits
+             (marker_changed(lambda w: w[:4] + [w[4] - 1] + w[5:6] + [w[6] - 1] + w[7:]), False),
+             (swapped_across_gap, False)]                               # a record admitted while dropping
+    expect_all(runs, tmp_path, "stream_fill_small_ring", table)
+
+
+def test_full_ring_expects_one_run_of_loss(runs, tmp_path):
+    raw = json.loads(case_path("overload_loss").read_text())
+    raw["expect"] = dict(raw.get("expect", {}), full_ring=True)
+    case = tmp_path / "overload_loss.json"
+    case.write_text(json.dumps(raw))
+    folder, _ = runs["overload_loss"]
+    result = tool("model.check", case, folder)
+    assert result.returncode == 1 and "loss markers, a ring that fills once" in result.stdout, result.stdout[-2000:]
+
+
+def test_wait_fill_needs_a_full_ring_before_the_host_resumes():
+    case = load_case(case_path("stream_fill_small_ring"))
+    events = [dict(e) for e in case.raw["host"]["events"]]
+    events[2]["at_ns"] = 600000
+    with pytest.raises(ValueError, match="are not full"):
+        model_case(build_case(dict(case.raw, host=dict(case.raw["host"], events=events))))
 
 
 @pytest.mark.parametrize("name, side", [("stream_host_draining", "outside"), ("basic", "outside")])
