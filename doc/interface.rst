@@ -528,11 +528,39 @@ Last-value readout against a   Each entry is read in one slot and shows its
 WATCH_RANGE                    watch bit as it stands at that slot. The order
                                of the two jobs' slots is free, except that a
                                readout slot goes first when both wait.
-Ring readout against capture   A RING command reads whatever SDRAM holds when
-                               its burst is read. Records at or beyond
-                               RING_WRITE are old or undefined, and in
-                               triggered mode a record being overwritten may
-                               read as either version. The order is free.
+Ring readout against capture   Each record of a RING readout is whole. It is
+                               the record that its slot held at some moment
+                               between the command and its trailer, that is
+                               the last one written before the command or one
+                               written while the readout ran. A slot that no
+                               record has reached yet reads as whatever SDRAM
+                               holds. Records at or beyond RING_WRITE are
+                               therefore old or undefined, and in triggered
+                               mode a record being overwritten reads as either
+                               version.
+RING_READ write against        The pointer takes effect in the SDRAM domain a
+capture                        few cycles after the WRITE. RING_FILL is then
+                               the number of records written since the last
+                               ring position equal to the pointer. A pointer
+                               just ahead of RING_WRITE therefore gives a fill
+                               near the ring size, or a small one when the
+                               writer passes it before it takes effect. A
+                               write burst that completes in the same cycle is
+                               counted first. Every later burst adds its
+                               records, and in triggered mode the fill stops
+                               at the ring size. A READ of RING_FILL sent
+                               after the WRITE's response and one more
+                               register access shows the new pointer.
+                               RING_FILL and RING_WRITE are two READs, so each
+                               shows the ring at its own moment.
+Capture against a full ring in The controller writes no record while the ring
+streaming mode                 holds 2^21 unconsumed records, so none of them
+                               is overwritten. The capture FIFO fills, and
+                               then every record is dropped and counted until
+                               the host's RING_READ write frees room and the
+                               FIFO drains as the specification's loss rule
+                               requires. The FIFO's records are written first,
+                               and the loss marker follows them.
 Register write against traffic A control or filter write takes effect from the
                                next record the capture unit sees.
 Flash command against a        Commands run one at a time in arrival order,

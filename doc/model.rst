@@ -201,6 +201,9 @@ faults               ``port``, ``at_ns`` and either ``insert`` (list of 5-digit
                      optional ``packet`` kind)
 host                 probe setup and mid-traffic events, see below
 expect               conditions the case must reach, see below
+ring_bits            ring index bits of the testbench image: 21, the probe's
+                     ring, or 10 to 20 for a small ring (testbench document,
+                     section Ring cases)
 ==================== ==========================================================
 
 ==================== =============== ==========================================
@@ -236,19 +239,27 @@ The host object holds ``window``, ``region``, ``filter`` (``harts``,
 event has ``at_ns`` and ``do``, which is ``swap``, ``region`` (with
 ``region``), ``reset`` (with ``domain``: ``trace_a``, ``trace_b``, ``core``,
 ``sdram`` or ``host``), ``manual`` (CONTROL manual trigger bit), ``trigin``
-(a pulse on the trigger input), ``stream``, ``ring_read`` or ``lastvalue``.
+(a pulse on the trigger input), ``stream``, ``wait_fill``, ``ring_read``,
+``ring_pointer``, ``ring_readout`` or ``lastvalue``.
 The default window starts at 0x80000000 and the default region at 0x80010000.
 
 A ``stream`` event puts the probe in streaming mode (CONTROL bit 1) from the
 first CONTROL write, and at its time starts a ``STREAM`` line that drains the
 ring until ``until_ns`` (by default the end of the traffic plus ``drain_ns``)
 in readouts of at most ``chunk`` records (512), or until ``records`` records
-have been read. It must be the last event, and the script then reads no ring
-at the end. A ``ring_read`` event is for triggered mode. It reads RING_WRITE,
-writes RING_READ with the model's count of ring records plus ``offset``
-(modulo 2^21), and reads RING_READ and RING_FILL back. The model refuses it
-unless no record arrives from 40 us before it to 20 us after it, so that the
-ring is at rest and its count is exact. A ``lastvalue`` event reads
+have been read. Once a stream event has come, only stream and ``wait_fill``
+events follow, the last event is a stream event, and the script reads no ring
+at the end. A stream event ahead of another ends at its ``until_ns``, around
+which no record may arrive, as around a ``ring_read``. A ``wait_fill`` event
+waits until the ring is full and is followed by the stream event that
+resumes (testbench document, section Ring cases). A ``ring_read`` event is for
+triggered mode. It reads RING_WRITE, writes RING_READ with the model's count
+of ring records plus ``offset`` (modulo the ring size), and reads RING_READ
+and RING_FILL back. The model refuses it unless no record arrives from 40 us
+before it to 20 us after it, so that the ring is at rest and its count is
+exact. ``ring_pointer`` (with ``offset``) and ``ring_readout`` (with ``back``
+and ``count``) read the ring while capture writes, placed by the RING_WRITE
+read just before them, and need one hart's records in the ring. A ``lastvalue`` event reads
 ``count`` last-value entries from ``first`` between two timestamp reads. The
 checker binds the readout but does not compare it, so a case that uses one
 checks it on its own.
@@ -359,7 +370,9 @@ harts) that the model must reach, and generation fails otherwise, so a case
 cannot silently stop testing what it was written for. With ``range_edges``
 generation also fails unless the records hit both edges of every filter range
 and the addresses next to them outside. ``lost_min``,
-``markers_min`` and ``timestamp_cross`` are checked on the readback.
+``markers_min``, ``timestamp_cross`` and ``full_ring`` (a ring that fills once
+in streaming mode, testbench document, section Ring cases) are checked on the
+readback.
 ``arrival_bound`` is ``inside`` or ``outside``, and generation fails unless the
 filtered records, timed at the port edge that completes their DATA packet,
 keep to that side of the specification's arrival bound for the probe's ring
@@ -439,10 +452,17 @@ the command that asked for it and exits with 1 on any mismatch, on a
   sequence bit is not checked.
 * With a ``stream`` event the ``STREAM`` readouts are taken out of the
   pairing and joined in order. Each must start where the one before it ended,
-  modulo 2^21, the first at record 0, and the joined records are then the
-  ring for every check below. The final RING_WRITE must equal their count
-  modulo 2^21, with bit 31 set once the count reaches 2^21, RING_READ must
-  equal it too and RING_FILL must be zero.
+  modulo the ring size, the first at record 0, and the joined records are then
+  the ring for every check below. The final RING_WRITE must equal their count
+  modulo the ring size, with bit 31 set once the count reaches it, RING_READ
+  must equal it too and RING_FILL must be zero. At a ``wait_fill`` event
+  RING_FILL must equal the ring size and RING_WRITE the records streamed
+  before it, with bit 31 set.
+* With ``ring_pointer`` or ``ring_readout`` events, readouts, RING_READ and
+  RING_FILL follow the ordering rules of the interface document, as the
+  testbench document (section Ring cases) describes. A final readout of a
+  ring that has wrapped is taken from RING_WRITE on, and its records are the
+  model's last ones.
 * Without a ``stream`` event the final RING_READ must hold the last pointer
   written (zero without a ``ring_read`` event), and RING_FILL must be the
   ring's count from that pointer, which stops at 2^21. At each ``ring_read``
@@ -660,6 +680,13 @@ ring_read_triggered         two RING_READ writes in triggered mode during a
                             quiet window, a fill of 5 and a pointer 64 ahead
                             of RING_WRITE, after which 762 more records are
                             written and the fill stops at 2^21
+ring_read_while_capturing   RING_READ writes and ring readouts in triggered
+                            mode while hart 0 writes, before the trigger,
+                            during the post-trigger count and after the stop
+ring_read_across_wrap       the same on a 4,096-record ring that wraps three
+                            times before capture stops
+stream_fill_small_ring      a 4,096-record ring that fills in streaming mode
+                            while the host waits, then drains
 flash_erase_busy            sector erase with WIP polled until it clears,
                             the sector read back as 0xFF and the next sector
                             untouched, a page programmed twice (AND)

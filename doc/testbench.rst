@@ -352,15 +352,24 @@ Line                           Action
 ``TRIGIN``                     100 ns pulse on ``trigger_in``
 ``RESYNC``                     send the 72-word NOP run
 ``STREAM <ns> <chunk> <n>``    drain the ring while capture runs, see below
+``WAITREG <reg> <m> <v> <ns>`` read register reg every 1 us until it matches
+                               under mask m, ``host register`` after the time
+                               given
+``RINGPTR <offset>``           WRITE RING_READ with the last RING_WRITE that a
+                               READ line returned plus the offset, modulo the
+                               ring size
+``RINGREL <back> <count>``     RING readout of count records from the last
+                               RING_WRITE that a READ line returned minus
+                               back, recorded as ``RING <first> <count>``
 ``END``                        finish the run
 ============================== ====================================================
 
 ``STREAM`` keeps its own read index, which starts at record 0 and carries
 over from one ``STREAM`` line to the next. It reads RING_WRITE, and when that
-equals the index it reads RING_FILL, whose bit 21 tells a full ring from an
-empty one. It then reads the new records with RING readouts of at most
-``chunk`` records, wrapping at 2^21, records each readout and writes RING_READ
-with the index that follows it. When nothing is new it polls again after
+equals the index it reads RING_FILL, which equals the ring size when the ring
+is full and zero when it is empty. It then reads the new records with RING
+readouts of at most ``chunk`` records, wrapping at the ring size, records each
+readout and writes RING_READ with the index that follows it. When nothing is new it polls again after
 1 us. It stops at the first poll at or after the given time that finds
 nothing new, or once ``n`` records have been read by ``STREAM`` lines (0 for
 no limit). The polls and the RING_READ writes are not recorded.
@@ -746,6 +755,97 @@ Case                             Stimulus                                       
                                                                                 shows the bit and the first value, an equal
                                                                                 store after the re-arm
 ================================ ============================================== ============================================
+
+Ring cases
+----------
+
+The ring cases read the ring while capture writes it, and let it fill in
+streaming mode. Three of them run in CI, and two of those use a small ring,
+so that it wraps or fills within a few milliseconds.
+
+A case with ``ring_bits`` below 21 runs on a small-ring image
+(``build/tb/obj_ring<bits>``). ``tp_top`` does not pass the controller's
+``RING_INDEX_BITS`` down, and Verilator takes a defparam with one dot only, so
+``tb/run.py`` compiles a copy of ``rtl/sdram_ctrl.sv`` in which only that
+parameter's default differs, and stops if it does not find the default
+exactly once. The generator adds ``+ring_records`` to the plusargs, and the
+host's ``STREAM``, ``RINGPTR`` and ``RINGREL`` lines wrap at that size. The
+image takes about 80 s to build. The rest of the design is unchanged, but a
+small ring is not the probe's ring: its index bits above ``ring_bits`` stay
+zero, and its SDRAM rows above the ring are never used.
+
+The readouts and pointers of these cases are placed by the RING_WRITE that
+the host has just read, with the host lines ``RINGPTR`` and ``RINGREL``.
+Every record that reaches the ring comes from hart 0, so the ring order is
+the model's order and the checker knows which record every ring entry holds.
+The checker counts the records written from the RING_WRITE reads in script
+order, each read adding what was written since the one before it, and checks
+the sum against the wrap bit and against the model's count at the end.
+``model.generate`` refuses a case in which half a ring or more can reach the
+ring between two reads. The checker then applies the rules of the interface
+document, section "Ordering where requests meet":
+
+* Every record of a readout must be a whole record that its slot held between
+  the RING_WRITE reads around the readout. A slot that no record had reached
+  when the readout began may read anything, and is only counted.
+* RING_FILL after a RING_READ write must be one of the values that the rule
+  gives for any moment at which the pointer could take effect and the fill
+  could be read, between the RING_WRITE reads around them.
+* RING_READ reads back the pointer written, and the final RING_FILL follows
+  from the last pointer and the final count.
+
+``full_ring`` in a case's ``expect`` asks for a ring that fills once in
+streaming mode. Each hart's ring records must then be the model's with one
+gap, the gaps must lie between the same two neighbouring ring records, the one
+loss marker must follow them and count exactly the records in the gaps, and the
+records ahead of the gaps must number from the ring size (plus the records
+that the host had read) to that plus the 512 records of the capture FIFO.
+A ``wait_fill`` event stops the host after a ``stream`` event that ends at its
+``until_ns``, waits with ``WAITREG`` until RING_FILL equals the ring size and
+reads RING_FILL and RING_WRITE, which must show the full ring at the host's
+index. The following ``stream`` event resumes. The model refuses the case
+unless the ring and the capture FIFO are full 40 us before the host resumes
+and no record arrives from then to 250 us after it, so that the loss stays one
+run.
+
+============================== ================================================ ====================================
+Case                           Stimulus                                         Host
+============================== ================================================ ====================================
+``ring_read_while_capturing``  hart 0 at 5.0 M records/s for 2 ms, triggered    six RING_READ writes (offsets 0,
+                               mode, trigger on the 5,000th record,             -100, 16, 3, 1,000 and -8,000) and
+                               POST_TRIGGER 3,000, 2^21-record ring             four readouts, before the trigger,
+                                                                                in the post-trigger count and after
+                                                                                the stop
+``ring_read_across_wrap``      the same for 3.2 ms on a 4,096-record ring,      22 events 150 us apart, readouts
+                               trigger on the 12,000th record, POST_TRIGGER     across the ring's end, of the whole
+                               3,000, so the ring wraps three times and stops   written part and of slots at and
+                               with 15,000 written                              beyond RING_WRITE, pointers from
+                                                                                4,000 behind to 2,000 ahead
+``stream_fill_small_ring``     all harts at 12 M records/s (380 MB/s) on a      83 records streamed, a stop until
+                               4,096-record ring: 83 records, a pause, 6,100    RING_FILL is 4,096, then a stream
+                               records while the host waits, a pause and 344    to the end
+                               more
+============================== ================================================ ====================================
+
+In the runs at the commit that added them, the three cases passed in 19.1,
+21.8 and 9.8 s of simulation for 4, 4 and 2 ms of simulated time. In
+``ring_read_while_capturing`` three readouts met write bursts (64, 256 and 64
+records written while they ran) and 110 slots had not been reached. In
+``ring_read_across_wrap`` one RING_READ write 5 records ahead of RING_WRITE
+met a burst of 40 records, and its RING_FILL read 4,096, the outcome in which
+the pointer took effect before the writer passed it. The other RING_READ
+writes met no burst. In ``stream_fill_small_ring`` the ring filled at 4,179
+records written, the FIFO took 512 more, 1,493 records were lost in one run
+with one marker, and 12 readouts joined 5,036 records.
+
+The checks were shown to fail on wrong outcomes. ``tests/model/test_check.py``
+spoils the ideal probe's readbacks of these cases: two records in each other's
+slots, a flipped bit, a record one ring older than the readout could see, a
+readout placed one slot away, RING_FILL one burst off the rule, a wrong
+RING_READ, RING_WRITE or TRIGGER_RECORD, a loss marker one short and a record
+moved across the gap. Each must fail. The same spoiled records fail the real
+readbacks too, for example ``event 15: slot 3200 read ring entry 7296, while
+the readout could see only entries [11392]``.
 
 Running
 -------

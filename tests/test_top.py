@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -94,6 +95,10 @@ CI_CASES = [
     "cex_watch_set_then_store",
     "cex_watch_stale_during_sweep",
     "cex_watch_store_keeps_bit",
+    # The ring read while capture writes, and filled, two of them on a small-ring image
+    "ring_read_while_capturing",
+    "ring_read_across_wrap",
+    "stream_fill_small_ring",
 ]
 
 # Full-length runs, outside CI: TB_FULL=1 python3 -m pytest tests/test_top.py
@@ -105,6 +110,7 @@ FULL_CASES = [
     "full_stream_burst_inside",
     "full_stream_burst_outside",
     "full_watch_worst_mix",
+    "full_stream_fill_ring",
 ]
 FULL_FLASH_CASES = ["full_flash_update"]
 FULL_TIMEOUT = 6 * 3600
@@ -811,6 +817,10 @@ RECORD_BYTES = 32
 MASK48 = (1 << 48) - 1
 
 
+FINISH = re.compile(r"\$finish at ([\d.]+)(s|ms|us|ns); walltime ([\d.]+) s")
+MILLISECONDS = {"s": 1e3, "ms": 1.0, "us": 1e-3, "ns": 1e-6}
+
+
 def run_figures(directory):
     """Rates from the counters and ring timestamps that the host read back."""
     try:
@@ -859,6 +869,13 @@ def run_figures(directory):
         figures["host reads MB/s"] = ring_records * RECORD_BYTES / span / 1e6
     # Burst above 6.25 M records/s in the ring's own timestamps, exact only without loss
     figures["ring burst"] = burst_excess([((stamp - stamps[0]) & MASK48) / CORE_HZ for stamp in stamps])
+
+    # Simulated and wall time from Verilator's closing line
+    log = directory / "sim.log"
+    finish = FINISH.search(log.read_text()) if log.exists() else None
+    if finish:
+        figures["simulated ms"] = float(finish.group(1)) * MILLISECONDS[finish.group(2)]
+        figures["wall s"] = float(finish.group(3))
     return figures
 
 
@@ -900,7 +917,7 @@ def test_full_case(case, full_runs):
 
 # The streaming run past a ring wrap is left out, because on the slower coverage image it would
 # add well over an hour. stream_host_draining runs the same paths without the wrap.
-COVERAGE_SKIP = {"full_stream_drain_200"}
+COVERAGE_SKIP = {"full_stream_drain_200", "full_stream_fill_ring"}
 
 
 @full
