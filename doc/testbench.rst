@@ -770,7 +770,8 @@ A case with ``ring_bits`` below 21 runs on a small-ring image
 parameter's default differs, and stops if it does not find the default
 exactly once. The generator adds ``+ring_records`` to the plusargs, and the
 host's ``STREAM``, ``RINGPTR`` and ``RINGREL`` lines wrap at that size. The
-image takes about 80 s to build. The rest of the design is unchanged, but a
+image takes about 80 s to build, and its copy of the controller does not count
+toward the line coverage of ``rtl/``. The rest of the design is unchanged, but a
 small ring is not the probe's ring: its index bits above ``ring_bits`` stay
 zero, and its SDRAM rows above the ring are never used.
 
@@ -827,8 +828,11 @@ Case                           Stimulus                                         
                                more
 ============================== ================================================ ====================================
 
-In the runs at the commit that added them, the three cases passed in 19.1,
-21.8 and 9.8 s of simulation for 4, 4 and 2 ms of simulated time. In
+At commit ``ca8c485`` the three cases passed in
+``TB_CASES="ring_read_while_capturing ring_read_across_wrap
+stream_fill_small_ring" python3 -m pytest tests/test_top.py -k test_case``, in
+17.2, 33.2 and 14.3 s of simulation for 4, 4 and 2 ms of simulated time,
+beside other simulations. In
 ``ring_read_while_capturing`` three readouts met write bursts (64, 256 and 64
 records written while they ran) and 110 slots had not been reached. In
 ``ring_read_across_wrap`` one RING_READ write 5 records ahead of RING_WRITE
@@ -1066,8 +1070,8 @@ Full-length runs
 
 The full-length runs hold both ports at full rate with the worst packet mix
 for tens of milliseconds, long enough that neither the capture FIFO nor the
-write bursts can hide a rate shortfall. Four more runs stream the ring to a
-draining host (see "Streaming runs" below). They are listed in ``FULL_CASES``
+write bursts can hide a rate shortfall. Five more runs stream the ring to a
+host that drains it or lets it fill (see "Streaming runs" below). They are listed in ``FULL_CASES``
 and run outside CI, side by side:
 
 .. code-block:: sh
@@ -1078,10 +1082,11 @@ Each run is an ordinary case, so ``python3 tb/run.py case NAME`` runs it too,
 but only the pytest test applies the no-loss rule below and writes
 ``figures.txt`` with the figures of the table in the case folder. The line
 coverage target then runs the CI cases and the full-length cases on the
-coverage image, eight at a time, except ``full_stream_drain_200``, which would
-add well over an hour there. The CI case ``stream_host_draining`` runs the
-same streaming paths, and only the wrap of the ring itself is missing from
-the coverage run.
+coverage image, eight at a time, except ``full_stream_drain_200`` and
+``full_stream_fill_ring``, which would add well over an hour each there. The
+CI case ``stream_host_draining`` runs the same streaming paths, and
+``stream_fill_small_ring`` fills a ring, but on its own small-ring image,
+whose copy of the controller is not counted in the coverage of ``rtl/``.
 
 Every hart sends RUNs of 16 four-byte instructions, each one a load or store
 of 1 or 2 bytes to the next address of its own 16 KB area, with no idle clock
@@ -1259,6 +1264,10 @@ Case                            Traffic                        Expected
                                 every 250 us (1,280 records,   at least one loss
                                 162 MB/s on average), 890
                                 records above the bound's rate
+``full_stream_fill_ring``       178 ms at 11.9 M records/s     one run of loss,
+                                (381 MB/s), 2,118,400          counted exactly,
+                                records, while the host waits  while the ring is
+                                for the ring to fill           full
 =============================== ============================== ================
 
 ``full_stream_drain_200`` and ``full_stream_burst_inside`` fail on any lost
@@ -1351,15 +1360,63 @@ processes on 15 cores: 6 minutes for the model to generate the 2.2 M records,
 ran as an ordinary case with the full-length time limit, and the figures
 above come from the figures step of the test run on its readback.
 
+``full_stream_fill_ring`` fills the ring. Every hart sends as above at 11.9 M
+records/s (381 MB/s), in three phases: 320 records from 150 us, which the
+host streams, 2,117,671 records from 330 us to 177.58 ms, during which the
+host streams nothing, and 409 records after 177.88 ms. The host stops
+after the first phase, waits with ``WAITREG`` until RING_FILL reaches 2^21,
+and resumes at 177.63 ms, after the second phase has ended. The case expects
+``full_ring`` (section "Ring cases"). We estimated its length from
+``full_stream_drain_200``: 0.18 s to fill the ring and about 0.2 s to drain
+it at 330 MB/s, so about 50 minutes of simulation at 130 us/s.
+
+We ran it once, at commit ``ca8c485``, with ``TB_FULL=1 python3 -m pytest -q -s
+tests/test_top.py -k "test_full_case and full_stream_fill_ring"`` beside
+other simulations on a machine with a load of 17 to 25 on 15 cores. It passed.
+
+=================================== ===============================
+Figure                              fill ring
+=================================== ===============================
+records merged and filtered         2,118,400
+records written, markers excluded   2,098,392
+records lost                        20,008
+loss markers                        1
+capture FIFO high-water mark        512
+records written when the host saw   2,097,472 (320 read plus 2^21)
+RING_FILL at 2^21
+ring records ahead of the loss      2,097,984 (the full ring and 512
+                                    in the FIFO)
+stream readouts, records joined     4,103, 2,098,393
+record span in the ring             177.76 ms
+filtered rate                       11.92 M/s, 381.3 MB/s
+host reads after the resume         2,098,073 records in 202.8 ms,
+                                    331.0 MB/s
+SDRAM words written                 16,777,216, every ring word
+simulated time                      381 ms
+simulation wall time                36.4 min (183 us/s, 777 MB)
+whole test                          41.3 min, with 2 min for the
+                                    model and 3 min for the checker
+=================================== ===============================
+
+The host saw the full ring at 175.86 ms (timestamp after the wait), read
+RING_FILL 2^21 and RING_WRITE 320 with bit 31 set, so no unconsumed record
+had been overwritten. The checker found every hart's records in the ring in
+order and bit for bit with one gap each, all gaps between the same two
+neighbouring ring records, the one loss marker behind them with a count of
+20,008, equal to the lost counter, and the readouts joined across the full
+point and a wrap of the index.
+
 Limitations of these runs:
 
 * Each workload has one seed and one packet mix. The streaming runs pass
   every record, and their bursts come from the traffic, not from the filter.
-* No streaming run fills the ring. The host always keeps up, so the
-  controller's stop at a full ring and the loss it causes are exercised only
-  by the ``capture_system`` unit bench.
+* ``full_stream_fill_ring`` is the only run that fills the probe's own ring,
+  and its traffic ends before the host resumes. No run fills the ring while
+  records keep arriving as the host drains it, so loss in several runs at a
+  full ring is not seen.
 * Every streaming burst runs at 21.2 M records/s. Bursts at the full record
   rate are not run in streaming mode, where the bound allows them only up to
   453 records, less than the FIFO.
-* In triggered mode RING_READ is checked only by the CI case
-  ``ring_read_triggered``, with the ring at rest around each write.
+* In triggered mode RING_READ and readouts are checked while capture writes
+  only in the CI cases of section "Ring cases", with one hart's records at
+  5 M records/s, and across a wrap only on the small ring.
