@@ -1370,9 +1370,12 @@ and resumes at 177.63 ms, after the second phase has ended. The case expects
 ``full_stream_drain_200``: 0.18 s to fill the ring and about 0.2 s to drain
 it at 330 MB/s, so about 50 minutes of simulation at 130 us/s.
 
-We ran it once, at commit ``ca8c485``, with ``TB_FULL=1 python3 -m pytest -q -s
-tests/test_top.py -k "test_full_case and full_stream_fill_ring"`` beside
-other simulations on a machine with a load of 17 to 25 on 15 cores. It passed.
+We ran it once with ``TB_FULL=1 python3 -m pytest -q -s tests/test_top.py -k
+"test_full_case and full_stream_fill_ring"`` beside other simulations, on a
+machine with a load of 17 to 25 on 15 cores. The run started from the working
+tree that became commit ``ca8c485``, before the ``RINGPTR`` and ``RINGREL``
+lines and the refusals of the live ring events were added, which this case
+does not use, and the checker of ``ca8c485`` passed it.
 
 =================================== ===============================
 Figure                              fill ring
