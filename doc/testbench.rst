@@ -406,15 +406,24 @@ Line                           Action
 ``TRIGIN``                     100 ns pulse on ``trigger_in``
 ``RESYNC``                     send the 72-word NOP run
 ``STREAM <ns> <chunk> <n>``    drain the ring while capture runs, see below
+``WAITREG <reg> <m> <v> <ns>`` read register reg every 1 us until it matches
+                               under mask m, ``host register`` after the time
+                               given
+``RINGPTR <offset>``           WRITE RING_READ with the last RING_WRITE that a
+                               READ line returned plus the offset, modulo the
+                               ring size
+``RINGREL <back> <count>``     RING readout of count records from the last
+                               RING_WRITE that a READ line returned minus
+                               back, recorded as ``RING <first> <count>``
 ``END``                        finish the run
 ============================== ====================================================
 
 ``STREAM`` keeps its own read index, which starts at record 0 and carries
 over from one ``STREAM`` line to the next. It reads RING_WRITE, and when that
-equals the index it reads RING_FILL, whose bit 21 tells a full ring from an
-empty one. It then reads the new records with RING readouts of at most
-``chunk`` records, wrapping at 2^21, records each readout and writes RING_READ
-with the index that follows it. When nothing is new it polls again after
+equals the index it reads RING_FILL, which equals the ring size when the ring
+is full and zero when it is empty. It then reads the new records with RING
+readouts of at most ``chunk`` records, wrapping at the ring size, records each
+readout and writes RING_READ with the index that follows it. When nothing is new it polls again after
 1 us. It stops at the first poll at or after the given time that finds
 nothing new, or once ``n`` records have been read by ``STREAM`` lines (0 for
 no limit). The polls and the RING_READ writes are not recorded.
@@ -801,6 +810,101 @@ Case                             Stimulus                                       
                                                                                 store after the re-arm
 ================================ ============================================== ============================================
 
+Ring cases
+----------
+
+The ring cases read the ring while capture writes it, and let it fill in
+streaming mode. Three of them run in CI, and two of those use a small ring,
+so that it wraps or fills within a few milliseconds.
+
+A case with ``ring_bits`` below 21 runs on a small-ring image
+(``build/tb/obj_ring<bits>``). ``tp_top`` does not pass the controller's
+``RING_INDEX_BITS`` down, and Verilator takes a defparam with one dot only, so
+``tb/run.py`` compiles a copy of ``rtl/sdram_ctrl.sv`` in which only that
+parameter's default differs, and stops if it does not find the default
+exactly once. The generator adds ``+ring_records`` to the plusargs, and the
+host's ``STREAM``, ``RINGPTR`` and ``RINGREL`` lines wrap at that size. The
+image takes about 80 s to build, and its copy of the controller does not count
+toward the line coverage of ``rtl/``. The rest of the design is unchanged, but a
+small ring is not the probe's ring: its index bits above ``ring_bits`` stay
+zero, and its SDRAM rows above the ring are never used.
+
+The readouts and pointers of these cases are placed by the RING_WRITE that
+the host has just read, with the host lines ``RINGPTR`` and ``RINGREL``.
+Every record that reaches the ring comes from hart 0, so the ring order is
+the model's order and the checker knows which record every ring entry holds.
+The checker counts the records written from the RING_WRITE reads in script
+order, each read adding what was written since the one before it, and checks
+the sum against the wrap bit and against the model's count at the end.
+``model.generate`` refuses a case in which half a ring or more can reach the
+ring between two reads. The checker then applies the rules of the interface
+document, section "Ordering where requests meet":
+
+* Every record of a readout must be a whole record that its slot held between
+  the RING_WRITE reads around the readout. A slot that no record had reached
+  when the readout began may read anything, and is only counted.
+* RING_FILL after a RING_READ write must be one of the values that the rule
+  gives for any moment at which the pointer could take effect and the fill
+  could be read, between the RING_WRITE reads around them.
+* RING_READ reads back the pointer written, and the final RING_FILL follows
+  from the last pointer and the final count.
+
+``full_ring`` in a case's ``expect`` asks for a ring that fills once in
+streaming mode. Each hart's ring records must then be the model's with one
+gap, the gaps must lie between the same two neighbouring ring records, the one
+loss marker must follow them and count exactly the records in the gaps, and the
+records ahead of the gaps must number from the ring size (plus the records
+that the host had read) to that plus the 512 records of the capture FIFO.
+A ``wait_fill`` event stops the host after a ``stream`` event that ends at its
+``until_ns``, waits with ``WAITREG`` until RING_FILL equals the ring size and
+reads RING_FILL and RING_WRITE, which must show the full ring at the host's
+index. The following ``stream`` event resumes. The model refuses the case
+unless the ring and the capture FIFO are full 40 us before the host resumes
+and no record arrives from then to 250 us after it, so that the loss stays one
+run.
+
+============================== ================================================ ====================================
+Case                           Stimulus                                         Host
+============================== ================================================ ====================================
+``ring_read_while_capturing``  hart 0 at 5.0 M records/s for 2 ms, triggered    six RING_READ writes (offsets 0,
+                               mode, trigger on the 5,000th record,             -100, 16, 3, 1,000 and -8,000) and
+                               POST_TRIGGER 3,000, 2^21-record ring             four readouts, before the trigger,
+                                                                                in the post-trigger count and after
+                                                                                the stop
+``ring_read_across_wrap``      the same for 3.2 ms on a 4,096-record ring,      22 events 150 us apart, readouts
+                               trigger on the 12,000th record, POST_TRIGGER     across the ring's end, of the whole
+                               3,000, so the ring wraps three times and stops   written part and of slots at and
+                               with 15,000 written                              beyond RING_WRITE, pointers from
+                                                                                4,000 behind to 2,000 ahead
+``stream_fill_small_ring``     all harts at 12 M records/s (380 MB/s) on a      83 records streamed, a stop until
+                               4,096-record ring: 83 records, a pause, 6,100    RING_FILL is 4,096, then a stream
+                               records while the host waits, a pause and 344    to the end
+                               more
+============================== ================================================ ====================================
+
+At commit ``ca8c485`` the three cases passed in
+``TB_CASES="ring_read_while_capturing ring_read_across_wrap
+stream_fill_small_ring" python3 -m pytest tests/test_top.py -k test_case``, in
+17.2, 33.2 and 14.3 s of simulation for 4, 4 and 2 ms of simulated time,
+beside other simulations. In
+``ring_read_while_capturing`` three readouts met write bursts (64, 256 and 64
+records written while they ran) and 110 slots had not been reached. In
+``ring_read_across_wrap`` one RING_READ write 5 records ahead of RING_WRITE
+met a burst of 40 records, and its RING_FILL read 4,096, the outcome in which
+the pointer took effect before the writer passed it. The other RING_READ
+writes met no burst. In ``stream_fill_small_ring`` the ring filled at 4,179
+records written, the FIFO took 512 more, 1,493 records were lost in one run
+with one marker, and 12 readouts joined 5,036 records.
+
+The checks were shown to fail on wrong outcomes. ``tests/model/test_check.py``
+spoils the ideal probe's readbacks of these cases: two records in each other's
+slots, a flipped bit, a record one ring older than the readout could see, a
+readout placed one slot away, RING_FILL one burst off the rule, a wrong
+RING_READ, RING_WRITE or TRIGGER_RECORD, a loss marker one short and a record
+moved across the gap. Each must fail. The same spoiled records fail the real
+readbacks too, for example ``event 15: slot 3200 read ring entry 7296, while
+the readout could see only entries [11392]``.
+
 Running
 -------
 
@@ -1042,8 +1146,8 @@ Full-length runs
 
 The full-length runs hold both ports at full rate with the worst packet mix
 for tens of milliseconds, long enough that neither the capture FIFO nor the
-write bursts can hide a rate shortfall. Four more runs stream the ring to a
-draining host (see "Streaming runs" below). They are listed in ``FULL_CASES``
+write bursts can hide a rate shortfall. Five more runs stream the ring to a
+host that drains it or lets it fill (see "Streaming runs" below). They are listed in ``FULL_CASES``
 and run outside CI, side by side:
 
 .. code-block:: sh
@@ -1054,10 +1158,11 @@ Each run is an ordinary case, so ``python3 tb/run.py case NAME`` runs it too,
 but only the pytest test applies the no-loss rule below and writes
 ``figures.txt`` with the figures of the table in the case folder. The line
 coverage target then runs the CI cases and the full-length cases on the
-coverage image, eight at a time, except ``full_stream_drain_200``, which would
-add well over an hour there. The CI case ``stream_host_draining`` runs the
-same streaming paths, and only the wrap of the ring itself is missing from
-the coverage run.
+coverage image, eight at a time, except ``full_stream_drain_200`` and
+``full_stream_fill_ring``, which would add well over an hour each there. The
+CI case ``stream_host_draining`` runs the same streaming paths, and
+``stream_fill_small_ring`` fills a ring, but on its own small-ring image,
+whose copy of the controller is not counted in the coverage of ``rtl/``.
 
 Every hart sends RUNs of 16 four-byte instructions, each one a load or store
 of 1 or 2 bytes to the next address of its own 16 KB area, with no idle clock
@@ -1235,6 +1340,10 @@ Case                            Traffic                        Expected
                                 every 250 us (1,280 records,   at least one loss
                                 162 MB/s on average), 890
                                 records above the bound's rate
+``full_stream_fill_ring``       178 ms at 11.9 M records/s     one run of loss,
+                                (381 MB/s), 2,118,400          counted exactly,
+                                records, while the host waits  while the ring is
+                                for the ring to fill           full
 =============================== ============================== ================
 
 ``full_stream_drain_200`` and ``full_stream_burst_inside`` fail on any lost
@@ -1327,15 +1436,66 @@ processes on 15 cores: 6 minutes for the model to generate the 2.2 M records,
 ran as an ordinary case with the full-length time limit, and the figures
 above come from the figures step of the test run on its readback.
 
+``full_stream_fill_ring`` fills the ring. Every hart sends as above at 11.9 M
+records/s (381 MB/s), in three phases: 320 records from 150 us, which the
+host streams, 2,117,671 records from 330 us to 177.58 ms, during which the
+host streams nothing, and 409 records after 177.88 ms. The host stops
+after the first phase, waits with ``WAITREG`` until RING_FILL reaches 2^21,
+and resumes at 177.63 ms, after the second phase has ended. The case expects
+``full_ring`` (section "Ring cases"). We estimated its length from
+``full_stream_drain_200``: 0.18 s to fill the ring and about 0.2 s to drain
+it at 330 MB/s, so about 50 minutes of simulation at 130 us/s.
+
+We ran it once with ``TB_FULL=1 python3 -m pytest -q -s tests/test_top.py -k
+"test_full_case and full_stream_fill_ring"`` beside other simulations, on a
+machine with a load of 17 to 25 on 15 cores. The run started from the working
+tree that became commit ``ca8c485``, before the ``RINGPTR`` and ``RINGREL``
+lines and the refusals of the live ring events were added, which this case
+does not use, and the checker of ``ca8c485`` passed it.
+
+=================================== ===============================
+Figure                              fill ring
+=================================== ===============================
+records merged and filtered         2,118,400
+records written, markers excluded   2,098,392
+records lost                        20,008
+loss markers                        1
+capture FIFO high-water mark        512
+records written when the host saw   2,097,472 (320 read plus 2^21)
+RING_FILL at 2^21
+ring records ahead of the loss      2,097,984 (the full ring and 512
+                                    in the FIFO)
+stream readouts, records joined     4,103, 2,098,393
+record span in the ring             177.76 ms
+filtered rate                       11.92 M/s, 381.3 MB/s
+host reads after the resume         2,098,073 records in 202.8 ms,
+                                    331.0 MB/s
+SDRAM words written                 16,777,216, every ring word
+simulated time                      381 ms
+simulation wall time                36.4 min (183 us/s, 777 MB)
+whole test                          41.3 min, with 2 min for the
+                                    model and 3 min for the checker
+=================================== ===============================
+
+The host saw the full ring at 175.86 ms (timestamp after the wait), read
+RING_FILL 2^21 and RING_WRITE 320 with bit 31 set, so no unconsumed record
+had been overwritten. The checker found every hart's records in the ring in
+order and bit for bit with one gap each, all gaps between the same two
+neighbouring ring records, the one loss marker behind them with a count of
+20,008, equal to the lost counter, and the readouts joined across the full
+point and a wrap of the index.
+
 Limitations of these runs:
 
 * Each workload has one seed and one packet mix. The streaming runs pass
   every record, and their bursts come from the traffic, not from the filter.
-* No streaming run fills the ring. The host always keeps up, so the
-  controller's stop at a full ring and the loss it causes are exercised only
-  by the ``capture_system`` unit bench.
+* ``full_stream_fill_ring`` is the only run that fills the probe's own ring,
+  and its traffic ends before the host resumes. No run fills the ring while
+  records keep arriving as the host drains it, so loss in several runs at a
+  full ring is not seen.
 * Every streaming burst runs at 21.2 M records/s. Bursts at the full record
   rate are not run in streaming mode, where the bound allows them only up to
   453 records, less than the FIFO.
-* In triggered mode RING_READ is checked only by the CI case
-  ``ring_read_triggered``, with the ring at rest around each write.
+* In triggered mode RING_READ and readouts are checked while capture writes
+  only in the CI cases of section "Ring cases", with one hart's records at
+  5 M records/s, and across a wrap only on the small ring.
