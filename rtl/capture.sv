@@ -40,15 +40,17 @@ module capture
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      input_access <= '0;
       input_valid  <= 1'b0;
       input_watch  <= 1'b0;
     end else begin
-      input_access <= access;
       input_valid  <= access_valid;
       input_watch  <= watch_valid;
     end
   end
+
+  // Record fields, qualified by the flags
+  always_ff @(posedge core_clk)
+    input_access <= access;
 
   // FILTER AND TRIGGER CONDITIONS
   logic filter_match, trigger_match;
@@ -80,15 +82,16 @@ module capture
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      decide_access <= '0;
       decide_valid  <= 1'b0;
       decide_watch  <= 1'b0;
     end else begin
-      decide_access <= input_access;
       decide_valid  <= input_valid || input_watch;
       decide_watch  <= input_watch;
     end
   end
+
+  always_ff @(posedge core_clk)
+    decide_access <= input_access;
 
   // STREAM TIME
   // Markers take the time a record reaching this stage in the same cycle would carry,
@@ -167,19 +170,18 @@ module capture
 
   // RECORD OUTPUT
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      fifo_record <= '0;
-      fifo_write  <= 1'b0;
-    end else begin
-      fifo_write <= ring_write;
-      if (admit)
-        fifo_record <= pack_access_record(decide_access, fire_record && !decide_watch,
-                                          decide_watch ? RK_TRIGGER : RK_ACCESS);
-      else if (write_trigger)
-        fifo_record <= pack_trigger_record(marker_time, marker_source);
-      else if (write_loss)
-        fifo_record <= pack_loss_record(time_now, {16'd0, lost_since_marker}, {16'd0, count_lost});
-    end
+    if (!core_rst_n) fifo_write <= 1'b0;
+    else             fifo_write <= ring_write;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (admit)
+      fifo_record <= pack_access_record(decide_access, fire_record && !decide_watch,
+                                        decide_watch ? RK_TRIGGER : RK_ACCESS);
+    else if (write_trigger)
+      fifo_record <= pack_trigger_record(marker_time, marker_source);
+    else if (write_loss)
+      fifo_record <= pack_loss_record(time_now, {16'd0, lost_since_marker}, {16'd0, count_lost});
   end
 
   // LOSS STATE
@@ -215,8 +217,6 @@ module capture
       matches_left   <= 32'd1;
       last_match     <= 1'b1;
       marker_pending <= 1'b0;
-      marker_source  <= 2'd0;
-      marker_time    <= '0;
       post_active    <= 1'b0;
       post_left      <= '0;
       post_zero      <= 1'b0;
@@ -246,8 +246,6 @@ module capture
 
         if (fire_external || fire_manual) begin
           trigger_time   <= time_now;
-          marker_time    <= time_now;
-          marker_source  <= fire_external ? 2'd1 : 2'd2;
           marker_pending <= 1'b1;
         end else if (write_trigger) begin
           marker_pending <= 1'b0;
@@ -265,6 +263,13 @@ module capture
       end
     end
   end
+
+  // Marker fields, read only while marker_pending is set
+  always_ff @(posedge core_clk)
+    if (fire_external || fire_manual) begin
+      marker_time   <= time_now;
+      marker_source <= fire_external ? 2'd1 : 2'd2;
+    end
 
   assign stopped = halted;
 

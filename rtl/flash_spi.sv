@@ -50,11 +50,6 @@ module flash_spi #(
       half          <= '0;
       guard         <= GUARD_BITS'(GUARD);
       bits          <= '0;
-      shift_out     <= '0;
-      shift_in      <= '0;
-      last          <= 1'b0;
-      capture       <= 1'b0;
-      byte_in       <= '0;
       byte_in_valid <= 1'b0;
       spi_cs_n      <= 1'b1;
       spi_clk       <= 1'b0;
@@ -68,18 +63,14 @@ module flash_spi #(
       if (toggle && !spi_clk) spi_clk <= 1'b1;
 
       if (falling) begin
-        spi_clk  <= 1'b0;
-        shift_in <= {shift_in[5:0], spi_miso};
-        bits     <= bits + 3'd1;
-        if (!byte_end) begin
-          spi_mosi  <= shift_out[6];
-          shift_out <= {shift_out[5:0], 1'b0};
-        end
+        spi_clk <= 1'b0;
+        bits    <= bits + 3'd1;
+        if (!byte_end)
+          spi_mosi <= shift_out[6];
       end
 
       // BYTE END
       if (byte_end) begin
-        byte_in       <= {shift_in, spi_miso};
         byte_in_valid <= capture;
         active        <= 1'b0;
         if (last) begin
@@ -95,10 +86,25 @@ module flash_spi #(
         bits      <= '0;
         spi_cs_n  <= 1'b0;
         spi_mosi  <= byte_out[7];
-        shift_out <= byte_out[6:0];
-        last      <= byte_last;
-        capture   <= byte_capture;
       end
+    end
+  end
+
+  // Shift registers and the byte's options, used only while active
+  always_ff @(posedge clk) begin
+    if (falling) begin
+      shift_in <= {shift_in[5:0], spi_miso};
+      if (!byte_end)
+        shift_out <= {shift_out[5:0], 1'b0};
+    end
+
+    if (byte_end)
+      byte_in <= {shift_in, spi_miso};
+
+    if (launch) begin
+      shift_out <= byte_out[6:0];
+      last      <= byte_last;
+      capture   <= byte_capture;
     end
   end
 

@@ -156,11 +156,8 @@ module flash_writer
       capture_count <= '0;
       flash_address <= '0;
       bytes_left    <= '0;
-      assembly      <= '0;
-      read_data     <= '0;
       read_valid    <= 1'b0;
       answer        <= 1'b0;
-      answer_data   <= '0;
     end else begin
       answer <= 1'b0;
       if (read_valid && read_ready) read_valid <= 1'b0;
@@ -185,12 +182,9 @@ module flash_writer
       end
 
       if (byte_in_valid && state != W_POLL_WAIT) begin
-        assembly[8 * capture_count +: 8] <= byte_in;
         capture_count <= capture_count + 2'd1;
-        if (instruction == SPI_READ && capture_count == 2'd3) begin
-          read_data  <= {byte_in, assembly[23:0]};
+        if (instruction == SPI_READ && capture_count == 2'd3)
           read_valid <= 1'b1;
-        end
       end
 
       // NEXT TRANSACTION
@@ -200,17 +194,30 @@ module flash_writer
         position      <= '0;
         data_count    <= '0;
         capture_count <= '0;
-        assembly      <= '0;
       end
 
       if (start && command == OP_FLASH_READ && state == W_POLL_WAIT) answer <= 1'b1;
 
       if (finished) begin
-        state       <= W_IDLE;
-        answer      <= command != OP_FLASH_READ;
-        answer_data <= assembly;
+        state  <= W_IDLE;
+        answer <= command != OP_FLASH_READ;
       end
     end
+  end
+
+  // Bytes received and the words made from them, read with answer and read_valid
+  always_ff @(posedge clk) begin
+    if (byte_in_valid && state != W_POLL_WAIT) begin
+      assembly[8 * capture_count +: 8] <= byte_in;
+      if (instruction == SPI_READ && capture_count == 2'd3)
+        read_data <= {byte_in, assembly[23:0]};
+    end
+
+    if (start || start_poll)
+      assembly <= '0;
+
+    if (finished)
+      answer_data <= assembly;
   end
 
   assign idle = state == W_IDLE;

@@ -229,9 +229,6 @@ module host_core_agent (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reg_request    <= 1'b0;
-      reg_write      <= 1'b0;
-      reg_address    <= '0;
-      reg_write_data <= '0;
       bus_busy       <= 1'b0;
       last_sequence  <= 1'b0;
       sequence_valid <= 1'b0;
@@ -240,9 +237,6 @@ module host_core_agent (
 
       if (state == A_BUS && !bus_busy) begin
         reg_request    <= 1'b1;
-        reg_write      <= request_kind == KIND_WRITE;
-        reg_address    <= request_argument[11:0];
-        reg_write_data <= request_data;
         bus_busy       <= 1'b1;
       end else if (reg_done) begin
         bus_busy <= 1'b0;
@@ -256,6 +250,14 @@ module host_core_agent (
       end
     end
   end
+
+  // Access fields, held from reg_request until reg_done
+  always_ff @(posedge core_clk)
+    if (state == A_BUS && !bus_busy) begin
+      reg_write      <= request_kind == KIND_WRITE;
+      reg_address    <= request_argument[11:0];
+      reg_write_data <= request_data;
+    end
 
   // EVENTS
   always_comb begin

@@ -20,18 +20,38 @@ module map_bank_group #(
   // NODE REGISTER
   // The node registers are kept, because synthesis otherwise merges the four groups'
   // identical copies into one register that drives every bank across the die.
+  // The operation flags take the reset, and the fields they qualify do not.
   coverage_word_t     node_coverage;
   lastvalue_word_t    node_lastvalue;
   lastvalue_payload_t node_payload;
+  logic [3:0]         node_coverage_flags;     // first, second, swap, port_b
+  logic [4:0]         node_lastvalue_flags;    // first, second, slot, flip, fetch
+  /* verilator lint_off UNUSEDSIGNAL */
+  coverage_word_t     node_coverage_fields;    // flag bits unused
+  lastvalue_word_t    node_lastvalue_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   (* keep *) always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      node_coverage  <= '0;
-      node_lastvalue <= '0;
+      node_coverage_flags  <= '0;
+      node_lastvalue_flags <= '0;
     end else begin
-      node_coverage  <= coverage;
-      node_lastvalue <= lastvalue;
+      node_coverage_flags  <= {coverage.first, coverage.second, coverage.swap, coverage.port_b};
+      node_lastvalue_flags <= {lastvalue.first, lastvalue.second, lastvalue.slot, lastvalue.flip, lastvalue.fetch};
     end
+  end
+
+  (* keep *) always_ff @(posedge core_clk) begin
+    node_coverage_fields  <= coverage;
+    node_lastvalue_fields <= lastvalue;
+  end
+
+  always_comb begin
+    node_coverage  = node_coverage_fields;
+    node_lastvalue = node_lastvalue_fields;
+    {node_coverage.first, node_coverage.second, node_coverage.swap, node_coverage.port_b} = node_coverage_flags;
+    {node_lastvalue.first, node_lastvalue.second, node_lastvalue.slot, node_lastvalue.flip,
+     node_lastvalue.fetch} = node_lastvalue_flags;
   end
 
   (* keep *) always_ff @(posedge core_clk)

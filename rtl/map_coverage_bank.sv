@@ -26,19 +26,18 @@ module map_coverage_bank #(
       op_valid     <= 1'b0;
       swap         <= 1'b0;
       port_b       <= 1'b0;
-      port_b_clear <= 1'b0;
-      port_b_both  <= 1'b0;
     end else begin
       op_valid     <= hit_first || hit_second;
       swap         <= word.swap;
       port_b       <= word.port_b;
-      port_b_clear <= word.port_b_clear;
-      port_b_both  <= word.port_b_both;
     end
   end
 
+  // Qualified by op_valid and port_b
   (* keep *) always_ff @(posedge core_clk) begin
     op_address     <= {hit_first ? word.line_first : word.line_second, word.write};
+    port_b_clear   <= word.port_b_clear;
+    port_b_both    <= word.port_b_both;
     port_b_address <= word.port_b_address;
   end
 

@@ -42,27 +42,9 @@ module map_lastvalue_bank #(
       sweeping     <= 1'b1;
       sweep_index  <= '0;
       a_valid      <= 1'b0;
-      a_kind       <= LV_INIT;
-      a_index      <= '0;
-      a_generation <= 1'b0;
-      a_watch      <= 1'b0;
     end else begin
-      generation   <= generation_now;
-      a_generation <= generation_now;
-
-      // A watch operation rewrites its entry like a sweep, with the new watch bit.
-      a_watch <= hit_watch;
-      if (stream_op) begin
-        a_valid <= 1'b1;
-        a_kind  <= hit_watch ? LV_SWEEP : hit_read ? LV_READ : LV_UPDATE;
-        a_index <= hit_first || word.slot ? word.index_first : word.index_second;
-      end else if (sweeping || word.flip) begin
-        a_valid <= 1'b1;
-        a_kind  <= initializing ? LV_INIT : LV_SWEEP;
-        a_index <= word.flip ? 9'd0 : sweep_index;
-      end else begin
-        a_valid <= 1'b0;
-      end
+      generation <= generation_now;
+      a_valid    <= stream_op || sweeping || word.flip;
 
       // A flip restarts the sweep at index 0 with the new generation.
       if (word.flip) begin
@@ -76,6 +58,21 @@ module map_lastvalue_bank #(
           initializing <= 1'b0;
         end
       end
+    end
+  end
+
+  // Operation of the first stage, qualified by a_valid
+  always_ff @(posedge core_clk) begin
+    a_generation <= generation_now;
+
+    // A watch operation rewrites its entry like a sweep, with the new watch bit.
+    a_watch <= hit_watch;
+    if (stream_op) begin
+      a_kind  <= hit_watch ? LV_SWEEP : hit_read ? LV_READ : LV_UPDATE;
+      a_index <= hit_first || word.slot ? word.index_first : word.index_second;
+    end else if (sweeping || word.flip) begin
+      a_kind  <= initializing ? LV_INIT : LV_SWEEP;
+      a_index <= word.flip ? 9'd0 : sweep_index;
     end
   end
 
@@ -205,14 +202,15 @@ module map_lastvalue_bank #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       d_watched   <= 1'b0;
-      d_changed   <= '0;
       watch_event <= 1'b0;
     end else begin
       d_watched   <= c_valid && update && base_watch;
-      d_changed   <= byte_changed;
       watch_event <= d_watched && |d_changed;
     end
   end
+
+  always_ff @(posedge core_clk)
+    d_changed <= byte_changed;
 
 `ifndef SYNTHESIS
   // Timestamp bits of the event's record, for the position check at the root

@@ -251,20 +251,40 @@ module map_unit (
   lastvalue_payload_t payload_delay [2];
   lastvalue_payload_t root_payload;
 
+  // The operation flags take the reset, and the fields they qualify do not.
+  logic [3:0]      root_coverage_flags;       // first, second, swap, port_b
+  logic [4:0]      root_lastvalue_flags;      // first, second, slot, flip, fetch
+  /* verilator lint_off UNUSEDSIGNAL */
+  coverage_word_t  root_coverage_fields;      // flag bits unused
+  lastvalue_word_t root_lastvalue_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      root_coverage  <= '0;
-      root_lastvalue <= '0;
+      root_coverage_flags  <= '0;
+      root_lastvalue_flags <= '0;
     end else begin
-      root_coverage                <= split_coverage;
-      root_coverage.port_b         <= port_b_issue;
-      root_coverage.port_b_clear   <= port_b_clear;
-      root_coverage.port_b_both    <= port_b_both;
-      root_coverage.port_b_address <= port_b_address;
-      root_lastvalue               <= split_lastvalue;
-      root_lastvalue.fetch         <= fetch_issue;
-      root_lastvalue.fetch_bank    <= fetch_bank;
+      root_coverage_flags  <= {split_coverage.first, split_coverage.second, split_coverage.swap, port_b_issue};
+      root_lastvalue_flags <= {split_lastvalue.first, split_lastvalue.second, split_lastvalue.slot,
+                               split_lastvalue.flip, fetch_issue};
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    root_coverage_fields                <= split_coverage;
+    root_coverage_fields.port_b_clear   <= port_b_clear;
+    root_coverage_fields.port_b_both    <= port_b_both;
+    root_coverage_fields.port_b_address <= port_b_address;
+    root_lastvalue_fields               <= split_lastvalue;
+    root_lastvalue_fields.fetch_bank    <= fetch_bank;
+  end
+
+  always_comb begin
+    root_coverage  = root_coverage_fields;
+    root_lastvalue = root_lastvalue_fields;
+    {root_coverage.first, root_coverage.second, root_coverage.swap, root_coverage.port_b} = root_coverage_flags;
+    {root_lastvalue.first, root_lastvalue.second, root_lastvalue.slot, root_lastvalue.flip,
+     root_lastvalue.fetch} = root_lastvalue_flags;
   end
 
   always_ff @(posedge core_clk) begin
@@ -473,17 +493,20 @@ module map_unit (
     if (!core_rst_n) begin
       flush_count       <= '0;
       request_lastvalue <= 1'b0;
-      request_first     <= '0;
-      request_count     <= '0;
     end else if (map_read_request) begin
       flush_count       <= 5'(FLUSH_CYCLES);
       request_lastvalue <= map_read_lastvalue;
-      request_first     <= map_read_first;
-      request_count     <= map_read_count;
     end else if (flushing) begin
       flush_count <= flush_count - 5'd1;
     end
   end
+
+  // Extent of the readout, read from the end of the flush on
+  always_ff @(posedge core_clk)
+    if (map_read_request) begin
+      request_first <= map_read_first;
+      request_count <= map_read_count;
+    end
 
   // The readout logic takes its own copy a cycle later, inside the flush, so that the
   // register by the host port is not part of its paths.
@@ -546,8 +569,6 @@ module map_unit (
       window_job            <= 1'b0;
       second_clear          <= 1'b0;
       coverage_read_pending <= 1'b0;
-      window_next           <= '0;
-      window_next_below     <= '1;
       port_b_address        <= '0;
       drain_count           <= '0;
       swap_done             <= 1'b0;
@@ -556,11 +577,8 @@ module map_unit (
 
       if (coverage_swap)
         swap_pending <= 1'b1;
-      if (coverage_window_write) begin
-        window_pending    <= 1'b1;
-        window_next       <= coverage_window;
-        window_next_below <= coverage_window - 27'd1;
-      end
+      if (coverage_window_write)
+        window_pending <= 1'b1;
 
       if (map_read_request)
         coverage_read_pending <= 1'b0;
@@ -631,6 +649,13 @@ module map_unit (
     end
   end
 
+  // Window of a pending change, read only once window_pending has been set
+  always_ff @(posedge core_clk)
+    if (coverage_window_write) begin
+      window_next       <= coverage_window;
+      window_next_below <= coverage_window - 27'd1;
+    end
+
   assign swap_busy    = swap_pending || window_pending || coverage_state == C_CLEAR
                      || coverage_state == C_CUT || coverage_state == C_DRAIN;
   assign frozen_ready = init_done && !swap_busy;
@@ -670,25 +695,17 @@ module map_unit (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       range_held       <= 1'b0;
-      range_held_first <= '0;
-      range_held_count <= '0;
-      range_held_value <= 1'b0;
       range_active     <= 1'b0;
       range_next       <= '0;
       range_left       <= '0;
-      range_value      <= 1'b0;
     end else begin
       if (range_write) begin
-        range_held       <= 1'b1;
-        range_held_first <= write_data[12:0];
-        range_held_count <= write_data[26:13];
-        range_held_value <= write_data[27];
+        range_held   <= 1'b1;
       end else if (!range_active && range_held) begin
         range_held   <= 1'b0;
         range_active <= 1'b1;
         range_next   <= range_held_first;
         range_left   <= range_held_count;
-        range_value  <= range_held_value;
       end
 
       if (range_issue) begin
@@ -699,6 +716,17 @@ module map_unit (
       end else if (range_active && range_left == 0) begin
         range_active <= 1'b0;
       end
+    end
+  end
+
+  // Held range and the bit value of the active one
+  always_ff @(posedge core_clk) begin
+    if (range_write) begin
+      range_held_first <= write_data[12:0];
+      range_held_count <= write_data[26:13];
+      range_held_value <= write_data[27];
+    end else if (!range_active && range_held) begin
+      range_value <= range_held_value;
     end
   end
 
@@ -717,8 +745,6 @@ module map_unit (
     if (!core_rst_n) begin
       region_state      <= R_INIT;
       region_pending    <= 1'b0;
-      region_next       <= '0;
-      region_next_below <= '1;
       settle_count      <= '0;
       region_done       <= 1'b0;
       init_done         <= 1'b0;
@@ -728,8 +754,6 @@ module map_unit (
       // A write during a sweep is held and replaces any held before it.
       if (lastvalue_region_write) begin
         region_pending    <= 1'b1;
-        region_next       <= lastvalue_region;
-        region_next_below <= lastvalue_region - 32'd1;
       end else if (lastvalue_cut_now) begin
         region_pending <= 1'b0;
       end
@@ -762,6 +786,13 @@ module map_unit (
       endcase
     end
   end
+
+  // Region of a pending change, read only once region_pending has been set
+  always_ff @(posedge core_clk)
+    if (lastvalue_region_write) begin
+      region_next       <= lastvalue_region;
+      region_next_below <= lastvalue_region - 32'd1;
+    end
 
   assign sweep_busy = region_pending || region_state != R_IDLE || range_held || range_active || range_write;
 

@@ -95,7 +95,6 @@ module tp_regs
       manual_trigger          <= 1'b0;
       counter_clear           <= 1'b0;
       timestamp_load          <= 1'b0;
-      timestamp_load_value    <= '0;
       coverage_window_write   <= 1'b0;
       coverage_swap           <= 1'b0;
       lastvalue_region_write  <= 1'b0;
@@ -127,10 +126,7 @@ module tp_regs
             lastvalue_region       <= reg_write_data;
             lastvalue_region_write <= 1'b1;
           end
-          12'h012: begin
-            timestamp_load_value <= {timestamp_load_high, reg_write_data};
-            timestamp_load       <= 1'b1;
-          end
+          12'h012: timestamp_load <= 1'b1;
           12'h013: timestamp_load_high <= reg_write_data[15:0];
           12'h020: filter_control <= reg_write_data[12:0];
           12'h021: filter_range_low[0][31:0]   <= reg_write_data;
@@ -165,6 +161,11 @@ module tp_regs
       end
     end
   end
+
+  // Value of the timestamp load, read only with its strobe
+  always_ff @(posedge clk)
+    if (write_strobe && reg_address == 12'h012)
+      timestamp_load_value <= {timestamp_load_high, reg_write_data};
 
   // CAPTURE CONFIGURATION
   always_comb begin
@@ -209,15 +210,13 @@ module tp_regs
   logic        address_stage, address_write;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      read_address  <= '0;
-      address_stage <= 1'b0;
-      address_write <= 1'b0;
-    end else begin
-      read_address  <= reg_address;
-      address_stage <= reg_request;
-      address_write <= reg_write;
-    end
+    if (!rst_n) address_stage <= 1'b0;
+    else        address_stage <= reg_request;
+
+  always_ff @(posedge clk) begin
+    read_address  <= reg_address;
+    address_write <= reg_write;
+  end
 
   logic [31:0] port_pick [2];
   logic [31:0] hart_pick [8];
@@ -324,45 +323,43 @@ module tp_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_stage          <= 1'b0;
-      pick_write          <= 1'b0;
-      pick_picked         <= 1'b0;
       pick_has_high       <= 1'b0;
-      pick_value          <= '0;
-      pick_high           <= '0;
-      pick_group          <= '0;
       read_stage          <= 1'b0;
-      read_stage_value    <= '0;
-      read_stage_high     <= '0;
       read_stage_has_high <= 1'b0;
       reg_done            <= 1'b0;
-      reg_read_data       <= '0;
       high_latch          <= '0;
     end else begin
       pick_stage    <= address_stage;
-      pick_write    <= address_write;
-      pick_picked   <= read_picked;
       pick_has_high <= address_stage && !address_write && read_has_high;
-      pick_value    <= read_value;
-      pick_high     <= read_high;
-      pick_group    <= read_address[8:4] - 5'h10;
 
       read_stage          <= pick_stage;
       read_stage_has_high <= pick_has_high;
-      read_stage_high     <= pick_high;
-      if (pick_write)
-        read_stage_value <= '0;
-      else if (!pick_picked)
-        read_stage_value <= pick_value;
-      else if (pick_group < 5'd2)
-        read_stage_value <= port_pick[pick_group[0]];
-      else
-        read_stage_value <= hart_pick[3'(pick_group - 5'd2)];
 
-      reg_done      <= read_stage;
-      reg_read_data <= read_stage_value;
+      reg_done <= read_stage;
       if (read_stage_has_high)
         high_latch <= read_stage_high;
     end
+  end
+
+  // Read data stages, qualified by the stage flags beside them
+  always_ff @(posedge clk) begin
+    pick_write  <= address_write;
+    pick_picked <= read_picked;
+    pick_value  <= read_value;
+    pick_high   <= read_high;
+    pick_group  <= read_address[8:4] - 5'h10;
+
+    read_stage_high <= pick_high;
+    if (pick_write)
+      read_stage_value <= '0;
+    else if (!pick_picked)
+      read_stage_value <= pick_value;
+    else if (pick_group < 5'd2)
+      read_stage_value <= port_pick[pick_group[0]];
+    else
+      read_stage_value <= hart_pick[3'(pick_group - 5'd2)];
+
+    reg_read_data <= read_stage_value;
   end
 
 endmodule
