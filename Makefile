@@ -10,7 +10,7 @@ RTL        = $(RTL_PKGS) $(sort $(filter-out $(RTL_PKGS),$(wildcard rtl/*.sv)))
 export TMPDIR ?= /tmp
 
 .PHONY: all test lint unit-test unit-rtl tb-test synth pack pnr bitstream flash-image release model clean pinplan \
-        mutants mutant-rtl ooc ooc-all utilization
+        mutants mutant-rtl mutant-four-state ooc ooc-all utilization
 
 all: test
 
@@ -69,6 +69,11 @@ mutant-rtl:
 	$(if $(strip $(MUTANT_QUICK_BENCHES)),$(PYTHON) tests/unit/run.py --jobs 1 $(MUTANT_QUICK_BENCHES))
 	TB_FIRST_FAILURE=1 $(PYTHON) -m pytest -q -x tests/test_top.py -k test_case
 	$(if $(strip $(MUTANT_BENCHES)),$(PYTHON) tests/unit/run.py --jobs 1 $(MUTANT_BENCHES))
+
+# A reset fault leaves a register unknown, which only the four-state run shows.
+mutant-four-state:
+	$(PYTHON) tb/run.py build || { echo MUTANT-BUILD-FAILED; exit 1; }
+	$(PYTHON) tb/run.py icarus --elaborated || { grep -m 3 "SMOKE FAIL" build/tb/icarus_elaborated/run.log; exit 1; }
 
 # PLACE AND ROUTE
 # FLOORPLAN=1 adds the lane regions of flow/floorplan.py, which the sign-off runs leave out because

@@ -66,6 +66,32 @@ def stuck_zero(line):
     return match.group(1) + "'0;" + line[match.end():]
 
 
+RESET_BRANCH = re.compile(r"\bif \(!\w*(rst_n|reset_n)\) begin\b")
+REGISTER_ASSIGNMENT = re.compile(r"\s*[\w.\[\]:]+\s*<=\s*[^;]+;\s*(//.*)?$")
+
+
+def in_reset_branch(above):
+    """Whether the block that encloses the line after these is the reset branch of an if (!rst_n)."""
+    depth = 0
+    for text in reversed(above):
+        code = text.split("//")[0]
+        for word in reversed(re.findall(r"\b(begin|end)\b", code)):
+            if word == "end":
+                depth += 1
+            elif depth:
+                depth -= 1
+            else:
+                return bool(RESET_BRANCH.search(code))
+    return False
+
+
+def drop_reset(line, above=()):
+    """Takes one register's assignment out of its reset branch, so the register starts unknown."""
+    if not REGISTER_ASSIGNMENT.fullmatch(line) or not in_reset_branch(above):
+        return None
+    return line[:len(line) - len(line.lstrip())]
+
+
 def lpf_drop_locate(line):
     return "# " + line if line.startswith("LOCATE COMP") else None
 
@@ -87,8 +113,19 @@ RTL_OPERATORS = {"invert-condition": invert_condition, "swap-equality": swap_equ
                  "swap-logic": swap_logic, "off-by-one": off_by_one, "stuck-zero": stuck_zero}
 LPF_OPERATORS = {"lpf-drop-locate": lpf_drop_locate, "lpf-io-standard": lpf_io_standard,
                  "lpf-ease-frequency": lpf_ease_frequency}
-OPERATORS = {**RTL_OPERATORS, **LPF_OPERATORS}
-CHECKS = {"rtl": "mutant-rtl", "lpf": "pack"}
+# A reset fault shows only as an unknown value after reset, which the two-state cases cannot see.
+RESET_OPERATORS = {"drop-reset": drop_reset}
+OPERATORS = {**RTL_OPERATORS, **LPF_OPERATORS, **RESET_OPERATORS}
+KIND_OPERATORS = {"rtl": RTL_OPERATORS, "lpf": LPF_OPERATORS, "four-state": RESET_OPERATORS}
+CHECKS = {"rtl": "mutant-rtl", "lpf": "pack", "four-state": "mutant-four-state"}
+
+
+def mutate(name, lines, index):
+    """The line at index with the fault applied, or None. A reset operator reads the lines above."""
+    line = lines[index].rstrip("\n")
+    if name in RESET_OPERATORS:
+        return OPERATORS[name](line, [text.rstrip("\n") for text in lines[:index]])
+    return OPERATORS[name](line)
 
 
 def read_table():
@@ -141,7 +178,7 @@ def draw(args):
     taken = {(r["file"], r["anchor"]) for r in rows}
     next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
     files = sorted(args.files)
-    operators = LPF_OPERATORS if args.kind == "lpf" else RTL_OPERATORS
+    operators = KIND_OPERATORS[args.kind]
     if args.operators:
         unknown = set(args.operators) - set(operators)
         if unknown:
@@ -159,10 +196,14 @@ def draw(args):
         anchor = text.strip()
         if (path, anchor) in taken or sum(1 for line in lines if line.strip() == anchor) != 1:
             continue
+        whole = Path(path).read_text().splitlines()
+        places = [index for index, line in enumerate(whole) if line.strip() == anchor]
+        if len(places) != 1:
+            continue
         names = sorted(operators)
         randomizer.shuffle(names)
         for name in names:
-            if operators[name](text) is not None:
+            if mutate(name, whole, places[0]) is not None:
                 rows.append(dict(id=f"M{next_id}", file=path, operator=name, check=CHECKS[args.kind],
                                  anchor=anchor))
                 taken.add((path, anchor))
@@ -190,7 +231,7 @@ def apply_row(row, destination):
         raise SystemExit(f"mutate: {row['id']} anchor found {len(matches)} times in {row['file']}")
     index = matches[0]
     newline = "\n" if lines[index].endswith("\n") else ""
-    mutated = OPERATORS[row["operator"]](lines[index].rstrip("\n"))
+    mutated = mutate(row["operator"], lines, index)
     if mutated is None:
         raise SystemExit(f"mutate: {row['id']} operator {row['operator']} no longer applies")
     lines[index] = mutated + newline
@@ -234,7 +275,7 @@ def run_row(row, args):
     if result.returncode == 0:
         return False, heading + f"SURVIVED: {row['check']} passed on the faulty copy ({seconds:.0f} s)"
     # the first failing case, or else the last line of the flow checks, which is the one that stopped make
-    reasons = (re.findall(r"^FAILED? .*$", result.stdout, re.M)
+    reasons = (re.findall(r"^FAILED? .*$|^SMOKE FAIL.*$", result.stdout, re.M)
                or re.findall(r"^check_\w+: .*$", result.stdout, re.M)[-1:])
     detail = f": {reasons[0][:160]}" if reasons else ""
     return True, heading + f"caught by {row['check']} in {seconds:.0f} s{detail}"
@@ -271,7 +312,7 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--count", type=int, default=1)
-    draw_parser.add_argument("--kind", choices=["rtl", "lpf"], default="rtl")
+    draw_parser.add_argument("--kind", choices=sorted(KIND_OPERATORS), default="rtl")
     draw_parser.add_argument("--operators", nargs="*", help="draw only from these operators")
     draw_parser.add_argument("--section", help="draw only under this capitalized section comment")
     draw_parser.add_argument("files", nargs="+")

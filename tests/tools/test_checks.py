@@ -246,3 +246,59 @@ def test_fault_draw_fails_on_an_empty_section(tmp_path):
     assert result.returncode != 0
     assert "no candidate line" in result.stderr + result.stdout
     assert not (tmp_path / "tests" / "mutations.tsv").exists()
+
+
+def test_drop_reset_applies_only_inside_a_reset_branch():
+    sys.path.insert(0, str(ROOT / "tools"))
+    from mutate import mutate
+    lines = [
+        "  always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        "      valid <= 1'b0;",
+        "      count <= '0;          // cleared",
+        "    end else begin",
+        "      valid <= take;",
+        "      if (take) begin",
+        "        count <= count + 4'd1;",
+        "      end",
+        "    end",
+        "  end",
+        "  always_ff @(posedge clk or negedge core_rst_n)",
+        "    if (!core_rst_n) flag <= 1'b0;",
+        "    else             flag <= valid;",
+        "  always_ff @(posedge clk) begin",
+        "    data <= '0;",
+        "  end",
+    ]
+    assert mutate("drop-reset", lines, 2) == "      "
+    assert mutate("drop-reset", lines, 3) == "      "
+    for index in (5, 7, 12, 13, 15):
+        assert mutate("drop-reset", lines, index) is None, lines[index]
+
+
+def test_four_state_draw_takes_a_reset_line_of_its_section(tmp_path):
+    source = tmp_path / "unit.sv"
+    source.write_text("\n".join([
+        "  // STATE",
+        "  always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        "      valid <= 1'b0;",
+        "    end else begin",
+        "      valid <= take;",
+        "    end",
+        "  end",
+        "  // OTHER",
+        "  always_ff @(posedge clk or negedge rst_n) begin",
+        "    if (!rst_n) begin",
+        "      other <= 1'b0;",
+        "    end",
+        "  end",
+        "",
+    ]))
+    (tmp_path / "tests").mkdir()
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "mutate.py"), "draw", "--seed", "3",
+                             "--kind", "four-state", "--section", "STATE", "unit.sv"],
+                            cwd=tmp_path, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    rows = (tmp_path / "tests" / "mutations.tsv").read_text().splitlines()
+    assert rows[1:] == ["M1\tunit.sv\tdrop-reset\tmutant-four-state\tvalid <= 1'b0;"]
