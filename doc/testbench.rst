@@ -810,7 +810,19 @@ its release (``+smoke_settle_ns``) to 30 us (``+smoke_ns``) every edge of the
 bridge clock and the oscillator checks that no control output is X or Z:
 ``trigger_out``, ``led``, ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
 ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``, the five
-bridge strobes and ``flash_cs_n``.
+bridge strobes and ``flash_cs_n``. The core reset asserts with the pin, so the
+outputs of core registers (``trigger_out``, ``led`` and ``flash_cs_n``) are
+checked from 0.5 us on, while the pin is still low.
+
+A register left without reset shows here only where it reaches one of these
+pins within the 30 us. With the ports idle, capture disabled and the SDRAM
+controller still in its start-up wait, unknown state in the map unit, in
+capture, in the capture FIFO or in the crossings to the SDRAM domain does not
+reach a pin, and neither does an unknown flash clock or MOSI, which are not
+checked. Planted faults of the ``drop-reset`` operator are run against this
+check (``make mutant-four-state``). M16 drops the reset of ``trigger_out`` and
+is caught only by the check in reset. M17 drops the reset of the trigger
+stretch count.
 
 Self-tests
 ----------

@@ -24,17 +24,22 @@ module tb_smoke;
   tp_top probe (.*);
 
   // CONTROL OUTPUTS
+  // The core reset asserts with the reset pin, long before the core clock runs, so the outputs
+  // of core registers are checked from then on, and every other output after the settling time.
   int     failures = 0;
-  bit     checking = 0;
+  bit     checking = 0, checking_core = 0;
   longint checks = 0;
 
   always @(posedge usb_clk or posedge osc_clk_25) begin : check_outputs
     string unknown;
-    if (checking) begin
+    unknown = "";
+    if (checking || checking_core) begin
       checks++;
-      unknown = "";
       if (^trigger_out === 1'bx) unknown = {unknown, " trigger_out"};
       if (^led === 1'bx) unknown = {unknown, " led"};
+      if (^flash_cs_n === 1'bx) unknown = {unknown, " flash_cs_n"};
+    end
+    if (checking) begin
       if (^sdram_clk === 1'bx) unknown = {unknown, " sdram_clk"};
       if (^sdram_cke === 1'bx) unknown = {unknown, " sdram_cke"};
       if (^sdram_cs_n === 1'bx) unknown = {unknown, " sdram_cs_n"};
@@ -47,11 +52,10 @@ module tb_smoke;
       if (^usb_oe_n === 1'bx) unknown = {unknown, " usb_oe_n"};
       if (^usb_siwu_n === 1'bx) unknown = {unknown, " usb_siwu_n"};
       if (^usb_reset_n === 1'bx) unknown = {unknown, " usb_reset_n"};
-      if (^flash_cs_n === 1'bx) unknown = {unknown, " flash_cs_n"};
-      if (unknown != "") begin
-        failures++;
-        if (failures <= 20) $display("SMOKE FAIL at %0t ps: X or Z on%s", $time, unknown);
-      end
+    end
+    if (unknown != "") begin
+      failures++;
+      if (failures <= 20) $display("SMOKE FAIL at %0t ps: X or Z on%s", $time, unknown);
     end
   end
 
@@ -60,7 +64,8 @@ module tb_smoke;
     if (!$value$plusargs("smoke_settle_ns=%d", settle_ns)) settle_ns = 10000;
     if (!$value$plusargs("smoke_ns=%d", run_ns)) run_ns = 30000;
     #1 probe_reset_n = 0;
-    #(1_000_000);
+    #(500_000) checking_core = 1;
+    #(500_000);
     probe_reset_n = 1;
     #(settle_ns * 1000);
     checking = 1;
