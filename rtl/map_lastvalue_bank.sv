@@ -25,7 +25,7 @@ module map_lastvalue_bank #(
   logic            a_valid;
   logic [1:0]      a_kind;
   logic [8:0]      a_index;
-  logic            a_generation;
+  logic            a_generation;        // shares its flip-flop with generation, so reset alike
   logic            a_watch, a_watch_value;
 
   assign hit_first      = word.first && word.bank == 4'(BANK);
@@ -42,9 +42,11 @@ module map_lastvalue_bank #(
       sweeping     <= 1'b1;
       sweep_index  <= '0;
       a_valid      <= 1'b0;
+      a_generation <= 1'b0;
     end else begin
-      generation <= generation_now;
-      a_valid    <= stream_op || sweeping || word.flip;
+      generation   <= generation_now;
+      a_generation <= generation_now;
+      a_valid      <= stream_op || sweeping || word.flip;
 
       // A flip restarts the sweep at index 0 with the new generation.
       if (word.flip) begin
@@ -63,8 +65,6 @@ module map_lastvalue_bank #(
 
   // Operation of the first stage, qualified by a_valid
   always_ff @(posedge core_clk) begin
-    a_generation <= generation_now;
-
     // A watch operation rewrites its entry like a sweep, with the new watch bit.
     a_watch <= hit_watch;
     if (stream_op) begin
