@@ -48,7 +48,7 @@ module capture
     end
   end
 
-  // Record fields, qualified by the flags
+  // Record fields
   always_ff @(posedge core_clk)
     input_access <= access;
 
@@ -264,7 +264,7 @@ module capture
     end
   end
 
-  // Marker fields, read only while marker_pending is set
+  // Marker fields
   always_ff @(posedge core_clk)
     if (fire_external || fire_manual) begin
       marker_time   <= time_now;

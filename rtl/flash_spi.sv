@@ -90,7 +90,7 @@ module flash_spi #(
     end
   end
 
-  // Shift registers and the byte's options, used only while active
+  // Shift registers and byte options
   always_ff @(posedge clk) begin
     if (falling) begin
       shift_in <= {shift_in[5:0], spi_miso};

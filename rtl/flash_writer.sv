@@ -205,7 +205,7 @@ module flash_writer
     end
   end
 
-  // Bytes received and the words made from them, read with answer and read_valid
+  // Received bytes and words
   always_ff @(posedge clk) begin
     if (byte_in_valid && state != W_POLL_WAIT) begin
       assembly[8 * capture_count +: 8] <= byte_in;

@@ -251,7 +251,7 @@ module host_core_agent (
     end
   end
 
-  // Access fields, held from reg_request until reg_done
+  // Access fields
   always_ff @(posedge core_clk)
     if (state == A_BUS && !bus_busy) begin
       reg_write      <= request_kind == KIND_WRITE;

@@ -33,7 +33,7 @@ module map_coverage_bank #(
     end
   end
 
-  // Qualified by op_valid and port_b
+  // Operation fields
   (* keep *) always_ff @(posedge core_clk) begin
     op_address     <= {hit_first ? word.line_first : word.line_second, word.write};
     port_b_clear   <= word.port_b_clear;

@@ -63,7 +63,7 @@ module map_lastvalue_bank #(
     end
   end
 
-  // Operation of the first stage, qualified by a_valid
+  // First stage operation
   always_ff @(posedge core_clk) begin
     // A watch operation rewrites its entry like a sweep, with the new watch bit.
     a_watch <= hit_watch;

@@ -501,7 +501,7 @@ module map_unit (
     end
   end
 
-  // Extent of the readout, read from the end of the flush on
+  // Readout extent
   always_ff @(posedge core_clk)
     if (map_read_request) begin
       request_first <= map_read_first;
@@ -649,7 +649,7 @@ module map_unit (
     end
   end
 
-  // Window of a pending change, read only once window_pending has been set
+  // Pending window
   always_ff @(posedge core_clk)
     if (coverage_window_write) begin
       window_next       <= coverage_window;
@@ -719,7 +719,7 @@ module map_unit (
     end
   end
 
-  // Held range and the bit value of the active one
+  // Held range
   always_ff @(posedge core_clk) begin
     if (range_write) begin
       range_held_first <= write_data[12:0];
@@ -787,7 +787,7 @@ module map_unit (
     end
   end
 
-  // Region of a pending change, read only once region_pending has been set
+  // Pending region
   always_ff @(posedge core_clk)
     if (lastvalue_region_write) begin
       region_next       <= lastvalue_region;

@@ -162,7 +162,7 @@ module tp_regs
     end
   end
 
-  // Value of the timestamp load, read only with its strobe
+  // Timestamp load value
   always_ff @(posedge clk)
     if (write_strobe && reg_address == 12'h012)
       timestamp_load_value <= {timestamp_load_high, reg_write_data};
@@ -341,7 +341,7 @@ module tp_regs
     end
   end
 
-  // Read data stages, qualified by the stage flags beside them
+  // Read data stages
   always_ff @(posedge clk) begin
     pick_write  <= address_write;
     pick_picked <= read_picked;
