@@ -123,7 +123,19 @@ module EHXPLLL #(
 `endif
   endfunction
 
-  wire held = RST === 1'b1 || (STDBY_ENABLE == "ENABLED" && STDBY === 1'b1);
+  // A lock loss from the testbench stops the outputs and relocks like RST
+`ifndef __ICARUS__
+  int  domain = -1;
+  initial begin
+    domain = tb_pkg::pll_domain($sformatf("%m"));
+    if (domain >= 0) tb_pkg::lock_loss_found[domain] = 1;
+  end
+  wire lock_lost = domain >= 0 && tb_pkg::lock_lost[domain];
+`else
+  wire lock_lost = 1'b0;
+`endif
+
+  wire held = RST === 1'b1 || (STDBY_ENABLE == "ENABLED" && STDBY === 1'b1) || lock_lost;
 
   function automatic void check_range(string name, real value, real low, real high);
     if (value < low - 1.0e-6 || value > high + 1.0e-6)

@@ -132,6 +132,8 @@ module tb_flash #(
     return 1000.0 / ((bits >= 8 && opcode == READ_DATA) ? F_READ_MHZ : F_OTHER_MHZ);
   endfunction
 
+  always @(cs_n) tb_pkg::flash_cs_n = cs_n;
+
   // SELECT
   always @(negedge cs_n) begin
     tb_pkg::flash_selects++;

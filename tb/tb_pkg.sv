@@ -8,6 +8,7 @@ package tb_pkg;
   string pending_lines [$];
   logic  flash_clock = 0;       // USRMCLK output, the flash clock pin
   longint flash_selects = 0;    // CS# falls seen by the flash model
+  logic  flash_cs_n = 1;        // CS# at the flash
   int    flash_command_bits = 0;
   logic [7:0] flash_command_opcode = 0;
 
@@ -85,6 +86,21 @@ package tb_pkg;
   int     reset_assertions [5];
   longint reset_asserted_ps [5];
   longint reset_released_ps [5];
+
+  // PLL LOCK LOSS
+  // The host script can take the lock of the core or host PLL away for a while. A reset
+  // register write waits behind the command ahead of it, so only a lock loss resets one of
+  // these domains alone in the middle of a command. The PLL models of the probe mark their
+  // domain here, so a script can tell that the loss reaches a PLL.
+  bit lock_lost [5];
+  bit lock_loss_found [5];
+
+  function automatic int pll_domain(string path);
+    if (path == "tb_top.probe.core_pll") return WATCH_CORE;
+    if (path == "tb_top.probe.sdram_pll") return WATCH_SDRAM;
+    if (path == "tb_top.probe.host_pll") return WATCH_HOST;
+    return -1;
+  endfunction
 
   function automatic void reset_level(int domain, logic level);
     if (level === 1'b1) begin

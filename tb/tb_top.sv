@@ -55,6 +55,14 @@ module tb_top;
   always @(probe.sdram_rst_n) tb_pkg::reset_level(tb_pkg::WATCH_SDRAM, probe.sdram_rst_n);
   always @(probe.host_rst_n) tb_pkg::reset_level(tb_pkg::WATCH_HOST, probe.host_rst_n);
 
+  // CS# rises with the core reset's asynchronous assertion and stays high through it. A
+  // two-state simulator starts the CS# flop at zero, so the check waits until CS# has been high.
+  always @(negedge probe.core_rst_n or negedge flash_cs_n) begin
+    #(1000);
+    if (flash.deselected_once && probe.core_rst_n === 1'b0 && flash_cs_n !== 1'b1)
+      tb_pkg::report_error("flash select in core reset", "CS# low 1 ns after the core reset or while it lasts");
+  end
+
   // Steps of each port's stop sequence, for the run log of the clock-return cases
   always @(posedge probe.core_clk) begin
     if (probe.receiver_a.stop_declare)
