@@ -587,8 +587,11 @@ class Checker:
         self.flash.preload(self.case.host.get("flash_preload", []))
         for number, event in enumerate(self.events):
             if event["do"] == "flash":
-                flash.check_steps(self.flash, flash.expand_steps(event, self.case.seed), f"event{number}",
-                                  self.flash_responses, self.reads, self.fail, self.note)
+                steps = flash.expand_steps(event, self.case.seed)
+                if any(step["op"] == "lastvalue" for step in steps) and any(self.probe.records):
+                    self.fail(f"event {number}: a lastvalue step expects empty entries, so its case has no records")
+                flash.check_steps(self.flash, steps, f"event{number}", self.flash_responses, self.reads, self.fail,
+                                  self.note, self.blocks)
 
     # MAPS
 

@@ -15,7 +15,7 @@ JEDEC_WORD = 0x001840EF                 # EFh, 40h, 18h in the order the flash s
 WIP, WEL = 1, 2
 
 OPCODES = {"FLASHREAD": 6, "FLASHID": 7, "FLASHSTATUS": 8, "FLASHWREN": 9, "FLASHPROGRAM": 10,
-           "FLASHERASE": 11, "FLASHWAIT": 8}
+           "FLASHERASE": 11, "FLASHWAIT": 8, "FLASHREADCUT": 6}
 SEQUENCED = {9, 10, 11}
 
 # Registers
@@ -110,7 +110,7 @@ def verdict(step):
         outside, misaligned = address + PAGE - 1 > UPDATE_LAST, address % PAGE != 0
     elif op == "erase":
         outside, misaligned = address + SECTOR - 1 > UPDATE_LAST, address % SECTOR != 0
-    elif op == "read":
+    elif op in ("read", "cut_read"):
         count = int(step["count"])
         return "bad" if address % 4 or not 1 <= count <= READ_WORDS_MAX or address >= SIZE else None
     elif op == "raw":
@@ -135,7 +135,8 @@ def cut_bytes(step, bits):
 # SCRIPT LINES
 def script_lines(steps):
     """(line, tag suffix or None) for each step; a tag names a response in the readback."""
-    resets = [i for i, step in enumerate(steps) if step["op"] == "cut" or step.get("domain") == "core"]
+    resets = [i for i, step in enumerate(steps)
+              if step["op"] in ("cut", "cut_read") or step.get("domain") == "core"]
     configures = [i for i, step in enumerate(steps) if step["op"] == "configure"]
     if resets and (not configures or configures[-1] < resets[-1]):
         raise ValueError(f"flash step {resets[-1]} resets the core, and no configure step follows it")
@@ -161,6 +162,15 @@ def script_lines(steps):
             lines.append((f"{prefix}FLASHERASE {step['address']:06x}", tag))
         elif op == "read":
             lines.append((f"{prefix}FLASHREAD {step['address']:06x} {int(step['count'])}", tag))
+        elif op == "cut_read":
+            if prefix or step["domain"] not in RESET_BITS or not 1 <= int(step["words"]) < int(step["count"]):
+                raise ValueError("a cut read needs a valid read, a core or host reset and 1 to count - 1 words "
+                                 "ahead of the cut")
+            lines.append((f"FLASHREADCUT {step['address']:06x} {int(step['count'])} {int(step['words'])} "
+                          f"{RESET_BITS[step['domain']]:02x} {int(step['cs_ns'])} {int(step['wait_ns'])}",
+                          tag if step["domain"] == "core" else None))
+        elif op == "lastvalue":
+            lines.append((f"LASTVALUE {int(step['first'])} {int(step['count'])}", tag))
         elif op == "raw":
             payload = f"{step['payload']:08x}" if "payload" in step else "-"
             lines.append((f"BAD RAW {int(step['opcode'])} {step['argument']:06x} {payload}", tag))
@@ -195,8 +205,9 @@ def duration_ns(steps, tpp_ns, tse_ns):
             total += int(1.3 * 260 * 8 * BIT_NS) + tpp_ns
         elif step["op"] == "erase":
             total += tse_ns
-        elif step["op"] == "read":
+        elif step["op"] in ("read", "cut_read"):
             total += int(step["count"] * (32 * BIT_NS + 100))
+            total += 600_000 if step["op"] == "cut_read" else 0
         elif step["op"] == "wait":
             total += tse_ns
         elif step["op"] in ("reset", "cut", "configure"):
@@ -273,7 +284,7 @@ def expect_trailer(response, step, refused, fail):
         fail(f"readback line {response.line}: a refused {response.kind} returned {len(response.words)} words")
 
 
-def walk(state, steps, prefix, respond, registers, note):
+def walk(state, steps, prefix, respond, registers, note, lastvalue=None):
     """Walk the steps of one flash event through the flash and the writer that the interface allows.
 
     respond(tag, step, refused) returns the response to a command, or None to stop, and
@@ -297,6 +308,19 @@ def walk(state, steps, prefix, respond, registers, note):
             continue
         if op == "registers":
             registers(tag)
+            continue
+        if op == "lastvalue":
+            if lastvalue is not None:
+                lastvalue(tag, step)
+            continue
+        if op == "cut_read":
+            # Only a core reset leaves a response. The counters after a host reset are taken
+            # again after the configure step that must follow.
+            if step["domain"] == "core" and respond(tag, step, False) is None:
+                return
+            state.settle()
+            if step["domain"] == "core":
+                state.clear_counters()
             continue
         if cutting and op in ("program", "erase"):
             kept = cut_bytes(step, cut)
@@ -329,12 +353,15 @@ def walk(state, steps, prefix, respond, registers, note):
             state.executed += response.words[0] - 1
 
 
-def check_steps(state, steps, prefix, responses, reads, fail, note):
+def check_steps(state, steps, prefix, responses, reads, fail, note, blocks=None):
     def respond(tag, step, refused):
         response = responses.get(tag)
         if response is None:
             fail(f"readback lacks the response to {tag} ({step['op']})")
             return None
+        if step["op"] == "cut_read":
+            compare_cut_read(state, step, response, fail)
+            return response
         expect_trailer(response, step, refused, fail)
         if refused:
             return response
@@ -356,7 +383,17 @@ def check_steps(state, steps, prefix, responses, reads, fail, note):
                      f"{step['min_polls']} to see the flash busy")
         return response
 
-    walk(state, steps, prefix, respond, lambda tag: check_registers(state, tag, reads, fail), note)
+    def lastvalue(tag, step):
+        # Flash events with this step run before any record, so every entry reads empty
+        words = (blocks or {}).get(tag)
+        if words is None:
+            fail(f"readback lacks the readout tagged {tag}")
+        elif words != [0] * (4 * int(step["count"])):
+            first = next(i for i, w in enumerate(words) if w)
+            fail(f"{tag}: last-value entry {int(step['first']) + first // 4} reads {words[first]:08x} in word "
+                 f"{first % 4}, no record has been merged")
+
+    walk(state, steps, prefix, respond, lambda tag: check_registers(state, tag, reads, fail), note, lastvalue)
 
 
 def emulate_steps(state, steps, prefix, registers_read):
@@ -365,6 +402,13 @@ def emulate_steps(state, steps, prefix, registers_read):
 
     def respond(tag, step, refused):
         op = step["op"]
+        if op == "cut_read":
+            count, words = int(step["count"]), int(step["words"])
+            response = Response("FLASHREADCUT", 0, address=step["address"], count=count,
+                                words=state.read_words(step["address"], words) + [0] * (count - words))
+            response.trailer = OPCODES["FLASHREAD"] << 28 | 1 << 26 | 1 << 24 | count - words
+            responses[tag] = response
+            return response
         kind = "RAW" if op == "raw" else "FLASHWREN" if op == "wren" else "FLASH" + op.upper()
         response = Response(kind, 0, address=step.get("address", 0))
         opcode = step["opcode"] if op == "raw" else OPCODES[kind]
@@ -405,6 +449,31 @@ def compare_read(state, step, response, fail):
     first = wrong[0]
     fail(f"readback line {response.line}: FLASH_READ at {step['address']:06x}: {len(wrong)} words differ, "
          f"first at {step['address'] + 4 * first:06x}: read {got[first]:08x}, flash {want[first]:08x}")
+
+
+def compare_cut_read(state, step, response, fail):
+    """A FLASH_READ cut by a core reset: the flash's words, then zeros up to the count, and an aborted
+    trailer that gives the number of zeros. The cut came after the given number of words."""
+    count, words = int(step["count"]), int(step["words"])
+    pad = response.trailer & 0xFFFFFF
+    want = OPCODES["FLASHREAD"] << 28 | 1 << 26 | 1 << 24 | pad
+    if response.trailer & ~(1 << 27) != want:
+        fail(f"readback line {response.line}: trailer {response.trailer:08x} of the cut FLASH_READ, expected "
+             f"opcode 6, executed, no error, aborted")
+    if not 0 < pad <= count - words:
+        fail(f"readback line {response.line}: the cut FLASH_READ pads {pad} words, the cut after {words} of "
+             f"{count} words allows 1 to {count - words}")
+        return
+    if len(response.words) != count:
+        fail(f"readback line {response.line}: the cut FLASH_READ gave {len(response.words)} words, expected {count}")
+        return
+    read = count - pad
+    compare_read(state, {"address": step["address"], "count": read},
+                 Response("FLASHREAD", response.line, words=response.words[:read]), fail)
+    padded = [i for i in range(read, count) if response.words[i]]
+    if padded:
+        fail(f"readback line {response.line}: the cut FLASH_READ's padding holds {response.words[padded[0]]:08x} "
+             f"at word {padded[0]}")
 
 
 def check_registers(state, tag, reads, fail):

@@ -34,7 +34,7 @@ def payload_length(response):
         return 4 * response.count
     if response.kind in ("RING", "STREAM"):
         return 8 * response.count
-    if response.kind == "FLASHREAD":
+    if response.kind in ("FLASHREAD", "FLASHREADCUT"):
         return response.count
     return 0
 
@@ -78,7 +78,7 @@ def parse(text):
                 current = Response(head, number)
             elif head in ("FLASHPROGRAM", "FLASHERASE") and len(fields) == 2:
                 current = Response(head, number, address=int(fields[1], 16))
-            elif head == "FLASHREAD" and len(fields) == 3:
+            elif head in ("FLASHREAD", "FLASHREADCUT") and len(fields) == 3:
                 current = Response(head, number, address=int(fields[1], 16), count=int(fields[2]))
             elif head == "RAW" and len(fields) == 3:
                 current = Response(head, number, first=int(fields[1]), address=int(fields[2], 16))
@@ -109,6 +109,7 @@ FLASH_LINES = {
     "FLASHPROGRAM": lambda r: f"FLASHPROGRAM {r.address:06x}",
     "FLASHERASE": lambda r: f"FLASHERASE {r.address:06x}",
     "FLASHREAD": lambda r: f"FLASHREAD {r.address:06x} {r.count}",
+    "FLASHREADCUT": lambda r: f"FLASHREADCUT {r.address:06x} {r.count}",
     "RAW": lambda r: f"RAW {r.first} {r.address:06x}",
     "FLASHWAIT": lambda r: f"FLASHWAIT {r.words[0]} {r.words[1]:08x}",
 }
@@ -120,7 +121,7 @@ def format_response(response):
         lines = [f"READ {response.address:03x} {response.words[0]:08x}"]
     elif response.kind in FLASH_LINES:
         lines = [FLASH_LINES[response.kind](response)]
-        if response.kind == "FLASHREAD":
+        if response.kind in ("FLASHREAD", "FLASHREADCUT"):
             lines += [" ".join(f"{w:08x}" for w in response.words[i:i + WORDS_PER_LINE])
                       for i in range(0, len(response.words), WORDS_PER_LINE)]
     else:

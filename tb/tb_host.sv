@@ -151,6 +151,8 @@ module tb_host (
     if (usb_rxf_n === 1'b0 && rd_n_d === 1'b0 && !in_reset && to_probe.size() > 0) begin
       void'(to_probe.pop_front());
       words_to_probe++;
+      if (words_to_probe == last_word_index) last_word_ps = longint'($time);
+      if (words_to_probe == run_end_index) run_end_ps = longint'($time);
     end
     if (usb_txe_n === 1'b0 && wr_n_d === 1'b0 && !in_reset) begin
       if (be_d !== 4'hF)
@@ -183,6 +185,36 @@ module tb_host (
     bridge_data = to_probe.size() > 0 ? to_probe[0] : ~bridge_data;
     usb_txe_n = tx_stall != 0;
   endtask
+
+  // WAIT AFTER A CUT FLASH_READ
+  // The header latency of each opcode is taken from its last word to its header. After a
+  // FLASH_READ cut by a host reset, the next map readout or flash command may come later than
+  // that by the bound at most, counted from the last word of the NOP run.
+  longint header_latency [int];
+  longint last_word_index = -1, last_word_ps = 0;
+  longint run_end_index = -1, run_end_ps = 0;
+  longint cut_wait_bound_ps = -1;
+
+  function automatic bit waits_for_writer(logic [3:0] opcode);
+    return opcode inside {OP_COVERAGE, OP_LASTVALUE} || opcode >= OP_FLASH_READ;
+  endfunction
+
+  function automatic void check_cut_wait(string name, logic [3:0] opcode);
+    longint after_run, later;
+    if (!header_latency.exists(opcode)) begin
+      tb_pkg::report_error("host cut wait", $sformatf("no %s before the cut to compare with", name));
+    end else begin
+      after_run = longint'($time) - run_end_ps;
+      later = after_run - header_latency[opcode];
+      $display("host: %s header %0.3f ns after the NOP run, %0.3f ns later than before the cut", name,
+               real'(after_run) / 1000.0, real'(later) / 1000.0);
+      if (later > cut_wait_bound_ps)
+        tb_pkg::report_error("host cut wait", $sformatf("%s header %0.3f ns late after the cut read, bound %0.3f ns",
+                                                        name, real'(later) / 1000.0,
+                                                        real'(cut_wait_bound_ps) / 1000.0));
+    end
+    cut_wait_bound_ps = -1;
+  endfunction
 
   // HOST SCRIPT HELPERS
   bit          write_sequence = 0;
@@ -273,12 +305,14 @@ module tb_host (
     selects = tb_pkg::flash_selects;
     to_probe.push_back(command_word(opcode, sequence_bit, argument));
     foreach (payload[i]) to_probe.push_back(payload[i]);
+    last_word_index = words_to_probe + to_probe.size();
     read_data = '0;
     if (refused) expected = 0;
 
     // HEADER
     receive(header, ok, opcode >= OP_FLASH_READ ? flash_timeout : command_timeout);
     if (!ok) begin
+      if (waits_for_writer(opcode)) cut_wait_bound_ps = -1;
       tb_pkg::report_error("host timeout", {"no response header to ", name});
       recover();
       return;
@@ -289,6 +323,8 @@ module tb_host (
       recover();
       return;
     end
+    if (cut_wait_bound_ps >= 0 && waits_for_writer(opcode)) check_cut_wait(name, opcode);
+    else if (!refused) header_latency[opcode] = longint'($time) - last_word_ps;
     if (refused && (header[26] || !header[25]))
       tb_pkg::report_error("host refusal", $sformatf("header %08x to %s: executed or no error", header, name));
     if (!refused && ((!header[26] && !(allow_not_executed && opcode == OP_WRITE)) || header[25]))
@@ -547,6 +583,13 @@ module tb_host (
           else arm_cut(0, int'(count), time_ns);
         end
 
+        "FLASHREADCUT": begin : cut_read_line
+          longint words, cs_ns;
+          if ($sscanf(line, "FLASHREADCUT %h %d %d %h %d %d", address, count, words, value, cs_ns, time_ns) != 6)
+            bad_line(line);
+          else flash_read_cut(address[23:0], count, words, value[4:0], cs_ns, time_ns);
+        end
+
         "RESETNOW": begin
           if ($sscanf(line, "RESETNOW %h", value) != 1) bad_line(line);
           else reset_now(value[4:0]);
@@ -608,7 +651,7 @@ module tb_host (
         "RESETNOW": return 2;
       "WRITE", "LASTVALUE", "RING", "FLASHREAD", "CUTAT", "CUTWORDS": return 3;
       "WAITSTATUS", "STREAM", "FLASHPROGRAM", "RAW": return 4;
-      "CUT": return 7;
+      "CUT", "FLASHREADCUT": return 7;
       default: return -1;
     endcase
   endfunction
@@ -738,6 +781,133 @@ module tb_host (
         probe_reset_n = 1;
       end
     join_none
+  endtask
+
+  // FLASH_READ CUT BY A CORE OR HOST RESET
+  // A RESET write waits behind the read, so the lock of the domain's PLL is taken away for
+  // 1 us once the given number of words has arrived. CS# must be high cs_ns after the reset is
+  // asserted. A core reset pads the response, which is recorded, and a FLASH_WRITE_ENABLE goes
+  // to the bridge at the release, ahead of any NOP. The parser waits for the run, so nothing may
+  // answer it or select the flash for wait_ns, and the run follows. A host reset drops the
+  // response, and the next map readout or flash command is held to wait_ns (check_cut_wait).
+  task automatic flash_read_cut(logic [23:0] address, longint count, longint words, logic [4:0] domains,
+                                longint cs_ns, longint wait_ns);
+    logic [31:0] word;
+    bit ok, core;
+    int domain, assertions, releases;
+    longint asserted, selects;
+
+    core = domains == 5'h04;
+    domain = core ? tb_pkg::WATCH_CORE : tb_pkg::WATCH_HOST;
+    if (!tb_pkg::reset_watch || !tb_pkg::lock_loss_found[domain] || !(domains inside {5'h04, 5'h10})
+        || words < 1 || words >= count) begin
+      tb_pkg::report_error("host cut read", $sformatf("no reset watch or PLL for RESET %02x, or %0d of %0d words",
+                                                      domains, words, count));
+      return;
+    end
+    assertions = tb_pkg::reset_assertions[domain];
+    releases = tb_pkg::reset_releases[domain];
+    check_idle("FLASHREADCUT");
+    to_probe.push_back(command_word(OP_FLASH_READ, write_sequence, address));
+    to_probe.push_back(32'(count));
+    last_word_index = words_to_probe + to_probe.size();
+    if (core) begin
+      tb_pkg::begin_response();
+      tb_pkg::readback_line($sformatf("FLASHREADCUT %06x %0d", address, count));
+    end
+
+    // HEADER AND THE WORDS AHEAD OF THE CUT
+    receive(header, ok, flash_timeout);
+    if (!ok || header != {OP_FLASH_READ, write_sequence, 3'b100, 24'(count)}) begin
+      tb_pkg::report_error("host cut read", $sformatf("header %08x to FLASHREADCUT", header));
+      cut_wait_bound_ps = -1;
+      if (core) tb_pkg::end_response();
+      recover();
+      return;
+    end
+    if (cut_wait_bound_ps >= 0) check_cut_wait("FLASHREADCUT", OP_FLASH_READ);
+    else header_latency[OP_FLASH_READ] = longint'($time) - last_word_ps;
+    readback_words = 0;
+    readback_text = "";
+    for (longint i = 0; i < words; i++) begin
+      receive(word, ok);
+      if (!ok) begin
+        tb_pkg::report_error("host timeout", $sformatf("FLASHREADCUT stopped after %0d words", i));
+        if (core) begin
+          readback_flush();
+          tb_pkg::end_response();
+        end
+        recover();
+        return;
+      end
+      if (core) readback_word(word);
+    end
+
+    // LOCK LOSS
+    tb_pkg::lock_lost[domain] = 1;
+    fork
+      begin
+        #(1_000_000);
+        tb_pkg::lock_lost[domain] = 0;
+      end
+    join_none
+    wait_watch(domain, 0, assertions + 1, "FLASHREADCUT");
+    asserted = tb_pkg::reset_asserted_ps[domain];
+    if (longint'($time) < asserted + cs_ns * 1000) #(asserted + cs_ns * 1000 - longint'($time));
+    if (tb_pkg::flash_cs_n !== 1'b1)
+      tb_pkg::report_error("host cut read", $sformatf("CS# low %0d ns after the reset", cs_ns));
+    $display("host: FLASHREADCUT %02x reset at %0.3f ns after %0d words", domains, real'(asserted) / 1000.0, words);
+
+    if (!core) begin
+      from_probe.delete();
+      wait_watch(domain, 1, releases + 1, "FLASHREADCUT");
+      run_end_index = words_to_probe + to_probe.size() + RESYNC_WORDS;
+      send_resync();
+      cut_wait_bound_ps = wait_ns * 1000;
+      return;
+    end
+
+    // COMMAND AT THE CORE RELEASE, THEN THE PADDED REST
+    wait_watch(domain, 1, releases + 1, "FLASHREADCUT");
+    selects = tb_pkg::flash_selects;
+    write_sequence = !write_sequence;
+    to_probe.push_back(command_word(OP_FLASH_WRITE_ENABLE, write_sequence, 24'd0));
+    last_word_index = words_to_probe + to_probe.size();
+    for (longint i = words; i < count; i++) begin
+      receive(word, ok);
+      if (!ok) begin
+        tb_pkg::report_error("host timeout", $sformatf("FLASHREADCUT stopped after %0d words", i));
+        readback_flush();
+        tb_pkg::end_response();
+        recover();
+        return;
+      end
+      readback_word(word);
+    end
+    readback_flush();
+    receive(trailer, ok);
+    if (!ok) begin
+      tb_pkg::report_error("host timeout", "no response trailer to FLASHREADCUT");
+      tb_pkg::end_response();
+      recover();
+      return;
+    end
+    tb_pkg::readback_line($sformatf("TRAILER %08x", trailer));
+    tb_pkg::end_response();
+    if (trailer[31:25] != header[31:25] || (!trailer[24] && trailer[23:0] != 0) || longint'(trailer[23:0]) > count)
+      tb_pkg::report_error("host framing", $sformatf("trailer %08x after header %08x to FLASHREADCUT", trailer, header));
+
+    #(wait_ns * 1000);
+    $display("host: core released at %0.3f ns, FLASH_WRITE_ENABLE taken at %0.3f ns",
+             real'(tb_pkg::reset_released_ps[domain]) / 1000.0,
+             words_to_probe >= last_word_index ? real'(last_word_ps) / 1000.0 : -1.0);
+    if (from_probe.size() != 0)
+      tb_pkg::report_error("host first cycle", $sformatf("%0d words, first %08x, answer the command sent at the release",
+                                                         from_probe.size(), from_probe[0]));
+    if (tb_pkg::flash_selects != selects)
+      tb_pkg::report_error("host first cycle", "the command sent at the core release selected the flash");
+    from_probe.delete();
+    send_resync();
   endtask
 
   // A RESET write whose resync run follows while the domain is still in reset, so the

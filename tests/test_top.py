@@ -33,6 +33,8 @@ CI_CASES = [
     "filter_ranges",
     "flash_beside_traffic",
     "flash_erase_busy",
+    "flash_read_core_reset",
+    "flash_read_host_reset",
     "flash_refused",
     "flash_reset_erase",
     "flash_reset_program",

@@ -770,6 +770,23 @@ FLASH_FAULTS = {
 }
 
 
+FLASH_FAULTS.update({
+    "flash_read_core_reset": [
+        set_trailer("FLASHREADCUT 012000 256", 0x64000000),
+        set_trailer("FLASHREADCUT 012000 256", 0x650000e1),
+        set_trailer("FLASHREADCUT 012000 256", 0x65000000),
+        set_trailer("FLASHREADCUT 012000 256", 0x650000c0),
+        edit_flash_word("FLASHREADCUT 012000 256", 5, lambda w: f"{int(w, 16) ^ 0x10:08x}"),
+        edit_flash_word("FLASHREADCUT 012000 256", 250, lambda w: "00000001"),
+        replace_line("FLASHSTATUS", "FLASHSTATUS 00000002"),
+    ],
+    "flash_read_host_reset": [
+        edit_flash_word("LASTVALUE 0 8", 3, lambda w: "01000000"),
+        edit_flash_word("FLASHREAD 014000 128", 100, lambda w: f"{int(w, 16) ^ 1:08x}"),
+    ],
+})
+
+
 @pytest.mark.parametrize("name", sorted(FLASH_FAULTS))
 def test_checker_fails_on_flash_readback(runs, tmp_path, name):
     results = corrupted_all(runs, tmp_path, name, FLASH_FAULTS[name])
