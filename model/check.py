@@ -18,6 +18,15 @@ OPCODES = {"READ": 2, "COVERAGE": 3, "LASTVALUE": 4, "RING": 5, "STREAM": 5}
 MASK21 = (1 << 21) - 1
 RING_RECORDS = 1 << 21
 LOAD_MARGIN = 1 << 20            # cycles by which a timestamp load must lead the time read before it
+FIFO_RECORDS = 512
+SDRAM_START_PS = 110_000_000     # the SDRAM drains from 106 us after configuration
+
+# A record waits in the capture FIFO until a write burst takes it. A burst starts at the latest
+# once the oldest record has waited 1,000 SDRAM cycles (8 us) and takes a row of 64 records in
+# 4.1 us. A core reset first clears the maps (about 11.4 us) while records wait ahead of the
+# merge. 40 us covers these with room for a second burst and the lanes, so after a core reset
+# the FIFO never holds more records than the ports bring in 40 us.
+RESIDENCE_PS = 40_000_000
 
 
 def is_subsequence(short, long):
@@ -539,8 +548,7 @@ class Checker:
             self.expect_equal("records lost", lost, lost_marked)
             self.expect_equal("records flushed", flushed, 0)
         high_water = self.read("capture.high_water")
-        if high_water > 512:
-            self.fail(f"capture FIFO high-water mark {high_water} above 512")
+        self.check_high_water(high_water, entries, written, lost)
         self.expect_equal("bad commands", self.read("capture.bad_commands"), self.flash.bad)
         self.expect_equal("flash commands executed", self.read("capture.flash_executed"), self.flash.executed)
         self.expect_equal("flash commands refused", self.read("capture.flash_refused"), self.flash.refused)
@@ -560,6 +568,45 @@ class Checker:
         self.note(f"capture: merged {merged}, filtered {filtered}, written {written}, lost {lost}, "
                   f"markers {markers}, flushed {flushed}, high water {high_water}")
         return lost
+
+    def check_high_water(self, high_water, entries, written, lost):
+        """The capture FIFO's peak since the counters were last cleared, by a core reset or CONTROL.
+
+        Without loss every record or marker that entered the FIFO since then is counted as written
+        or is a trigger marker, so the peak lies between one and their number, and zero without any.
+        After a core reset it also stays within the traffic of RESIDENCE_PS.
+        """
+        if high_water > FIFO_RECORDS:
+            self.fail(f"capture FIFO high-water mark {high_water} above {FIFO_RECORDS}")
+        if lost or "sdram" in self.resets or self.pin_resets:
+            return
+        markers = sum(1 for e in entries if e.kind == KIND_TRIGGER)
+        admitted = written + sum(1 for e in entries if e.kind == KIND_TRIGGER and e.source != SOURCE_WATCH)
+        if high_water > admitted:
+            self.fail(f"capture FIFO high-water mark {high_water}, above the {admitted} records and markers "
+                      f"written since the counters were cleared")
+        if admitted and not high_water:
+            self.fail(f"capture FIFO high-water mark 0 after {admitted} records were written")
+        resets = [e for e in self.events if e["do"] in ("reset", "cut") and e["domain"] == "core"]
+        if not resets:
+            return
+        at_ps = int(resets[-1]["at_ns"]) * 1000
+        if at_ps < SDRAM_START_PS:
+            self.note("capture FIFO high-water mark not bounded by the traffic: the core reset comes before "
+                      "the SDRAM drains")
+            return
+        streams = self.model["streams"]
+        arrivals = sorted(stream_time for lane in self.probe.lanes
+                          for record, position in zip(lane.records, lane.arrivals)
+                          if self.match.passes(record)
+                          and (stream_time := streams[lane.hart // 4].edge_time_ps(position)) >= at_ps)
+        window = max((bisect_right(arrivals, start + RESIDENCE_PS) - index for index, start in enumerate(arrivals)),
+                     default=0)
+        if high_water > window + markers:
+            self.fail(f"capture FIFO high-water mark {high_water} after the core reset, above the {window} records "
+                      f"that arrive within {RESIDENCE_PS // 1_000_000} us and {markers} markers")
+        else:
+            self.note(f"capture FIFO high-water mark {high_water} after the core reset, at most {window + markers}")
 
     def check_status(self):
         status = self.read("status")

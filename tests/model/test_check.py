@@ -826,3 +826,13 @@ def test_checker_counts_misaligned_commands_as_refusals(runs, tmp_path):
         lines[index[1]] = f"READ 1d5 {int(lines[index[1]].split()[2], 16) + 4:08x}"
         return lines
     assert_fails(corrupted(runs, tmp_path, "flash_refused", mixed), "flash_refused")
+
+
+# HIGH-WATER MARK
+
+
+@pytest.mark.parametrize("name, value", [("reset_core", 512), ("reset_core_first", 512),
+                                         ("watch_core_reset_clears", 512), ("watch_core_reset_clears", 152),
+                                         ("basic", 0), ("flash_read_host_reset", 1)])
+def test_high_water_mark_bounded(runs, tmp_path, name, value):
+    assert_fails(corrupted(runs, tmp_path, name, register_read(0x1AA, value)), name, "high-water mark")
