@@ -4,6 +4,7 @@ from pathlib import Path
 
 from . import flash
 from . import reconstruct as rc
+from .documented import DocumentError, register_value
 from .capture import (KIND_ACCESS, KIND_LOSS, KIND_TRIGGER, SOURCE_EXTERNAL, SOURCE_MANUAL, SOURCE_WATCH,
                       Trigger, match_from, unpack)
 from .generate import model_case
@@ -625,6 +626,28 @@ class Checker:
                     self.fail(f"{tag}: ID read {value:08x}")
             if tag.endswith(".value") and value != CUT_DATA:
                 self.fail(f"{tag}: the WRITE cut by a reset and repeated left {value:08x}, expected {CUT_DATA:08x}")
+
+    def check_version(self):
+        """VERSION against the register map of the interface document, which must name the case's release."""
+        tags = [tag for tag in self.reads if tag.endswith(".version")]
+        if not tags:
+            return
+        release = self.case.expect.get("release")
+        if release is None:
+            self.fail("a version event needs the release that the case expects")
+            return
+        try:
+            documented = register_value("VERSION")
+        except DocumentError as error:
+            self.fail(f"VERSION: {error}")
+            return
+        named = f"{documented >> 16}.{documented >> 8 & 0xFF}.{documented & 0xFF}"
+        if named != release:
+            self.fail(f"VERSION {documented:08x} in the interface document is release {named}, the case expects "
+                      f"{release}")
+        for tag in tags:
+            if self.reads[tag] != documented:
+                self.fail(f"{tag}: VERSION read {self.reads[tag]:08x}, the interface document gives {documented:08x}")
 
     # FLASH
 
@@ -1300,6 +1323,7 @@ class Checker:
             hart_rings = self.hart_lists(entries)
             complete = [self.compare_hart(h, hart_rings[h], lost) for h in range(8)]
             self.check_status()
+            self.check_version()
             self.check_expectations(entries, lost)
             self.check_watch_readout()
             merged = [(e.record, e.timestamp) for e in entries if e.kind == KIND_ACCESS]

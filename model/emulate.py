@@ -9,6 +9,7 @@ from .capture import SOURCE_EXTERNAL, SOURCE_MANUAL, Trigger, WatchRecord, forma
 from .encoder import STOP_DETECT_NS, PortStream
 from .generate import model_case
 from .check import modelled_reset
+from .documented import register_value
 from .host import CAPTURE_COUNTERS, CAPTURE_SINGLE, CUT_DATA, ID_VALUE, RING_RECORDS
 from .maps import CoverageMap, LastValueMap
 from .readback import Response, format_response
@@ -288,6 +289,8 @@ class IdealProbe:
             return self.flash_reads[tag]
         if tag.endswith("id"):
             return ID_VALUE
+        if tag.endswith(".version"):
+            return register_value("VERSION")
         if tag.startswith("port"):
             port, offset = (int(x) for x in tag[4:].split("."))
             if offset == rc.WORDS_WRITTEN:

@@ -6,6 +6,7 @@ from .workload import DEFAULT_REGION, DEFAULT_WINDOW, parse_int
 
 # REGISTERS
 ID = 0x000
+VERSION = 0x001
 CONTROL = 0x002
 STATUS = 0x003
 RESET = 0x004
@@ -343,6 +344,8 @@ def build_script(case, ring_count, stream_until_ns=0, ring_marks=None):
             script.read(STATUS, tag + ".status")
         elif action == "flash":
             flash_script(script, host, event, tag, case.seed)
+        elif action == "version":
+            script.read(VERSION, tag + ".version")
         elif action in ("manual", "trigin"):
             script.timestamp(tag + ".before")
             if action == "manual":

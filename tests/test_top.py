@@ -72,6 +72,7 @@ CI_CASES = [
     "trigger_manual",
     "trigger_manual_full_rate",
     "trigger_record_count",
+    "version_register",
     "worst_mix_full_rate",
     "watch_back_to_back_one_hart",
     "watch_back_to_back_two_harts",

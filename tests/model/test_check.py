@@ -828,7 +828,7 @@ def test_checker_counts_misaligned_commands_as_refusals(runs, tmp_path):
     assert_fails(corrupted(runs, tmp_path, "flash_refused", mixed), "flash_refused")
 
 
-# HIGH-WATER MARK
+# HIGH-WATER MARK AND VERSION
 
 
 @pytest.mark.parametrize("name, value", [("reset_core", 512), ("reset_core_first", 512),
@@ -836,3 +836,40 @@ def test_checker_counts_misaligned_commands_as_refusals(runs, tmp_path):
                                          ("basic", 0), ("flash_read_host_reset", 1)])
 def test_high_water_mark_bounded(runs, tmp_path, name, value):
     assert_fails(corrupted(runs, tmp_path, name, register_read(0x1AA, value)), name, "high-water mark")
+
+
+def test_version_row_must_exist(tmp_path):
+    from model.documented import DocumentError, register_value
+    from model.host import ID_VALUE
+
+    assert register_value("ID") == ID_VALUE
+    rule = "======= ============ ==== ===============\n"
+    identity = "0x000   ID           RO   0x54505031\n"
+    version = "0x001   VERSION      RO   0x00010200\n"
+    document = tmp_path / "interface.rst"
+    for rows in [identity, identity + version + version, "0x001   VERSION      RO   [31:16] major\n"]:
+        document.write_text(rule + "Address Name         Acc  Content\n" + rule + rows + rule)
+        with pytest.raises(DocumentError):
+            register_value("VERSION", document)
+    document.write_text(rule + "Address Name         Acc  Content\n" + rule + identity + version + rule)
+    assert register_value("VERSION", document) == 0x00010200
+
+
+def test_version_read_against_document(runs, monkeypatch):
+    from model import check as checking
+    from model.readback import parse
+
+    folder, _ = runs["version_register"]
+    case_model = model_case(load_case(case_path("version_register")))
+    text = (folder / "readback.txt").read_text()
+    line = next(line for line in text.splitlines() if line.startswith("READ 001 "))
+
+    def failures(documented, read):
+        monkeypatch.setattr(checking, "register_value", lambda name: documented)
+        checker = checking.Checker(case_model, parse(text.replace(line, f"READ 001 {read:08x}")))
+        checker.run()
+        return [failure for failure in checker.failures if "VERSION" in failure]
+
+    assert failures(0x00010200, 0x00010200) == []
+    assert any("VERSION read 00010000" in f for f in failures(0x00010200, 0x00010000))
+    assert any("release 1.0.0" in f for f in failures(0x00010000, 0x00010000))
