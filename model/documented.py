@@ -1,3 +1,4 @@
+import re
 from pathlib import Path
 
 INTERFACE = Path(__file__).resolve().parent.parent / "doc" / "interface.rst"
@@ -34,11 +35,8 @@ def register_value(name, path=INTERFACE):
     if len(rows) != 1:
         raise DocumentError(f"{Path(path).name}: {len(rows)} rows for {name} in the register table, expected one")
     address, _, access, content = rows[0]
-    words = content.split()
-    try:
-        value = int(words[0], 16) if words and words[0].lower().startswith("0x") else None
-    except ValueError:
-        value = None
-    if access != "RO" or value is None or len(words) != 1:
-        raise DocumentError(f"{Path(path).name}: {name} at {address} reads '{content}' ({access}), not a fixed value")
-    return value
+    values = re.findall(r"\b0x[0-9A-Fa-f]{8}\b", content)
+    if access != "RO" or len(values) != 1:
+        raise DocumentError(f"{Path(path).name}: {name} at {address} reads '{content}' ({access}), not one "
+                            f"fixed 32-bit value")
+    return int(values[0], 16)

@@ -847,12 +847,14 @@ def test_version_row_must_exist(tmp_path):
     identity = "0x000   ID           RO   0x54505031\n"
     version = "0x001   VERSION      RO   0x00010200\n"
     document = tmp_path / "interface.rst"
-    for rows in [identity, identity + version + version, "0x001   VERSION      RO   [31:16] major\n"]:
+    for rows in [identity, identity + version + version, "0x001   VERSION      RO   [31:16] major\n",
+                 "0x001   VERSION      RO   0x00010200 or\n                          0x00010300\n"]:
         document.write_text(rule + "Address Name         Acc  Content\n" + rule + rows + rule)
         with pytest.raises(DocumentError):
             register_value("VERSION", document)
-    document.write_text(rule + "Address Name         Acc  Content\n" + rule + identity + version + rule)
-    assert register_value("VERSION", document) == 0x00010200
+    for row in [version, "0x001   VERSION      RO   [31:16] major,\n                          (0x00010200)\n"]:
+        document.write_text(rule + "Address Name         Acc  Content\n" + rule + identity + row + rule)
+        assert register_value("VERSION", document) == 0x00010200
 
 
 def test_version_read_against_document(runs, monkeypatch):
