@@ -132,7 +132,10 @@ module tb_flash #(
     return 1000.0 / ((bits >= 8 && opcode == READ_DATA) ? F_READ_MHZ : F_OTHER_MHZ);
   endfunction
 
-  always @(cs_n) tb_pkg::flash_cs_n = cs_n;
+  always @(cs_n) begin
+    tb_pkg::flash_cs_n = cs_n;
+    if (cs_n === 1'b1) tb_pkg::flash_rise_ps = longint'($time);
+  end
 
   // SELECT
   always @(negedge cs_n) begin

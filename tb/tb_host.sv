@@ -856,7 +856,12 @@ module tb_host (
     if (longint'($time) < asserted + cs_ns * 1000) #(asserted + cs_ns * 1000 - longint'($time));
     if (tb_pkg::flash_cs_n !== 1'b1)
       tb_pkg::report_error("host cut read", $sformatf("CS# low %0d ns after the reset", cs_ns));
-    $display("host: FLASHREADCUT %02x reset at %0.3f ns after %0d words", domains, real'(asserted) / 1000.0, words);
+    if (tb_pkg::flash_cs_n === 1'b1 && tb_pkg::flash_rise_ps >= asserted)
+      $display("host: FLASHREADCUT %02x reset at %0.3f ns after %0d words, CS# rose %0.3f ns after it", domains,
+               real'(asserted) / 1000.0, words, real'(tb_pkg::flash_rise_ps - asserted) / 1000.0);
+    else
+      $display("host: FLASHREADCUT %02x reset at %0.3f ns after %0d words, CS# %s", domains,
+               real'(asserted) / 1000.0, words, tb_pkg::flash_cs_n === 1'b1 ? "high before it" : "low");
 
     if (!core) begin
       from_probe.delete();

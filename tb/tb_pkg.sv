@@ -9,6 +9,7 @@ package tb_pkg;
   logic  flash_clock = 0;       // USRMCLK output, the flash clock pin
   longint flash_selects = 0;    // CS# falls seen by the flash model
   logic  flash_cs_n = 1;        // CS# at the flash
+  longint flash_rise_ps = 0;    // last rise of CS#
   int    flash_command_bits = 0;
   logic [7:0] flash_command_opcode = 0;
 
