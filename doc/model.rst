@@ -236,7 +236,8 @@ The host object holds ``window``, ``region``, ``filter`` (``harts``,
 event has ``at_ns`` and ``do``, which is ``swap``, ``region`` (with
 ``region``), ``reset`` (with ``domain``: ``trace_a``, ``trace_b``, ``core``,
 ``sdram`` or ``host``), ``manual`` (CONTROL manual trigger bit), ``trigin``
-(a pulse on the trigger input), ``stream``, ``ring_read`` or ``lastvalue``.
+(a pulse on the trigger input), ``stream``, ``ring_read``, ``lastvalue`` or
+``version`` (a READ of VERSION).
 The default window starts at 0x80000000 and the default region at 0x80010000.
 
 A ``stream`` event puts the probe in streaming mode (CONTROL bit 1) from the
@@ -336,6 +337,11 @@ raw           ``BAD RAW`` of ``opcode``, ``argument`` and an optional
 cut           ``CUTAT`` of ``bits``, or ``CUTWORDS`` of ``words``, and
               ``hold_ns`` for the next program or erase
 reset         ``RESETNOW`` of ``domain`` (``core`` or ``host``)
+cut_read      ``FLASHREADCUT`` of ``count`` words from ``address``, cut by a
+              lock loss of ``domain`` (``core`` or ``host``) after ``words``
+              words, with the testbench's bounds ``cs_ns`` and ``wait_ns``
+lastvalue     LASTVALUE of ``count`` entries from ``first``, which must read
+              empty, so the case may have no records
 registers     READ of 0x050, 0x1D3, 0x1D4 and 0x1D5
 configure     the setup that starts every case, with a counter clear, and the
               start timestamp read again
@@ -347,9 +353,10 @@ update        the full update: every sector of ``bytes`` (2,266,153) erased in
 
 The generator decides from the interface's rules which program, erase and
 read commands the probe must refuse and writes those with ``BAD``. Each step
-with a response carries the tag ``event<n>.flash<k>``. After a ``cut`` or a
-core ``reset`` the case must have a ``configure`` step, because the probe's
-setup is gone, and the generator refuses a case without one. The update
+with a response carries the tag ``event<n>.flash<k>``. After a ``cut``, a
+``cut_read`` or a core ``reset`` the case must have a ``configure`` step,
+because the probe's setup or the flash counters are gone, and the generator
+refuses a case without one. The update
 image is pseudo-random, page p holding the words of the seed
 (case seed x 0x9E3779B1 + p x 0x85EBCA6B + 1) mod 2^32, and its last page is
 padded with 0xFF.
@@ -360,6 +367,7 @@ cannot silently stop testing what it was written for. With ``range_edges``
 generation also fails unless the records hit both edges of every filter range
 and the addresses next to them outside. ``lost_min``,
 ``markers_min`` and ``timestamp_cross`` are checked on the readback.
+``release`` (for example ``1.2.0``) is required by a ``version`` event.
 ``arrival_bound`` is ``inside`` or ``outside``, and generation fails unless the
 filtered records, timed at the port edge that completes their DATA packet,
 keep to that side of the specification's arrival bound for the probe's ring
@@ -459,9 +467,22 @@ the command that asked for it and exits with 1 on any mismatch, on a
   recovered, which lie between one and two per stop. Merged, filtered, written,
   lost and marker counts are exact, the markers add up to the lost count and
   each marker's total is the running sum. Swaps and region changes are counted
-  exactly. Refreshes and write bursts must be nonzero once records were
+  exactly. Without loss, an SDRAM reset or the pin reset, the capture FIFO's
+  high-water mark lies between one and the records and manual or external
+  markers written since the counters cleared, and is zero when none was
+  written. After a core reset it must also stay at or below the filtered
+  records that arrive at the ports within 40 us, plus the trigger markers. A
+  record waits for its write burst at most 8 us (the age limit), a row burst
+  takes 4.1 us, and the maps' clear after the reset (about 11.4 us) holds
+  records back, so 40 us leaves room for a second burst and the lanes. The
+  bound is 60 to 240 records in the core reset cases, against the 512 that a
+  mark stuck at the FIFO size reads. Refreshes and write bursts must be nonzero once records were
   written, bad commands must be the flash commands the interface rejects, and
   there must be no repeated WRITE.
+* A ``version`` event's read must equal VERSION in the register table of the
+  interface document, whose row must give one 32-bit value, and that value
+  must name the case's ``release`` (major, minor and patch in bits 31:16,
+  15:8 and 7:0). A missing or doubled row fails the check.
 * The final STATUS must show the maps initialized, the frozen copy ready,
   nothing busy, no port stopped, the expected trigger state and the model's
   synchronized harts.
@@ -552,6 +573,14 @@ running, which is the case from its response until the next command that
 waits for WIP (every flash command but FLASH_STATUS). Then FLASH_STATUS may
 read 0x03 (WIP and WEL) or 0x00 (done, WEL cleared), and otherwise it reads
 WEL alone. A wait must end with WIP clear and WEL as the model has it.
+
+A FLASH_READ cut by a core reset must answer its full count, the flash's words
+up to the cut and then zeros, with executed and aborted set in the trailer and
+the number of zeros in its count. The zeros may start at any word after those
+that arrived before the lock loss. A read cut by a host reset leaves no entry,
+and the ``configure`` step after it clears the counters, because whether the
+writer counted the cut read is not specified. A ``lastvalue`` step must read
+four zero words an entry.
 
 For a program cut by the pin reset after bit b of the command, the flash keeps
 exactly the first (b - 32) / 8 data bytes when b - 32 is a positive multiple
@@ -677,6 +706,13 @@ flash_reset_erase           pin reset inside the address of two erases, core
                             reset and host reset while the flash erases
 flash_beside_traffic        erase, three programs and reads while both ports
                             run at full rate
+flash_read_core_reset       FLASH_READ of 256 words cut by a core reset after
+                            32, FLASH_WRITE_ENABLE at the release, then status
+                            and read back
+flash_read_host_reset       two FLASH_READs of 4,096 words cut by a host reset,
+                            each followed by a FLASH_READ or LASTVALUE held to
+                            the interface's bound, with no trace traffic
+version_register            VERSION read in mid-traffic
 =========================== ===================================================
 
 The flash reset cases start their trace traffic after the last flash step, so
