@@ -116,6 +116,14 @@ Outputs        3.125 to 400 MHz
 Dynamic phase stepping, STDBY without ``STDBY_ENABLE``, the ``CLKOx_ENABLE``
 parameters and the ENCLKOx pins are not modelled, so every output runs.
 
+The host script can take the lock of the core or host PLL away for a while
+(``tb_pkg::lock_lost``). The model then stops its outputs and drops LOCK as
+for RST, and relocks in the usual way once the lock is given back, so the
+reset controller resets that domain alone. A real PLL that loses lock may run
+on at a wrong frequency instead. The model finds its domain from its instance
+path in ``tp_top`` (``core_pll``, ``sdram_pll``, ``host_pll``), so a
+gate-level image has none and the line that needs it fails there.
+
 ``ODDRX1F`` registers D0 and D1 on the rising edge of SCLK and sends them in
 the high and low half of the next cycle. ``USRMCLK`` copies its clock input
 to ``tb_pkg::flash_clock`` while USRMCLKTS is low and holds it low otherwise,
@@ -281,6 +289,11 @@ the run, one line each with the page address and a seed, the page holding the
 seed's xorshift words as ``FLASHPROGRAM`` sends them. At the end the model
 prints its command count, the commands cut short and those refused while busy.
 
+``tb_top`` adds ``flash select in core reset``: CS# must be high 1 ns after
+``core_rst_n`` falls and while it stays low, once CS# has been high. It
+follows the internal reset net, so it runs on the RTL image only, and it
+covers the pin reset as well.
+
 Bridge and host
 ---------------
 
@@ -392,6 +405,8 @@ Line                               Action
                                    ``FLASHERASE`` in its SPI shift
 ``CUTWORDS <words> <ns>``          arm a cut of the next ``FLASHPROGRAM`` while its
                                    words arrive
+``FLASHREADCUT <addr> <n> ...``    FLASH_READ of n words cut by a core or host
+                                   reset, with four more fields, see below
 ================================== =================================================
 
 PROGRAM, ERASE and WRITE_ENABLE carry a fresh sequence bit. A refused one
@@ -415,10 +430,29 @@ the bridge edge that hands the probe the given word of the command, the
 command word counting as the first. The command is sent, its response is
 lost, and the NOP run goes into the bridge while the pin is held low for the
 time given. A bit count that is a multiple of eight cuts on a byte boundary.
-Only the pin reset can cut the SPI shift, because the interface executes
-commands one at a time and a RESET write waits for the command ahead of it.
-The pin resets every domain, and a bit inside the opcode cannot be aimed at,
-because the WIP poll that comes first starts with the same bits.
+Only the pin reset or a lock loss can cut a flash command, because the
+interface executes commands one at a time and a RESET write waits for the
+command ahead of it. The pin resets every domain, and a bit inside the opcode
+cannot be aimed at, because the WIP poll that comes first starts with the same
+bits.
+
+``FLASHREADCUT <addr> <n> <w> <bits> <cs> <wait>`` sends a FLASH_READ of n
+words. Once w words have arrived it takes the lock of the core PLL (bits 04)
+or of the host PLL (bits 10) away for 1 us, and CS# must be high ``cs`` ns
+after the domain's reset is asserted (``host cut read``).
+
+* After a core reset the response is recorded whole, padding and trailer
+  included. A FLASH_WRITE_ENABLE goes to the bridge at the core release with
+  no NOP ahead of it. The parser must wait for the NOP run, so for ``wait`` ns
+  no word may answer it and CS# may not fall (``host first cycle``). The NOP
+  run follows.
+* After a host reset the response is dropped, and the NOP run goes to the
+  bridge at the host release. The next map readout or flash command may then
+  answer no later than ``wait`` ns after the probe took the last NOP word,
+  beyond the latency that the same opcode showed before the cut, from its last
+  word to its header (``host cut wait``). The cut read's own header gives the
+  FLASH_READ latency, and a LASTVALUE needs one of its own earlier in the
+  script.
 
 Hex fields are hex and counts and times are decimal. The host toggles its
 sequence bit before every WRITE (RESET included) and sends the current bit
@@ -453,8 +487,10 @@ Readback file
   being zero for a refused read, then the trailer.
 * ``FLASHWAIT <polls> <status>``, the number of FLASH_STATUS commands sent and
   the last status, then the trailer of the last poll.
+* ``FLASHREADCUT <addr> <count>`` for a read cut by a core reset, with the
+  payload and trailer as for ``FLASHREAD``.
 
-A command cut by ``CUTAT`` has no entry.
+A command cut by ``CUTAT`` and a read cut by a host reset have no entry.
 
 STATUS reads made by ``WAITSTATUS`` are not recorded. ``TB_ERROR`` lines fall
 between entries, and the last line is ``TB_END``.
@@ -595,6 +631,63 @@ was declared with 42 FIFO words unread and its boundary was delivered about
 met the reader while it still delivered the words ahead of the stop, and the
 return after 2,300 ns came 0.8 us after the boundary. The case has no
 uncertain stop, so its records and counters are compared exactly.
+
+Release 1.2 cases
+~~~~~~~~~~~~~~~~~
+
+These cases hold the probe to the interface as release 1.2 specifies it. The
+checker also bounds the capture FIFO's high-water mark in every case (model
+document, section Checking), which after a core reset must follow the real
+fill.
+
+========================= ========================================= ==========================================
+Case                      Stimulus                                  Checked
+========================= ========================================= ==========================================
+``version_register``      VERSION read in mid-traffic               equal to the register map of the interface
+                                                                    document, which must name release 1.2.0
+``flash_read_core_reset`` 256-word FLASH_READ, core lock lost after CS# high at once, the flash's words and
+                          32 words, FLASH_WRITE_ENABLE at the       then zeros with an aborted trailer, no
+                          release, NOP run, FLASH_STATUS and a      answer and no CS# fall for 10 us, WEL
+                          128-word FLASH_READ                       clear, the read equal to the flash
+``flash_read_host_reset`` two 4,096-word FLASH_READs, host lock     CS# high within 0.8 us, no word of the cut
+                          lost after 16 and 40 words, each followed reads after the reset, each next header
+                          by the NOP run and a 128-word FLASH_READ  at most 2.9 us later than before the cut,
+                          or an 8-entry LASTVALUE, no trace traffic the read equal to the flash, empty entries
+========================= ========================================= ==========================================
+
+We ran the CI cases with ``TB_JOBS=3 python3 -m pytest tests/test_top.py -k
+test_case`` twice. On the RTL of release 1.1 (commit ``2f7b336``) 9 of the 79
+cases fail: ``version_register`` (VERSION 0x00010000, and the register map
+still names 1.0.0), ``flash_read_host_reset`` (CS# still low 0.8 us after the
+host reset, and no header of the next FLASH_READ within its 1.2 ms timeout)
+and the seven cases with a core reset
+event, whose mark reads 512 against bounds of 209 to 240, and 60 in
+``watch_core_reset_clears``. ``flash_read_core_reset`` passes there. With the
+release 1.2 RTL of commit ``24c2bee`` merged in, all 79 pass in 3.5 minutes.
+In that run the marks after the core reset read 53, 49 and 15 in
+``reset_core``, ``reset_core_first`` and ``watch_core_reset_clears``.
+
+The run logs of the two flash cases on the release 1.2 RTL give these figures.
+
+=============================================== ==================
+Figure                                          Value
+=============================================== ==================
+CS# after the core reset is asserted            0 ns
+FLASH_WRITE_ENABLE taken after the core release 10.6 ns
+CS# after the host reset is asserted            791.1 and 795.6 ns
+FLASH_READ header after the NOP run             970 ns, 80 ns
+                                                more than before
+LASTVALUE header after the NOP run              220 ns, 10 ns
+                                                more than before
+=============================================== ==================
+
+CS# rises within 9 ns of the 0.8 us bound, so a small change of the writer can
+break it. Each check was seen to fail once on a bad input: ``host cut read``
+and ``host cut wait`` on the release 1.1 RTL (the second in a copy of the case
+with tSE at 10 ms, which raises the header timeout, so that the header came
+5.79 ms late), and ``flash
+select in core reset`` and ``host first cycle`` in a scratch run that held CS#
+low into the core reset and sent the NOP run ahead of the FLASH_WRITE_ENABLE.
 
 Watch cases
 -----------
