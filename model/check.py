@@ -4,6 +4,7 @@ from pathlib import Path
 
 from . import flash
 from . import reconstruct as rc
+from .documented import DocumentError, register_value
 from .capture import (FIFO_RECORDS, KIND_ACCESS, KIND_LOSS, KIND_TRIGGER, SOURCE_EXTERNAL, SOURCE_MANUAL,
                       SOURCE_WATCH, Trigger, match_from, unpack)
 from .generate import model_case
@@ -19,6 +20,14 @@ MASK21 = (1 << 21) - 1
 RING_WRITE_TAGS = (".ring_write", ".ring_write_after")
 LIVE_EVENTS = ("ring_pointer", "ring_readout")
 LOAD_MARGIN = 1 << 20            # cycles by which a timestamp load must lead the time read before it
+SDRAM_START_PS = 110_000_000     # the SDRAM drains from 106 us after configuration
+
+# A record waits in the capture FIFO until a write burst takes it. A burst starts at the latest
+# once the oldest record has waited 1,000 SDRAM cycles (8 us) and takes a row of 64 records in
+# 4.1 us. A core reset first clears the maps (about 11.4 us) while records wait ahead of the
+# merge. 40 us covers these with room for a second burst and the lanes, so after a core reset
+# the FIFO never holds more records than the ports bring in 40 us.
+RESIDENCE_PS = 40_000_000
 
 
 def spans(values):
@@ -720,8 +729,7 @@ class Checker:
             self.expect_equal("records lost", lost, lost_marked)
             self.expect_equal("records flushed", flushed, 0)
         high_water = self.read("capture.high_water")
-        if high_water > 512:
-            self.fail(f"capture FIFO high-water mark {high_water} above 512")
+        self.check_high_water(high_water, entries, written, lost)
         self.expect_equal("bad commands", self.read("capture.bad_commands"), self.flash.bad)
         self.expect_equal("flash commands executed", self.read("capture.flash_executed"), self.flash.executed)
         self.expect_equal("flash commands refused", self.read("capture.flash_refused"), self.flash.refused)
@@ -742,6 +750,45 @@ class Checker:
                   f"markers {markers}, flushed {flushed}, high water {high_water}")
         return lost
 
+    def check_high_water(self, high_water, entries, written, lost):
+        """The capture FIFO's peak since the counters were last cleared, by a core reset or CONTROL.
+
+        Without loss every record or marker that entered the FIFO since then is counted as written
+        or is a trigger marker, so the peak lies between one and their number, and zero without any.
+        After a core reset it also stays within the traffic of RESIDENCE_PS.
+        """
+        if high_water > FIFO_RECORDS:
+            self.fail(f"capture FIFO high-water mark {high_water} above {FIFO_RECORDS}")
+        if lost or "sdram" in self.resets or self.pin_resets:
+            return
+        markers = sum(1 for e in entries if e.kind == KIND_TRIGGER)
+        admitted = written + sum(1 for e in entries if e.kind == KIND_TRIGGER and e.source != SOURCE_WATCH)
+        if high_water > admitted:
+            self.fail(f"capture FIFO high-water mark {high_water}, above the {admitted} records and markers "
+                      f"written since the counters were cleared")
+        if admitted and not high_water:
+            self.fail(f"capture FIFO high-water mark 0 after {admitted} records were written")
+        resets = [e for e in self.events if e["do"] in ("reset", "cut") and e["domain"] == "core"]
+        if not resets:
+            return
+        at_ps = int(resets[-1]["at_ns"]) * 1000
+        if at_ps < SDRAM_START_PS:
+            self.note("capture FIFO high-water mark not bounded by the traffic: the core reset comes before "
+                      "the SDRAM drains")
+            return
+        streams = self.model["streams"]
+        arrivals = sorted(stream_time for lane in self.probe.lanes
+                          for record, position in zip(lane.records, lane.arrivals)
+                          if self.match.passes(record)
+                          and (stream_time := streams[lane.hart // 4].edge_time_ps(position)) >= at_ps)
+        window = max((bisect_right(arrivals, start + RESIDENCE_PS) - index for index, start in enumerate(arrivals)),
+                     default=0)
+        if high_water > window + markers:
+            self.fail(f"capture FIFO high-water mark {high_water} after the core reset, above the {window} records "
+                      f"that arrive within {RESIDENCE_PS // 1_000_000} us and {markers} markers")
+        else:
+            self.note(f"capture FIFO high-water mark {high_water} after the core reset, at most {window + markers}")
+
     def check_status(self):
         status = self.read("status")
         want = 0b11
@@ -760,6 +807,28 @@ class Checker:
             if tag.endswith(".value") and value != CUT_DATA:
                 self.fail(f"{tag}: the WRITE cut by a reset and repeated left {value:08x}, expected {CUT_DATA:08x}")
 
+    def check_version(self):
+        """VERSION against the register map of the interface document, which must name the case's release."""
+        tags = [tag for tag in self.reads if tag.endswith(".version")]
+        if not tags:
+            return
+        release = self.case.expect.get("release")
+        if release is None:
+            self.fail("a version event needs the release that the case expects")
+            return
+        try:
+            documented = register_value("VERSION")
+        except DocumentError as error:
+            self.fail(f"VERSION: {error}")
+            return
+        named = f"{documented >> 16}.{documented >> 8 & 0xFF}.{documented & 0xFF}"
+        if named != release:
+            self.fail(f"VERSION {documented:08x} in the interface document is release {named}, the case expects "
+                      f"{release}")
+        for tag in tags:
+            if self.reads[tag] != documented:
+                self.fail(f"{tag}: VERSION read {self.reads[tag]:08x}, the interface document gives {documented:08x}")
+
     # FLASH
 
     def check_flash(self):
@@ -767,8 +836,11 @@ class Checker:
         self.flash = flash.FlashState.for_case(self.case.host)
         for number, event in enumerate(self.events):
             if event["do"] == "flash":
-                flash.check_steps(self.flash, flash.expand_steps(event, self.case.seed), f"event{number}",
-                                  self.flash_responses, self.reads, self.fail, self.note)
+                steps = flash.expand_steps(event, self.case.seed)
+                if any(step["op"] == "lastvalue" for step in steps) and any(self.probe.records):
+                    self.fail(f"event {number}: a lastvalue step expects empty entries, so its case has no records")
+                flash.check_steps(self.flash, steps, f"event{number}", self.flash_responses, self.reads, self.fail,
+                                  self.note, self.blocks)
 
     # MAPS
 
@@ -1480,6 +1552,7 @@ class Checker:
             self.check_status()
             if self.live:
                 self.check_live_ring(entries, lost)
+            self.check_version()
             self.check_expectations(entries, lost)
             self.check_watch_readout()
             merged = [(e.record, e.timestamp) for e in entries if e.kind == KIND_ACCESS]

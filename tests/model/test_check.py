@@ -905,6 +905,23 @@ FLASH_FAULTS = {
 }
 
 
+FLASH_FAULTS.update({
+    "flash_read_core_reset": [
+        set_trailer("FLASHREADCUT 012000 256", 0x64000000),
+        set_trailer("FLASHREADCUT 012000 256", 0x650000e1),
+        set_trailer("FLASHREADCUT 012000 256", 0x65000000),
+        set_trailer("FLASHREADCUT 012000 256", 0x650000c0),
+        edit_flash_word("FLASHREADCUT 012000 256", 5, lambda w: f"{int(w, 16) ^ 0x10:08x}"),
+        edit_flash_word("FLASHREADCUT 012000 256", 250, lambda w: "00000001"),
+        replace_line("FLASHSTATUS", "FLASHSTATUS 00000002"),
+    ],
+    "flash_read_host_reset": [
+        edit_flash_word("LASTVALUE 0 8", 3, lambda w: "01000000"),
+        edit_flash_word("FLASHREAD 014000 128", 100, lambda w: f"{int(w, 16) ^ 1:08x}"),
+    ],
+})
+
+
 @pytest.mark.parametrize("name", sorted(FLASH_FAULTS))
 def test_checker_fails_on_flash_readback(runs, tmp_path, name):
     results = corrupted_all(runs, tmp_path, name, FLASH_FAULTS[name])
@@ -944,3 +961,52 @@ def test_checker_counts_misaligned_commands_as_refusals(runs, tmp_path):
         lines[index[1]] = f"READ 1d5 {int(lines[index[1]].split()[2], 16) + 4:08x}"
         return lines
     assert_fails(corrupted(runs, tmp_path, "flash_refused", mixed), "flash_refused")
+
+
+# HIGH-WATER MARK AND VERSION
+
+
+@pytest.mark.parametrize("name, value", [("reset_core", 512), ("reset_core_first", 512),
+                                         ("watch_core_reset_clears", 512), ("watch_core_reset_clears", 152),
+                                         ("basic", 0), ("flash_read_host_reset", 1)])
+def test_high_water_mark_bounded(runs, tmp_path, name, value):
+    assert_fails(corrupted(runs, tmp_path, name, register_read(0x1AA, value)), name, "high-water mark")
+
+
+def test_version_row_must_exist(tmp_path):
+    from model.documented import DocumentError, register_value
+    from model.host import ID_VALUE
+
+    assert register_value("ID") == ID_VALUE
+    rule = "======= ============ ==== ===============\n"
+    identity = "0x000   ID           RO   0x54505031\n"
+    version = "0x001   VERSION      RO   0x00010200\n"
+    document = tmp_path / "interface.rst"
+    for rows in [identity, identity + version + version, "0x001   VERSION      RO   [31:16] major\n",
+                 "0x001   VERSION      RO   0x00010200 or\n                          0x00010300\n"]:
+        document.write_text(rule + "Address Name         Acc  Content\n" + rule + rows + rule)
+        with pytest.raises(DocumentError):
+            register_value("VERSION", document)
+    for row in [version, "0x001   VERSION      RO   [31:16] major,\n                          (0x00010200)\n"]:
+        document.write_text(rule + "Address Name         Acc  Content\n" + rule + identity + row + rule)
+        assert register_value("VERSION", document) == 0x00010200
+
+
+def test_version_read_against_document(runs, monkeypatch):
+    from model import check as checking
+    from model.readback import parse
+
+    folder, _ = runs["version_register"]
+    case_model = model_case(load_case(case_path("version_register")))
+    text = (folder / "readback.txt").read_text()
+    line = next(line for line in text.splitlines() if line.startswith("READ 001 "))
+
+    def failures(documented, read):
+        monkeypatch.setattr(checking, "register_value", lambda name: documented)
+        checker = checking.Checker(case_model, parse(text.replace(line, f"READ 001 {read:08x}")))
+        checker.run()
+        return [failure for failure in checker.failures if "VERSION" in failure]
+
+    assert failures(0x00010200, 0x00010200) == []
+    assert any("VERSION read 00010000" in f for f in failures(0x00010200, 0x00010000))
+    assert any("release 1.0.0" in f for f in failures(0x00010000, 0x00010000))
