@@ -428,15 +428,22 @@ module map_unit (
   end
 
   // The merge leaves the record fields zero in the bubble, so the watch record is ORed in
-  // from a register that is cleared outside its cycle.
-  lane_record_t watch_out;
+  // where the take of the last cycle is set. The copy loads every cycle and only the take
+  // passes a flop, because clearing the copy from the take put a wide reset on its path.
+  lane_record_t watch_copy;
+  logic         watch_shown;
 
   always_ff @(posedge core_clk)
-    watch_out <= watch_take ? watch_record : '0;
+    watch_copy <= watch_record;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) watch_shown <= 1'b0;
+    else             watch_shown <= watch_take;
+  end
 
   always_comb begin
     access        = merged;
-    access.record = merged.record | watch_out;
+    access.record = merged.record | (watch_shown ? watch_copy : '0);
   end
 
 `ifndef SYNTHESIS
@@ -466,24 +473,34 @@ module map_unit (
   logic [15:0] words_left;
   logic        readout_start;
 
-  assign flushing      = flush_count != 0;
   assign readout_start = flush_count == 5'd1;
 
+  // A flop of its own equal to flush_count != 0, because the word buffer's push by the
+  // banks starts from it
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flush_count       <= '0;
+      flushing          <= 1'b0;
       request_lastvalue <= 1'b0;
       request_first     <= '0;
       request_count     <= '0;
     end else if (map_read_request) begin
       flush_count       <= 5'(FLUSH_CYCLES);
+      flushing          <= 1'b1;
       request_lastvalue <= map_read_lastvalue;
       request_first     <= map_read_first;
       request_count     <= map_read_count;
     end else if (flushing) begin
       flush_count <= flush_count - 5'd1;
+      flushing    <= flush_count != 5'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (flushing != (flush_count != 0))
+      $error("flushing differs from flush_count");
+`endif
 
   // The readout logic takes its own copy a cycle later, inside the flush, so that the
   // register by the host port is not part of its paths.
