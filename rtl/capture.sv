@@ -172,12 +172,14 @@ module capture
       fifo_write  <= 1'b0;
     end else begin
       fifo_write <= ring_write;
-      if (admit)
+      // The record is read only with fifo_write, so it loads in every cycle and picks its kind
+      // from offered and marker_pending alone, which keeps the admission off its 256 flops
+      if (offered)
         fifo_record <= pack_access_record(decide_access, fire_record && !decide_watch,
                                           decide_watch ? RK_TRIGGER : RK_ACCESS);
-      else if (write_trigger)
+      else if (marker_pending)
         fifo_record <= pack_trigger_record(marker_time, marker_source);
-      else if (write_loss)
+      else
         fifo_record <= pack_loss_record(time_now, {16'd0, lost_since_marker}, {16'd0, count_lost});
     end
   end
