@@ -225,9 +225,9 @@ Timing and place and route
    seeds 3 and 4 then missed the core and SDRAM clocks on other paths, and nextpnr
    counts the network's delay as zero on that path, so the reset's release would need
    a budget row with t_glob. It is not in the release.
-10. The watch record's take resets the 133 flops that carry it to capture. On seed 4
-    of run 17 that path, from a lane's ready flag through the take to the flops'
-    reset, took 10.52 ns of 11.11 and was left as it is.
+10. The watch record's take reset the 133 flops that carry it to capture, a path of
+    10.52 ns on seed 4 of run 17 and 10.81 ns on seed 1 of run 21. Since run 24 the
+    take passes one flop and gates an unreset copy of the record (runs/24_margin.md).
 11. The names that nextpnr prints for cells come from net names and can point at the
     wrong unit. Run 15's record gives the seed 4 SDRAM path to the ring readout gate;
     it starts in the ring readout FIFO's write side (run 16).

@@ -5,7 +5,6 @@ Release 1.2 asks for 3% above every clock on the committed seed (core
 103 MHz or 9.709 ns) and every clock met on the other seeds. Run 21's seed 2
 keeps 0.06 ns on the core clock. nextpnr prints one critical path per clock,
 so we first needed the next few paths of every clock before choosing fixes.
-This record is a draft; the fixes and their trials follow below as they land.
 
 ## Five worst endpoints per clock
 
@@ -112,21 +111,45 @@ Only seed 2's core clock is below its bar. Its first three paths (11.05 to
 bar itself, so both must be fixed, and seed 1's two paths above 10.787 ns are
 next.
 
-## Planned fixes
+## Fixes
 
-1. Decoder lane FIFO. Keep the order queue off the long route: the write
-   flags reach it through a register of their own next to the queue, or the
-   queue moves to the write side. The decoder may not grow in any column, so
-   the flops must come out of the FIFO's own one-hot write slot.
-2. Map readout word queue. Register `flushing` from the next value of
-   `flush_count` so the push decision starts at a flop.
-3. Watch record clear. Register the take as a valid bit beside an unqualified
-   copy of the record, and gate the record where it is ORed into the merged
-   record, so that no flop's reset or enable depends on the take.
-4. Capture record enable. Load the record register every cycle where the
-   enable is not needed, so that the admit decision drives only the write flag.
+Three fixes landed, each in a unit that still has room under the release rule.
+None of them changes what a unit does in any cycle.
 
-Each fix is checked with lint, the unit's benches, up to three top-level cases,
-`make ooc` for the unit and `make utilization`, and the whole case list runs
-once at the end. The SDRAM paths keep 0.24 ns above 128.75 MHz on seed 2 and
-are left for later.
+- Map unit, word buffer push (seed 2, ranks 4 and 5). `flushing` was
+  `flush_count != 0`, two LUT levels in front of the push. It is now a flop set
+  with the count and cleared with its last step, and a simulation check compares
+  it with the count in every cycle.
+- Map unit, watch record (seed 1, rank 2, known issue 10). The 133 flops that
+  carried the record were cleared outside the take's cycle through their
+  synchronous reset, so the take drove 266 reset pins across the die. The copy
+  now loads every cycle with no reset, the take passes one flop, and the flop
+  gates the copy where it is ORed into the merged record, in the LUT that ORed
+  it before.
+- Capture, record register (seed 1, rank 1). The 256 record flops loaded only
+  on a write, so the full admission decision (room and drop state on top of the
+  filter) fed their enables. They now load every cycle and choose the record
+  kind from `offered` and `marker_pending`, which give the same kind on every
+  write; the record is read only with `fifo_write`. The filter result still
+  reaches their data inputs.
+
+The decoder's lane FIFO (seed 2, ranks 1 to 3) is not changed. Every state bit
+of its order queue needs two LUT levels after the write flags (two flags and
+three local bits), and a register in front of them, or a copy of the flags per
+destination, needs flops that the decoder does not have: its row is at the 1.0
+figure in every column (2,164 flip-flops, 4,968 LUT4), and the release rule
+lets it restructure but not grow. The path is a placement of this seed: the
+queue's 64 flops sit at x 112 to 120 on the top row, far from both the decoder
+(x 6 to 24, y 9 to 14) and the middle of lane 1 (x 47, y 30). It did not appear
+on the other three seeds.
+
+| Check | Result |
+|---|---|
+| `make lint` | clean |
+| Unit benches maps, capture, capture_system, capture_four_state | 4 passed |
+| Top-level cases watch_burst_no_loss, overload_loss, trigger_manual, trigger_manual_full_rate | 4 passed |
+| Whole CI case list (`pytest tests/test_top.py -k test_case`, two jobs) | 76 passed in 5.9 minutes |
+| `make ooc UNIT=map_unit` | 121.55 MHz against 120 (run 21: 122.62), worst path a bank RAM into `c_read` |
+| `make ooc UNIT=capture` | 161.32 MHz against 120 (run 21: 155.57) |
+| `make utilization` | pass; map unit 12,930 LUT4 (+3 on run 21), 13,144 FF; capture 1,246 LUT4 (+47), 1,214 FF |
+| `make synth` | 36,155 LUT4 (run 21: 36,085), 5,488 CCU2C (5,496), 78 register copies kept apart |
