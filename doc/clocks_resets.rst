@@ -78,6 +78,16 @@ Reset             Sources                        Synchronized to
 ``host_rst_n``    pin, RESET[4], host PLL lock   ``host_clk``
 ================= ============================== ===============================
 
+The core reset goes only to state that must start known: valid bits,
+pointers, counters, state machines and the registers whose reset value the
+specification or the interface gives. Data and payload registers that are
+written before they are read, and that a reset valid bit qualifies, have no
+reset. This keeps the reset net off most of the datapath, so fewer slices are
+tied to its LSR and the placer is freer to pack them. At release 1.1 the net
+reached 11,568 flip-flops; at 1.2 it reaches 8,980, of which the lanes' event
+counters are 3,584 (``tools/reset_fanout.py`` on the synthesized netlist).
+The four-state run checks that no control output is unknown after reset.
+
 The bridge's own reset (``usb_reset_n``) follows the reset pin and the
 power-on count alone, through the oscillator-domain synchronizer of the pin.
 A host-domain reset must not reset the bridge, because the bridge supplies the
