@@ -141,7 +141,8 @@ figure in every column (2,164 flip-flops, 4,968 LUT4), and the release rule
 lets it restructure but not grow. The path is a placement of this seed: the
 queue's 64 flops sit at x 112 to 120 on the top row, far from both the decoder
 (x 6 to 24, y 9 to 14) and the middle of lane 1 (x 47, y 30). It did not appear
-on the other three seeds.
+on the other three seeds. of run 21, but the trial below finds it again on seed 2
+(9.86 ns), so it is a habit of the placer on this unit rather than chance.
 
 | Check | Result |
 |---|---|
@@ -153,3 +154,54 @@ on the other three seeds.
 | `make ooc UNIT=capture` | 161.32 MHz against 120 (run 21: 155.57) |
 | `make utilization` | pass; map unit 12,930 LUT4 (+3 on run 21), 13,144 FF; capture 1,246 LUT4 (+47), 1,214 FF |
 | `make synth` | 36,155 LUT4 (run 21: 36,085), 5,488 CCU2C (5,496), 78 register copies kept apart |
+
+## Trial
+
+`make synth` and `make pnr SEED=2` and `SEED=1` on commit 9fee27e, the two
+seeds side by side beside other jobs on the machine. Both routed and meet every
+clock with no hold violation reported, and `tools/worst_paths.py --check`
+matched nextpnr's critical path on all twelve clocks. Placement used 57,941
+TRELLIS_COMB, 44,796 flip-flops and 150 block RAMs on seed 2.
+
+| Clock (bar MHz) | Seed 2, run 21 | Seed 2, run 24 | Seed 1, run 21 | Seed 1, run 24 |
+|---|---|---|---|---|
+| core_clk (92.7) | 90.49 | 99.99 | 91.33 | 100.06 |
+| sdram_clk_internal (128.75) | 132.73 | 151.08 | 140.65 | 130.16 |
+| trace_a_clk (103) | 126.53 | 132.86 | 148.77 | 135.26 |
+| trace_b_clk (103) | 140.51 | 145.03 | 161.94 | 162.23 |
+| host_clk (103) | 126.14 | 129.92 | 122.10 | 127.91 |
+| Routing (router1) | 18.5 min | 71.7 min | 23.0 min | 50.5 min |
+
+The worst paths after the fixes:
+
+```
+seed 2 core   10.00 ns  9 levels  map_unit.sv:99 (grant) -> map_unit.sv:99      route 2.21 (73,18)-(73,47)
+seed 2 core    9.86 ns  2 levels  trace_decoder.sv:480 -> rx_lane_fifo.sv:62   route 7.37 (24,16)-(122,89)
+seed 2 SDRAM   6.62 ns  7 levels  ring FIFO write side, host_async_fifo.sv:68   route 1.55 (103,69)-(109,51)
+seed 1 core    9.99 ns  7 levels  map_unit.sv:161 -> map unit word read          route 3.72 (37,59)-(100,41)
+seed 1 SDRAM   7.68 ns  4 levels  host_async_fifo.sv:68 -> sdram_read_buffer.sv:73 route 2.12 (110,44)-(72,47)
+```
+
+Both seeds clear the bars, but one trial per seed does not show that the
+margin holds. A small change of the netlist moves the SDRAM clock by 10 to
+20 MHz here (seed 1 lost 10.5 MHz with no change to the SDRAM controller or
+the host port), and seed 1's SDRAM clock keeps only 0.09 ns above its bar.
+
+## Not done or not checked
+
+- Seeds 3 and 4 were not placed and routed on the new netlist, so the rule that
+  every other seed meets every clock is not shown for it.
+- The trial does not contain the reset changes of release 1.2 (core reset off
+  the data registers) that are made beside this work. They change the netlist
+  and the placement, so seed 2 must be placed and routed again on the merged
+  design, and its figures above then mean nothing.
+- The decoder's lane FIFO and the ring readout path between the host port's
+  ring FIFO and the SDRAM read buffer are not fixed, because both units are at
+  their 1.0 row. They recur on several seeds and are the first to watch.
+- The routing time rose from 18.5 to 71.7 minutes on seed 2, with the machine
+  shared; we did not find whether the netlist or the load caused it.
+- `tools/worst_paths.py` times setup only, like the critical path report that it
+  is checked against; hold is as nextpnr reports it. Its carry figures come from
+  a small adder placed by the same nextpnr, so a nextpnr whose carry timing
+  depends on more than the half of the pair would need a new check.
+
