@@ -157,7 +157,7 @@ on the other three seeds. of run 21, but the trial below finds it again on seed 
 
 ## Trial
 
-`make synth` and `make pnr SEED=2` and `SEED=1` on commit 9fee27e, the two
+`make synth` and `make pnr SEED=2` and `SEED=1` on commit 8d3a809, the two
 seeds side by side beside other jobs on the machine. Both routed and meet every
 clock with no hold violation reported, and `tools/worst_paths.py --check`
 matched nextpnr's critical path on all twelve clocks. Placement used 57,941
