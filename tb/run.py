@@ -26,6 +26,7 @@ SELFTESTS = {
 }
 
 SMOKE_TOP = "tb_smoke"
+SMOKE_CASE = "four_state"
 
 
 class StepError(Exception):
@@ -420,10 +421,19 @@ def icarus_smoke(elaborated=False, timeout=1800):
                   f"write_verilog -noattr {netlist}")
         run(["yosys", "-q", "-p", script], directory / "yosys.log", timeout)
         sources = [netlist, "tb/ecp5_models.sv", "tb/tb_smoke.sv"]
+        defines = ["-DSMOKE_ELABORATED"]
     else:
         sources = rtl_files() + ["tb/ecp5_models.sv", "tb/tb_smoke.sv"]
-    run(["iverilog", "-g2012", "-Irtl", "-s", SMOKE_TOP, "-o", image, *sources],
+        defines = []
+    run(["iverilog", "-g2012", "-Irtl", *defines, "-s", SMOKE_TOP, "-o", image, *sources],
         directory / "compile.log", timeout)
+
+    # Port streams of the smoke case, read by tb_smoke from its working folder
+    spec = CASES / f"{SMOKE_CASE}.json"
+    for stale in ("port0.txt", "port1.txt"):
+        (directory / stale).unlink(missing_ok=True)
+    run([sys.executable, "-m", "model.generate", spec.relative_to(ROOT), directory.relative_to(ROOT)],
+        directory / "generate.log", timeout)
     log = directory / "run.log"
     run(["vvp", "-n", image], log, timeout, cwd=directory)
     text = log.read_text()
