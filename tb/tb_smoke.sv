@@ -3,6 +3,7 @@ module tb_smoke;
 
   logic osc_clk_25 = 0, usb_clk = 0;
   logic probe_reset_n = 1;
+  bit   checking = 0, checking_core = 0;
 
   always #20000 osc_clk_25 = ~osc_clk_25;
   always #5000 usb_clk = ~usb_clk;
@@ -33,9 +34,10 @@ module tb_smoke;
   );
 
   // BRIDGE
-  // Words for the probe, in two batches. The first locks the parser on a NOP run, sets a filter
-  // that admits every load and store, arms a trigger on the 40th store, enables capture in
-  // triggered mode and reads the flash ID. The second reads RING_WRITE and STATUS at the end.
+  // Words for the probe, in two batches. The first goes out once the checks have started. It
+  // locks the parser on a NOP run, sets a filter that admits every load and store, arms a
+  // trigger on the 40th store, enables capture in triggered mode and reads the flash ID. The
+  // second reads RING_WRITE and STATUS at the end.
   localparam int WORDS = 96;
   logic [31:0] words [WORDS];
   int          word_count = 0, second_batch = 0, words_taken = 0, words_received = 0;
@@ -87,7 +89,7 @@ module tb_smoke;
       $display("tb_smoke: probe sent %h at %0d ns", data_before, $time / 1000);
     end
     #2000;
-    usb_rxf_n = !(probe_reset_n && words_taken < (($time / 1000 < second_batch_ns) ? second_batch : word_count));
+    usb_rxf_n = !(checking && words_taken < (($time / 1000 < second_batch_ns) ? second_batch : word_count));
     bridge_data = words_taken < word_count ? words[words_taken] : 32'hB0B0_B0B0;
     usb_txe_n = !probe_reset_n;
   end
@@ -122,8 +124,9 @@ module tb_smoke;
   // The core reset asserts with the reset pin, long before the core clock runs, so the outputs
   // of core registers are checked from then on, and everything else after the settling time.
   int     failures = 0;
-  bit     checking = 0, checking_core = 0;
   longint checks = 0, records = 0, fifo_writes = 0, fifo_reads = 0, trigger_edges = 0;
+  longint lane_records [8];
+  int     lanes_idle = 8;
   logic   trigger_previous = 0;
 
   always @(posedge usb_clk or posedge osc_clk_25 or posedge probe.core_clk or posedge probe.sdram_clk_internal)
@@ -135,6 +138,8 @@ module tb_smoke;
       if (^trigger_out === 1'bx) unknown = {unknown, " trigger_out"};
       if (^led === 1'bx) unknown = {unknown, " led"};
       if (^flash_cs_n === 1'bx) unknown = {unknown, " flash_cs_n"};
+      if (^flash_mosi === 1'bx) unknown = {unknown, " flash_mosi"};
+      if (^probe.flash_clock === 1'bx) unknown = {unknown, " flash_clock"};
     end
     if (checking) begin
       if (^sdram_clk === 1'bx) unknown = {unknown, " sdram_clk"};
@@ -151,8 +156,6 @@ module tb_smoke;
       if (^usb_siwu_n === 1'bx) unknown = {unknown, " usb_siwu_n"};
       if (^usb_reset_n === 1'bx) unknown = {unknown, " usb_reset_n"};
       if (^probe.usb_data_oe === 1'bx) unknown = {unknown, " usb_data_oe"};
-      if (^flash_mosi === 1'bx) unknown = {unknown, " flash_mosi"};
-      if (^probe.flash_clock === 1'bx) unknown = {unknown, " flash_clock"};
       if (^{receiver_a_write, receiver_b_write} === 1'bx) unknown = {unknown, " receiver fifo_write"};
       if (^probe.lane_packet_valid === 1'bx) unknown = {unknown, " lane_packet_valid"};
       if (^probe.lane_packet_ready === 1'bx) unknown = {unknown, " lane_packet_ready"};
@@ -174,6 +177,11 @@ module tb_smoke;
   always @(posedge probe.core_clk) begin
     if (checking) begin
       records += probe.access_valid === 1'b1;
+      for (int i = 0; i < 8; i++)
+        if ((probe.lane_record_valid[i] & probe.lane_record_ready[i]) === 1'b1) begin
+          if (lane_records[i] == 0) lanes_idle--;
+          lane_records[i]++;
+        end
       fifo_writes += capture_fifo_write_enable === 1'b1;
       trigger_edges += trigger_out === 1'b1 && trigger_previous === 1'b0;
       trigger_previous = trigger_out;
@@ -188,6 +196,7 @@ module tb_smoke;
     if (!$value$plusargs("smoke_settle_ns=%d", settle_ns)) settle_ns = 10000;
     if (!$value$plusargs("smoke_ns=%d", run_ns)) run_ns = 125000;
     second_batch_ns = run_ns - 3000;
+    for (int i = 0; i < 8; i++) lane_records[i] = 0;
     #1 probe_reset_n = 0;
     #(500_000) checking_core = 1;
     #(500_000);
@@ -198,13 +207,15 @@ module tb_smoke;
 
     $display("tb_smoke: %0d and %0d halfwords sent, %0d merged records, %0d capture FIFO writes and %0d reads,",
              port_a_sent, port_b_sent, records, fifo_writes, fifo_reads);
+    $display("tb_smoke: %0d %0d %0d %0d %0d %0d %0d %0d records from lanes 0 to 7", lane_records[0], lane_records[1],
+             lane_records[2], lane_records[3], lane_records[4], lane_records[5], lane_records[6], lane_records[7]);
     $display("tb_smoke: %0d SDRAM writes, %0d trigger pulses, %0d bridge words taken and %0d sent",
              sdram_writes, trigger_edges, words_taken, words_received);
     if (words_taken != word_count) begin
       failures++;
       $display("SMOKE FAIL: the probe took %0d of %0d bridge words", words_taken, word_count);
     end
-    if (port_a_sent == 0 || port_b_sent == 0 || records == 0 || fifo_writes == 0 || fifo_reads == 0
+    if (port_a_sent == 0 || port_b_sent == 0 || records == 0 || lanes_idle != 0 || fifo_writes == 0 || fifo_reads == 0
         || sdram_writes == 0 || trigger_edges == 0 || words_received == 0) begin
       failures++;
       $display("SMOKE FAIL: the traffic did not reach every unit and the SDRAM pins");
