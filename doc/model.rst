@@ -746,6 +746,8 @@ flash_read_host_reset       two FLASH_READs of 4,096 words cut by a host reset,
                             each followed by a FLASH_READ or LASTVALUE held to
                             the interface's bound, with no trace traffic
 version_register            VERSION read in mid-traffic
+four_state                  port streams of the four-state run, 24 steps a
+                            hart with a SYNC every 12 packets, from 15 us
 =========================== ===================================================
 
 ``flash_protection_attack`` is not in CI. It aims a program and an erase at
@@ -756,6 +758,10 @@ survival run (run 23) runs it on a copy of the probe without the refusal.
 Each of the six follows two FLASH_WRITE_ENABLEs, because such a probe executes
 a command that the host counts as refused, keeps another sequence state and
 takes the first FLASH_WRITE_ENABLE after it as a repeat.
+
+``four_state`` is not a top-level case. The four-state run replays its port
+streams under Icarus and ignores its host script (testbench document, section
+Four-state smoke run), and the model's own tests check it like every case.
 
 The flash reset cases start their trace traffic after the last flash step, so
 the traffic checks are those of a case without resets. The full-length set

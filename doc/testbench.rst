@@ -1050,30 +1050,143 @@ Four-state smoke run
 --------------------
 
 ``tb_smoke`` runs the probe under Icarus (``iverilog -g2012``) with the
-models of the ECP5 primitives. Icarus does not accept the named assignment
-patterns (``'{member: value}`` and ``'{default: value}``) that the RTL uses, so
+models of the ECP5 primitives, and shows that no control signal is X or Z
+after reset while real traffic passes through every unit and reaches the
+SDRAM pins. Icarus does not accept the named assignment patterns
+(``'{member: value}`` and ``'{default: value}``) that the RTL uses, so
 ``python3 tb/run.py icarus --elaborated`` and the CI test first let yosys
 elaborate the RTL (``read_slang``, ``proc``) and write it as plain Verilog,
 with the primitives as black boxes. ``python3 tb/run.py icarus`` reads the RTL
-itself. The ports send IDLE, the bridge neither sends nor takes words and the
-SDRAM data bus floats. The probe reset pin is low for 1 us. From 10 us after
-its release (``+smoke_settle_ns``) to 30 us (``+smoke_ns``) every edge of the
-bridge clock and the oscillator checks that no control output is X or Z:
-``trigger_out``, ``led``, ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
-``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``, the five
-bridge strobes and ``flash_cs_n``. The core reset asserts with the pin, so the
-outputs of core registers (``trigger_out``, ``led`` and ``flash_cs_n``) are
-checked from 0.5 us on, while the pin is still low.
+itself.
 
-A register left without reset shows here only where it reaches one of these
-pins within the 30 us. With the ports idle, capture disabled and the SDRAM
-controller still in its start-up wait, unknown state in the map unit, in
-capture, in the capture FIFO or in the crossings to the SDRAM domain does not
-reach a pin, and neither does an unknown flash clock or MOSI, which are not
-checked. Planted faults of the ``drop-reset`` operator are run against this
-check (``make mutant-four-state``). M17 drops the reset of ``trigger_out`` and
-is caught only by the check in reset. M18 drops the reset of the trigger
-stretch count.
+Stimulus
+~~~~~~~~
+
+* The probe reset pin is low for 1 us.
+* Both ports replay the port streams that the model writes for the workload
+  ``tests/cases/four_state.json``: all eight harts, 24 program steps each, a
+  SYNC every 12 packets and 2 to 8 idle clocks after each packet, from 15 us
+  to about 35 us (3,551 and 3,380 halfwords). The runner calls
+  ``model.generate`` into the run's folder before the simulation, and the
+  testbench reads ``port0.txt`` and ``port1.txt`` from there. Port B runs at
+  10.1 ns, so the ports drift. The records are not compared with the model.
+* Once the checks have started (11 us), the bridge sends 80 NOPs, then
+  writes FILTER_CONTROL (0x3FF, every hart, loads and stores),
+  TRIGGER_CONTROL (0x12FF, a record condition on stores of every hart),
+  TRIGGER_COUNT (40), POST_TRIGGER (2^20) and CONTROL (0x5, capture enabled
+  and armed in triggered mode), and sends FLASH_ID. It reads RING_WRITE and
+  STATUS 3 us before the end. It holds ``usb_txe_n`` low, takes every word
+  that the probe writes and drives ``usb_data`` while ``usb_oe_n`` is low.
+* The SDRAM data bus floats, the flash returns zeros and the trigger input
+  stays low.
+* The run lasts 125 us (``+smoke_ns``), past the end of the SDRAM
+  controller's 106 us start-up wait, so the capture FIFO drains into the ring
+  as write bursts on the SDRAM pins.
+
+Checks
+~~~~~~
+
+Every rising edge of the core clock, the SDRAM controller's clock, the bridge
+clock and the oscillator checks the signals below. The outputs of core
+registers are checked from 0.5 us on, while the reset pin is still low,
+because the core reset asserts with the pin. Everything else is checked from
+10 us after the pin's release (``+smoke_settle_ns``) to the end.
+
+=========================== ============================================ ======
+Group                       Signals                                      From
+=========================== ============================================ ======
+pins of core registers      ``trigger_out``, ``led``, ``flash_cs_n``,    0.5 us
+                            ``flash_mosi``
+flash clock                 ``flash_clock``, the input of USRMCLK        0.5 us
+SDRAM clock and commands    ``sdram_clk``, ``sdram_cke``,                11 us
+                            ``sdram_cs_n``, ``sdram_ras_n``,
+                            ``sdram_cas_n``, ``sdram_we_n``
+SDRAM masks and enable      ``sdram_dqm``, ``sdram_dq_oe``               11 us
+bridge strobes and enable   ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``,    11 us
+                            ``usb_siwu_n``, ``usb_reset_n``,
+                            ``usb_data_oe``
+receiver FIFO writes        ``receiver_a.fifo_write``,                   11 us
+                            ``receiver_b.fifo_write``
+decoder to lane             ``lane_packet_valid``, ``lane_packet_ready`` 11 us
+lane to merge               ``lane_record_valid``, ``lane_record_ready`` 11 us
+merged stream               ``access_valid``, ``watch_valid``            11 us
+capture to FIFO             ``fifo_write``                               11 us
+capture FIFO enables        ``sdram.capture_fifo.write_enable``,         11 us
+                            ``sdram.capture_fifo.read``
+SDRAM sequencer             ``sdram.state``                              11 us
+=========================== ============================================ ======
+
+The elaborated design is flat, and yosys keeps the hierarchy only in its net
+names (``\sdram.state``), so ``tb_smoke`` reads the internal signals by those
+names when the runner defines ``SMOKE_ELABORATED``, and by hierarchical path
+otherwise. A renamed signal stops the compile, so the run fails rather than
+checking nothing.
+
+The run also fails unless the traffic arrived: each port sent its stream,
+every lane handed at least one record to the merge, capture wrote the FIFO,
+the SDRAM side read it, the pins showed a WRITE command, ``trigger_out``
+pulsed, and the probe took every bridge word and answered. At commit 20a5159
+the run saw 393 merged records (26 to 67 a lane), 393 FIFO writes and 309
+FIFO reads, 5 write bursts, one trigger, RING_WRITE 0xC0 and STATUS
+0x00FF0023 at 122 us, with 42,042 check edges.
+
+The whole ``python3 tb/run.py icarus --elaborated`` takes 65 to 80 s on one
+core, against 39 s for the earlier 30 us run with idle ports. In the CI test
+(``python3 -m pytest tests/test_top.py -k four_state_smoke``, 71.6 s at commit
+20a5159) the Icarus compile took about 18 s and the simulation about 50 s.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Planted faults of the ``drop-reset`` operator are run against this check
+(``make mutant-four-state``). M17 drops the reset of ``trigger_out`` and is
+caught only by the check in reset. M18 drops the reset of the trigger stretch
+count. M19 drops the reset of ``final_valid`` in the lane's position
+arithmetic, a section where the run with idle ports saw nothing. The earlier
+run passes on M19. This run fails at its first check at 11 us, where every
+lane's output valid is already unknown, and from 12.7 us, when capture is
+enabled and armed, ``trigger_out`` and ``led`` are unknown too
+(``python3 tools/mutate.py run --only M19``, 269 s with the Verilator build).
+
+We also removed the reset of two valid bits by hand in copies of the tree and
+ran the earlier run and this one on each:
+
+======================== ======== ============================================
+Reset removed            Idle run This run
+======================== ======== ============================================
+lane output valid        pass     fail: ``lane_record_valid``,
+                                  ``lane_record_ready`` and ``access_valid``
+                                  unknown from 11 us, ``trigger_out`` and
+                                  ``led`` from 12.7 us, no record merged
+capture ``loss_pending`` pass     fail: ``fifo_write`` and the FIFO's write
+                                  enable unknown from the CONTROL write
+                                  (12.7 us), ``led`` from 19.5 us,
+                                  ``sdram_ras_n`` and ``sdram_dq_oe`` from
+                                  105.8 us, no FIFO write
+======================== ======== ============================================
+
+The lane output valid is ``head_valid`` of the lane's output queue
+(``lane_queue``).
+In the second case the SDRAM pins turn unknown only once the controller has
+left its start-up wait, so a run that ends before 106 us sees the fault only
+through the internal checks. A failing run reports every change of the set of
+unknown signals, up to 40 lines.
+
+Limits
+~~~~~~
+
+* Only control signals are checked. Addresses, bank bits and data on the
+  SDRAM, bridge and flash pins may carry X without a failure.
+* Internal signals and the pins of other domains are checked from 11 us on,
+  so an unknown value that clears within 10 us of the release is not seen
+  there.
+* The run covers one short workload in triggered mode. It has no port stop,
+  no domain reset after start-up, no streaming mode, no ring or map readout
+  (so the SDRAM read path and the host readout are not exercised), no flash
+  command but FLASH_ID, no trigger input pulse and no bridge stalls.
+* The elaborated design turns each process into multiplexers, so an unknown
+  select spreads further than in the RTL. The RTL itself is not run, because
+  Icarus does not compile it.
 
 Self-tests
 ----------

@@ -123,7 +123,8 @@ module tb_smoke;
   // CHECKS
   // The core reset asserts with the reset pin, long before the core clock runs, so the outputs
   // of core registers are checked from then on, and everything else after the settling time.
-  int     failures = 0;
+  int     failures = 0, reports = 0;
+  string  unknown_before = "";
   longint checks = 0, records = 0, fifo_writes = 0, fifo_reads = 0, trigger_edges = 0;
   longint lane_records [8];
   int     lanes_idle = 8;
@@ -167,10 +168,15 @@ module tb_smoke;
       if (^capture_fifo_read === 1'bx) unknown = {unknown, " capture_fifo.read"};
       if (^sdram_state === 1'bx) unknown = {unknown, " sdram.state"};
     end
+    // Each change of the unknown set is reported, so a late spread to the pins shows
     if (unknown != "") begin
       failures++;
-      if (failures <= 20) $display("SMOKE FAIL at %0t ps: X or Z on%s", $time, unknown);
+      if (unknown != unknown_before && reports < 40) begin
+        reports++;
+        $display("SMOKE FAIL at %0t ps: X or Z on%s", $time, unknown);
+      end
     end
+    unknown_before = unknown;
   end
 
   // Traffic seen, so that a run whose stimulus never reached the probe fails
