@@ -266,9 +266,12 @@ Test limits
     checking is the job of the top-level testbench, the flash model and the model.
 18. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
     contention that drives equal values or zeros is not seen. The Icarus four-state
-    run covers the control outputs only, on the yosys-elaborated RTL rather than the
-    source. In a two-state simulator the flash CS# flop starts at 0, so the flash
-    model's check of CS# in reset starts only once CS# has been high.
+    run checks control pins and a few internal control signals only, on the
+    yosys-elaborated RTL rather than the source, with one short workload in
+    triggered mode and no readout, port stop or later reset (doc/testbench.rst,
+    "Four-state smoke run"). In a two-state simulator the flash CS# flop starts at
+    0, so the flash model's check of CS# in reset starts only once CS# has been
+    high.
 19. The gate-level run's DP16KD model follows the yosys mapping rules and was not
     compared with the vendor's simulation model. Its output reset and ports of unequal
     width are not exercised. The first-cycle reset cases follow internal reset nets,
