@@ -18,8 +18,8 @@ OUT = ROOT / "build" / "release"
 sys.path.insert(0, str(ROOT / "tools"))
 from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-# Seeds 2 and 3 met every clock in run 15 and in the upgrade's trial (run 17), where seed 2 routed
-# fastest with the widest margins, so seed 2 is committed from release 1.1 on.
+# Seed 2 is committed from release 1.1 on. At 1.2 it was kept because it met every clock with the
+# release's 3% of margin on the 1.2 netlist in its trial (run 25), before the release run.
 COMMITTED_SEED = 2
 # The golden image of the flash is release 1.0, rebuilt from its own commit on its committed seed.
 GOLDEN_COMMIT = "8e0a4b31610265a58fc921471578241fe41949c7"
