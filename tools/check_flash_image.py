@@ -32,8 +32,9 @@ JUMP = 0x7E
 SPI_MODE = 0x79
 RESET_CRC = 0x3B
 PROG_DONE = bytes.fromhex("5e000000")
-PROGRAM_USERCODE = 0xC2              # ISC_PROGRAM_USERCODE, which ecppack writes just ahead of PROG_DONE
+PROGRAM_USERCODE = 0xC2              # ISC_PROGRAM_USERCODE, after the frames' trailing dummy bytes
 CRC_CHECK = 0x80                     # option bit of a command followed by two CRC bytes
+USERCODE_COMMAND = re.compile(rb"\xff{4}\xc2[\x00\x80]\x00\x00")
 IDCODE_LFE5U_85F = 0x41113043
 MULTIBOOT_BIT = 1 << 20              # control register 0 bit that ecppack --bootaddr and ecpmulti set
 SPI_READ_OPCODES = {0x03: "read", 0x0B: "fast read"}
@@ -147,19 +148,28 @@ def bitstream(data, name, region):
                           f"inside its region")
     facts["end"] = end
     facts["bytes"] = end - preamble
-    facts["usercode"] = usercode(data, name, done)
+    facts["usercode"] = usercode(data, name, preamble, done)
     return facts
 
 
-def usercode(data, name, done):
-    """The USERCODE of the command just ahead of PROG_DONE, with or without its two CRC bytes."""
-    for length in (10, 8):
-        start = done - length
-        if (start >= 0 and data[start] == PROGRAM_USERCODE and data[start + 2:start + 4] == bytes(2)
-                and bool(data[start + 1] & CRC_CHECK) == (length == 10)):
-            return int.from_bytes(data[start + 4:start + 8], "big")
-    raise LayoutError(f"{name}: no ISC_PROGRAM_USERCODE command ({PROGRAM_USERCODE:02X}h) ahead of the "
-                      f"PROG_DONE at {done:#08x}")
+def usercode(data, name, preamble, done):
+    """The USERCODE of the ISC_PROGRAM_USERCODE command, with or without its two CRC bytes.
+
+    ecppack writes it after a run of dummy bytes that ends the configuration frames, and ahead of
+    the block RAM initialization, which can fill hundreds of kilobytes before PROG_DONE.
+    """
+    found = []
+    for match in USERCODE_COMMAND.finditer(data, preamble, done):
+        start = match.end() - 4
+        if data[start + 1] & ~CRC_CHECK == 0 and start + 8 <= done:
+            found.append(start)
+    if not found:
+        raise LayoutError(f"{name}: no ISC_PROGRAM_USERCODE command ({PROGRAM_USERCODE:02X}h) after the "
+                          f"configuration frames and ahead of the PROG_DONE at {done:#08x}")
+    if len(found) > 1:
+        raise LayoutError(f"{name}: {len(found)} commands that read as ISC_PROGRAM_USERCODE, at "
+                          + ", ".join(f"{start:#08x}" for start in found))
+    return int.from_bytes(data[found[0] + 4:found[0] + 8], "big")
 
 
 def jump(data):

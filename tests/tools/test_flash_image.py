@@ -27,15 +27,19 @@ def test_layout_matches_the_writer_package():
 
 # SYNTHETIC BITSTREAMS
 # Framing as ecppack writes it: comment header, preamble, CRC reset, IDCODE check, control register 0,
-# frame data (here a counting pattern), USERCODE and PROG_DONE.
+# frame data (here a counting pattern), dummy bytes, USERCODE, block RAM initialization and PROG_DONE.
+EBR_INIT = bytes.fromhex("f600000000001800b2d00100") + bytes(900) + bytes.fromhex("877a")
+
+
 def bitstream(frame_bytes=4096, idcode=IDCODE_LFE5U_85F, control=0x40000000, done=True, usercode=0,
-              usercode_command=True):
+              usercode_command=True, ebr_init=EBR_INIT):
     data = b"\xff\x00Part: LFE5U-85F-8CABGA554\x00"
     data += bytes.fromhex("ffffbdb3ffffffff3b000000e2000000") + idcode.to_bytes(4, "big")
     data += bytes.fromhex("22000000") + control.to_bytes(4, "big") + bytes.fromhex("4600000082000000")
-    data += bytes(i % 251 for i in range(frame_bytes))
+    data += bytes(i % 251 for i in range(frame_bytes)) + b"\xff" * 12
     if usercode_command:
         data += bytes.fromhex("c2800000") + usercode.to_bytes(4, "big") + bytes.fromhex("8888")
+    data += ebr_init
     if done:
         data += bytes.fromhex("5e000000ffffffff")
     return data
@@ -121,7 +125,7 @@ def test_planted_fault_fails(tmp_path, fault):
 
 def test_usercode_without_crc_bytes(tmp_path):
     stream = bitstream(usercode=VERSION).replace(bytes.fromhex("c2800000"), bytes.fromhex("c2000000"))
-    stream = stream.replace(bytes.fromhex("8888") + bytes.fromhex("5e000000"), bytes.fromhex("5e000000"))
+    stream = stream.replace(bytes.fromhex("8888") + EBR_INIT[:4], EBR_INIT[:4])
     result = check(tmp_path, image(update=stream))
     assert result.returncode == 0, result.stdout
     assert f"USERCODE {VERSION:#010x}" in result.stdout
@@ -242,3 +246,20 @@ def test_image_build_from_packed_bitstreams(tmp_path):
     assert "control 0 0x40100000 (multiboot set)" in result.stdout
     assert f"USERCODE {VERSION:#010x}, control 0 0x40000000 (multiboot clear)" in result.stdout
     assert "USERCODE 0x00000000, control 0 0x40100000" in result.stdout
+
+
+# A design with block RAM puts its initialization between USERCODE and PROG_DONE, so the command is
+# found after the frames' dummy bytes and not by its distance from PROG_DONE.
+def test_usercode_found_ahead_of_block_ram_initialization(tmp_path):
+    stream = bitstream(usercode=VERSION, ebr_init=EBR_INIT * 300)
+    result = check(tmp_path, image(update=stream))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert f"USERCODE {VERSION:#010x}" in result.stdout
+
+
+def test_second_usercode_candidate_is_refused(tmp_path):
+    extra = b"\xff" * 4 + bytes.fromhex("c2800000") + (VERSION ^ 1).to_bytes(4, "big") + bytes.fromhex("8888")
+    stream = bitstream(usercode=VERSION, ebr_init=EBR_INIT + extra)
+    result = check(tmp_path, image(update=stream))
+    assert result.returncode != 0
+    assert "2 commands that read as ISC_PROGRAM_USERCODE" in result.stdout + result.stderr
