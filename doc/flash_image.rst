@@ -203,11 +203,14 @@ fault it finds. For each of the two images it finds the preamble (FFFFBDB3h)
 within 4 KB of the region's start, reads the commands ahead of the
 configuration data (SPI mode, CRC reset, VERIFY_ID, control register 0),
 requires the LFE5U-85F IDCODE (0x41113043), and requires the last PROG_DONE
-command (5E000000h) inside the region with only erased bytes after it. Just
-ahead of PROG_DONE it reads the USERCODE from ISC_PROGRAM_USERCODE (C2h), whose
-first option byte has bit 7 set when two CRC bytes follow the four-byte value.
-We found the command by packing one design with and without ``--usercode``,
-where only those bytes differed. The update image's USERCODE must equal VERSION
+command (5E000000h) inside the region with only erased bytes after it. It
+reads the USERCODE from ISC_PROGRAM_USERCODE (C2h), whose first option byte has
+bit 7 set when two CRC bytes follow the four-byte value. ecppack writes it after
+the run of dummy bytes that ends the configuration frames and ahead of the
+block RAM initialization, which in the probe's bitstream fills about 340 KB
+before PROG_DONE, so the check takes the one C2h command that follows four or
+more dummy bytes and fails on none or several. We found the command by packing
+one design with and without ``--usercode``, where only those bytes differed. The update image's USERCODE must equal VERSION
 as ``rtl/tp_regs.sv`` gives it (``--version-from`` names another file), and the
 check fails when the localparam cannot be read. The check then requires the
 unused region to be erased, the boot header sector to be erased up to the last
@@ -239,6 +242,8 @@ a byte behind the update bitstream  update image: data at 0x300000
 update USERCODE other than VERSION  update image: USERCODE ... is not VERSION
 golden image without the USERCODE   golden image: no ISC_PROGRAM_USERCODE
 command                             command (C2h)
+a second USERCODE command after     2 commands that read as
+the block RAM initialization        ISC_PROGRAM_USERCODE
 =================================== =============================================
 
 Further tests read VERSION from a register bank with and without the
@@ -257,5 +262,5 @@ The check does not follow the configuration data frame by frame, so a
 bitstream whose frames are damaged but whose framing is intact passes. It
 does not check CRCs, and it reads the IDCODE and control register only from
 the commands ahead of the first frame and the USERCODE only from the command
-just ahead of PROG_DONE, where ecppack writes it. It cannot see the flash's
+that follows the frames' dummy bytes, where ecppack writes it. It cannot see the flash's
 status registers, so it reports the setting rather than checking a part.
