@@ -6,7 +6,8 @@ requirements and working concrete cases through it. A second reading of the
 plan produced cases R12 to R15. The plan of the field upgrade (release 1.1)
 was reviewed once in the same way, against the requirements and the per-unit
 cell table frozen at release 1.0, and produced R16 to R22. The design of the
-flash writer produced R23. Each row gives the failing case, its severity, the
+flash writer produced R23. Release 1.2 was not reviewed as a plan of its own;
+R24 to R26 are the faults that its work found. Each row gives the failing case, its severity, the
 fix taken or the reason for none, and the test or run that covers it. Cases
 are named in the testbench by their case file.
 
@@ -196,3 +197,27 @@ are named in the testbench by their case file.
      - The core agent writes a page word only while the flash writer is
        idle, so the new words wait for the page on the wire.
      - flash writer unit bench, host reset in the middle of a page shift
+   * - R24
+     - After a core or SDRAM reset the capture FIFO's room reads zero while
+       its write side is held or flushed, and the high-water mark took that
+       as a fill of 512.
+     - moderate
+     - The FIFO flags the held and flushed cycles and the mark skips them. A
+       core reset sets the mark to 0.
+     - reset_core, reset_core_first, watch_core_reset_clears, M16
+   * - R25
+     - A host reset left a running FLASH_READ to drain, so the next map
+       readout or flash command waited up to 93 ms.
+     - moderate
+     - A host reset clears the read's byte count, so the read ends within two
+       bytes, and the readout gate drops the words in flight.
+     - flash_read_host_reset
+   * - R26
+     - With the core reset taken off the data registers, the four-state run
+       (30 us, idle ports) could not see a valid bit left without reset, and
+       a dropped reset on ``trigger_out`` passed it.
+     - moderate
+     - The run checks outputs while the core is held in reset, drives both
+       ports and capture past the SDRAM start-up, and checks internal control
+       signals.
+     - four-state run, M17 to M19
