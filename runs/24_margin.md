@@ -99,7 +99,7 @@ receive head through 8 or 9 levels to host_command.sv:321, with short routes
 - High fan-out enables and resets. The capture record register's enable
   (seed 1, 500 endpoints, 3.59 ns to the record flops placed beside the SDRAM
   capture FIFO), the watch record's clear (seed 1, the 133 flops' synchronous
-  reset, known issue 10), the SDRAM capture FIFO's read enable into block RAMs
+  reset, a known issue of release 1.1), the SDRAM capture FIFO's read enable into block RAMs
   from x 6 to x 117 (seed 1) and the receivers' write reset (trace clocks).
 - Logic depth. The register read pick (seed 4, 8 levels), the lane's dispatch
   and event logic (seeds 3 and 4, 8 and 9 levels), the ring readout gate's owed
@@ -120,7 +120,7 @@ None of them changes what a unit does in any cycle.
   `flush_count != 0`, two LUT levels in front of the push. It is now a flop set
   with the count and cleared with its last step, and a simulation check compares
   it with the count in every cycle.
-- Map unit, watch record (seed 1, rank 2, known issue 10). The 133 flops that
+- Map unit, watch record (seed 1, rank 2, a known issue of release 1.1). The 133 flops that
   carried the record were cleared outside the take's cycle through their
   synchronous reset, so the take drove 266 reset pins across the die. The copy
   now loads every cycle with no reset, the take passes one flop, and the flop
