@@ -10,7 +10,11 @@ capture ring in 64 MB of SDR SDRAM. The host controls and reads everything
 through a 32-bit USB FIFO bridge. There is no processor. Release 1.1 adds the
 field upgrade: the host sets watch bits on last-value entries, and a store that
 changes a watched value fires the capture trigger with a marker that names the
-writer's hart, PC, instruction count and store address.
+writer's hart, PC, instruction count and store address. Release 1.2 names the
+image in VERSION and in the bitstream's USERCODE, relies on the flash's own
+block protection for the golden image, ends a flash read at a host reset, fixes
+the capture FIFO's high-water mark after a core reset, and takes the core reset
+off the data registers.
 
 ## Documents
 
@@ -28,13 +32,13 @@ writer's hart, PC, instruction count and store address.
 | doc/testbench.rst | the top-level testbench, the flash model, the unit benches, full-length runs and assumed figures |
 | doc/floorplan.rst | where each unit sits on the die and why, and the optional lane regions |
 | doc/flash_image.rst | the configuration flash image, its build, its layout check and the boot fallback |
-| runs/ | records of the place-and-route, unit timing and fault runs, the per-unit cell counts (frozen at 1.0, and at 1.1) and a placement picture |
+| runs/ | records of the place-and-route, unit timing and fault runs, the per-unit cell counts (frozen at 1.0, and those of the current release in unit_utilization_1_1.md) and a placement picture |
 
 The sign-off flow places without region constraints. doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
-runs/placement.png is the placement of the committed seed 2 of the release run of 1.1
-(run 21, colour key in runs/21_release.md).
+runs/placement.png is the placement of the committed seed 2 of the release run of 1.2
+(run 26, colour key in runs/21_release.md).
 
 ## Building and testing
 
@@ -45,324 +49,410 @@ environment, is
 
 It lints the RTL with Verilator, runs the model's unit tests and the flow
 checks' tests (pytest), runs the eleven unit benches, runs the self-checking
-top-level testbench on 76 short cases in Verilator and compares each record for
+top-level testbench on 82 short cases in Verilator and compares each record for
 record with the model (the 22 watch cases also check that the situation each
 one aims at really arose), runs the testbench self-tests, the Icarus four-state
-smoke test and the check of the gate-level block RAM model against the RTL,
-synthesizes the whole design with Yosys (`read_slang`, `synth_ecp5 -nowidelut`)
-and checks that the replicated registers stayed apart, and packs it for the
-device with nextpnr-ecp5, checking pins, banks and the LPF's clocks against the
-clock plan. CI then runs `make mutants`, which plants the faults of
-tests/mutations.tsv in copies of the tree, side by side, and fails unless each
-is caught. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti,
-Verilator, Icarus) are those of the machine, and `.ci/run` fails if one is
-missing. A clean-clone run of `.ci/run` with an empty HOME passed at commit
-16c1860 (the design of d050716) in 16.6 minutes on a quiet machine with 15
-cores, 7.2 of them for the 13 planted faults, and at b057ed1 in 16.6 minutes
-beside the full flash update of run 21. `make mutants` runs as many rows at
-once as the machine has cores.
+run with traffic on both ports and the check of the gate-level block RAM model
+against the RTL, synthesizes the whole design with Yosys (`read_slang`,
+`synth_ecp5 -nowidelut`) and checks that the replicated registers stayed apart,
+and packs it for the device with nextpnr-ecp5, checking pins, banks and the
+LPF's clocks against the clock plan. CI then runs `make mutants`, which plants
+the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
+unless each is caught, by the top-level cases, the LPF checks or the four-state
+run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
+Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
+clean-clone run of `.ci/run` with an empty HOME passed at commit e67fe86 (the
+design of release 1.2) in 25.1 minutes, 9.3 of them for the 17 planted faults,
+on a machine that was also placing and routing four seeds and starting the
+release run, and at 8adf133 in 23.5 minutes (8.5 for the planted faults) beside
+the release run. At 16c1860 (release 1.1) it took 16.6 minutes on a quiet
+machine.
+`make mutants` runs as many rows at once as the machine has cores.
 
 | Target | What it does |
 |---|---|
 | `make pnr SEED=n` | places and routes on the device with the generated LPF (SEED defaults to the committed seed, 2) |
 | `make pnr FLOORPLAN=1 SEED=n` | the same with the lane regions of flow/floorplan.py |
-| `make bitstream SEED=n` | the same, then packs the bitstream with ecppack |
+| `make bitstream SEED=n` | the same, then packs the bitstream with ecppack, with VERSION from rtl/tp_regs.sv as its USERCODE |
 | `make model` | runs both Murphi models (rumur from Debian), outside CI |
 | `make pinplan` | regenerates flow/tp_top.lpf and doc/pinplan.rst from the Trellis database |
 | `make ooc UNIT=lane`, `make ooc-all` | places and routes one unit or every unit alone, with its clocks a third above target (run 8) |
 | `make utilization` | regenerates runs/unit_utilization_1_1.md, the cells of every unit from a synthesis that keeps the hierarchy, and checks it against runs/unit_utilization.md, frozen at 1.0 (tools/check_growth.py) |
 | `make flash-image GOLDEN=a.bit UPDATE=b.bit` | builds the 16 MB flash image with the boot header and checks its layout |
-| `make release` | the full-size sign-off runs: four seeds, bitstream, release 1.0 rebuilt from its commit as the golden image, flash image, picture, routed budget figures, full-length runs with streaming, the watch case and the full flash update, coverage, gate level, four-state, per-unit cells against the 1.0 table (about 2 hours, bound by the full flash update) |
+| `make release` | the full-size sign-off runs: four seeds with router1's queue at fixed times, bitstream, release 1.0 rebuilt from its commit as the golden image, flash image, picture, routed budget figures, full-length runs with streaming, the ring-filling run, the watch case and the full flash update, coverage, gate level, four-state, per-unit cells against the 1.0 table (about 2.5 hours, bound by the full flash update) |
 
 `build/` holds every generated file and is never committed.
 
 ## Status
 
-Release 1.1 is the design of commit d050716. Its release run (run 21,
-runs/21_release.md) is `make release` on a clean clone of commit d2fe509, which
-holds that design, and it is **signed off**. All four seeds routed, and each
-meets every clock with no hold violation reported. The committed seed 2 meets
-the core clock by 0.06 ns (90.49 MHz), the other seeds by 1.5% to 15.5%. The
-full-length runs, the full flash update, the coverage, gate-level, four-state
-and cell checks, the bitstream and the flash image with its layout check
-passed, and every unit meets its clocks alone, a third above target.
-Release 1.0 (commit 8e0a4b3, run 15) stays the golden image of the flash. Each
-row below names the run that made its figure.
+Release 1.2 is the design of commit 879a2ce. Its release run (run 26,
+runs/26_release.md) is `make release` on a clean clone of commit f69e89f, which
+holds that design, and it is **not signed off**. The committed seed 2 meets
+every clock with the 3% that release 1.2 asks (core 95.06 MHz against 92.7,
+SDRAM 160.62 against 128.75, lowest trace or host clock 123.12 against 103),
+with no hold violation reported. The release rule is not met: seed 3 misses the
+core clock (88.53 MHz), seed 4 the SDRAM clock (113.65 MHz), and seed 1 did not
+route within the release's 170-minute limit, with 50,478 arcs still queued after
+153.9 minutes of routing, so no seed but the committed one meets every clock,
+and the release script requires every seed to route. The flash image check of
+the run also failed, because it looked for USERCODE just ahead of PROG_DONE; the
+fixed check passes on the run's own image (run 26). The full-length runs, the
+ring-filling run, the full flash update, the coverage, gate-level, four-state
+and cell checks, the golden image and the bitstream passed. The map unit misses
+its third out of context by 0.15 ns. Release 1.1 (commit d050716, run 21) stays
+the last signed-off release. Release 1.0 (commit 8e0a4b3, run 15) stays the
+golden image of the flash. Each row below names the run that made its figure.
 
 | Item | State | Figure and run |
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 596 tests, clean-clone CI run at 16c1860 |
-| Unit benches | pass | 11 benches, CI run at 16c1860 |
-| Top-level cases, record for record against the model | pass | 76 cases, 22 of them for the watch bits (every case of design review rows R16 to R22 and the three Murphi counterexamples), each with a check that its situation arose; CI run at 16c1860 |
-| Planted faults | caught | 13 of 13 run (M4 retired, M11 equivalent and not run), M13 to M15 over the change test, the position RAM's address and the watch record's bubble; CI run at 16c1860 |
+| Model and flow-check unit tests | pass | 684 tests, clean-clone CI run at e67fe86 |
+| Unit benches | pass | 11 benches, CI run at e67fe86 |
+| Top-level cases, record for record against the model | pass | 82 cases, 22 of them for the watch bits, each watch case with a check that its situation arose; CI run at e67fe86 |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; CI run at e67fe86 |
+| VERSION and USERCODE name the release | met | VERSION reads 0x00010200 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010200 in the flash image check, run 26 |
+| Golden image and boot header protected by the flash | met, on an assumed table | status registers 0x34 and 0x40 protect 0x400000 to 0xFFFFFF; every flash case runs protected; a probe copy without the writer's refusal left the golden image and boot header unchanged (run 23) |
+| High-water mark after a core reset | fixed | reads 53, 49 and 15 in reset_core, reset_core_first and watch_core_reset_clears, held to a bound by the checker (was 512) |
+| Host reset against a running FLASH_READ | fixed | CS# high within 0.8 us, next command within 2.9 us of the NOP run (flash_read_host_reset); a read cut by a core reset is tested (flash_read_core_reset) |
+| Ring read while capture writes, and across a wrap | pass | ring_read_while_capturing, ring_read_across_wrap, stream_fill_small_ring in CI |
+| Core reset fan-out | 11,568 → 8,980 flip-flops | tools/reset_fanout.py on the synthesized netlist, run 25 |
 | LPF clocks against the clock plan | checked | `make pack`; planted fault M9 caught |
-| Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff, whose formal/ is that of d050716 |
-| Per-unit cells against release 1.0 | met | map unit +9.2% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.4% LUT4, +0.2% FF; every other unit at or below its 1.0 row in every column; run 21 (table below) |
+| Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
+| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.2% FF; every other unit at or below its 1.0 row in every column; run 26 (table below) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | met | every unit; the map unit is the tightest at 122.62 MHz of 120, capture 155.57 MHz; `make ooc-all` at d2fe509, run 21 |
-| Synthesis and placement | pass | 36,085 LUT4 after synthesis; 57,887 TRELLIS_COMB (69%), 44,796 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs on seed 2, run 21 |
-| Core clock, 90 MHz | met on every seed | 90.49 MHz on seed 2 (committed); 91.33, 93.14 and 103.96 MHz on seeds 1, 3 and 4, run 21 |
-| SDRAM clock, 125 MHz | met on every seed | 132.73 MHz on seed 2; 140.65, 143.33 and 139.18 MHz on seeds 1, 3 and 4, run 21 |
-| Trace, host and oscillator clocks | met on every seed | lowest 122.10 MHz (host, seed 1), run 21 |
-| Hold | no violation reported | every seed, run 21 |
-| All four seeds routed | met | seeds 1 to 4 in 23.0, 18.5, 54.0 and 38.5 minutes, run 21 |
-| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 2 of run 21 |
-| Flash interface budget at 22.5 MHz | met | tightest row 4.28 ns, MISO setup 18.80 and 19.86 ns with the routed delays of seeds 2 and 1, run 21, doc/timing_budget.rst |
-| Bitstream | packed | seed 2, 1,587,341 bytes, run 21 (not committed) |
-| Flash image, 1.0 as golden and 1.1 as update, and its layout check | pass | run 21; the check fails on eleven planted faults in CI |
-| Full flash update, 2,266,153 bytes written and read back | pass | 135.2 minutes beside the other runs, run 21 |
-| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered, and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 21 |
-| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, the watch marker inside the watched entries, run 21 |
-| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 21 |
-| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 21 |
-| Line coverage of rtl/, 90% | met | 97.5% (3,174 of 3,255 lines), run 21 |
-| Gate-level smoke test on the synthesized netlist | pass | basic case, run 21 |
-| Four-state run (Icarus), no unknown control output after reset | pass | `make test` and run 21 |
+| Units alone, a third above their clocks | missed on the map unit | map unit 117.81 MHz of 120; every other unit met, capture 134.50, trace_decoder 133.16; `make ooc-all` at 879a2ce beside run 26 |
+| Synthesis and placement | pass | 35,624 LUT4 after synthesis; 57,426 TRELLIS_COMB (68%), 44,690 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs on seed 2, run 26 |
+| Core clock, 90 MHz (92.7 with the 3% bar) | met on seeds 2 and 4, missed on seed 3 | 95.06 MHz on seed 2 (committed); 88.53 and 93.63 MHz on seeds 3 and 4, run 26 |
+| SDRAM clock, 125 MHz (128.75) | met on seeds 2 and 3, missed on seed 4 | 160.62 MHz on seed 2; 132.96 and 113.65 MHz on seeds 3 and 4, run 26 |
+| Trace, host and oscillator clocks (103) | met on seeds 2, 3 and 4 | lowest 113.44 MHz (trace B, seed 4), 123.12 MHz (host) on seed 2, run 26 |
+| Hold | no violation reported | seeds 2, 3 and 4, run 26 |
+| All four seeds routed | missed | seeds 2, 3 and 4 in 25.1, 39.1 and 47.7 minutes; seed 1 not routed in the 170-minute limit, 50,478 arcs queued after 153.9 min of routing, run 26 |
+| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 2 of run 26 |
+| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 11.35 ns (seed 2) and 10.60 ns (seed 3 of run 25); MISO setup 18.34 and 13.85 ns; doc/timing_budget.rst |
+| Bitstream | packed | seed 2, 1,584,228 bytes, USERCODE 0x00010200, run 26 (not committed) |
+| Flash image, 1.0 as golden and 1.2 as update, and its layout check | failed in the run, passes with the fixed check | the run's check found no USERCODE just ahead of PROG_DONE; the fixed check (effad0e) passes on the run's image with USERCODE 0x00010200 and 0x00000000, run 26 |
+| Full flash update, 2,266,153 bytes written and read back through the protection | pass | 128.2 minutes beside the other runs, run 26 |
+| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered, and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 26 |
+| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, run 26 |
+| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 26 |
+| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), run 26 |
+| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 26 |
+| Line coverage of rtl/, 90% | met | 97.6% (3,177 of 3,256 lines), run 26 |
+| Gate-level smoke test on the synthesized netlist | pass | basic case, run 26 |
+| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 26 |
 
-Cells per unit at d050716 (run 21) against the table frozen at 8e0a4b3 (runs/unit_utilization_1_1.md
-against runs/unit_utilization.md, `tools/check_growth.py`). Columns that do not
-change are left out: the map unit's DPR16X4 (70), and every block RAM and LUT RAM
-column of the other units.
+Cells per unit at 879a2ce (run 26) against the table frozen at 8e0a4b3
+(runs/unit_utilization_1_1.md against runs/unit_utilization.md,
+`tools/check_growth.py`). Columns that do not change are left out: the map unit's
+DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 
 | Unit | LUT4 | CCU2C | FF | DP16KD | Limit |
 |---|---|---|---|---|---|
-| map_unit | 11,840 → 12,927 (+9.2%) | 307 → 326 (+6.2%) | 12,491 → 13,144 (+5.2%) | 96 → 100 | a tenth |
-| capture | 1,194 → 1,199 (+0.4%) | 381 → 381 | 1,212 → 1,214 (+0.2%) | 0 → 0 | a tenth |
-| lane (8) | 9,680 → 9,547 | 3,775 → 3,736 | 22,920 → 22,920 | 32 → 32 | no growth |
-| tp_regs | 5,626 → 5,612 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
-| trace_decoder (2) | 4,968 → 4,968 | 360 → 360 | 2,164 → 2,164 | 0 → 0 | no growth |
-| host_port | 1,253 → 1,238 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
-| sdram_ctrl | 1,054 → 1,052 | 315 → 306 | 1,820 → 1,812 | 10 → 10 | no growth |
-| trace_rx (2) | 978 → 978 | 208 → 208 | 1,058 → 1,058 | 4 → 4 | no growth |
-| flash_writer | 513 → 513 | 61 → 61 | 298 → 298 | 0 → 0 | no growth |
+| map_unit | 11,840 → 12,918 (+9.1%) | 307 → 326 (+6.2%) | 12,491 → 13,141 (+5.2%) | 96 → 100 | a tenth |
+| capture | 1,194 → 1,150 | 381 → 381 | 1,212 → 1,215 (+0.2%) | 0 → 0 | a tenth |
+| lane (8) | 9,680 → 9,440 | 3,775 → 3,704 | 22,920 → 22,920 | 32 → 32 | no growth |
+| tp_regs | 5,626 → 5,610 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
+| trace_decoder (2) | 4,968 → 4,963 | 360 → 360 | 2,164 → 2,164 | 0 → 0 | no growth |
+| host_port | 1,253 → 1,202 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
+| sdram_ctrl | 1,054 → 1,051 | 315 → 306 | 1,820 → 1,813 | 10 → 10 | no growth |
+| trace_rx (2) | 978 → 936 | 208 → 208 | 1,058 → 1,058 | 4 → 4 | no growth |
+| flash_writer | 513 → 483 | 61 → 61 | 298 → 298 | 0 → 0 | no growth |
 | tp_resets, tp_top, sync_bit | 66 → 66 | 15 → 15 | 80 → 80 | 0 → 0 | no growth |
 
 The pins, the pin plan, the LPF's clock lines and the three PLLs are those of
 release 1.0:
 
-    $ git diff --exit-code 8e0a4b3 d050716 -- flow/tp_top.lpf doc/pinplan.rst
+    $ git diff --exit-code 8e0a4b3 879a2ce -- flow/tp_top.lpf doc/pinplan.rst
     $ diff <(git show 8e0a4b3:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}') \
-           <(git show d050716:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
+           <(git show 879a2ce:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
 
-Both print nothing. The register bank is unchanged too, so VERSION still reads
-0x00010000; a host tells 1.1 by setting a watch bit and reading it back.
+Both print nothing.
 
-Release 1.1 beside release 1.0:
+Release 1.2 beside release 1.1:
 
-| | 1.0, run 15 (8e0a4b3, seed 3) | 1.1, run 21 (d050716, seed 2) |
+| | 1.1, run 21 (d050716, seed 2) | 1.2, run 26 (879a2ce, seed 2) |
 |---|---|---|
-| Core clock on seeds 1, 2, 3, 4 (MHz) | 101.18, 98.02, 94.75, **81.45** | 91.33, 90.49, 93.14, 103.96 |
-| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 130.98, 128.34, 126.20, **114.81** | 140.65, 132.73, 143.33, 139.18 |
-| Seeds meeting every clock | 1, 2, 3 | 1, 2, 3, 4 |
-| Routing on seeds 1, 2, 3, 4 (min) | 48.7, 73.7, 20.1, 32.5 | 23.0, 18.5, 54.0, 38.5 |
-| LUT4 after synthesis | 35,036 | 36,085 |
-| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 56,966, 44,176, 146 | 57,887, 44,796, 150 |
-| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 11,840, 307, 12,491, 96 | 12,927, 326, 13,144, 100 |
-| Capture LUT4, CCU2C, FF | 1,194, 381, 1,212 | 1,199, 381, 1,214 |
-| Release rule | met | met |
+| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | not routed, 95.06, **88.53**, 93.63 |
+| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | not routed, 160.62, 132.96, **113.65** |
+| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 123.12 (host) |
+| Seeds meeting every clock | 1, 2, 3, 4 | 2 |
+| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | not routed (not routed in the 170-minute limit, 50,478 arcs queued after 153.9 min of routing), 25.1, 39.1, 47.7 |
+| Core reset fan-out (flip-flops) | 11,568 | 8,980 |
+| LUT4 after synthesis | 36,085 | 35,624 |
+| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,426, 44,690, 150 |
+| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,918, 326, 13,141, 100 |
+| Capture LUT4, CCU2C, FF | 1,199, 381, 1,214 | 1,150, 381, 1,215 |
+| VERSION, USERCODE | 0x00010000, none | 0x00010200, 0x00010200 |
 
 
 ## Known issues
 
-Release 1.1
+Release 1.2
 
-1. The committed seed keeps little room on the core clock. Seed 2 of run 21 meets
-   it by 0.06 ns (90.49 MHz). Its worst path is a decoder's lane FIFO write flag with
-   a 7.36 ns route from (16,16) to (114,93), where the placer put the two ends of one
-   unit's path at opposite corners of the die. The other seeds keep 1.5% (seed 1) to
-   15.5% (seed 4) above the target.
-2. Routing time varies widely between netlists and seeds. On the netlist of run 21,
-   run 20 left seeds 1, 3 and 4 in the router for about five hours, while run 21
-   routed them in 23 to 54 minutes. We did not find why, because run 20's logs had
-   not been kept. On the previous netlist, run 19's seed 4 did not route in 73
-   minutes. The change in view is item 9.
+1. The bar that every seed other than the committed one meets every clock is
+   missed. Seed 3 of the 1.2 netlist reaches 88.53 MHz on the core clock (runs 25
+   and 26). Its worst path runs from the map unit's merge register through the
+   byte mask and the coverage split into the coverage port B controls, seven LUT
+   levels with routes of 3.59, 1.22 and 2.42 ns across the die. Run 22 found the same
+   path on its seed 3. Three attempts did not close it: the register and enable fixes
+   of run 24, the reset change and both together (run 25). A register after the byte
+   mask would cut the path, but it adds a cycle to the map pipeline, on which the
+   watch event latency and the position RAM depend, so it was not made for 1.2.
+   Seed 4 misses the SDRAM clock (item 3), and seed 1 did not route within the release's 170-minute limit, with 50,478 arcs still queued after 153.9 minutes of routing.
+2. The decoder's lane FIFO write flag of run 21 (a 7.37 ns route from (16,16) to
+   (114,93) on seed 2) is not fixed in the RTL. The decoder is at its 1.0 row in
+   every flip-flop column, and a register or a copy of the flags per destination
+   needs flops that the cell budget does not allow. On the 1.2 netlist it is the
+   second worst core path of seed 2 (10.42 ns, a 7.56 ns route from (21,12) to
+   (114,92), run 25), so a later netlist can take the margin away again.
+3. Seed 4 of the 1.2 netlist misses the SDRAM clock at 113.65 MHz (run 26) on the
+   ring readout gate's owed count: from the count through the ring FIFO's write
+   flag, the read pointer's compare and the room back to the count's enable, with
+   routes of 2.78, 1.28 and 1.48 ns between (115,21), (117,71), (119,50) and
+   (119,31). Run 15's seed 4 missed on the same loop, and run 24 found it among the
+   SDRAM clock's worst paths on seeds 3 and 4 of run 21. The host port is at its 1.0
+   row in flip-flops, so a register in the loop does not fit, and it was left as it
+   is. In run 24's trial of the timing fixes seed 1 kept only 0.09 ns above the 3%
+   bar (130.16 MHz).
+4. Routing time varies widely between netlists and seeds. On the 1.2 netlist router1
+   routed seeds 2, 3 and 4 in 25.1, 39.1 and 47.7 minutes, while seed 1 did not route within the release's 170-minute limit, with 50,478 arcs still queued after 153.9 minutes of routing
+   (run 26). Run 20's five-hour stalls were
+   not seen again and their cause was not found. The release run now records
+   router1's queue at fixed times for every seed (tools/router_queue.py) and keeps
+   each seed's log.
+5. The map unit alone reaches 117.81 MHz out of context against the 120 MHz that
+   leaves a third above its clock (`make ooc-all` at 879a2ce, run 26). Its worst path
+   is one LUT level after a last-value bank's block RAM output, with a 3.93 ns route
+   from (80,70) to (55,37) in the HeAP placement of the unit alone. Run 21 gave
+   122.62 MHz on the 1.1 netlist. Every other unit keeps its third.
+6. The cell check leaves little room in several units, and synthesis moves a unit's
+   count when other units change. The SDRAM controller is 3 LUT4 below its 1.0 row,
+   and one synthesis during the reset work put it at 1,091 LUT4 against 1,054 with
+   only the map unit's files changed. A later change elsewhere can therefore fail
+   `make utilization` without touching the unit that fails.
+7. The core reset still reaches 8,980 flip-flops, 3,584 of them the lanes' event
+   counters, which must read zero after reset (run 25). It stays on general routing;
+   run 22's primary network for it was not taken up.
 
 Parts not built and runs not made
 
-3. The boot fallback to the golden image is done by the device's configuration logic
+8. The boot fallback to the golden image is done by the device's configuration logic
    and is neither simulated nor tested, because no board exists. The stored copy of
    the dual-boot technical note ("LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual
    Boot and Multiple Boot Feature") breaks off in its Introduction, so none of its
    ECP5 sections could be read, and the dual-boot section of the sysCONFIG usage guide
    was not read either (doc/flash_image.rst, "Boot fallback"). Whether the update
    image needs the multiboot bit or a next address (BOOTADDR), which ecpmulti sets and
-   plain ecppack does not, is not known, and the layout of 1.0 is kept. The note
-   expects the golden image in locked flash sectors; here only the writer's refusal
-   protects it. The layout check reads the bitstream framing only, so a damaged but
-   well-framed bitstream passes it.
-4. VERSION still reads 0x00010000 at 1.1, because the register bank keeps its 1.0
-   cells. A host tells 1.1 by setting a watch bit and reading it back.
+   plain ecppack does not, is not known, and the layout of 1.0 is kept. The layout
+   check reads the bitstream framing only, so a damaged but well-framed bitstream
+   passes it.
+9. The flash's block protection (status registers 0x34 and 0x40, 0x400000 to
+   0xFFFFFF protected) rests on an assumed table. The W25Q128JV's own protection table
+   could not be retrieved; its CMP=0 rows were checked against another part with the
+   same status registers, and CMP=1 is taken as their complement. The 32 KB row for
+   SEC=1 and that WEL stays set after an ignored program or erase are assumed too.
+   The model answers a protected write as executed, so only a read back shows that it
+   did nothing. The status registers are not locked, so the protection holds only
+   while nothing writes them; the writer cannot send any status register command.
+   Manufacturing's own write sequence is not tested.
+10. The image check finds a bitstream's USERCODE as the one ISC_PROGRAM_USERCODE
+    command after the frames' dummy bytes, not by parsing the command stream. Its
+    first form looked only just ahead of PROG_DONE, which holds for a design without
+    block RAM, and failed on the probe's bitstream in run 26, where the block RAM
+    initialization lies between the two. The golden image, release 1.0 built as it
+    was, carries USERCODE 0. Release 1.1 reads VERSION 0x00010000, like 1.0.
 
 Timing and place and route
 
-5. The capture unit and the register bank form a cluster at the right edge of the die
-   (X96 to X119, Y24 to Y47) that runs short of routing on some seeds. It held 94% of
-   router2's remaining overuse on run 7's seed 4 and used 71% to 80% of the track
-   supply on the seeds that routed (run 9). Run 22's router2 heatmap of seed 4 found
-   the overuse there again, and beside it in the band of last-value banks along the
-   lower block RAM rows. No region constraint keeps it apart,
-   because nextpnr's static placer did not finish legalisation with regions for any
-   unit but the lanes (run 9).
-6. The lane regions of flow/floorplan.py are not used for sign-off. With them, seed 4
-   of run 7's netlist routed, but the core clock fell to 67 MHz on a loop between the
-   decoders' stall logic and their lane FIFOs across the die (run 9). Run 12 found
-   that the regions had taken the stall logic into the lane regions by the names that
-   synthesis gave it; with the names kept and the FIFO writes registered (branch
-   `lanefifo`), no seed finished routing within 40 minutes. The regions select cells
-   by name, which stays fragile.
-7. Hold is as nextpnr reports it, at the one timing corner that its database holds.
-8. The out-of-context unit figures (runs 8, 16, 17 and 21) cover register-to-register
-   paths inside a unit only. nextpnr does not time port paths out of context, so no
-   path between units is in them, among them the lane's ready into the decoder's lane
-   FIFO, the lanes' valid into the merge arbiter and the host port's ready into the
-   map readout. The map unit is placed with HeAP out of context, because the static
-   placer did not converge on it alone.
-9. The core reset is routed on general wiring to 11,568 core flip-flops (runs 9 and
-   22). Run 22 carried it on a primary network through a clock buffer (branch
-   core-reset-global). Router1's queue fell by about half at the same progress, but
-   seeds 3 and 4 then missed the core and SDRAM clocks on other paths, and nextpnr
-   counts the network's delay as zero on that path, so the reset's release would need
-   a budget row with t_glob. It is not in the release.
-10. The watch record's take reset the 133 flops that carry it to capture, a path of
-    10.52 ns on seed 4 of run 17 and 10.81 ns on seed 1 of run 21. Since run 24 the
-    take passes one flop and gates an unreset copy of the record (runs/24_margin.md).
-11. The names that nextpnr prints for cells come from net names and can point at the
+11. The capture unit and the register bank form a cluster at the right edge of the die
+    (X96 to X119, Y24 to Y47) that runs short of routing on some seeds. It held 94% of
+    router2's remaining overuse on run 7's seed 4 and used 71% to 80% of the track
+    supply on the seeds that routed (run 9). Run 22's router2 heatmap of seed 4 found
+    the overuse there again, and beside it in the band of last-value banks along the
+    lower block RAM rows. No region constraint keeps it apart, because nextpnr's
+    static placer did not finish legalisation with regions for any unit but the lanes
+    (run 9).
+12. The lane regions of flow/floorplan.py are not used for sign-off. With them, seed 4
+    of run 7's netlist routed, but the core clock fell to 67 MHz on a loop between the
+    decoders' stall logic and their lane FIFOs across the die (run 9). Run 12 found
+    that the regions had taken the stall logic into the lane regions by the names that
+    synthesis gave it; with the names kept and the FIFO writes registered (branch
+    `lanefifo`), no seed finished routing within 40 minutes. The regions select cells
+    by name, which stays fragile.
+13. Hold is as nextpnr reports it, at the one timing corner that its database holds.
+    tools/worst_paths.py, which lists the worst endpoints of each clock (run 24), checks
+    setup only.
+14. The out-of-context unit figures cover register-to-register paths inside a unit
+    only. nextpnr does not time port paths out of context, so no path between units is
+    in them, among them the lane's ready into the decoder's lane FIFO, the lanes' valid
+    into the merge arbiter and the host port's ready into the map readout. The map unit
+    is placed with HeAP out of context, because the static placer did not converge on
+    it alone.
+15. The names that nextpnr prints for cells come from net names and can point at the
     wrong unit. Run 15's record gives the seed 4 SDRAM path to the ring readout gate;
-    it starts in the ring readout FIFO's write side (run 16).
+    it starts in the ring readout FIFO's write side (run 16). Run 24 names paths by the
+    RTL line of their cells instead.
 
 Assumed figures
 
-12. The bridge is assumed to hold TXE# high for at least two edges once it rises and
+16. The bridge is assumed to hold TXE# high for at least two edges once it rises and
     to release the bus within 7.9 ns of OE# rising. Neither is confirmed from the
     bridge's data sheet. The bridge's bus turnaround figures (12.95 ns and 5.01 ns)
     were not derived again from the routed design.
-13. The figures t_glob, t_skew, t_pll and t_deskew are assumed, because nextpnr does
+17. The figures t_glob, t_skew, t_pll and t_deskew are assumed, because nextpnr does
     not produce them. The trace hold margin and the SDRAM read margins depend on them
     most. The SDRAM read margins also need a part with tAC of 5.4 ns or less and a
     board round trip of 0.4 to 1.7 ns. t_w25 and the DQM figure come from a partial
     placement, because the full design has neither path.
-14. The target's trace output skew (±1.0 ns) is assumed.
-15. The flash figures (W25Q128JV: read at up to 50 MHz, output valid, setup and hold,
-    tSHSL, tPP, tSE, a program cut mid-byte ignored) were typed in from the data
-    sheet's usual values and are marked assumed, because its AC tables could not be
-    retrieved. The flash budget also assumes a USRMCLK delay of up to 6 ns. With the
-    flash clock at 22.5 MHz, MOSI and CS# hold at the flash have 11.43 ns before the
-    routed delays, and MISO enters a fabric flip-flop rather than an I/O register. At
-    45 MHz (half period 1) those holds had 0.32 ns and MISO setup failed on the routed
-    design (run 13), so the half period must stay at 2 unless the flash flip-flops
-    move beside their pads. The writer leaves CS# high for five core cycles (55.6 ns),
-    which meets the assumed 50 ns after a program or erase; the interface's own
-    minimum of four cycles would not.
-16. Pin setup and hold are checked only by the budgets. nextpnr takes no input or
+18. The target's trace output skew (±1.0 ns) is assumed.
+19. The flash figures (W25Q128JV: read at up to 50 MHz, output valid, setup and hold,
+    tSHSL, tPP, tSE, a program cut mid-byte ignored, and the protection table of item
+    9) were typed in from the data sheet's usual values and are marked assumed,
+    because its AC tables could not be retrieved. The flash budget also assumes a
+    USRMCLK delay of up to 6 ns. With the flash clock at 22.5 MHz, MOSI and CS# hold
+    at the flash have 11.43 ns before the routed delays, and MISO enters a fabric
+    flip-flop rather than an I/O register. At 45 MHz (half period 1) those holds had
+    0.32 ns and MISO setup failed on the routed design (run 13), so the half period
+    must stay at 2 unless the flash flip-flops move beside their pads. The writer
+    leaves CS# high for five core cycles (55.6 ns), which meets the assumed 50 ns
+    after a program or erase; the interface's own minimum of four cycles would not.
+20. Pin setup and hold are checked only by the budgets. nextpnr takes no input or
     output delay constraints, the testbench samples the SDRAM, bridge and flash pins
     just before the edge, and the trace sources have no skew between bits.
 
 Test limits
 
-17. The unit benches were written together with their units and share the units'
+21. The unit benches were written together with their units and share the units'
     reading of the specification, the flash writer's bench included. Independent
     checking is the job of the top-level testbench, the flash model and the model.
-18. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
-    contention that drives equal values or zeros is not seen. The Icarus four-state
-    run checks control pins and a few internal control signals only, on the
-    yosys-elaborated RTL rather than the source, with one short workload in
-    triggered mode and no readout, port stop or later reset (doc/testbench.rst,
-    "Four-state smoke run"). In a two-state simulator the flash CS# flop starts at
-    0, so the flash model's check of CS# in reset starts only once CS# has been
-    high.
-19. The gate-level run's DP16KD model follows the yosys mapping rules and was not
+22. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
+    contention that drives equal values or zeros is not seen, and registers without
+    reset start at zero. The Icarus four-state run checks control pins and some
+    internal control signals only, on the yosys-elaborated RTL rather than the source
+    (Icarus does not compile the source), with one short workload in triggered mode
+    and no readout, port stop or later reset (doc/testbench.rst, "Four-state smoke
+    run"). Internal signals are checked from 11 us, so an unknown value that clears
+    within 10 us of the reset release is not seen there. In a two-state simulator the
+    flash CS# flop starts at 0, so the flash model's check of CS# in reset starts only
+    once CS# has been high.
+23. reset_core_first fails when Verilator starts every register at a random value
+    (`+verilator+rand+reset+2 +verilator+seed+7`): the trace release comes before the
+    testbench's marker. 2f7b336 fails the same way, so the change of 1.2 did not cause
+    it, and the cause was not found.
+24. The gate-level run's DP16KD model follows the yosys mapping rules and was not
     compared with the vendor's simulation model. Its output reset and ports of unequal
-    width are not exercised. The first-cycle reset cases follow internal reset nets,
-    so they run on the RTL image only.
-20. Each full-length run has one seed and one packet mix. The streaming bursts ran at
-    21.2 M records/s only, and no streaming run fills the ring, so the STREAM line's
-    full-ring branch is not exercised. The streaming run past a ring wrap is left out
-    of the coverage run for its length. The full flash update shortens tPP to 2 us and
-    tSE to 10 us, because the data sheet's typical figures would add 28 s of simulated
+    width are not exercised. The first-cycle reset cases and the cases that reset one
+    domain through its PLL's lock follow internal nets, so they run on the RTL image
+    only.
+25. Each full-length run has one seed and one packet mix. The streaming bursts ran at
+    21.2 M records/s only. The ring-filling run lets its traffic end before the host
+    resumes, so no run loses records at a full ring while the host drains. The
+    streaming run past a ring wrap and the ring-filling run are left out of the
+    coverage run for their length. The full flash update shortens tPP to 2 us and tSE
+    to 10 us, because the data sheet's typical figures would add 28 s of simulated
     time.
-21. The SDRAM drains nothing for the first 106 us after configuration, so the arrival
+26. The CI cases that read the ring while capture writes, across a wrap, or fill it in
+    streaming mode use a 4,096-record ring, from a copy of the SDRAM controller with
+    only the ring size changed, so those lines are not in the coverage figure and the
+    cases cannot run on a netlist. They put one hart's records in the ring, and one of
+    17 RING_READ writes met the writer, with the pointer-first outcome; the other
+    outcome was not reached. The rule that RING_FILL shows a new pointer one access
+    after the write's response comes from the crossing latencies and the runs, not
+    from a proof.
+27. The SDRAM drains nothing for the first 106 us after configuration, so the arrival
     bound of the specification holds only from there.
-22. Above 200 MB/s filtered, where records are lost depends on the probe's timing,
+28. Above 200 MB/s filtered, where records are lost depends on the probe's timing,
     which the model does not have, so the checker requires each hart's ring records to
     be a subsequence of the model's, with exact counts.
-23. The Murphi models leave out what doc/protocol_models.rst lists. The last-value
+29. The Murphi models leave out what doc/protocol_models.rst lists. The last-value
     model runs with one hart, because with two it did not finish in 600 s once the
     watch operation was in; it leaves out the second bank and the single event of a
     store across a word boundary, the OR tree and its latency, the position RAM, the
     watch record, WATCH_CONTROL and arming, WATCH_RANGE sequencing, a core reset mid-
     run and the slot spacing. The six-operation pairing model (279 M states) is too
     large for `make model`.
-24. Reset and race cases. A trace port takes halfwords from three port-clock edges
+30. Reset and race cases. A trace port takes halfwords from three port-clock edges
     after its domain reset ends, so its first access is timed to the receiver's write
-    side. After a core reset no command can reach the core in its first cycle, because
-    the 72-word NOP run must come first. The RING sent after an SDRAM reset arrives
-    during the controller's start-up sequence, and its record is not compared. A RESET
-    write makes the parser wait for the NOP run at once, so only the pin reset cuts a
-    command that the parser has started. The step of the stop sequence that each clock
-    return of race_stop_return meets comes from the run logs and is not asserted. A
-    trace reset during traffic is checked only loosely.
-25. Flash cases. Commands run one at a time, so a core or host reset alone cannot
-    reach a flash command in its SPI shift or its payload; only the pin reset does
-    (`CUTAT`, `CUTWORDS`). A FLASH_READ cut by a core reset is therefore untested, and
-    a bit inside the opcode cannot be aimed at. The flash model drives MISO low rather
-    than high-impedance when deselected, and has no dual, quad or block-protection
-    modes. After a host reset a map readout or flash command waits for an orphaned
-    FLASH_READ to drain (up to about 47 ms), and a PROGRAM whose 64 words have all
-    crossed but whose final request has not is dropped by a host reset. The writer
-    polls the status register every 400 ns while the flash is busy, with no back-off.
-26. RING_READ in triggered mode is checked only with the ring at rest. A RING_READ
-    equal to RING_WRITE empties the fill even when the ring is full, as specified.
-27. A manual or external trigger's cycle depends on the host's timing, so the checker
+    side. The RING sent after an SDRAM reset arrives during the controller's start-up
+    sequence, and its record is not compared. A RESET write is not read off the bridge
+    while a FLASH_READ answers, so only a pin reset or a PLL's lock loss cuts a command
+    that the probe has started; the testbench's lock loss stops the PLL's outputs,
+    where a real PLL may run on at a wrong frequency. The step of the stop sequence
+    that each clock return of race_stop_return meets comes from the run logs and is not
+    asserted. A trace reset during traffic is checked only loosely.
+31. Flash cases. A bit inside the opcode cannot be aimed at. The flash model drives
+    MISO low rather than high-impedance when deselected, and has no dual or quad
+    modes, individual block locks or security registers. After a host reset, CS# rises
+    within 0.8 us of the reset with 9 ns to spare in flash_read_host_reset, and a map
+    readout waits for the flash writer to go idle, so behind a cut PROGRAM or ERASE it
+    waits that command's WIP time. A PROGRAM whose 64 words have all crossed but whose
+    final request has not is dropped by a host reset. Whether a FLASH_READ cut by a
+    host reset counts as executed is not specified. The writer polls the status
+    register every 400 ns while the flash is busy, with no back-off.
+32. The high-water mark is checked against a bound, not its exact peak, and only in
+    cases without loss and without SDRAM or pin resets. The mark may lead the real
+    fill by the reads still crossing, at most two records.
+33. A RING_READ equal to RING_WRITE empties the fill even when the ring is full, as
+    specified.
+34. A manual or external trigger's cycle depends on the host's timing, so the checker
     holds TRIGGER_TIME to the timestamps read around the event and the marker to
     TRIGGER_TIME and the ring order, not to a ring position. It does not predict which
     trigger fires first when a record condition and a manual or external trigger are
     both set.
-28. The checker places every WATCH_RANGE entry, arm and WATCH_CONTROL write anywhere
+35. The checker places every WATCH_RANGE entry, arm and WATCH_CONTROL write anywhere
     between the timestamp reads around it, so on its own it accepts a marker that
     names a later changing store than the right one, and it accepts a record condition
     firing first whenever its record lies within the 520-cycle bound of the watched
     store. The situation checks of the cases hold these outcomes exactly where a case
     depends on them (cex_watch_set_then_store, watch_condition_first,
     watch_change_first).
-29. The model refuses some watch setups as not modelled: a manual or external trigger
+36. The model refuses some watch setups as not modelled: a manual or external trigger
     together with the watch trigger, a region write that may pause a running
     WATCH_RANGE, a third range write replacing a held one, more than one core reset,
     and a timestamp load that goes backward, comes with a core reset or lands less
     than 2^20 above the read before it. When records are missing from the ring
     (filter, loss, a trace or SDRAM reset) only a watch setup made at configuration is
     checked, with no record condition and one writer per watched entry.
-30. Five cases place a store at a cycle measured in earlier runs
+37. Five cases place a store at a cycle measured in earlier runs
     (watch_store_then_region, watch_condition_first, watch_change_first,
     watch_timestamp_load, cex_watch_set_then_store). A timing change in the probe
     moves them, and they then fail their situation checks rather than pass.
     watch_back_to_back_one_hart stores every two or three cycles, not every cycle,
     because a lane is granted at most every other cycle.
-31. The capture FIFO's high-water mark reads 512 after a core reset with no loss
-    (reset_core, reset_core_first, watch_core_reset_clears). This was not
-    investigated.
-32. The read buffer's reservation now counts a taken word one cycle late (run 16),
-    which can delay a read burst by a cycle; no test measures when a burst starts. The
-    equivalence of the new read buffer rests on an argument and the benches, because
-    its bounded check ran out of time.
-33. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
+38. The read buffer's reservation counts a taken word one cycle late (run 16), which
+    can delay a read burst by a cycle; no test measures when a burst starts. The
+    equivalence of the read buffer of run 16 rests on an argument and the benches,
+    because its bounded check ran out of time.
+39. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
     A planted fault that only a late top-level case sees costs most of the case list.
-    M10, in the flash writer, is caught by the flash unit bench, which runs ahead of
-    the top-level cases, so whether the top-level flash cases would catch it is not
-    shown. M11 was judged equivalent by reading the RTL (the deeper queue is never
-    filled past 16 entries), not by a proof.
+    M10 and M16 are caught by unit benches, which run ahead of the top-level cases, so
+    whether the top-level cases would catch them is not shown. M11 was judged
+    equivalent by reading the RTL (the deeper queue is never filled past 16 entries),
+    not by a proof. The drop-reset rows M17 to M19 are caught by the four-state run,
+    which sees few of the registers that lost their reset in 1.2; the rest rest on
+    reasoning and the two-state cases.
 
 CI and resources
 
-34. The CI time depends on the machine's cores. At 16c1860 it took 16.6 minutes on
-    a quiet machine, with the 13 planted faults side by side on 15 cores. The CI run
-    of 536530d, six faults at a time, took 38.0 minutes. A machine with fewer cores
-    than planted faults runs them in turns and takes longer.
-35. The design is larger than the requirements' estimates: 57,887 TRELLIS_COMB cells
-    after placement (69%, run 21 seed 2, against an estimated 49,300 LUTs or 59%) and
-    150 block RAMs against 118. The position queue entry needs four block RAMs a lane
-    instead of three, the map unit, the register read multiplexer and the decoders are
-    above their estimates, and the field upgrade adds four block RAMs for the writer's
-    position. Nothing was padded or cut to match.
+40. The CI time depends on the machine and its load. At e67fe86 it took 25.1 minutes
+    beside four place-and-route runs and the start of the release run, and at
+    8adf133 23.5 minutes beside the release run, with the 17 planted faults side by
+    side; at 16c1860 it took 16.6 minutes on a quiet machine with 15 cores. A machine with fewer cores than planted faults runs them in turns
+    and takes longer.
+41. The design is larger than the requirements' estimates: 57,426 TRELLIS_COMB cells
+    after placement (68%, run 26 seed 2, against an estimated 49,300 LUTs or 59%)
+    and 150 block RAMs against 118. The position queue entry needs four block RAMs a
+    lane instead of three, the map unit, the register read multiplexer and the
+    decoders are above their estimates, and the field upgrade adds four block RAMs for
+    the writer's position. Nothing was padded or cut to match.
 
+Closed in release 1.2: VERSION names the release (old item 4, case version_register),
+the golden image is protected by the flash itself (old item 3 in part, run 23), the
+watch take no longer resets 133 flops (old item 10, run 24), the streaming full-ring
+branch is exercised (old item 20, full_stream_fill_ring, run 26), RING_READ is read
+while capture writes and across a wrap (old item 26, ring_read_while_capturing and
+ring_read_across_wrap), a FLASH_READ cut by a core reset is tested and a host reset
+ends a read (old item 25, flash_read_core_reset and flash_read_host_reset), and the
+high-water mark follows the real fill after a core reset (old item 31, reset_core,
+reset_core_first, watch_core_reset_clears and M16).
