@@ -59,11 +59,11 @@ module host_async_fifo #(
     .q     (read_gray_synced)
   );
 
-  // Written as one compare and an equality so that write_fire, which the source decides at
-  // the far end of the die, meets the compares only at the last LUT. As a choice between two
-  // compares, synthesis shares one carry chain and feeds write_fire into its carry input.
+  // The room counts a write in this cycle whether or not it comes, so it gives a burst's
+  // credit one word late at most. Taking write_fire into the compare closed a loop from the
+  // credit through the write flag and the compare back to the credit, across the die.
   assign fill      = write_pointer - read_pointer_seen;
-  assign room_next = fill < pointer_t'(DEPTH - BURST) || (!write_fire && fill == pointer_t'(DEPTH - BURST));
+  assign room_next = fill < pointer_t'(DEPTH - BURST);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin

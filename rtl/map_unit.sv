@@ -534,7 +534,7 @@ module map_unit (
 
   // COVERAGE CONTROL
   typedef enum logic [2:0] {
-    C_INIT, C_IDLE, C_CLEAR, C_CUT, C_DRAIN, C_READ
+    C_INIT, C_IDLE, C_CLEAR, C_CUT, C_DECIDE, C_DRAIN, C_READ
   } coverage_state_t;
 
   coverage_state_t coverage_state;
@@ -546,10 +546,13 @@ module map_unit (
   // A copy known to hold no set bit needs no clear pass, so a window change or swap on a fresh
   // probe takes effect at once. The active copy is dirty once an operation ahead of the cut has
   // reached it; the operation that carries the cut already goes to the new copy.
-  logic            frozen_clean, active_dirty, split_covers, old_active_dirty;
+  // Both flags follow the root register rather than the split, because the split's compares
+  // into the state register made the unit's worst path. The cut's last operation ahead is
+  // then at the root one cycle after C_CUT, which C_DECIDE waits for.
+  logic            frozen_clean, active_dirty, root_covers, old_active_dirty;
 
-  assign split_covers     = split_coverage.first || split_coverage.second;
-  assign old_active_dirty = active_dirty || split_covers;
+  assign root_covers      = root_coverage_flags[3] || root_coverage_flags[2];
+  assign old_active_dirty = active_dirty || root_covers;
 
   // Block RAM holds zeros after configuration, so until the first coverage operation ever
   // written the initialization after a core reset has nothing to clear. This flag has no reset.
@@ -558,14 +561,14 @@ module map_unit (
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge core_clk)
-    if (split_covers)
+    if (root_covers)
       coverage_written <= 1'b1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       active_dirty <= 1'b0;
-    else if (split_coverage.swap)
-      active_dirty <= split_covers;
+    else if (root_coverage_flags[1])
+      active_dirty <= root_covers;
     else
       active_dirty <= old_active_dirty;
   end
@@ -637,7 +640,10 @@ module map_unit (
             else              coverage_state <= C_CUT;
           end
 
-        C_CUT: begin
+        C_CUT:
+          coverage_state <= C_DECIDE;
+
+        C_DECIDE: begin
           if (window_job && old_active_dirty) coverage_state <= C_CLEAR;
           else                                coverage_state <= C_DRAIN;
           frozen_clean   <= !old_active_dirty;
@@ -674,7 +680,8 @@ module map_unit (
     end
 
   assign swap_busy    = swap_pending || window_pending || coverage_state == C_CLEAR
-                     || coverage_state == C_CUT || coverage_state == C_DRAIN;
+                     || coverage_state == C_CUT || coverage_state == C_DECIDE
+                     || coverage_state == C_DRAIN;
   assign frozen_ready = init_done && !swap_busy;
 
   // WATCH REGISTERS

@@ -213,7 +213,9 @@ module tp_regs
     if (!rst_n) address_stage <= 1'b0;
     else        address_stage <= reg_request;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the pick registers' copies, because synthesis merged its low bits into the
+  // copy of one hart, which then pulled that copy to the decode across the die.
+  (* keep *) always_ff @(posedge clk) begin
     read_address  <= reg_address;
     address_write <= reg_write;
   end

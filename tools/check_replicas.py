@@ -15,7 +15,8 @@ def replicas():
     sets["port_b_address"] = [f"maps.g_group[{g}].group.g_bank[{b}].coverage_bank.port_b_address"
                               for g in GROUPS for b in BANKS]
     sets["counter_address"] = ([f"registers.g_port_pick[{p}].group.local_address" for p in range(2)]
-                               + [f"registers.g_hart_pick[{h}].group.local_address" for h in range(8)])
+                               + [f"registers.g_hart_pick[{h}].group.local_address" for h in range(8)]
+                               + ["registers.read_address"])
     return sets
 
 

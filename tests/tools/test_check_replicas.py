@@ -48,6 +48,12 @@ def test_merged_bank_payload_fails(run_on_json):
     assert result.returncode == 1
 
 
+def test_decode_address_merged_with_a_pick_copy_fails(run_on_json):
+    result = run_on_json("check_replicas.py", netlist(merge_with_first={"registers.read_address"}))
+    assert result.returncode == 1
+    assert "registers.read_address: shares its flip-flops" in result.stdout
+
+
 def test_missing_copy_fails(run_on_json):
     name = "maps.g_group[1].group.g_bank[0].coverage_bank.port_b_address"
     result = run_on_json("check_replicas.py", netlist(missing={name}))
