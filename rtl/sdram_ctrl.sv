@@ -355,9 +355,8 @@ module sdram_ctrl #(
   // The head record is fetched in the cycle after the activate and reaches the record
   // buffer two cycles later, so a write waits one cycle beyond tRCD. Each further record
   // is fetched as the one before is loaded and loaded with the last word of that one.
-  logic last_word, first_word, fetch_more;
+  logic load_record, buffer_enable, first_word, fetch_more;
 
-  wire load_record  = prime || last_word;
   wire record_valid = records_loaded != burst_records;
   assign fifo_read  = fetch_first || (load_record && fetch_more);
 
@@ -539,42 +538,49 @@ module sdram_ctrl #(
   end
 
   // WRITE DATA PATH
-  // word_step is set a cycle ahead for every edge that puts a write word on DQ, so the
-  // wide record buffer multiplexer is selected from flip-flops.
+  // word_step is set a cycle ahead for every edge that puts a write word on DQ. The record
+  // buffer's load and enable are registered a cycle ahead too, because the buffer's 256
+  // enables and selects spread across the die behind the controller's logic.
   always_ff @(posedge sdram_clk) fifo_staged <= fifo_record;
 
   wire       word_step_next  = (state == S_ACTIVE_WAIT && burst_write && wait_count <= 14'd1)
                             || (state == S_WRITE_DATA && words_left != 10'd1);
   wire [2:0] word_index_next = (state == S_IDLE) ? 3'd0 : word_index + {2'd0, word_step};
+  wire       load_next       = (word_step_next && word_index_next == 3'd7)
+                            || (!load_record && (fetch_wait || prime));
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       word_step     <= 1'b0;
       word_index    <= '0;
-      last_word     <= 1'b0;
+      load_record   <= 1'b0;
+      buffer_enable <= 1'b0;
       first_word    <= 1'b0;
       fetch_more    <= 1'b0;
-      write_word    <= '0;
       drive         <= 1'b0;
-      record_buffer <= '0;
     end else begin
-      word_step  <= word_step_next;
-      word_index <= word_index_next;
-      last_word  <= word_step_next && word_index_next == 3'd7;
-      first_word <= word_step_next && word_index_next == 3'd0;
+      word_step     <= word_step_next;
+      word_index    <= word_index_next;
+      load_record   <= load_next;
+      buffer_enable <= load_next || word_step_next;
+      first_word    <= word_step_next && word_index_next == 3'd0;
       // The bus is driven from the cycle before the first word, because the enable leaves a
       // fabric flip-flop for 32 pads and would make the first word late at the SDRAM.
       drive      <= word_step_next || word_step;
 
       // Fetches are at least two cycles apart, so a count a cycle old is exact
       fetch_more <= burst_write && !aborted && records_fetched != burst_records;
-
-      write_word <= record_buffer[31:0];
-
-      if (load_record)    record_buffer <= fifo_staged;
-      else if (word_step) record_buffer <= record_buffer >> 32;
     end
   end
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n)
+    if (!sdram_rst_n) write_word <= '0;
+    else              write_word <= record_buffer[31:0];
+
+  // Record buffer, loaded before its first word goes out
+  always_ff @(posedge sdram_clk)
+    if (buffer_enable)
+      record_buffer <= load_record ? fifo_staged : record_buffer >> 32;
 
   // REFRESH
   wire refresh_tick = refresh_timer == REFRESH_BITS'(REFRESH_INTERVAL - 1);
