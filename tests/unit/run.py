@@ -34,6 +34,7 @@ class Bench:
     flags: list = field(default_factory=list)
     prepare: list = field(default_factory=list)
     icarus: bool = False
+    problem: str = ""
 
 
 # RX REGRESSION
@@ -88,6 +89,38 @@ FLASH_RTL = ["sync_cells.sv", "flash_pkg.sv", "host_kinds_pkg.sv", "host_counter
              "flash_spi.sv", "flash_writer.sv"]
 FLASH_SOURCES = ["flash/spi_flash.sv", "flash/tb_flash.sv"]
 
+# READOUT FIFO
+# The full-size runs take the FIFO's parameters from the host port, so the bench follows any
+# change there. A host port without them fails the bench.
+def readout_fifo_bench():
+    text = (ROOT / "rtl" / "host_port.sv").read_text()
+    found = {name: re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+             for name in ("READOUT_DEPTH_LOG2", "READOUT_BURST")}
+    bench = Bench("host_fifo", "tb_async_fifo", ["sync_cells.sv", "host_async_fifo.sv"], ["host/tb_async_fifo.sv"],
+                  fifo_runs(60))
+    if all(found.values()):
+        bench.flags = [f"-GDEPTH_LOG2={found['READOUT_DEPTH_LOG2'].group(1)}",
+                       f"-GBURST={found['READOUT_BURST'].group(1)}"]
+    else:
+        bench.problem = "READOUT_DEPTH_LOG2 or READOUT_BURST not found in rtl/host_port.sv"
+    return bench
+
+
+FIFO_PERIODS = [(10000, 10000), (10000, 10370), (11111, 10000), (10000, 11111), (8000, 10000),
+                (10000, 27000), (27000, 10000), (4000, 13000)]
+
+
+def fifo_runs(bursts):
+    runs = []
+    for index, (write_period, read_period) in enumerate(FIFO_PERIODS):
+        for source in ("", "+random"):
+            ready = (100, 70, 35)[(index + len(source)) % 3]
+            runs.append([f"+write_period={write_period}", f"+read_period={read_period}", f"+ready={ready}",
+                         f"+bursts={bursts}", f"+seed={index + 1}", f"+verilator+seed+{index + 1}"]
+                        + ([source] if source else []))
+    return runs
+
+
 BENCHES = [
     Bench("rx", "tb",
           ["tp_pkg.sv", "sync_cells.sv", "rx_fifo_ram.sv", "rx_lane_fifo.sv", "trace_rx.sv", "trace_decoder.sv"],
@@ -96,6 +129,9 @@ BENCHES = [
           ["sync_cells.sv", "flash_pkg.sv", "host_kinds_pkg.sv", "host_counter.sv", "host_async_fifo.sv", "host_readout_gate.sv",
            "host_core_agent.sv", "host_bridge.sv", "host_command.sv", "host_port.sv"],
           ["host/tb_host_port.sv"], [[]]),
+    Bench("host_fifo_small", "tb_async_fifo", ["sync_cells.sv", "host_async_fifo.sv"], ["host/tb_async_fifo.sv"],
+          fifo_runs(4000), flags=["-GDEPTH_LOG2=5", "-GBURST=8"]),
+    readout_fifo_bench(),
     Bench("lane", "tb_lane",
           ["tp_pkg.sv", "lane_counter.sv", "lane_queue.sv", "lane_position_queue.sv", "lane.sv"],
           ["lane/tb_lane.sv"], lane_runs(),
@@ -189,6 +225,10 @@ def run_bench(bench, slots, jobs):
         (folder / "cases").mkdir()
     report = {"name": bench.name, "failures": [], "build": 0.0, "cpu": 0.0, "longest": 0.0, "runs": len(bench.runs)}
     start = time.monotonic()
+    if bench.problem:
+        report["failures"].append(f"build: {bench.problem}")
+        report["wall"] = time.monotonic() - start
+        return report
 
     # BUILD
     sources = [str(ROOT / "rtl" / name) for name in bench.rtl] + [str(TESTS / name) for name in bench.sources]
