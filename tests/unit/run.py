@@ -89,6 +89,11 @@ FLASH_RTL = ["sync_cells.sv", "flash_pkg.sv", "host_kinds_pkg.sv", "host_counter
              "flash_spi.sv", "flash_writer.sv"]
 FLASH_SOURCES = ["flash/spi_flash.sv", "flash/tb_flash.sv"]
 
+
+# MAP SWEEPS
+MAP_SWEEPS = ["times", "swap", "swap_pair", "window_old", "window_new"]
+
+
 # READOUT FIFO
 # The full-size runs take the FIFO's parameters from the host port, so the bench follows any
 # change there. A host port without them fails the bench.
@@ -140,7 +145,8 @@ BENCHES = [
     Bench("maps", "map_unit_tb",
           ["tp_pkg.sv", "map_pkg.sv", "map_coverage_bank.sv", "map_lastvalue_bank.sv", "map_bank_group.sv",
            "map_unit.sv"],
-          ["maps/map_unit_tb.sv"], [[], ["+fast"], ["+ready=20"]], flags=["-O2"]),
+          ["maps/map_unit_tb.sv"], [[], ["+fast"], ["+ready=20"]] + [[f"+sweep={name}"] for name in MAP_SWEEPS],
+          flags=["-O2"]),
     Bench("capture", "tb_capture",
           ["tp_pkg.sv", "capture_counter.sv", "capture_match.sv", "capture.sv"],
           ["capture/tb_capture.sv"], [[]], flags=["-Wno-WIDTH"]),

@@ -123,6 +123,8 @@ module map_unit_tb;
 
   logic lanes_enabled = 0;
   logic [7:0] lane_enable_mask = 8'hff;
+  lane_record_t injected [8];
+  logic [7:0]   inject = 0;      // offer injected[i] at the next edge
 
   always @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
@@ -131,7 +133,11 @@ module map_unit_tb;
         lane_valid[i] <= 1'b0;
       end
       if (!lane_valid[i] || lane_ready[i]) begin
-        if (lanes_enabled && lane_enable_mask[i] && $urandom_range(0, 99) < lane_rate) begin
+        if (inject[i]) begin
+          lane_record[i] <= injected[i];
+          lane_valid[i]  <= 1'b1;
+          inject[i]      <= 1'b0;
+        end else if (lanes_enabled && lane_enable_mask[i] && $urandom_range(0, 99) < lane_rate) begin
           lane_record[i] <= make_record(i);
           lane_valid[i]  <= 1'b1;
           offered++;
@@ -249,6 +255,29 @@ module map_unit_tb;
   int          read_first, read_count, words_expected = 0, words_seen = 0;
   longint      words_checked = 0, readouts_done = 0;
 
+  // Set bits of each coverage readout, for the sweeps around a cut
+  int          target_granule [2] = '{-1, -1};
+  logic        target_store [2];
+  int          target_seen [2], other_bits;
+
+  function automatic void count_targets(int index, logic [31:0] word);
+    for (int h = 0; h < 2; h++)
+      for (int b = 0; b < 16; b++)
+        if (word[16 * h + b]) begin
+          int a, granule;
+          logic matched;
+          a = 2 * index + h;
+          granule = 16 * (a >> 1) + b;
+          matched = 0;
+          for (int t = 0; t < 2; t++)
+            if (granule == target_granule[t] && (a & 1) == int'(target_store[t])) begin
+              target_seen[t]++;
+              matched = 1;
+            end
+          if (!matched) other_bits++;
+        end
+  endfunction
+
   function automatic logic [31:0] expected_word(int index);
     if (!read_lastvalue) begin
       logic [31:0] word;
@@ -289,6 +318,7 @@ module map_unit_tb;
                      read_lastvalue ? "lastvalue" : "coverage", words_seen, map_read_data, w);
         end
         words_checked++;
+        if (!read_lastvalue) count_targets(words_seen, map_read_data);
       end
       words_seen++;
       if (words_seen == words_expected) readouts_done++;
@@ -299,6 +329,8 @@ module map_unit_tb;
       read_count     = map_read_count;
       words_expected = map_read_lastvalue ? 4 * int'(map_read_count) : 8192;
       words_seen     = 0;
+      target_seen    = '{0, 0};
+      other_bits     = 0;
     end
     map_read_ready <= $urandom_range(0, 99) < ready_rate;
   end
@@ -386,9 +418,253 @@ module map_unit_tb;
     end
   endtask
 
+  // COVERAGE AROUND A CUT
+  // Single accesses are placed at every cycle offset from the request of a swap or window
+  // change, and the frozen copy is read after it and after three more swaps without traffic.
+  // Three swaps bring every copy that held the bit back to the frozen side once.
+  localparam int FIRST_OFFSET = -6;
+  localparam int LAST_OFFSET  = 20;
+  localparam int READOUTS     = 4;
+  localparam int FEW_CYCLES   = 40;       // a swap or window change with nothing to clear
+  localparam int CLEAR_CYCLES = 16384;
+  localparam int PASS_SLACK   = 100;      // request, cut and drain around each clear pass
+
+  longint access_times [$];
+
+  always @(posedge clk)
+    if (rst_n && access_valid && !watch_valid)
+      access_times.push_back($time);
+
+  task automatic inject_access(int lane, logic [26:0] window, int granule, logic store);
+    lane_record_t r;
+    r = '0;
+    r.hart    = 3'(lane);
+    r.store   = store;
+    r.address = {window, 21'(16 * granule)};
+    r.value   = store ? 64'h5a : 64'h0;
+    r.pc      = 48'h1000 + 48'(granule);
+    r.icount  = 32'(granule);
+    injected[lane] = r;
+    inject[lane] <= 1'b1;
+  endtask
+
+  task automatic timed_change(string what, logic window_change, logic [26:0] window, int least, int most);
+    longint start;
+    int     waited = 0, taken;
+    logic   started = 0;
+    start = $time;
+    if (window_change) set_window(window);
+    else               pulse_swap();
+    while (waited < 200000 && !(started && !swap_busy && frozen_ready)) begin
+      if (swap_busy) started = 1;
+      @(posedge clk);
+      waited++;
+    end
+    taken = int'(($time - start) / 10);
+    $display("%s took %0d cycles", what, taken);
+    `CHECK(started, $sformatf("%s: swap_busy never rose", what))
+    `CHECK(taken >= least && taken <= most, $sformatf("%s took %0d cycles, expected %0d to %0d", what, taken, least, most))
+  endtask
+
+  task automatic read_frozen(output int seen [2], output int others);
+    request(1'b0, 0, 0);
+    finish_readout(40000);
+    seen   = target_seen;
+    others = other_bits;
+  endtask
+
+  // Swap and window change times on a fresh unit and with dirty copies
+  task automatic change_times();
+    int seen [2], others;
+    logic [26:0] other_window;
+    other_window = gen_window + 27'd1;
+    target_granule = '{-1, -1};
+    timed_change("swap on a fresh unit", 0, 0, 1, FEW_CYCLES);
+    timed_change("window change on a fresh unit", 1, gen_window, 1, FEW_CYCLES);
+    timed_change("swap with both copies empty", 0, 0, 1, FEW_CYCLES);
+
+    inject_access(0, gen_window, 10, 1);
+    cycles(30);
+    timed_change("swap with the active copy dirty", 0, 0, 1, FEW_CYCLES);
+    timed_change("swap with the frozen copy dirty", 0, 0, CLEAR_CYCLES, CLEAR_CYCLES + PASS_SLACK);
+    timed_change("swap after a clear", 0, 0, 1, FEW_CYCLES);
+
+    inject_access(0, gen_window, 11, 1);
+    cycles(30);
+    timed_change("window change with the active copy dirty", 1, other_window, CLEAR_CYCLES, CLEAR_CYCLES + PASS_SLACK);
+
+    inject_access(0, other_window, 12, 1);
+    cycles(30);
+    timed_change("swap into the new window", 0, 0, 1, FEW_CYCLES);
+    inject_access(0, other_window, 13, 0);
+    cycles(30);
+    timed_change("window change with both copies dirty", 1, gen_window, 2 * CLEAR_CYCLES,
+                 2 * CLEAR_CYCLES + 2 * PASS_SLACK);
+    timed_change("swap after both clears", 0, 0, 1, FEW_CYCLES);
+    read_frozen(seen, others);
+    `CHECK(others == 0, $sformatf("%0d bits in the frozen copy after both clears", others))
+
+    // The wait returns outside the clock edge, where the pulse of the next request can be lost.
+    core_reset();
+    wait (init_done);
+    @(posedge clk);
+    timed_change("swap after a core reset", 0, 0, 1, FEW_CYCLES);
+  endtask
+
+  // Swaps: each access shows in exactly one readout
+  task automatic sweep_swaps(int accesses);
+    int readout_of [2][int];
+    int seen [READOUTS][2], others [READOUTS];
+    string where;
+    target_granule = '{1000, accesses == 2 ? 1001 : -1};
+    target_store   = '{1'b1, 1'b0};
+    set_window(gen_window);
+    wait_quiet(100000);
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      longint request_time;
+      access_times.delete();
+      fork
+        begin
+          cycles(8 + offset);
+          inject_access(0, gen_window, target_granule[0], target_store[0]);
+          if (accesses == 2) inject_access(1, gen_window, target_granule[1], target_store[1]);
+        end
+        begin
+          cycles(8);
+          request_time = $time + 10;
+          pulse_swap();
+        end
+      join
+      cycles(40);
+      wait_quiet(100000);
+      `CHECK(access_times.size() == accesses, $sformatf("offset %0d: %0d accesses merged", offset, access_times.size()))
+      if (accesses == 2 && access_times.size() == 2) begin
+        `CHECK(access_times[1] - access_times[0] == 10, $sformatf("offset %0d: accesses not in adjacent cycles", offset))
+      end
+
+      for (int k = 0; k < READOUTS; k++) begin
+        int pair [2];
+        if (k > 0) begin
+          pulse_swap();
+          model_swaps++;
+          wait_quiet(100000);
+        end
+        read_frozen(pair, others[k]);
+        seen[k] = pair;
+        `CHECK(others[k] == 0, $sformatf("offset %0d readout %0d: %0d stray bits", offset, k, others[k]))
+      end
+      model_swaps++;
+
+      where = "";
+      for (int t = 0; t < accesses; t++) begin
+        int total = 0;
+        for (int k = 0; k < READOUTS; k++) begin
+          total += seen[k][t];
+          if (seen[k][t] != 0) readout_of[t][offset] = k;
+          where = {where, $sformatf(" %0d", seen[k][t])};
+        end
+        `CHECK(total == 1, $sformatf("offset %0d access %0d merged %0d cycles after the swap request: shown %0d times (readouts%s)",
+                                     offset, t, access_times.size() > t ? (access_times[t] - request_time) / 10 : -1,
+                                     total, where))
+      end
+      $display("swap offset %3d, merged at %0d: readouts%s", offset,
+               access_times.size() != 0 ? (access_times[0] - request_time) / 10 : -1, where);
+    end
+
+    for (int t = 0; t < accesses; t++) begin
+      int previous = 0;
+      `CHECK(readout_of[t].exists(FIRST_OFFSET) && readout_of[t][FIRST_OFFSET] == 0,
+             "the first offset did not land ahead of the cut")
+      `CHECK(readout_of[t].exists(LAST_OFFSET) && readout_of[t][LAST_OFFSET] == 1,
+             "the last offset did not land after the cut")
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+        if (readout_of[t].exists(offset)) begin
+          `CHECK(readout_of[t][offset] >= previous, $sformatf("offset %0d went to an earlier copy", offset))
+          previous = readout_of[t][offset];
+        end
+    end
+    check_counters("swap sweep");
+  endtask
+
+  // Window changes: an old-window access never shows, a new-window one after the cut once
+  task automatic sweep_window(logic new_side);
+    logic [26:0] old_window, new_window;
+    int shown_of [int], counted_of [int];
+    int seen [READOUTS][2], others;
+    target_granule = '{2000, -1};
+    target_store   = '{1'b1, 1'b0};
+    old_window = gen_window;
+    set_window(old_window);
+    wait_quiet(100000);
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      longint request_time;
+      int total = 0, first_readout = -1;
+      logic [31:0] ops_before;
+      string where = "";
+      new_window = old_window ^ 27'd1;
+      ops_before = count_coverage_ops;
+      access_times.delete();
+      fork
+        begin
+          cycles(8 + offset);
+          inject_access(0, new_side ? new_window : old_window, target_granule[0], target_store[0]);
+        end
+        begin
+          cycles(8);
+          request_time = $time + 10;
+          set_window(new_window);
+        end
+      join
+      cycles(40);
+      wait_quiet(100000);
+      `CHECK(access_times.size() == 1, $sformatf("offset %0d: %0d accesses merged", offset, access_times.size()))
+
+      for (int k = 0; k < READOUTS; k++) begin
+        int pair [2];
+        if (k > 0) begin
+          pulse_swap();
+          model_swaps++;
+          wait_quiet(100000);
+        end
+        read_frozen(pair, others);
+        seen[k] = pair;
+        total += pair[0];
+        if (pair[0] != 0 && first_readout < 0) first_readout = k;
+        where = {where, $sformatf(" %0d", pair[0])};
+        `CHECK(others == 0, $sformatf("offset %0d readout %0d: %0d stray bits", offset, k, others))
+      end
+      counted_of[offset] = int'(count_coverage_ops - ops_before);
+      shown_of[offset]   = total;
+      $display("window offset %3d, %s window, merged at %0d: counted %0d, readouts%s", offset,
+               new_side ? "new" : "old", access_times.size() != 0 ? (access_times[0] - request_time) / 10 : -1,
+               counted_of[offset], where);
+
+      if (new_side) begin
+        `CHECK(total == counted_of[offset], $sformatf("offset %0d: new-window access counted %0d, shown %0d times (readouts%s)",
+                                                      offset, counted_of[offset], total, where))
+        `CHECK(total == 0 || first_readout == 1, $sformatf("offset %0d: new-window access shown in readout %0d", offset, first_readout))
+      end else begin
+        `CHECK(total == 0, $sformatf("offset %0d: old-window access shown %0d times after the window change (readouts%s)",
+                                     offset, total, where))
+      end
+      old_window = new_window;
+    end
+
+    `CHECK(counted_of[FIRST_OFFSET] == (new_side ? 0 : 1), "the first offset did not land ahead of the cut")
+    `CHECK(counted_of[LAST_OFFSET] == (new_side ? 1 : 0), "the last offset did not land after the cut")
+    for (int offset = FIRST_OFFSET + 1; offset <= LAST_OFFSET; offset++) begin
+      `CHECK(counted_of[offset] == counted_of[offset - 1] || counted_of[offset] == (new_side ? 1 : 0),
+             $sformatf("offset %0d crossed the cut backwards", offset))
+    end
+    check_counters("window sweep");
+  endtask
+
   // SCENARIO
   initial begin
     int scenario_errors;
+    string sweep;
     if ($test$plusargs("fast")) lane_rate = 95;
     void'($value$plusargs("ready=%d", ready_rate));
     hot[0] = {gen_region, 16'h0040};
@@ -396,6 +672,26 @@ module map_unit_tb;
     hot[2] = {gen_region, 16'hfff8};
     hot[3] = {gen_window, 21'h1ffff8};
     model_reset();
+
+    if ($value$plusargs("sweep=%s", sweep)) begin
+      ready_rate = 100;
+      cycles(5);
+      rst_n <= 1'b1;
+      wait (init_done);
+      @(posedge clk);
+      case (sweep)
+        "times":      change_times();
+        "swap":       sweep_swaps(1);
+        "swap_pair":  sweep_swaps(2);
+        "window_old": sweep_window(1'b0);
+        "window_new": sweep_window(1'b1);
+        default:      `CHECK(0, {"unknown sweep ", sweep})
+      endcase
+      $display("%0d coverage readouts", readouts_done);
+      if (errors == 0) $display("PASS");
+      else             $display("FAIL %0d errors", errors);
+      $finish;
+    end
 
     // reset with lanes already offering
     lanes_enabled = 1;
