@@ -1276,11 +1276,17 @@ Bench                    Units                            Runs Checks
 ``host``                 ``host_port``                    1    NOP-run lock, sequence bit, bad commands,
                                                                readouts, responses and counters around resets
                                                                of each domain
+``host_fifo_small``      ``host_async_fifo``              16   burst credit at DEPTH_LOG2 5 and BURST 8: no
+                                                               word lost, repeated or reordered, at most DEPTH
+                                                               words held, write_ready high through every
+                                                               burst, room within 6 write edges of a drain
+``host_fifo``            ``host_async_fifo``              16   the same at the host port's own sizes
 ``lane``                 ``lane``                         87   records and all 14 counters against the lane
                                                                reference, held records, unknown outputs,
                                                                counter clear
-``maps``                 ``map_unit``                     2    both maps against a reference model, merge
-                                                               order, timestamps and host slot spacing
+``maps``                 ``map_unit``                     8    both maps against a reference model, merge
+                                                               order, timestamps and host slot spacing, and
+                                                               coverage accesses swept around a cut
 ``capture``              ``capture``                      1    filter, trigger, markers and loss hysteresis
                                                                against a model of the FIFO room
 ``capture_system``       ``capture``, ``sdram_ctrl``      1    ring contents against a scoreboard, exact loss
@@ -1328,6 +1334,42 @@ covers reset with lanes offering, host reads between operations, a coverage
 swap, a region change and a window change in mid-traffic, readout aborts,
 back-to-back updates of one word, a timestamp near a 40-bit boundary and core
 resets in the middle of a sweep and a swap.
+
+Five more ``maps`` runs (``+sweep=NAME``) start from a fresh unit and check the
+coverage copies without the reference model's view of the cut. A single
+access, or two in adjacent cycles, is placed at every offset from 4 cycles
+before to 22 cycles after the merge sees a swap request, and the frozen copy
+is read after that swap and after three more swaps without traffic. Each bit
+must show in exactly one readout, and no other bit may show. The first offsets
+must land in the old copy and the last in the new one, so the sweep always
+crosses the cut. The window runs do the same around a window change. An access
+in the old window must never show, and one in the new window must show once
+exactly when the coverage counter took it. The ``times`` run measures
+swap_busy and frozen_ready: a swap or window change with nothing to clear
+finishes within 40 cycles, one clear pass takes 16,384 to 16,484 cycles and a
+window change with both copies dirty takes two. On the RTL of this release the
+cut falls between accesses merged 1 and 2 cycles after the request.
+
+``host_fifo_small`` and ``host_fifo`` drive the readout FIFO alone, the latter
+with READOUT_DEPTH_LOG2 and READOUT_BURST read from ``rtl/host_port.sv``. Each
+runs eight pairs of write and read periods (equal, 3.7% apart, the core and
+SDRAM clocks against the host clock, and ratios up to 3.25 both ways), with a
+source that starts a burst in every allowed cycle and one that starts at
+random allowed cycles and pauses. The reader stalls at random and now and then
+for up to four FIFO depths. Words carry their sequence number. Room for a
+burst must be offered within 6 write edges once the FIFO has drained, which is
+one edge to sample the read pointer, one more when the edges meet, the second
+synchronizer flop, the seen pointer, the room register and the source's own
+sample.
+
+A planted fault in the map unit, which counted the operation at the root in
+the decision cycle as not dirty, passed the three older ``maps`` runs and
+failed the ``swap``, ``swap_pair`` and ``window_old`` sweeps, where the bit of an access
+merged 1 cycle after the request showed in readouts 1 and 3. In the readout
+FIFO, room offered one word early and a credit one word short each failed
+several ``host_fifo_small`` runs (33 words held, and write_ready low with one
+word of a burst left). Neither was caught by ``host_fifo``, whose 60 bursts a
+run rarely reach those fill levels.
 
 ``capture`` checks the filter cases, the record trigger in triggered mode,
 external and manual markers in streaming mode, and overload. In overload the
