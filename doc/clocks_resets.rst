@@ -88,6 +88,16 @@ reached 11,568 flip-flops; at 1.2 it reaches 8,980, of which the lanes' event
 counters are 3,584 (``tools/reset_fanout.py`` on the synthesized netlist).
 The four-state run checks that no control output is unknown after reset.
 
+From release 1.2 the core reset leaves on a primary network. Its
+synchronizer keeps the reset active high (``reset_sync_high``), and a clock
+buffer (DCCA) in the reset controller takes it to the flip-flops' LSR inputs,
+which take it without an inverter. Before, one inverter after the synchronizer
+drove every LSR over general routing, and that net had the most overuse of
+any in run 22's router2 heatmap. The network is the eighth of the eight
+primary networks that can feed logic. nextpnr times the release of the reset
+up to the LSR inputs but counts the network's own delay as zero, so the
+timing budget adds t_glob to it (section "Core reset release").
+
 The bridge's own reset (``usb_reset_n``) follows the reset pin and the
 power-on count alone, through the oscillator-domain synchronizer of the pin.
 A host-domain reset must not reset the bridge, because the bridge supplies the

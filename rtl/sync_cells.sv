@@ -51,4 +51,26 @@ module reset_sync #(
 
 endmodule
 
+// ACTIVE-HIGH RESET SYNCHRONIZER
+// For a reset that leaves on a primary network, where an inverter between the synchronizer and
+// the flip-flops' reset inputs would take it back onto general routing.
+module reset_sync_high #(
+  parameter int STAGES = 3
+) (
+  input  logic clk,
+  input  logic async_rst,
+  output logic rst
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clk or posedge async_rst) begin
+    if (async_rst) chain <= '1;
+    else           chain <= {chain[STAGES-2:0], 1'b0};
+  end
+
+  assign rst = chain[STAGES-1];
+
+endmodule
+
 /* verilator lint_on DECLFILENAME */

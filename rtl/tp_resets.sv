@@ -62,8 +62,12 @@ module tp_resets (
   assign bridge_reset_n = pin_reset_n;
 
   // STRETCH
+  // A domain is held in reset while its bit of domain_hold is low, except the core's, which is
+  // held active high because its synchronizer takes it without an inverter.
+  localparam int CORE = 2;
+
   logic [DOMAINS-1:0] request;
-  logic [DOMAINS-1:0] domain_reset_n;
+  logic [DOMAINS-1:0] domain_hold;
 
   always_comb begin
     request    = soft_reset_sync;
@@ -73,29 +77,46 @@ module tp_resets (
   end
 
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_stretch
+    localparam logic HELD = domain == CORE;
+
     logic [4:0] count;
 
     always_ff @(posedge osc_clk or negedge pin_reset_n) begin
       if (!pin_reset_n) begin
-        count                  <= 5'(STRETCH);
-        domain_reset_n[domain] <= 1'b0;
+        count               <= 5'(STRETCH);
+        domain_hold[domain] <= HELD;
       end else if (request[domain]) begin
-        count                  <= 5'(STRETCH);
-        domain_reset_n[domain] <= 1'b0;
+        count               <= 5'(STRETCH);
+        domain_hold[domain] <= HELD;
       end else if (count != 0) begin
-        count                  <= count - 5'd1;
-        domain_reset_n[domain] <= 1'b0;
+        count               <= count - 5'd1;
+        domain_hold[domain] <= HELD;
       end else begin
-        domain_reset_n[domain] <= 1'b1;
+        domain_hold[domain] <= !HELD;
       end
     end
   end
 
   // DOMAIN SYNCHRONIZERS
-  reset_sync trace_a_sync (.clk(trace_a_clk), .async_rst_n(domain_reset_n[0]), .rst_n(trace_a_rst_n));
-  reset_sync trace_b_sync (.clk(trace_b_clk), .async_rst_n(domain_reset_n[1]), .rst_n(trace_b_rst_n));
-  reset_sync core_sync    (.clk(core_clk),    .async_rst_n(domain_reset_n[2]), .rst_n(core_rst_n));
-  reset_sync sdram_sync   (.clk(sdram_clk),   .async_rst_n(domain_reset_n[3]), .rst_n(sdram_rst_n));
-  reset_sync host_sync    (.clk(host_clk),    .async_rst_n(domain_reset_n[4]), .rst_n(host_rst_n));
+  logic core_reset_local, core_reset;
+
+  reset_sync      trace_a_sync (.clk(trace_a_clk), .async_rst_n(domain_hold[0]), .rst_n(trace_a_rst_n));
+  reset_sync      trace_b_sync (.clk(trace_b_clk), .async_rst_n(domain_hold[1]), .rst_n(trace_b_rst_n));
+  reset_sync_high core_sync    (.clk(core_clk),    .async_rst(domain_hold[CORE]), .rst(core_reset_local));
+  reset_sync      sdram_sync   (.clk(sdram_clk),   .async_rst_n(domain_hold[3]), .rst_n(sdram_rst_n));
+  reset_sync      host_sync    (.clk(host_clk),    .async_rst_n(domain_hold[4]), .rst_n(host_rst_n));
+
+  // CORE RESET NETWORK
+  // The core reset reaches about 9,000 flip-flops and loaded general routing across the whole
+  // die, so it leaves on a primary network, active high as the flip-flops' reset input takes it.
+  // nextpnr counts the network's delay as zero on this path, so its release is budgeted with
+  // t_glob added.
+  DCCA core_reset_buffer (
+    .CLKI (core_reset_local),
+    .CE   (1'b1),
+    .CLKO (core_reset)
+  );
+
+  assign core_rst_n = !core_reset;
 
 endmodule
