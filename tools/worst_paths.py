@@ -332,11 +332,13 @@ def clocks_of(graph):
     return sorted(launched & {net for _, net, _ in graph.capture})
 
 
-def worst_endpoints(graph, clock, count):
+def worst_endpoints(graph, clock, count, end_pin=None):
     """Worst endpoints of one clock, those fed by one net taken together as one row."""
     arrival, previous = graph.arrivals(clock)
     ends = []
     for node, net, setup in graph.capture:
+        if end_pin is not None and graph.pins[node][1] != end_pin:
+            continue
         if net == clock and arrival[node] is not None:
             ends.append((arrival[node] + setup, node, setup))
     ends.sort(key=lambda end: (-end[0], graph.pins[end[1]]))
@@ -451,18 +453,21 @@ def write_sdf(routed, lpf, folder, nextpnr):
     return sdf
 
 
-def analyse(routed, sdf, count, figures):
+def analyse(routed, sdf, count, figures, end_pin=None):
     design = Design(routed)
     timing = read_sdf(sdf)
     correct_carries(timing, design, figures)
     graph = Graph(timing, design)
     results = {}
     for clock in clocks_of(graph):
-        rows, ends = worst_endpoints(graph, clock, count)
+        rows, ends = worst_endpoints(graph, clock, count, end_pin)
         paths = [describe(graph, row) for row in rows]
         ties = [(total, graph.pins[node]) for total, node, _ in ends
                 if paths and total >= ends[0][0] - 5]
-        results[clock] = {"paths": paths, "ties": ties}
+        if paths or end_pin is None:
+            results[clock] = {"paths": paths, "ties": ties}
+    if end_pin is not None and not results:
+        raise InputError(f"no timed endpoint is a {end_pin} pin")
     return results
 
 
@@ -488,6 +493,7 @@ def main():
     parser.add_argument("--sdf", help="SDF of the routed design; written with nextpnr when not given")
     parser.add_argument("--lpf", default="flow/tp_top.lpf")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--end-pin", help="only endpoints at cell pins of this name, such as LSR")
     parser.add_argument("--check", action="store_true",
                         help="fail unless each clock's worst path matches the critical path of nextpnr.log")
     parser.add_argument("--json", dest="json_out", help="write every path with its steps to this file")
@@ -500,11 +506,14 @@ def main():
         if not os.path.exists(routed):
             raise InputError(f"{routed} is missing")
         figures = carry_figures(args.nextpnr, args.yosys)
+        if args.check and args.end_pin:
+            raise InputError("--check compares the worst path of every endpoint and cannot take --end-pin")
         if args.sdf:
-            results = analyse(routed, args.sdf, args.count, figures)
+            results = analyse(routed, args.sdf, args.count, figures, args.end_pin)
         else:
             with tempfile.TemporaryDirectory() as folder:
-                results = analyse(routed, write_sdf(routed, args.lpf, folder, args.nextpnr), args.count, figures)
+                results = analyse(routed, write_sdf(routed, args.lpf, folder, args.nextpnr), args.count, figures,
+                                  args.end_pin)
         targets = {}
         report = os.path.join(args.run, "report.json")
         if os.path.exists(report):

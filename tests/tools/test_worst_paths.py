@@ -52,6 +52,19 @@ def test_endpoints_on_one_net_share_a_row(tmp_path):
     assert paths[0]["endpoints"] == 2
 
 
+def test_end_pin_keeps_only_those_endpoints(tmp_path):
+    folder, sdf = run_folder(tmp_path)
+    results = worst_paths.analyse(str(folder / "routed.json"), str(sdf), 5, FIGURES, end_pin="LSR")
+    assert sorted(results) == ["clk_b"]
+    assert [path["end"] for path in results["clk_b"]["paths"]] == ["other_domain.LSR"]
+
+
+def test_end_pin_without_endpoints_is_refused(tmp_path):
+    folder, sdf = run_folder(tmp_path)
+    with pytest.raises(worst_paths.InputError, match="no timed endpoint is a CEB pin"):
+        worst_paths.analyse(str(folder / "routed.json"), str(sdf), 5, FIGURES, end_pin="CEB")
+
+
 def test_upper_carry_half_takes_its_own_figures(tmp_path):
     carry = analyse(tmp_path)["clk_a"]["paths"][1]
     assert carry["total_ns"] == pytest.approx(0.395 + 1.5 + 0.18 + 0.3 + 0.355 + 0.293 + 0.4)
