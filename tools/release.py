@@ -18,9 +18,10 @@ OUT = ROOT / "build" / "release"
 sys.path.insert(0, str(ROOT / "tools"))
 from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-# Seed 2 is committed from release 1.1 on. At 1.2 it was kept because it met every clock with the
-# release's 3% of margin on the 1.2 netlist in its trial (run 25), before the release run.
-COMMITTED_SEED = 2
+# Seed 2 was committed for release 1.1. For 1.2 seed 3 is committed, because it was the first
+# seed of the final netlist's trial (run 27) to route, in 16.9 minutes, and met every clock with
+# the release's 3% of margin, before the release run.
+COMMITTED_SEED = 3
 # The golden image of the flash is release 1.0, rebuilt from its own commit on its committed seed.
 GOLDEN_COMMIT = "8e0a4b31610265a58fc921471578241fe41949c7"
 GOLDEN_SEED = 3
