@@ -7,7 +7,7 @@ plan produced cases R12 to R15. The plan of the field upgrade (release 1.1)
 was reviewed once in the same way, against the requirements and the per-unit
 cell table frozen at release 1.0, and produced R16 to R22. The design of the
 flash writer produced R23. Release 1.2 was not reviewed as a plan of its own;
-R24 to R26 are the faults that its work found. Each row gives the failing case, its severity, the
+R24 to R28 are the faults that its work found, R27 and R28 from the timing of run 26. Each row gives the failing case, its severity, the
 fix taken or the reason for none, and the test or run that covers it. Cases
 are named in the testbench by their case file.
 
@@ -221,3 +221,20 @@ are named in the testbench by their case file.
        ports and capture past the SDRAM start-up, and checks internal control
        signals.
      - four-state run, M17 to M19
+   * - R27
+     - Synthesis merged the low bits of the register bank's decode address
+       into hart 7's counter pick copy, so that copy was placed beside the
+       decode across the die, and the replica check did not cover the
+       decode address.
+     - minor
+     - The decode address has a keep attribute, and the replica check holds
+       it apart from every pick copy.
+     - tools/check_replicas.py in ``make synth``, its merged-copy test
+   * - R28
+     - The readout FIFOs' room for a burst took the write flag into its
+       compare, which closed a loop from the burst credit through the write
+       flag, the compare and back across the die (run 26 seed 4).
+     - minor
+     - The room counts a write in every cycle, so a burst's credit comes one
+       word late at most.
+     - host_fifo_small and host_fifo unit benches

@@ -536,6 +536,37 @@ The bridge reset stays low for the reset pulse and then two to three
 oscillator periods, and for the power-on count after configuration.
 usb_siwu_n and the flash pins are constant.
 
+Core reset release
+------------------
+
+The core reset leaves its synchronizer's last flip-flop, active high, through
+a clock buffer onto a primary network, which takes it to the LSR inputs of
+8,980 core flip-flops (see the clock and reset plan, section Resets). The
+release is synchronous to the core clock and must reach every LSR input
+within one core period. nextpnr times the path from the flip-flop to the
+buffer and on to each LSR input, but counts the primary network's delay as
+zero, so the budget adds t_glob at its maximum.
+
+===================================================== ========
+Core reset release (ns)                               Setup
+===================================================== ========
+Flip-flop to the buffer and the LSR inputs (run)      1.89
+Primary network (t_glob, maximum)                     2.50
+Release at the LSR inputs                             4.39
+Core period                                           11.11
+Margin                                                +6.72
+===================================================== ========
+
+The figure is the worst LSR arrival of the net on the committed seed 3 of run
+27 (``tools/worst_paths.py --end-pin LSR``), the same placement and routing as
+the release run. The network also enters five LUTs. Four of them combine the
+core reset with another reset for the synchronizers of the trace receivers'
+read sides, the capture FIFO's write side and the host port's core link, and
+their release reaches those LSR inputs within 3.14 ns (5.64 ns with t_glob).
+On the hold side the network only adds delay, and the flip-flops' clocks come
+from another primary network whose skew (t_skew, 0.3 ns) is well below the
+1.89 ns of the path.
+
 Clock crossings
 ---------------
 
