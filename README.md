@@ -37,8 +37,8 @@ off the data registers.
 The sign-off flow places without region constraints. doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
-runs/placement.png is the placement of the committed seed 2 of the release run of 1.2
-(run 26, colour key in runs/21_release.md).
+runs/placement.png is the placement of the committed seed 3 of the release run of 1.2
+(run 28, colour key in runs/21_release.md).
 
 ## Building and testing
 
@@ -61,17 +61,16 @@ the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
 unless each is caught, by the top-level cases, the LPF checks or the four-state
 run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
 Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
-clean-clone run of `.ci/run` with an empty HOME passed at commit e67fe86 (the
-design of release 1.2) in 25.1 minutes, 9.3 of them for the 17 planted faults,
-on a machine that was also placing and routing four seeds and starting the
-release run, and at 8adf133 in 23.5 minutes (8.5 for the planted faults) beside
-the release run. At 16c1860 (release 1.1) it took 16.6 minutes on a quiet
-machine.
+clean-clone run of `.ci/run` with an empty HOME passed at commit 3f4a391 (the
+design of release 1.2, whose later commits change only documents and run
+records) in 24.2 minutes, 9.3 of them for the 17 planted faults, beside the end
+of the release run, and at 2a3ab2e in 27.4 minutes beside eight place-and-route
+runs. At 16c1860 (release 1.1) it took 16.6 minutes on a quiet machine.
 `make mutants` runs as many rows at once as the machine has cores.
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | places and routes on the device with the generated LPF (SEED defaults to the committed seed, 2) |
+| `make pnr SEED=n` | places and routes on the device with the generated LPF (SEED defaults to the committed seed, 3) |
 | `make pnr FLOORPLAN=1 SEED=n` | the same with the lane regions of flow/floorplan.py |
 | `make bitstream SEED=n` | the same, then packs the bitstream with ecppack, with VERSION from rtl/tp_regs.sv as its USERCODE |
 | `make model` | runs both Murphi models (rumur from Debian), outside CI |
@@ -85,155 +84,161 @@ machine.
 
 ## Status
 
-Release 1.2 is the design of commit 879a2ce. Its release run (run 26,
-runs/26_release.md) is `make release` on a clean clone of commit f69e89f, which
-holds that design, and it is **not signed off**. The committed seed 2 meets
-every clock with the 3% that release 1.2 asks (core 95.06 MHz against 92.7,
-SDRAM 160.62 against 128.75, lowest trace or host clock 123.12 against 103),
-with no hold violation reported. The release rule is not met: seed 3 misses the
-core clock (88.53 MHz), seed 4 the SDRAM clock (113.65 MHz), and seed 1 did not
-route within the release's 170-minute limit, with 50,478 arcs still queued after
-153.9 minutes of routing, so no seed but the committed one meets every clock,
-and the release script requires every seed to route. The flash image check of
-the run also failed, because it looked for USERCODE just ahead of PROG_DONE; the
-fixed check passes on the run's own image (run 26). The full-length runs, the
-ring-filling run, the full flash update, the coverage, gate-level, four-state
-and cell checks, the golden image and the bitstream passed. The map unit misses
-its third out of context by 0.15 ns. Release 1.1 (commit d050716, run 21) stays
-the last signed-off release. Release 1.0 (commit 8e0a4b3, run 15) stays the
-golden image of the flash. Each row below names the run that made its figure.
+Release 1.2 is the design of commit 09ef92a. Commit c6db285 adds only the
+choice of the committed seed 3, made from the trial of the same netlist (run
+27) before the release run. The release run (run 28, runs/28_release.md) is
+`make release` on a clean clone of c6db285, and it is **signed off**. Every
+seed routed within the 170-minute limit. The committed seed 3 meets every clock
+with the 3% that release 1.2 asks (core 101.94 MHz against 92.7, SDRAM 169.72
+against 128.75, lowest trace or host clock 125.47 against 103), and seed 4
+meets every clock (core 95.30 MHz), so the release rule of the committed seed
+and one other holds, with no hold violation reported. Seeds 1 and 2 miss the
+core clock (82.36 and 78.53 MHz), so the bar that every other seed meets every
+clock is missed (known issue 1). The core reset now leaves on a primary
+network, and router1 routed every seed, where the same fixes without it left
+three seeds of four routing after 77 minutes (run 27). The full-length runs,
+the ring-filling run, the full flash update, the coverage, gate-level,
+four-state and cell checks, the golden image, the bitstream and the flash image
+passed. Release 1.1 (commit d050716, run 21) is the previous signed-off release. Release 1.0 (commit
+8e0a4b3, run 15) stays the golden image of the flash. Each row below names the
+run that made its figure.
 
 | Item | State | Figure and run |
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 684 tests, clean-clone CI run at e67fe86 |
-| Unit benches | pass | 11 benches, CI run at e67fe86 |
-| Top-level cases, record for record against the model | pass | 82 cases, 22 of them for the watch bits, each watch case with a check that its situation arose; CI run at e67fe86 |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; CI run at e67fe86 |
-| VERSION and USERCODE name the release | met | VERSION reads 0x00010200 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010200 in the flash image check, run 26 |
+| Model and flow-check unit tests | pass | 689 tests, clean-clone CI run at 3f4a391 |
+| Unit benches | pass | 13 benches, among them the coverage sweep around the cut and the readout FIFO credit benches; CI run at 3f4a391 |
+| Top-level cases, record for record against the model | pass | 82 cases, 22 of them for the watch bits, each watch case with a check that its situation arose; CI run at 3f4a391 |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5 and M7 follow their rewritten lines; CI run at 3f4a391 |
+| VERSION and USERCODE name the release | met | VERSION reads 0x00010200 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010200 in the flash image check, run 28 |
 | Golden image and boot header protected by the flash | met, on an assumed table | status registers 0x34 and 0x40 protect 0x400000 to 0xFFFFFF; every flash case runs protected; a probe copy without the writer's refusal left the golden image and boot header unchanged (run 23) |
 | High-water mark after a core reset | fixed | reads 53, 49 and 15 in reset_core, reset_core_first and watch_core_reset_clears, held to a bound by the checker (was 512) |
 | Host reset against a running FLASH_READ | fixed | CS# high within 0.8 us, next command within 2.9 us of the NOP run (flash_read_host_reset); a read cut by a core reset is tested (flash_read_core_reset) |
 | Ring read while capture writes, and across a wrap | pass | ring_read_while_capturing, ring_read_across_wrap, stream_fill_small_ring in CI |
-| Core reset fan-out | 11,568 → 8,980 flip-flops | tools/reset_fanout.py on the synthesized netlist, run 25 |
+| Core reset fan-out | 11,568 → 8,980 flip-flops, on a primary network | tools/reset_fanout.py on the synthesized netlist (runs 25 and 27); the DCCA drives the 8,980 LSR inputs directly, and its release is budgeted with t_glob (doc/timing_budget.rst, "Core reset release") |
 | LPF clocks against the clock plan | checked | `make pack`; planted fault M9 caught |
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
-| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.2% FF; every other unit at or below its 1.0 row in every column; run 26 (table below) |
+| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.2% FF; every other unit at or below its 1.0 row in every column; run 28 (table below) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | missed on the map unit | map unit 117.81 MHz of 120; every other unit met, capture 134.50, trace_decoder 133.16; `make ooc-all` at 879a2ce beside run 26 |
-| Synthesis and placement | pass | 35,624 LUT4 after synthesis; 57,426 TRELLIS_COMB (68%), 44,690 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs on seed 2, run 26 |
-| Core clock, 90 MHz (92.7 with the 3% bar) | met on seeds 2 and 4, missed on seed 3 | 95.06 MHz on seed 2 (committed); 88.53 and 93.63 MHz on seeds 3 and 4, run 26 |
-| SDRAM clock, 125 MHz (128.75) | met on seeds 2 and 3, missed on seed 4 | 160.62 MHz on seed 2; 132.96 and 113.65 MHz on seeds 3 and 4, run 26 |
-| Trace, host and oscillator clocks (103) | met on seeds 2, 3 and 4 | lowest 113.44 MHz (trace B, seed 4), 123.12 MHz (host) on seed 2, run 26 |
-| Hold | no violation reported | seeds 2, 3 and 4, run 26 |
-| All four seeds routed | missed | seeds 2, 3 and 4 in 25.1, 39.1 and 47.7 minutes; seed 1 not routed in the 170-minute limit, 50,478 arcs queued after 153.9 min of routing, run 26 |
-| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 2 of run 26 |
-| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 11.35 ns (seed 2) and 10.60 ns (seed 3 of run 25); MISO setup 18.34 and 13.85 ns; doc/timing_budget.rst |
-| Bitstream | packed | seed 2, 1,584,228 bytes, USERCODE 0x00010200, run 26 (not committed) |
-| Flash image, 1.0 as golden and 1.2 as update, and its layout check | failed in the run, passes with the fixed check | the run's check found no USERCODE just ahead of PROG_DONE; the fixed check (effad0e) passes on the run's image with USERCODE 0x00010200 and 0x00000000, run 26 |
-| Full flash update, 2,266,153 bytes written and read back through the protection | pass | 128.2 minutes beside the other runs, run 26 |
-| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered, and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 26 |
-| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, run 26 |
-| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 26 |
-| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), run 26 |
-| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 26 |
-| Line coverage of rtl/, 90% | met | 97.6% (3,177 of 3,256 lines), run 26 |
-| Gate-level smoke test on the synthesized netlist | pass | basic case, run 26 |
-| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 26 |
+| Units alone, a third above their clocks | missed on the host port | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27); map unit 122.07 of 120; every other unit met; `make ooc-all` at 5c9700a (run 27) |
+| Synthesis and placement | pass | 35,629 LUT4 after synthesis; 57,413 TRELLIS_COMB (68%), 44,695 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 3, runs 27 and 28 |
+| Core clock, 90 MHz (92.7 with the 3% bar) | met on seeds 3 and 4, missed on seeds 1 and 2 | 101.94 MHz on seed 3 (committed) and 95.30 on seed 4; 82.36 and 78.53 MHz on seeds 1 and 2, runs 27 and 28 |
+| SDRAM clock, 125 MHz (128.75) | met on every seed | 169.72 MHz on seed 3; 150.31, 140.71 and 141.70 MHz on seeds 1, 2 and 4, runs 27 and 28 |
+| Trace, host and oscillator clocks (103) | met on every seed | lowest 121.68 MHz (host, seed 4), 125.47 MHz (host) on seed 3, runs 27 and 28 |
+| Hold | no violation reported | every seed, runs 27 and 28 |
+| All four seeds routed | met | seeds 1, 2, 3 and 4 in 94.4, 32.2, 14.8 and 38.9 minutes of routing, run 28 |
+| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 3 of runs 27 and 28 |
+| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 11.26 ns (seed 3) and 11.52 ns (seed 4 of runs 27 and 28); MISO setup 16.14 and 17.44 ns; doc/timing_budget.rst |
+| Bitstream | packed | seed 3, 1,582,241 bytes, USERCODE 0x00010200, run 28 (not committed) |
+| Flash image, 1.0 as golden and 1.2 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010200, golden image at 0x40011d with USERCODE 0x00000000, run 28; the golden image is byte for byte the rebuild of runs 21 and 26 |
+| Full flash update, 2,266,153 bytes written and read back through the protection | pass | 125.1 minutes beside the other runs, run 28 |
+| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 28 |
+| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, run 28 |
+| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 28 |
+| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), run 28 |
+| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 28 |
+| Line coverage of rtl/, 90% | met | 97.6% (3,185 of 3,264 lines), run 28 |
+| Gate-level smoke test on the synthesized netlist | pass | basic case, run 28 |
+| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 28 |
 
-Cells per unit at 879a2ce (run 26) against the table frozen at 8e0a4b3
+Cells per unit at 09ef92a (runs 27 and 28) against the table frozen at 8e0a4b3
 (runs/unit_utilization_1_1.md against runs/unit_utilization.md,
 `tools/check_growth.py`). Columns that do not change are left out: the map unit's
 DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 
 | Unit | LUT4 | CCU2C | FF | DP16KD | Limit |
 |---|---|---|---|---|---|
-| map_unit | 11,840 → 12,918 (+9.1%) | 307 → 326 (+6.2%) | 12,491 → 13,141 (+5.2%) | 96 → 100 | a tenth |
+| map_unit | 11,840 → 12,914 (+9.1%) | 307 → 326 (+6.2%) | 12,491 → 13,141 (+5.2%) | 96 → 100 | a tenth |
 | capture | 1,194 → 1,150 | 381 → 381 | 1,212 → 1,215 (+0.2%) | 0 → 0 | a tenth |
-| lane (8) | 9,680 → 9,440 | 3,775 → 3,704 | 22,920 → 22,920 | 32 → 32 | no growth |
+| lane (8) | 9,680 → 9,443 | 3,775 → 3,704 | 22,920 → 22,920 | 32 → 32 | no growth |
 | tp_regs | 5,626 → 5,610 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
 | trace_decoder (2) | 4,968 → 4,963 | 360 → 360 | 2,164 → 2,164 | 0 → 0 | no growth |
-| host_port | 1,253 → 1,202 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
-| sdram_ctrl | 1,054 → 1,051 | 315 → 306 | 1,820 → 1,813 | 10 → 10 | no growth |
-| trace_rx (2) | 978 → 936 | 208 → 208 | 1,058 → 1,058 | 4 → 4 | no growth |
+| host_port | 1,253 → 1,198 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
+| sdram_ctrl | 1,054 → 1,019 | 315 → 306 | 1,820 → 1,814 | 10 → 10 | no growth |
+| trace_rx (2) | 978 → 916 | 208 → 208 | 1,058 → 1,058 | 4 → 4 | no growth |
 | flash_writer | 513 → 483 | 61 → 61 | 298 → 298 | 0 → 0 | no growth |
-| tp_resets, tp_top, sync_bit | 66 → 66 | 15 → 15 | 80 → 80 | 0 → 0 | no growth |
+| tp_resets, tp_top, sync_bit | 66 → 65 | 15 → 15 | 80 → 80 | 0 → 0 | no growth |
 
 The pins, the pin plan, the LPF's clock lines and the three PLLs are those of
 release 1.0:
 
-    $ git diff --exit-code 8e0a4b3 879a2ce -- flow/tp_top.lpf doc/pinplan.rst
+    $ git diff --exit-code 8e0a4b3 09ef92a -- flow/tp_top.lpf doc/pinplan.rst
     $ diff <(git show 8e0a4b3:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}') \
-           <(git show 879a2ce:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
+           <(git show 09ef92a:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
 
 Both print nothing.
 
 Release 1.2 beside release 1.1:
 
-| | 1.1, run 21 (d050716, seed 2) | 1.2, run 26 (879a2ce, seed 2) |
+| | 1.1, run 21 (d050716, seed 2) | 1.2, run 28 (09ef92a, seed 3) |
 |---|---|---|
-| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | not routed, 95.06, **88.53**, 93.63 |
-| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | not routed, 160.62, 132.96, **113.65** |
-| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 123.12 (host) |
-| Seeds meeting every clock | 1, 2, 3, 4 | 2 |
-| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | not routed (not routed in the 170-minute limit, 50,478 arcs queued after 153.9 min of routing), 25.1, 39.1, 47.7 |
-| Core reset fan-out (flip-flops) | 11,568 | 8,980 |
-| LUT4 after synthesis | 36,085 | 35,624 |
-| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,426, 44,690, 150 |
-| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,918, 326, 13,141, 100 |
+| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | **82.36**, **78.53**, 101.94, 95.30 |
+| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | 150.31, 140.71, 169.72, 141.70 |
+| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 125.47 (host) |
+| Seeds meeting every clock | 1, 2, 3, 4 | 3, 4 |
+| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | 94.4, 32.2, 14.8, 38.9 |
+| Core reset fan-out (flip-flops) | 11,568, general routing | 8,980, primary network |
+| LUT4 after synthesis | 36,085 | 35,629 |
+| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,413, 44,695, 150 |
+| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,914, 326, 13,141, 100 |
 | Capture LUT4, CCU2C, FF | 1,199, 381, 1,214 | 1,150, 381, 1,215 |
 | VERSION, USERCODE | 0x00010000, none | 0x00010200, 0x00010200 |
-
 
 ## Known issues
 
 Release 1.2
 
 1. The bar that every seed other than the committed one meets every clock is
-   missed. Seed 3 of the 1.2 netlist reaches 88.53 MHz on the core clock (runs 25
-   and 26). Its worst path runs from the map unit's merge register through the
-   byte mask and the coverage split into the coverage port B controls, seven LUT
-   levels with routes of 3.59, 1.22 and 2.42 ns across the die. Run 22 found the same
-   path on its seed 3. Three attempts did not close it: the register and enable fixes
-   of run 24, the reset change and both together (run 25). A register after the byte
-   mask would cut the path, but it adds a cycle to the map pipeline, on which the
-   watch event latency and the position RAM depend, so it was not made for 1.2.
-   Seed 4 misses the SDRAM clock (item 3), and seed 1 did not route within the release's 170-minute limit, with 50,478 arcs still queued after 153.9 minutes of routing.
-2. The decoder's lane FIFO write flag of run 21 (a 7.37 ns route from (16,16) to
-   (114,93) on seed 2) is not fixed in the RTL. The decoder is at its 1.0 row in
-   every flip-flop column, and a register or a copy of the flags per destination
-   needs flops that the cell budget does not allow. On the 1.2 netlist it is the
-   second worst core path of seed 2 (10.42 ns, a 7.56 ns route from (21,12) to
-   (114,92), run 25), so a later netlist can take the margin away again.
-3. Seed 4 of the 1.2 netlist misses the SDRAM clock at 113.65 MHz (run 26) on the
-   ring readout gate's owed count: from the count through the ring FIFO's write
-   flag, the read pointer's compare and the room back to the count's enable, with
-   routes of 2.78, 1.28 and 1.48 ns between (115,21), (117,71), (119,50) and
-   (119,31). Run 15's seed 4 missed on the same loop, and run 24 found it among the
-   SDRAM clock's worst paths on seeds 3 and 4 of run 21. The host port is at its 1.0
-   row in flip-flops, so a register in the loop does not fit, and it was left as it
-   is. In run 24's trial of the timing fixes seed 1 kept only 0.09 ns above the 3%
-   bar (130.16 MHz).
-4. Routing time varies widely between netlists and seeds. On the 1.2 netlist router1
-   routed seeds 2, 3 and 4 in 25.1, 39.1 and 47.7 minutes, while seed 1 did not route within the release's 170-minute limit, with 50,478 arcs still queued after 153.9 minutes of routing
-   (run 26). Run 20's five-hour stalls were
-   not seen again and their cause was not found. The release run now records
-   router1's queue at fixed times for every seed (tools/router_queue.py) and keeps
-   each seed's log.
-5. The map unit alone reaches 117.81 MHz out of context against the 120 MHz that
-   leaves a third above its clock (`make ooc-all` at 879a2ce, run 26). Its worst path
-   is one LUT level after a last-value bank's block RAM output, with a 3.93 ns route
-   from (80,70) to (55,37) in the HeAP placement of the unit alone. Run 21 gave
-   122.62 MHz on the 1.1 netlist. Every other unit keeps its third.
+   missed. On the release netlist seeds 1 and 2 miss the core clock at 82.36 and
+   78.53 MHz (runs 27 and 28), while seeds 3 and 4 meet every clock. Seed 1's path
+   is the map unit's readout: the readout kind flag through the word count's load
+   into its carry chain, with routes of 2.10, 2.11 and 2.84 ns across the die.
+   Seed 2's is item 2. Four attempts did not close the bar: the register and
+   enable fixes of run 24, the reset change and both together (run 25), and the
+   fixes of run 27 with the core reset on a primary network, which closed run
+   26's misses on the map unit's coverage decision and the readout FIFOs' room
+   loop but left these two paths. Release 1.2 goes on under the release rule (the
+   committed seed and one other meet every clock).
+2. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
+   the release netlist misses the core clock by 1.62 ns on decoder 0's boundary
+   and stall logic through two lane FIFOs' full flags into the skid register's
+   enables, ten LUT levels with four routes of 1.4 to 1.8 ns (run 27). On trial D
+   of run 27 seed 1's worst core path was the lane FIFO read of run 21 (10.98 ns,
+   routes of 4.09 and 3.66 ns). The decoder is at its 1.0 row in every flip-flop
+   column, and a register or a copy of the flags per destination needs flops
+   that the cell budget does not allow.
+3. The readout FIFOs offer a burst's room one word later than before, because the
+   room no longer looks at the write flag (run 27). The ring and map readouts
+   keep their rates in the full-length runs, but the room is now a word short of
+   the FIFO's depth at the moment a burst is granted.
+4. Routing time still varies widely between seeds. With the core reset on a
+   primary network router1 routed the release netlist's seeds 1, 2, 3 and 4 in
+   94.4, 32.2, 14.8 and 38.9 minutes (run 28). Without it, the same fixes left three seeds of
+   four queueing 19,718 to 80,186 arcs after 77 minutes (trial D of run 27), and
+   run 26's seed 1 did not route within the 170-minute limit. Run 20's five-hour
+   stalls were not seen again and their cause was not found. The release run
+   records router1's queue at fixed times for every seed and keeps each seed's log.
+5. The host port alone reaches 128.07 MHz on its host clock out of context
+   against the 133 MHz that leaves a third above it (`make ooc-all` at 5c9700a, run
+   27), on the command parser's path from the receive FIFO's head pointer through
+   the LUT RAM read into the link request, nine LUT levels. Its host-clock logic
+   did not change in 1.2, and nextpnr's seeds 2 and 3 give 130.07 and 138.27 MHz.
+   In the full design the host clock keeps 21% or more on every seed. Every other
+   unit keeps its third, the map unit with 122.07 MHz.
 6. The cell check leaves little room in several units, and synthesis moves a unit's
-   count when other units change. The SDRAM controller is 3 LUT4 below its 1.0 row,
-   and one synthesis during the reset work put it at 1,091 LUT4 against 1,054 with
-   only the map unit's files changed. A later change elsewhere can therefore fail
+   count when the code's form or other units change. Four equivalent forms of the
+   SDRAM controller's record buffer change gave 1,019 to 1,062 LUT4 against the
+   row of 1,054 (run 27), and one synthesis during the reset work put it at 1,091
+   with only the map unit's files changed. The controller now sits 35 LUT4 below
+   its row, and tp_resets 1 below its row. A later change can therefore fail
    `make utilization` without touching the unit that fails.
-7. The core reset still reaches 8,980 flip-flops, 3,584 of them the lanes' event
-   counters, which must read zero after reset (run 25). It stays on general routing;
-   run 22's primary network for it was not taken up.
+7. The core reset reaches 8,980 flip-flops, 3,584 of them the lanes' event
+   counters, which must read zero after reset (run 25). It now takes the eighth
+   and last primary network that can feed logic, so no global is left for
+   another clock or reset. nextpnr counts that network's delay as zero on the
+   reset's release, so the budget adds the assumed t_glob (4.39 ns of 11.11 on
+   seed 3, doc/timing_budget.rst).
 
 Parts not built and runs not made
 
@@ -435,13 +440,13 @@ Test limits
 
 CI and resources
 
-40. The CI time depends on the machine and its load. At e67fe86 it took 25.1 minutes
-    beside four place-and-route runs and the start of the release run, and at
-    8adf133 23.5 minutes beside the release run, with the 17 planted faults side by
-    side; at 16c1860 it took 16.6 minutes on a quiet machine with 15 cores. A machine with fewer cores than planted faults runs them in turns
+40. The CI time depends on the machine and its load. At 3f4a391 it took 24.2 minutes
+    beside the end of the release run, and at 2a3ab2e 27.4 minutes beside eight
+    place-and-route runs, with the 17 planted faults side by side; at 16c1860 it
+    took 16.6 minutes on a quiet machine with 15 cores. A machine with fewer cores than planted faults runs them in turns
     and takes longer.
-41. The design is larger than the requirements' estimates: 57,426 TRELLIS_COMB cells
-    after placement (68%, run 26 seed 2, against an estimated 49,300 LUTs or 59%)
+41. The design is larger than the requirements' estimates: 57,413 TRELLIS_COMB cells
+    after placement (68%, run 28 seed 3, against an estimated 49,300 LUTs or 59%)
     and 150 block RAMs against 118. The position queue entry needs four block RAMs a
     lane instead of three, the map unit, the register read multiplexer and the
     decoders are above their estimates, and the field upgrade adds four block RAMs for
@@ -455,4 +460,7 @@ while capture writes and across a wrap (old item 26, ring_read_while_capturing a
 ring_read_across_wrap), a FLASH_READ cut by a core reset is tested and a host reset
 ends a read (old item 25, flash_read_core_reset and flash_read_host_reset), and the
 high-water mark follows the real fill after a core reset (old item 31, reset_core,
-reset_core_first, watch_core_reset_clears and M16).
+reset_core_first, watch_core_reset_clears and M16). Run 26's misses on the map unit's
+coverage decision and the ring readout gate's loop (old items 1 in part and 3) were
+fixed in run 27, the map unit keeps its third out of context again (old item 5), and
+router1 routed every seed of the release netlist (old item 4 in part, run 28).
