@@ -210,7 +210,7 @@ module tb_age;
         end
         3'b100: begin
           burst_first = int'({active_row, active_bank, a[8:3]});
-          write_cycle   = cycle;
+          write_cycle = cycle;
           check(a[2:0] == 0, "WRITE not at a record boundary");
         end
         3'b110: begin
@@ -299,10 +299,8 @@ module tb_age;
   endtask
 
   // ROW CASE
-  // The ring stands `position` records into a row. Records one every 100 ns stop four short
-  // of the row end, so they leave by age in one burst. While it runs, five records follow back
-  // to back: the rest of the row and the first record of the next row. The rest goes out at once,
-  // and the next row's record must still leave by its own age.
+  // The five records sent during the aged burst complete the row and open the next one. The
+  // rest of the row goes out at once, and the next row's record must still leave by its own age.
   string offset_names [3] = '{"early", "middle", "late"};
   real   next_row_shortest = 1e9, next_row_longest = 0;
 
