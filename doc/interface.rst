@@ -40,8 +40,10 @@ sampled at that edge. The probe samples ``usb_txe_n`` in an I/O register, so
 it learns whether a word moved one edge later. It therefore relies on the
 bridge holding ``usb_txe_n`` high for at least two edges once it rises (an
 assumed bridge property, see the timing budget, section "USB bridge"). A
-refused word is driven again, followed in order by the words after it, and
-while ``usb_txe_n`` stays high the probe strobes on every other edge.
+refused word is driven again, followed in order by the words after it. After
+``usb_txe_n`` rises the probe still strobes on the next two edges (the word
+already launched and the first retry), then on every other edge while the flag
+stays high.
 ``usb_be`` is ignored on reads and driven to 1111 on writes. In reset the
 probe holds ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` high and does not
 drive the bus.
@@ -82,7 +84,8 @@ Opcode  Name               Words  Argument [23:0] and payload
 The command word holds the opcode in bits [31:28], the sequence bit in bit
 27, zero in bits [26:24] and the argument in bits [23:0]. Other opcodes, a
 NOP with any bit set, or an argument out of range give an error response with
-no payload. A readout that would run past the end of the map or ring wraps to
+no payload. Argument bits that the table does not give must be zero, or the
+command is a bad command. A readout that would run past the end of the map or ring wraps to
 its start.
 
 A bad command is answered with a header and a trailer that carry its opcode
@@ -233,7 +236,7 @@ Register map
 Addresses are 32-bit word addresses on the register bus. Counters are read
 only, count up, saturate at all ones and are cleared by CONTROL.clear. Writes
 to read-only registers and reads of unused addresses return zero and have no
-effect.
+effect. Bits that a register's row does not name read as zero.
 
 ======= ===================== ==== =============================================
 Address Name                  Acc  Content
@@ -347,12 +350,16 @@ Bit   Meaning
 4     trigger armed
 5     triggered
 6     capture stopped after the post-trigger count
-7     port A clock stopped
-8     port B clock stopped
+7     port A clock stopped, set when the stop is declared, cleared
+      at the first port clock edge that the core sees after it
+8     port B clock stopped, set and cleared in the same way
 15:9  zero
 23:16 hart synchronized, bit h for hart h
 31:24 zero
 ===== ==========================================================
+
+After a reset a port reads as stopped until its first clock edge, which is not
+counted in clock stops (port counter 5).
 
 Counters
 --------
@@ -371,7 +378,8 @@ Offset     Port counter
 4          FIFO words lost
 5          clock stops
 6          halfwords recovered from the receiver at a stop
-7          packets decoded, idles excluded
+7          packets decoded: complete packets with a valid header, idles
+           excluded
 ========== ===================================================================
 
 ========== ===================================================================
@@ -407,7 +415,7 @@ Address       Capture and map counter
               section "Capture")
 0x1B0         coverage operations inside the window
 0x1B1         last-value updates inside the region
-0x1B2         coverage swaps completed
+0x1B2         coverage swaps completed (window changes are not counted)
 0x1B3         region changes completed
 0x1C0         SDRAM refreshes
 0x1C1         SDRAM write bursts
@@ -472,7 +480,8 @@ A loss marker has kind 1 and its timestamp, the number of records lost since
 the previous marker in quad 2 and the total lost since the counters were
 cleared in quad 3, with all other fields zero. A trigger marker has kind 2 and
 its source in quad 1 bits [1:0]. An external or manual trigger marker (source
-1 or 2) carries the timestamp of the trigger, with all other fields zero.
+1 for the external input, 2 for a manual trigger) carries the timestamp of the
+trigger, with all other fields zero.
 
 A watch marker (source 3) names the store that changed a watched entry. It
 carries the bubble's timestamp and the store's fields from the position RAM.

@@ -163,8 +163,8 @@ operations, and reports the frozen copy ready once the token has left every
 bank. A window change clears the frozen copy, swaps at the cut with the new
 window taking effect there, and clears the new frozen copy, which held the old
 window. A clear pass takes 16,384 cycles (182 us), so a swap takes 182 us and
-a window change 364 us. A coverage readout waits for a swap or window change in
-progress, and a swap waits for a coverage readout in progress. Requests that
+a window change 364 us. COVERAGE during a swap or window change is a bad
+command, and a swap waits for a coverage readout in progress. Requests that
 arrive while one is in progress are held, and the latest window value wins.
 After a core reset both copies are cleared in one pass, and the empty frozen
 copy is reported ready. Block RAM holds zeros after configuration, so until
@@ -302,7 +302,10 @@ The trigger fires once per arm, on the TRIGGER_COUNT-th record that meets the
 trigger condition, on a watch record, on a rising edge of the external input,
 or on a manual trigger. The record that fires it is captured whatever the
 filter says, with its trigger flag set, and it counts as a filtered record.
-An external or manual trigger writes a trigger marker.
+A record that fires the trigger and is dropped is counted as lost.
+TRIGGER_TIME takes its timestamp, TRIGGER_RECORD keeps its previous value, and
+POST_TRIGGER counts from the next ring record. An external or manual trigger
+writes a trigger marker.
 In triggered mode capture stops after POST_TRIGGER further ring records. In
 streaming mode the trigger marks the ring and capture goes on.
 
@@ -350,8 +353,8 @@ Once a cycle the formatter admits a record if the FIFO has room for one.
 Otherwise it drops the record, counts it and keeps dropping until there is
 room for a marker and 128 records, and then writes one loss marker in the
 first cycle without a record to admit. The marker holds the count since the
-previous marker. Every filtered record is therefore in the ring or in the lost
-count.
+previous marker. Every filtered record is therefore in the ring, in the lost
+count or, after a reset, in the flushed count.
 
 The high-water mark (0x1AA) is the largest fill of the capture FIFO since the
 last core reset or counter clear. The fill is taken in the core clock from the
@@ -621,7 +624,8 @@ core         Decoders, lanes, merge, capture state and the register bank return 
              abandoned, and a pending watch record is dropped. The
              command parser resynchronizes. The flash writer raises CS# at once
              (section "Configuration flash").
-sdram        The capture FIFO is flushed and its records counted as lost. The SDRAM
+sdram        The capture FIFO is flushed and its records are counted in 0x1A9
+             (records flushed by a reset), not in 0x1A6. The SDRAM
              pins rest with CS# and DQM high and DQ released, as they do from
              configuration on. On release the controller precharges all banks,
              refreshes and restarts the ring at index 0. A ring readout in

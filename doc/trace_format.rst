@@ -162,7 +162,8 @@ DATA with no outstanding    DATA dropped, hart orphan-data count
 operation
 DATA on an invalid base     record dropped and its position consumed, hart
                             invalid-base count
-more than 256 outstanding   hart desynchronized, hart window-overflow count
+more than 256 outstanding   hart desynchronized, hart window-overflow count,
+                            the RUN's memory operations are not reported
 SYNC owed count differs     oldest surplus positions or first surplus DATA
 from the outstanding count  dropped, hart sync-mismatch count
 plus the DATA still to be
@@ -171,6 +172,8 @@ packet other than SYNC or   packet dropped, hart unsynchronized-drop count
 OVERFLOW while
 desynchronized
 =========================== ==================================================
+
+A SYNC that brings a desynchronized hart back is never a sync mismatch.
 
 A DATA packet is checked in this order: a DATA packet owed after a
 desynchronization or a SYNC surplus is dropped first, then an orphan, then a
