@@ -68,7 +68,11 @@ def routing_progress(log, points=8):
     return (float(router_time.group(1)) if router_time else None), sampled
 
 
-def summarize(run_dir):
+def bar(target, margin):
+    return target * (1.0 + margin / 100.0)
+
+
+def summarize(run_dir, margin=0.0):
     report_path = os.path.join(run_dir, "report.json")
     log_path = os.path.join(run_dir, "nextpnr.log")
     if not os.path.exists(report_path):
@@ -79,11 +83,12 @@ def summarize(run_dir):
     fmax = {}
     for name, entry in report.get("fmax", {}).items():
         fmax[clock_key(name)] = (entry["achieved"], entry["constraint"], name)
-    for clock, frequency in REQUIRED_CLOCKS.items():
+    for clock, target in REQUIRED_CLOCKS.items():
         if clock not in fmax:
             problems.append(f"{run_dir}: clock {clock} missing from the timing report")
-        elif fmax[clock][0] < frequency:
-            problems.append(f"{run_dir}: {clock} {fmax[clock][0]:.2f} MHz < {frequency:.1f} MHz")
+        elif fmax[clock][0] < bar(target, margin):
+            problems.append(f"{run_dir}: {clock} {fmax[clock][0]:.2f} MHz < {bar(target, margin):.2f} MHz "
+                            f"({target:.1f} MHz with {margin:g}% margin)")
     if "Routing complete" not in log and "Finished routing" not in log:
         problems.append(f"{run_dir}: routing did not complete")
     hold = re.search(r"(\d+) Hold/min time violations", log)
@@ -106,11 +111,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="nextpnr run folders")
     parser.add_argument("--markdown", help="write a summary table here")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="percent above every target that each clock must reach")
     args = parser.parse_args()
+    if args.margin < 0:
+        parser.error("the margin cannot be negative")
     lines = []
     all_problems = []
     for run in args.runs:
-        summary, problems = summarize(run)
+        summary, problems = summarize(run, args.margin)
         all_problems += problems
         name = os.path.basename(os.path.normpath(run))
         if summary is None:
@@ -118,15 +127,15 @@ def main():
             continue
         lines.append(f"## {name}")
         lines.append("")
-        lines.append("| Clock | Achieved MHz | Target MHz | Result |")
-        lines.append("|---|---|---|---|")
+        lines.append("| Clock | Achieved MHz | Target MHz | Bar MHz | Result |")
+        lines.append("|---|---|---|---|---|")
         for clock, target in REQUIRED_CLOCKS.items():
             if clock in summary["fmax"]:
                 achieved = summary["fmax"][clock][0]
-                verdict = "met" if achieved >= target else "MISSED"
-                lines.append(f"| {clock} | {achieved:.2f} | {target:.1f} | {verdict} |")
+                verdict = "met" if achieved >= bar(target, args.margin) else "MISSED"
+                lines.append(f"| {clock} | {achieved:.2f} | {target:.1f} | {bar(target, args.margin):.2f} | {verdict} |")
             else:
-                lines.append(f"| {clock} | - | {target:.1f} | not reported |")
+                lines.append(f"| {clock} | - | {target:.1f} | {bar(target, args.margin):.2f} | not reported |")
         lines.append("")
         lines.append("| Resource | Used | Available |")
         lines.append("|---|---|---|")

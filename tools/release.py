@@ -22,6 +22,8 @@ DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
 # seed of the final netlist's trial (run 27) to route, in 16.9 minutes, and met every clock with
 # the release's 3% of margin, before the release run.
 COMMITTED_SEED = 3
+# The committed seed must meet every clock with this margin, the other seeds the bare targets
+RELEASE_MARGIN_PERCENT = 3.0
 # The golden image of the flash is release 1.0, rebuilt from its own commit on its committed seed.
 GOLDEN_COMMIT = "8e0a4b31610265a58fc921471578241fe41949c7"
 GOLDEN_SEED = 3
@@ -124,7 +126,8 @@ def main():
     seed_dirs = [OUT / f"seed{seed}" for seed in seeds]
     summary = subprocess.run([python, ROOT / "tools/pnr_summary.py", *map(str, seed_dirs),
                               "--markdown", OUT / "pnr_summary.md"], capture_output=True, text=True)
-    met = {seed: summary_ok(python, OUT / f"seed{seed}") for seed in seeds}
+    met = {seed: summary_ok(python, OUT / f"seed{seed}", RELEASE_MARGIN_PERCENT if seed == COMMITTED_SEED else 0.0)
+           for seed in seeds}
     # Router1's queue at fixed times, so a slow or stalled seed can be compared with earlier runs
     results.append(run("router_queue", [python, ROOT / "tools/router_queue.py",
                                         *[folder / "nextpnr.log" for folder in seed_dirs]]))
@@ -145,11 +148,13 @@ def main():
         lines.append(f"| {name} | {'pass' if code == 0 else f'FAIL ({code})'} | {seconds / 60:.1f} |")
     lines.append("")
     routed = {seed: (OUT / f"seed{seed}" / "routed.json").exists() for seed in seeds}
-    lines.append("| Seed | Routed | Every clock met |")
-    lines.append("|---|---|---|")
+    lines.append("| Seed | Routed | Every clock met | Bar |")
+    lines.append("|---|---|---|---|")
     for seed in seeds:
-        lines.append(f"| {seed}{' (committed)' if seed == COMMITTED_SEED else ''} | "
-                     f"{'yes' if routed[seed] else 'no'} | {'yes' if met[seed] else 'no'} |")
+        committed_seed = seed == COMMITTED_SEED
+        lines.append(f"| {seed}{' (committed)' if committed_seed else ''} | "
+                     f"{'yes' if routed[seed] else 'no'} | {'yes' if met[seed] else 'no'} | "
+                     f"{f'targets + {RELEASE_MARGIN_PERCENT:g}%' if committed_seed else 'targets'} |")
     lines.append("")
     lines.append(f"{sum(routed.values())} of {len(seeds)} seeds routed.")
     if args.floorplan:
@@ -169,8 +174,8 @@ def main():
     lines += ["", "Router1's queue of remaining arcs (tools/router_queue.py):", ""] + queue_log
     (OUT / "summary.md").write_text("\n".join(lines) + "\n\n" + summary.stdout)
     print("\n".join(lines))
-    # The release rule: every seed routed and reported, and every clock met on the committed seed
-    # and on at least one other.
+    # The release rule: every seed routed and reported, every clock met with the margin on the
+    # committed seed, and every clock met on at least one other.
     signed_off = (all(code == 0 for name, code, _ in results if not name.startswith("pnr_"))
                   and all(routed.values()) and met[COMMITTED_SEED] and sum(met.values()) >= 2
                   and not args.skip_simulation)
@@ -178,8 +183,9 @@ def main():
     sys.exit(0 if signed_off else 1)
 
 
-def summary_ok(python, folder):
-    result = subprocess.run([python, ROOT / "tools/pnr_summary.py", str(folder)], capture_output=True)
+def summary_ok(python, folder, margin=0.0):
+    result = subprocess.run([python, ROOT / "tools/pnr_summary.py", str(folder), "--margin", str(margin)],
+                            capture_output=True)
     return result.returncode == 0
 
 
