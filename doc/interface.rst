@@ -321,6 +321,12 @@ while RING_FILL is 2^21, so the capture FIFO fills and the formatter drops and
 counts. In triggered mode RING_READ holds nothing back. The ring is
 overwritten as before and RING_FILL stops at 2^21.
 
+An SDRAM reset empties the ring. RING_WRITE (its wrapped flag included) and
+RING_FILL restart from 0, whatever RING_READ holds, and a RING_READ written
+before the reset never takes effect after it. A core reset sets RING_READ to 0
+and leaves the ring, RING_WRITE and RING_FILL as they were until the host
+writes RING_READ again.
+
 A WATCH_RANGE write sets or clears the watch bits of the entries from its
 first entry to the first plus the count minus one, in entry order. Entries
 above 8,191 are ignored, so the range does not wrap, and a count of zero does

@@ -380,8 +380,13 @@ ring holds 2,097,152 unconsumed records, so the capture FIFO fills and the
 formatter drops and counts. RING_FILL is RING_WRITE minus RING_READ modulo
 2^21 and stops at 2^21 in triggered mode, so the host writes RING_READ at
 least once every 2,097,151 consumed records. A write burst goes out when it
-fills the rest of the current row, or once the oldest record has waited 1,000
-cycles, so a record waits at most about 8 us. Read data is taken four cycles
+fills the rest of the current row, or once the oldest record not yet in a
+burst has waited 1,000 cycles, so a record waits at most about 8 us. The wait
+counts from the cycle in which the SDRAM clock domain sees the record. A record
+seen in the last few cycles before a burst that takes every waiting record
+counts from that burst's start. In streaming mode a burst cut short by the
+ring's free space leaves the records behind it with the age of its oldest, so
+they can go out early. Read data is taken four cycles
 after the READ command leaves its register (CAS latency 3 plus the input
 register). A read burst starts only when all its words fit in the 1,024-word
 read buffer. The power-up wait of 100 us runs once after configuration, and
@@ -624,12 +629,13 @@ core         Decoders, lanes, merge, capture state and the register bank return 
              abandoned, and a pending watch record is dropped. The
              command parser resynchronizes. The flash writer raises CS# at once
              (section "Configuration flash").
-sdram        The capture FIFO is flushed and its records are counted in 0x1A9
-             (records flushed by a reset), not in 0x1A6. The SDRAM
-             pins rest with CS# and DQM high and DQ released, as they do from
-             configuration on. On release the controller precharges all banks,
-             refreshes and restarts the ring at index 0. A ring readout in
-             progress is padded and marked aborted.
+sdram        The capture FIFO is flushed. Its records and markers, and those that
+             the controller had taken from it without the SDRAM taking their last
+             word, are counted in 0x1A9 (records flushed by a reset), not in
+             0x1A6. The SDRAM pins rest with CS# and DQM high and DQ released, as
+             they do from configuration on. On release the controller precharges
+             all banks, refreshes and restarts the ring empty at index 0. A ring
+             readout in progress is padded and marked aborted.
 host         The bridge strobes go inactive, the parser resynchronizes, and a
              readout in progress is dropped. Registers, maps and capture are
              untouched. A FLASH_READ ends early, and any other flash command

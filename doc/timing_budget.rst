@@ -708,7 +708,8 @@ is again host to core (7.55 ns against 11.1).
    * - 18
      - core and SDRAM, both
      - reset synchronizer
-     - capture FIFO write-side and read-side resets
+     - capture FIFO write-side and read-side resets, which also reset both
+       sides of rows 20 and 21
      - capture FIFO
      - release within one period of each clock
      - 2.74 and 1.72 at most
@@ -842,8 +843,9 @@ is again host to core (7.55 ns against 11.1).
      - 6.21 at most
 
 For the trace ports the shorter period is always the trace clock's 10 ns. The
-SDRAM event counts are never reset, so a reset
-of the SDRAM domain cannot make them jump. The reset requests of row 32 last
+SDRAM event counts and the toggle of row 37 are never reset, so a reset of the
+SDRAM domain cannot make them jump. The toggle flips at most once in eight
+SDRAM cycles (64 ns), so each level lasts more than five core cycles. The reset requests of row 32 last
 four oscillator periods, twice what the synchronizer needs.
 
 Open items

@@ -12,12 +12,18 @@ module sdram_capture_fifo (
   output logic         room_held,        // room reads zero because the FIFO is held or flushed
   input  logic         counter_clear,
   output logic [31:0]  count_flushed,
+  input  logic         done_toggle,      // SDRAM side, flips as each entry's last word is taken
 
   // SDRAM SIDE
   output logic         read_active,      // read side out of reset
   output logic [9:0]   available,
+  output logic         arrival,          // a record was seen a cycle ago
   input  logic         read,             // pops the head into read_record
-  output logic [255:0] read_record
+  output logic [255:0] read_record,
+
+  // RESETS OF THE CROSSINGS
+  output logic         core_crossing_rst_n,
+  output logic         sdram_crossing_rst_n
 );
 
   localparam int DEPTH = 512;
@@ -34,6 +40,9 @@ module sdram_capture_fifo (
   reset_sync read_reset (
     .clk (sdram_clk), .async_rst_n (core_rst_n & sdram_rst_n), .rst_n (read_rst_n)
   );
+
+  assign core_crossing_rst_n  = write_rst_n;
+  assign sdram_crossing_rst_n = read_rst_n;
 
   // STORAGE
   logic [255:0] memory [DEPTH];
@@ -117,9 +126,11 @@ module sdram_capture_fifo (
       read_gray    <= '0;
       write_count  <= '0;
       available    <= '0;
+      arrival      <= 1'b0;
     end else begin
       write_count <= write_seen;
       available   <= write_count - read_pointer;
+      arrival     <= write_seen != write_count;
       if (read) begin
         read_pointer <= read_pointer + 10'd1;
         read_gray    <= (read_pointer + 10'd1) ^ ((read_pointer + 10'd1) >> 1);
@@ -128,35 +139,45 @@ module sdram_capture_fifo (
   end
 
   // FLUSH ACCOUNTING
-  // The pointers clear asynchronously, so the fill is rebuilt from a write count kept
-  // outside the FIFO reset and a read pointer sampled four cycles before the reset was
-  // seen. Records written while the FIFO is held count as flushed one by one.
-  logic       flush_previous;
-  logic [9:0] written;
-  logic [9:0] read_history [4];
+  // An entry is outstanding from its write until the SDRAM has taken its last word, so a flush
+  // counts the entries still in the FIFO and those that the controller had taken for a burst
+  // that the reset cut. The count is taken from the register two cycles after the flush is seen,
+  // so that a done toggle from before the reset has crossed. Writes refused while the FIFO is
+  // held count one by one.
+  logic       done_seen, done_previous;
+  logic [1:0] done_settle;               // synchronizer fill after reset
+  logic [2:0] flush_history;
+  logic [9:0] outstanding;
 
   sync_bit flush_sync (
     .clk (core_clk), .rst_n (core_rst_n), .d (write_held), .q (flush_seen)
   );
 
-  wire        flush_start = flush_seen && !flush_previous;
-  wire [9:0]  flushed_now = flush_start ? written - read_history[3] : 10'd0;
-  wire [10:0] flush_add   = {1'b0, flushed_now} + {10'd0, write && flush_seen};
-  wire [32:0] flush_sum   = {1'b0, count_flushed} + {22'd0, flush_add};
+  sync_bit done_sync (
+    .clk (core_clk), .rst_n (core_rst_n), .d (done_toggle), .q (done_seen)
+  );
+
+  wire        entry_done       = &done_settle && done_seen != done_previous;
+  wire        flush_take       = flush_history[1] && !flush_history[2];
+  wire        entry_in         = write && !flush_seen;
+  wire [9:0]  outstanding_step = {{9{entry_done && !entry_in}}, entry_done != entry_in};
+  wire [9:0]  outstanding_next = outstanding + outstanding_step;
+  wire [9:0]  flushed_now      = flush_take ? outstanding : 10'd0;
+  wire [10:0] flush_add        = {1'b0, flushed_now} + {10'd0, write && flush_seen};
+  wire [32:0] flush_sum        = {1'b0, count_flushed} + {22'd0, flush_add};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      flush_previous <= 1'b0;
-      written        <= '0;
-      for (int i = 0; i < 4; i++) read_history[i] <= '0;
-      count_flushed  <= '0;
+      done_previous <= 1'b0;
+      done_settle   <= '0;
+      flush_history <= '0;
+      outstanding   <= '0;
+      count_flushed <= '0;
     end else begin
-      flush_previous <= flush_seen;
-      read_history[0] <= read_seen;
-      for (int i = 1; i < 4; i++) read_history[i] <= read_history[i - 1];
-
-      if (flush_seen)  written <= '0;
-      else if (write)  written <= written + 10'd1;
+      if (!(&done_settle)) done_settle <= done_settle + 2'd1;
+      done_previous <= done_seen;
+      flush_history <= {flush_history[1:0], flush_seen};
+      outstanding   <= flush_take ? 10'd0 : outstanding_next;
 
       if (counter_clear)      count_flushed <= {21'd0, flush_add};
       else if (flush_sum[32]) count_flushed <= '1;

@@ -83,6 +83,9 @@ module sdram_ctrl #(
   logic [9:0]   fifo_available;
   logic         fifo_read;
   logic [255:0] fifo_record;
+  logic         fifo_arrival;
+  logic         done_toggle;
+  logic         core_crossing_rst_n, sdram_crossing_rst_n;
 
   sdram_capture_fifo capture_fifo (
     .core_clk      (core_clk),
@@ -95,10 +98,14 @@ module sdram_ctrl #(
     .room_held     (capture_room_held),
     .counter_clear (counter_clear),
     .count_flushed (count_flushed),
+    .done_toggle   (done_toggle),
     .read_active   (fifo_active),
     .available     (fifo_available),
+    .arrival       (fifo_arrival),
     .read          (fifo_read),
-    .read_record   (fifo_record)
+    .read_record   (fifo_record),
+    .core_crossing_rst_n  (core_crossing_rst_n),
+    .sdram_crossing_rst_n (sdram_crossing_rst_n)
   );
 
   // A write burst that meets a flushed FIFO finishes masked and is not committed
@@ -109,6 +116,8 @@ module sdram_ctrl #(
   );
 
   // CORE TO SDRAM CROSSINGS
+  // The handshakes take the capture FIFO's resets, which follow both domains, so that a reset on
+  // either side never leaves one side of a handshake mid-toggle.
   logic        streaming_sdram;
   logic [20:0] host_pointer;
   logic        host_pointer_valid;
@@ -119,11 +128,11 @@ module sdram_ctrl #(
 
   sdram_handshake #(.WIDTH(21)) pointer_crossing (
     .source_clk   (core_clk),
-    .source_rst_n (core_rst_n),
+    .source_rst_n (core_crossing_rst_n),
     .source_data  (ring_read_pointer),
     .source_load  (ring_read_pointer_write),
     .target_clk   (sdram_clk),
-    .target_rst_n (sdram_rst_n),
+    .target_rst_n (sdram_crossing_rst_n),
     .target_data  (host_pointer),
     .target_valid (host_pointer_valid)
   );
@@ -276,6 +285,7 @@ module sdram_ctrl #(
   // except a mode change, which restarts the wait.
   logic [AGE_BITS-1:0] age;
   logic [6:0]  write_target, read_length, write_length;
+  logic        short_of_target;
   logic [9:0]  available_seen;
   logic [10:0] buffer_free;
   logic        read_pending;
@@ -297,6 +307,7 @@ module sdram_ctrl #(
       buffer_free    <= '0;
       read_pending   <= 1'b0;
       write_length   <= '0;
+      short_of_target <= 1'b0;
       write_wanted   <= 1'b0;
       read_wanted    <= 1'b0;
     end else begin
@@ -306,7 +317,8 @@ module sdram_ctrl #(
       buffer_free    <= 11'(BUFFER_WORDS) - buffer_reserved;
       read_pending   <= read_remaining != 22'd0;
 
-      write_length <= (available_seen < {3'd0, write_target}) ? available_seen[6:0] : write_target;
+      write_length    <= (available_seen < {3'd0, write_target}) ? available_seen[6:0] : write_target;
+      short_of_target <= available_seen < {3'd0, write_target};
       write_wanted <= write_target != 7'd0 && available_seen != 10'd0
                    && (available_seen >= {3'd0, write_target} || aged);
       read_wanted  <= read_pending && buffer_free >= {1'b0, read_length, 3'd0};
@@ -355,7 +367,7 @@ module sdram_ctrl #(
   // The head record is fetched in the cycle after the activate and reaches the record
   // buffer two cycles later, so a write waits one cycle beyond tRCD. Each further record
   // is fetched as the one before is loaded and loaded with the last word of that one.
-  logic load_record, buffer_enable, first_word, fetch_more;
+  logic load_record, buffer_enable, first_word, fetch_more, last_word;
 
   wire record_valid = records_loaded != burst_records;
   assign fifo_read  = fetch_first || (load_record && fetch_more);
@@ -556,6 +568,7 @@ module sdram_ctrl #(
       load_record   <= 1'b0;
       buffer_enable <= 1'b0;
       first_word    <= 1'b0;
+      last_word     <= 1'b0;
       fetch_more    <= 1'b0;
       drive         <= 1'b0;
     end else begin
@@ -564,6 +577,7 @@ module sdram_ctrl #(
       load_record   <= load_next;
       buffer_enable <= load_next || word_step_next;
       first_word    <= word_step_next && word_index_next == 3'd0;
+      last_word     <= word_step && word_index == 3'd7;
       // The bus is driven from the cycle before the first word, because the enable leaves a
       // fabric flip-flop for 32 pads and would make the first word late at the SDRAM.
       drive      <= word_step_next || word_step;
@@ -581,6 +595,26 @@ module sdram_ctrl #(
   always_ff @(posedge sdram_clk)
     if (buffer_enable)
       record_buffer <= load_record ? fifo_staged : record_buffer >> 32;
+
+  // ENTRY DONE
+  // The SDRAM takes a word at the rising edge of its clock pin, half a cycle after ours, so an
+  // entry's last word is counted at our falling edge. A reset asserted before then has already
+  // masked the word at the pads and cleared the flag. The toggle is never reset, so that a reset
+  // cannot make it flip.
+  logic last_word_pad;
+
+  always_ff @(posedge sdram_clk or negedge pad_rst_n)
+    if (!pad_rst_n) last_word_pad <= 1'b0;
+    else            last_word_pad <= last_word && mask == 4'h0;
+
+  /* verilator lint_off PROCASSINIT */
+  logic done_toggle_flop = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(negedge sdram_clk)
+    if (last_word_pad) done_toggle_flop <= !done_toggle_flop;
+
+  assign done_toggle = done_toggle_flop;
 
   // REFRESH
   wire refresh_tick = refresh_timer == REFRESH_BITS'(REFRESH_INTERVAL - 1);
@@ -604,10 +638,40 @@ module sdram_ctrl #(
   end
 
   // RECORD AGE
+  // The age is that of the oldest record not yet taken by a burst. Once a record of the next
+  // row arrives, the rest of the current row is complete and goes out without the age, so the
+  // age restarts with the row's first record and is kept when the rest of the row leaves. A
+  // burst that takes every record seen stops the age unless records arrived while its choice
+  // settled, which then count from its start. The write pointer crosses from the slower core
+  // clock, so at most one record arrives in a cycle.
+  logic       age_running;               // a record waits that no burst has taken
+  logic [5:0] tail_position;             // row position of the next record to arrive
+
+  wire row_start = fifo_arrival && tail_position == 6'd0;
+  wire left_over = fifo_available != {3'd0, write_length} || fifo_arrival;
+
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
-    if (!sdram_rst_n)                          age <= '0;
-    else if (start_write || fifo_available == 10'd0) age <= '0;
-    else if (!aged)                            age <= age + 1'b1;
+    if (!sdram_rst_n) begin
+      age_running   <= 1'b0;
+      tail_position <= '0;
+      age           <= '0;
+    end else if (!fifo_active) begin
+      age_running   <= 1'b0;
+      tail_position <= write_index[5:0];
+      age           <= '0;
+    end else begin
+      if (fifo_arrival) tail_position <= tail_position + 6'd1;
+
+      if (start_write) begin
+        age_running <= left_over;
+        if (short_of_target || row_start) age <= '0;
+      end else if (row_start || (fifo_arrival && !age_running)) begin
+        age_running <= 1'b1;
+        age         <= '0;
+      end else if (age_running && !aged) begin
+        age <= age + 1'b1;
+      end
+    end
   end
 
   // RING ACCOUNTING
@@ -709,11 +773,11 @@ module sdram_ctrl #(
 
   sdram_handshake #(.WIDTH(65), .CONTINUOUS(1'b1)) status_crossing (
     .source_clk   (sdram_clk),
-    .source_rst_n (sdram_rst_n),
+    .source_rst_n (sdram_crossing_rst_n),
     .source_data  ({write_index, wrapped, fill, trigger_index}),
     .source_load  (1'b0),
     .target_clk   (core_clk),
-    .target_rst_n (core_rst_n),
+    .target_rst_n (core_crossing_rst_n),
     .target_data  (ring_status),
     .target_valid (ring_status_update)
   );
