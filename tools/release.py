@@ -18,9 +18,9 @@ OUT = ROOT / "build" / "release"
 sys.path.insert(0, str(ROOT / "tools"))
 from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-# Seed 2 was committed for release 1.1. For 1.2 seed 3 is committed, because it was the first
-# seed of the final netlist's trial (run 27) to route, in 16.9 minutes, and met every clock with
-# the release's 3% of margin, before the release run.
+# Seed 2 was committed for release 1.1. For 1.2 seed 3 was committed, because it was the first
+# seed of the final netlist's trial (run 27) to route and met every clock with the release's 3%
+# of margin. Release 1.2.1 keeps seed 3, chosen before its release run without a trial.
 COMMITTED_SEED = 3
 # The committed seed must meet every clock with this margin, the other seeds the bare targets
 RELEASE_MARGIN_PERCENT = 3.0
