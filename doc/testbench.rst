@@ -1388,41 +1388,47 @@ above it.
 
 ``capture_age`` times every write burst on the SDRAM pins, from the core edge
 at which ``fifo_write`` puts the burst's oldest record into the capture FIFO
-to the edge at which the SDRAM samples the ACTIVE. We allow for the FIFO's
+to the edge at which the SDRAM samples the ACTIVE. Unlike the other benches it
+was written from the specification before the record age was mended, and it
+looks only at the FIFO's write and the SDRAM pins. We allow for the FIFO's
 synchronizer, the burst choice and the pad stage as follows:
 
-* Every burst must start within 1,016 SDRAM cycles of that write, or within
-  16 cycles of the precharge of the burst before when that burst still held
-  the bus.
-* Each AUTO REFRESH sampled between 16 cycles before that limit and the
+* Every burst must start within 16 cycles of the later of two times: 1,000
+  SDRAM cycles after that write, and the precharge of the burst before, which
+  may still have held the bus.
+* Each AUTO REFRESH sampled from 16 cycles before the later time up to the
   ACTIVE adds 16 cycles, which covers tRFC and a fresh choice.
 * A burst shorter than the rest of its row can only have been sent by age, so
   it must not start within 1,000 cycles of the write.
 
-The bench never reads the ring, so no read burst is in the way, and it runs
-in triggered mode only. The streaming exception, where records left behind
-by a burst cut short at the ring's free space take the age of that burst's
-oldest record, is not exercised.
+The bench never reads the ring, so no read burst is in the way, and it runs in
+triggered mode only. The streaming exception, where records left behind by a
+burst cut short at the ring's free space take the age of that burst's oldest
+record, is not exercised.
 
 The ``rows`` run opens with a lone record. It then places the ring 18 to 32
 records into a row and sends records one every 100 ns until four of the row
 are missing, so that they leave by age in one burst of 28 to 42. Five records
-follow back to back, sent 2 cycles after that burst's ACTIVE, halfway
-through its data or about 20 cycles before its end. The last four of the row must go out in
-one burst within 16 cycles of the aged burst's precharge, and the first
+follow back to back, sent 2 cycles after that burst's ACTIVE, halfway through
+its data or about 20 cycles before its end. The last four of the row must go
+out in one burst within 16 cycles of the aged burst's precharge, and the first
 record of the next row must then leave alone by its own age. The three
 ``mixed`` runs (``+seed=N``) spend 1 ms each on random phases of idle time,
 sparse, moderate and back-to-back records, records sent into a running burst
-and rows filled to a few records short of their end. A dense phase waits
-while 200 records are queued, so nothing is lost. Every run also compares the
-whole ring with the records written.
+and rows filled to a few records short of their end. A dense phase waits while
+200 records are queued, so nothing is lost. Every run also compares the whole
+ring with the records written.
 
-The controller of release 1.2 restarted the age at every write burst and
-fails every ``capture_age`` run. In 44 of the 45 cases of the ``rows`` run
-the next row's record left up to 1,337 cycles after its write, because the
-rest-of-row burst restarted its age. The ``mixed`` runs found 37 bursts late by 11 to 488
+The controller of release 1.2 restarted the age at every write burst and fails
+every ``capture_age`` run. In 44 of the 45 cases of the ``rows`` run the next
+row's record left up to 1,337 cycles after its write, because the rest-of-row
+burst restarted its age. The ``mixed`` runs found 37 bursts late by 11 to 488
 cycles and 39 short bursts sent 716 to 999 cycles after their oldest write,
 which took records that had arrived during the burst before.
+
+The controller of release 1.2.1 passes. Its next row's record leaves 1,009 to
+1,010 cycles after its write, a burst sent by age leaves 1,008 cycles or more
+after it, and no burst comes closer than 5 cycles to its late bound.
 
 ``flash`` runs one scripted sequence through the host port and the writer
 against a flash model. Besides the commands, refusals and resets of the

@@ -124,7 +124,7 @@ module tb_age;
   realtime     last_precharge = 0;
 
   int  late_checks = 0, early_checks = 0, refresh_allowances = 0, queued_bursts = 0;
-  real longest_wait = 0, shortest_aged_wait = 1e9;
+  real longest_wait = 0, shortest_aged_wait = 1e9, least_spare = 1e9;
 
   function automatic int refreshes_between(input realtime from, input realtime to);
     int count = 0;
@@ -175,6 +175,7 @@ module tb_age;
     if (refreshes > 0) refresh_allowances++;
     bound = base + (LATE_MARGIN + REFRESH_DELAY * refreshes) * PERIOD;
     late_checks++;
+    if ((bound - burst.active) / PERIOD < least_spare) least_spare = (bound - burst.active) / PERIOD;
     check(burst.active <= bound,
           $sformatf("late burst at ring index %0d, %0d records: oldest record waited %0.1f cycles, %0.1f allowed",
                     burst.first, burst.records, burst.wait_cycles, (bound - oldest) / PERIOD));
@@ -441,6 +442,7 @@ module tb_age;
              test, accepted.size(), late_checks, early_checks, queued_bursts, refresh_allowances);
     $display("longest wait %0.1f cycles, shortest wait of a burst sent by age %0.1f cycles, %0d refreshes",
              longest_wait, shortest_aged_wait, count_refreshes);
+    $display("least time to spare before the late bound %0.1f cycles", least_spare);
     errors += memory.errors;
     $display("tb_age: %0d errors", errors);
     if (errors == 0) $display("PASS"); else $display("FAIL");
