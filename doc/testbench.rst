@@ -1292,6 +1292,11 @@ Bench                    Units                            Runs Checks
 ``capture_system``       ``capture``, ``sdram_ctrl``      1    ring contents against a scoreboard, exact loss
                                                                counts, SDRAM timing through its own model,
                                                                high-water mark across resets
+``capture_flush``        ``capture``, ``sdram_ctrl``      8    every capture FIFO entry either sampled whole
+                                                               at the SDRAM pins or counted in 0x1A9, per
+                                                               reset and in total, over 24 SDRAM resets a
+                                                               run placed on burst words, after bursts and
+                                                               with the FIFO empty
 ``flash``                ``host_port``, ``flash_writer``  1    flash commands against a flash model, refusals,
                                                                core and host resets during commands
 ``flash_half_period_1``  ``host_port``, ``flash_writer``  1    the same at a flash half period of 1
