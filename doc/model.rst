@@ -235,7 +235,8 @@ outside_fraction     0.03            random addresses outside window and region
 
 The host object holds ``window``, ``region``, ``filter`` (``harts``,
 ``loads``, ``stores``, ``ranges`` as pairs of inclusive bounds, ``value`` and
-``mask``), ``trigger``, ``timestamp_load``, ``drain_ns`` and ``events``. An
+``mask``), ``trigger``, ``timestamp_load``, ``drain_ns``, ``streaming``
+(streaming mode without a ``stream`` event) and ``events``. An
 event has ``at_ns`` and ``do``, which is ``swap``, ``region`` (with
 ``region``), ``reset`` (with ``domain``: ``trace_a``, ``trace_b``, ``core``,
 ``sdram`` or ``host``), ``manual`` (CONTROL manual trigger bit), ``trigin``
@@ -254,13 +255,17 @@ at the end. A stream event ahead of another ends at its ``until_ns``, around
 which no record may arrive, as around a ``ring_read``. A ``wait_fill`` event
 waits until the ring is full and is followed by the stream event that
 resumes (testbench document, section Ring cases). A ``ring_read`` event is for
-triggered mode. It reads RING_WRITE, writes RING_READ with the model's count
-of ring records plus ``offset`` (modulo the ring size), and reads RING_READ
-and RING_FILL back. The model refuses it unless no record arrives from 40 us
-before it to 20 us after it, so that the ring is at rest and its count is
-exact. ``ring_pointer`` (with ``offset``) and ``ring_readout`` (with ``back``
-and ``count``) read the ring while capture writes, placed by the RING_WRITE
-read just before them, and need one hart's records in the ring. A ``lastvalue`` event reads
+a case without ``stream`` events. It reads RING_WRITE, writes RING_READ with
+the model's count of ring records plus ``offset`` (modulo the ring size), and
+reads RING_READ and RING_FILL back. The model refuses it unless no record
+arrives from 40 us before it to 20 us after it, so that the ring is at rest
+and its count is exact, and after a reset unless an SDRAM reset with
+``ring_registers`` lies between them. In streaming mode without a ``stream``
+event the model also refuses a case in which the fill could reach the ring
+size, because the writer would then hold records back. ``ring_pointer``
+(with ``offset``) and ``ring_readout`` (with ``back`` and ``count``) read
+the ring while capture writes, placed by the RING_WRITE read just before
+them, and need one hart's records in the ring. A ``lastvalue`` event reads
 ``count`` last-value entries from ``first`` between two timestamp reads. The
 checker binds the readout but does not compare it, so a case that uses one
 checks it on its own.
@@ -270,7 +275,11 @@ pin for 1 us. With ``"first_cycle": true`` the access after the reset is timed
 to its release as the testbench document describes. A first-cycle trace reset
 must lie in a quiet window that began at least 5 us earlier. The port then
 holds only IDLE when it is reset, and the model puts a boundary at the
-release marker, which counts no stop. A ``cut`` event (with ``domain`` core,
+release marker, which counts no stop. A core or SDRAM reset with
+``"ring_registers": true`` reads RING_WRITE, RING_FILL and RING_READ once the
+host has set the probe up again. No record may then arrive from 40 us before
+the reset to 250 us after it, which covers the clear of the maps after a core
+reset. A ``cut`` event (with ``domain`` core,
 host or pin, ``delay_ns``, ``gap_ns`` and ``place``) cuts a WRITE to
 FILTER_VALUE_L between its command word and its payload, and the script
 repeats the WRITE and reads the register back.
@@ -479,7 +488,13 @@ the command that asked for it and exits with 1 on any mismatch, on a
   written (zero without a ``ring_read`` event), and RING_FILL must be the
   ring's count from that pointer, which stops at 2^21. At each ``ring_read``
   event RING_WRITE must equal the model's count, RING_READ the pointer
-  written and RING_FILL the distance between them modulo 2^21.
+  written and RING_FILL the distance between them modulo 2^21. An SDRAM
+  reset restarts the ring and its fill at zero and keeps RING_READ, and a core
+  reset sets RING_READ to zero and leaves the fill to count on. The reads of
+  ``ring_registers`` must show this. After an SDRAM reset with
+  ``ring_registers``, RING_WRITE must end at the count of records that arrived
+  after the reset, each hart's ring records must be exactly those records, and
+  the lost and flushed counters must be zero.
 * For every hart the ring's records, read up to RING_WRITE, equal the model's
   filtered records in order and bit for bit. Any interleaving of harts is
   accepted. Timestamps increase strictly along the whole ring, loss markers
@@ -722,6 +737,11 @@ ring_read_across_wrap       the same on a 4,096-record ring that wraps three
                             times before capture stops
 stream_fill_small_ring      a 4,096-record ring that fills in streaming mode
                             while the host waits, then drains
+ring_read_sdram_reset       one RING_READ write in streaming mode, then an
+                            SDRAM reset and 1,582 records into the restarted
+                            4,096-record ring
+ring_read_core_reset        the same with a core reset, after which the fill
+                            counts on from the pointer
 flash_erase_busy            sector erase with WIP polled until it clears,
                             the sector read back as 0xFF and the next sector
                             untouched, a page programmed twice (AND)

@@ -906,9 +906,10 @@ Case                             Stimulus                                       
 Ring cases
 ----------
 
-The ring cases read the ring while capture writes it, and let it fill in
-streaming mode. Three of them run in CI, and two of those use a small ring,
-so that it wraps or fills within a few milliseconds.
+The ring cases read the ring while capture writes it, let it fill in
+streaming mode and write RING_READ ahead of a domain reset. Five of them run in
+CI, and four of those use a small ring, so that it wraps or fills within a few
+milliseconds.
 
 A case with ``ring_bits`` below 21 runs on a small-ring image
 (``build/tb/obj_ring<bits>``). ``tp_top`` does not pass the controller's
@@ -973,6 +974,12 @@ Case                           Stimulus                                         
                                4,096-record ring: 83 records, a pause, 6,100    RING_FILL is 4,096, then a stream
                                records while the host waits, a pause and 344    to the end
                                more
+``ring_read_sdram_reset``      all harts at 3.5 M records/s on a 4,096-record   one RING_READ write of 124 at
+                               ring in streaming mode: 210 records, a pause of  RING_WRITE 210, the SDRAM reset,
+                               349 us with an SDRAM reset, 1,582 records        the ring registers read after it
+``ring_read_core_reset``       the same with a core reset and a SYNC every 20   one RING_READ write of 102 at
+                               packets: 188 records, the pause, 1,408 records   RING_WRITE 188, the core reset,
+                               captured after the harts resume                  the ring registers read after it
 ============================== ================================================ ====================================
 
 At commit ``ca8c485`` the three cases passed in
@@ -988,6 +995,37 @@ the pointer took effect before the writer passed it. The other RING_READ
 writes met no burst. In ``stream_fill_small_ring`` the ring filled at 4,179
 records written, the FIFO took 512 more, 1,493 records were lost in one run
 with one marker, and 12 readouts joined 5,036 records.
+
+The two reset cases reproduce a fault of release 1.2, in which an SDRAM
+reset alone delivered a pointer written before it to the restarted ring again
+when the host had written RING_READ an odd number of times. RING_FILL then
+read 2^21 once the writer reached the old pointer, the controller wrote no
+more records and every later record was lost. Each case writes the pointer
+with the ring at rest and resets the domain in a quiet window, so the model
+knows the ring count at every step, and the reset event reads RING_WRITE,
+RING_FILL and RING_READ once the host has set the probe up again. After the
+SDRAM reset they must read 0, 0 and the pointer. At the end RING_WRITE and
+RING_FILL must equal the 1,582 records that arrived after the reset, each
+hart's ring records must be exactly those, and records lost (0x1A6) and
+flushed must be zero. After the core reset they must read the old RING_WRITE
+and RING_FILL with RING_READ 0, and the final fill must count on from the old
+pointer. The situation check of ``tests/test_top.py`` requires one RING_READ
+write before the reset, a pointer above zero and behind RING_WRITE, and, for
+the SDRAM reset, more records after it than the pointer plus a capture FIFO,
+so that a pointer delivered again would lose records. Its test spoils the
+ideal probe's readback with a zero pointer, with records after the restart
+exactly at that bound and with no record after the core reset, and each must
+fail.
+
+On the RTL of commit ``fa6c5be`` both cases fail, in 14 and 20 s of
+simulation for 2 ms of simulated time:
+
+* ``ring_read_sdram_reset``: RING_FILL read 3,972 (4,096 minus 124) right
+  after the reset, RING_WRITE stopped at 124, RING_FILL ended at 4,096 and 946
+  records were lost, the capture FIFO at 512.
+* ``ring_read_core_reset``: RING_FILL read 188 after the reset where 86 was
+  expected, because a pointer of zero crossed again, and ended at 1,596 for
+  1,494.
 
 The checks were shown to fail on wrong outcomes. ``tests/model/test_check.py``
 spoils the ideal probe's readbacks of these cases: two records in each other's

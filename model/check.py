@@ -249,31 +249,76 @@ class Checker:
         ring = self.ring
         ring_write = self.read("ring_write")
         index = ring_write & MASK21
-        fill = self.read("ring_fill")
+        fill_read = self.read("ring_fill")
         pointer = self.read("ring_read")
         if self.streamed:
             self.check_wait_fill()
             self.expect_equal("final RING_READ", pointer, index)
-            self.expect_equal("final RING_FILL", fill, 0)
+            self.expect_equal("final RING_FILL", fill_read, 0)
             return
         if self.live:
             return                       # check_live_ring, once the trigger point is known
-        written_pointer, mark = 0, 0
+        # The fill counts on from the last pointer or ring restart. An SDRAM reset restarts the
+        # ring empty and keeps RING_READ, and a core reset clears RING_READ and keeps the fill.
+        written_pointer, fill, anchor = 0, 0, 0
         for number, event in enumerate(self.events):
-            if event["do"] != "ring_read":
+            tag = f"event{number}"
+            if event["do"] == "ring_read":
+                mark = self.model["ring_marks"][number]
+                written_pointer = (mark + int(event["offset"])) % ring
+                fill, anchor = (mark - written_pointer) % ring, mark
+                self.expect_equal(f"event {number}: RING_WRITE at rest", self.read(tag + ".ring_write"), mark)
+                self.expect_equal(f"event {number}: RING_READ", self.read(tag + ".ring_read"), written_pointer)
+                self.expect_equal(f"event {number}: RING_FILL", self.read(tag + ".ring_fill"), fill)
                 continue
-            mark = self.model["ring_marks"][number]
-            written_pointer = (mark + int(event["offset"])) % ring
-            self.expect_equal(f"event {number}: RING_WRITE at rest", self.read(f"event{number}.ring_write"), mark)
-            self.expect_equal(f"event {number}: RING_READ", self.read(f"event{number}.ring_read"), written_pointer)
-            self.expect_equal(f"event {number}: RING_FILL", self.read(f"event{number}.ring_fill"),
-                              (mark - written_pointer) % ring)
-        # In triggered mode the fill counts on from the last pointer and stops at the ring size
-        want = (mark - written_pointer) % ring + (index - mark) % ring
+            if event["do"] not in ("reset", "cut") or event["domain"] not in ("core", "sdram", "pin"):
+                continue
+            if event["domain"] in ("sdram", "pin"):
+                fill, anchor = 0, 0
+            if event["domain"] in ("core", "pin"):
+                written_pointer = 0
+            if event.get("ring_registers"):
+                mark = 0 if event["domain"] == "sdram" else self.model["ring_marks"][number]
+                name = f"event {number}: after the {event['domain']} reset"
+                self.expect_equal(f"{name}, RING_WRITE", self.read(tag + ".ring_write"), mark)
+                self.expect_equal(f"{name}, RING_FILL", self.read(tag + ".ring_fill"), min(ring, fill + mark - anchor))
+                self.expect_equal(f"{name}, RING_READ", self.read(tag + ".ring_read"), written_pointer)
+        # In triggered mode the fill stops at the ring size
+        want = fill + (index - anchor) % ring
         if ring_write >> 31:
             want = ring
         self.expect_equal("final RING_READ", pointer, written_pointer)
-        self.expect_equal("final RING_FILL", fill, min(want, ring))
+        self.expect_equal("final RING_FILL", fill_read, min(want, ring))
+
+    def check_ring_restart(self, entries, lost):
+        """After an SDRAM reset at rest the ring restarts empty at index 0 and takes every record
+        that arrives later, none lost, whatever pointer the host wrote before the reset."""
+        numbers = [n for n, e in enumerate(self.events)
+                   if e["do"] == "reset" and e["domain"] == "sdram" and e.get("ring_registers")]
+        if not numbers:
+            return
+        number = numbers[-1]
+        if any(e["do"] in ("reset", "cut") and e["domain"] != "host" for e in self.events[number + 1:]):
+            self.fail(f"event {number}: a reset after the SDRAM restart is not modelled")
+            return
+        at_ps = int(self.events[number]["at_ns"]) * 1000
+        streams = self.model["streams"]
+        want = [[record for record, position in zip(lane.records, lane.arrivals)
+                 if self.match.passes(record) and streams[lane.hart // 4].edge_time_ps(position) >= at_ps]
+                for lane in self.probe.lanes]
+        count = sum(len(records) for records in want)
+        self.expect_equal("RING_WRITE after the SDRAM restart", self.read("ring_write"),
+                          count % self.ring | int(count >= self.ring) << 31)
+        self.expect_equal("records lost", lost, 0)
+        self.expect_equal("loss markers in the ring", sum(1 for e in entries if e.kind == KIND_LOSS), 0)
+        self.expect_equal("records flushed", self.read("capture.flushed"), 0)
+        for hart, records in enumerate(want):
+            got = [e.record for e in entries if e.kind == KIND_ACCESS and e.record.hart == hart]
+            if got != records:
+                self.fail(f"hart {hart}: the ring holds {len(got)} records after the SDRAM restart, "
+                          f"{len(records)} arrived after the reset, first difference at "
+                          f"{first_difference(got, records)}")
+        self.note(f"SDRAM restart: {count} records arrived after the reset at {at_ps // 1000} ns")
 
     def check_wait_fill(self):
         """The ring full while the host waits: RING_FILL at the ring size, RING_WRITE at the host's index."""
@@ -1547,6 +1592,7 @@ class Checker:
             elif self.trigger:
                 self.check_trigger(entries, lost_marked)
             lost = self.check_counters(entries, lost_marked)
+            self.check_ring_restart(entries, lost)
             hart_rings = self.hart_lists(entries)
             complete = [self.compare_hart(h, hart_rings[h], lost) for h in range(8)]
             self.check_status()

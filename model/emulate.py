@@ -377,6 +377,10 @@ class IdealProbe:
             if kind == "wait_fill":
                 mark = self.model["ring_marks"][number]
                 return {"ring_write": mark | 1 << 31, "ring_fill": self.ring}[name]
+            if kind == "reset":
+                pointer, fill, anchor = self.ring_walk(number + 1)
+                mark = 0 if self.reset == "sdram" else self.model["ring_marks"][number]
+                return {"ring_write": mark, "ring_read": pointer, "ring_fill": min(self.ring, fill + mark - anchor)}[name]
             if kind in ("ring_pointer", "ring_readout"):
                 before, after = self.live_reads(number)
                 if name != "ring_read" and name != "ring_fill":
@@ -425,12 +429,25 @@ class IdealProbe:
             pointer, at_pointer = self.live_pointer(pointers[-1])
             return {"ring_write": index | wrapped << 31, "ring_read": pointer,
                     "ring_fill": self.fill_after(pointer, at_pointer, count)}
-        mark, pointer = 0, 0
-        for number, event in enumerate(self.case.host.get("events", [])):
+        pointer, fill, anchor = self.ring_walk()
+        fill = min(self.ring, fill + count - anchor)
+        return {"ring_write": index | wrapped << 31, "ring_fill": fill, "ring_read": pointer}
+
+    def ring_walk(self, stop=None):
+        """RING_READ, and the fill with the ring count it was set at, after the events before stop.
+
+        An SDRAM reset restarts the ring empty and keeps RING_READ, a core reset clears RING_READ.
+        """
+        pointer, fill, anchor = 0, 0, 0
+        for number, event in enumerate(self.case.host.get("events", [])[:stop]):
             if event["do"] == "ring_read":
                 mark, pointer = self.ring_pointer(number)
-        fill = min(self.ring, (mark - pointer) % self.ring + count - mark)
-        return {"ring_write": index | wrapped << 31, "ring_fill": fill, "ring_read": pointer}
+                fill, anchor = (mark - pointer) % self.ring, mark
+            elif event["do"] in ("reset", "cut") and event["domain"] in ("sdram", "pin"):
+                fill, anchor = 0, 0
+            if event["do"] in ("reset", "cut") and event["domain"] in ("core", "pin"):
+                pointer = 0
+        return pointer, fill, anchor
 
     def stream_responses(self, command, start, end):
         chunk = int(command.text.split()[2])

@@ -150,15 +150,48 @@ def filtered_arrivals(probe, streams, match):
                   if match.passes(record))
 
 
-def at_rest(case, arrivals, at_ns, what):
+def at_rest(case, arrivals, at_ns, what, after_ns=QUIET_AFTER_NS):
     """Records that arrived well before at_ns, with none around it."""
     at_ps = int(at_ns) * 1000
     before = bisect_left(arrivals, at_ps - SETTLE_NS * 1000)
-    close = bisect_left(arrivals, at_ps + QUIET_AFTER_NS * 1000) - before
+    close = bisect_left(arrivals, at_ps + after_ns * 1000) - before
     if close:
         raise ValueError(f"{case.name}: {close} records arrive within {SETTLE_NS} ns before or "
-                         f"{QUIET_AFTER_NS} ns after the {what} at {at_ns} ns")
+                         f"{after_ns} ns after the {what} at {at_ns} ns")
     return before
+
+
+# A reset with ring_registers reads the ring registers once the host has set the probe up again,
+# which after a core reset waits for the 182 us clear of the maps.
+RESET_QUIET_NS = 250000
+RING_RESETS = ("core", "sdram")
+
+
+def ring_room(case, arrivals, marks):
+    """Refuse a streaming case without stream events in which the ring could fill.
+
+    The writer then holds records back, which the model does not predict, so the fill that the
+    pointers and restarts leave must stay below the ring size to the end of the traffic.
+    """
+    ring = ring_records(case)
+    fill, anchor, restart = 0, 0, 0
+    peaks = []
+    for number, event in enumerate(case.host.get("events", [])):
+        if number not in marks:
+            continue
+        mark = marks[number]
+        if event["do"] == "ring_read":
+            peaks.append((fill + mark - anchor, f"the ring_read event at {event['at_ns']} ns"))
+            fill, anchor = -int(event["offset"]) % ring, mark
+        elif event["domain"] == "sdram":
+            peaks.append((fill + mark - anchor, f"the SDRAM reset at {event['at_ns']} ns"))
+            fill, anchor = 0, 0
+            restart += mark
+    peaks.append((fill + len(arrivals) - restart - anchor, "the end"))
+    for peak, where in peaks:
+        if peak >= ring:
+            raise ValueError(f"{case.name}: up to {peak} unconsumed records by {where}, but a streaming case "
+                             f"without stream events must keep the ring of {ring} from filling")
 
 
 # The checker counts the records written from RING_WRITE, which holds the count modulo the
@@ -225,13 +258,32 @@ def ring_events(case, probe, streams, match):
         live_ring(case, probe, streams, match)
     marks = {}
     read = 0
+    # Ring counts are taken from the last restart. A reset that may lose records ends what is known.
+    restart, known = 0, True
     for number, event in enumerate(events):
         action = event["do"]
         if action == "ring_read":
-            if streaming_mode(case.host):
-                raise ValueError(f"{case.name}: ring_read events are for triggered mode, streaming has the "
-                                 f"stream event")
-            marks[number] = at_rest(case, arrivals, event["at_ns"], "ring_read event")
+            if streams_at:
+                raise ValueError(f"{case.name}: ring_read events are for a case without stream events, "
+                                 f"which move RING_READ themselves")
+            if not known:
+                raise ValueError(f"{case.name}: a ring_read event after a reset needs an SDRAM reset with "
+                                 f"ring_registers in between")
+            marks[number] = at_rest(case, arrivals, event["at_ns"], "ring_read event") - restart
+        elif action in ("reset", "cut") and event.get("ring_registers"):
+            domain = event["domain"]
+            if action != "reset" or domain not in RING_RESETS or event.get("first_cycle"):
+                raise ValueError(f"{case.name}: ring_registers is for a plain reset of the core or SDRAM domain")
+            if not known:
+                raise ValueError(f"{case.name}: a reset with ring_registers after a reset that may lose records")
+            before = at_rest(case, arrivals, event["at_ns"], f"{domain} reset", RESET_QUIET_NS)
+            marks[number] = before - restart
+            if domain == "sdram":
+                restart = before
+            else:
+                known = False
+        elif action in ("reset", "cut") and event["domain"] != "host":
+            known = False
         elif action == "stream" and number != len(events) - 1:
             if "until_ns" not in event or int(event.get("records", 0)):
                 raise ValueError(f"{case.name}: a stream event ahead of another event ends at its until_ns")
@@ -251,6 +303,8 @@ def ring_events(case, probe, streams, match):
                 raise ValueError(f"{case.name}: {late} records arrive from {SETTLE_NS} ns before to "
                                  f"{FLUSH_NS} ns after the host resumes at {following['at_ns']} ns")
             marks[number] = read % ring
+    if streaming_mode(case.host) and not streams_at:
+        ring_room(case, arrivals, marks)
     return marks
 
 

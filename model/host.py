@@ -180,8 +180,8 @@ def write_trigger(script, config):
 
 
 def streaming_mode(host):
-    return bool(host.get("trigger", {}).get("streaming", False)) or any(
-        event["do"] == "stream" for event in host.get("events", []))
+    return (bool(host.get("streaming", False)) or bool(host.get("trigger", {}).get("streaming", False))
+            or any(event["do"] == "stream" for event in host.get("events", [])))
 
 
 def control_value(host, clear=False, arm=False, manual=False):
@@ -333,6 +333,10 @@ def build_script(case, ring_count, stream_until_ns=0, ring_marks=None):
             if domain in ("core", "pin"):
                 configure(script, host, first=False)
             script.read(STATUS, tag + ".status")
+            if event.get("ring_registers"):
+                script.read(RING_WRITE, tag + ".ring_write")
+                script.read(RING_FILL, tag + ".ring_fill")
+                script.read(RING_READ, tag + ".ring_read")
         elif action == "cut":
             # RESET BETWEEN A COMMAND WORD AND ITS PAYLOAD
             domain = event["domain"]

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tools"))
 import run as testbench  # noqa: E402
 from check_flash_image import PROTECTED, protected_range  # noqa: E402
 from model import flash  # noqa: E402
-from model.capture import KIND_ACCESS, KIND_TRIGGER, SOURCE_WATCH, burst_excess, unpack  # noqa: E402
+from model.capture import FIFO_RECORDS, KIND_ACCESS, KIND_TRIGGER, SOURCE_WATCH, burst_excess, unpack  # noqa: E402
 from model.check import Checker  # noqa: E402
 from model.generate import model_case  # noqa: E402
 from model.maps import decode_entry, word_operations  # noqa: E402
@@ -106,6 +106,9 @@ CI_CASES = [
     "ring_read_while_capturing",
     "ring_read_across_wrap",
     "stream_fill_small_ring",
+    # A pointer written once before a reset of the SDRAM or core domain, on the small ring
+    "ring_read_sdram_reset",
+    "ring_read_core_reset",
 ]
 
 # Full-length runs, outside CI: TB_FULL=1 python3 -m pytest tests/test_top.py
@@ -733,6 +736,49 @@ def situation_store_keeps_bit(run):
     return problems
 
 
+# SITUATIONS OF THE RING RESTART CASES
+# A pointer written once before a reset shows whether the reset drops it only when it is not zero.
+# After an SDRAM reset it must also lie closer to the restart than the records that follow it, less
+# a capture FIFO, so that a pointer delivered again would hold the writer back until records drop.
+def reset_pointer(run, domain):
+    reset = next(n for n, e in enumerate(run.events) if e["do"] == "reset" and e["domain"] == domain)
+    writes = [n for n, e in enumerate(run.events[:reset]) if e["do"] == "ring_read"]
+    problems = []
+    if len(writes) != 1:
+        problems.append(f"{len(writes)} RING_READ writes before the {domain} reset, the case needs one")
+    if not writes:
+        return reset, None, None, problems
+    tag = f"event{writes[0]}"
+    pointer, written = run.reads[tag + ".ring_read"], run.reads[tag + ".ring_write"] & MASK21
+    if not 0 < pointer < written:
+        problems.append(f"RING_READ {pointer} with RING_WRITE {written}, the case needs a pointer above zero "
+                        f"and behind RING_WRITE")
+    return reset, pointer, written, problems
+
+
+def situation_sdram_restart(run):
+    _, pointer, written, problems = reset_pointer(run, "sdram")
+    if pointer is None:
+        return problems
+    filtered = run.reads["capture.filtered.lo"] | (run.reads["capture.filtered.hi"] & 0xFFFF) << 32
+    after = filtered - written
+    if after <= pointer + FIFO_RECORDS:
+        problems.append(f"{after} records after the SDRAM reset, the case needs more than the {pointer} "
+                        f"of the old pointer and {FIFO_RECORDS} in the capture FIFO")
+    return problems
+
+
+def situation_core_reset_pointer(run):
+    reset, pointer, _, problems = reset_pointer(run, "core")
+    if pointer is None:
+        return problems
+    before = run.reads[f"event{reset}.ring_write"] & MASK21
+    final = run.reads["ring_write"] & MASK21
+    if final == before:
+        problems.append("no record reached the ring after the core reset")
+    return problems
+
+
 SITUATIONS = {
     "watch_equal_store": situation_equal_store,
     "watch_partial_store": situation_partial_store,
@@ -757,6 +803,8 @@ SITUATIONS = {
     "cex_watch_set_then_store": situation_set_then_store,
     "cex_watch_stale_during_sweep": situation_stale_during_sweep,
     "cex_watch_store_keeps_bit": situation_store_keeps_bit,
+    "ring_read_sdram_reset": situation_sdram_restart,
+    "ring_read_core_reset": situation_core_reset_pointer,
 }
 
 
@@ -869,8 +917,47 @@ def without_watch_bits(text):
     return "\n".join(lines) + "\n"
 
 
+def register_reads(lines, address):
+    return [n for n, line in enumerate(lines) if line.startswith(f"READ {address:03x} ")]
+
+
+def read_value(lines, number):
+    return int(lines[number].split()[2], 16)
+
+
+def set_read(lines, number, value):
+    address = lines[number].split()[1]
+    lines[number] = f"READ {address} {value & 0xFFFFFFFF:08x}"
+
+
+# The first READs of RING_WRITE and RING_READ are those of the ring_read event, the second those
+# after the reset and the last the final ones
+def zero_pointer(text):
+    lines = text.splitlines()
+    set_read(lines, register_reads(lines, 0x041)[0], 0)
+    return "\n".join(lines) + "\n"
+
+
+def few_records_after_restart(text):
+    lines = text.splitlines()
+    room = read_value(lines, register_reads(lines, 0x040)[0]) + read_value(lines, register_reads(lines, 0x041)[0])
+    set_read(lines, register_reads(lines, 0x1A2)[0], room + FIFO_RECORDS)
+    return "\n".join(lines) + "\n"
+
+
+def nothing_after_core_reset(text):
+    lines = text.splitlines()
+    numbers = register_reads(lines, 0x040)
+    set_read(lines, numbers[-1], read_value(lines, numbers[1]))
+    return "\n".join(lines) + "\n"
+
+
 @pytest.mark.parametrize("case, spoil", [("watch_equal_store", without_watch_markers),
-                                         ("watch_empty_readout", without_watch_bits)])
+                                         ("watch_empty_readout", without_watch_bits),
+                                         ("ring_read_sdram_reset", zero_pointer),
+                                         ("ring_read_sdram_reset", few_records_after_restart),
+                                         ("ring_read_core_reset", zero_pointer),
+                                         ("ring_read_core_reset", nothing_after_core_reset)])
 def test_situation_check_fails_without_its_situation(case, spoil, tmp_path):
     text = emulated(case, tmp_path)
     assert situation_failure(case, tmp_path) is None
