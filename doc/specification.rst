@@ -163,8 +163,8 @@ operations, and reports the frozen copy ready once the token has left every
 bank. A window change clears the frozen copy, swaps at the cut with the new
 window taking effect there, and clears the new frozen copy, which held the old
 window. A clear pass takes 16,384 cycles (182 us), so a swap takes 182 us and
-a window change 364 us. A coverage readout waits for a swap or window change in
-progress, and a swap waits for a coverage readout in progress. Requests that
+a window change 364 us. COVERAGE during a swap or window change is a bad
+command, and a swap waits for a coverage readout in progress. Requests that
 arrive while one is in progress are held, and the latest window value wins.
 After a core reset both copies are cleared in one pass, and the empty frozen
 copy is reported ready. Block RAM holds zeros after configuration, so until
@@ -302,7 +302,10 @@ The trigger fires once per arm, on the TRIGGER_COUNT-th record that meets the
 trigger condition, on a watch record, on a rising edge of the external input,
 or on a manual trigger. The record that fires it is captured whatever the
 filter says, with its trigger flag set, and it counts as a filtered record.
-An external or manual trigger writes a trigger marker.
+A record that fires the trigger and is dropped is counted as lost.
+TRIGGER_TIME takes its timestamp, TRIGGER_RECORD keeps its previous value, and
+POST_TRIGGER counts from the next ring record. An external or manual trigger
+writes a trigger marker.
 In triggered mode capture stops after POST_TRIGGER further ring records. In
 streaming mode the trigger marks the ring and capture goes on.
 
@@ -350,8 +353,8 @@ Once a cycle the formatter admits a record if the FIFO has room for one.
 Otherwise it drops the record, counts it and keeps dropping until there is
 room for a marker and 128 records, and then writes one loss marker in the
 first cycle without a record to admit. The marker holds the count since the
-previous marker. Every filtered record is therefore in the ring or in the lost
-count.
+previous marker. Every filtered record is therefore in the ring, in the lost
+count or, after a reset, in the flushed count.
 
 The high-water mark (0x1AA) is the largest fill of the capture FIFO since the
 last core reset or counter clear. The fill is taken in the core clock from the
@@ -377,8 +380,13 @@ ring holds 2,097,152 unconsumed records, so the capture FIFO fills and the
 formatter drops and counts. RING_FILL is RING_WRITE minus RING_READ modulo
 2^21 and stops at 2^21 in triggered mode, so the host writes RING_READ at
 least once every 2,097,151 consumed records. A write burst goes out when it
-fills the rest of the current row, or once the oldest record has waited 1,000
-cycles, so a record waits at most about 8 us. Read data is taken four cycles
+fills the rest of the current row, or once the oldest record not yet in a
+burst has waited 1,000 cycles, so a record waits at most about 8 us. The wait
+counts from the cycle in which the SDRAM clock domain sees the record. A record
+seen in the last few cycles before a burst that takes every waiting record
+counts from that burst's start. In streaming mode a burst cut short by the
+ring's free space leaves the records behind it with the age of its oldest, so
+they can go out early. Read data is taken four cycles
 after the READ command leaves its register (CAS latency 3 plus the input
 register). A read burst starts only when all its words fit in the 1,024-word
 read buffer. The power-up wait of 100 us runs once after configuration, and
@@ -621,11 +629,13 @@ core         Decoders, lanes, merge, capture state and the register bank return 
              abandoned, and a pending watch record is dropped. The
              command parser resynchronizes. The flash writer raises CS# at once
              (section "Configuration flash").
-sdram        The capture FIFO is flushed and its records counted as lost. The SDRAM
-             pins rest with CS# and DQM high and DQ released, as they do from
-             configuration on. On release the controller precharges all banks,
-             refreshes and restarts the ring at index 0. A ring readout in
-             progress is padded and marked aborted.
+sdram        The capture FIFO is flushed. Its records and markers, and those that
+             the controller had taken from it without the SDRAM taking their last
+             word, are counted in 0x1A9 (records flushed by a reset), not in
+             0x1A6. The SDRAM pins rest with CS# and DQM high and DQ released, as
+             they do from configuration on. On release the controller precharges
+             all banks, refreshes and restarts the ring empty at index 0. A ring
+             readout in progress is padded and marked aborted.
 host         The bridge strobes go inactive, the parser resynchronizes, and a
              readout in progress is dropped. Registers, maps and capture are
              untouched. A FLASH_READ ends early, and any other flash command
