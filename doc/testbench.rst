@@ -1027,6 +1027,12 @@ simulation for 2 ms of simulated time:
   expected, because a pointer of zero crossed again, and ended at 1,596 for
   1,494.
 
+With the SDRAM domain mends of commit ``7b318cb`` merged in, both pass in about
+20 s of simulation each. After the SDRAM reset the ring registers read 0, 0 and
+124, and RING_WRITE and RING_FILL ended at 1,582 with no record lost and a
+high-water mark of 37. After the core reset they read 188, 86 and 0, and the
+fill ended at 1,494.
+
 The checks were shown to fail on wrong outcomes. ``tests/model/test_check.py``
 spoils the ideal probe's readbacks of these cases: two records in each other's
 slots, a flipped bit, a record one ring older than the readout could see, a
