@@ -7,8 +7,10 @@ plan produced cases R12 to R15. The plan of the field upgrade (release 1.1)
 was reviewed once in the same way, against the requirements and the per-unit
 cell table frozen at release 1.0, and produced R16 to R22. The design of the
 flash writer produced R23. Release 1.2 was not reviewed as a plan of its own;
-R24 to R28 are the faults that its work found, R27 and R28 from the timing of run 26. Each row gives the failing case, its severity, the
-fix taken or the reason for none, and the test or run that covers it. Cases
+R24 to R28 are the faults that its work found, R27 and R28 from the timing of
+run 26. R29 to R32 are faults of release 1.2 that release 1.2.1 mends. Each row
+gives the failing case, its severity, the fix taken or the reason for none, and
+the test or run that covers it. Cases
 are named in the testbench by their case file.
 
 .. list-table::
@@ -238,3 +240,36 @@ are named in the testbench by their case file.
      - The room counts a write in every cycle, so a burst's credit comes one
        word late at most.
      - host_fifo_small and host_fifo unit benches
+   * - R29
+     - One RING_READ write, then an SDRAM reset alone: the pointer handshake
+       kept its request while the reset cleared its acknowledge, so the old
+       pointer arrived again against a ring restarted at 0, RING_FILL read
+       the ring as full and streaming capture stopped until the host wrote
+       RING_READ. A core reset alone did the mirror image.
+     - serious
+     - Both ring handshakes take the capture FIFO's resets, which follow
+       both domain resets, so either reset clears both sides.
+     - ring_read_sdram_reset, ring_read_core_reset
+   * - R30
+     - An SDRAM reset during a write burst: the record on DQ and the one in
+       the record buffer had left the capture FIFO and were counted neither
+       in the ring nor in 0x1A6 or 0x1A9.
+     - moderate
+     - The FIFO counts every entry as outstanding until the controller
+       signals, at the edge where the SDRAM takes it, that its last word went
+       out with DQM low. A flush adds what is outstanding to 0x1A9.
+     - capture_flush unit bench
+   * - R31
+     - The record age restarted at every write burst, so the first record of
+       the next row, behind a rest-of-row burst, waited up to 9.7 us.
+     - moderate
+     - The age follows the oldest record that no burst has taken, restarting
+       with a row's first record and kept when the rest of a row leaves.
+     - capture_age unit bench
+   * - R32
+     - The release script judged the committed seed at the bare targets, so
+       a core clock of 91 MHz would have signed off against the 3% bar.
+     - minor
+     - ``tools/pnr_summary.py --margin`` and the release script judge the
+       committed seed at the targets plus 3%.
+     - tests/tools/test_release_margin.py
