@@ -82,6 +82,7 @@ class Timing:
         self.nets = []                                  # (driver cell, pin, sink cell, pin, ps)
         self.arcs = []                                  # (cell, from pin, to pin, ps)
         self.checks = []                                # (cell, data pin, clock pin, setup ps)
+        self.falling = set()                            # cells checked on the falling edge
         self.types = {}
 
 
@@ -128,6 +129,9 @@ def read_sdf(path):
                 elif entry[0] == "SETUPHOLD":
                     _, data = edge_pin(entry[1])
                     clock_edge, clock = edge_pin(entry[2])
+                    if clock_edge == "negedge":
+                        timing.falling.add(instance)
+                        continue
                     if clock_edge not in (None, "posedge"):
                         raise InputError(f"{instance}: {clock_edge} timing check is not supported")
                     timing.checks.append((instance, unescape(data), unescape(clock), worst_figure(entry[3])))
@@ -252,7 +256,12 @@ class Graph:
             return pin in clock_names[timing.types[cell]]
 
         self.launch = []                                    # (node, clock net, ps, clock node)
+        # Paths run from rising edge to rising edge, as in nextpnr's critical path report, so
+        # falling-edge flip-flops neither launch nor capture here
+        self.falling = sorted(timing.falling)
         for cell, source, target, delay in timing.arcs:
+            if is_clock(cell, source) and cell in timing.falling:
+                continue
             if is_clock(cell, source):
                 clock = design.net(cell, source)
                 if clock is None:
@@ -468,6 +477,9 @@ def analyse(routed, sdf, count, figures, end_pin=None):
             results[clock] = {"paths": paths, "ties": ties}
     if end_pin is not None and not results:
         raise InputError(f"no timed endpoint is a {end_pin} pin")
+    if graph.falling:
+        print(f"worst_paths: {len(graph.falling)} falling-edge flip-flops are left out (rising to rising edge "
+              f"only): {', '.join(graph.falling)}")
     return results
 
 

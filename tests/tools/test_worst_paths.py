@@ -141,3 +141,21 @@ def test_command_line_checks_against_the_log(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "MISMATCH" in result.stdout
+
+
+def test_falling_edge_flip_flop_is_left_out_and_named(tmp_path, capsys):
+    text = (CASES / "worst_paths.sdf").read_text()
+    marker = "(INSTANCE far_data)"
+    head, tail = text.split(marker, 1)
+    tail = tail.replace("(SETUPHOLD (posedge DI) (posedge CLK)", "(SETUPHOLD (posedge DI) (negedge CLK)", 1)
+    results = analyse(tmp_path, head + marker + tail)
+    assert "far_data.DI" not in [path["end"] for path in results["clk_a"]["paths"]]
+    printed = capsys.readouterr().out
+    assert "1 falling-edge flip-flops are left out" in printed
+    assert printed.rstrip().endswith("far_data")
+
+
+def test_falling_edge_other_than_negedge_is_refused(tmp_path):
+    text = (CASES / "worst_paths.sdf").read_text().replace("(posedge CLK)", "(anyedge CLK)", 1)
+    with pytest.raises(worst_paths.InputError, match="anyedge timing check is not supported"):
+        analyse(tmp_path, text)
