@@ -542,7 +542,7 @@ Core reset release
 
 The core reset leaves its synchronizer's last flip-flop, active high, through
 a clock buffer onto a primary network, which takes it to the LSR inputs of
-8,980 core flip-flops (see the clock and reset plan, section Resets). The
+8,827 core flip-flops (see the clock and reset plan, section Resets). The
 release is synchronous to the core clock and must reach every LSR input
 within one core period. nextpnr times the path from the flip-flop to the
 buffer and on to each LSR input, but counts the primary network's delay as

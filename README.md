@@ -14,7 +14,11 @@ writer's hart, PC, instruction count and store address. Release 1.2 names the
 image in VERSION and in the bitstream's USERCODE, relies on the flash's own
 block protection for the golden image, ends a flash read at a host reset, fixes
 the capture FIFO's high-water mark after a core reset, and takes the core reset
-off the data registers.
+off the data registers. Release 1.2.1 mends three faults of the SDRAM
+controller: a RING_READ pointer written before an SDRAM or core reset took
+effect after it, records cut out of a write burst by an SDRAM reset were
+counted nowhere, and a record could wait 9.7 us instead of about 8 us before
+its write burst. Its sign-off also checks the committed seed's 3% margin.
 
 ## Documents
 
@@ -37,8 +41,8 @@ off the data registers.
 The sign-off flow places without region constraints. doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
-runs/placement.png is the placement of the committed seed 3 of the release run of 1.2
-(run 28, colour key in runs/21_release.md).
+runs/placement.png is the placement of the committed seed 3 of the release run
+of 1.2.1 (run 29, colour key in runs/21_release.md).
 
 ## Building and testing
 
@@ -48,10 +52,10 @@ environment, is
     make test
 
 It lints the RTL with Verilator, runs the model's unit tests and the flow
-checks' tests (pytest), runs the thirteen unit benches, runs the self-checking
-top-level testbench on 82 short cases in Verilator and compares each record for
-record with the model (the 22 watch cases also check that the situation each
-one aims at really arose), runs the testbench self-tests, the Icarus four-state
+checks' tests (pytest), runs the fifteen unit benches, runs the self-checking
+top-level testbench on 84 short cases in Verilator and compares each record for
+record with the model (the 22 watch cases and the two ring reset cases also
+check that the situation each one aims at really arose), runs the testbench self-tests, the Icarus four-state
 run with traffic on both ports and the check of the gate-level block RAM model
 against the RTL, synthesizes the whole design with Yosys (`read_slang`,
 `synth_ecp5 -nowidelut`) and checks that the replicated registers stayed apart,
@@ -61,11 +65,12 @@ the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
 unless each is caught, by the top-level cases, the LPF checks or the four-state
 run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
 Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
-clean-clone run of `.ci/run` with an empty HOME passed at commit 3f4a391 (the
-design of release 1.2, whose later commits change only documents and run
-records) in 24.2 minutes, 9.3 of them for the 17 planted faults, beside the end
-of the release run, and at 2a3ab2e in 27.4 minutes beside eight place-and-route
-runs. At 16c1860 (release 1.1) it took 16.6 minutes on a quiet machine.
+clean-clone run of `.ci/run` with an empty HOME passed at commit 14b7ecc (the
+design and tests of release 1.2.1; the later commits change the timing
+budget, tools/worst_paths.py and its test, run records and documents) in 55.5
+minutes beside the release run, 22.6 of them for the 17 planted faults. At
+3f4a391 (release 1.2) it took 24.2 minutes and at 16c1860 (release 1.1) 16.6
+minutes on a quiet machine.
 `make mutants` runs as many rows at once as the machine has cores.
 
 | Target | What it does |
@@ -84,22 +89,25 @@ runs. At 16c1860 (release 1.1) it took 16.6 minutes on a quiet machine.
 
 ## Status
 
-Release 1.2 is the design of commit 09ef92a. Commit c6db285 adds only the
-choice of the committed seed 3, made from the trial of the same netlist (run
-27) before the release run. The release run (run 28, runs/28_release.md) is
-`make release` on a clean clone of c6db285, and it is **signed off**. Every
-seed routed within the 170-minute limit. The committed seed 3 meets every clock
-with the 3% that release 1.2 asks (core 101.94 MHz against 92.7, SDRAM 169.72
-against 128.75, lowest trace or host clock 125.47 against 103), and seed 4
-meets every clock (core 95.30 MHz), so the release rule of the committed seed
-and one other holds, with no hold violation reported. Seeds 1 and 2 miss the
-core clock (82.36 and 78.53 MHz), so the bar that every other seed meets every
-clock is missed (known issue 1). The core reset now leaves on a primary
-network, and router1 routed every seed, where the same fixes without it left
-three seeds of four routing after 77 minutes (run 27). The full-length runs,
-the ring-filling run, the full flash update, the coverage, gate-level,
-four-state and cell checks, the golden image, the bitstream and the flash image
-passed. Release 1.1 (commit d050716, run 21) is the previous signed-off release. Release 1.0 (commit
+Release 1.2.1 is the design of commit b512461: release 1.2 with the SDRAM
+domain mends of 7b318cb and VERSION 0x00010201. Commit 191e281 adds only the
+note that seed 3 stays committed, chosen before the run without a trial. The
+release run (run 29, runs/29_release.md) is `make release` on a clean clone of
+191e281, and it is **not signed off**. Every seed routed within the 170-minute
+limit, and the committed seed 3 meets every clock with the 3% bar, now checked
+by the script (core 99.19 MHz against 92.7, SDRAM 160.41 against 128.75, lowest
+trace or host clock 127.80 against 103), with no hold violation. No other seed
+meets every clock: seeds 1 and 2 miss the core clock (79.60 and 89.37 MHz) on
+the map unit's paths, and seed 4 misses the SDRAM clock (105.85 MHz) on the
+ring readout gate's owed count, so the release rule of the committed seed and
+one other is missed (known issue 1). The script's coverage step also failed,
+because three full-length cases ran past the testbench's 30-minute limit per
+case on the loaded machine; the same step run again on the same clone
+afterwards passed with 97.6% (known issue 2). The full-length runs with the
+figures of run 28, the ring-filling run, the gate-level, four-state and cell
+checks, the golden image, the bitstream and the flash image passed. The full flash update was still running when this status was written. Release 1.2 (commit 09ef92a, run 28) is the
+last signed-off release, and its image keeps the three SDRAM faults that 1.2.1
+mends. Release 1.1 (commit d050716, run 21) is the one before it. Release 1.0 (commit
 8e0a4b3, run 15) stays the golden image of the flash. Each row below names the
 run that made its figure.
 
@@ -107,42 +115,47 @@ run that made its figure.
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 689 tests, clean-clone CI run at 3f4a391 |
-| Unit benches | pass | 13 benches, among them the coverage sweep around the cut and the readout FIFO credit benches; CI run at 3f4a391 |
-| Top-level cases, record for record against the model | pass | 82 cases, 22 of them for the watch bits, each watch case with a check that its situation arose; CI run at 3f4a391 |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5 and M7 follow their rewritten lines; CI run at 3f4a391 |
-| VERSION and USERCODE name the release | met | VERSION reads 0x00010200 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010200 in the flash image check, run 28 |
+| Model and flow-check unit tests | pass | 704 tests, clean-clone CI run at 14b7ecc |
+| Unit benches | pass | 15 benches, among them capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI run at 14b7ecc |
+| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI run at 14b7ecc |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5 and M7 follow their rewritten lines; CI run at 14b7ecc |
+| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 29 |
+| RING_READ written once before an SDRAM or a core reset | fixed | after the SDRAM reset RING_WRITE, RING_FILL and RING_READ read 0, 0 and 124 and 1,582 records follow with none lost (ring_read_sdram_reset, which read RING_FILL 3,972 and lost 946 records before the fix); after the core reset 188, 86 and 0 (ring_read_core_reset) |
+| Records cut out of a burst by an SDRAM reset | fixed | every capture FIFO entry is sampled whole at the SDRAM pins or counted in 0x1A9, over 24 resets a run in 8 runs (capture_flush; 23 to 30 entries a run were in neither before the fix) |
+| Record age, a record waits at most about 8 us | fixed | the next row's first record behind a rest-of-row burst goes out 1,009 to 1,010 SDRAM cycles after its FIFO write (was up to 1,336.5), and no short burst starts before 1,000 cycles (capture_age) |
+| Release script checks the committed seed's 3% margin | fixed | `tools/pnr_summary.py --margin 3` on the committed seed (tests/tools/test_release_margin.py), run 29 |
 | Golden image and boot header protected by the flash | met, on an assumed table | status registers 0x34 and 0x40 protect 0x400000 to 0xFFFFFF; every flash case runs protected; a probe copy without the writer's refusal left the golden image and boot header unchanged (run 23) |
 | High-water mark after a core reset | fixed | reads 53, 49 and 15 in reset_core, reset_core_first and watch_core_reset_clears, held to a bound by the checker (was 512) |
 | Host reset against a running FLASH_READ | fixed | CS# high within 0.8 us, next command within 2.9 us of the NOP run (flash_read_host_reset); a read cut by a core reset is tested (flash_read_core_reset) |
 | Ring read while capture writes, and across a wrap | pass | ring_read_while_capturing, ring_read_across_wrap, stream_fill_small_ring in CI |
-| Core reset fan-out | 11,568 → 8,980 flip-flops, on a primary network | tools/reset_fanout.py on the synthesized netlist (runs 25 and 27); the DCCA drives the 8,980 LSR inputs directly, and its release is budgeted with t_glob (doc/timing_budget.rst, "Core reset release") |
+| Core reset fan-out | 11,568 → 8,827 flip-flops, on a primary network | tools/reset_fanout.py on the synthesized netlist (8,980 in runs 25 and 27, 8,827 in run 29, where the ring handshakes moved to the capture FIFO's resets); the DCCA drives the LSR inputs directly, and its release is budgeted with t_glob (doc/timing_budget.rst, "Core reset release") |
 | LPF clocks against the clock plan | checked | `make pack`; planted fault M9 caught |
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
-| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.2% FF; every other unit at or below its 1.0 row in every column; run 28 (table below) |
+| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; run 29 (table below) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | missed on the host port | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27); map unit 122.07 of 120; every other unit met; `make ooc-all` at 5c9700a (run 27) |
-| Synthesis and placement | pass | 35,629 LUT4 after synthesis; 57,413 TRELLIS_COMB (68%), 44,695 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 3, runs 27 and 28 |
-| Core clock, 90 MHz (92.7 with the 3% bar) | met on seeds 3 and 4, missed on seeds 1 and 2 | 101.94 MHz on seed 3 (committed) and 95.30 on seed 4; 82.36 and 78.53 MHz on seeds 1 and 2, runs 27 and 28 |
-| SDRAM clock, 125 MHz (128.75) | met on every seed | 169.72 MHz on seed 3; 150.31, 140.71 and 141.70 MHz on seeds 1, 2 and 4, runs 27 and 28 |
-| Trace, host and oscillator clocks (103) | met on every seed | lowest 121.68 MHz (host, seed 4), 125.47 MHz (host) on seed 3, runs 27 and 28 |
-| Hold | no violation reported | every seed, runs 27 and 28 |
-| All four seeds routed | met | seeds 1, 2, 3 and 4 in 94.4, 32.2, 14.8 and 38.9 minutes of routing, run 28 |
-| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 3 of runs 27 and 28 |
-| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 11.26 ns (seed 3) and 11.52 ns (seed 4 of runs 27 and 28); MISO setup 16.14 and 17.44 ns; doc/timing_budget.rst |
-| Bitstream | packed | seed 3, 1,582,241 bytes, USERCODE 0x00010200, run 28 (not committed) |
-| Flash image, 1.0 as golden and 1.2 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010200, golden image at 0x40011d with USERCODE 0x00000000, run 28; the golden image is byte for byte the rebuild of runs 21 and 26 |
-| Full flash update, 2,266,153 bytes written and read back through the protection | pass | 125.1 minutes beside the other runs, run 28 |
-| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, run 28 |
-| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, run 28 |
-| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, run 28 |
-| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), run 28 |
-| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, run 28 |
-| Line coverage of rtl/, 90% | met | 97.6% (3,185 of 3,264 lines), run 28 |
-| Gate-level smoke test on the synthesized netlist | pass | basic case, run 28 |
-| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 28 |
+| Units alone, a third above their clocks | missed on the host port | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27); map unit 122.07 of 120; every other unit met; `make ooc-all` at 5c9700a (run 27); the SDRAM controller of 1.2.1 reaches 127.02 of 120 (core) and 185.84 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 7b318cb (run 29) |
+| Synthesis and placement | pass | 35,655 LUT4 after synthesis; 57,437 TRELLIS_COMB (68%), 44,674 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 3, run 29 |
+| Core clock, 90 MHz (92.7 with the 3% bar) | met on seeds 3 and 4, missed on seeds 1 and 2 | 99.19 MHz on seed 3 (committed) and 104.64 on seed 4; 79.60 and 89.37 MHz on seeds 1 and 2, run 29 |
+| SDRAM clock, 125 MHz (128.75) | met on seeds 1, 2 and 3, missed on seed 4 | 160.41 MHz on seed 3; 142.05 and 148.99 MHz on seeds 1 and 2; 105.85 MHz on seed 4, run 29 |
+| Trace, host and oscillator clocks (103) | met on every seed | lowest 114.77 MHz (host, seed 2), 127.80 MHz (host) on seed 3, run 29 |
+| Hold | no violation reported | every seed, run 29 |
+| All four seeds routed | met | seeds 1, 2, 3 and 4 in 82.2, 116.6, 24.2 and 66.0 minutes of routing, run 29 |
+| The committed seed and at least one other meet every clock | missed | only the committed seed 3 meets every clock, run 29 (known issue 1) |
+| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 3 of run 29, with the entry-done toggle as row 37 |
+| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 10.93 ns (seed 3) and 12.58 ns (seed 2 of run 29); MISO setup 17.84 and 14.86 ns; doc/timing_budget.rst |
+| Bitstream | packed | seed 3, 1,579,409 bytes, USERCODE 0x00010201, run 29 (not committed) |
+| Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,614,643 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 29; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26 and 28 |
+| Full flash update, 2,266,153 bytes written and read back through the protection | not finished | run 29's full flash update had programmed every page and read back four of its nine 256 KB regions after 200 minutes on the loaded machine (run 28 took 125.1 minutes), and it was still running when this status was written |
+| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28 and 29 |
+| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28 and 29 |
+| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28 and 29 |
+| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), runs 28 and 29 |
+| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, runs 28 and 29 |
+| Line coverage of rtl/, 90% | met, on a second attempt | 97.6% (3,212 of 3,291 lines), the coverage step run again on run 29's clone after it timed out in the release script (known issue 2) |
+| Gate-level smoke test on the synthesized netlist | pass | basic case, run 29 |
+| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 29 |
 
-Cells per unit at 09ef92a (runs 27 and 28) against the table frozen at 8e0a4b3
+Cells per unit at b512461 (run 29) against the table frozen at 8e0a4b3
 (runs/unit_utilization_1_1.md against runs/unit_utilization.md,
 `tools/check_growth.py`). Columns that do not change are left out: the map unit's
 DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
@@ -152,10 +165,10 @@ DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 | map_unit | 11,840 → 12,914 (+9.1%) | 307 → 326 (+6.2%) | 12,491 → 13,141 (+5.2%) | 96 → 100 | a tenth |
 | capture | 1,194 → 1,150 | 381 → 381 | 1,212 → 1,215 (+0.2%) | 0 → 0 | a tenth |
 | lane (8) | 9,680 → 9,443 | 3,775 → 3,704 | 22,920 → 22,920 | 32 → 32 | no growth |
-| tp_regs | 5,626 → 5,610 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
+| tp_regs | 5,626 → 5,521 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
 | trace_decoder (2) | 4,968 → 4,963 | 360 → 360 | 2,164 → 2,164 | 0 → 0 | no growth |
 | host_port | 1,253 → 1,198 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
-| sdram_ctrl | 1,054 → 1,019 | 315 → 306 | 1,820 → 1,814 | 10 → 10 | no growth |
+| sdram_ctrl | 1,054 → 1,052 | 315 → 304 | 1,820 → 1,793 | 10 → 10 | no growth |
 | trace_rx (2) | 978 → 916 | 208 → 208 | 1,058 → 1,058 | 4 → 4 | no growth |
 | flash_writer | 513 → 483 | 61 → 61 | 298 → 298 | 0 → 0 | no growth |
 | tp_resets, tp_top, sync_bit | 66 → 65 | 15 → 15 | 80 → 80 | 0 → 0 | no growth |
@@ -163,86 +176,116 @@ DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 The pins, the pin plan, the LPF's clock lines and the three PLLs are those of
 release 1.0:
 
-    $ git diff --exit-code 8e0a4b3 09ef92a -- flow/tp_top.lpf doc/pinplan.rst
+    $ git diff --exit-code 8e0a4b3 b512461 -- flow/tp_top.lpf doc/pinplan.rst
     $ diff <(git show 8e0a4b3:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}') \
-           <(git show 09ef92a:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
+           <(git show b512461:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
 
 Both print nothing.
 
-Release 1.2 beside release 1.1:
+Release 1.2.1 beside releases 1.1 and 1.2:
 
-| | 1.1, run 21 (d050716, seed 2) | 1.2, run 28 (09ef92a, seed 3) |
-|---|---|---|
-| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | **82.36**, **78.53**, 101.94, 95.30 |
-| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | 150.31, 140.71, 169.72, 141.70 |
-| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 125.47 (host) |
-| Seeds meeting every clock | 1, 2, 3, 4 | 3, 4 |
-| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | 94.4, 32.2, 14.8, 38.9 |
-| Core reset fan-out (flip-flops) | 11,568, general routing | 8,980, primary network |
-| LUT4 after synthesis | 36,085 | 35,629 |
-| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,413, 44,695, 150 |
-| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,914, 326, 13,141, 100 |
-| Capture LUT4, CCU2C, FF | 1,199, 381, 1,214 | 1,150, 381, 1,215 |
-| VERSION, USERCODE | 0x00010000, none | 0x00010200, 0x00010200 |
+| | 1.1, run 21 (d050716, seed 2) | 1.2, run 28 (09ef92a, seed 3) | 1.2.1, run 29 (b512461, seed 3) |
+|---|---|---|---|
+| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | **82.36**, **78.53**, 101.94, 95.30 | **79.60**, **89.37**, 99.19, 104.64 |
+| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | 150.31, 140.71, 169.72, 141.70 | 142.05, 148.99, 160.41, **105.85** |
+| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 125.47 (host) | 127.80 (host) |
+| Seeds meeting every clock | 1, 2, 3, 4 | 3, 4 | 3 |
+| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | 94.4, 32.2, 14.8, 38.9 | 82.2, 116.6, 24.2, 66.0 |
+| Core reset fan-out (flip-flops) | 11,568, general routing | 8,980, primary network | 8,827, primary network |
+| LUT4 after synthesis | 36,085 | 35,629 | 35,655 |
+| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,413, 44,695, 150 | 57,437, 44,674, 150 |
+| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,914, 326, 13,141, 100 | 12,914, 326, 13,141, 100 |
+| SDRAM controller LUT4, CCU2C, FF (row 1,054, 315, 1,820) | | 1,019, 306, 1,814 | 1,052, 304, 1,793 |
+| VERSION, USERCODE | 0x00010000, none | 0x00010200, 0x00010200 | 0x00010201, 0x00010201 |
 
 ## Known issues
 
-Release 1.2
+Release 1.2.1
 
-1. The bar that every seed other than the committed one meets every clock is
-   missed. On the release netlist seeds 1 and 2 miss the core clock at 82.36 and
-   78.53 MHz (runs 27 and 28), while seeds 3 and 4 meet every clock. Seed 1's path
-   is the map unit's readout: the readout kind flag through the word count's load
-   into its carry chain, with routes of 2.10, 2.11 and 2.84 ns across the die.
-   Seed 2's is item 2. Four attempts did not close the bar: the register and
-   enable fixes of run 24, the reset change and both together (run 25), and the
-   fixes of run 27 with the core reset on a primary network, which closed run
-   26's misses on the map unit's coverage decision and the readout FIFOs' room
-   loop but left these two paths. Release 1.2 goes on under the release rule (the
-   committed seed and one other meet every clock).
-2. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
-   the release netlist misses the core clock by 1.62 ns on decoder 0's boundary
+1. The release rule is missed: only the committed seed meets every clock (run
+   29). Seed 1 misses the core clock at 79.60 MHz on the map unit's
+   last-value request through its entry load into a carry chain (routes of
+   2.14, 2.76 and 3.26 ns), seed 2 at 89.37 MHz by 0.08 ns on the map unit's
+   merge grant, which leaves its cell at (89,48) for a LUT at (32,48) and comes
+   back (routes of 2.71 and 2.75 ns), and seed 4 misses the SDRAM clock at
+   105.85 MHz on the ring readout gate's owed count, routed from (107,25) to
+   (61,36) and back to (109,20), the path that seed 4 of run 15 missed. None of
+   the three paths is in the logic that 1.2.1 changed; the placement of the
+   changed netlist moved them. In release 1.2 seeds 3 and 4 met every clock and
+   seeds 1 and 2 missed the core clock on the map unit's readout count and on
+   decoder 0's stall logic (item 3), after four attempts at that bar (runs 24,
+   25 and 27). No new attempt was made for 1.2.1. Release 1.2 (run 28) remains
+   the last release signed off under the rule.
+2. The release script's coverage step failed in run 29: three full-length cases
+   (full_worst_mix_filtered, full_worst_mix_overload, full_watch_worst_mix) ran
+   past the testbench's limit of 30 minutes per case, because the release run
+   shared the machine with a CI run and test runs (load near 30 on 15 cores).
+   The same step, run again on the same clone once the place and route had
+   ended, passed in 42.9 minutes with 97.6% of the lines. The per-case limit was
+   not changed, so a loaded machine can fail the step again.
+3. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
+   the 1.2 netlist missed the core clock by 1.62 ns on decoder 0's boundary
    and stall logic through two lane FIFOs' full flags into the skid register's
    enables, ten LUT levels with four routes of 1.4 to 1.8 ns (run 27). On trial D
    of run 27 seed 1's worst core path was the lane FIFO read of run 21 (10.98 ns,
    routes of 4.09 and 3.66 ns). The decoder is at its 1.0 row in every flip-flop
    column, and a register or a copy of the flags per destination needs flops
    that the cell budget does not allow.
-3. The readout FIFOs offer a burst's room one word later than before, because the
+4. The readout FIFOs offer a burst's room one word later than before, because the
    room no longer looks at the write flag (run 27). The ring and map readouts
    keep their rates in the full-length runs, but the room is now a word short of
    the FIFO's depth at the moment a burst is granted.
-4. Routing time still varies widely between seeds. With the core reset on a
-   primary network router1 routed the release netlist's seeds 1, 2, 3 and 4 in
-   94.4, 32.2, 14.8 and 38.9 minutes (run 28). Without it, the same fixes left three seeds of
+5. Routing time still varies widely between seeds. With the core reset on a
+   primary network router1 routed the 1.2 netlist's seeds 1, 2, 3 and 4 in
+   94.4, 32.2, 14.8 and 38.9 minutes (run 28) and the 1.2.1 netlist's in 82.2,
+   116.6, 24.2 and 66.0 minutes beside its simulations and a CI run (run 29).
+   Without it, the same fixes left three seeds of
    four queueing 19,718 to 80,186 arcs after 77 minutes (trial D of run 27), and
    run 26's seed 1 did not route within the 170-minute limit. Run 20's five-hour
    stalls were not seen again and their cause was not found. The release run
    records router1's queue at fixed times for every seed and keeps each seed's log.
-5. The host port alone reaches 128.07 MHz on its host clock out of context
+6. The host port alone reaches 128.07 MHz on its host clock out of context
    against the 133 MHz that leaves a third above it (`make ooc-all` at 5c9700a, run
    27), on the command parser's path from the receive FIFO's head pointer through
    the LUT RAM read into the link request, nine LUT levels. Its host-clock logic
    did not change in 1.2, and nextpnr's seeds 2 and 3 give 130.07 and 138.27 MHz.
    In the full design the host clock keeps 21% or more on every seed. Every other
    unit keeps its third, the map unit with 122.07 MHz.
-6. The cell check leaves little room in several units, and synthesis moves a unit's
+7. The cell check leaves little room in several units, and synthesis moves a unit's
    count when the code's form or other units change. Four equivalent forms of the
    SDRAM controller's record buffer change gave 1,019 to 1,062 LUT4 against the
    row of 1,054 (run 27), and one synthesis during the reset work put it at 1,091
-   with only the map unit's files changed. The controller now sits 35 LUT4 below
-   its row, and tp_resets 1 below its row. A later change can therefore fail
+   with only the map unit's files changed. The mends of 1.2.1 first gave the
+   controller 1,102 LUT4; smaller forms of the record age and flush count (run
+   29) brought it to 1,052, 2 LUT4 below its row, and tp_resets sits 1 below
+   its row. A later change can therefore fail
    `make utilization` without touching the unit that fails.
-7. The core reset reaches 8,980 flip-flops, 3,584 of them the lanes' event
+8. The core reset reaches 8,827 flip-flops, 3,584 of them the lanes' event
    counters, which must read zero after reset (run 25). It now takes the eighth
    and last primary network that can feed logic, so no global is left for
    another clock or reset. nextpnr counts that network's delay as zero on the
-   reset's release, so the budget adds the assumed t_glob (4.39 ns of 11.11 on
-   seed 3, doc/timing_budget.rst).
+   reset's release, so the budget adds the assumed t_glob (5.67 ns of 11.11 on
+   seed 3 of run 29, doc/timing_budget.rst).
+9. The record age is that of the oldest record that no write burst has taken,
+   counted from the cycle in which the SDRAM domain sees it. A record seen in
+   the last few cycles before a burst that takes every waiting record counts
+   from that burst's start, so it can go out up to about four cycles late
+   (capture_age measured 1,009 to 1,010 cycles from the FIFO write). In
+   streaming mode a burst cut short by the ring's free space leaves the
+   records behind it with the age of its oldest record, so they can go out
+   early; capture_age does not exercise streaming mode, read bursts or resets.
+10. The flush count takes an entry as written once its last word was driven
+   with DQM low at the controller's falling edge, where the SDRAM (on the PLL's
+   180-degree output) samples it in simulation. On a board the pad and clock
+   delays move the real sampling point, so an SDRAM reset that falls within
+   about a nanosecond of that edge can count an entry on the wrong side. The
+   toggle that carries the count is the design's only falling-edge flip-flop;
+   nextpnr times its half-cycle input path within the SDRAM clock, and
+   tools/worst_paths.py leaves it out and names it.
 
 Parts not built and runs not made
 
-8. The boot fallback to the golden image is done by the device's configuration logic
+11. The boot fallback to the golden image is done by the device's configuration logic
    and is neither simulated nor tested, because no board exists. The stored copy of
    the dual-boot technical note ("LatticeECP3, LatticeECP2/M, ECP5 and ECP5-5G Dual
    Boot and Multiple Boot Feature") breaks off in its Introduction, so none of its
@@ -252,7 +295,7 @@ Parts not built and runs not made
    plain ecppack does not, is not known, and the layout of 1.0 is kept. The layout
    check reads the bitstream framing only, so a damaged but well-framed bitstream
    passes it.
-9. The flash's block protection (status registers 0x34 and 0x40, 0x400000 to
+12. The flash's block protection (status registers 0x34 and 0x40, 0x400000 to
    0xFFFFFF protected) rests on an assumed table. The W25Q128JV's own protection table
    could not be retrieved; its CMP=0 rows were checked against another part with the
    same status registers, and CMP=1 is taken as their complement. The 32 KB row for
@@ -261,7 +304,7 @@ Parts not built and runs not made
    did nothing. The status registers are not locked, so the protection holds only
    while nothing writes them; the writer cannot send any status register command.
    Manufacturing's own write sequence is not tested.
-10. The image check finds a bitstream's USERCODE as the one ISC_PROGRAM_USERCODE
+13. The image check finds a bitstream's USERCODE as the one ISC_PROGRAM_USERCODE
     command after the frames' dummy bytes, not by parsing the command stream. Its
     first form looked only just ahead of PROG_DONE, which holds for a design without
     block RAM, and failed on the probe's bitstream in run 26, where the block RAM
@@ -270,7 +313,7 @@ Parts not built and runs not made
 
 Timing and place and route
 
-11. The capture unit and the register bank form a cluster at the right edge of the die
+14. The capture unit and the register bank form a cluster at the right edge of the die
     (X96 to X119, Y24 to Y47) that runs short of routing on some seeds. It held 94% of
     router2's remaining overuse on run 7's seed 4 and used 71% to 80% of the track
     supply on the seeds that routed (run 9). Run 22's router2 heatmap of seed 4 found
@@ -278,42 +321,42 @@ Timing and place and route
     lower block RAM rows. No region constraint keeps it apart, because nextpnr's
     static placer did not finish legalisation with regions for any unit but the lanes
     (run 9).
-12. The lane regions of flow/floorplan.py are not used for sign-off. With them, seed 4
+15. The lane regions of flow/floorplan.py are not used for sign-off. With them, seed 4
     of run 7's netlist routed, but the core clock fell to 67 MHz on a loop between the
     decoders' stall logic and their lane FIFOs across the die (run 9). Run 12 found
     that the regions had taken the stall logic into the lane regions by the names that
     synthesis gave it; with the names kept and the FIFO writes registered (branch
     `lanefifo`), no seed finished routing within 40 minutes. The regions select cells
     by name, which stays fragile.
-13. Hold is as nextpnr reports it, at the one timing corner that its database holds.
+16. Hold is as nextpnr reports it, at the one timing corner that its database holds.
     tools/worst_paths.py, which lists the worst endpoints of each clock (run 24), checks
     setup only.
-14. The out-of-context unit figures cover register-to-register paths inside a unit
+17. The out-of-context unit figures cover register-to-register paths inside a unit
     only. nextpnr does not time port paths out of context, so no path between units is
     in them, among them the lane's ready into the decoder's lane FIFO, the lanes' valid
     into the merge arbiter and the host port's ready into the map readout. The map unit
     is placed with HeAP out of context, because the static placer did not converge on
     it alone.
-15. The names that nextpnr prints for cells come from net names and can point at the
+18. The names that nextpnr prints for cells come from net names and can point at the
     wrong unit. Run 15's record gives the seed 4 SDRAM path to the ring readout gate;
     it starts in the ring readout FIFO's write side (run 16). Run 24 names paths by the
     RTL line of their cells instead.
 
 Assumed figures
 
-16. The bridge is assumed to hold TXE# high for at least two edges once it rises and
+19. The bridge is assumed to hold TXE# high for at least two edges once it rises and
     to release the bus within 7.9 ns of OE# rising. Neither is confirmed from the
     bridge's data sheet. The bridge's bus turnaround figures (12.95 ns and 5.01 ns)
     were not derived again from the routed design.
-17. The figures t_glob, t_skew, t_pll and t_deskew are assumed, because nextpnr does
+20. The figures t_glob, t_skew, t_pll and t_deskew are assumed, because nextpnr does
     not produce them. The trace hold margin and the SDRAM read margins depend on them
     most. The SDRAM read margins also need a part with tAC of 5.4 ns or less and a
     board round trip of 0.4 to 1.7 ns. t_w25 and the DQM figure come from a partial
     placement, because the full design has neither path.
-18. The target's trace output skew (±1.0 ns) is assumed.
-19. The flash figures (W25Q128JV: read at up to 50 MHz, output valid, setup and hold,
+21. The target's trace output skew (±1.0 ns) is assumed.
+22. The flash figures (W25Q128JV: read at up to 50 MHz, output valid, setup and hold,
     tSHSL, tPP, tSE, a program cut mid-byte ignored, and the protection table of item
-    9) were typed in from the data sheet's usual values and are marked assumed,
+    12) were typed in from the data sheet's usual values and are marked assumed,
     because its AC tables could not be retrieved. The flash budget also assumes a
     USRMCLK delay of up to 6 ns. With the flash clock at 22.5 MHz, MOSI and CS# hold
     at the flash have 11.43 ns before the routed delays, and MISO enters a fabric
@@ -322,16 +365,18 @@ Assumed figures
     must stay at 2 unless the flash flip-flops move beside their pads. The writer
     leaves CS# high for five core cycles (55.6 ns), which meets the assumed 50 ns
     after a program or erase; the interface's own minimum of four cycles would not.
-20. Pin setup and hold are checked only by the budgets. nextpnr takes no input or
+23. Pin setup and hold are checked only by the budgets. nextpnr takes no input or
     output delay constraints, the testbench samples the SDRAM, bridge and flash pins
     just before the edge, and the trace sources have no skew between bits.
 
 Test limits
 
-21. The unit benches were written together with their units and share the units'
-    reading of the specification, the flash writer's bench included. Independent
+24. The unit benches were written together with their units and share the units'
+    reading of the specification, the flash writer's bench included, except
+    capture_flush and capture_age, which were written from the specification
+    apart from the controller's RTL. Independent
     checking is the job of the top-level testbench, the flash model and the model.
-22. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
+25. Verilator resolves two drivers as their OR and an undriven bus as zero, so bus
     contention that drives equal values or zeros is not seen, and registers without
     reset start at zero. The Icarus four-state run checks control pins and some
     internal control signals only, on the yosys-elaborated RTL rather than the source
@@ -341,43 +386,51 @@ Test limits
     within 10 us of the reset release is not seen there. In a two-state simulator the
     flash CS# flop starts at 0, so the flash model's check of CS# in reset starts only
     once CS# has been high.
-23. reset_core_first fails when Verilator starts every register at a random value
+26. reset_core_first fails when Verilator starts every register at a random value
     (`+verilator+rand+reset+2 +verilator+seed+7`): the trace release comes before the
     testbench's marker. 2f7b336 fails the same way, so the change of 1.2 did not cause
     it, and the cause was not found.
-24. The gate-level run's DP16KD model follows the yosys mapping rules and was not
+27. The gate-level run's DP16KD model follows the yosys mapping rules and was not
     compared with the vendor's simulation model. Its output reset and ports of unequal
     width are not exercised. The first-cycle reset cases and the cases that reset one
     domain through its PLL's lock follow internal nets, so they run on the RTL image
     only.
-25. Each full-length run has one seed and one packet mix. The streaming bursts ran at
+28. Each full-length run has one seed and one packet mix. The streaming bursts ran at
     21.2 M records/s only. The ring-filling run lets its traffic end before the host
     resumes, so no run loses records at a full ring while the host drains. The
     streaming run past a ring wrap and the ring-filling run are left out of the
     coverage run for their length. The full flash update shortens tPP to 2 us and tSE
     to 10 us, because the data sheet's typical figures would add 28 s of simulated
     time.
-26. The CI cases that read the ring while capture writes, across a wrap, or fill it in
+29. The CI cases that read the ring while capture writes, across a wrap, or fill it in
     streaming mode use a 4,096-record ring, from a copy of the SDRAM controller with
     only the ring size changed, so those lines are not in the coverage figure and the
     cases cannot run on a netlist. They put one hart's records in the ring, and one of
     17 RING_READ writes met the writer, with the pointer-first outcome; the other
     outcome was not reached. The rule that RING_FILL shows a new pointer one access
     after the write's response comes from the crossing latencies and the runs, not
-    from a proof.
-27. The SDRAM drains nothing for the first 106 us after configuration, so the arrival
+    from a proof. The two ring reset cases (ring_read_sdram_reset,
+    ring_read_core_reset) use the same ring, make their one RING_READ write and
+    reset in a quiet window of 250 us, and check only the loose rule of a gap
+    ending at a SYNC for the records that a core reset cuts.
+30. capture_flush resets the SDRAM domain 24 times a run in 8 runs at chosen and
+    random points, but never exactly on a clock edge, never during a host ring
+    read, and it places the FIFO's hold window by capture_room_held. The release
+    script's use of the 3% margin for the committed seed inside its main flow is
+    not tested end to end; its constant and summary_ok are.
+31. The SDRAM drains nothing for the first 106 us after configuration, so the arrival
     bound of the specification holds only from there.
-28. Above 200 MB/s filtered, where records are lost depends on the probe's timing,
+32. Above 200 MB/s filtered, where records are lost depends on the probe's timing,
     which the model does not have, so the checker requires each hart's ring records to
     be a subsequence of the model's, with exact counts.
-29. The Murphi models leave out what doc/protocol_models.rst lists. The last-value
+33. The Murphi models leave out what doc/protocol_models.rst lists. The last-value
     model runs with one hart, because with two it did not finish in 600 s once the
     watch operation was in; it leaves out the second bank and the single event of a
     store across a word boundary, the OR tree and its latency, the position RAM, the
     watch record, WATCH_CONTROL and arming, WATCH_RANGE sequencing, a core reset mid-
     run and the slot spacing. The six-operation pairing model (279 M states) is too
     large for `make model`.
-30. Reset and race cases. A trace port takes halfwords from three port-clock edges
+34. Reset and race cases. A trace port takes halfwords from three port-clock edges
     after its domain reset ends, so its first access is timed to the receiver's write
     side. The RING sent after an SDRAM reset arrives during the controller's start-up
     sequence, and its record is not compared. A RESET write is not read off the bridge
@@ -386,7 +439,7 @@ Test limits
     where a real PLL may run on at a wrong frequency. The step of the stop sequence
     that each clock return of race_stop_return meets comes from the run logs and is not
     asserted. A trace reset during traffic is checked only loosely.
-31. Flash cases. A bit inside the opcode cannot be aimed at. The flash model drives
+35. Flash cases. A bit inside the opcode cannot be aimed at. The flash model drives
     MISO low rather than high-impedance when deselected, and has no dual or quad
     modes, individual block locks or security registers. After a host reset, CS# rises
     within 0.8 us of the reset with 9 ns to spare in flash_read_host_reset, and a map
@@ -395,41 +448,41 @@ Test limits
     final request has not is dropped by a host reset. Whether a FLASH_READ cut by a
     host reset counts as executed is not specified. The writer polls the status
     register every 400 ns while the flash is busy, with no back-off.
-32. The high-water mark is checked against a bound, not its exact peak, and only in
+36. The high-water mark is checked against a bound, not its exact peak, and only in
     cases without loss and without SDRAM or pin resets. The mark may lead the real
     fill by the reads still crossing, at most two records.
-33. A RING_READ equal to RING_WRITE empties the fill even when the ring is full, as
+37. A RING_READ equal to RING_WRITE empties the fill even when the ring is full, as
     specified.
-34. A manual or external trigger's cycle depends on the host's timing, so the checker
+38. A manual or external trigger's cycle depends on the host's timing, so the checker
     holds TRIGGER_TIME to the timestamps read around the event and the marker to
     TRIGGER_TIME and the ring order, not to a ring position. It does not predict which
     trigger fires first when a record condition and a manual or external trigger are
     both set.
-35. The checker places every WATCH_RANGE entry, arm and WATCH_CONTROL write anywhere
+39. The checker places every WATCH_RANGE entry, arm and WATCH_CONTROL write anywhere
     between the timestamp reads around it, so on its own it accepts a marker that
     names a later changing store than the right one, and it accepts a record condition
     firing first whenever its record lies within the 520-cycle bound of the watched
     store. The situation checks of the cases hold these outcomes exactly where a case
     depends on them (cex_watch_set_then_store, watch_condition_first,
     watch_change_first).
-36. The model refuses some watch setups as not modelled: a manual or external trigger
+40. The model refuses some watch setups as not modelled: a manual or external trigger
     together with the watch trigger, a region write that may pause a running
     WATCH_RANGE, a third range write replacing a held one, more than one core reset,
     and a timestamp load that goes backward, comes with a core reset or lands less
     than 2^20 above the read before it. When records are missing from the ring
     (filter, loss, a trace or SDRAM reset) only a watch setup made at configuration is
     checked, with no record condition and one writer per watched entry.
-37. Five cases place a store at a cycle measured in earlier runs
+41. Five cases place a store at a cycle measured in earlier runs
     (watch_store_then_region, watch_condition_first, watch_change_first,
     watch_timestamp_load, cex_watch_set_then_store). A timing change in the probe
     moves them, and they then fail their situation checks rather than pass.
     watch_back_to_back_one_hart stores every two or three cycles, not every cycle,
     because a lane is granted at most every other cycle.
-38. The read buffer's reservation counts a taken word one cycle late (run 16), which
+42. The read buffer's reservation counts a taken word one cycle late (run 16), which
     can delay a read burst by a cycle; no test measures when a burst starts. The
     equivalence of the read buffer of run 16 rests on an argument and the benches,
     because its bounded check ran out of time.
-39. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
+43. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
     A planted fault that only a late top-level case sees costs most of the case list.
     M10 and M16 are caught by unit benches, which run ahead of the top-level cases, so
     whether the top-level cases would catch them is not shown. M11 was judged
@@ -440,13 +493,14 @@ Test limits
 
 CI and resources
 
-40. The CI time depends on the machine and its load. At 3f4a391 it took 24.2 minutes
-    beside the end of the release run, and at 2a3ab2e 27.4 minutes beside eight
-    place-and-route runs, with the 17 planted faults side by side; at 16c1860 it
-    took 16.6 minutes on a quiet machine with 15 cores. A machine with fewer cores than planted faults runs them in turns
-    and takes longer.
-41. The design is larger than the requirements' estimates: 57,413 TRELLIS_COMB cells
-    after placement (68%, run 28 seed 3, against an estimated 49,300 LUTs or 59%)
+44. The CI time depends on the machine and its load. At 14b7ecc it took 55.5 minutes
+    beside the release run of 1.2.1 (load near 30 on 15 cores), 22.6 of them for
+    the 17 planted faults; at 3f4a391 it took 24.2 minutes beside the end of the
+    release run of 1.2, and at 16c1860 16.6 minutes on a quiet machine with 15
+    cores. A machine with fewer cores than planted faults runs them in turns and
+    takes longer.
+45. The design is larger than the requirements' estimates: 57,437 TRELLIS_COMB cells
+    after placement (68%, run 29 seed 3, against an estimated 49,300 LUTs or 59%)
     and 150 block RAMs against 118. The position queue entry needs four block RAMs a
     lane instead of three, the map unit, the register read multiplexer and the
     decoders are above their estimates, and the field upgrade adds four block RAMs for
