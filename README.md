@@ -106,7 +106,10 @@ because three full-length cases ran past the testbench's 30-minute limit per
 case on the loaded machine; the same step run again on the same clone
 afterwards passed with 97.6% (known issue 2). The full-length runs with the
 figures of run 28, the ring-filling run, the gate-level, four-state and cell
-checks, the golden image, the bitstream and the flash image passed. The full flash update was still running when this status was written. Release 1.2 (commit 09ef92a, run 28) is the
+checks, the golden image, the bitstream and the flash image passed. The full
+flash update did not finish: the script stopped it at its four-hour step limit
+while it read the image back, after every page had been programmed (known
+issue 2). Release 1.2 (commit 09ef92a, run 28) is the
 last signed-off release, and its image keeps the three SDRAM faults that 1.2.1
 mends. Release 1.1 (commit d050716, run 21) is the one before it. Release 1.0 (commit
 8e0a4b3, run 15) stays the golden image of the flash. Each row below names the
@@ -146,7 +149,7 @@ run that made its figure.
 | Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 10.93 ns (seed 3) and 12.58 ns (seed 2 of run 29); MISO setup 17.84 and 14.86 ns; doc/timing_budget.rst |
 | Bitstream | packed | seed 3, 1,579,409 bytes, USERCODE 0x00010201, run 29 (not committed) |
 | Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,614,643 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 29; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26 and 28 |
-| Full flash update, 2,266,153 bytes written and read back through the protection | not finished | run 29's full flash update had programmed every page and read back four of its nine 256 KB regions after 200 minutes on the loaded machine (run 28 took 125.1 minutes), and it was still running when this status was written |
+| Full flash update, 2,266,153 bytes written and read back through the protection | not finished in run 29 | stopped by the release script's four-hour step limit during the read-back, every page programmed (run 28 passed in 125.1 minutes; known issue 2) |
 | Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28 and 29 |
 | Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28 and 29 |
 | Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28 and 29 |
@@ -217,13 +220,17 @@ Release 1.2.1
    decoder 0's stall logic (item 3), after four attempts at that bar (runs 24,
    25 and 27). No new attempt was made for 1.2.1. Release 1.2 (run 28) remains
    the last release signed off under the rule.
-2. The release script's coverage step failed in run 29: three full-length cases
+2. Two steps of run 29 ran past their time limits, because the release run
+   shared the machine with two CI runs and test runs (load near 30 on 15 cores
+   in its first hour). In the coverage step three full-length cases
    (full_worst_mix_filtered, full_worst_mix_overload, full_watch_worst_mix) ran
-   past the testbench's limit of 30 minutes per case, because the release run
-   shared the machine with a CI run and test runs (load near 30 on 15 cores).
-   The same step, run again on the same clone once the place and route had
-   ended, passed in 42.9 minutes with 97.6% of the lines. The per-case limit was
-   not changed, so a loaded machine can fail the step again.
+   past the testbench's limit of 30 minutes per case; the same step, run again
+   on the same clone once the place and route had ended, passed in 42.9 minutes
+   with 97.6% of the lines. The full flash update, 125.1 minutes in run 28, was
+   stopped by the script's four-hour limit per step while it read the image
+   back, so the update of 1.2.1 was not read back and checked in full. It was
+   not run again. Neither limit was changed, so a loaded machine can fail these
+   steps again.
 3. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
    the 1.2 netlist missed the core clock by 1.62 ns on decoder 0's boundary
    and stall logic through two lane FIFOs' full flags into the skid register's

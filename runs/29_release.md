@@ -10,12 +10,41 @@ netlist. No allow-fail option was given. The run shared the machine with a
 clean-clone CI run (14b7ecc, 55.5 minutes) and with testbench runs during its
 first hour, and the load stood near 30 on 15 cores for most of that hour.
 
-The run is **not signed off**. Only the committed seed meets every clock, and
-the coverage step failed on a time-out.
+The run is **not signed off**. Only the committed seed meets every clock, the
+coverage step failed on a time-out, and the full flash update was stopped at
+the script's four-hour step limit. The script ended about 262 minutes after it started, with:
 
-The release script had not ended when this record was written, because its
-full flash update was still running; the figures below come from each step's
-own log and report.
+```
+| pnr_seed1 | FAIL (1) | 112.7 |
+| pnr_seed2 | FAIL (1) | 142.8 |
+| pnr_seed3 | pass | 50.6 |
+| pnr_seed4 | FAIL (1) | 95.0 |
+| golden_bitstream | pass | 87.8 |
+| utilization | pass | 9.2 |
+| full_length | pass | 102.4 |
+| full_flash | FAIL (timeout) | 240.0 |
+| coverage | FAIL (1) | 53.0 |
+| gate_level | pass | 31.8 |
+| four_state | pass | 7.3 |
+| bitstream | pass | 0.1 |
+| flash_image | pass | 0.1 |
+| 1 | yes | no | targets |
+| 2 | yes | no | targets |
+| 3 (committed) | yes | yes | targets + 3% |
+| 4 | yes | no | targets |
+4 of 4 seeds routed.
+release: NOT signed off
+```
+
+Router1's queue of remaining arcs (tools/router_queue.py):
+
+```
+| Run | Arcs | 1 min | 5 min | 10 min | 15 min | 20 min | 30 min | 45 min | 60 min | 90 min | Routed after |
+| seed1 | 257,257 | 232,621 | 199,219 | 170,894 | 148,286 | 126,074 | 96,824 | 57,742 | 30,606 |  | 82.2 min |
+| seed2 | 257,259 | 240,208 | 206,042 | 182,746 | 159,812 | 143,867 | 109,984 | 83,150 | 58,814 | 23,098 | 116.6 min |
+| seed3 | 257,113 | 241,502 | 192,953 | 138,433 | 68,943 | 28,711 |  |  |  |  | 24.2 min |
+| seed4 | 257,160 | 243,319 | 207,162 | 171,491 | 138,063 | 115,404 | 69,616 | 44,603 | 18,885 |  | 66.0 min |
+```
 
 | Clock (target, bar for the committed seed, MHz) | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
 |---|---|---|---|---|
@@ -72,8 +101,10 @@ placed 40 rows from the clock buffer.
 | Coverage, the same step run again on the same clone | pass, 97.6% (3,212 of 3,291 lines) in 42.9 minutes, after the place and route had ended |
 | Gate level (basic on the synthesized netlist) | pass |
 | Four-state run | pass |
-| Full flash update | still running after 200 minutes (run 28: 125.1), programming done and four of nine read-back regions read |
-| Bitstream and flash image, made with the script's commands from seed 3 | 1,579,409 bytes, USERCODE 0x00010201; layout check pass, update at 0x00011d with 2,614,643 bytes spare, golden image (1.0 rebuilt on its seed 3, 1,574,039 bytes) at 0x40011d |
+| Full flash update | FAIL (timeout): stopped at 240 minutes during the read-back, after every page was programmed (run 28: 125.1 minutes); not run again |
+| Release 1.0 rebuilt as the golden image | pass, 1,574,039 bytes |
+| Bitstream | pass, 1,579,409 bytes, USERCODE 0x00010201 |
+| Flash image with 1.0 as golden and 1.2.1 as update | pass, the update at 0x00011d with 2,614,643 bytes spare in its region, the golden image at 0x40011d with USERCODE 0x00000000 |
 
 Every full-length figure equals run 28's. The age and flush changes do not move
 them, because at these rates every write burst fills the rest of its row.
@@ -98,4 +129,6 @@ records, and the flush count is taken from the register a cycle later.
 ## Not done
 
 No second release run was made, so the release rule stays missed for 1.2.1
-(README known issue 1). The coverage step's per-case limit was not raised.
+(README known issue 1). The full flash update was not run again, and neither
+the coverage step's per-case limit nor the script's step limit was raised
+(README known issue 2).
