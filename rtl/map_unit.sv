@@ -77,9 +77,10 @@ module map_unit (
   logic       slot_wanted, slot_pending, slot_decide, slot_now, coverage_cut_now, lastvalue_cut_now;
   logic       watch_pending, watch_blocked, watch_take, watch_block;
   logic [7:0] waiting, after_last, first_after, first_any, grant;
+  logic [7:0] granted;                      // the arbiter's own copy of lane_ready
   logic       seen_after, seen_any;
 
-  assign waiting = lane_valid & ~lane_ready;
+  assign waiting = lane_valid & ~granted;
 
   // Lowest waiting lane above the last grant, else the lowest waiting lane
   always_comb begin
@@ -96,19 +97,33 @@ module map_unit (
       grant = '0;
   end
 
+  // The grant drives two copies of equal value. The lanes' queues and the record select take
+  // lane_ready; the arbiter's loop, the merge valid and the watch take read granted, so that no
+  // LUT shared between a lane's queue and the arbiter's loop is placed by the lane.
+  (* keep *) always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) lane_ready <= '0;
+    else             lane_ready <= grant;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lane_ready <= '0;
+      granted    <= '0;
       after_last <= '1;
       slot_now   <= 1'b0;
     end else begin
-      lane_ready <= grant;
+      granted    <= grant;
       if (|grant)
         for (int i = 0; i < 8; i++)
           after_last[i] <= |(grant & 8'((1 << i) - 1));
       slot_now <= slot_decide;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (granted != lane_ready)
+      $error("the arbiter's grant copies differ");
+`endif
 
   // RECORD SELECT
   lane_record_t granted_record;
@@ -140,7 +155,7 @@ module map_unit (
       region        <= '0;
       region_below  <= '1;
     end else begin
-      access_valid  <= |lane_ready;
+      access_valid  <= |granted;
       watch_valid   <= watch_take;
       coverage_cut  <= coverage_cut_now;
       lastvalue_cut <= lastvalue_cut_now;
@@ -425,7 +440,7 @@ module map_unit (
   // The merge holds back one grant when the record starts to wait, so the cycle after is
   // empty and takes it. The block comes from flops alone, because the lanes' ready flags
   // through the take into the grant made the arbiter's worst path.
-  assign watch_take  = watch_pending && !(|lane_ready) && !arm;
+  assign watch_take  = watch_pending && !(|granted) && !arm;
   assign watch_block = watch_pending && !watch_blocked;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -1017,6 +1032,7 @@ module map_unit (
   logic [63:0]     head_value;
   logic [31:0]     source_data;
   logic            source_valid, load;
+  logic            source_ahead, entry_ahead, word_ahead, words_ahead;
 
   assign head = entry_memory[entry_read];
 
@@ -1044,10 +1060,31 @@ module map_unit (
   end
 
   assign source_valid = reading_lastvalue ? entry_level != 0 : word_level != 0;
-  assign load         = source_valid && words_left != 0 && !flushing && !map_read_request
+  assign load         = source_ahead && !flushing && !map_read_request
                      && (!map_read_valid || map_read_ready);
   assign word_pop     = load && !reading_lastvalue;
   assign entry_pop    = load && reading_lastvalue && entry_word == 2'd3;
+
+  // A word ready to load, as a flop: source_ahead equals source_valid && words_left != 0 of
+  // this cycle. Its next value comes from the levels and counts before their adders, with a
+  // pop only where the level is not zero. The host's ready, which crosses the die, and the
+  // source select then meet in load at one LUT level from flops.
+  assign entry_ahead = !flushing && (entry_valid || entry_level[5:1] != 0 || (entry_level[0] && !entry_pop));
+  assign word_ahead  = !flushing && (word_push || word_level[4:1] != 0 || (word_level[0] && !word_pop));
+  assign words_ahead = (flushing || map_read_request)
+                     ? readout_start && (!reading_lastvalue || request_count != 0)
+                     : words_left[15:1] != 0 || (words_left[0] && !load);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) source_ahead <= 1'b0;
+    else             source_ahead <= (request_lastvalue ? entry_ahead : word_ahead) && words_ahead;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (source_ahead != (source_valid && words_left != 0))
+      $error("source_ahead differs from the source level and the words left");
+`endif
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -62,32 +62,34 @@ module sdram_read_buffer #(
     end
   end
 
-  // OUTPUT SKID
-  // read_ready comes from the host side, at the far end of the die from the RAM, so it stops
-  // at this stage and the fetch and level logic see only the registered skid flag.
-  logic [31:0] skid_data;
-  logic        skid_valid;
+  // OUTPUT QUEUE
+  // read_ready comes from the host side, at the far end of the die from the RAM. Two slots
+  // take the output stage in turn and the read side steps between them, so read_ready meets
+  // only the slot flags and the read slot, never the enables of the data flops, which load
+  // from the stage side alone.
+  logic [31:0] slot_data [2];
+  logic [1:0]  slot_full;
+  logic        write_slot, read_slot;
 
-  assign stage_ready = !skid_valid;
+  assign stage_ready = !slot_full[write_slot];
+  assign read_valid  = slot_full[read_slot];
+  assign read_data   = slot_data[read_slot];
+
+  wire pop = read_valid && read_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_data  <= '0;
-      skid_valid <= 1'b0;
-      skid_data  <= '0;
-    end else if (!read_valid || read_ready) begin
-      if (skid_valid) begin
-        read_valid <= 1'b1;
-        read_data  <= skid_data;
-        skid_valid <= 1'b0;
-      end else begin
-        read_valid <= stage_valid;
-        read_data  <= stage_data;
-      end
-    end else if (take) begin
-      skid_valid <= 1'b1;
-      skid_data  <= stage_data;
+      slot_data  <= '{default: '0};
+      slot_full  <= '0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+    end else begin
+      if (take && !write_slot) slot_data[0] <= stage_data;
+      if (take &&  write_slot) slot_data[1] <= stage_data;
+      for (int i = 0; i < 2; i++)
+        slot_full[i] <= (take && write_slot == 1'(i)) || (slot_full[i] && !(pop && read_slot == 1'(i)));
+      if (take) write_slot <= !write_slot;
+      if (pop)  read_slot  <= !read_slot;
     end
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail when synthesis has merged the copies of a register that the map distribution tree replicates."""
+"""Fail when synthesis has merged the copies of a register that the design replicates on purpose."""
 
 import json
 import sys
@@ -17,6 +17,7 @@ def replicas():
     sets["counter_address"] = ([f"registers.g_port_pick[{p}].group.local_address" for p in range(2)]
                                + [f"registers.g_hart_pick[{h}].group.local_address" for h in range(8)]
                                + ["registers.read_address"])
+    sets["grant"] = ["maps.lane_ready", "maps.granted"]
     return sets
 
 

@@ -54,6 +54,12 @@ def test_decode_address_merged_with_a_pick_copy_fails(run_on_json):
     assert "registers.read_address: shares its flip-flops" in result.stdout
 
 
+def test_arbiter_grant_merged_with_lane_ready_fails(run_on_json):
+    result = run_on_json("check_replicas.py", netlist(merge_with_first={"maps.granted"}))
+    assert result.returncode == 1
+    assert "maps.granted: shares its flip-flops with maps.lane_ready" in result.stdout
+
+
 def test_missing_copy_fails(run_on_json):
     name = "maps.g_group[1].group.g_bank[0].coverage_bank.port_b_address"
     result = run_on_json("check_replicas.py", netlist(missing={name}))
