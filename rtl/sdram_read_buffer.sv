@@ -79,10 +79,11 @@ module sdram_read_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_data  <= '{default: '0};
-      slot_full  <= '0;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
+      slot_data[0] <= '0;
+      slot_data[1] <= '0;
+      slot_full    <= '0;
+      write_slot   <= 1'b0;
+      read_slot    <= 1'b0;
     end else begin
       if (take && !write_slot) slot_data[0] <= stage_data;
       if (take &&  write_slot) slot_data[1] <= stage_data;
