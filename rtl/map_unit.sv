@@ -105,13 +105,16 @@ module map_unit (
     else             lane_ready <= grant;
   end
 
+  (* keep *) always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) granted <= '0;
+    else             granted <= grant;
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      granted    <= '0;
       after_last <= '1;
       slot_now   <= 1'b0;
     end else begin
-      granted    <= grant;
       if (|grant)
         for (int i = 0; i < 8; i++)
           after_last[i] <= |(grant & 8'((1 << i) - 1));
