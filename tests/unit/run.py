@@ -94,6 +94,23 @@ FLASH_SOURCES = ["flash/spi_flash.sv", "flash/tb_flash.sv"]
 MAP_SWEEPS = ["times", "swap", "swap_pair", "window_old", "window_new"]
 
 
+# READ BUFFER
+# Every pattern but single words against a random read_ready must reach the room limit.
+READ_BUFFER_READY = [["+ready=100"], ["+ready=random"], ["+ready=50", "+stalls"], ["+ready=random", "+stalls"]]
+
+
+def read_buffer_runs():
+    runs = []
+    for seed in (1, 2, 3):
+        for writes in ("burst", "single", "fill", "mixed"):
+            for ready in READ_BUFFER_READY:
+                full = ready != ["+ready=100"] and not (writes == "single" and ready == ["+ready=random"])
+                runs.append([f"+seed={seed}", f"+writes={writes}"] + ready + (["+expect_full"] if full else []))
+    for seed in (4, 5):
+        runs.append([f"+seed={seed}", "+writes=mixed", "+ready=random", "+stalls", "+resets=40", "+expect_full"])
+    return runs
+
+
 # READOUT FIFO
 # The full-size runs take the FIFO's parameters from the host port, so the bench follows any
 # change there. A host port without them fails the bench.
@@ -167,6 +184,8 @@ BENCHES = [
            "sdram_ctrl.sv"],
           ["capture/sdram_model.sv", "capture/tb_flush.sv"],
           [[f"+seed={seed}", f"+verilator+seed+{seed}"] for seed in range(1, 9)], flags=["-Wno-WIDTH"]),
+    Bench("read_buffer", "tb_read_buffer", ["sdram_read_buffer.sv"], ["sdram/tb_read_buffer.sv"],
+          read_buffer_runs()),
     Bench("flash", "tb_flash",
           FLASH_RTL, FLASH_SOURCES, [[]]),
     Bench("flash_half_period_1", "tb_flash",
