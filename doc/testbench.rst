@@ -1344,6 +1344,7 @@ Bench                    Units                            Runs Checks
                                                                reset and in total, over 24 SDRAM resets a
                                                                run placed on burst words, after bursts and
                                                                with the FIFO empty
+``read_buffer``          ``sdram_read_buffer``            50   stream order, stall hold, resets, rate, latency
 ``flash``                ``host_port``, ``flash_writer``  1    flash commands against a flash model, refusals,
                                                                core and host resets during commands
 ``flash_half_period_1``  ``host_port``, ``flash_writer``  1    the same at a flash half period of 1
