@@ -5,7 +5,7 @@ module map_unit (
 
   input  tp_pkg::lane_record_t lane_record [8],
   input  logic [7:0]           lane_valid,
-  output logic [7:0]           lane_ready,
+  (* keep *) output logic [7:0] lane_ready,
 
   output tp_pkg::access_t      access,
   output logic                 access_valid,
@@ -77,7 +77,7 @@ module map_unit (
   logic       slot_wanted, slot_pending, slot_decide, slot_now, coverage_cut_now, lastvalue_cut_now;
   logic       watch_pending, watch_blocked, watch_take, watch_block;
   logic [7:0] waiting, after_last, first_after, first_any, grant;
-  logic [7:0] granted;                      // the arbiter's own copy of lane_ready
+  (* keep *) logic [7:0] granted;           // the arbiter's own copy of lane_ready
   logic       seen_after, seen_any;
 
   assign waiting = lane_valid & ~granted;
