@@ -52,7 +52,7 @@ environment, is
     make test
 
 It lints the RTL with Verilator, runs the model's unit tests and the flow
-checks' tests (pytest), runs the fifteen unit benches, runs the self-checking
+checks' tests (pytest), runs the sixteen unit benches, runs the self-checking
 top-level testbench on 84 short cases in Verilator and compares each record for
 record with the model (the 22 watch cases and the two ring reset cases also
 check that the situation each one aims at really arose), runs the testbench self-tests, the Icarus four-state
