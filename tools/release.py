@@ -18,10 +18,10 @@ OUT = ROOT / "build" / "release"
 sys.path.insert(0, str(ROOT / "tools"))
 from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-# Seed 2 was committed for release 1.1. For 1.2 seed 3 was committed, because it was the first
-# seed of the final netlist's trial (run 27) to route and met every clock with the release's 3%
-# of margin. Release 1.2.1 keeps seed 3, chosen before its release run without a trial.
-COMMITTED_SEED = 3
+# Seed 2 was committed for release 1.1 and seed 3 for 1.2. Release 1.2.1 commits seed 4, the first
+# seed of its final netlist's trial (run 30) to route, which met every clock with the release's 3%
+# of margin. The choice was made before the release run.
+COMMITTED_SEED = 4
 # The committed seed must meet every clock with this margin, the other seeds the bare targets
 RELEASE_MARGIN_PERCENT = 3.0
 # The golden image of the flash is release 1.0, rebuilt from its own commit on its committed seed.
