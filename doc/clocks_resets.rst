@@ -84,7 +84,7 @@ specification or the interface gives. Data and payload registers that are
 written before they are read, and that a reset valid bit qualifies, have no
 reset. This keeps the reset net off most of the datapath, so fewer slices are
 tied to its LSR and the placer is freer to pack them. At release 1.1 the net
-reached 11,568 flip-flops; at 1.2.1 it reaches 8,827, of which the lanes' event
+reached 11,568 flip-flops; at 1.2.1 it reaches 8,836, of which the lanes' event
 counters are 3,584 (``tools/reset_fanout.py`` on the synthesized netlist).
 The four-state run checks that no control output is unknown after reset.
 
