@@ -567,8 +567,9 @@ rows from the clock buffer. Seed 2 gives 2.66 ns. The network also enters six
 LUTs. Four of them combine the core reset with another reset for the
 synchronizers of the trace receivers' read sides, the capture FIFO's write side
 and the host port's core link, and their release reaches those LSR inputs
-within 4.00 ns (6.50 ns with t_glob). The other two take the reset as data in
-the map unit's readout logic. Timed on the same SDF from the synchronizer's
+within 4.00 ns (6.50 ns with t_glob). The other two take the reset as data,
+because the map readout gate holds its ready low during a core reset, and that
+ready enters the map unit's readout load. Timed on the same SDF from the synchronizer's
 flip-flop alone, those paths reach their flip-flops within 7.15 ns on seed 4
 and 8.08 ns on seed 2, which leaves 1.46 and 0.53 ns of the core period once
 t_glob is added.

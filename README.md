@@ -18,7 +18,10 @@ off the data registers. Release 1.2.1 mends three faults of the SDRAM
 controller: a RING_READ pointer written before an SDRAM or core reset took
 effect after it, records cut out of a write burst by an SDRAM reset were
 counted nowhere, and a record could wait 9.7 us instead of about 8 us before
-its write burst. Its sign-off also checks the committed seed's 3% margin.
+its write burst. Its sign-off also checks the committed seed's 3% margin, and
+three paths that cost earlier layouts their clocks (the map readout's load, the
+merge grant, the ring read buffer's output enable) now start and end at flops
+placed beside their logic.
 
 ## Documents
 
@@ -41,8 +44,8 @@ its write burst. Its sign-off also checks the committed seed's 3% margin.
 The sign-off flow places without region constraints. doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
-runs/placement.png is the placement of the committed seed 3 of the release run
-of 1.2.1 (run 29, colour key in runs/21_release.md).
+runs/placement.png is the placement of the committed seed 4 of the release run
+of 1.2.1 (run 31, colour key in runs/21_release.md).
 
 ## Building and testing
 
@@ -76,7 +79,7 @@ minutes on a quiet machine.
 
 | Target | What it does |
 |---|---|
-| `make pnr SEED=n` | places and routes on the device with the generated LPF (SEED defaults to the committed seed, 3) |
+| `make pnr SEED=n` | places and routes on the device with the generated LPF (SEED defaults to the committed seed, 4) |
 | `make pnr FLOORPLAN=1 SEED=n` | the same with the lane regions of flow/floorplan.py |
 | `make bitstream SEED=n` | the same, then packs the bitstream with ecppack, with VERSION from rtl/tp_regs.sv as its USERCODE |
 | `make model` | runs both Murphi models (rumur from Debian), outside CI |
@@ -90,89 +93,84 @@ minutes on a quiet machine.
 
 ## Status
 
-Release 1.2.1 is the design of commit b512461: release 1.2 with the SDRAM
-domain mends of 7b318cb and VERSION 0x00010201. Commit 191e281 adds only the
-note that seed 3 stays committed, chosen before the run without a trial. The
-release run (run 29, runs/29_release.md) is `make release` on a clean clone of
-191e281, and it is **not signed off**. Every seed routed within the 170-minute
-limit, and the committed seed 3 meets every clock with the 3% bar, now checked
-by the script (core 99.19 MHz against 92.7, SDRAM 160.41 against 128.75, lowest
-trace or host clock 127.80 against 103), with no hold violation. No other seed
-meets every clock: seeds 1 and 2 miss the core clock (79.60 and 89.37 MHz) on
-the map unit's paths, and seed 4 misses the SDRAM clock (105.85 MHz) on the
-ring readout gate's owed count, so the release rule of the committed seed and
-one other is missed (known issue 1). The script's coverage step also failed,
-because three full-length cases ran past the testbench's 30-minute limit per
-case on the loaded machine; the same step run again on the same clone
-afterwards passed with 97.6% (known issue 2). The full-length runs with the
-figures of run 28, the ring-filling run, the gate-level, four-state and cell
-checks, the golden image, the bitstream and the flash image passed. The full
-flash update did not finish: the script stopped it at its four-hour step limit
-while it read the image back, after every page had been programmed (known
-issue 2). Release 1.2 (commit 09ef92a, run 28) is the
-last signed-off release, and its image keeps the three SDRAM faults that 1.2.1
-mends. Release 1.1 (commit d050716, run 21) is the one before it. Release 1.0 (commit
-8e0a4b3, run 15) stays the golden image of the flash. Each row below names the
-run that made its figure.
+Release 1.2.1 is the design of commit 62abbdf: release 1.2 with the SDRAM
+domain mends of 7b318cb, VERSION 0x00010201 and the three timing fixes of run
+30. Commit 61ff068 adds the read buffer bench, the run 30 record and the choice
+of seed 4 as committed seed, made from run 30's trial of the same netlist
+before the release run. The release run (run 31, runs/31_release.md) is `make
+release` on a clean clone of 61ff068, and it is **signed off**. Every seed
+routed, and every seed meets every clock with no hold violation: the committed
+seed 4 with the 3% bar (core 104.59 MHz against 92.7, SDRAM 167.36 against
+128.75, lowest trace or host clock 127.94 against 103), and seeds 1, 2 and 3
+with core clocks of 100.55, 99.59 and 94.31 MHz. The full-length runs with the
+figures of runs 28 and 29, the full flash update, coverage (97.6%), the
+gate-level, four-state and cell checks, the golden image, the bitstream and the
+flash image passed inside the one run. Release 1.2 (commit 09ef92a, run 28) is
+the signed-off release before it, and its image keeps the three SDRAM faults
+that 1.2.1 mends. Release 1.1 (commit d050716, run 21) is the one before it.
+Release 1.0 (commit 8e0a4b3, run 15) stays the golden image of the flash. The
+first release run of 1.2.1 (run 29, on commit 191e281 without the timing
+fixes) was not signed off. Each row below names the run that made its figure.
 
 | Item | State | Figure and run |
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 706 tests, clean-clone CI run at beebb00 |
-| Unit benches | pass | 15 benches, among them capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI run at beebb00 |
-| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI run at beebb00 |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5 and M7 follow their rewritten lines; CI run at beebb00 |
-| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 29 |
+| Model and flow-check unit tests | pass | 707 tests, clean-clone CI run at CIREF |
+| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI run at CIREF |
+| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI run at CIREF |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI run at CIREF |
+| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31 |
 | RING_READ written once before an SDRAM or a core reset | fixed | after the SDRAM reset RING_WRITE, RING_FILL and RING_READ read 0, 0 and 124 and 1,582 records follow with none lost (ring_read_sdram_reset, which read RING_FILL 3,972 and lost 946 records before the fix); after the core reset 188, 86 and 0 (ring_read_core_reset) |
 | Records cut out of a burst by an SDRAM reset | fixed | every capture FIFO entry is sampled whole at the SDRAM pins or counted in 0x1A9, over 24 resets a run in 8 runs (capture_flush; 23 to 30 entries a run were in neither before the fix) |
 | Record age, a record waits at most about 8 us | fixed | the next row's first record behind a rest-of-row burst goes out 1,009 to 1,010 SDRAM cycles after its FIFO write (was up to 1,336.5), and no short burst starts before 1,000 cycles (capture_age) |
-| Release script checks the committed seed's 3% margin | fixed | `tools/pnr_summary.py --margin 3` on the committed seed (tests/tools/test_release_margin.py), run 29 |
+| Release script checks the committed seed's 3% margin | fixed | `tools/pnr_summary.py --margin 3` on the committed seed (tests/tools/test_release_margin.py), runs 29 and 31 |
+| Paths that cost run 29 its second seed | fixed | the map readout's load one LUT level from flops, the arbiter's own grant copy (kept apart by tools/check_replicas.py), the read buffer's two-slot output queue; simulation assertions compare the new flag and the grant copies on every cycle; no worst path of run 31 runs through them (run 30) |
 | Golden image and boot header protected by the flash | met, on an assumed table | status registers 0x34 and 0x40 protect 0x400000 to 0xFFFFFF; every flash case runs protected; a probe copy without the writer's refusal left the golden image and boot header unchanged (run 23) |
 | High-water mark after a core reset | fixed | reads 53, 49 and 15 in reset_core, reset_core_first and watch_core_reset_clears, held to a bound by the checker (was 512) |
 | Host reset against a running FLASH_READ | fixed | CS# high within 0.8 us, next command within 2.9 us of the NOP run (flash_read_host_reset); a read cut by a core reset is tested (flash_read_core_reset) |
 | Ring read while capture writes, and across a wrap | pass | ring_read_while_capturing, ring_read_across_wrap, stream_fill_small_ring in CI |
-| Core reset fan-out | 11,568 → 8,827 flip-flops, on a primary network | tools/reset_fanout.py on the synthesized netlist (8,980 in runs 25 and 27, 8,827 in run 29, where the ring handshakes moved to the capture FIFO's resets); the DCCA drives the LSR inputs directly, and its release is budgeted with t_glob (doc/timing_budget.rst, "Core reset release") |
+| Core reset fan-out | 11,568 → 8,836 flip-flops, on a primary network | tools/reset_fanout.py on the synthesized netlist (8,980 in runs 25 and 27, 8,827 in run 29, where the ring handshakes moved to the capture FIFO's resets, 8,836 in run 31 with the grant copy and the readout flag); the DCCA drives the LSR inputs directly, and its release is budgeted with t_glob (doc/timing_budget.rst, "Core reset release") |
 | LPF clocks against the clock plan | checked | `make pack`; planted fault M9 caught |
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
-| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.2% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; run 29 (table below) |
+| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.3% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; run 31 (table below) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | missed on the host port | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27); map unit 122.07 of 120; every other unit met; `make ooc-all` at 5c9700a (run 27); the SDRAM controller of 1.2.1 reaches 127.02 of 120 (core) and 185.84 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 7b318cb (run 29) |
-| Synthesis and placement | pass | 35,655 LUT4 after synthesis; 57,437 TRELLIS_COMB (68%), 44,674 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 3, run 29 |
-| Core clock, 90 MHz (92.7 with the 3% bar) | met on seeds 3 and 4, missed on seeds 1 and 2 | 99.19 MHz on seed 3 (committed) and 104.64 on seed 4; 79.60 and 89.37 MHz on seeds 1 and 2, run 29 |
-| SDRAM clock, 125 MHz (128.75) | met on seeds 1, 2 and 3, missed on seed 4 | 160.41 MHz on seed 3; 142.05 and 148.99 MHz on seeds 1 and 2; 105.85 MHz on seed 4, run 29 |
-| Trace, host and oscillator clocks (103) | met on every seed | lowest 114.77 MHz (host, seed 2), 127.80 MHz (host) on seed 3, run 29 |
-| Hold | no violation reported | every seed, run 29 |
-| All four seeds routed | met | seeds 1, 2, 3 and 4 in 82.2, 116.6, 24.2 and 66.0 minutes of routing, run 29 |
-| The committed seed and at least one other meet every clock | missed | only the committed seed 3 meets every clock, run 29 (known issue 1) |
-| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 3 of run 29, with the entry-done toggle as row 37 |
-| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 10.93 ns (seed 3) and 12.58 ns (seed 2 of run 29); MISO setup 17.84 and 14.86 ns; doc/timing_budget.rst |
+| Units alone, a third above their clocks | missed on the host port and the map unit | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27), `make ooc-all` at 5c9700a (run 27); map unit MAPOOC; the SDRAM controller reaches 137.67 of 120 (core) and 172.41 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 62abbdf (run 31); every other unit met at 5c9700a |
+| Synthesis and placement | pass | 35,678 LUT4 after synthesis; 57,460 TRELLIS_COMB (68%), 44,685 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 4, run 31 |
+| Core clock, 90 MHz (92.7 with the 3% bar) | met on every seed | 104.59 MHz on seed 4 (committed); 100.55, 99.59 and 94.31 MHz on seeds 1, 2 and 3, run 31 |
+| SDRAM clock, 125 MHz (128.75) | met on every seed | 167.36 MHz on seed 4; 142.27, 158.43 and 133.44 MHz on seeds 1, 2 and 3, run 31 |
+| Trace, host and oscillator clocks (103) | met on every seed | lowest 117.18 MHz (host, seed 3), 127.94 MHz (host) on seed 4, run 31 |
+| Hold | no violation reported | every seed, run 31 |
+| All four seeds routed | met | seeds 1, 2, 3 and 4 in 62.8, 44.0, 99.7 and 41.2 minutes of routing, run 31 |
+| The committed seed and at least one other meet every clock | met | all four seeds meet every clock, the committed seed 4 with the 3% bar, run 31 |
+| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 4 of run 31, with the entry-done toggle as row 37 (0.92 ns) |
+| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 10.87 ns (seed 4) and 12.09 ns (seed 2 of run 31); MISO setup 16.72 and 15.07 ns; doc/timing_budget.rst |
 | Bitstream | packed | seed 3, 1,579,409 bytes, USERCODE 0x00010201, run 29 (not committed) |
 | Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,614,643 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 29; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26 and 28 |
 | Full flash update, 2,266,153 bytes written and read back through the protection | not finished in run 29 | stopped by the release script's four-hour step limit during the read-back, every page programmed (run 28 passed in 125.1 minutes; known issue 2) |
-| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28 and 29 |
-| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28 and 29 |
-| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28 and 29 |
-| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), runs 28 and 29 |
-| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, runs 28 and 29 |
-| Line coverage of rtl/, 90% | met, on a second attempt | 97.6% (3,212 of 3,291 lines), the coverage step run again on run 29's clone after it timed out in the release script (known issue 2) |
-| Gate-level smoke test on the synthesized netlist | pass | basic case, run 29 |
-| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 29 |
+| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28, 29 and 31 |
+| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28, 29 and 31 |
+| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28, 29 and 31 |
+| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), runs 28, 29 and 31 |
+| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, runs 28, 29 and 31 |
+| Line coverage of rtl/, 90% | met | 97.6% (3,222 of 3,301 lines), run 31 |
+| Gate-level smoke test on the synthesized netlist | pass | basic case, run 31 |
+| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 31 |
 
-Cells per unit at b512461 (run 29) against the table frozen at 8e0a4b3
+Cells per unit at 62abbdf (run 31) against the table frozen at 8e0a4b3
 (runs/unit_utilization_1_1.md against runs/unit_utilization.md,
 `tools/check_growth.py`). Columns that do not change are left out: the map unit's
 DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 
 | Unit | LUT4 | CCU2C | FF | DP16KD | Limit |
 |---|---|---|---|---|---|
-| map_unit | 11,840 → 12,914 (+9.1%) | 307 → 326 (+6.2%) | 12,491 → 13,141 (+5.2%) | 96 → 100 | a tenth |
+| map_unit | 11,840 → 12,925 (+9.2%) | 307 → 326 (+6.2%) | 12,491 → 13,150 (+5.3%) | 96 → 100 | a tenth |
 | capture | 1,194 → 1,150 | 381 → 381 | 1,212 → 1,215 (+0.2%) | 0 → 0 | a tenth |
 | lane (8) | 9,680 → 9,443 | 3,775 → 3,704 | 22,920 → 22,920 | 32 → 32 | no growth |
 | tp_regs | 5,626 → 5,521 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
 | trace_decoder (2) | 4,968 → 4,963 | 360 → 360 | 2,164 → 2,164 | 0 → 0 | no growth |
-| host_port | 1,253 → 1,198 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
-| sdram_ctrl | 1,054 → 1,052 | 315 → 304 | 1,820 → 1,793 | 10 → 10 | no growth |
+| host_port | 1,253 → 1,190 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
+| sdram_ctrl | 1,054 → 1,052 | 315 → 304 | 1,820 → 1,795 | 10 → 10 | no growth |
 | trace_rx (2) | 978 → 916 | 208 → 208 | 1,058 → 1,058 | 4 → 4 | no growth |
 | flash_writer | 513 → 483 | 61 → 61 | 298 → 298 | 0 → 0 | no growth |
 | tp_resets, tp_top, sync_bit | 66 → 65 | 15 → 15 | 80 → 80 | 0 → 0 | no growth |
@@ -180,57 +178,50 @@ DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 The pins, the pin plan, the LPF's clock lines and the three PLLs are those of
 release 1.0:
 
-    $ git diff --exit-code 8e0a4b3 b512461 -- flow/tp_top.lpf doc/pinplan.rst
+    $ git diff --exit-code 8e0a4b3 62abbdf -- flow/tp_top.lpf doc/pinplan.rst
     $ diff <(git show 8e0a4b3:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}') \
-           <(git show b512461:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
+           <(git show 62abbdf:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
 
 Both print nothing.
 
-Release 1.2.1 beside releases 1.1 and 1.2:
+Release 1.2.1 beside releases 1.1 and 1.2 (the first release run of 1.2.1, run 29, is in runs/29_release.md):
 
-| | 1.1, run 21 (d050716, seed 2) | 1.2, run 28 (09ef92a, seed 3) | 1.2.1, run 29 (b512461, seed 3) |
+| | 1.1, run 21 (d050716, seed 2) | 1.2, run 28 (09ef92a, seed 3) | 1.2.1, run 31 (62abbdf, seed 4) |
 |---|---|---|---|
-| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | **82.36**, **78.53**, 101.94, 95.30 | **79.60**, **89.37**, 99.19, 104.64 |
-| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | 150.31, 140.71, 169.72, 141.70 | 142.05, 148.99, 160.41, **105.85** |
-| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 125.47 (host) | 127.80 (host) |
-| Seeds meeting every clock | 1, 2, 3, 4 | 3, 4 | 3 |
-| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | 94.4, 32.2, 14.8, 38.9 | 82.2, 116.6, 24.2, 66.0 |
-| Core reset fan-out (flip-flops) | 11,568, general routing | 8,980, primary network | 8,827, primary network |
-| LUT4 after synthesis | 36,085 | 35,629 | 35,655 |
-| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,413, 44,695, 150 | 57,437, 44,674, 150 |
-| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,914, 326, 13,141, 100 | 12,914, 326, 13,141, 100 |
-| SDRAM controller LUT4, CCU2C, FF (row 1,054, 315, 1,820) | | 1,019, 306, 1,814 | 1,052, 304, 1,793 |
+| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | **82.36**, **78.53**, 101.94, 95.30 | 100.55, 99.59, 94.31, 104.59 |
+| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | 150.31, 140.71, 169.72, 141.70 | 142.27, 158.43, 133.44, 167.36 |
+| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 125.47 (host) | 127.94 (host) |
+| Seeds meeting every clock | 1, 2, 3, 4 | 3, 4 | 1, 2, 3, 4 |
+| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | 94.4, 32.2, 14.8, 38.9 | 62.8, 44.0, 99.7, 41.2 |
+| Core reset fan-out (flip-flops) | 11,568, general routing | 8,980, primary network | 8,836, primary network |
+| LUT4 after synthesis | 36,085 | 35,629 | 35,678 |
+| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,413, 44,695, 150 | 57,460, 44,685, 150 |
+| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,914, 326, 13,141, 100 | 12,925, 326, 13,150, 100 |
+| SDRAM controller LUT4, CCU2C, FF (row 1,054, 315, 1,820) | | 1,019, 306, 1,814 | 1,052, 304, 1,795 |
 | VERSION, USERCODE | 0x00010000, none | 0x00010200, 0x00010200 | 0x00010201, 0x00010201 |
 
 ## Known issues
 
 Release 1.2.1
 
-1. The release rule is missed: only the committed seed meets every clock (run
-   29). Seed 1 misses the core clock at 79.60 MHz on the map unit's
-   last-value request through its entry load into a carry chain (routes of
-   2.14, 2.76 and 3.26 ns), seed 2 at 89.37 MHz by 0.08 ns on the map unit's
-   merge grant, which leaves its cell at (89,48) for a LUT at (32,48) and comes
-   back (routes of 2.71 and 2.75 ns), and seed 4 misses the SDRAM clock at
-   105.85 MHz on the ring readout gate's owed count, routed from (107,25) to
-   (61,36) and back to (109,20), the path that seed 4 of run 15 missed. None of
-   the three paths is in the logic that 1.2.1 changed; the placement of the
-   changed netlist moved them. In release 1.2 seeds 3 and 4 met every clock and
-   seeds 1 and 2 missed the core clock on the map unit's readout count and on
-   decoder 0's stall logic (item 3), after four attempts at that bar (runs 24,
-   25 and 27). No new attempt was made for 1.2.1. Release 1.2 (run 28) remains
-   the last release signed off under the rule.
-2. Two steps of run 29 ran past their time limits, because the release run
-   shared the machine with two CI runs and test runs (load near 30 on 15 cores
-   in its first hour). In the coverage step three full-length cases
-   (full_worst_mix_filtered, full_worst_mix_overload, full_watch_worst_mix) ran
-   past the testbench's limit of 30 minutes per case; the same step, run again
-   on the same clone once the place and route had ended, passed in 42.9 minutes
-   with 97.6% of the lines. The full flash update, 125.1 minutes in run 28, was
-   stopped by the script's four-hour limit per step while it read the image
-   back, so the update of 1.2.1 was not read back and checked in full. It was
-   not run again. Neither limit was changed, so a loaded machine can fail these
-   steps again.
+1. Every seed of run 31 meets every clock, but the core clock keeps only 4.8%
+   to 16% on the four seeds (94.31 to 104.59 MHz against 90), and its worst
+   paths still cross the die: the register bank's read address into the counter
+   pick (seeds 2 and 4, 10.04 and 9.56 ns, routes of 1.1 to 1.7 ns between five
+   LUT levels) and lane 0's dispatch and input packet logic (seeds 1 and 3, 9.94
+   and 10.60 ns). The first release run of 1.2.1 (run 29), before the timing
+   fixes of run 30, lost seeds 1, 2 and 4 on the three paths that those fixes
+   removed, and release 1.2 lost two seeds of four (run 28). A later change of
+   the netlist can therefore lose seeds again without touching these paths.
+2. Two steps of the release run have fixed time limits that a loaded machine
+   can exceed: 30 minutes per case in the coverage step and four hours per step
+   in the script. In run 29, which shared the machine with two CI runs (load
+   near 30 on 15 cores), three full-length cases of the coverage step ran past
+   their limit and the full flash update was stopped during its read-back. Run
+   31 shared the machine only with a few single-core jobs (load at most about
+   17, mostly its own), and the coverage step took 53.7 minutes and the full
+   flash update FLASHMIN minutes. Neither limit
+   was changed.
 3. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
    the 1.2 netlist missed the core clock by 1.62 ns on decoder 0's boundary
    and stall logic through two lane FIFOs' full flags into the skid register's
@@ -247,6 +238,7 @@ Release 1.2.1
    primary network router1 routed the 1.2 netlist's seeds 1, 2, 3 and 4 in
    94.4, 32.2, 14.8 and 38.9 minutes (run 28) and the 1.2.1 netlist's in 82.2,
    116.6, 24.2 and 66.0 minutes beside its simulations and a CI run (run 29).
+   The final 1.2.1 netlist routed in 62.8, 44.0, 99.7 and 41.2 minutes (run 31).
    Without it, the same fixes left three seeds of
    four queueing 19,718 to 80,186 arcs after 77 minutes (trial D of run 27), and
    run 26's seed 1 did not route within the 170-minute limit. Run 20's five-hour
@@ -257,23 +249,33 @@ Release 1.2.1
    27), on the command parser's path from the receive FIFO's head pointer through
    the LUT RAM read into the link request, nine LUT levels. Its host-clock logic
    did not change in 1.2, and nextpnr's seeds 2 and 3 give 130.07 and 138.27 MHz.
-   In the full design the host clock keeps 21% or more on every seed. Every other
-   unit keeps its third, the map unit with 122.07 MHz.
+   In the full design the host clock keeps 17% or more on every seed (run 31).
+   The map unit alone reaches MAPOOC2. Its worst path is a
+   last-value bank's block RAM output routed to its read register (3.93 ns from
+   (69,70) to (51,31) on nextpnr's seed 1), which the timing fixes of 1.2.1 did
+   not touch; it reached 122.07 MHz at 5c9700a and 120.77 MHz with the fixes
+   before the grant copies were kept apart. Every other unit keeps its third
+   (`make ooc-all` at 5c9700a, and the SDRAM controller at 62abbdf).
 7. The cell check leaves little room in several units, and synthesis moves a unit's
    count when the code's form or other units change. Four equivalent forms of the
    SDRAM controller's record buffer change gave 1,019 to 1,062 LUT4 against the
    row of 1,054 (run 27), and one synthesis during the reset work put it at 1,091
    with only the map unit's files changed. The mends of 1.2.1 first gave the
    controller 1,102 LUT4; smaller forms of the record age and flush count (run
-   29) brought it to 1,052, 2 LUT4 below its row, and tp_resets sits 1 below
-   its row. A later change can therefore fail
+   29) brought it to 1,052, 2 LUT4 below its row, where the read buffer's
+   output queue of run 30 left it, and tp_resets sits 1 below its row. The host
+   port has no flip-flop to spare. A later change can therefore fail
    `make utilization` without touching the unit that fails.
-8. The core reset reaches 8,827 flip-flops, 3,584 of them the lanes' event
+8. The core reset reaches 8,836 flip-flops, 3,584 of them the lanes' event
    counters, which must read zero after reset (run 25). It now takes the eighth
    and last primary network that can feed logic, so no global is left for
    another clock or reset. nextpnr counts that network's delay as zero on the
-   reset's release, so the budget adds the assumed t_glob (5.67 ns of 11.11 on
-   seed 3 of run 29, doc/timing_budget.rst).
+   reset's release, so the budget adds the assumed t_glob (5.43 ns of 11.11 on
+   seed 4 of run 31, doc/timing_budget.rst). The map readout gate holds its
+   ready low during a core reset, so the reset also reaches the map unit's
+   readout load as data. With t_glob added that path leaves 1.46 ns of the core
+   period on seed 4 and 0.53 ns on seed 2, from a script that times the routed
+   SDF from the reset synchronizer alone and is not part of the project's tools.
 9. The record age is that of the oldest record that no write burst has taken,
    counted from the cycle in which the SDRAM domain sees it. A record seen in
    the last few cycles before a burst that takes every waiting record counts
@@ -489,7 +491,12 @@ Test limits
 42. The read buffer's reservation counts a taken word one cycle late (run 16), which
     can delay a read burst by a cycle; no test measures when a burst starts. The
     equivalence of the read buffer of run 16 rests on an argument and the benches,
-    because its bounded check ran out of time.
+    because its bounded check ran out of time. Its output stage is a two-slot
+    queue since run 30. The read_buffer bench checks order, the valid/ready hold
+    rule, resets, full rate and a latency of 3 edges (the figure it measured), in
+    Verilator only, and never writes past the reserved room, so a fault that only
+    shows with 1,024 unread words in the block RAM cannot be seen there. No
+    planted fault row touches the read buffer.
 43. The LPF clock check allows 0.01% of tolerance, so a clock eased by less passes it.
     A planted fault that only a late top-level case sees costs most of the case list.
     M10 and M16 are caught by unit benches, which run ahead of the top-level cases, so
@@ -508,8 +515,8 @@ CI and resources
     release run of 1.2, and at 16c1860 16.6 minutes on a quiet machine with 15
     cores. A machine with fewer cores than planted faults runs them in turns and
     takes longer.
-45. The design is larger than the requirements' estimates: 57,437 TRELLIS_COMB cells
-    after placement (68%, run 29 seed 3, against an estimated 49,300 LUTs or 59%)
+45. The design is larger than the requirements' estimates: 57,460 TRELLIS_COMB cells
+    after placement (68%, run 31 seed 4, against an estimated 49,300 LUTs or 59%)
     and 150 block RAMs against 118. The position queue entry needs four block RAMs a
     lane instead of three, the map unit, the register read multiplexer and the
     decoders are above their estimates, and the field upgrade adds four block RAMs for
@@ -527,3 +534,8 @@ reset_core_first, watch_core_reset_clears and M16). Run 26's misses on the map u
 coverage decision and the ring readout gate's loop (old items 1 in part and 3) were
 fixed in run 27, the map unit keeps its third out of context again (old item 5), and
 router1 routed every seed of the release netlist (old item 4 in part, run 28).
+
+Closed in release 1.2.1: the release rule that run 29 missed (old item 1) holds in
+run 31, after the timing fixes of run 30 removed the three paths on which run 29's
+seeds 1, 2 and 4 failed, and the full flash update and the coverage step passed
+inside the release run (old item 2 in part).

@@ -21,7 +21,7 @@ in a copy of the buffer.
 
 ## Cells and units alone
 
-`make utilization` on the fixed RTL: map unit 12,923 LUT4 and 13,150 FF
+`make utilization` on the fixed RTL: map unit 12,923 LUT4 (12,925 once both grant names were kept, run 31) and 13,150 FF
 (limits 13,024 and 13,740), SDRAM controller 1,052 LUT4 and 1,795 FF (row
 1,054 and 1,820), host port unchanged at 1,066 FF. Every unit is within its
 limit. Alone, the SDRAM controller reaches 137.67 MHz on the core clock (120)
