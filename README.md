@@ -135,7 +135,7 @@ fixes) was not signed off. Each row below names the run that made its figure.
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
 | Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.3% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; run 31 (table below) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | missed on the host port and the map unit | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27), `make ooc-all` at 5c9700a (run 27); map unit MAPOOC; the SDRAM controller reaches 137.67 of 120 (core) and 172.41 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 62abbdf (run 31); every other unit met at 5c9700a |
+| Units alone, a third above their clocks | missed on the host port and the map unit | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27), `make ooc-all` at 5c9700a (run 27); map unit 117.81 MHz of 120 (nextpnr's seeds 2 and 3 give 127.28 and 117.65), `make ooc UNIT=map_unit` at 62abbdf (run 31); the SDRAM controller reaches 137.67 of 120 (core) and 172.41 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 62abbdf (run 31); every other unit met at 5c9700a |
 | Synthesis and placement | pass | 35,678 LUT4 after synthesis; 57,460 TRELLIS_COMB (68%), 44,685 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 4, run 31 |
 | Core clock, 90 MHz (92.7 with the 3% bar) | met on every seed | 104.59 MHz on seed 4 (committed); 100.55, 99.59 and 94.31 MHz on seeds 1, 2 and 3, run 31 |
 | SDRAM clock, 125 MHz (128.75) | met on every seed | 167.36 MHz on seed 4; 142.27, 158.43 and 133.44 MHz on seeds 1, 2 and 3, run 31 |
@@ -250,11 +250,15 @@ Release 1.2.1
    the LUT RAM read into the link request, nine LUT levels. Its host-clock logic
    did not change in 1.2, and nextpnr's seeds 2 and 3 give 130.07 and 138.27 MHz.
    In the full design the host clock keeps 17% or more on every seed (run 31).
-   The map unit alone reaches MAPOOC2. Its worst path is a
-   last-value bank's block RAM output routed to its read register (3.93 ns from
-   (69,70) to (51,31) on nextpnr's seed 1), which the timing fixes of 1.2.1 did
-   not touch; it reached 122.07 MHz at 5c9700a and 120.77 MHz with the fixes
-   before the grant copies were kept apart. Every other unit keeps its third
+   The map unit alone reaches 117.81 MHz against its 120 on nextpnr's default
+   seed, and 127.28 and 117.65 MHz on seeds 2 and 3 (run 31). On every seed its
+   worst path is a last-value bank's block RAM output routed to the bank's read
+   register (3.93 ns from (69,70) to (51,31) on seed 1), which the timing fixes
+   of 1.2.1 did not touch. It reached 122.07 MHz at 5c9700a and 120.77 MHz with
+   the fixes before the grant copies were kept apart, so the miss follows the
+   HeAP placement of the block RAMs. The RAM's output register would take the
+   path, at one more cycle of read latency in the last-value pipeline, and was
+   not tried. In the full design the core clock is met on every seed. Every other unit keeps its third
    (`make ooc-all` at 5c9700a, and the SDRAM controller at 62abbdf).
 7. The cell check leaves little room in several units, and synthesis moves a unit's
    count when the code's form or other units change. Four equivalent forms of the

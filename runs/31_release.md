@@ -7,8 +7,10 @@ registered readout availability, the merge arbiter's own grant copy, the ring
 read buffer's two-slot output queue). 61ff068 adds the merged read buffer
 bench, the planted fault M15's new anchor, the run 30 record and the choice of
 seed 4 as committed seed, made from run 30's trial before this run started.
-No allow-fail option was given, and nothing else ran on the machine beside it
-after its first hour.
+No allow-fail option was given. Beside it the machine ran one planted-fault
+check (M15, 14 minutes), the extraction of the timing budget's figures from
+run 30's routed seeds and three out-of-context runs of units, at a load of at
+most about 17 on 15 cores.
 
 The synthesized netlist is byte for byte that of run 30 (35,678 LUT4), and
 seeds 2 and 4 gave run 30's configuration files byte for byte.
@@ -64,4 +66,8 @@ took from run 30's routed seed 4.
 ## Units alone
 
 `make ooc UNIT=sdram_ctrl` on 62abbdf gave 137.67 MHz on the core clock (120)
-and 172.41 MHz on the SDRAM clock (165). MAPOOC
+and 172.41 MHz on the SDRAM clock (165). `make ooc UNIT=map_unit` gave 117.81
+MHz against 120 on nextpnr's default seed, and 127.28 and 117.65 MHz with
+`OOC_FLAGS="--seed 2"` and `"--seed 3"`. Every seed's worst path is a last-value
+bank's block RAM output into the bank's read register, which the fixes did not
+touch (README, known issue 6).
