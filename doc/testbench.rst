@@ -1638,7 +1638,9 @@ about 1.75 s of simulated time. The whole case passed in the release run
 (run 15, commit ``8e0a4b3``): 1.75 s of simulated time in 112 minutes of wall
 time (261 us/s), with every byte read back equal to the model's image. At the
 earlier flash clock of 45 MHz it covered 896 ms in the same wall time on a
-busier machine (run 13).
+busier machine (run 13). Release 1.2.1 simulates it at about half that speed: the
+case passed in 207 minutes in its release run (run 31, 141.6 us/s), against the
+release script's limit of 240 minutes a step.
 
 Its length was first estimated on shorter images of the same form, made by
 temporary copies of the case with a smaller ``bytes``. At 45 MHz, each beside

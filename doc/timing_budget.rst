@@ -25,7 +25,9 @@ which loads the routed design back into nextpnr and sums the delays of each
 arc's own wires. They were read from the routed designs of run 30, the trial
 of the same synthesized netlist (checksum c6167d7a) on seeds 2 and 4. The
 release run places and routes that netlist on the same seeds, so we cite seed
-4 of runs 30 and 31 as one routed design. Seed 4 meets every clock with 3% to
+4 of runs 30 and 31 as one routed design. Run 31's own extraction gave the
+same figures line for line, and its configuration files of seeds 2 and 4 equal
+run 30's byte for byte. Seed 4 meets every clock with 3% to
 spare (core 104.59 MHz) and gave the same t_ff, t_pclk, t_wire_in and
 t_wire_out as runs 7, 15, 19, 21, 25, 28 and 29, a reset pin route of 3.31 ns,
 a DQ output enable of at most 3.42 ns and a bridge output enable of at most

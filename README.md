@@ -145,9 +145,9 @@ fixes) was not signed off. Each row below names the run that made its figure.
 | The committed seed and at least one other meet every clock | met | all four seeds meet every clock, the committed seed 4 with the 3% bar, run 31 |
 | Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 4 of run 31, with the entry-done toggle as row 37 (0.92 ns) |
 | Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 10.87 ns (seed 4) and 12.09 ns (seed 2 of run 31); MISO setup 16.72 and 15.07 ns; doc/timing_budget.rst |
-| Bitstream | packed | seed 3, 1,579,409 bytes, USERCODE 0x00010201, run 29 (not committed) |
-| Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,614,643 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 29; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26 and 28 |
-| Full flash update, 2,266,153 bytes written and read back through the protection | not finished in run 29 | stopped by the release script's four-hour step limit during the read-back, every page programmed (run 28 passed in 125.1 minutes; known issue 2) |
+| Bitstream | packed | seed 4, 1,593,717 bytes, USERCODE 0x00010201, run 31 (not committed) |
+| Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,600,335 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 31; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26, 28 and 29 |
+| Full flash update, 2,266,153 bytes written and read back through the protection | pass | 207.4 minutes of the script's 240-minute step limit, 0 testbench errors, 8,853 pages programmed, run 31 (known issue 2) |
 | Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28, 29 and 31 |
 | Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28, 29 and 31 |
 | Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28, 29 and 31 |
@@ -220,8 +220,10 @@ Release 1.2.1
    their limit and the full flash update was stopped during its read-back. Run
    31 shared the machine only with a few single-core jobs (load at most about
    17, mostly its own), and the coverage step took 53.7 minutes and the full
-   flash update FLASHMIN minutes. Neither limit
-   was changed.
+   flash update 207.4 minutes. The flash case simulates at 141.6 us of
+   simulated time a second in run 31 against 261 us/s in run 15, so it keeps only
+   about 33 minutes of its step limit in run 31; the cause of the
+   slowdown was not measured. Neither limit was changed.
 3. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
    the 1.2 netlist missed the core clock by 1.62 ns on decoder 0's boundary
    and stall logic through two lane FIFOs' full flags into the skid register's

@@ -15,10 +15,29 @@ most about 17 on 15 cores.
 The synthesized netlist is byte for byte that of run 30 (35,678 LUT4), and
 seeds 2 and 4 gave run 30's configuration files byte for byte.
 
-The run is **RESULT**. The script ended with:
+The run is **signed off**. It took 218 minutes, bound by the full flash update, and the script ended with:
 
 ```
-SUMMARY
+| synth | pass | 5.0 |
+| pnr_seed1 | pass | 82.3 |
+| pnr_seed2 | pass | 62.1 |
+| pnr_seed3 | pass | 119.4 |
+| pnr_seed4 | pass | 61.4 |
+| golden_bitstream | pass | 65.4 |
+| utilization | pass | 6.7 |
+| full_length | pass | 80.5 |
+| full_flash | pass | 207.4 |
+| coverage | pass | 53.7 |
+| gate_level | pass | 21.9 |
+| four_state | pass | 3.9 |
+| bitstream | pass | 0.1 |
+| flash_image | pass | 0.0 |
+| 1 | yes | yes | targets |
+| 2 | yes | yes | targets |
+| 3 | yes | yes | targets |
+| 4 (committed) | yes | yes | targets + 3% |
+4 of 4 seeds routed.
+release: signed off
 ```
 
 | Clock (target, bar for the committed seed, MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
@@ -55,13 +74,24 @@ more than in run 29 for the grant copy and the readout flag.
 | Coverage | pass, 97.6% (3,222 of 3,301 lines), 53.7 minutes |
 | Gate level (basic on the synthesized netlist) | pass |
 | Four-state run | pass |
-| Full flash update | FLASH |
-| Release 1.0 rebuilt as the golden image | GOLDEN |
-| Bitstream | BITSTREAM |
-| Flash image with 1.0 as golden and 1.2.1 as update | IMAGE |
+| Full flash update | pass, 2,266,153 bytes written and read back with the flash protected, 8,853 pages, 207.4 minutes (141.6 us of simulated time a second; run 15 ran at 261) |
+| Release 1.0 rebuilt as the golden image | pass, 1,574,039 bytes |
+| Bitstream | pass, seed 4, 1,593,717 bytes, USERCODE 0x00010201 |
+| Flash image with 1.0 as golden and 1.2.1 as update | pass, the update at 0x00011d with 2,600,335 bytes spare in its region, the golden image at 0x40011d with USERCODE 0x00000000 |
 
-`tools/budget_figures.py` on seed 4 gave the figures that doc/timing_budget.rst
-took from run 30's routed seed 4.
+`tools/budget_figures.py` on seed 4 gave, line for line, the figures that
+doc/timing_budget.rst took from run 30's routed seed 4. runs/placement.png is
+seed 4, drawn by `tools/placement_png.py`.
+
+Router1's queue of remaining arcs:
+
+```
+| Run | Arcs | 5 min | 15 min | 30 min | 60 min | 90 min | Routed after |
+| seed1 | 257,252 | 193,754 | 124,648 | 67,166 | 10,912 |  | 62.8 min |
+| seed2 | 257,229 | 185,003 | 115,347 | 48,921 |  |  | 44.0 min |
+| seed3 | 257,273 | 213,912 | 156,934 | 104,306 | 42,108 | 9,900 | 99.7 min |
+| seed4 | 257,252 | 197,594 | 120,702 | 39,248 |  |  | 41.2 min |
+```
 
 ## Units alone
 
