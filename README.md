@@ -95,9 +95,9 @@ minutes on a quiet machine.
 
 Release 1.2.1 is the design of commit 62abbdf: release 1.2 with the SDRAM
 domain mends of 7b318cb, VERSION 0x00010201 and the three timing fixes of run
-30. Commit 61ff068 adds the read buffer bench, the run 30 record and the choice
-of seed 4 as committed seed, made from run 30's trial of the same netlist
-before the release run. The release run (run 31, runs/31_release.md) is `make
+30. The commits from there to 61ff068 add only the new anchor of planted fault
+M15, the README's count of unit benches and the choice of seed 4 as committed
+seed, made from run 30's trial of the same netlist before the release run. The release run (run 31, runs/31_release.md) is `make
 release` on a clean clone of 61ff068, and it is **signed off**. Every seed
 routed, and every seed meets every clock with no hold violation: the committed
 seed 4 with the 3% bar (core 104.59 MHz against 92.7, SDRAM 167.36 against

@@ -4,9 +4,10 @@
 apart from the Python environment. The design is that of commit 62abbdf:
 release 1.2.1 of run 29 with the three timing fixes of run 30 (the map unit's
 registered readout availability, the merge arbiter's own grant copy, the ring
-read buffer's two-slot output queue). 61ff068 adds the merged read buffer
-bench, the planted fault M15's new anchor, the run 30 record and the choice of
-seed 4 as committed seed, made from run 30's trial before this run started.
+read buffer's two-slot output queue) and the read buffer's unit bench. The
+commits from 62abbdf to 61ff068 add only the new anchor of planted fault M15,
+the README's count of unit benches and the choice of seed 4 as committed seed,
+made from run 30's trial before this run started.
 No allow-fail option was given. Beside it the machine ran one planted-fault
 check (M15, 14 minutes), the extraction of the timing budget's figures from
 run 30's routed seeds and three out-of-context runs of units, at a load of at
