@@ -125,7 +125,7 @@ fixes) was not signed off. Each row below names the run that made its figure.
 | Records cut out of a burst by an SDRAM reset | fixed | every capture FIFO entry is sampled whole at the SDRAM pins or counted in 0x1A9, over 24 resets a run in 8 runs (capture_flush; 23 to 30 entries a run were in neither before the fix) |
 | Record age, a record waits at most about 8 us | fixed | the next row's first record behind a rest-of-row burst goes out 1,009 to 1,010 SDRAM cycles after its FIFO write (was up to 1,336.5), and no short burst starts before 1,000 cycles (capture_age) |
 | Release script checks the committed seed's 3% margin | fixed | `tools/pnr_summary.py --margin 3` on the committed seed (tests/tools/test_release_margin.py), runs 29 and 31 |
-| Paths that cost run 29 its second seed | fixed | the map readout's load one LUT level from flops, the arbiter's own grant copy (kept apart by tools/check_replicas.py), the read buffer's two-slot output queue; simulation assertions compare the new flag and the grant copies on every cycle; no worst path of run 31 runs through them (run 30) |
+| Paths that cost run 29 its second seed | fixed | the map readout's load one LUT level from flops, the arbiter's own grant copy (kept apart by tools/check_replicas.py), the read buffer's two-slot output queue; simulation assertions compare the new flag and the grant copies on every cycle; no worst path of run 31 runs through them (runs 30 and 31) |
 | Golden image and boot header protected by the flash | met, on an assumed table | status registers 0x34 and 0x40 protect 0x400000 to 0xFFFFFF; every flash case runs protected; a probe copy without the writer's refusal left the golden image and boot header unchanged (run 23) |
 | High-water mark after a core reset | fixed | reads 53, 49 and 15 in reset_core, reset_core_first and watch_core_reset_clears, held to a bound by the checker (was 512) |
 | Host reset against a running FLASH_READ | fixed | CS# high within 0.8 us, next command within 2.9 us of the NOP run (flash_read_host_reset); a read cut by a core reset is tested (flash_read_core_reset) |
