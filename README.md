@@ -68,11 +68,11 @@ the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
 unless each is caught, by the top-level cases, the LPF checks or the four-state
 run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
 Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
-clean-clone run of `.ci/run` with an empty HOME passed at commit beebb00 (the
-design, tests and tools of release 1.2.1; the later commits change only run
-records and documents) in 43.8 minutes beside the end of the release run, 17.1
-of them for the 17 planted faults, and at 14b7ecc in 55.5 minutes beside its
-busiest hour. At
+clean-clone run of `.ci/run` with an empty HOME passed at commit 4187e11 (the
+design, tests and tools of release 1.2.1 as signed off in run 31; the later
+commits change only the README) in 45.0 minutes on a quiet machine, 15.2 of
+them for the 17 planted faults. At beebb00, before the timing fixes, it took
+43.8 minutes beside the end of the release run of run 29. At
 3f4a391 (release 1.2) it took 24.2 minutes and at 16c1860 (release 1.1) 16.6
 minutes on a quiet machine.
 `make mutants` runs as many rows at once as the machine has cores.
@@ -116,10 +116,10 @@ fixes) was not signed off. Each row below names the run that made its figure.
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 707 tests, clean-clone CI run at CIREF |
-| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI run at CIREF |
-| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI run at CIREF |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI run at CIREF |
+| Model and flow-check unit tests | pass | 707 tests, clean-clone CI run at 4187e11 |
+| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI run at 4187e11 |
+| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI run at 4187e11 |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI run at 4187e11 |
 | VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31 |
 | RING_READ written once before an SDRAM or a core reset | fixed | after the SDRAM reset RING_WRITE, RING_FILL and RING_READ read 0, 0 and 124 and 1,582 records follow with none lost (ring_read_sdram_reset, which read RING_FILL 3,972 and lost 946 records before the fix); after the core reset 188, 86 and 0 (ring_read_core_reset) |
 | Records cut out of a burst by an SDRAM reset | fixed | every capture FIFO entry is sampled whole at the SDRAM pins or counted in 0x1A9, over 24 resets a run in 8 runs (capture_flush; 23 to 30 entries a run were in neither before the fix) |
@@ -514,7 +514,9 @@ Test limits
 
 CI and resources
 
-44. The CI time depends on the machine and its load. At 14b7ecc it took 55.5 minutes
+44. The CI time depends on the machine and its load. At 4187e11 it took 45.0 minutes
+    on a quiet machine, 17.9 of them for the top-level cases and 15.2 for the
+    planted faults, well above the 20 minutes aimed at. At 14b7ecc it took 55.5 minutes
     beside the release run of 1.2.1 (load near 30 on 15 cores), 22.6 of them for
     the 17 planted faults, and at beebb00 43.8 minutes beside the release's full
     flash update; at 3f4a391 it took 24.2 minutes beside the end of the
