@@ -35,6 +35,7 @@ $(BUILD)/synth/tp_top.json: $(RTL) flow/synth.tcl
 	RTL="$(RTL)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	$(PYTHON) tools/check_synth.py $(BUILD)/synth/yosys.log
 	$(PYTHON) tools/check_replicas.py $(BUILD)/synth/tp_top.json
+	$(PYTHON) flow/map_sites.py $(BUILD)/synth/tp_top.json
 
 synth: $(BUILD)/synth/tp_top.json
 
@@ -76,12 +77,14 @@ mutant-four-state:
 	$(PYTHON) tb/run.py icarus --elaborated || { grep -m 3 "SMOKE FAIL" build/tb/icarus_elaborated/run.log; exit 1; }
 
 # PLACE AND ROUTE
+# flow/map_sites.py binds each last-value bank's block RAMs to one group of adjacent sites.
 # FLOORPLAN=1 adds the lane regions of flow/floorplan.py, which the sign-off runs leave out because
 # they cost core clock timing (doc/floorplan.rst).
 FLOORPLAN ?=
-pnr: $(BUILD)/synth/tp_top.json flow/tp_top.lpf flow/floorplan.py
+pnr: $(BUILD)/synth/tp_top.json flow/tp_top.lpf flow/map_sites.py flow/floorplan.py
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf $(if $(FLOORPLAN),--pre-place flow/floorplan.py) \
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf --pre-place flow/map_sites.py \
+	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) \
 	  --placer static --seed $(SEED) $(PNR_FLAGS) --textcfg $(BUILD)/pnr/seed$(SEED)/tp_top.config \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	  --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log
@@ -129,6 +132,7 @@ OOC_PLACER         ?= static
 # The static placer leaves a sixth of the map unit's block RAMs overlapping on seeds 1 to 3
 # once the distribution tree keeps its copies, so the map unit is placed with HeAP.
 OOC_PLACER_map_unit = heap
+OOC_PLACE_map_unit  = --pre-place flow/map_sites.py
 OOC_CLOCKS_lane           = core_clk=120
 OOC_CLOCKS_trace_decoder  = core_clk=120
 OOC_CLOCKS_trace_rx       = trace_clk=133 core_clk=120
@@ -138,14 +142,14 @@ OOC_CLOCKS_tp_regs        = clk=120
 OOC_CLOCKS_host_port      = host_clk=133 core_clk=120 sdram_clk=165
 OOC_CLOCKS_sdram_ctrl     = core_clk=120 sdram_clk=165
 
-$(BUILD)/ooc/%/report.json: $(RTL) flow/ooc_synth.tcl flow/ooc_clocks.py
+$(BUILD)/ooc/%/report.json: $(RTL) flow/ooc_synth.tcl flow/ooc_clocks.py flow/map_sites.py
 	rm -f $@
 	mkdir -p $(BUILD)/ooc/$*
 	RTL="$(RTL)" UNIT=$* OUT=$(BUILD)/ooc/$* yosys -q -l $(BUILD)/ooc/$*/yosys.log -c flow/ooc_synth.tcl
 	$(PYTHON) tools/check_synth.py $(BUILD)/ooc/$*/yosys.log
 	echo "$(OOC_CLOCKS_$*)" > $(BUILD)/ooc/$*/clocks.txt
 	OOC_CLOCKS="$(OOC_CLOCKS_$*)" nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$*/$*.json \
-	  --out-of-context --placer $(or $(OOC_PLACER_$*),$(OOC_PLACER)) --pre-pack flow/ooc_clocks.py --timing-allow-fail $(OOC_FLAGS) \
+	  --out-of-context --placer $(or $(OOC_PLACER_$*),$(OOC_PLACER)) --pre-pack flow/ooc_clocks.py $(OOC_PLACE_$*) --timing-allow-fail $(OOC_FLAGS) \
 	  --report $(BUILD)/ooc/$*/report.json --log $(BUILD)/ooc/$*/nextpnr.log > /dev/null
 
 ooc: $(BUILD)/ooc/$(UNIT)/report.json

@@ -8,7 +8,8 @@ was reviewed once in the same way, against the requirements and the per-unit
 cell table frozen at release 1.0, and produced R16 to R22. The design of the
 flash writer produced R23. Release 1.2 was not reviewed as a plan of its own;
 R24 to R28 are the faults that its work found, R27 and R28 from the timing of
-run 26. R29 to R32 are faults of release 1.2 that release 1.2.1 mends. Each row
+run 26. R29 to R32 are faults of release 1.2 that release 1.2.1 mends, and R33 is
+the timing fault of 1.2.1 that release 1.2.2 mends. Each row
 gives the failing case, its severity, the fix taken or the reason for none, and
 the test or run that covers it. Cases
 are named in the testbench by their case file.
@@ -273,3 +274,13 @@ are named in the testbench by their case file.
      - ``tools/pnr_summary.py --margin`` and the release script judge the
        committed seed at the targets plus 3%.
      - tests/tools/test_release_margin.py
+   * - R33
+     - The placer spread each last-value bank's four block RAMs along the
+       RAM rows, up to 80 columns apart, so the bank's read register sat far
+       from some of them. A RAM output routed 3.93 ns into its read register
+       left the map unit alone at 117.81 MHz of its 120.
+     - minor
+     - flow/map_sites.py constrains each bank's RAMs to one group of four
+       adjacent sites, in every place-and-route run.
+     - ``make ooc UNIT=map_unit``, map_sites check in ``make synth``,
+       tests/tools/test_map_sites.py

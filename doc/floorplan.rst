@@ -14,6 +14,18 @@ The sign-off runs do not use it. With the lane regions the core clock was
 missed on both seeds that routed, and two seeds that route without regions did
 not finish (section Results).
 
+Every run, sign-off and out-of-context alike, constrains the block RAMs of the
+last-value banks with ``flow/map_sites.py``. Each bank's four RAMs hold one
+entry and are read and written together every cycle. Left free, the placer
+spread them up to 80 columns apart along the rows, so the bank's read register
+could not sit near all four, and the map unit alone missed its 120 MHz on
+release 1.2.1 (run 32). The script gives each bank one region of exactly four
+adjacent RAM sites: banks 0 to 7 take the middle eight groups of row Y70 (X22
+to X93) and banks 8 to 15 those of row Y82, where the map banks were placed
+without constraints anyway. Only the RAMs are constrained, and the bank logic
+follows them. The script stops the run when the netlist does not hold exactly
+the 64 RAMs it expects, and ``make synth`` runs the same check.
+
 Die
 ---
 
@@ -60,7 +72,7 @@ release run (run 7, seed 1). The second gives what the floorplan option does.
    * - map banks, merge and distribution tree
      - lower third, along block RAM rows Y70 and Y82
      - 96
-     - free
+     - free (last-value RAMs in their sites in every run)
    * - SDRAM controller and capture FIFO
      - right edge, under the SDRAM data pins, block RAMs in row Y22
      - 10

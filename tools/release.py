@@ -49,7 +49,8 @@ def place_and_route(seed, json, floorplan, minutes):
     folder.mkdir(parents=True, exist_ok=True)
     regions = ["--pre-place", ROOT / "flow/floorplan.py"] if floorplan else []
     return run(f"pnr_seed{seed}", ["nextpnr-ecp5", *DEVICE, "--json", json, "--lpf", ROOT / "flow/tp_top.lpf",
-                                   *regions, "--placer", "static", "--seed", seed,
+                                   "--pre-place", ROOT / "flow/map_sites.py", *regions,
+                                   "--placer", "static", "--seed", seed,
                                    "--textcfg", folder / "tp_top.config",
                                    "--report", folder / "report.json", "--write", folder / "routed.json",
                                    "--log", folder / "nextpnr.log"], timeout=minutes * 60)
