@@ -243,7 +243,7 @@ Address Name                  Acc  Content
 ======= ===================== ==== =============================================
 0x000   ID                    RO   0x54505031
 0x001   VERSION               RO   release of the image, [31:16] major,
-                                   [15:8] minor, [7:0] patch (0x00010201)
+                                   [15:8] minor, [7:0] patch (0x00010202)
 0x002   CONTROL               RW   [0] capture enable, [1] streaming mode,
                                    [2] arm (write 1), [3] manual trigger
                                    (write 1), [4] clear counters (write 1)
@@ -307,8 +307,9 @@ Address Name                  Acc  Content
                                    clear or core reset
 ======= ===================== ==== =============================================
 
-VERSION names the release that the image was built from. Release 1.2.1 reads
-0x00010201, release 1.2 reads 0x00010200 and release 1.0 reads 0x00010000.
+VERSION names the release that the image was built from. Release 1.2.2 reads
+0x00010202, release 1.2.1 reads 0x00010201, release 1.2 reads 0x00010200 and
+release 1.0 reads 0x00010000.
 Release 1.1 kept the register bank of 1.0, so it also reads 0x00010000, and it
 is the one release whose VERSION does not name it. The bitstream carries the same value as its JTAG
 USERCODE.

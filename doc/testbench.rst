@@ -707,7 +707,7 @@ fill.
 Case                      Stimulus                                  Checked
 ========================= ========================================= ==========================================
 ``version_register``      VERSION read in mid-traffic               equal to the register map of the interface
-                                                                    document, which must name release 1.2.1
+                                                                    document, which must name release 1.2.2
 ``flash_read_core_reset`` 256-word FLASH_READ, core lock lost after CS# high at once, the flash's words and
                           32 words, FLASH_WRITE_ENABLE at the       then zeros with an aborted trailer, no
                           release, NOP run, FLASH_STATUS and a      answer and no CS# fall for 10 us, WEL

@@ -55,7 +55,7 @@ module tp_regs
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h5450_5031;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0201;   // also the bitstream's USERCODE
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0202;   // also the bitstream's USERCODE
 
   // WRITABLE STATE
   logic [1:0]  control;

@@ -1007,6 +1007,6 @@ def test_version_read_against_document(runs, monkeypatch):
         checker.run()
         return [failure for failure in checker.failures if "VERSION" in failure]
 
-    assert failures(0x00010201, 0x00010201) == []
-    assert any("VERSION read 00010200" in f for f in failures(0x00010201, 0x00010200))
+    assert failures(0x00010202, 0x00010202) == []
+    assert any("VERSION read 00010201" in f for f in failures(0x00010202, 0x00010201))
     assert any("release 1.0.0" in f for f in failures(0x00010000, 0x00010000))
