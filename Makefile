@@ -77,13 +77,13 @@ mutant-four-state:
 	$(PYTHON) tb/run.py icarus --elaborated || { grep -m 3 "SMOKE FAIL" build/tb/icarus_elaborated/run.log; exit 1; }
 
 # PLACE AND ROUTE
-# flow/map_sites.py binds each last-value bank's block RAMs to one group of adjacent sites.
+# flow/map_sites.py moves each last-value bank's block RAMs to one group of adjacent sites after placement.
 # FLOORPLAN=1 adds the lane regions of flow/floorplan.py, which the sign-off runs leave out because
 # they cost core clock timing (doc/floorplan.rst).
 FLOORPLAN ?=
 pnr: $(BUILD)/synth/tp_top.json flow/tp_top.lpf flow/map_sites.py flow/floorplan.py
 	mkdir -p $(BUILD)/pnr/seed$(SEED)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf --pre-place flow/map_sites.py \
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf flow/tp_top.lpf --pre-route flow/map_sites.py \
 	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) \
 	  --placer static --seed $(SEED) $(PNR_FLAGS) --textcfg $(BUILD)/pnr/seed$(SEED)/tp_top.config \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --write $(BUILD)/pnr/seed$(SEED)/routed.json \

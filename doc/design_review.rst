@@ -280,7 +280,8 @@ are named in the testbench by their case file.
        from some of them. A RAM output routed 3.93 ns into its read register
        left the map unit alone at 117.81 MHz of its 120.
      - minor
-     - flow/map_sites.py constrains each bank's RAMs to one group of four
-       adjacent sites, in every place-and-route run.
+     - flow/map_sites.py gives each bank's RAMs one group of four adjacent
+       sites in every place-and-route run, before placement for the map unit
+       alone and after placement on the full device.
      - ``make ooc UNIT=map_unit``, map_sites check in ``make synth``,
        tests/tools/test_map_sites.py

@@ -14,17 +14,22 @@ The sign-off runs do not use it. With the lane regions the core clock was
 missed on both seeds that routed, and two seeds that route without regions did
 not finish (section Results).
 
-Every run, sign-off and out-of-context alike, constrains the block RAMs of the
-last-value banks with ``flow/map_sites.py``. Each bank's four RAMs hold one
-entry and are read and written together every cycle. Left free, the placer
-spread them up to 80 columns apart along the rows, so the bank's read register
-could not sit near all four, and the map unit alone missed its 120 MHz on
-release 1.2.1 (run 32). The script gives each bank one region of exactly four
-adjacent RAM sites: banks 0 to 7 take the middle eight groups of row Y70 (X22
-to X93) and banks 8 to 15 those of row Y82, where the map banks were placed
-without constraints anyway. Only the RAMs are constrained, and the bank logic
-follows them. The script stops the run when the netlist does not hold exactly
-the 64 RAMs it expects, and ``make synth`` runs the same check.
+Every run, sign-off and out-of-context alike, keeps each last-value bank's
+block RAMs together with ``flow/map_sites.py``. A bank's four RAMs hold one
+entry and are read and written together every cycle. Left free, both placers
+spread them along the rows, up to 80 columns apart in the map unit alone and
+up to 116 columns in run 31, so the bank's read register could not sit near
+all four, and the map unit alone missed its 120 MHz on release 1.2.1 (run 32).
+The script gives each bank one group of four adjacent RAM sites. For the map
+unit alone it runs before placement and fixes banks 0 to 7 to the middle eight
+groups of row Y70 (X22 to X93) and banks 8 to 15 to those of row Y82, and HeAP
+places the bank logic around them. The static placer of the full device never
+finished legalising around fixed RAMs (its RAM overlap stayed at 18.6% and
+24%), so there the script runs after placement and moves each bank's RAMs to
+the free group nearest the bank's placed logic. It moves only the 64
+last-value RAMs, into sites that are free or were theirs. The script stops the
+run when the netlist does not hold exactly the 64 RAMs it expects, and ``make
+synth`` runs the same check.
 
 Die
 ---

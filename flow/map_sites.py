@@ -1,46 +1,67 @@
 import re
 
 # Each last-value bank's four block RAMs hold one 144-bit entry, and the bank's read and merge
-# logic touches all four every cycle. Left to the placer, the RAMs of one bank were legalised up
-# to 80 columns apart, and the bank's read register could not sit near all of them (runs 31, 32).
-# Constraining each bank to one group of four adjacent RAM sites keeps the bank together. A region
-# is used rather than a binding, because the static placer never legalised around bound RAMs. Banks 0 to 7
-# take the middle eight groups of row Y70, banks 8 to 15 those of row Y82, in bank order.
-BANK_ROWS = (70, 82)
-FIRST_GROUP = 2
+# logic touches all four every cycle. The placers legalise block RAMs one at a time and spread a
+# bank's four up to 80 columns apart along the rows, so the bank's read register could not sit
+# near all of them (run 32). This script gives every bank one group of four adjacent RAM sites.
+#
+# Before placement (--pre-place, the map unit alone with HeAP) it fixes bank b to the middle
+# groups of the lower RAM rows, banks 0 to 7 in Y70 and 8 to 15 in Y82, and the placer puts the
+# bank logic around them. The static placer of the full device never legalises around fixed
+# RAMs, so there it runs after placement (--pre-route) and moves each bank's RAMs to the free
+# group nearest the bank's placed logic. Only the 64 last-value RAMs move, and only to sites
+# that are free or were held by one of them.
 BANKS = 16
 RAMS_PER_BANK = 4
+FIXED_ROWS = (70, 82)
+FIXED_FIRST_GROUP = 2
 
 RAM_NAME = re.compile(r"g_group\[(\d+)\]\.group\.g_bank\[(\d+)\]\.lastvalue_bank\.memory\.0\.(\d+)$")
+BANK_CELL = re.compile(r"g_group\[(\d+)\]\.group\.g_bank\[(\d+)\]\.lastvalue_bank\.")
 
 
-def groups_of_row(sites, row):
-    """Groups of four adjacent block RAM sites of one row, left to right."""
-    columns = sorted(x for x, y in sites if y == row)
-    groups = [columns[i:i + RAMS_PER_BANK] for i in range(0, len(columns), RAMS_PER_BANK)]
-    return [group for group in groups if len(group) == RAMS_PER_BANK and group[-1] - group[0] < 3 * RAMS_PER_BANK]
+def site_groups(sites):
+    """Groups of four adjacent block RAM sites, each a list of (x, y) from left to right."""
+    groups = []
+    for row in sorted({y for x, y in sites}):
+        columns = sorted(x for x, y in sites if y == row)
+        for i in range(0, len(columns) - RAMS_PER_BANK + 1, RAMS_PER_BANK):
+            group = columns[i:i + RAMS_PER_BANK]
+            if group[-1] - group[0] < 3 * RAMS_PER_BANK:
+                groups.append([(x, row) for x in group])
+    return groups
 
 
-def plan(sites):
-    """Bel name of every (bank, RAM) pair."""
-    per_row = BANKS // len(BANK_ROWS)
-    bels = {}
+def assign(centres, groups, usable):
+    """Group of each bank: the nearest usable group, closest pairs first."""
+    candidates = [group for group in groups if all(site in usable for site in group)]
+    pairs = []
+    for bank, (cx, cy) in centres.items():
+        for index, group in enumerate(candidates):
+            gx = sum(x for x, y in group) / len(group)
+            gy = group[0][1]
+            pairs.append((abs(gx - cx) + abs(gy - cy), bank, index))
+    chosen = {}
+    taken = set()
+    for cost, bank, index in sorted(pairs):
+        if bank not in chosen and index not in taken:
+            chosen[bank] = candidates[index]
+            taken.add(index)
+    if len(chosen) != len(centres):
+        raise RuntimeError(f"map_sites: {len(candidates)} usable groups for {len(centres)} banks")
+    return chosen
+
+
+def fixed_plan(groups):
+    """Group of each bank before placement."""
+    per_row = BANKS // len(FIXED_ROWS)
+    chosen = {}
     for bank in range(BANKS):
-        row = BANK_ROWS[bank // per_row]
-        groups = groups_of_row(sites, row)
-        if len(groups) < FIRST_GROUP + per_row:
-            raise RuntimeError(f"map_sites: row Y{row} has {len(groups)} groups of four block RAM sites")
-        for ram, column in enumerate(groups[FIRST_GROUP + bank % per_row]):
-            bels[bank, ram] = f"X{column}/Y{row}/EBR{ram}"
-    return bels
-
-
-def bank_box(bels, bank):
-    """Region (x0, y0, x1, y1) that holds exactly the bank's four sites."""
-    locations = [re.match(r"X(\d+)/Y(\d+)/", bels[bank, ram]).groups() for ram in range(RAMS_PER_BANK)]
-    columns = [int(x) for x, y in locations]
-    rows = {int(y) for x, y in locations}
-    return min(columns), min(rows), max(columns), max(rows)
+        row = [group for group in groups if group[0][1] == FIXED_ROWS[bank // per_row]]
+        if len(row) < FIXED_FIRST_GROUP + per_row:
+            raise RuntimeError(f"map_sites: row Y{FIXED_ROWS[bank // per_row]} has {len(row)} groups")
+        chosen[bank] = row[FIXED_FIRST_GROUP + bank % per_row]
+    return chosen
 
 
 def bank_rams(cells):
@@ -63,27 +84,69 @@ def bank_rams(cells):
 
 
 def apply(ctx):
-    sites = []
+    # SITES
+    site_bel = {}
+    occupied = set()
     for bel in ctx.getBels():
         if ctx.getBelType(bel) == "DP16KD":
             location = ctx.getBelLocation(bel)
-            sites.append((location.x, location.y))
-    bels = plan(sites)
+            site_bel[location.x, location.y] = bel
+            if not ctx.checkBelAvail(bel):
+                occupied.add((location.x, location.y))
+
+    # CELLS
     cells = []
+    sums = {}
     for name, cell in ctx.cells:
         cells.append((name, cell.type))
+        match = BANK_CELL.search(name)
+        if match and cell.type != "DP16KD" and cell.bel is not None:
+            location = ctx.getBelLocation(cell.bel)
+            total = sums.setdefault(4 * int(match.group(1)) + int(match.group(2)), [0, 0, 0])
+            total[0] += location.x
+            total[1] += location.y
+            total[2] += 1
     rams = bank_rams(cells)
+
+    # BEFORE PLACEMENT
+    if all(ctx.cells[name].bel is None for name in rams.values()):
+        chosen = fixed_plan(site_groups(list(site_bel)))
+        for (bank, ram), name in sorted(rams.items()):
+            x, y = chosen[bank][ram]
+            ctx.cells[name].setAttr("BEL", f"X{x}/Y{y}/EBR{ram}")
+        print("map_sites: 64 last-value block RAMs fixed before placement")
+        return
+
+    # AFTER PLACEMENT
+    if sorted(sums) != list(range(BANKS)):
+        raise RuntimeError(f"map_sites: placed logic found for banks {sorted(sums)}")
+    centres = {bank: (x / count, y / count) for bank, (x, y, count) in sums.items()}
+
+    # MOVE
+    held = set()
+    spread = []
     for bank in range(BANKS):
-        region = f"lastvalue_bank{bank}"
-        x0, y0, x1, y1 = bank_box(bels, bank)
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        columns = []
         for ram in range(RAMS_PER_BANK):
-            ctx.constrainCellToRegion(rams[bank, ram], region)
-    print(f"map_sites: {len(rams)} last-value block RAMs constrained")
+            location = ctx.getBelLocation(ctx.cells[rams[bank, ram]].bel)
+            held.add((location.x, location.y))
+            columns.append((location.x, location.y))
+        spread.append(max(x for x, y in columns) - min(x for x, y in columns)
+                      + max(y for x, y in columns) - min(y for x, y in columns))
+    usable = (set(site_bel) - occupied) | held
+    chosen = assign(centres, site_groups(list(site_bel)), usable)
+    for key, name in rams.items():
+        ctx.unbindBel(ctx.cells[name].bel)
+    for (bank, ram), name in sorted(rams.items()):
+        ctx.bindBel(site_bel[chosen[bank][ram]], ctx.cells[name], STRENGTH_USER)
+    distance = [abs(sum(x for x, y in chosen[bank]) / 4 - centres[bank][0]) + abs(chosen[bank][0][1] - centres[bank][1])
+                for bank in range(BANKS)]
+    print(f"map_sites: 64 last-value block RAMs moved; widest bank spread before {max(spread)} tiles, "
+          f"farthest group from its bank's logic now {max(distance):.1f} tiles")
 
 
 def check_netlist(path):
-    """Fail a synthesized netlist whose last-value block RAMs the binding would not find."""
+    """Fail a synthesized netlist whose last-value block RAMs the script would not find."""
     import json
     with open(path) as handle:
         netlist = json.load(handle)

@@ -18,9 +18,10 @@ OUT = ROOT / "build" / "release"
 sys.path.insert(0, str(ROOT / "tools"))
 from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
-# Seed 2 was committed for release 1.1 and seed 3 for 1.2. Release 1.2.1 commits seed 4, the first
+# Seed 2 was committed for release 1.1 and seed 3 for 1.2. Release 1.2.1 committed seed 4, the first
 # seed of its final netlist's trial (run 30) to route, which met every clock with the release's 3%
-# of margin. The choice was made before the release run.
+# of margin. Release 1.2.2 keeps seed 4, chosen before its release run while the trial of the same
+# seed was still routing (run 32).
 COMMITTED_SEED = 4
 # The committed seed must meet every clock with this margin, the other seeds the bare targets
 RELEASE_MARGIN_PERCENT = 3.0
@@ -49,7 +50,7 @@ def place_and_route(seed, json, floorplan, minutes):
     folder.mkdir(parents=True, exist_ok=True)
     regions = ["--pre-place", ROOT / "flow/floorplan.py"] if floorplan else []
     return run(f"pnr_seed{seed}", ["nextpnr-ecp5", *DEVICE, "--json", json, "--lpf", ROOT / "flow/tp_top.lpf",
-                                   "--pre-place", ROOT / "flow/map_sites.py", *regions,
+                                   "--pre-route", ROOT / "flow/map_sites.py", *regions,
                                    "--placer", "static", "--seed", seed,
                                    "--textcfg", folder / "tp_top.config",
                                    "--report", folder / "report.json", "--write", folder / "routed.json",

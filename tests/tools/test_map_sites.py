@@ -29,30 +29,37 @@ def ram_names(prefix="maps."):
             for g in range(4) for b in range(4) for r in range(4)]
 
 
-def test_each_bank_takes_one_group_of_adjacent_sites(sites):
-    bels = sites.plan(RAM_SITES)
-    assert len(set(bels.values())) == 64
-    for bank in range(16):
-        x0, y0, x1, y1 = sites.bank_box(bels, bank)
-        assert y0 == y1 == (70 if bank < 8 else 82)
-        assert x1 - x0 == 6
-        inside = [(x, y) for x, y in RAM_SITES if x0 <= x <= x1 and y0 <= y <= y1]
-        assert len(inside) == 4
-    assert bels[0, 0] == "X22/Y70/EBR0" and bels[15, 3] == "X93/Y82/EBR3"
+def test_sites_form_groups_of_four_adjacent(sites):
+    groups = sites.site_groups(RAM_SITES)
+    assert len(groups) == 52
+    for group in groups:
+        assert len(group) == 4 and len({y for x, y in group}) == 1
+        assert group[-1][0] - group[0][0] == 6
+    assert groups[0] == [(4, 22), (6, 22), (8, 22), (10, 22)]
 
 
-def test_boxes_do_not_overlap(sites):
-    bels = sites.plan(RAM_SITES)
-    boxes = [sites.bank_box(bels, bank) for bank in range(16)]
-    for i, a in enumerate(boxes):
-        for b in boxes[i + 1:]:
-            assert a[1] != b[1] or a[2] < b[0] or b[2] < a[0]
+def test_each_bank_gets_the_nearest_usable_group(sites):
+    groups = sites.site_groups(RAM_SITES)
+    centres = {0: (27.0, 73.0), 1: (25.0, 70.0), 2: (90.0, 20.0)}
+    usable = set(RAM_SITES)
+    chosen = sites.assign(centres, groups, usable)
+    assert chosen[1] == [(22, 70), (24, 70), (26, 70), (28, 70)]
+    assert chosen[0] in ([(13, 70), (15, 70), (17, 70), (19, 70)], [(31, 70), (33, 70), (35, 70), (37, 70)])
+    assert chosen[2] == [(87, 22), (89, 22), (91, 22), (93, 22)]
 
 
-def test_row_without_room_is_refused(sites):
-    short = [(x, y) for x, y in RAM_SITES if not (y == 82 and x > 60)]
-    with pytest.raises(RuntimeError, match="Y82"):
-        sites.plan(short)
+def test_groups_with_an_occupied_site_are_skipped(sites):
+    groups = sites.site_groups(RAM_SITES)
+    usable = set(RAM_SITES) - {(24, 70)}
+    chosen = sites.assign({0: (25.0, 70.0)}, groups, usable)
+    assert (24, 70) not in chosen[0]
+
+
+def test_too_few_groups_is_refused(sites):
+    groups = sites.site_groups(RAM_SITES)
+    usable = {site for group in groups[:3] for site in group}
+    with pytest.raises(RuntimeError, match="3 usable groups for 4 banks"):
+        sites.assign({bank: (10.0, 22.0) for bank in range(4)}, groups, usable)
 
 
 def test_names_map_to_bank_and_ram(sites):
@@ -91,3 +98,16 @@ def test_netlist_check_passes_and_fails(tmp_path):
     assert result.returncode != 0 and "63 last-value block RAMs" in result.stderr
     missing = subprocess.run([sys.executable, script, str(tmp_path / "absent.json")], capture_output=True)
     assert missing.returncode != 0
+
+
+def test_fixed_plan_takes_the_middle_of_the_lower_rows(sites):
+    chosen = sites.fixed_plan(sites.site_groups(RAM_SITES))
+    assert chosen[0] == [(22, 70), (24, 70), (26, 70), (28, 70)]
+    assert chosen[15] == [(87, 82), (89, 82), (91, 82), (93, 82)]
+    assert len({site for group in chosen.values() for site in group}) == 64
+
+
+def test_fixed_plan_refuses_a_short_row(sites):
+    short = [(x, y) for x, y in RAM_SITES if not (y == 82 and x > 60)]
+    with pytest.raises(RuntimeError, match="Y82"):
+        sites.fixed_plan(sites.site_groups(short))
