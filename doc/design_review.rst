@@ -276,7 +276,7 @@ are named in the testbench by their case file.
      - tests/tools/test_release_margin.py
    * - R33
      - The placer spread each last-value bank's four block RAMs along the
-       RAM rows, up to 80 columns apart, so the bank's read register sat far
+       RAM rows, up to 106 columns apart, so the bank's read register sat far
        from some of them. A RAM output routed 3.93 ns into its read register
        left the map unit alone at 117.81 MHz of its 120.
      - minor

@@ -17,8 +17,8 @@ not finish (section Results).
 Every run, sign-off and out-of-context alike, keeps each last-value bank's
 block RAMs together with ``flow/map_sites.py``. A bank's four RAMs hold one
 entry and are read and written together every cycle. Left free, both placers
-spread them along the rows, up to 80 columns apart in the map unit alone and
-up to 116 columns in run 31, so the bank's read register could not sit near
+spread them along the rows, up to 79 columns apart in the map unit alone and
+up to 106 columns in run 31, so the bank's read register could not sit near
 all four, and the map unit alone missed its 120 MHz on release 1.2.1 (run 32).
 The script gives each bank one group of four adjacent RAM sites. For the map
 unit alone it runs before placement and fixes banks 0 to 7 to the middle eight

@@ -2,7 +2,7 @@ import re
 
 # Each last-value bank's four block RAMs hold one 144-bit entry, and the bank's read and merge
 # logic touches all four every cycle. The placers legalise block RAMs one at a time and spread a
-# bank's four up to 80 columns apart along the rows, so the bank's read register could not sit
+# bank's four up to 106 columns apart along the rows, so the bank's read register could not sit
 # near all of them (run 32). This script gives every bank one group of four adjacent RAM sites.
 #
 # Before placement (--pre-place, the map unit alone with HeAP) it fixes bank b to the middle
