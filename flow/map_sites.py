@@ -9,8 +9,8 @@ import re
 # groups of the lower RAM rows, banks 0 to 7 in Y70 and 8 to 15 in Y82, and the placer puts the
 # bank logic around them. The static placer of the full device never legalises around fixed
 # RAMs, so there it runs after placement (--pre-route) and moves each bank's RAMs to the free
-# group nearest the bank's placed logic. Only the 64 last-value RAMs move, and only to sites
-# that are free or were held by one of them.
+# group nearest the bank's placed logic, or to the free sites nearest it once no group is left.
+# Only the 64 last-value RAMs move, and only to sites that are free or were held by one of them.
 BANKS = 16
 RAMS_PER_BANK = 4
 FIXED_ROWS = (70, 82)
@@ -33,7 +33,7 @@ def site_groups(sites):
 
 
 def assign(centres, groups, usable):
-    """Group of each bank: the nearest usable group, closest pairs first."""
+    """Sites of each bank: the nearest usable group, closest pairs first."""
     candidates = [group for group in groups if all(site in usable for site in group)]
     pairs = []
     for bank, (cx, cy) in centres.items():
@@ -47,8 +47,17 @@ def assign(centres, groups, usable):
         if bank not in chosen and index not in taken:
             chosen[bank] = candidates[index]
             taken.add(index)
-    if len(chosen) != len(centres):
-        raise RuntimeError(f"map_sites: {len(candidates)} usable groups for {len(centres)} banks")
+
+    # A bank left without a whole group takes the usable sites nearest its logic, in one row
+    # where it can, because a placement can leave fewer free groups than banks (run 33, seed 2).
+    left = set(usable) - {site for group in chosen.values() for site in group}
+    for bank in sorted(set(centres) - set(chosen)):
+        cx, cy = centres[bank]
+        nearest = sorted(left, key=lambda site: (abs(site[0] - cx) + abs(site[1] - cy), site))
+        if len(nearest) < RAMS_PER_BANK:
+            raise RuntimeError(f"map_sites: {len(left)} usable sites left for bank {bank}")
+        chosen[bank] = sorted(nearest[:RAMS_PER_BANK])
+        left -= set(chosen[bank])
     return chosen
 
 

@@ -55,10 +55,19 @@ def test_groups_with_an_occupied_site_are_skipped(sites):
     assert (24, 70) not in chosen[0]
 
 
-def test_too_few_groups_is_refused(sites):
+def test_bank_without_a_group_takes_the_nearest_sites(sites):
     groups = sites.site_groups(RAM_SITES)
-    usable = {site for group in groups[:3] for site in group}
-    with pytest.raises(RuntimeError, match="3 usable groups for 4 banks"):
+    usable = {site for group in groups[:3] for site in group} | {(31, 22), (35, 22), (40, 22), (46, 22), (120, 82)}
+    chosen = sites.assign({bank: (10.0, 22.0) for bank in range(4)}, groups, usable)
+    assert sorted(chosen) == [0, 1, 2, 3]
+    assert [(31, 22), (35, 22), (40, 22), (46, 22)] in chosen.values()
+    assert len({site for group in chosen.values() for site in group}) == 16
+
+
+def test_too_few_sites_is_refused(sites):
+    groups = sites.site_groups(RAM_SITES)
+    usable = {site for group in groups[:3] for site in group} | {(31, 22), (35, 22)}
+    with pytest.raises(RuntimeError, match="2 usable sites left for bank"):
         sites.assign({bank: (10.0, 22.0) for bank in range(4)}, groups, usable)
 
 
