@@ -8,9 +8,11 @@ import re
 # Before placement (--pre-place, the map unit alone with HeAP) it fixes bank b to the middle
 # groups of the lower RAM rows, banks 0 to 7 in Y70 and 8 to 15 in Y82, and the placer puts the
 # bank logic around them. The static placer of the full device never legalises around fixed
-# RAMs, so there it runs after placement (--pre-route) and moves each bank's RAMs to the free
-# group nearest the bank's placed logic, or to the free sites nearest it once no group is left.
-# Only the 64 last-value RAMs move, and only to sites that are free or were held by one of them.
+# RAMs, so there it runs after placement (--pre-route) and moves each bank's RAMs to a free group
+# of four adjacent sites that lies nearer the bank's placed logic than its farthest RAM did. A
+# bank that no free group brings nearer keeps its sites, so no bank ends worse than placed (run
+# 33). Only the 64 last-value RAMs move, and only to sites that are free or were held by one of
+# them.
 BANKS = 16
 RAMS_PER_BANK = 4
 FIXED_ROWS = (70, 82)
@@ -32,33 +34,33 @@ def site_groups(sites):
     return groups
 
 
-def assign(centres, groups, usable):
-    """Sites of each bank: the nearest usable group, closest pairs first."""
-    candidates = [group for group in groups if all(site in usable for site in group)]
-    pairs = []
-    for bank, (cx, cy) in centres.items():
-        for index, group in enumerate(candidates):
-            gx = sum(x for x, y in group) / len(group)
-            gy = group[0][1]
-            pairs.append((abs(gx - cx) + abs(gy - cy), bank, index))
-    chosen = {}
-    taken = set()
-    for cost, bank, index in sorted(pairs):
-        if bank not in chosen and index not in taken:
-            chosen[bank] = candidates[index]
-            taken.add(index)
+def reach(centre, sites):
+    """Farthest of the sites from a bank's logic, in tiles."""
+    return max(abs(x - centre[0]) + abs(y - centre[1]) for x, y in sites)
 
-    # A bank left without a whole group takes the usable sites nearest its logic, in one row
-    # where it can, because a placement can leave fewer free groups than banks (run 33, seed 2).
-    left = set(usable) - {site for group in chosen.values() for site in group}
-    for bank in sorted(set(centres) - set(chosen)):
-        cx, cy = centres[bank]
-        nearest = sorted(left, key=lambda site: (abs(site[0] - cx) + abs(site[1] - cy), site))
-        if len(nearest) < RAMS_PER_BANK:
-            raise RuntimeError(f"map_sites: {len(left)} usable sites left for bank {bank}")
-        chosen[bank] = sorted(nearest[:RAMS_PER_BANK])
-        left -= set(chosen[bank])
-    return chosen
+
+def assign(centres, groups, free, current):
+    """Sites of each bank after the move, in RAM order.
+
+    A bank moves only into a whole free group that lies nearer its logic than its farthest RAM
+    does now, closest first, so no bank ends farther from its RAMs than the placer left it. The
+    sites a bank leaves are free for the banks after it. A bank that no group brings nearer keeps
+    its sites.
+    """
+    chosen = {bank: list(sites) for bank, sites in current.items()}
+    free = set(free)
+    while True:
+        pairs = sorted((reach(centres[bank], group), bank, index)
+                       for bank in centres if chosen[bank] == current[bank]
+                       for index, group in enumerate(groups)
+                       if all(site in free for site in group)
+                       and reach(centres[bank], group) < reach(centres[bank], current[bank]))
+        if not pairs:
+            return chosen
+        cost, bank, index = pairs[0]
+        free -= set(groups[index])
+        free |= set(current[bank])
+        chosen[bank] = list(groups[index])
 
 
 def fixed_plan(groups):
@@ -132,26 +134,26 @@ def apply(ctx):
     centres = {bank: (x / count, y / count) for bank, (x, y, count) in sums.items()}
 
     # MOVE
-    held = set()
-    spread = []
+    current = {}
     for bank in range(BANKS):
-        columns = []
+        current[bank] = []
         for ram in range(RAMS_PER_BANK):
             location = ctx.getBelLocation(ctx.cells[rams[bank, ram]].bel)
-            held.add((location.x, location.y))
-            columns.append((location.x, location.y))
-        spread.append(max(x for x, y in columns) - min(x for x, y in columns)
-                      + max(y for x, y in columns) - min(y for x, y in columns))
-    usable = (set(site_bel) - occupied) | held
-    chosen = assign(centres, site_groups(list(site_bel)), usable)
-    for key, name in rams.items():
-        ctx.unbindBel(ctx.cells[name].bel)
-    for (bank, ram), name in sorted(rams.items()):
-        ctx.bindBel(site_bel[chosen[bank][ram]], ctx.cells[name], STRENGTH_USER)
-    distance = [abs(sum(x for x, y in chosen[bank]) / 4 - centres[bank][0]) + abs(chosen[bank][0][1] - centres[bank][1])
-                for bank in range(BANKS)]
-    print(f"map_sites: 64 last-value block RAMs moved; widest bank spread before {max(spread)} tiles, "
-          f"farthest group from its bank's logic now {max(distance):.1f} tiles")
+            current[bank].append((location.x, location.y))
+    held = {site for sites in current.values() for site in sites}
+    free = set(site_bel) - occupied - held
+    chosen = assign(centres, site_groups(list(site_bel)), free, current)
+    moved = [bank for bank in range(BANKS) if chosen[bank] != current[bank]]
+    for bank in moved:
+        for ram in range(RAMS_PER_BANK):
+            ctx.unbindBel(ctx.cells[rams[bank, ram]].bel)
+    for bank in moved:
+        for ram in range(RAMS_PER_BANK):
+            ctx.bindBel(site_bel[chosen[bank][ram]], ctx.cells[rams[bank, ram]], STRENGTH_USER)
+    before = max(reach(centres[bank], current[bank]) for bank in range(BANKS))
+    after = max(reach(centres[bank], chosen[bank]) for bank in range(BANKS))
+    print(f"map_sites: {len(moved)} of {BANKS} last-value banks moved to a group of adjacent sites; "
+          f"farthest RAM from its bank's logic {before:.1f} tiles before, {after:.1f} after")
 
 
 def check_netlist(path):

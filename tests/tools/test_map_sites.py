@@ -38,37 +38,57 @@ def test_sites_form_groups_of_four_adjacent(sites):
     assert groups[0] == [(4, 22), (6, 22), (8, 22), (10, 22)]
 
 
-def test_each_bank_gets_the_nearest_usable_group(sites):
+def test_a_scattered_bank_moves_to_the_nearest_free_group(sites):
     groups = sites.site_groups(RAM_SITES)
-    centres = {0: (27.0, 73.0), 1: (25.0, 70.0), 2: (90.0, 20.0)}
-    usable = set(RAM_SITES)
-    chosen = sites.assign(centres, groups, usable)
-    assert chosen[1] == [(22, 70), (24, 70), (26, 70), (28, 70)]
-    assert chosen[0] in ([(13, 70), (15, 70), (17, 70), (19, 70)], [(31, 70), (33, 70), (35, 70), (37, 70)])
-    assert chosen[2] == [(87, 22), (89, 22), (91, 22), (93, 22)]
+    current = {0: [(4, 70), (40, 70), (87, 70), (120, 70)]}
+    free = set(RAM_SITES) - set(current[0])
+    chosen = sites.assign({0: (25.0, 70.0)}, groups, free, current)
+    assert chosen[0] == [(22, 70), (24, 70), (26, 70), (28, 70)]
 
 
-def test_groups_with_an_occupied_site_are_skipped(sites):
+def test_no_bank_ends_farther_than_placed(sites):
     groups = sites.site_groups(RAM_SITES)
-    usable = set(RAM_SITES) - {(24, 70)}
-    chosen = sites.assign({0: (25.0, 70.0)}, groups, usable)
-    assert (24, 70) not in chosen[0]
+    centres = {0: (25.0, 70.0), 1: (26.0, 70.0), 2: (100.0, 22.0)}
+    current = {0: [(4, 70), (6, 70), (40, 70), (42, 70)],
+               1: [(13, 70), (15, 70), (17, 70), (31, 70)],
+               2: [(96, 22), (98, 22), (100, 22), (102, 22)]}
+    free = {site for site in RAM_SITES if site[1] == 70 and 20 <= site[0] <= 30}
+    chosen = sites.assign(centres, groups, free, current)
+    for bank in centres:
+        assert sites.reach(centres[bank], chosen[bank]) <= sites.reach(centres[bank], current[bank])
+    assert chosen[0] == [(22, 70), (24, 70), (26, 70), (28, 70)]
+    assert chosen[1] == current[1]
+    assert chosen[2] == current[2]
 
 
-def test_bank_without_a_group_takes_the_nearest_sites(sites):
+def test_a_bank_near_its_logic_stays_when_the_free_group_is_farther(sites):
     groups = sites.site_groups(RAM_SITES)
-    usable = {site for group in groups[:3] for site in group} | {(31, 22), (35, 22), (40, 22), (46, 22), (120, 82)}
-    chosen = sites.assign({bank: (10.0, 22.0) for bank in range(4)}, groups, usable)
-    assert sorted(chosen) == [0, 1, 2, 3]
-    assert [(31, 22), (35, 22), (40, 22), (46, 22)] in chosen.values()
-    assert len({site for group in chosen.values() for site in group}) == 16
+    current = {2: [(96, 22), (98, 22), (100, 22), (104, 46)]}
+    free = {(22, 70), (24, 70), (26, 70), (28, 70)}
+    chosen = sites.assign({2: (100.0, 30.0)}, groups, free, current)
+    assert chosen[2] == current[2]
 
 
-def test_too_few_sites_is_refused(sites):
+def test_sites_a_bank_leaves_are_free_for_the_next(sites):
     groups = sites.site_groups(RAM_SITES)
-    usable = {site for group in groups[:3] for site in group} | {(31, 22), (35, 22)}
-    with pytest.raises(RuntimeError, match="2 usable sites left for bank"):
-        sites.assign({bank: (10.0, 22.0) for bank in range(4)}, groups, usable)
+    centres = {0: (25.0, 70.0), 1: (7.0, 70.0)}
+    current = {0: [(4, 70), (6, 70), (8, 70), (10, 70)],
+               1: [(4, 22), (6, 22), (100, 82), (102, 82)]}
+    free = {(22, 70), (24, 70), (26, 70), (28, 70)}
+    chosen = sites.assign(centres, groups, free, current)
+    assert chosen[0] == [(22, 70), (24, 70), (26, 70), (28, 70)]
+    assert chosen[1] == [(4, 70), (6, 70), (8, 70), (10, 70)]
+
+
+def test_moved_banks_never_share_a_site(sites):
+    groups = sites.site_groups(RAM_SITES)
+    centres = {bank: (25.0 + bank, 70.0) for bank in range(6)}
+    current = {bank: [(x, 46) for x in RAM_COLUMNS[4 * bank:4 * bank + 4]] for bank in range(6)}
+    free = {site for site in RAM_SITES if site[1] == 70}
+    chosen = sites.assign(centres, groups, free, current)
+    used = [site for group in chosen.values() for site in group]
+    assert len(used) == len(set(used))
+    assert all(group[0][1] == 70 for group in chosen.values())
 
 
 def test_names_map_to_bank_and_ram(sites):
