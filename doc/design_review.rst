@@ -280,8 +280,9 @@ are named in the testbench by their case file.
        from some of them. A RAM output routed 3.93 ns into its read register
        left the map unit alone at 117.81 MHz of its 120.
      - minor
-     - flow/map_sites.py gives each bank's RAMs one group of four adjacent
-       sites in every place-and-route run, before placement for the map unit
-       alone and after placement on the full device.
+     - flow/map_sites.py fixes each bank's RAMs to one group of four
+       adjacent sites before placement for the map unit alone, and on the
+       full device moves a bank into a free group after placement where that
+       brings its RAMs nearer its logic.
      - ``make ooc UNIT=map_unit``, map_sites check in ``make synth``,
        tests/tools/test_map_sites.py

@@ -25,11 +25,14 @@ unit alone it runs before placement and fixes banks 0 to 7 to the middle eight
 groups of row Y70 (X22 to X93) and banks 8 to 15 to those of row Y82, and HeAP
 places the bank logic around them. The static placer of the full device never
 finished legalising around fixed RAMs (its RAM overlap stayed at 18.6% and
-24%), so there the script runs after placement and moves each bank's RAMs to
-the free group nearest the bank's placed logic. A placement can leave fewer
-free groups than banks (seed 2 of run 33 left 15), and a bank without a group
-then takes the four free sites nearest its logic. It moves only the 64
-last-value RAMs, into sites that are free or were theirs. The script stops the
+24%), so there the script runs after placement. It moves a bank's RAMs into
+a free group of four adjacent sites only when that group lies nearer the
+bank's placed logic than the bank's farthest RAM, taking the closest moves
+first, and a bank that no free group brings nearer keeps its sites. No bank
+therefore ends farther from its RAMs than the placer left it. A first form
+gave every bank the nearest group still free, and on seeds 2 and 3 of run 33
+that put a bank's group 132 and 134 tiles from its logic. The script moves
+only the 64 last-value RAMs, into sites that are free or were theirs. The script stops the
 run when the netlist does not hold exactly the 64 RAMs it expects, and ``make
 synth`` runs the same check.
 
