@@ -21,7 +21,11 @@ counted nowhere, and a record could wait 9.7 us instead of about 8 us before
 its write burst. Its sign-off also checks the committed seed's 3% margin, and
 three paths that cost earlier layouts their clocks (the map readout's load, the
 merge grant, the ring read buffer's output enable) now start and end at flops
-placed beside their logic.
+placed beside their logic. Release 1.2.2 (VERSION 0x00010202) keeps the RTL of
+1.2.1 and places each last-value bank's four block RAMs on one group of
+adjacent sites, which gives the map unit alone its third above the core clock
+again. Its first release run (run 33) is not signed off, so 1.2.1 stays the
+signed-off image.
 
 ## Documents
 
@@ -41,7 +45,10 @@ placed beside their logic.
 | doc/flash_image.rst | the configuration flash image, its build, its layout check and the boot fallback |
 | runs/ | records of the place-and-route, unit timing and fault runs, the per-unit cell counts (frozen at 1.0, and those of the current release in unit_utilization_1_1.md) and a placement picture |
 
-The sign-off flow places without region constraints. doc/floorplan.rst gives
+The sign-off flow places without region constraints, and flow/map_sites.py
+then moves a last-value bank's block RAMs to one group of adjacent sites where
+that brings them nearer the bank's logic; out of context the script fixes
+those groups before placement instead (doc/floorplan.rst). doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
 runs/placement.png is the placement of the committed seed 4 of the release run
@@ -68,7 +75,11 @@ the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
 unless each is caught, by the top-level cases, the LPF checks or the four-state
 run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
 Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
-clean-clone run of `.ci/run` with an empty HOME passed at commit 4187e11 (the
+clean-clone run of `.ci/run` with an empty HOME passed at commit 2c438dc (the
+tests and flow of release 1.2.2 with the present last-value RAM move) in 49.7
+minutes beside run 33's simulations and trial place-and-route runs, 18.9 of
+them for the 17 planted faults (719 unit tests, 16 benches, 121 top-level
+tests). One passed at commit 4187e11 (the
 design, tests and tools of release 1.2.1 as signed off in run 31; the later
 commits change only the README) in 45.0 minutes on a quiet machine, 15.2 of
 them for the 17 planted faults. At beebb00, before the timing fixes, it took
@@ -93,6 +104,27 @@ minutes on a quiet machine.
 
 ## Status
 
+Release 1.2.2 is the RTL of release 1.2.1 with VERSION 0x00010202 (commit
+1e4f0b4) and the last-value block RAM sites of flow/map_sites.py. The map unit
+alone now reaches 140.41 MHz of its 120 on nextpnr's default seed (`make ooc
+UNIT=map_unit` at 277bff9, which returned 0), and 147.69 and 149.21 MHz on
+seeds 2 and 3, where 1.2.1 gave 117.81 and failed (run 32). Its release run
+(run 33, runs/33_release.md) is `make release` on a clean clone of 277bff9,
+and it is **not signed off**. The committed seed 4 missed the core clock
+(89.66 MHz against 90) on lane 1's data count into decoder 0's lane FIFO read
+(routes of 5.00, 3.39 and 2.01 ns, known issue 3) and the SDRAM clock's 3%
+bar (127.94 MHz against 128.75). Seed 1 met every clock with the 3% bar (core
+98.16, SDRAM 168.63, host 118.34 MHz). Seed 2 stopped in the RAM move, which
+found 15 free groups for 16 banks, and on seed 3 the move left a bank's RAMs
+132 tiles from its logic, and its core clock fell to 87.83 MHz on that bank's RAM output (a 6.99 ns route). The move now keeps a bank in place
+unless a free group lies nearer (4e975db), a rule that no release run has
+used yet; the commits after 277bff9 change only that move and its tests (9845f66, then
+4e975db), the documents and the run records. With it seed 3 of the same netlist meets every clock with the 3% bar
+(core 96.57, SDRAM 167.06, host 115.15 MHz, run 33's record). The coverage step missed three full-length cases that ran past their
+30-minute limit on a loaded machine (known issue 2). The full-length runs, the gate-level and four-state runs and the
+cell check passed. Release
+1.2.1 below stays the signed-off image.
+
 Release 1.2.1 is the design of commit 62abbdf: release 1.2 with the SDRAM
 domain mends of 7b318cb, VERSION 0x00010201 and the three timing fixes of run
 30. The commits from there to 61ff068 add only the new anchor of planted fault
@@ -116,11 +148,12 @@ fixes) was not signed off. Each row below names the run that made its figure.
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 707 tests, clean-clone CI run at 4187e11 |
-| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI run at 4187e11 |
-| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI run at 4187e11 |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI run at 4187e11 |
-| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31 |
+| Model and flow-check unit tests | pass | 719 tests, among them the last-value RAM sites' 12, clean-clone CI run at 2c438dc |
+| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI runs at 4187e11 and 2c438dc |
+| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI runs at 4187e11 and 2c438dc |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI runs at 4187e11 and 2c438dc |
+| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31; 1.2.2's RTL reads 0x00010202 in version_register (coverage step of run 33) |
+| Release 1.2.2 signed off | no | committed seed 4 misses the core clock (89.66 MHz) and the SDRAM bar (127.94 against 128.75); seed 1 meets every clock with the bar; run 33, known issue 47 |
 | RING_READ written once before an SDRAM or a core reset | fixed | after the SDRAM reset RING_WRITE, RING_FILL and RING_READ read 0, 0 and 124 and 1,582 records follow with none lost (ring_read_sdram_reset, which read RING_FILL 3,972 and lost 946 records before the fix); after the core reset 188, 86 and 0 (ring_read_core_reset) |
 | Records cut out of a burst by an SDRAM reset | fixed | every capture FIFO entry is sampled whole at the SDRAM pins or counted in 0x1A9, over 24 resets a run in 8 runs (capture_flush; 23 to 30 entries a run were in neither before the fix) |
 | Record age, a record waits at most about 8 us | fixed | the next row's first record behind a rest-of-row burst goes out 1,009 to 1,010 SDRAM cycles after its FIFO write (was up to 1,336.5), and no short burst starts before 1,000 cycles (capture_age) |
@@ -135,7 +168,7 @@ fixes) was not signed off. Each row below names the run that made its figure.
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
 | Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.3% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; run 31 (table below) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | missed on the host port and the map unit | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27), `make ooc-all` at 5c9700a (run 27); map unit 117.81 MHz of 120 (nextpnr's seeds 2 and 3 give 127.28 and 117.65), `make ooc UNIT=map_unit` at 62abbdf (run 31); the SDRAM controller reaches 137.67 of 120 (core) and 172.41 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 62abbdf (run 31); every other unit met at 5c9700a |
+| Units alone, a third above their clocks | missed on the host port | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27), `make ooc-all` at 5c9700a (run 27); map unit 140.41 MHz of 120 with the last-value RAM sites (seeds 2 and 3 give 147.69 and 149.21), `make ooc UNIT=map_unit` at 277bff9 (run 32, known issue 46), where 62abbdf gave 117.81 (run 31); the SDRAM controller reaches 137.67 of 120 (core) and 172.41 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 62abbdf (run 31); every other unit met at 5c9700a |
 | Synthesis and placement | pass | 35,678 LUT4 after synthesis; 57,460 TRELLIS_COMB (68%), 44,685 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 4, run 31 |
 | Core clock, 90 MHz (92.7 with the 3% bar) | met on every seed | 104.59 MHz on seed 4 (committed); 100.55, 99.59 and 94.31 MHz on seeds 1, 2 and 3, run 31 |
 | SDRAM clock, 125 MHz (128.75) | met on every seed | 167.36 MHz on seed 4; 142.27, 158.43 and 133.44 MHz on seeds 1, 2 and 3, run 31 |
@@ -252,16 +285,9 @@ Release 1.2.1
    the LUT RAM read into the link request, nine LUT levels. Its host-clock logic
    did not change in 1.2, and nextpnr's seeds 2 and 3 give 130.07 and 138.27 MHz.
    In the full design the host clock keeps 17% or more on every seed (run 31).
-   The map unit alone reaches 117.81 MHz against its 120 on nextpnr's default
-   seed, and 127.28 and 117.65 MHz on seeds 2 and 3 (run 31). On every seed its
-   worst path is a last-value bank's block RAM output routed to the bank's read
-   register (3.93 ns from (69,70) to (51,31) on seed 1), which the timing fixes
-   of 1.2.1 did not touch. It reached 122.07 MHz at 5c9700a and 120.77 MHz with
-   the fixes before the grant copies were kept apart, so the miss follows the
-   HeAP placement of the block RAMs. The RAM's output register would take the
-   path, at one more cycle of read latency in the last-value pipeline, and was
-   not tried. In the full design the core clock is met on every seed. Every other unit keeps its third
-   (`make ooc-all` at 5c9700a, and the SDRAM controller at 62abbdf).
+   The map unit alone, which missed with 117.81 MHz at 1.2.1, meets since 1.2.2
+   (item 46). Every other unit keeps its third (`make ooc-all` at 5c9700a, and
+   the SDRAM controller at 62abbdf).
 7. The cell check leaves little room in several units, and synthesis moves a unit's
    count when the code's form or other units change. Four equivalent forms of the
    SDRAM controller's record buffer change gave 1,019 to 1,062 LUT4 against the
@@ -514,7 +540,8 @@ Test limits
 
 CI and resources
 
-44. The CI time depends on the machine and its load. At 4187e11 it took 45.0 minutes
+44. The CI time depends on the machine and its load. At 2c438dc it took 49.7 minutes
+    beside run 33 and two trial seeds (load 6 to 14 on 15 cores). At 4187e11 it took 45.0 minutes
     on a quiet machine, 17.9 of them for the top-level cases and 15.2 for the
     planted faults, well above the 20 minutes aimed at. At 14b7ecc it took 55.5 minutes
     beside the release run of 1.2.1 (load near 30 on 15 cores), 22.6 of them for
@@ -529,6 +556,41 @@ CI and resources
     lane instead of three, the map unit, the register read multiplexer and the
     decoders are above their estimates, and the field upgrade adds four block RAMs for
     the writer's position. Nothing was padded or cut to match.
+
+Release 1.2.2
+
+46. The map unit alone meets its 120 MHz only with each last-value bank's four
+    block RAMs fixed to one group of adjacent sites before placement (140.41,
+    147.69 and 149.21 MHz on nextpnr's default seed and seeds 2 and 3, run 32).
+    The full device cannot use the same form, because nextpnr's static placer
+    never finished legalising around fixed block RAMs (RAM overlap held at 18.6%
+    and 24%, run 32), so there the RAMs are moved after placement and the bank
+    logic is not placed again around them. The out-of-context figure therefore
+    shows the bank with its logic placed around its RAMs, which the full device
+    reaches only where a free group lies near the logic. Three mends inside the
+    RTL were tried and dropped (run 32): the RAMs' output registers with the
+    forward choice a cycle ahead (96.65 to 108.48 MHz alone, a RAM-to-RAM loop
+    across the die in one cycle), the same with the entry's fields regrouped,
+    and a fabric read register beside the output register, which would need a
+    third 125-bit forwarding register a bank, 2,000 flip-flops against the 590
+    left below the map unit's limit.
+47. Release 1.2.2 is not signed off. In run 33 the committed seed 4 missed the
+    core clock by 0.04 ns on a decoder lane FIFO path that the RAM move does not
+    touch (item 3) and the SDRAM clock's 3% bar, seed 2 stopped in the first
+    form of the move and seed 3 lost its core clock to a bank that the first form
+moved across the die from its logic. The present form of the move
+    (4e975db), which never leaves a bank farther from its RAMs than placed, has
+    not been through a release run. Seed 1 met every clock with the 3% bar and
+    is the natural committed seed of the next run, which the release rule
+    requires to be chosen before it. Seeds 2 and 3 of the same netlist were
+    placed and routed with the present move after run 33: seed 3 meets every clock
+with the 3% bar (runs/33_release.md).
+48. Run 33 shared the machine with out-of-context and trial place-and-route
+    runs, and the coverage step lost three full-length cases to its 30-minute
+    limit (coverage 97.4% of the lines that the other cases reached).
+    RUN33_FLASH. The first start of run 33 was stopped after 18 minutes when a
+    process cleanup on the machine ended its gate-level step, and it was
+    started again from an empty build folder.
 
 Closed in release 1.2: VERSION names the release (old item 4, case version_register),
 the golden image is protected by the flash itself (old item 3 in part, run 23), the
@@ -547,3 +609,7 @@ Closed in release 1.2.1: the release rule that run 29 missed (old item 1) holds 
 run 31, after the timing fixes of run 30 removed the three paths on which run 29's
 seeds 1, 2 and 4 failed, and the full flash update and the coverage step passed
 inside the release run (old item 2 in part).
+
+Closed on main for release 1.2.2, which is not yet signed off: the map unit
+alone keeps its third above the core clock again with the last-value RAM sites
+(the map unit's part of old item 6, run 32).
