@@ -2,7 +2,7 @@
 
 BUILD     ?= build
 PYTHON    ?= python3
-SEED      ?= 4
+SEED      ?= 1
 SEEDS     ?= 1 2 3 4
 DEVICE    := --85k --package CABGA554 --speed 8
 RTL_PKGS   = rtl/tp_pkg.sv $(sort $(filter-out rtl/tp_pkg.sv,$(wildcard rtl/*_pkg.sv)))

@@ -20,9 +20,10 @@ from check_flash_image import LayoutError, rtl_version  # noqa: E402
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "8"]
 # Seed 2 was committed for release 1.1 and seed 3 for 1.2. Release 1.2.1 committed seed 4, the first
 # seed of its final netlist's trial (run 30) to route, which met every clock with the release's 3%
-# of margin. Release 1.2.2 keeps seed 4, chosen before its release run while the trial of the same
-# seed was still routing (run 32).
-COMMITTED_SEED = 4
+# of margin. Release 1.2.2 kept seed 4 for run 33, where it missed. Its next release run commits
+# seed 1, which met every clock with the 3% margin in the trial of the present RAM move on the same
+# netlist after run 33 (as did seed 3). The choice was made before that run.
+COMMITTED_SEED = 1
 # The committed seed must meet every clock with this margin, the other seeds the bare targets
 RELEASE_MARGIN_PERCENT = 3.0
 # The golden image of the flash is release 1.0, rebuilt from its own commit on its committed seed.

@@ -41,7 +41,24 @@ so no bank ends farther from its RAMs than placed. That form has not been
 through a release run. With it, and the same netlist, seed 3 moved three banks
 (farthest RAM from its logic 96.3 tiles before, 59.7 after) and met every
 clock with the 3% bar: core 96.57, SDRAM 167.06, host 115.15, trace 154.46 and
-180.31 MHz. Seed 2 moved two banks (81.1 to 65.2 tiles) and FLASH_AND_SEED2.
+180.31 MHz. Seed 2 moved two banks (81.1 to 65.2 tiles) and missed the core clock with
+86.11 MHz on decoder 0's lane FIFO full flags into its skid register's enable
+(README known issue 3, the path of run 27's seed 2); every other clock met.
+Seeds 1 and 4 with the present move moved two and five banks (farthest RAM
+33.0 tiles before and after on seed 1, 60.3 before and 49.3 after on seed 4).
+Seed 1 met every clock with the 3% bar (core 98.55, SDRAM 173.13, host 119.79
+MHz), and seed 4 missed the core clock with 82.43 MHz on the lane 1 to decoder
+0 lane FIFO path of run 33's seed 4 (routes of 5.52, 3.38 and 2.48 ns).
+
+| Trial of the present move (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk (90, bar 92.7) | 98.55 | **86.11** | 96.57 | **82.43** |
+| sdram_clk_internal (125, bar 128.75) | 173.13 | 146.91 | 167.06 | 170.47 |
+| lowest trace or host clock (100, bar 103) | 119.79 (host) | 125.96 (host) | 115.15 (host) | 136.93 (host) |
+
+Seed 1 is committed for the next release run of 1.2.2, chosen from this trial
+before that run; seed 3 meets the same rule. Both misses lie on the decoder's
+lane FIFO flags (README known issue 3).
 
 Other steps of the run:
 
@@ -54,7 +71,7 @@ Other steps of the run:
 | gate level | basic passed on the synthesized netlist |
 | four-state | passed |
 | golden image | release 1.0 rebuilt from 8e0a4b3 |
-| full flash update | FLASH_STEP |
+| full flash update | still running after 215 minutes when this record was written, within its 240-minute limit |
 
 ## Not checked
 
