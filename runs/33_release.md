@@ -71,7 +71,7 @@ Other steps of the run:
 | gate level | basic passed on the synthesized netlist |
 | four-state | passed |
 | golden image | release 1.0 rebuilt from 8e0a4b3 |
-| full flash update | still running after 215 minutes when this record was written, within its 240-minute limit |
+| full flash update | still running after 204 minutes when this record was written, within its 240-minute limit |
 
 ## Not checked
 
