@@ -123,7 +123,8 @@ used yet; the commits after 277bff9 change only that move and its tests (9845f66
 (core 98.55 and 96.57 MHz), and seeds 2 and 4 miss the core clock on the
 decoder's lane FIFO flags (known issue 3), so seed 1 is committed for the next
 release run (runs/33_release.md). The coverage step missed three full-length cases that ran past their
-30-minute limit on a loaded machine (known issue 2). The full-length runs, the gate-level and four-state runs and the
+30-minute limit on a loaded machine, and the full flash update ran past the
+240-minute step limit (known issue 2). The full-length runs, the gate-level and four-state runs and the
 cell check passed. Release
 1.2.1 below stays the signed-off image.
 
@@ -595,8 +596,8 @@ two seeds of four.
 48. Run 33 shared the machine with out-of-context and trial place-and-route
     runs, and the coverage step lost three full-length cases to its 30-minute
     limit (coverage 97.4% of the lines that the other cases reached).
-    Its full flash update was still running, within its 240-minute limit, when
-    the README was last written (run 33's record). The first start of run 33 was stopped after 18 minutes when a
+    Its full flash update was stopped by the script's 240-minute step limit, the
+    case that item 2 warns of. The first start of run 33 was stopped after 18 minutes when a
     process cleanup on the machine ended its gate-level step, and it was
     started again from an empty build folder.
 

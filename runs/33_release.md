@@ -14,7 +14,20 @@ ran the map unit alone on three seeds, trials of the move on seeds 2 and 3
 and, from its second hour, a clean-clone CI run, at a load of up to about 25
 on 15 cores in its first half hour and 6 to 14 later.
 
-The run is **not signed off**.
+The run is **not signed off**. It took 251 minutes and ended with:
+
+```
+| pnr_seed1 | pass | 45.0 |
+| pnr_seed2 | FAIL (125) | 19.9 |
+| pnr_seed3 | FAIL (1) | 153.3 |
+| pnr_seed4 | FAIL (1) | 81.2 |
+| full_length | pass | 98.0 |
+| full_flash | FAIL (timeout) | 240.0 |
+| coverage | FAIL (1) | 54.9 |
+| gate_level | pass | 27.7 |
+| four_state | pass | 5.7 |
+release: NOT signed off
+```
 
 | Clock (target, bar for the committed seed, MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) |
 |---|---|---|---|---|
@@ -71,10 +84,11 @@ Other steps of the run:
 | gate level | basic passed on the synthesized netlist |
 | four-state | passed |
 | golden image | release 1.0 rebuilt from 8e0a4b3 |
-| full flash update | still running after 204 minutes when this record was written, within its 240-minute limit |
+| full flash update | stopped by the script's 240-minute step limit, on a machine that ran trial seeds and CI beside it (README known issue 2) |
 
 ## Not checked
 
-No bitstream, flash image or routed budget figures of 1.2.2 are taken from this
-run, since its committed seed missed. The timing budget stays on run 31's
+The script still packed seed 4's bitstream, built the flash image and took the
+budget figures (all passed as steps), but none of them is used, since the
+committed seed missed. The timing budget stays on run 31's
 layout of 1.2.1.
