@@ -2,8 +2,9 @@
 
 // PLL
 // Outputs follow the frequency measured on CLKI over one period, with the
-// feedback output aligned to CLKI. Dynamic phase stepping is not modelled,
-// and the CLKOx_ENABLE parameters and ENCLKOx pins do not gate the outputs.
+// feedback output aligned to CLKI. An output whose CLKOx_ENABLE is DISABLED
+// stays low unless it is the feedback path. Dynamic phase stepping and the
+// ENCLKOx pins are not modelled.
 module EHXPLLL #(
   parameter CLKI_DIV = 1,
   parameter CLKFB_DIV = 1,
@@ -78,6 +79,8 @@ module EHXPLLL #(
   localparam int FEEDBACK = (FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS") ? 1 :
                             (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? 2 :
                             (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? 3 : 0;
+  localparam bit [3:0] ENABLED = {CLKOS3_ENABLE == "ENABLED", CLKOS2_ENABLE == "ENABLED",
+                                  CLKOS_ENABLE == "ENABLED", CLKOP_ENABLE == "ENABLED"};
 
   logic [3:0] out = '0;
   bit         running = 0;
@@ -197,9 +200,10 @@ module EHXPLLL #(
 
   // OUTPUTS
   // Edges are placed at absolute times from the reference edge, so rounding
-  // to the time step never accumulates into drift.
+  // to the time step never accumulates into drift. A disabled output gets no
+  // process, because every edge costs the simulation a full evaluation.
   for (genvar i = 0; i < 4; i++) begin : gen_output
-    initial forever begin : generate_clock
+    if (ENABLED[i] || i == FEEDBACK) initial forever begin : generate_clock
       int  started;
       real rise;
       longint cycle;

@@ -134,6 +134,12 @@ def small_ring_sources(bits):
     return [str(copy) if name == "rtl/sdram_ctrl.sv" else name for name in rtl_files()] + ["rtl/sdram_ctrl.sv"]
 
 
+# The full-length runs compile their images with -O2, which runs the flash update about 1.5 times
+# faster than Verilator's default of -Os and takes twice as long to build.
+FULL_LENGTH = os.environ.get("TB_FULL") == "1"
+FULL_LENGTH_FLAGS = ["-MAKEFLAGS", "OPT_FAST=-O2 OPT_GLOBAL=-O2"]
+
+
 def build(coverage=False, threads=1, ring_bits=RING_BITS):
     if ring_bits != RING_BITS:
         sources = small_ring_sources(ring_bits)
@@ -142,13 +148,17 @@ def build(coverage=False, threads=1, ring_bits=RING_BITS):
     else:
         design = checked = rtl_files()
         suffix = ""
+    extra = []
+    if FULL_LENGTH:
+        suffix += "_full"
+        extra = FULL_LENGTH_FLAGS
     if coverage:
-        return verilate(f"obj_coverage{suffix}", "tb_top", design + TB_FILES, ["--coverage-line"],
+        return verilate(f"obj_coverage{suffix}", "tb_top", design + TB_FILES, ["--coverage-line", *extra],
                         checked=checked + TB_FILES)
     if threads > 1:
-        return verilate(f"obj_threads{threads}{suffix}", "tb_top", design + TB_FILES, ["--threads", str(threads)],
-                        checked=checked + TB_FILES)
-    return verilate(f"obj{suffix}", "tb_top", design + TB_FILES, checked=checked + TB_FILES)
+        return verilate(f"obj_threads{threads}{suffix}", "tb_top", design + TB_FILES,
+                        ["--threads", str(threads), *extra], checked=checked + TB_FILES)
+    return verilate(f"obj{suffix}", "tb_top", design + TB_FILES, extra, checked=checked + TB_FILES)
 
 
 # ONE CASE
@@ -360,10 +370,10 @@ def run_selftest(name, timeout=600, plusargs=()):
 
 
 # LINE COVERAGE
-def coverage_report(cases, minimum=None, jobs=1):
+def coverage_report(cases, minimum=None, jobs=1, timeouts=None):
     def attempt(case):
         try:
-            run_case(case, coverage=True)
+            run_case(case, coverage=True, timeout=(timeouts or {}).get(case, 1800))
         except StepError as error:
             return str(error)
         return None

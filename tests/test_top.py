@@ -1083,10 +1083,13 @@ def test_full_flash_case(case):
         pytest.fail(failure, pytrace=False)
 
 
+# A full-length case keeps its own time limit on the coverage image, which runs it several
+# times slower than the plain image.
 @full
 def test_line_coverage():
-    cases = CI_CASES + [case for case in FULL_CASES if case not in COVERAGE_SKIP]
-    check(testbench.coverage_report, cases, minimum=90.0, jobs=8)
+    full_cases = [case for case in FULL_CASES if case not in COVERAGE_SKIP]
+    check(testbench.coverage_report, CI_CASES + full_cases, minimum=90.0, jobs=8,
+          timeouts=dict.fromkeys(full_cases, FULL_TIMEOUT))
 
 
 # The flash state check must fail on a state that differs from the model's in any of its parts.

@@ -31,7 +31,13 @@ GOLDEN_COMMIT = "8e0a4b31610265a58fc921471578241fe41949c7"
 GOLDEN_SEED = 3
 
 
-def run(name, command, cwd=ROOT, env=None, timeout=4 * 3600):
+# The full flash update sets the length of the run, so every other step runs at a lower priority.
+# A simulation step may take as long as tests/test_top.py allows a full-length case.
+SIMULATION_LIMIT = 6 * 3600
+OTHER_STEPS_NICE = 10
+
+
+def run(name, command, cwd=ROOT, env=None, timeout=4 * 3600, nice=OTHER_STEPS_NICE):
     log = OUT / f"{name}.log"
     started = time.time()
     with open(log, "w") as handle:
@@ -39,7 +45,8 @@ def run(name, command, cwd=ROOT, env=None, timeout=4 * 3600):
         handle.flush()
         try:
             result = subprocess.run(list(map(str, command)), cwd=cwd, stdout=handle,
-                                    stderr=subprocess.STDOUT, env=env, timeout=timeout)
+                                    stderr=subprocess.STDOUT, env=env, timeout=timeout,
+                                    preexec_fn=lambda: os.nice(nice))
             code = result.returncode
         except subprocess.TimeoutExpired:
             code = "timeout"
@@ -98,8 +105,9 @@ def main():
         print("release: synthesis failed, see", OUT / "synth.log")
         sys.exit(1)
 
+    full_env = dict(os.environ, TB_FULL="1")
     if not args.skip_simulation:
-        results.append(run("testbench_build", [python, "tb/run.py", "build"]))
+        results.append(run("testbench_build", [python, "tb/run.py", "build"], ROOT, full_env))
 
     # PLACE AND ROUTE ON EVERY SEED, UNIT CELLS AND SIMULATIONS, SIDE BY SIDE
     jobs = []
@@ -113,11 +121,11 @@ def main():
                                                      f"GROWTH_TABLE={growth_table}"]))
         if not args.skip_simulation:
             # The simulations share one Verilator image, which is built before they start.
-            full_env = dict(os.environ, TB_FULL="1")
             for name, selection in (("full_length", "test_full_case"), ("full_flash", "test_full_flash_case"),
                                     ("coverage", "test_line_coverage")):
                 jobs.append(pool.submit(run, name, [python, "-m", "pytest", "-q", "-s", "tests/test_top.py",
-                                                    "-k", selection], ROOT, full_env))
+                                                    "-k", selection], ROOT, full_env, SIMULATION_LIMIT,
+                                        0 if name == "full_flash" else OTHER_STEPS_NICE))
             netlist = OUT / "tp_top_netlist.v"
             jobs.append(pool.submit(run, "gate_level",
                                     ["sh", "-c", f"yosys -q -p 'read_json {json}; write_verilog -noattr {netlist}' "
