@@ -19,21 +19,16 @@ database holds a single slow corner, so we take every minimum delay as half of
 its minimum.
 
 Figures marked "run" are routed delays of the full design, taken from the
-committed seed 4 of the release run of 1.2.1 (run 31, the design of commit
-61ff068 with VERSION 0x00010201, speed grade 8) by ``tools/budget_figures.py``,
+committed seed 1 of the release run of 1.2.2 (run 34, the design of commit
+b7a1ab5 with VERSION 0x00010202, speed grade 8) by ``tools/budget_figures.py``,
 which loads the routed design back into nextpnr and sums the delays of each
-arc's own wires. They were read from the routed designs of run 30, the trial
-of the same synthesized netlist (checksum c6167d7a) on seeds 2 and 4. The
-release run places and routes that netlist on the same seeds, so we cite seed
-4 of runs 30 and 31 as one routed design. Run 31's own extraction gave the
-same figures line for line, and its configuration files of seeds 2 and 4 equal
-run 30's byte for byte. Seed 4 meets every clock with 3% to
-spare (core 104.59 MHz) and gave the same t_ff, t_pclk, t_wire_in and
-t_wire_out as runs 7, 15, 19, 21, 25, 28 and 29, a reset pin route of 3.31 ns,
-a DQ output enable of at most 3.42 ns and a bridge output enable of at most
-3.63 ns. We use seed 2 of the same runs as a second placement. It also meets
-every clock with 3% to spare (core 99.59 MHz) and gave the same four figures,
-a reset pin route of 3.54 ns and output enables of 4.32 and 4.41 ns.
+arc's own wires. Seed 1 meets every clock with 3% to spare (core 98.55 MHz)
+and gave the same t_ff, t_pclk, t_wire_in and t_wire_out as every run from 7
+to 31 that measured them, a reset pin route of 3.72 ns, a DQ output enable of
+at most 3.70 ns and a bridge output enable of at most 3.65 ns. We use seed 3
+of run 34 as a second placement. It also meets every clock with 3% to spare
+(core 96.57 MHz) and gave the same four figures, a reset pin route of 3.47 ns
+and output enables of 3.55 and 4.39 ns.
 A flip-flop's clock to output and a LUT's delay come from the timing report's
 critical paths.
 Figures marked "partial run" come from an earlier run that placed and routed
@@ -327,14 +322,14 @@ run measured 2.33 ns to the farthest DQM pad buffer, which left 0.11 ns.
 The DQ output enable comes from one fabric flip-flop that drives 32
 tristate controls. In our trial nextpnr refused to pack an enable flip-flop
 into the I/O cell, so the enable stays in the fabric. The routed design takes
-3.42 ns from its clock to the farthest tristate control (t_ff, the route to the
+3.70 ns from its clock to the farthest tristate control (t_ff, the route to the
 packer's inverter LUT, the LUT and the route to the pad buffer, run), and with
-t_oe33 the enable reaches the pins 3.42 + 2.54 - 3.31 = 2.65 ns after the other
+t_oe33 the enable reaches the pins 3.70 + 2.54 - 3.31 = 2.93 ns after the other
 signals (t_oreg, t_wire_out and t_out33 at their maxima). The controller
 therefore raises the enable one cycle before the WRITE command, so the first
-word of a burst meets tIS with 1.32 + 8.00 - 2.65 = 6.67 ns. Seed 2 takes
-4.32 ns to the farthest control, so the enable arrives 3.55 ns after the other
-signals and leaves 1.32 + 8.00 - 3.55 = 5.77 ns. The bus is idle in that
+word of a burst meets tIS with 1.32 + 8.00 - 2.93 = 6.39 ns. Seed 3 takes
+3.55 ns to the farthest control, so the enable arrives 2.78 ns after the other
+signals and leaves 1.32 + 8.00 - 2.78 = 6.54 ns. The bus is idle in that
 cycle, because a write burst always follows an activate and its row-to-column
 wait. The enable falls at the edge that ends the last word, so it takes
 nothing from the write hold margin.
@@ -445,17 +440,16 @@ assumed to lie between 0 and 6 ns. Its duty-cycle distortion is assumed below
 tCLH and tCLL.
 
 The four routed delays below were read by ``tools/budget_figures.py`` from
-the committed seed 4 of runs 30 and 31 and from seed 2, the second placement
-of the same netlist.
+the committed seed 1 of run 34 and from seed 3, its second placement.
 
 ========== ====================================== ========= =========
-Symbol     Routed delay                           Seed 4    Seed 2
+Symbol     Routed delay                           Seed 1    Seed 3
 ========== ====================================== ========= =========
-r_sck      clock flip-flop to USRMCLKI            6.31      7.40
-r_mosi     MOSI flip-flop to its pad buffer       6.78      7.95
-r_cs       CS# flip-flop to its pad buffer        5.75      8.06
-r_miso     MISO pad buffer to the sampling        6.06 to   6.76 to
-           flip-flop (the earlier and the later   6.22      6.78
+r_sck      clock flip-flop to USRMCLKI            5.23      7.21
+r_mosi     MOSI flip-flop to its pad buffer       6.22      7.62
+r_cs       CS# flip-flop to its pad buffer        5.71      7.64
+r_miso     MISO pad buffer to the sampling        5.00 to   5.72 to
+           flip-flop (the earlier and the later   5.11      6.35
            of two)
 ========== ====================================== ========= =========
 
@@ -464,19 +458,19 @@ t_flight and t_board from the device table. Each slack is a number that
 holds with every routed delay at zero, plus the routed terms with their sign.
 
 ====================================== ====================== ================= ======== ========
-Check at the flash or at the probe     Slack in ns            Bound             Seed 4   Seed 2
+Check at the flash or at the probe     Slack in ns            Bound             Seed 1   Seed 3
 ====================================== ====================== ================= ======== ========
-MOSI setup before the rising clock     17.33 + r_sck - r_mosi E2 against tDVCH  16.86    16.78
-MOSI hold after the rising clock       11.43 + r_mosi - r_sck E4 against tCHDX  11.90    11.98
-CS# setup before the first rising edge 14.33 + r_sck - r_cs   E2 against tSLCH  14.89    13.67
-CS# hold after the last rising edge    11.43 + r_cs - r_sck   E4 against tCHSH  10.87    12.09
-MISO setup at the sampling flip-flop   29.25 - r_sck - r_miso E4, tCLQV max     16.72    15.07
-MISO hold at the sampling flip-flop    2.20 + r_sck + r_miso  E4, tCLQX min     14.57    16.36
+MOSI setup before the rising clock     17.33 + r_sck - r_mosi E2 against tDVCH  16.34    16.92
+MOSI hold after the rising clock       11.43 + r_mosi - r_sck E4 against tCHDX  12.42    11.84
+CS# setup before the first rising edge 14.33 + r_sck - r_cs   E2 against tSLCH  13.85    13.90
+CS# hold after the last rising edge    11.43 + r_cs - r_sck   E4 against tCHSH  11.91    11.86
+MISO setup at the sampling flip-flop   29.25 - r_sck - r_miso E4, tCLQV max     18.91    15.69
+MISO hold at the sampling flip-flop    2.20 + r_sck + r_miso  E4, tCLQX min     12.43    15.13
 CS# high time after a program or erase 4.28                   5 core cycles     4.28     4.28
 ====================================== ====================== ================= ======== ========
 
 Every row is met on both seeds, the tightest by 4.28 ns. The tightest routed
-row is CS# hold on seed 4 (10.87 ns), and MISO setup keeps 15.07 ns or more.
+row is MOSI hold on seed 3 (11.84 ns), and MISO setup keeps 15.69 ns or more.
 MISO setup takes the later r_miso and MISO hold the earlier.
 
 MOSI setup is 22.22 ns plus the earliest flash clock (t_ff, r_sck, t_usrmclk
@@ -536,8 +530,8 @@ two to three core cycles. The reset pin has no glitch filter, and any low pulse
 that reaches the synchronizer may reset the probe. A pulse of one oscillator
 period (40 ns) or longer always does, assuming the flip-flop's minimum reset
 pulse width is a few nanoseconds (ECP5 and ECP5-5G Family Data Sheet, Register
-and Latch Timing). The routed design takes 3.31 ns from the pad to the
-synchronizer on seed 4 and 3.54 ns on seed 2 of runs 30 and 31 (run).
+and Latch Timing). The routed design takes 3.72 ns from the pad to the
+synchronizer on seed 1 and 3.47 ns on seed 3 of run 34 (run).
 The bridge reset stays low for the reset pulse and then two to three
 oscillator periods, and for the power-on count after configuration.
 usb_siwu_n and the flash pins are constant.
@@ -556,28 +550,45 @@ zero, so the budget adds t_glob at its maximum.
 ===================================================== ========
 Core reset release (ns)                               Setup
 ===================================================== ========
-Flip-flop to the buffer and the LSR inputs (run)      2.93
+Flip-flop to the buffer and the LSR inputs (run)      3.19
 Primary network (t_glob, maximum)                     2.50
-Release at the LSR inputs                             5.43
+Release at the LSR inputs                             5.69
 Core period                                           11.11
-Margin                                                +5.68
+Margin                                                +5.42
 ===================================================== ========
 
-The figure is the worst LSR arrival of the net on the committed seed 4 of runs
-30 and 31 (``tools/worst_paths.py --end-pin LSR``), whose synchronizer sits 39
-rows from the clock buffer. Seed 2 gives 2.66 ns. The network also enters six
+The figure is the worst LSR arrival of the net on the committed seed 1 of run
+34 (``tools/worst_paths.py --end-pin LSR``), whose synchronizer sits 38 rows
+from the clock buffer. Seed 3 gives 2.70 ns. The network also enters six
 LUTs. Four of them combine the core reset with another reset for the
 synchronizers of the trace receivers' read sides, the capture FIFO's write side
 and the host port's core link, and their release reaches those LSR inputs
-within 4.00 ns (6.50 ns with t_glob). The other two take the reset as data,
-because the map readout gate holds its ready low during a core reset, and that
-ready enters the map unit's readout load. Timed on the same SDF from the synchronizer's
-flip-flop alone, those paths reach their flip-flops within 7.15 ns on seed 4
-and 8.08 ns on seed 2, which leaves 1.46 and 0.53 ns of the core period once
-t_glob is added.
+within 4.25 ns on seed 1 and 3.78 ns on seed 3 (6.75 and 6.28 ns with t_glob).
+
+The other two LUTs take the reset as data, because the map readout gate holds
+its ready low during a core reset, and that ready enters the map unit's readout
+load. We timed these paths on the SDF that nextpnr writes for each routed seed,
+with the reader and timer of ``tools/worst_paths.py``, launching from the
+synchronizer's last flip-flop alone and following the reset through the buffer
+and both LUTs to every data and enable input that it reaches. The same SDF
+gives every clock's worst path within 0.01 ns of nextpnr's own report on both
+seeds (the tool's ``--check`` option). On seed 1 the paths reach their
+flip-flops within 7.19 ns, which leaves 1.42 ns of the core period once t_glob
+is added. On seed 3 they take up to 8.96 ns, because the gated ready is formed
+at the right edge of the die, beside the host port, and the read pointers of
+the readout's word and entry buffers (``word_read`` and ``entry_read``) sit at
+the left, with routes of 2.09 and 2.73 ns between. With t_glob at its maximum the release reaches
+them 11.46 ns after the edge, so seed 3 misses the core period by 0.35 ns on
+this path, and eight more flip-flops of the two buffers miss by less. Seed 3
+meets the period only while t_glob stays below 2.15 ns. In the map unit,
+``load`` needs ``source_ahead``, which is still at its reset value of zero in
+the first cycle after the release, so the late ready cannot change what these
+flip-flops take at the next edge. This was read from the RTL only, and no timer
+or simulation has checked it.
+
 On the hold side the network only adds delay, and the flip-flops' clocks come
 from another primary network whose skew (t_skew, 0.3 ns) is well below the
-2.93 ns of the path.
+3.19 ns of the path.
 
 Clock crossings
 ---------------
@@ -617,13 +628,14 @@ is timed by nextpnr as an ordinary path.
 
 nextpnr prints only the worst path of each pair of clocks. The measured column
 gives that worst path, in ns, for the pair of the crossing, taken from the
-committed seed 4 of runs 30 and 31 by ``tools/pnr_summary.py``. Every crossing
-of the pair is at most that long, so the figure bounds each row although it
-may belong to another row of the same pair. Where a row crosses both ways, it
+committed seed 1 of run 34 by ``tools/pnr_summary.py``. Every crossing of the
+pair is at most that long, so the figure bounds each row although it may
+belong to another row of the same pair. Where a row crosses both ways, it
 gives both pairs. Every measured figure is within its row's bound, and the
-largest is host to core (7.49 ns against 11.1). On seed 2 every pair is within
-the same bounds, and the largest figures are pin to core (6.78 ns, the MISO
-route of the flash writer) and host to core (6.68 ns), both against 11.1.
+largest is host to core (8.09 ns), which row 26 bounds at 10.0 and rows 23 and
+31 at 11.1. On seed 3 every pair is within the same bounds, and the largest
+figures are host to core (7.93 ns) and pin to core (6.35 ns, the MISO route of
+the flash writer).
 
 .. list-table::
    :header-rows: 1
@@ -642,14 +654,14 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
      - FIFO write pointer, 11 bits
      - receiver A
      - skew under 10.0
-     - 2.11 at most
+     - 1.92 at most
    * - 2
      - core, trace A
      - Gray pointer
      - FIFO read pointer, 11 bits
      - receiver A
      - skew under 10.0
-     - 3.82 at most
+     - 3.86 at most
    * - 3
      - trace A, core
      - block RAM
@@ -663,14 +675,14 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
      - edge counter, 3 bits
      - receiver A
      - skew under 10.0
-     - 2.11 at most
+     - 1.92 at most
    * - 5
      - trace A, core
      - Gray count
      - lost-word count, 5 bits
      - receiver A
      - skew under 10.0
-     - 2.11 at most
+     - 1.92 at most
    * - 6
      - trace A, core
      - static sample, edge counter
@@ -678,35 +690,35 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
        pending loss flag
      - receiver A
      - edge counter delay less sample delay under 11.1
-     - 2.11 at most
+     - 1.92 at most
    * - 7
      - trace A and core, both
      - reset synchronizer
      - FIFO write-side and read-side resets from both domain resets
      - receiver A
      - release within one period of each clock
-     - 2.11 and 3.82 at most
+     - 1.92 and 3.86 at most
    * - 8 to 14
      - trace B, core
      - as rows 1 to 7
      - as rows 1 to 7
      - receiver B
      - as rows 1 to 7
-     - 2.06 and 3.76 at most
+     - 2.69 and 3.64 at most
    * - 15
      - core, SDRAM
      - Gray pointer
      - capture FIFO write pointer, 10 bits
      - capture FIFO
      - skew under 8.0
-     - 3.37 at most
+     - 4.08 at most
    * - 16
      - SDRAM, core
      - Gray pointer
      - capture FIFO read pointer, 10 bits
      - capture FIFO
      - skew under 8.0
-     - 2.34 at most
+     - 2.00 at most
    * - 17
      - core, SDRAM
      - block RAM
@@ -721,35 +733,35 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
        sides of rows 20 and 21
      - capture FIFO
      - release within one period of each clock
-     - 3.37 and 2.34 at most
+     - 4.08 and 2.00 at most
    * - 19
      - core, SDRAM
      - two-flop level
      - streaming mode
      - SDRAM controller
      - under 8.0
-     - 3.37 at most
+     - 4.08 at most
    * - 20
      - core, SDRAM
      - toggle handshake
      - host ring read pointer, 21 bits
      - SDRAM controller
      - data less request under 8.0
-     - 3.37 at most
+     - 4.08 at most
    * - 21
      - SDRAM, core
      - toggle handshake, resent after each acknowledge
      - ring write index, wrapped flag, fill and trigger index, 65 bits
      - SDRAM controller
      - data less request under 11.1
-     - 2.34 at most
+     - 2.00 at most
    * - 22
      - SDRAM, core
      - Gray count
      - refresh, write-burst and read-burst counts, 6 bits each
      - SDRAM controller
      - skew under 8.0
-     - 2.34 at most
+     - 2.00 at most
    * - 23
      - host, core
      - toggle handshake
@@ -757,28 +769,28 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
        and data (32 bits), set one host cycle or more before the toggle
      - host port
      - data less toggle under 11.1
-     - 7.49 at most
+     - 8.09 at most
    * - 24
      - core, host
      - toggle handshake
      - answer toggle with executed and error bits and data (32 bits)
      - host port
      - data less toggle under 10.0
-     - 3.75 at most
+     - 3.82 at most
    * - 25
      - core, host
      - two-flop level
      - core side ready
      - host port
      - under 10.0
-     - 3.75 at most
+     - 3.82 at most
    * - 26
      - core, host
      - Gray pointer
      - map readout FIFO pointers, 11 bits each way
      - host port
      - skew under 10.0
-     - 3.75 and 7.49 at most
+     - 3.82 and 8.09 at most
    * - 27
      - core, host
      - block RAM
@@ -793,14 +805,14 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
        set many cycles before the toggle
      - host port
      - data less toggle under 8.0
-     - 1.95 at most
+     - 2.16 at most
    * - 29
      - SDRAM, host
      - Gray pointer
      - ring readout FIFO pointers, 11 bits each way
      - host port
      - skew under 8.0
-     - 1.67 and 1.95 at most
+     - 2.44 and 2.16 at most
    * - 30
      - SDRAM, host
      - block RAM
@@ -814,14 +826,14 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
      - the two link resets on each side, the core one also to the flash writer's read count
      - host port
      - release within one period of each clock
-     - 7.49 and 1.95 at most
+     - 8.09 and 2.16 at most
    * - 32
      - host, oscillator
      - two-flop level
      - reset requests, 5 bits, each held 16 host cycles (160 ns)
      - reset controller
      - under 40.0
-     - 1.41 at most
+     - 1.36 at most
    * - 33
      - PLLs, oscillator
      - two-flop level
@@ -835,28 +847,28 @@ route of the flash writer) and host to core (6.68 ns), both against 11.1.
      - probe reset pin
      - reset controller
      - release within 40.0
-     - 4.06 at most
+     - 4.59 at most
    * - 35
      - oscillator, each domain
      - reset synchronizer
      - trace A, trace B, core, SDRAM and host resets
      - reset controller
      - release within one period of each clock
-     - 3.40 at most
+     - 3.42 at most
    * - 36
      - pin, core
      - two-flop level
      - trigger input
      - top level
      - under 11.1
-     - 6.22 at most
+     - 5.11 at most
    * - 37
      - SDRAM (falling edge), core
      - two-flop level
      - entry done toggle
      - capture FIFO
      - under 11.1
-     - 0.92 at most
+     - 0.91 at most
 
 For the trace ports the shorter period is always the trace clock's 10 ns. The
 SDRAM event counts and the toggle of row 37 are never reset, so a reset of the
@@ -881,14 +893,18 @@ the assumed figures. These points are still open:
   most.
 * t_w25 and the DQM figure come from the partial run described at the top,
   because the full design has neither path. The crossing delays and the figures
-  marked "run" are taken from seed 4 of runs 30 and 31. The bus turnaround
+  marked "run" are taken from seed 1 of run 34. The bus turnaround
   figures of the bridge (12.95 ns and 5.01 ns) were not derived again from the
   routed design.
 * The flash budget rests on assumed data sheet figures and an assumed USRMCLK
   delay of up to 6 ns. At 45 MHz it missed MISO setup with the routed delays
   of run 13, so the flash clock runs at 22.5 MHz, where every row is met with
-  4.28 ns or more on seeds 4 and 2 of runs 30 and 31 (section
-  Configuration flash).
+  4.28 ns or more on seeds 1 and 3 of run 34 (section Configuration flash).
+* The core reset's release as data into the map readout misses the core
+  period by 0.35 ns on seed 3 of run 34 once the assumed t_glob of 2.5 ns is
+  added, and has 1.42 ns on the committed seed 1 (section Core reset release).
+  By the RTL the affected flip-flops cannot change in the first cycle after the
+  release, but no timer or simulation has confirmed this.
 
 These changes, once listed here as needed, are built:
 
