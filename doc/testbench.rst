@@ -113,8 +113,11 @@ VCO            400 to 800 MHz
 Outputs        3.125 to 400 MHz
 ============== =================
 
-Dynamic phase stepping, STDBY without ``STDBY_ENABLE``, the ``CLKOx_ENABLE``
-parameters and the ENCLKOx pins are not modelled, so every output runs.
+An output whose ``CLKOx_ENABLE`` is ``DISABLED`` stays low, unless it is the
+feedback path. Every edge of a running output costs the simulation a full
+evaluation, and the probe leaves eight of its twelve PLL outputs disabled.
+Dynamic phase stepping, STDBY without ``STDBY_ENABLE`` and the ENCLKOx pins are
+not modelled.
 
 The host script can take the lock of the core or host PLL away for a while
 (``tb_pkg::lock_lost``). The model then stops its outputs and drops LOCK as
@@ -1638,9 +1641,28 @@ about 1.75 s of simulated time. The whole case passed in the release run
 (run 15, commit ``8e0a4b3``): 1.75 s of simulated time in 112 minutes of wall
 time (261 us/s), with every byte read back equal to the model's image. At the
 earlier flash clock of 45 MHz it covered 896 ms in the same wall time on a
-busier machine (run 13). Release 1.2.1 simulates it at about half that speed: the
-case passed in 207 minutes in its release run (run 31, 141.6 us/s), against the
-release script's limit of 240 minutes a step.
+busier machine (run 13). Release 1.2.1 simulated it at about half that speed: the
+case passed in 207 minutes in its release run (run 31, 141.6 us/s), and in run
+34 it ran at about 107 us/s and was stopped by the release script's step limit.
+Two changes were then timed on the first 15 ms of the same case, two images side
+by side on a machine that also ran the last steps of run 34 (commit ``b7a1ab5``):
+
+================================================ ============ ============
+Image                                            Wall time    Speed
+================================================ ============ ============
+``-Os``, every PLL output running                140 s        107 us/s
+``-Os``, disabled PLL outputs held low           100 s        150 us/s
+``-Os``, disabled PLL outputs held low (again)   127 s        118 us/s
+``-O2``, disabled PLL outputs held low           86 s         174 us/s
+================================================ ============ ============
+
+The last two rows ran as one pair. The full-length images (``TB_FULL=1``)
+are therefore compiled with ``-O2``, which doubles their build time (6.6
+instead of 3.3 minutes on six jobs), and CI's images keep Verilator's ``-Os``.
+At 174 us/s the update takes about 170 minutes. The release script runs it at
+normal priority and every other step at nice 10, and it allows each simulation
+step the six hours that ``FULL_TIMEOUT`` allows a full-length case. A release
+run with these changes has not been made yet.
 
 Its length was first estimated on shorter images of the same form, made by
 temporary copies of the case with a smaller ``bytes``. At 45 MHz, each beside
