@@ -24,8 +24,8 @@ merge grant, the ring read buffer's output enable) now start and end at flops
 placed beside their logic. Release 1.2.2 (VERSION 0x00010202) keeps the RTL of
 1.2.1 and places each last-value bank's four block RAMs on one group of
 adjacent sites, which gives the map unit alone its third above the core clock
-again. Its first release run (run 33) is not signed off, so 1.2.1 stays the
-signed-off image.
+again. Neither of its release runs (runs 33 and 34) is signed off, so 1.2.1
+stays the signed-off image.
 
 ## Documents
 
@@ -51,8 +51,8 @@ that brings them nearer the bank's logic; out of context the script fixes
 those groups before placement instead (doc/floorplan.rst). doc/floorplan.rst gives
 where each unit lands and the lane regions of flow/floorplan.py, which
 `make pnr FLOORPLAN=1` applies but which did not help (runs 9 and 12).
-runs/placement.png is the placement of the committed seed 4 of the release run
-of 1.2.1 (run 31, colour key in runs/21_release.md).
+runs/placement.png is the placement of the committed seed 1 of run 34, the
+release run of 1.2.2 (colour key in runs/21_release.md).
 
 ## Building and testing
 
@@ -75,11 +75,12 @@ the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
 unless each is caught, by the top-level cases, the LPF checks or the four-state
 run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
 Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
-clean-clone run of `.ci/run` with an empty HOME passed at commit 2c438dc (the
-tests and flow of release 1.2.2 with the present last-value RAM move) in 49.7
-minutes beside run 33's simulations and trial place-and-route runs, 18.9 of
-them for the 17 planted faults (719 unit tests, 16 benches, 121 top-level
-tests). One passed at commit 4187e11 (the
+clean-clone run of `.ci/run` with an empty HOME passed at commit 5cd1e60 (the
+PLL model with its disabled outputs held low, and the release script's limits
+and priorities) in 57.6 minutes beside the end of run 34 and a full flash
+update simulation, 20.1 of them for the 17 planted faults (719 unit tests, 16
+benches, 121 top-level tests). One passed at 2c438dc (release 1.2.2 before
+that change) in 49.7 minutes beside run 33. One passed at commit 4187e11 (the
 design, tests and tools of release 1.2.1 as signed off in run 31; the later
 commits change only the README) in 45.0 minutes on a quiet machine, 15.2 of
 them for the 17 planted faults. At beebb00, before the timing fixes, it took
@@ -98,7 +99,7 @@ minutes on a quiet machine.
 | `make ooc UNIT=lane`, `make ooc-all` | places and routes one unit or every unit alone, with its clocks a third above target (run 8) |
 | `make utilization` | regenerates runs/unit_utilization_1_1.md, the cells of every unit from a synthesis that keeps the hierarchy, and checks it against runs/unit_utilization.md, frozen at 1.0 (tools/check_growth.py) |
 | `make flash-image GOLDEN=a.bit UPDATE=b.bit` | builds the 16 MB flash image with the boot header and checks its layout |
-| `make release` | the full-size sign-off runs: four seeds with router1's queue at fixed times, bitstream, release 1.0 rebuilt from its commit as the golden image, flash image, picture, routed budget figures, full-length runs with streaming, the ring-filling run, the watch case and the full flash update, coverage, gate level, four-state, per-unit cells against the 1.0 table (about 2.5 hours, bound by the full flash update) |
+| `make release` | the full-size sign-off runs: four seeds with router1's queue at fixed times, bitstream, release 1.0 rebuilt from its commit as the golden image, flash image, picture, routed budget figures, full-length runs with streaming, the ring-filling run, the watch case and the full flash update, coverage, gate level, four-state, per-unit cells against the 1.0 table (bound by the full flash update, about 170 minutes on the -O2 image by the timing in doc/testbench.rst; run 34 stopped it at 240) |
 
 `build/` holds every generated file and is never committed.
 
@@ -106,27 +107,26 @@ minutes on a quiet machine.
 
 Release 1.2.2 is the RTL of release 1.2.1 with VERSION 0x00010202 (commit
 1e4f0b4) and the last-value block RAM sites of flow/map_sites.py. The map unit
-alone now reaches 140.41 MHz of its 120 on nextpnr's default seed (`make ooc
-UNIT=map_unit` at 277bff9, which returned 0), and 147.69 and 149.21 MHz on
-seeds 2 and 3, where 1.2.1 gave 117.81 and failed (run 32). Its release run
-(run 33, runs/33_release.md) is `make release` on a clean clone of 277bff9,
-and it is **not signed off**. The committed seed 4 missed the core clock
-(89.66 MHz against 90) on lane 1's data count into decoder 0's lane FIFO read
-(routes of 5.00, 3.39 and 2.01 ns, known issue 3) and the SDRAM clock's 3%
-bar (127.94 MHz against 128.75). Seed 1 met every clock with the 3% bar (core
-98.16, SDRAM 168.63, host 118.34 MHz). Seed 2 stopped in the RAM move, which
-found 15 free groups for 16 banks, and on seed 3 the move left a bank's RAMs
-132 tiles from its logic, and its core clock fell to 87.83 MHz on that bank's RAM output (a 6.99 ns route). The move now keeps a bank in place
-unless a free group lies nearer (4e975db), a rule that no release run has
-used yet; the commits after 277bff9 change only that move and its tests (9845f66, then
-4e975db), the documents and the run records. With it seeds 1 and 3 of the same netlist meet every clock with the 3% bar
-(core 98.55 and 96.57 MHz), and seeds 2 and 4 miss the core clock on the
-decoder's lane FIFO flags (known issue 3), so seed 1 is committed for the next
-release run (runs/33_release.md). The coverage step missed three full-length cases that ran past their
-30-minute limit on a loaded machine, and the full flash update ran past the
-240-minute step limit (known issue 2). The full-length runs, the gate-level and four-state runs and the
-cell check passed. Release
-1.2.1 below stays the signed-off image.
+alone reaches 140.41 MHz of its 120 on nextpnr's default seed (`make ooc
+UNIT=map_unit` at 277bff9, and `make ooc-all` at b7a1ab5), and 147.69 and
+149.21 MHz on seeds 2 and 3, where 1.2.1 gave 117.81 and failed (run 32). Its
+release run (run 34, runs/34_release.md) is `make release` on a clean clone of
+b7a1ab5, with seed 1 committed before it, and it is **not signed off**. Every
+seed routed, the committed seed 1 meets every clock with the 3% bar (core
+98.55, SDRAM 173.13, lowest trace or host clock 119.79 MHz) and seed 3 meets
+every clock (core 96.57 MHz), so place and route meets the release rule. Seeds
+2 and 4 miss the core clock (86.11 and 82.43 MHz) on the decoder's lane FIFO
+flags (known issue 3). Two simulation steps ran past their time limits: three
+full-length cases of the coverage step passed the 30-minute case limit on the
+slower coverage image, and the full flash update, at about 107 us of simulated
+time a second, passed the script's 240-minute step limit. The full-length runs
+(with the figures of run 31), the gate-level, four-state and cell checks
+passed. Commit 5cd1e60 makes the testbench faster (disabled PLL outputs held
+low and -O2 images for the full-length runs, 174 against 107 us/s on the first
+15 ms of the flash update) and gives the long simulations the full-length
+limit of six hours. No release run has used it yet (known issue 47). The first
+release run of 1.2.2 (run 33, on 277bff9 with the first form of the RAM move)
+was not signed off either. Release 1.2.1 below stays the signed-off image.
 
 Release 1.2.1 is the design of commit 62abbdf: release 1.2 with the SDRAM
 domain mends of 7b318cb, VERSION 0x00010201 and the three timing fixes of run
@@ -151,12 +151,12 @@ fixes) was not signed off. Each row below names the run that made its figure.
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 719 tests, among them the last-value RAM sites' 12, clean-clone CI run at 2c438dc |
-| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI runs at 4187e11 and 2c438dc |
-| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI runs at 4187e11 and 2c438dc |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI runs at 4187e11 and 2c438dc |
-| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31; 1.2.2's RTL reads 0x00010202 in version_register (coverage step of run 33) |
-| Release 1.2.2 signed off | no | committed seed 4 misses the core clock (89.66 MHz) and the SDRAM bar (127.94 against 128.75); seed 1 meets every clock with the bar; run 33, known issue 47 |
+| Model and flow-check unit tests | pass | 719 tests, among them the last-value RAM sites' 12, clean-clone CI runs at 2c438dc and 5cd1e60 |
+| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI runs at 4187e11, 2c438dc and 5cd1e60 |
+| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI runs at 4187e11, 2c438dc and 5cd1e60 |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI runs at 4187e11, 2c438dc and 5cd1e60 |
+| VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31; 1.2.2's RTL reads 0x00010202 in version_register (coverage steps of runs 33 and 34), and run 34's bitstream carries USERCODE 0x00010202 in the flash image check |
+| Release 1.2.2 signed off | no | every seed routed; the committed seed 1 meets every clock with the 3% bar and seed 3 every clock; the coverage step and the full flash update ran past their time limits; run 34, known issue 47 |
 | RING_READ written once before an SDRAM or a core reset | fixed | after the SDRAM reset RING_WRITE, RING_FILL and RING_READ read 0, 0 and 124 and 1,582 records follow with none lost (ring_read_sdram_reset, which read RING_FILL 3,972 and lost 946 records before the fix); after the core reset 188, 86 and 0 (ring_read_core_reset) |
 | Records cut out of a burst by an SDRAM reset | fixed | every capture FIFO entry is sampled whole at the SDRAM pins or counted in 0x1A9, over 24 resets a run in 8 runs (capture_flush; 23 to 30 entries a run were in neither before the fix) |
 | Record age, a record waits at most about 8 us | fixed | the next row's first record behind a rest-of-row burst goes out 1,009 to 1,010 SDRAM cycles after its FIFO write (was up to 1,336.5), and no short burst starts before 1,000 cycles (capture_age) |
@@ -169,9 +169,9 @@ fixes) was not signed off. Each row below names the run that made its figure.
 | Core reset fan-out | 11,568 → 8,836 flip-flops, on a primary network | tools/reset_fanout.py on the synthesized netlist (8,980 in runs 25 and 27, 8,827 in run 29, where the ring handshakes moved to the capture FIFO's resets, 8,836 in run 31 with the grant copy and the readout flag); the DCCA drives the LSR inputs directly, and its release is budgeted with t_glob (doc/timing_budget.rst, "Core reset release") |
 | LPF clocks against the clock plan | checked | `make pack`; planted fault M9 caught |
 | Murphi models | pass | pairing 67.7 M states in 44 s, last value with the watch operation 2.07 M states in 41 s, `make model` at commit fd492ff; formal/ is unchanged since |
-| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.3% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; run 31 (table below) |
+| Per-unit cells against release 1.0 | met | map unit +9.1% LUT4, +6.2% CCU2C, +5.3% FF, +4 block RAMs; capture +0.2% FF; SDRAM controller 1,052 LUT4 against its row of 1,054; every other unit at or below its 1.0 row in every column; runs 31 and 34 (table below, run 34) |
 | Pins, pin plan, LPF clock lines and PLL settings as at 8e0a4b3 | unchanged | empty diffs below |
-| Units alone, a third above their clocks | missed on the host port | host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27), `make ooc-all` at 5c9700a (run 27); map unit 140.41 MHz of 120 with the last-value RAM sites (seeds 2 and 3 give 147.69 and 149.21), `make ooc UNIT=map_unit` at 277bff9 (run 32, known issue 46), where 62abbdf gave 117.81 (run 31); the SDRAM controller reaches 137.67 of 120 (core) and 172.41 of 165 (SDRAM), `make ooc UNIT=sdram_ctrl` at 62abbdf (run 31); every other unit met at 5c9700a |
+| Units alone, a third above their clocks | missed on the host port | `make ooc-all` at b7a1ab5 (runs/34_release.md): host port 128.07 MHz of 133 on its host clock (seeds 2 and 3 of nextpnr give 130.07 and 138.27, run 27); map unit 140.41 MHz of 120 with the last-value RAM sites (seeds 2 and 3 give 147.69 and 149.21, run 32, known issue 46), where 62abbdf gave 117.81 (run 31); every other unit met, the lowest the decoder with 133.16 of 120 and the SDRAM controller's SDRAM clock with 172.41 of 165 |
 | Synthesis and placement | pass | 35,678 LUT4 after synthesis; 57,460 TRELLIS_COMB (68%), 44,685 TRELLIS_FF, 150 DP16KD, 148 I/O, 3 PLLs, 8 DCCA on seed 4, run 31 |
 | Core clock, 90 MHz (92.7 with the 3% bar) | met on every seed | 104.59 MHz on seed 4 (committed); 100.55, 99.59 and 94.31 MHz on seeds 1, 2 and 3, run 31 |
 | SDRAM clock, 125 MHz (128.75) | met on every seed | 167.36 MHz on seed 4; 142.27, 158.43 and 133.44 MHz on seeds 1, 2 and 3, run 31 |
@@ -179,21 +179,21 @@ fixes) was not signed off. Each row below names the run that made its figure.
 | Hold | no violation reported | every seed, run 31 |
 | All four seeds routed | met | seeds 1, 2, 3 and 4 in 62.8, 44.0, 99.7 and 41.2 minutes of routing, run 31 |
 | The committed seed and at least one other meet every clock | met | all four seeds meet every clock, the committed seed 4 with the 3% bar, run 31 |
-| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 4 of run 31, with the entry-done toggle as row 37 (0.92 ns) |
-| Flash interface budget at 22.5 MHz | met | tightest routed row CS# hold, 10.87 ns (seed 4) and 12.09 ns (seed 2 of run 31); MISO setup 16.72 and 15.07 ns; doc/timing_budget.rst |
-| Bitstream | packed | seed 4, 1,593,717 bytes, USERCODE 0x00010201, run 31 (not committed) |
-| Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,600,335 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 31; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26, 28 and 29 |
-| Full flash update, 2,266,153 bytes written and read back through the protection | pass | 207.4 minutes of the script's 240-minute step limit, 0 testbench errors, 8,853 pages programmed, run 31 (known issue 2) |
-| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28, 29 and 31 |
-| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28, 29 and 31 |
-| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28, 29 and 31 |
-| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), runs 28, 29 and 31 |
-| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, runs 28, 29 and 31 |
-| Line coverage of rtl/, 90% | met | 97.6% (3,222 of 3,301 lines), run 31 |
-| Gate-level smoke test on the synthesized netlist | pass | basic case, run 31 |
-| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test` and run 31 |
+| Clock crossings listed, synchronized and bounded | met | doc/timing_budget.rst, "Clock crossings", delays from the committed seed 1 of run 34 (the 1.2.2 layout), largest host to core 8.09 ns against 10.0, the entry-done toggle as row 37 (0.91 ns); seed 3 within the same bounds |
+| Flash interface budget at 22.5 MHz | met | on seeds 1 and 3 of run 34 (the 1.2.2 layout) the tightest routed rows are CS# hold on seed 1 (11.91 ns) and MOSI hold on seed 3 (11.84 ns), and MISO setup keeps 18.91 and 15.69 ns; doc/timing_budget.rst |
+| Bitstream | packed | seed 4, 1,593,717 bytes, USERCODE 0x00010201, run 31; 1.2.2 on seed 1, 1,563,644 bytes, USERCODE 0x00010202, run 34 (neither committed) |
+| Flash image, 1.0 as golden and 1.2.1 as update, and its layout check | pass | update at 0x00011d with USERCODE 0x00010201 and 2,600,335 bytes spare in its region, golden image at 0x40011d with USERCODE 0x00000000, run 31; with 1.2.2 as update (run 34) the update carries USERCODE 0x00010202 with 2,630,408 bytes spare; the golden image is release 1.0 rebuilt from 8e0a4b3 on its seed 3, 1,574,039 bytes as in runs 21, 26, 28, 29, 31 and 34 |
+| Full flash update, 2,266,153 bytes written and read back through the protection | pass at 1.2.1 | 207.4 minutes of the script's 240-minute step limit, 0 testbench errors, 8,853 pages programmed, run 31; run 34 stopped it at the limit with every page programmed and 1.52 MB read back (known issue 2) |
+| Full-length runs, both ports at full rate, worst mix | pass | no loss at 191.5 MB/s filtered (FIFO peak 153), and 978,695 lost and counted exactly in 1,801 markers at 2,044 MB/s offered, runs 28, 29, 31 and 34 |
+| Full-length watch run, worst mix with a watched region and an armed watch trigger | pass | 6,400,000 records merged, 601,586 filtered at 192.1 MB/s with none lost, runs 28, 29, 31 and 34 |
+| Streaming at 200 MB/s with the host draining, past a ring wrap | pass | 2,201,600 records, no loss, 198.97 MB/s captured beside 198.97 MB/s of host reads, runs 28, 29, 31 and 34 |
+| Streaming that fills the ring while the host stops draining | pass | 2,118,400 records at 381.3 MB/s, the ring full with nothing unread overwritten, 20,008 lost in one marker and counted exactly, the STREAM readout continuing past the full point (full_stream_fill_ring), runs 28, 29, 31 and 34 |
+| Streaming between 200 and 480 MB/s, and bursts on both sides of the arrival bound | pass | 301.0 MB/s offered with 73,852 lost, counted exactly; a burst inside the bound with no loss (FIFO peak 325) and one outside it with 30,906 lost in 81 markers, runs 28, 29, 31 and 34 |
+| Line coverage of rtl/, 90% | met at 1.2.1 | 97.6% (3,222 of 3,301 lines), run 31; in run 34 three full-length cases ran past the 30-minute case limit and the step failed, with 97.4% (3,216 of 3,301) from the cases that ended (known issue 2) |
+| Gate-level smoke test on the synthesized netlist | pass | basic case, runs 31 and 34 |
+| Four-state run (Icarus), no unknown control output after reset, with traffic | pass | `make test`, runs 31 and 34 |
 
-Cells per unit at 62abbdf (run 31) against the table frozen at 8e0a4b3
+Cells per unit at b7a1ab5 (run 34) against the table frozen at 8e0a4b3
 (runs/unit_utilization_1_1.md against runs/unit_utilization.md,
 `tools/check_growth.py`). Columns that do not change are left out: the map unit's
 DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
@@ -203,7 +203,7 @@ DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 | map_unit | 11,840 → 12,925 (+9.2%) | 307 → 326 (+6.2%) | 12,491 → 13,150 (+5.3%) | 96 → 100 | a tenth |
 | capture | 1,194 → 1,150 | 381 → 381 | 1,212 → 1,215 (+0.2%) | 0 → 0 | a tenth |
 | lane (8) | 9,680 → 9,443 | 3,775 → 3,704 | 22,920 → 22,920 | 32 → 32 | no growth |
-| tp_regs | 5,626 → 5,521 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
+| tp_regs | 5,626 → 5,563 | 0 → 0 | 1,319 → 1,319 | 0 → 0 | no growth |
 | trace_decoder (2) | 4,968 → 4,963 | 360 → 360 | 2,164 → 2,164 | 0 → 0 | no growth |
 | host_port | 1,253 → 1,190 | 174 → 166 | 1,066 → 1,066 | 4 → 4 | no growth |
 | sdram_ctrl | 1,054 → 1,052 | 315 → 304 | 1,820 → 1,795 | 10 → 10 | no growth |
@@ -214,27 +214,29 @@ DPR16X4 (70), and every block RAM and LUT RAM column of the other units.
 The pins, the pin plan, the LPF's clock lines and the three PLLs are those of
 release 1.0:
 
-    $ git diff --exit-code 8e0a4b3 62abbdf -- flow/tp_top.lpf doc/pinplan.rst
+    $ git diff --exit-code 8e0a4b3 b7a1ab5 -- flow/tp_top.lpf doc/pinplan.rst
     $ diff <(git show 8e0a4b3:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}') \
-           <(git show 62abbdf:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
+           <(git show b7a1ab5:rtl/tp_top.sv | awk '/EHXPLLL #\(/{f=1} f; f&&/\) [a-z_]+ \(/{f=0}')
 
 Both print nothing.
 
-Release 1.2.1 beside releases 1.1 and 1.2 (the first release run of 1.2.1, run 29, is in runs/29_release.md):
+Release 1.2.1 beside release 1.2 and the release run of 1.2.2, which is not
+signed off (the first release runs of 1.2.1 and 1.2.2, runs 29 and 33, are in
+runs/29_release.md and runs/33_release.md, and 1.1 in runs/21_release.md):
 
-| | 1.1, run 21 (d050716, seed 2) | 1.2, run 28 (09ef92a, seed 3) | 1.2.1, run 31 (62abbdf, seed 4) |
+| | 1.2, run 28 (09ef92a, seed 3) | 1.2.1, run 31 (62abbdf, seed 4) | 1.2.2, run 34 (b7a1ab5, seed 1), not signed off |
 |---|---|---|---|
-| Core clock on seeds 1, 2, 3, 4 (MHz) | 91.33, 90.49, 93.14, 103.96 | **82.36**, **78.53**, 101.94, 95.30 | 100.55, 99.59, 94.31, 104.59 |
-| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 140.65, 132.73, 143.33, 139.18 | 150.31, 140.71, 169.72, 141.70 | 142.27, 158.43, 133.44, 167.36 |
-| Lowest trace or host clock on the committed seed (MHz) | 126.14 (host) | 125.47 (host) | 127.94 (host) |
-| Seeds meeting every clock | 1, 2, 3, 4 | 3, 4 | 1, 2, 3, 4 |
-| Routing on seeds 1, 2, 3, 4 (min) | 23.0, 18.5, 54.0, 38.5 | 94.4, 32.2, 14.8, 38.9 | 62.8, 44.0, 99.7, 41.2 |
-| Core reset fan-out (flip-flops) | 11,568, general routing | 8,980, primary network | 8,836, primary network |
-| LUT4 after synthesis | 36,085 | 35,629 | 35,678 |
-| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,887, 44,796, 150 | 57,413, 44,695, 150 | 57,460, 44,685, 150 |
-| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,927, 326, 13,144, 100 | 12,914, 326, 13,141, 100 | 12,925, 326, 13,150, 100 |
-| SDRAM controller LUT4, CCU2C, FF (row 1,054, 315, 1,820) | | 1,019, 306, 1,814 | 1,052, 304, 1,795 |
-| VERSION, USERCODE | 0x00010000, none | 0x00010200, 0x00010200 | 0x00010201, 0x00010201 |
+| Core clock on seeds 1, 2, 3, 4 (MHz) | **82.36**, **78.53**, 101.94, 95.30 | 100.55, 99.59, 94.31, 104.59 | 98.55, **86.11**, 96.57, **82.43** |
+| SDRAM clock on seeds 1, 2, 3, 4 (MHz) | 150.31, 140.71, 169.72, 141.70 | 142.27, 158.43, 133.44, 167.36 | 173.13, 146.91, 167.06, 170.47 |
+| Lowest trace or host clock on the committed seed (MHz) | 125.47 (host) | 127.94 (host) | 119.79 (host) |
+| Seeds meeting every clock | 3, 4 | 1, 2, 3, 4 | 1, 3 |
+| Routing on seeds 1, 2, 3, 4 (min) | 94.4, 32.2, 14.8, 38.9 | 62.8, 44.0, 99.7, 41.2 | 20.8, 93.6, 39.7, 37.7 |
+| Core reset fan-out (flip-flops) | 8,980, primary network | 8,836, primary network | 8,836, primary network |
+| LUT4 after synthesis | 35,629 | 35,678 | 35,686 |
+| TRELLIS_COMB, flip-flops, block RAM (committed seed) | 57,413, 44,695, 150 | 57,460, 44,685, 150 | 57,466, 44,685, 150 |
+| Map unit LUT4, CCU2C, FF, DP16KD (`make utilization`) | 12,914, 326, 13,141, 100 | 12,925, 326, 13,150, 100 | 12,925, 326, 13,150, 100 |
+| SDRAM controller LUT4, CCU2C, FF (row 1,054, 315, 1,820) | 1,019, 306, 1,814 | 1,052, 304, 1,795 | 1,052, 304, 1,795 |
+| VERSION, USERCODE | 0x00010200, 0x00010200 | 0x00010201, 0x00010201 | 0x00010202, 0x00010202 |
 
 ## Known issues
 
@@ -249,17 +251,20 @@ Release 1.2.1
    fixes of run 30, lost seeds 1, 2 and 4 on the three paths that those fixes
    removed, and release 1.2 lost two seeds of four (run 28). A later change of
    the netlist can therefore lose seeds again without touching these paths.
-2. Two steps of the release run have fixed time limits that a loaded machine
-   can exceed: 30 minutes per case in the coverage step and four hours per step
-   in the script. In run 29, which shared the machine with two CI runs (load
-   near 30 on 15 cores), three full-length cases of the coverage step ran past
-   their limit and the full flash update was stopped during its read-back. Run
-   31 shared the machine only with a few single-core jobs (load at most about
-   17, mostly its own), and the coverage step took 53.7 minutes and the full
-   flash update 207.4 minutes. The flash case simulates at 141.6 us of
-   simulated time a second in run 31 against 261 us/s in run 15, so it keeps only
-   about 33 minutes of its step limit in run 31; the cause of the
-   slowdown was not measured. Neither limit was changed.
+2. Two steps of the release run had time limits that a loaded machine
+   exceeded: 30 minutes per case in the coverage step and four hours per step
+   in the script. Runs 29, 33 and 34 lost three full-length cases of the
+   coverage step to the case limit and their full flash updates to the step
+   limit, where run 31 passed both (53.7 and 207.4 minutes). In run 34 the
+   flash update ran at about 107 us of simulated time a second, against 261
+   us/s in run 15. Commit 5cd1e60 holds the PLL model's disabled outputs low,
+   compiles the full-length images with -O2 (174 us/s on the first 15 ms of
+   the case, beside another image), gives the full-length cases of the coverage
+   step the six hours that they have in the full-length step, allows the
+   script's simulation steps the same, and runs every step but the flash update
+   at nice 10. No release run has used it, so the update's length on it (about
+   170 minutes) is an estimate from those 15 ms. What else slowed the case
+   since run 15 was not found.
 3. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
    the 1.2 netlist missed the core clock by 1.62 ns on decoder 0's boundary
    and stall logic through two lane FIFOs' full flags into the skid register's
@@ -267,7 +272,8 @@ Release 1.2.1
    of run 27 seed 1's worst core path was the lane FIFO read of run 21 (10.98 ns,
    routes of 4.09 and 3.66 ns). The decoder is at its 1.0 row in every flip-flop
    column, and a register or a copy of the flags per destination needs flops
-   that the cell budget does not allow.
+   that the cell budget does not allow. In run 34 these paths cost seeds 2
+   and 4 the core clock (86.11 and 82.43 MHz).
 4. The readout FIFOs offer a burst's room one word later than before, because the
    room no longer looks at the write flag (run 27). The ring and map readouts
    keep their rates in the full-length runs, but the room is now a word short of
@@ -284,13 +290,13 @@ Release 1.2.1
    records router1's queue at fixed times for every seed and keeps each seed's log.
 6. The host port alone reaches 128.07 MHz on its host clock out of context
    against the 133 MHz that leaves a third above it (`make ooc-all` at 5c9700a, run
-   27), on the command parser's path from the receive FIFO's head pointer through
-   the LUT RAM read into the link request, nine LUT levels. Its host-clock logic
-   did not change in 1.2, and nextpnr's seeds 2 and 3 give 130.07 and 138.27 MHz.
-   In the full design the host clock keeps 17% or more on every seed (run 31).
-   The map unit alone, which missed with 117.81 MHz at 1.2.1, meets since 1.2.2
-   (item 46). Every other unit keeps its third (`make ooc-all` at 5c9700a, and
-   the SDRAM controller at 62abbdf).
+   27, and again at b7a1ab5, run 34), on the command parser's path from the receive
+   FIFO's head pointer through the LUT RAM read into the link request, nine LUT
+   levels. Its host-clock logic did not change in 1.2, and nextpnr's seeds 2 and 3
+   give 130.07 and 138.27 MHz. In the full design the host clock keeps 15% or more
+   on every seed of run 34. The map unit alone, which missed with 117.81 MHz at
+   1.2.1, meets since 1.2.2 (item 46). Every other unit keeps its third (`make
+   ooc-all` at b7a1ab5).
 7. The cell check leaves little room in several units, and synthesis moves a unit's
    count when the code's form or other units change. Four equivalent forms of the
    SDRAM controller's record buffer change gave 1,019 to 1,062 LUT4 against the
@@ -305,12 +311,18 @@ Release 1.2.1
    counters, which must read zero after reset (run 25). It now takes the eighth
    and last primary network that can feed logic, so no global is left for
    another clock or reset. nextpnr counts that network's delay as zero on the
-   reset's release, so the budget adds the assumed t_glob (5.43 ns of 11.11 on
-   seed 4 of run 31, doc/timing_budget.rst). The map readout gate holds its
-   ready low during a core reset, so the reset also reaches the map unit's
-   readout load as data. With t_glob added that path leaves 1.46 ns of the core
-   period on seed 4 and 0.53 ns on seed 2, from a script that times the routed
-   SDF from the reset synchronizer alone and is not part of the project's tools.
+   reset's release, so the budget adds the assumed t_glob (5.69 ns of 11.11 on
+   the committed seed 1 of run 34, doc/timing_budget.rst). The map readout gate
+   holds its ready low during a core reset, so the reset also reaches the map
+   unit's readout load as data. With t_glob added that path leaves 1.42 ns of
+   the core period on seed 1 of run 34, and on seed 3 it misses by 0.35 ns
+   (8.96 ns routed, from the right edge of the die to the readout's read
+   pointers at the left). The load also needs a readout source, which is still
+   at its reset value in the first cycle after the release, so the late edge
+   should not change what those flip-flops take; that was read from the RTL
+   only. The figures come from the SDF timer of tools/worst_paths.py, driven
+   from the reset synchronizer alone by a script that is not part of the
+   project's tools.
 9. The record age is that of the oldest record that no write burst has taken,
    counted from the cycle in which the SDRAM domain sees it. A record seen in
    the last few cycles before a burst that takes every waiting record counts
@@ -543,7 +555,9 @@ Test limits
 
 CI and resources
 
-44. The CI time depends on the machine and its load. At 2c438dc it took 49.7 minutes
+44. The CI time depends on the machine and its load. At 5cd1e60 it took 57.6 minutes
+    beside two full flash update simulations (load 3 to 14 on 15 cores), 23.7 of
+    them for the top-level cases and 20.1 for the planted faults. At 2c438dc it took 49.7 minutes
     beside run 33 and two trial seeds (load 6 to 14 on 15 cores). At 4187e11 it took 45.0 minutes
     on a quiet machine, 17.9 of them for the top-level cases and 15.2 for the
     planted faults, well above the 20 minutes aimed at. At 14b7ecc it took 55.5 minutes
@@ -577,29 +591,14 @@ Release 1.2.2
     and a fabric read register beside the output register, which would need a
     third 125-bit forwarding register a bank, 2,000 flip-flops against the 590
     left below the map unit's limit.
-47. Release 1.2.2 is not signed off. In run 33 the committed seed 4 missed the
-    core clock by 0.04 ns on a decoder lane FIFO path that the RAM move does not
-    touch (item 3) and the SDRAM clock's 3% bar, seed 2 stopped in the first
-    form of the move and seed 3 lost its core clock to a bank that the first form
-moved across the die from its logic. The present form of the move
-    (4e975db), which never leaves a bank farther from its RAMs than placed, has
-    not been through a release run. Seed 1 met every clock with the 3% bar and
-    is the natural committed seed of the next run, which the release rule
-    requires to be chosen before it. Seeds 2 and 3 of the same netlist were
-    placed and routed with the present move after run 33: seed 3 meets every clock
-with the 3% bar, and seed 2 misses the core clock (86.11 MHz) on decoder 0's
-lane FIFO flags (item 3), not on a bank, seed 1 meets every clock with the 3%
-bar (core 98.55 MHz) and seed 4 misses the core clock (82.43 MHz) on the lane
-FIFO path of run 33's seed 4 (runs/33_release.md). Seed 1 is therefore the
-committed seed of the next release run, and the decoder's flags (item 3) limit
-two seeds of four.
-48. Run 33 shared the machine with out-of-context and trial place-and-route
-    runs, and the coverage step lost three full-length cases to its 30-minute
-    limit (coverage 97.4% of the lines that the other cases reached).
-    Its full flash update was stopped by the script's 240-minute step limit, the
-    case that item 2 warns of. The first start of run 33 was stopped after 18 minutes when a
-    process cleanup on the machine ended its gate-level step, and it was
-    started again from an empty build folder.
+47. Release 1.2.2 is not signed off. In run 34 its place and route meets the
+    release rule (every seed routed, the committed seed 1 with the 3% bar and
+    seed 3 on every clock), but the coverage step and the full flash update ran
+    past their time limits (item 2). The changes of 5cd1e60 that address this
+    touch only the testbench and the release script, so the netlist and the
+    four placements stay those of run 34, and every seed's log of run 34
+    repeated in every frequency line the trial of the same netlist made after
+    run 33.
 
 Closed in release 1.2: VERSION names the release (old item 4, case version_register),
 the golden image is protected by the flash itself (old item 3 in part, run 23), the
