@@ -8,6 +8,7 @@ import argparse
 import concurrent.futures
 import os
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -43,12 +44,14 @@ def run(name, command, cwd=ROOT, env=None, timeout=4 * 3600, nice=OTHER_STEPS_NI
     with open(log, "w") as handle:
         handle.write("$ " + " ".join(map(str, command)) + "\n")
         handle.flush()
+        # A step's own children, such as the simulation under pytest, end with it at its limit
+        process = subprocess.Popen(list(map(str, command)), cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                   env=env, start_new_session=True, preexec_fn=lambda: os.nice(nice))
         try:
-            result = subprocess.run(list(map(str, command)), cwd=cwd, stdout=handle,
-                                    stderr=subprocess.STDOUT, env=env, timeout=timeout,
-                                    preexec_fn=lambda: os.nice(nice))
-            code = result.returncode
+            code = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             code = "timeout"
     return name, code, time.time() - started
 

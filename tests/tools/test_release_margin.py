@@ -1,6 +1,7 @@
 """The release judges the committed seed at the margin that the README reports, the other seeds at the targets."""
 
 import sys
+import time
 from pathlib import Path
 
 import pytest
@@ -87,3 +88,20 @@ def test_release_rejects_a_committed_seed_below_the_bar(seed):
 
 def test_release_accepts_a_committed_seed_at_the_bar(seed):
     assert release.summary_ok(sys.executable, seed(core_clk=92.7), release.RELEASE_MARGIN_PERCENT)
+
+
+# A step that runs past its limit takes its children with it, as a simulation under pytest
+def test_step_limit_ends_the_children(tmp_path, monkeypatch):
+    monkeypatch.setattr(release, "OUT", tmp_path)
+    marker = tmp_path / "child.pid"
+    name, code, _ = release.run("slow", ["sh", "-c", f"sleep 60 & echo $! > {marker}; wait"], timeout=2)
+    assert (name, code) == ("slow", "timeout")
+    child = int(marker.read_text())
+    time.sleep(0.2)
+    state = Path(f"/proc/{child}/stat")
+    assert not state.exists() or state.read_text().split()[2] == "Z"
+
+
+def test_step_returns_its_exit_code(tmp_path, monkeypatch):
+    monkeypatch.setattr(release, "OUT", tmp_path)
+    assert release.run("quick", ["sh", "-c", "exit 3"], timeout=10)[:2] == ("quick", 3)
