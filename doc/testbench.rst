@@ -1659,10 +1659,11 @@ Image                                            Wall time    Speed
 The last two rows ran as one pair. The full-length images (``TB_FULL=1``)
 are therefore compiled with ``-O2``, which doubles their build time (6.6
 instead of 3.3 minutes on six jobs), and CI's images keep Verilator's ``-Os``.
-At 174 us/s the update takes about 170 minutes. The release script runs it at
-normal priority and every other step at nice 10, and it allows each simulation
-step the six hours that ``FULL_TIMEOUT`` allows a full-length case. A release
-run with these changes has not been made yet.
+The whole case then passed in 167 minutes on a clean clone of ``8eed489``
+(160.6 minutes of simulation at 179 us/s, after the image's build), beside a
+coverage run and a CI run. The release script runs it at normal priority and
+every other step at nice 10, and it allows each simulation step the six hours
+that ``FULL_TIMEOUT`` allows a full-length case.
 
 Its length was first estimated on shorter images of the same form, made by
 temporary copies of the case with a smaller ``bytes``. At 45 MHz, each beside

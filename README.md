@@ -75,11 +75,11 @@ the faults of tests/mutations.tsv in copies of the tree, side by side, and fails
 unless each is caught, by the top-level cases, the LPF checks or the four-state
 run. The tools themselves (Yosys, nextpnr-ecp5, ecppack, ecpmulti, Verilator,
 Icarus) are those of the machine, and `.ci/run` fails if one is missing. A
-clean-clone run of `.ci/run` with an empty HOME passed at commit 5cd1e60 (the
-PLL model with its disabled outputs held low, and the release script's limits
-and priorities) in 57.6 minutes beside the end of run 34 and a full flash
-update simulation, 20.1 of them for the 17 planted faults (719 unit tests, 16
-benches, 121 top-level tests). One passed at 2c438dc (release 1.2.2 before
+clean-clone run of `.ci/run` with an empty HOME passed at commit 77eeb4a (the
+PLL model with its disabled outputs held low, and the release script's limits,
+priorities and process groups) in 49.3 minutes beside a full flash update
+simulation, 16.5 of them for the 17 planted faults (721 unit tests, 16
+benches, 121 top-level tests), and one at 5cd1e60 in 57.6 minutes. One passed at 2c438dc (release 1.2.2 before
 that change) in 49.7 minutes beside run 33. One passed at commit 4187e11 (the
 design, tests and tools of release 1.2.1 as signed off in run 31; the later
 commits change only the README) in 45.0 minutes on a quiet machine, 15.2 of
@@ -99,7 +99,7 @@ minutes on a quiet machine.
 | `make ooc UNIT=lane`, `make ooc-all` | places and routes one unit or every unit alone, with its clocks a third above target (run 8) |
 | `make utilization` | regenerates runs/unit_utilization_1_1.md, the cells of every unit from a synthesis that keeps the hierarchy, and checks it against runs/unit_utilization.md, frozen at 1.0 (tools/check_growth.py) |
 | `make flash-image GOLDEN=a.bit UPDATE=b.bit` | builds the 16 MB flash image with the boot header and checks its layout |
-| `make release` | the full-size sign-off runs: four seeds with router1's queue at fixed times, bitstream, release 1.0 rebuilt from its commit as the golden image, flash image, picture, routed budget figures, full-length runs with streaming, the ring-filling run, the watch case and the full flash update, coverage, gate level, four-state, per-unit cells against the 1.0 table (bound by the full flash update, about 170 minutes on the -O2 image by the timing in doc/testbench.rst; run 34 stopped it at 240) |
+| `make release` | the full-size sign-off runs: four seeds with router1's queue at fixed times, bitstream, release 1.0 rebuilt from its commit as the golden image, flash image, picture, routed budget figures, full-length runs with streaming, the ring-filling run, the watch case and the full flash update, coverage, gate level, four-state, per-unit cells against the 1.0 table (bound by the full flash update, which took 167 minutes alone on the -O2 image after run 34, where the older image was stopped at 240) |
 
 `build/` holds every generated file and is never committed.
 
@@ -121,10 +121,12 @@ full-length cases of the coverage step passed the 30-minute case limit on the
 slower coverage image, and the full flash update, at about 107 us of simulated
 time a second, passed the script's 240-minute step limit. The full-length runs
 (with the figures of run 31), the gate-level, four-state and cell checks
-passed. Commit 5cd1e60 makes the testbench faster (disabled PLL outputs held
-low and -O2 images for the full-length runs, 174 against 107 us/s on the first
-15 ms of the flash update) and gives the long simulations the full-length
-limit of six hours. No release run has used it yet (known issue 47). The first
+passed. Commit 5cd1e60 makes the testbench faster on the first 15 ms of the
+flash update (100 s instead of 140 s with the disabled PLL outputs held low,
+and 86 s instead of 127 s with -O2 images for the full-length runs, each pair
+run side by side) and gives the long simulations the full-length limit of six
+hours. On it the coverage step and the full flash update passed alone (46.7
+and 167.3 minutes), but no release run has used it yet (known issue 47). The first
 release run of 1.2.2 (run 33, on 277bff9 with the first form of the RAM move)
 was not signed off either. Release 1.2.1 below stays the signed-off image.
 
@@ -151,10 +153,10 @@ fixes) was not signed off. Each row below names the run that made its figure.
 |---|---|---|
 | RTL of every unit at full size, field upgrade included | built | every unit of the specification, the flash writer and the watch bits and watch trigger included |
 | Lint, Verilator `-Wall` | clean | `make test` |
-| Model and flow-check unit tests | pass | 719 tests, among them the last-value RAM sites' 12, clean-clone CI runs at 2c438dc and 5cd1e60 |
-| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI runs at 4187e11, 2c438dc and 5cd1e60 |
-| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI runs at 4187e11, 2c438dc and 5cd1e60 |
-| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI runs at 4187e11, 2c438dc and 5cd1e60 |
+| Model and flow-check unit tests | pass | 721 tests, among them the last-value RAM sites' 12 and the release step limit's 2, clean-clone CI run at 77eeb4a |
+| Unit benches | pass | 16 benches, among them read_buffer for the ring read buffer's output queue (50 runs, eight planted faults caught in run 30), capture_flush and capture_age for the SDRAM controller's flush count and record age, the coverage sweep around the cut and the readout FIFO credit benches; CI runs at 4187e11, 2c438dc, 5cd1e60 and 77eeb4a |
+| Top-level cases, record for record against the model | pass | 84 cases, 22 of them for the watch bits, each watch case and the two ring reset cases with a check that its situation arose; CI runs at 4187e11, 2c438dc, 5cd1e60 and 77eeb4a |
+| Planted faults | caught | 17 of 17 run (M4 retired, M11 equivalent and not run); M16 on the high-water mark, M17 to M19 drop a register's reset and are caught by the four-state run; M5, M7 and M15 follow their rewritten lines; CI runs at 4187e11, 2c438dc, 5cd1e60 and 77eeb4a |
 | VERSION and USERCODE name the release | met | VERSION reads 0x00010201 (case version_register against the interface's register map); the bitstream's USERCODE reads 0x00010201 in the flash image check, run 31; 1.2.2's RTL reads 0x00010202 in version_register (coverage steps of runs 33 and 34), and run 34's bitstream carries USERCODE 0x00010202 in the flash image check |
 | Release 1.2.2 signed off | no | every seed routed; the committed seed 1 meets every clock with the 3% bar and seed 3 every clock; the coverage step and the full flash update ran past their time limits; run 34, known issue 47 |
 | RING_READ written once before an SDRAM or a core reset | fixed | after the SDRAM reset RING_WRITE, RING_FILL and RING_READ read 0, 0 and 124 and 1,582 records follow with none lost (ring_read_sdram_reset, which read RING_FILL 3,972 and lost 946 records before the fix); after the core reset 188, 86 and 0 (ring_read_core_reset) |
@@ -262,9 +264,10 @@ Release 1.2.1
    the case, beside another image), gives the full-length cases of the coverage
    step the six hours that they have in the full-length step, allows the
    script's simulation steps the same, and runs every step but the flash update
-   at nice 10. No release run has used it, so the update's length on it (about
-   170 minutes) is an estimate from those 15 ms. What else slowed the case
-   since run 15 was not found.
+   at nice 10. On it the two steps passed alone on a clean clone of 8eed489
+   (coverage 97.6% in 46.7 minutes, the full flash update in 167.3 minutes at
+   179 us/s, runs/34_release.md), but no release run has used it yet. What
+   else slowed the case since run 15 was not found.
 3. The decoder's stall and lane FIFO flags are not fixed in the RTL. Seed 2 of
    the 1.2 netlist missed the core clock by 1.62 ns on decoder 0's boundary
    and stall logic through two lane FIFOs' full flags into the skid register's
@@ -555,7 +558,9 @@ Test limits
 
 CI and resources
 
-44. The CI time depends on the machine and its load. At 5cd1e60 it took 57.6 minutes
+44. The CI time depends on the machine and its load. At 77eeb4a it took 49.3
+    minutes beside a full flash update simulation, 20.0 of them for the
+    top-level cases and 16.5 for the planted faults. At 5cd1e60 it took 57.6 minutes
     beside two full flash update simulations (load 3 to 14 on 15 cores), 23.7 of
     them for the top-level cases and 20.1 for the planted faults. At 2c438dc it took 49.7 minutes
     beside run 33 and two trial seeds (load 6 to 14 on 15 cores). At 4187e11 it took 45.0 minutes
@@ -598,7 +603,8 @@ Release 1.2.2
     touch only the testbench and the release script, so the netlist and the
     four placements stay those of run 34, and every seed's log of run 34
     repeated in every frequency line the trial of the same netlist made after
-    run 33.
+    run 33. On the changed testbench both failed steps passed alone (item 2),
+    and the release run that signs 1.2.2 off is still to be made.
 
 Closed in release 1.2: VERSION names the release (old item 4, case version_register),
 the golden image is protected by the flash itself (old item 3 in part, run 23), the

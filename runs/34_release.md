@@ -106,6 +106,23 @@ the full-length step, the release script allows its simulation steps the same
 six hours, and every step but the full flash update runs at nice 10. No
 release run has used these changes yet.
 
+## The two steps on the changed testbench
+
+After the run, the two failed steps were run alone with `TB_FULL=1` on a clean
+clone of 8eed489 (the changes of 5cd1e60 and documents), beside each other, a
+clean-clone CI run for their first hour, and the simulation that run 34's full
+flash step had left running (below):
+
+| Step | Result | Minutes |
+|---|---|---|
+| coverage (`-k test_line_coverage`) | pass, 97.6% of lines (3,222 of 3,301), every case ended | 46.7 |
+| full flash update (`-k test_full_flash_case`) | pass, 0 testbench errors, the simulation 160.6 minutes at 179 us/s (the -O2 image built first) | 167.3 |
+
+When the full flash step reached its limit, the script stopped pytest but
+not the simulation under it, which ran on for about 25 minutes until it was
+stopped by hand. The script now kills a step's whole process group at its
+limit (77eeb4a).
+
 ## Units alone at b7a1ab5
 
 `make ooc-all` on a checkout of b7a1ab5 beside this run returned 2, on the host port only:
